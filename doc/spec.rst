@@ -1,0 +1,349 @@
+Drumlin-CPS specification
+=========================
+
+Drumlin-CPS is the compressed page store slice of a CXL memory-expansion
+controller. It stores cold 4 KB pages in compressed form in the DRAM of one
+DDR5 channel, between the tiering engine to the north and the channel's
+memory controller to the south. The slice is one flat block, ``cps``, on
+ASAP7 at 850 MHz (1.176 ns) at the SS corner, 0.63 V and 100 C. What is seen
+at its ports and registers is given in the interface document, which this
+specification does not repeat.
+
+Operation
+---------
+
+A STORE's page streams through the compressor and the code packer into the
+store staging buffer. The store engine takes a free sector for every 512
+bytes of code, writes the sector as a 16-beat burst, links it to the
+previous one and finally writes the page's STT entry. A LOAD looks the page
+up in the translation-entry cache, or reads its STT entry, walks the chain
+of links, reads the sectors into the load staging buffer and decompresses
+them onto the page output port. A FREE walks the chain and returns every
+sector to the free-sector stack. Each command gets one response, in command
+order.
+
+Units
+-----
+
+================= =================== =========================================
+Unit              Module              SRAM
+================= =================== =========================================
+clock and reset   cps_clock_reset
+registers         cps_csr
+command front end cps_cmd
+translation cache cps_tec             256x128 tags, 256x256 entries
+link cache        cps_link_cache      256x64
+free-sector stack cps_free_stack      256x32
+compressor        cps_compressor
+code packer       cps_code_packer
+store engine      cps_store_engine    2 x 64x256 (staging)
+load engine       cps_load_engine     2 x 64x256 (staging)
+decompressor      cps_decompressor
+AXI4 master       cps_axi_master
+================= =================== =========================================
+
+SRAMs are used only through the wrappers ``cps_sram_64x256``,
+``cps_sram_256x128``, ``cps_sram_256x256``, ``cps_sram_256x64`` and
+``cps_sram_256x32``. Each has ports ``clk``, ``ce``, ``we``, ``addr``,
+``wdata`` and ``rdata``. A read (``ce`` high, ``we`` low) gives the word on
+``rdata`` after the next clock edge, and ``rdata`` is used only in that
+cycle. A write replaces the whole word. The clock gate wrapper
+``cps_clock_gate`` and the synchronizer wrapper ``cps_sync`` hold the only
+kit cells and synchronizer flip-flops of the RTL.
+
+Every flip-flop has a synchronous, active-high reset or none. The core
+domain's reset is ``core_reset`` and the register domain's ``reg_reset``,
+both from ``cps_clock_reset``.
+
+Internal handshakes follow the valid/ready rule of the ports. A
+``*_ready`` output may depend on its ``*_valid`` input only where this
+section says so.
+
+Clock and reset
+~~~~~~~~~~~~~~~
+
+A toggle flip-flop on ``clk`` enables the clock gate ``u_reg_gate``, whose
+output is ``clk_reg``. The register reset is synchronized on ``clk`` for the
+divider and on ``clk_reg`` for the register domain. In the first ``clk``
+cycle of a register reset the toggle is set so that ``clk_reg`` has a
+rising edge two ``clk`` cycles later, and it then toggles in every cycle,
+so ``clk_reg`` never stops and never runs at the core rate. In scan mode the
+gate's test enable holds it open. ``reg_clk_phase`` is the registered value
+of the toggle, high in the core cycle that ends on a rising edge of
+``clk_reg``. ``sweep_start`` is a one-cycle pulse in the first cycle after
+``core_reset`` falls.
+
+Command front end
+~~~~~~~~~~~~~~~~~
+
+``cps_cmd`` holds the command skid buffer, whose output register is the
+command register, an eight-entry response table indexed by a 3-bit tag, the
+in-flight page table, the INIT sequence, the core's copy of the
+configuration, the counters and the sticky error bits.
+
+A command in the command register is decoded in that cycle. An unknown
+opcode or a reserved bit gives INVALID, and a page at or above PAGE_COUNT
+gives RANGE. A LOAD or FREE with an error takes a tag and is marked done at
+once. Every other command, and a STORE with an error, is issued to the
+translation cache when its tag is free, its engine's ``room`` is high, the
+cache's ``lookup_ready`` is high and, unless it has an error, no command in
+flight has the same page. The issue takes the tag and enters the page in
+the in-flight table. The lookup request carries the tag, opcode, page and
+status, and an item with an error passes through the cache as a
+no-operation. The cache's result goes to both engines, and each takes the
+items of its opcodes: STORE to the store engine, LOAD and FREE to the load
+engine.
+
+An engine's done report marks its tag done with status, count and length
+and clears the page from the in-flight table. The oldest tag leaves as a
+response once it is done, and the rsp output register is a two-entry
+buffer. ``oldest_tag`` and ``oldest_valid`` name the oldest tag in flight.
+
+``cmd_ready`` is high when ENABLE, READY, no sweep and a free place in the
+skid buffer are all true, and it comes from a flip-flop.
+
+INIT starts when ``init_req`` is high and no command is in flight. It
+clears READY, loads the configuration copy from ``cfg_regs``, drives
+``stack_clear`` for one cycle, sweeps for 256 cycles, sets READY and raises
+``init_ack``, which stays high until ``init_req`` falls. The sweep after a
+core reset uses the same 256-cycle counter without INIT. READY is also
+cleared while ``reg_reset`` is high.
+
+Translation-entry cache
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A set is indexed by page[7:0] and tagged by page[31:8]. The tag line holds
+four ways, way *w* in bits 32w+26:32w: tag in bits 23:0, valid in bit 24 and
+rank in bits 26:25, rank 0 being most recently used. The data line holds way
+*w*'s STT entry in bits 64w+63:64w. The sweep writes every set with all ways
+invalid and ranks 0, 1, 2 and 3 for ways 0 to 3.
+
+An operation that starts in cycle *t* reads both SRAMs in *t*, compares and
+registers the hit way and both lines in *t* + 1, selects the way, updates
+the ranks and registers the result and the new lines in *t* + 2, and writes
+both SRAMs in *t* + 3. No operation starts in a cycle that follows the start
+of another or that holds a write, so operations start at most every other
+cycle. An operation whose set equals that of the operation two cycles ahead
+takes that operation's new lines, which are then being written, in place of
+the SRAM's output. The result leaves in *t* + 3 from registers. A translation
+hit thus reaches the load engine's request register in the cycle after, and
+the AXI4 read address register one cycle later, six cycles after the
+command's handshake.
+
+Operations, with the fill ports taking priority over lookups:
+
+================== ============================================================
+Operation          Effect
+================== ============================================================
+LOOKUP_STORE       hit: the way moves to the STORE hit rank; the old entry is
+                   returned
+LOOKUP_LOAD        hit: the way moves to the LOAD hit rank; the entry is
+                   returned
+LOOKUP_FREE        hit: the way is invalidated and moves to rank 3; the entry
+                   is returned
+FILL_STORE         hit: the entry is replaced and the rank kept; miss: the
+                   entry is inserted at the STORE fill rank
+FILL_LOAD          hit: the entry is replaced and the rank kept; miss: the
+                   entry is inserted at the LOAD fill rank
+NOP                nothing; the item passes with the same latency
+================== ============================================================
+
+An insertion takes the lowest-numbered invalid way, or the way at rank 3 when
+all are valid. A way that moves from rank *j* to rank *k* pushes the ways at
+ranks *k* to *j* - 1 one step toward LRU when *k* < *j*, and pulls those at
+ranks *j* + 1 to *k* one step toward MRU when *k* > *j*, so the ranks stay a
+permutation of 0 to 3. An assertion checks this on every written line. Note
+that an insertion into an invalid way moves that way from its own rank, which
+need not be 3.
+
+Link cache
+~~~~~~~~~~
+
+The link cache is direct-mapped on sector[7:0]. A line holds the next sector
+in bits 27:0, the tag sector[27:8] in bits 47:28 and a valid bit in bit 48.
+A lookup reads the SRAM in the cycle of its handshake and gives its result
+two cycles later, with the slot number of the requesting walk. Fills (after
+a link read from DRAM) and write-through writes (from the store engine)
+write the line in the cycle of their handshake. Writes take priority over
+fills, and fills over lookups. The sweep clears every line.
+
+Free-sector stack
+~~~~~~~~~~~~~~~~~
+
+The stack keeps sixteen top entries in flip-flops, up to 256 in the 256x32
+SRAM and the rest in the spill area in DRAM. It refills the top from the
+SRAM when four or fewer entries are left and spills the top to the SRAM
+when more than twelve are held. The SRAM spills eight pointers in one beat
+to DRAM when it holds more than 224 and is filled by one beat from DRAM
+when it holds fewer than 32 and the spill area is not empty. Spill writes
+and fill reads are table lines, so the AXI4 master orders a fill after the
+spill of the same line.
+
+``pop_valid`` is high when a pointer can be taken from the top or, with
+``pop_empty`` high, when the top, the SRAM and the spill area are empty, no
+fill is outstanding and the fresh-sector counter has reached SECTOR_COUNT.
+When the top is empty and the others hold nothing, a pop takes the
+fresh-sector counter's value and counts it up. Two push ports, one for the
+walks and one for the store engine, write to the top; the walk port has
+priority, and a push waits (``*_push_ready`` low) while the top is full.
+``level`` counts every pointer held on chip and in the spill area.
+``clear`` and the core reset empty every level and reset the counter.
+
+Compressor
+~~~~~~~~~~
+
+The pgi skid buffer is the input register. With LANES of 8 the compressor
+takes one beat a cycle. With LANES of 4 it takes a beat every two cycles,
+classifying words 0 to 3 and then 4 to 7 against the dictionary as it stood
+before the group, and shifts the whole group into the dictionary after the
+second half. The dictionary loop (compare, class, push count, shift) closes
+in one cycle. The comparators are split into bits 31:8 and bits 7:0, and the
+push count is a one-hot prefix. A group leaves as ``group_bits`` (the code
+vector in bits 15:0 and the payloads above it, unused bits zero) with its
+length in bits. ``group_last`` marks beat 127, counted by the compressor.
+``framing_event`` pulses for a beat whose ``pgi_last`` disagrees with the
+count.
+
+Code packer
+~~~~~~~~~~~
+
+The packer appends groups to a bit accumulator of 528 bits and emits a
+256-bit word whenever 256 bits are held, at most one word a cycle, holding
+``group_ready`` low when the next group would not fit. After the last group
+of a page it emits the remaining bits padded with zeros as the page's last
+word, with ``page_length`` in bytes, and starts the next page at bit 0.
+
+Store engine
+~~~~~~~~~~~~
+
+The store staging buffer is a 128-word FIFO (``cps_stage_fifo``) made of
+two 64x256 SRAMs, even words in one and odd words in the other, with small
+register buffers on both sides so that a write and a read that meet on one
+SRAM are both served at full rate.
+
+The engine has a front stage and a back stage. The front takes the oldest
+STORE item and the matching page's words from the staging buffer. For an
+item without an error that missed the cache it reads the page's STT line
+(ID RID_STORE_STT) to find the old entry. For each sector of code (16 words,
+or the rest of the page) it pops a sector, issues its 16-beat write on ID
+WID_STORE (the data from the staging buffer, zero beats after the page's
+last word) and, from the second sector on, writes the previous sector's link
+on ID WID_STORE and through the link cache. When a page needs more sectors
+than the limit, or the stack is empty (see the ordering rules), the front
+stops writing and drains the page's remaining words. It then hands the page
+to the back stage, which holds up to two pages, and takes the next item.
+
+The back stage waits for the B responses of the page's writes on
+WID_STORE, which come in order because they share an ID. For a page with
+all responses OKAY it writes the STT entry (ID WID_STORE_STT), waits for
+its response, fills the translation cache, frees the old chain through the
+load engine when the page was stored before, and reports done. For a
+refused page it pushes back every sector it took, after all their writes
+have been acknowledged, and reports done. A SLVERR or DECERR response
+gives BUS_ERROR: the STT is not written and the sectors are pushed back.
+
+The front's empty-supply rule: when the stack reports empty, the front
+waits until ``oldest_tag`` equals its item's tag, then tries again, and
+ends the page with NO_SECTOR only if the stack is still empty.
+
+Load engine
+~~~~~~~~~~~
+
+The load engine keeps four walk slots. A slot takes a LOAD or FREE item, or
+a chain free from the store engine, and holds the page's entry and a list
+of up to eight sector pointers. A missed item first reads its STT line (ID
+RID_WALK_STT + slot). A LOAD then fills the translation cache, and an entry
+that is not valid ends the item with ABSENT. The walk reads the link of the
+last pointer in the list, through the link cache and on a miss from DRAM
+(ID RID_WALK_LINK + slot, then a link cache fill), with one link read
+outstanding per slot, until the list holds the entry's count.
+
+The sector reader serves the LOAD slots in command order. For each pointer
+it reserves 16 words in the load staging buffer and then issues the
+sector's 16-beat read (ID RID_SECTOR). A translation hit with an empty
+sector reader goes from the cache's result straight into the request
+register, so that the first read address leaves six cycles after the
+command. Sector data goes into the staging buffer, and the buffer feeds the
+decompressor with the page's words, the last one marked. A LOAD is
+reported done when the decompressor signals the end of its page; an R
+response of SLVERR or DECERR gives BUS_ERROR.
+
+A FREE writes the STT entry as zero (ID WID_FREE_STT) and pushes each
+sector after its link has been read, and the last one once the walk ends.
+It reports done when all pushes are taken and the STT write is
+acknowledged. A chain free pushes in the same way and pulses
+``chain_free_done``.
+
+Decompressor
+~~~~~~~~~~~~
+
+The decompressor holds a three-word window (768 bits) with one word
+prefetched, and a bit offset from 0 to 527. In each cycle the group loop
+selects the code vector at the offset, adds up the eight payload lengths by
+a lookup per pair of codes and forms the next offset. The word decoder
+reads the dictionary as it stood before the group and shifts the group's
+raw and partial words in after it, as the compressor does. It produces
+exactly 128 beats a page. When a page's supplied words run out before 128
+groups, it reads zeros, and when 128 groups end before the page's last word,
+it drops the rest. ``page_done`` pulses with the handshake of the page's
+last beat. The pgo output register is a two-entry buffer.
+
+AXI4 master
+~~~~~~~~~~~
+
+The master takes read requests from the load engine, the store engine and
+the free stack, and write requests from the store engine, the load engine
+and the free stack, in round-robin order on each channel. A write request
+of length 0 carries its beat; the store engine's burst writes take their
+beats from ``ws_*``. Write data follows the order of the write addresses.
+Each AXI4 channel has a two-entry buffer next to its pins, and R and B are
+registered once; RREADY and BREADY are high outside reset. Read data and
+write responses are passed to every requester, each taking its own IDs.
+
+A read request marked ``table`` waits while a table write (STT, link or
+spill line) to the same 32-byte line is outstanding, meaning issued and
+not yet acknowledged. Up to eight table writes can be outstanding.
+``slverr_event`` and ``decerr_event`` pulse for each such response on R
+or B.
+
+Registers
+~~~~~~~~~
+
+``cps_csr`` is an AXI4-Lite slave on ``clk_reg`` with one outstanding read
+and one outstanding write. It holds ENABLE, INIT and the configuration
+fields, reads the counters and status from the core domain, and gives a
+one-cycle ``error_clear`` pulse for every ERROR bit written with 1. INIT
+reads 1 from the write that sets it until ``init_ack`` is seen.
+
+Clocking
+--------
+
+============== ================================ ============ =========
+Clock          Source                           func         shift
+============== ================================ ============ =========
+clk            port clk                         1.176 ns     10 ns
+clk_reg        clock gate u_clock_reset/        2.352 ns     10 ns
+               u_reg_gate                       (edges 1 2 5)
+============== ================================ ============ =========
+
+The register clock is a pulse-swallowed copy of ``clk`` on the same tree,
+so paths between the two are timed as synchronous at one core period.
+
+Throughput and latency
+----------------------
+
+========================== ========= ===================================
+Figure                     Target    Bound
+========================== ========= ===================================
+store_page_cycles          128       one beat a cycle at 8 lanes
+load_page_cycles           128       one beat a cycle at 8 lanes
+hit_cycles                 6         command handshake to first sector
+                                     read address
+full_page_cycles           136       128 sector beats, 7 link beats and
+                                     1 STT beat on one port
+========================== ========= ===================================
+
+An eight-sector page needs 128 sector beats, up to 7 link beats and one STT
+beat on the AXI4 port, so it cannot stream in fewer than 136 cycles. A walk
+of a cold page costs about 41 cycles a hop at a memory latency of 40, so
+four walks run in flight to hide it.
