@@ -1,0 +1,69 @@
+Drumlin-CPS integration notes
+=============================
+
+The chip carries four ``cps`` slices, one per DDR5 channel. Each stands
+between the tiering engine on its north side and the channel's memory
+controller on its south side, so its outline is a 4:1 rectangle with the
+long edges north and south. The views handed over are the GDS, the routed
+database as DEF, the scan-inserted netlist, parasitics as SPEF for each
+corner, a LEF abstract and Liberty timing views, and the constraints of both
+modes.
+
+Pin sides
+---------
+
+============================== ====== ======= ===============================
+Ports                          Edge   Layers  Placement
+============================== ====== ======= ===============================
+pgi_*                          north  M5      over the compressor, west half
+cmd_*, rsp_*                   north  M5      mid-edge
+clk, core_rst_n, reg_rst_n     north  M5      mid-edge
+pgo_*                          north  M5      over the decompressor, east half
+m_axi_w*                       south  M5      beside the store staging SRAMs
+m_axi_aw*, m_axi_ar*, m_axi_b* south  M5      centre channel of the macro row
+m_axi_r*                       south  M5      beside the load staging SRAMs
+s_axil_*, reg_clk_phase        west   M4, M6
+scan_*                         west   M4, M6
+============================== ====== ======= ===============================
+
+Clock and reset entry
+---------------------
+
+``clk`` enters at the middle of the north edge. The register clock
+``clk_reg`` is made inside the slice by a clock gate that passes every other
+pulse of ``clk``, so it needs no pin and no balancing at the top level. The
+AXI4-Lite port is timed on ``clk_reg``: its input and output delays are
+1.06 ns of the 2.352 ns register period, counted from the mean clock arrival
+at the slice's registers. A controller that drives the register port from
+``clk`` aligns its transfers with ``reg_clk_phase``, which is high in the
+core cycle that ends on a rising edge of ``clk_reg``, or holds each change
+for two core cycles.
+
+``core_rst_n`` and ``reg_rst_n`` may be asserted asynchronously. Each is
+released through a two-stage synchronizer inside the slice, and each must
+stay low for its minimum length (4 cycles of ``clk`` for the core reset, 8
+for the register reset). A register reset sets the phase of ``clk_reg``
+again, so a register controller that tracks the phase reads
+``reg_clk_phase`` after every register reset.
+
+AXI4 reset
+----------
+
+The AXI4 master is reset by ``core_rst_n``. AXI4 requires both ends of a
+port to be reset together, so the memory controller's port on this slice
+takes the same reset. Outstanding transactions are dropped by both ends.
+
+Power feed
+----------
+
+Supply straps run on M8 and M9, and the standard-cell rails on M1 and M2.
+The static IR-drop figure assumes one bump a rail every 50 um in each
+direction over the block, each taken as the points of the M9 straps under a
+16 um pad. The drop limit of 3% is the slice's alone; the chip's own drop
+to the bumps adds to it.
+
+Reserved routing
+----------------
+
+Every fourth M7 track over the slice is kept free for the chip's routing,
+and the slice routes no signal above M7.

@@ -1,0 +1,57 @@
+include = "signoff/cps.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/cps/synth/cps.v"
+def = "build/cps/final/cps.def"
+gds = "build/cps/final/cps.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cps_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cps_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously at the pins and released through two-stage synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in shift mode every flip-flop takes its scan input, so the reset synchronizers only shift chain data"
+
+[power]
+mode = "func"
+workload = "test=workload"
