@@ -1,0 +1,448 @@
+module cps_cmd
+  import cps_pkg::*;
+(
+  input  logic clk,
+  input  logic core_reset,
+
+  input  logic cmd_valid,
+  output logic cmd_ready,
+  input  logic [95:0] cmd_data,
+  output logic rsp_valid,
+  input  logic rsp_ready,
+  output logic [63:0] rsp_data,
+
+  input  logic enable,
+  input  logic reg_reset,
+  input  logic init_req,
+  output logic init_ack,
+  input  cfg_t cfg_regs,
+  output cfg_t cfg,
+  output logic [8:0] error_bits,
+  input  logic [8:0] error_clear,
+  output logic [8*32-1:0] counters,
+  output logic tables_ready,
+  output logic idle,
+  output logic sweeping,
+
+  input  logic sweep_start,
+  output logic sweep_valid,
+  output logic [7:0] sweep_index,
+  output logic stack_clear,
+
+  output logic tec_req_valid,
+  input  logic tec_req_ready,
+  output lookup_t tec_req,
+  input  logic tec_rsp_valid,
+  input  lookup_t tec_rsp,
+  input  logic tec_hit_event,
+  input  logic tec_miss_event,
+
+  input  logic store_room,
+  input  logic load_room,
+  input  logic store_done_valid,
+  input  done_t store_done,
+  input  logic load_done_valid,
+  input  done_t load_done,
+  output logic [TAG_W-1:0] oldest_tag,
+  output logic oldest_valid,
+
+  input  logic link_hit_event,
+  input  logic link_miss_event,
+  input  logic slverr_event,
+  input  logic decerr_event,
+  input  logic framing_event
+);
+
+  localparam int SLOTS = TAG_SLOTS;
+
+  // command skid buffer, head is the command register
+  logic head_valid;
+  logic [95:0] head_cmd;
+  logic spare_valid;
+  logic [95:0] spare_cmd;
+  logic cmd_take;
+  logic issue;
+
+  assign cmd_take = cmd_valid & cmd_ready;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (issue) begin
+        head_valid <= spare_valid | cmd_take;
+        spare_valid <= spare_valid & cmd_take;
+      end else if (cmd_take) begin
+        head_valid <= 1'b1;
+        spare_valid <= head_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue && spare_valid) begin
+      head_cmd <= spare_cmd;
+    end else if (cmd_take && (issue || !head_valid)) begin
+      head_cmd <= cmd_data;
+    end
+    if (cmd_take && head_valid && (spare_valid || !issue)) begin
+      spare_cmd <= cmd_data;
+    end
+  end
+
+  // decode
+  logic [7:0] head_opcode;
+  logic [7:0] head_id;
+  logic [PAGE_W-1:0] head_page;
+  logic head_known;
+  logic head_reserved;
+  logic head_store;
+  logic head_range;
+  logic head_ok;
+  logic [3:0] head_status;
+  logic head_lookup;
+
+  assign head_opcode = head_cmd[7:0];
+  assign head_id = head_cmd[15:8];
+  assign head_page = head_cmd[47:16];
+  assign head_known = (head_opcode == OP_STORE) || (head_opcode == OP_LOAD) || (head_opcode == OP_FREE);
+  assign head_reserved = |head_cmd[95:48];
+  assign head_store = head_opcode == OP_STORE;
+  assign head_range = head_page >= cfg.page_count;
+  assign head_ok = head_known & ~head_reserved & ~head_range;
+  assign head_lookup = head_store | head_ok;
+
+  always_comb begin
+    if (!head_known || head_reserved) begin
+      head_status = ST_INVALID;
+    end else if (head_range) begin
+      head_status = ST_RANGE;
+    end else begin
+      head_status = ST_OK;
+    end
+  end
+
+  // response table
+  logic [SLOTS-1:0] busy;
+  logic [SLOTS-1:0] done;
+  logic [SLOTS-1:0] page_held;
+  logic [SLOTS-1:0] failed;
+  logic [7:0] slot_opcode [SLOTS];
+  logic [7:0] slot_id [SLOTS];
+  logic [PAGE_W-1:0] slot_page [SLOTS];
+  logic [3:0] slot_status [SLOTS];
+  logic [3:0] slot_count [SLOTS];
+  logic [15:0] slot_length [SLOTS];
+  logic [TAG_W-1:0] alloc_tag;
+  logic [TAG_W-1:0] head_tag;
+  logic [SLOTS-1:0] store_finish;
+  logic [SLOTS-1:0] load_finish;
+
+  always_comb begin
+    for (int t = 0; t < SLOTS; t++) begin
+      store_finish[t] = store_done_valid && (store_done.tag == TAG_W'(t));
+      load_finish[t] = load_done_valid && (load_done.tag == TAG_W'(t));
+    end
+  end
+
+  // issue
+  logic [SLOTS-1:0] page_match;
+  logic conflict;
+  logic hold;
+  logic room;
+  logic lookup_go;
+  logic sweep_active;
+
+  always_comb begin
+    for (int t = 0; t < SLOTS; t++) begin
+      page_match[t] = page_held[t] && (slot_page[t] == head_page);
+    end
+  end
+
+  assign conflict = |page_match;
+  assign hold = core_reset | sweep_active | (init_req & ~init_ack);
+  assign room = head_store ? store_room : load_room;
+  assign lookup_go = room & tec_req_ready & (~head_ok | ~conflict);
+  assign issue = head_valid & ~busy[alloc_tag] & ~hold & (~head_lookup | lookup_go);
+  assign tec_req_valid = issue & head_lookup;
+
+  always_comb begin
+    tec_req = '0;
+    tec_req.tag = alloc_tag;
+    tec_req.opcode = head_opcode;
+    tec_req.page = head_page;
+    tec_req.status = head_status;
+  end
+
+  // response output buffer
+  logic [1:0] out_valid;
+  logic [39:0] out_data [2];
+  logic rsp_take;
+  logic retire;
+  logic [39:0] retire_data;
+
+  assign rsp_take = rsp_valid & rsp_ready;
+  assign retire = busy[head_tag] & done[head_tag] & ~out_valid[1];
+  assign retire_data = {slot_length[head_tag], slot_count[head_tag], slot_status[head_tag],
+                        slot_opcode[head_tag], slot_id[head_tag]};
+
+  // table state
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      busy <= '0;
+      done <= '0;
+      page_held <= '0;
+      alloc_tag <= '0;
+      head_tag <= '0;
+    end else begin
+      for (int t = 0; t < SLOTS; t++) begin
+        if (store_finish[t] || load_finish[t]) begin
+          done[t] <= 1'b1;
+        end
+      end
+      if (issue) begin
+        busy[alloc_tag] <= 1'b1;
+        done[alloc_tag] <= ~head_lookup;
+        page_held[alloc_tag] <= head_ok;
+        alloc_tag <= alloc_tag + 1'b1;
+      end
+      if (retire) begin
+        busy[head_tag] <= 1'b0;
+        page_held[head_tag] <= 1'b0;
+        head_tag <= head_tag + 1'b1;
+      end
+    end
+  end
+
+  // table contents
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < SLOTS; t++) begin
+      if (store_finish[t] && !failed[t]) begin
+        slot_status[t] <= store_done.status;
+        slot_count[t] <= store_done.count;
+        slot_length[t] <= store_done.length;
+      end else if (load_finish[t] && !failed[t]) begin
+        slot_status[t] <= load_done.status;
+        slot_count[t] <= load_done.count;
+        slot_length[t] <= load_done.length;
+      end
+    end
+    if (issue) begin
+      failed[alloc_tag] <= ~head_ok;
+      slot_opcode[alloc_tag] <= head_opcode;
+      slot_id[alloc_tag] <= head_id;
+      slot_page[alloc_tag] <= head_page;
+      slot_status[alloc_tag] <= head_status;
+      slot_count[alloc_tag] <= '0;
+      slot_length[alloc_tag] <= '0;
+    end
+  end
+
+  // response buffer
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      out_valid <= '0;
+    end else begin
+      if (rsp_take) begin
+        out_valid[0] <= out_valid[1] | retire;
+        out_valid[1] <= out_valid[1] & retire;
+      end else if (retire) begin
+        out_valid[0] <= 1'b1;
+        out_valid[1] <= out_valid[0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rsp_take && out_valid[1]) begin
+      out_data[0] <= out_data[1];
+    end else if (retire && (rsp_take || !out_valid[0])) begin
+      out_data[0] <= retire_data;
+    end
+    if (retire && out_valid[0] && (out_valid[1] || !rsp_take)) begin
+      out_data[1] <= retire_data;
+    end
+  end
+
+  assign rsp_valid = out_valid[0];
+  assign rsp_data = {24'b0, out_data[0]};
+  assign oldest_tag = head_tag;
+  assign oldest_valid = busy[head_tag];
+  assign idle = ~|busy;
+
+  // init and sweep
+  logic [7:0] sweep_count;
+  logic sweep_end;
+  logic init_start;
+  logic init_running;
+  logic init_spoiled;
+  logic init_success;
+  logic tables_ready_next;
+  logic sweep_active_next;
+
+  assign sweep_end = sweep_active & (sweep_count == 8'd255);
+  assign init_start = init_req & ~init_ack & ~sweep_active & idle & ~core_reset;
+  assign init_success = sweep_end & init_running & ~init_spoiled & ~reg_reset;
+
+  always_comb begin
+    tables_ready_next = tables_ready;
+    if (init_success) begin
+      tables_ready_next = 1'b1;
+    end
+    if (core_reset || reg_reset || init_start) begin
+      tables_ready_next = 1'b0;
+    end
+  end
+
+  always_comb begin
+    sweep_active_next = sweep_active;
+    if (sweep_end) begin
+      sweep_active_next = 1'b0;
+    end
+    if (sweep_start || init_start) begin
+      sweep_active_next = 1'b1;
+    end
+    if (core_reset) begin
+      sweep_active_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tables_ready <= tables_ready_next;
+    sweep_active <= sweep_active_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      sweep_count <= '0;
+      init_running <= 1'b0;
+      init_spoiled <= 1'b0;
+      init_ack <= 1'b0;
+      stack_clear <= 1'b0;
+    end else begin
+      stack_clear <= init_start;
+      if (sweep_active) begin
+        sweep_count <= sweep_count + 8'd1;
+      end else begin
+        sweep_count <= '0;
+      end
+      if (init_start) begin
+        init_running <= 1'b1;
+        init_spoiled <= 1'b0;
+      end else if (sweep_end) begin
+        init_running <= 1'b0;
+      end else if (reg_reset) begin
+        init_spoiled <= 1'b1;
+      end
+      if (init_success) begin
+        init_ack <= 1'b1;
+      end else if (!init_req) begin
+        init_ack <= 1'b0;
+      end
+    end
+  end
+
+  // configuration copy
+  always_ff @(posedge clk) begin
+    if (core_reset || init_start) begin
+      cfg <= cfg_regs;
+    end
+  end
+
+  assign sweeping = sweep_active;
+  assign sweep_valid = sweep_active;
+  assign sweep_index = sweep_count;
+
+  // command ready
+  logic skid_full_next;
+
+  always_comb begin
+    skid_full_next = head_valid & spare_valid & ~issue;
+    if (cmd_take && head_valid && (spare_valid || !issue)) begin
+      skid_full_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      cmd_ready <= 1'b0;
+    end else begin
+      cmd_ready <= enable & tables_ready_next & ~sweep_active_next & ~skid_full_next;
+    end
+  end
+
+  // counters
+  logic [31:0] count [8];
+  logic [7:0] count_up;
+  logic [3:0] rsp_status;
+  logic [7:0] rsp_opcode;
+
+  assign rsp_status = out_data[0][19:16];
+  assign rsp_opcode = out_data[0][15:8];
+
+  always_comb begin
+    count_up[0] = rsp_take & (rsp_opcode == OP_STORE);
+    count_up[1] = rsp_take & (rsp_opcode == OP_LOAD);
+    count_up[2] = rsp_take & (rsp_opcode == OP_FREE);
+    count_up[3] = rsp_take & (rsp_status != ST_OK);
+    count_up[4] = tec_hit_event;
+    count_up[5] = tec_miss_event;
+    count_up[6] = link_hit_event;
+    count_up[7] = link_miss_event;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (core_reset) begin
+        count[i] <= '0;
+      end else if (count_up[i]) begin
+        count[i] <= count[i] + 32'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      counters[32*i +: 32] = count[i];
+    end
+  end
+
+  // sticky error bits
+  logic [8:0] error_clear_q;
+  logic [8:0] error_set;
+  logic [8:0] error_clear_now;
+
+  // the clear pulse spans two core cycles, so only its first cycle clears
+  // to avoid losing an event in the second
+  assign error_clear_now = error_clear & ~error_clear_q;
+
+  always_comb begin
+    error_set = '0;
+    for (int s = 1; s <= 6; s++) begin
+      error_set[s-1] = rsp_take & (rsp_status == 4'(s));
+    end
+    error_set[6] = framing_event;
+    error_set[7] = slverr_event;
+    error_set[8] = decerr_event;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      error_bits <= '0;
+      error_clear_q <= '0;
+    end else begin
+      error_bits <= (error_bits & ~error_clear_now) | error_set;
+      error_clear_q <= error_clear;
+    end
+  end
+
+  // done reports name busy tags
+  assert property (@(posedge clk) disable iff (core_reset)
+    store_done_valid |-> busy[store_done.tag] && !done[store_done.tag]);
+  assert property (@(posedge clk) disable iff (core_reset)
+    load_done_valid |-> busy[load_done.tag] && !done[load_done.tag]);
+  assert property (@(posedge clk) disable iff (core_reset)
+    !(store_done_valid && load_done_valid && store_done.tag == load_done.tag));
+
+endmodule
