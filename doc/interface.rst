@@ -320,9 +320,9 @@ synchronizers. ``core_rst_n`` must be held low for at least 4 cycles of
 ``clk_reg``). No port accepts a transfer while the logic behind it is in
 reset: ``cmd_ready``, ``pgi_ready``, ``rsp_valid``, ``pgo_valid``,
 ``m_axi_*valid``, ``m_axi_rready`` and ``m_axi_bready`` are low from the
-second ``clk`` edge after ``core_rst_n`` falls until the end of the reset,
+third ``clk`` edge after ``core_rst_n`` falls until the end of the reset,
 and the ``s_axil_*ready`` and ``s_axil_*valid`` outputs are low from the
-second ``clk_reg`` edge after ``reg_rst_n`` falls until its end.
+third ``clk_reg`` edge after ``reg_rst_n`` falls until its end.
 
 ================ ========================================================
 Reset            Effect
