@@ -1,0 +1,1051 @@
+-- sizes
+const
+  PAGES : 2;
+  SECTORS : 3;
+  LIMIT : 2;
+  TAGS : 2;
+  WRITES : 6;
+  LINK_LINES : 1;
+
+  -- design rules, each set false by one variant run
+  PUSH_AFTER_ACK : true;
+  SUPPLY_WAIT : true;
+  LINK_FILL_BEFORE_PUSH : true;
+  FILL_BEFORE_DONE : true;
+  CONFLICT_CHECK : true;
+  TABLE_READ_WAIT : true;
+
+  -- write IDs taken by the sector and link writes of successive STOREs
+  STORE_WRITE_IDS : 1;
+
+  WID_STORE : 0;
+  WID_STORE_STT : 2;
+  WID_FREE_STT : 3;
+
+type
+  page_t : 0..PAGES-1;
+  sector_t : 0..SECTORS-1;
+  tag_t : 0..TAGS-1;
+  value_t : 1..2;
+  need_t : 1..LIMIT+1;
+  count_t : 1..LIMIT;
+  index_t : 0..LIMIT-1;
+  position_t : 0..LIMIT;
+  acks_t : 0..2*LIMIT;
+  write_id_t : 0..3;
+  used_t : 0..2*SECTORS;
+  delta_t : -LIMIT..LIMIT;
+
+  opcode_t : enum { STORE, LOAD, FREE };
+  status_t : enum { OK, TOO_LARGE, ABSENT, NO_SECTOR };
+  read_t : enum { NO_READ, STT_READ, LINK_READ, DATA_READ };
+  write_kind_t : enum { DATA_WRITE, LINK_WRITE, STT_WRITE };
+  holder_t : enum { FREE_SUPPLY, COMMAND, PAGE };
+
+  phase_t : enum {
+    STORE_QUEUED, STORE_TABLE, STORE_TAKE, STORE_WAIT,
+    STORE_BACK, STORE_RETURN, STORE_COMMIT, STORE_FILL, STORE_CHAIN,
+    LOAD_TABLE, LOAD_WALK, LOAD_READ,
+    FREE_TABLE, FREE_WALK,
+    FINISHED
+  };
+
+  entry_t : record
+    valid : boolean;
+    head : sector_t;
+    count : count_t;
+  end;
+
+  content_t : record
+    value : value_t;
+    index : index_t;
+  end;
+
+  command_t : record
+    active : boolean;
+    opcode : opcode_t;
+    page : page_t;
+    value : value_t;
+    need : need_t;
+    status : status_t;
+    phase : phase_t;
+    hit : boolean;
+    entry : entry_t;
+    written : entry_t;
+    chain : array[index_t] of sector_t;
+    listed : position_t;
+    position : position_t;
+    acks : acks_t;
+    delta : delta_t;
+    table_write : boolean;
+    write_id : write_id_t;
+    read : read_t;
+    table_fill : boolean;
+    link_fill : boolean;
+    link_fill_sector : sector_t;
+    link_fill_next : sector_t;
+  end;
+
+  write_t : record
+    id : write_id_t;
+    kind : write_kind_t;
+    tag : tag_t;
+    sector : sector_t;
+    page : page_t;
+    content : content_t;
+    next : sector_t;
+    entry : entry_t;
+  end;
+
+  holding_t : record
+    holder : holder_t;
+    tag : tag_t;
+    page : page_t;
+  end;
+
+var
+  -- response table
+  command : array[tag_t] of command_t;
+  oldest : tag_t;
+  in_flight : 0..TAGS;
+  next_store_id : 0..1;
+
+  -- translation cache, one set of one way for both pages
+  cache_valid : boolean;
+  cache_page : page_t;
+  cache_entry : entry_t;
+
+  -- link cache, direct-mapped on sector mod LINK_LINES
+  link_cache : array[0..LINK_LINES-1] of record
+    valid : boolean;
+    sector : sector_t;
+    next : sector_t;
+  end;
+
+  -- free stack and fresh-sector counter
+  stack : array[sector_t] of sector_t;
+  stack_level : 0..SECTORS;
+  fresh_next : 0..SECTORS;
+
+  -- DRAM tables
+  stt : array[page_t] of entry_t;
+  link : array[sector_t] of sector_t;
+  data : array[sector_t] of content_t;
+
+  -- AXI4 writes in issue order, not yet acknowledged
+  writes : array[0..WRITES-1] of write_t;
+  write_count : 0..WRITES;
+
+  -- reference pages, as left by the last finished command on each
+  stored : array[page_t] of boolean;
+  stored_value : array[page_t] of value_t;
+  stored_count : array[page_t] of count_t;
+  holding : array[sector_t] of holding_t;
+
+  -- reference sector use in command order, kept by the responses
+  reference_used : used_t;
+
+-- queries
+
+function age(t : tag_t) : 0..TAGS-1;
+begin
+  return (t + TAGS - oldest) % TAGS;
+end;
+
+function older(u : tag_t; t : tag_t) : boolean;
+begin
+  return command[u].active & age(u) < age(t);
+end;
+
+function busy_page(p : page_t) : boolean;
+begin
+  return exists t : tag_t do
+    command[t].active & command[t].phase != FINISHED & command[t].page = p
+  end;
+end;
+
+function in_front(t : tag_t) : boolean;
+begin
+  return command[t].phase = STORE_QUEUED | command[t].phase = STORE_TABLE
+       | command[t].phase = STORE_TAKE | command[t].phase = STORE_WAIT;
+end;
+
+function front_clear(t : tag_t) : boolean;
+begin
+  return forall u : tag_t do
+    (older(u, t) & command[u].opcode = STORE) -> !in_front(u)
+  end;
+end;
+
+function back_clear(t : tag_t) : boolean;
+begin
+  return forall u : tag_t do
+    (older(u, t) & command[u].opcode = STORE) -> command[u].phase = FINISHED
+  end;
+end;
+
+function reader_clear(t : tag_t) : boolean;
+begin
+  return forall u : tag_t do
+    (older(u, t) & command[u].opcode = LOAD) -> command[u].phase = FINISHED
+  end;
+end;
+
+function taking(t : tag_t) : boolean;
+begin
+  return (command[t].phase = STORE_TAKE
+          | (command[t].phase = STORE_WAIT & oldest = t))
+       & command[t].listed < LIMIT & command[t].listed < command[t].need;
+end;
+
+function supply_empty() : boolean;
+begin
+  return stack_level = 0 & fresh_next = SECTORS;
+end;
+
+function on_stack(s : sector_t) : boolean;
+begin
+  return exists i : sector_t do i < stack_level & stack[i] = s end;
+end;
+
+function write_outstanding(kind : write_kind_t) : boolean;
+begin
+  return exists i : 0..WRITES-1 do i < write_count & writes[i].kind = kind end;
+end;
+
+function link_write_outstanding(s : sector_t) : boolean;
+begin
+  return exists i : 0..WRITES-1 do
+    i < write_count & writes[i].kind = LINK_WRITE & writes[i].sector = s
+  end;
+end;
+
+function link_hit(s : sector_t) : boolean;
+begin
+  return link_cache[s % LINK_LINES].valid
+       & link_cache[s % LINK_LINES].sector = s;
+end;
+
+function entry_equal(a : entry_t; b : entry_t) : boolean;
+begin
+  if a.valid != b.valid then
+    return false;
+  end;
+  if !a.valid then
+    return true;
+  end;
+  return a.head = b.head & a.count = b.count;
+end;
+
+function held_by_page(s : sector_t; p : page_t) : boolean;
+begin
+  return holding[s].holder = PAGE & holding[s].page = p;
+end;
+
+function held_by_command(s : sector_t; t : tag_t) : boolean;
+begin
+  return holding[s].holder = COMMAND & holding[s].tag = t;
+end;
+
+-- actions
+
+procedure issue_write(id : write_id_t; kind : write_kind_t; t : tag_t;
+                      s : sector_t; p : page_t; c : content_t;
+                      n : sector_t; e : entry_t);
+var w : write_t;
+begin
+  undefine w;
+  w.id := id;
+  w.kind := kind;
+  w.tag := t;
+  switch kind
+  case DATA_WRITE:
+    w.sector := s;
+    w.content := c;
+  case LINK_WRITE:
+    w.sector := s;
+    w.next := n;
+  case STT_WRITE:
+    w.page := p;
+    w.entry := e;
+  end;
+  assert write_count < WRITES "write buffer of the model too small";
+  writes[write_count] := w;
+  write_count := write_count + 1;
+  if kind = STT_WRITE then
+    command[t].table_write := true;
+  else
+    command[t].acks := command[t].acks + 1;
+  end;
+end;
+
+procedure return_sector(s : sector_t);
+begin
+  assert stack_level < SECTORS "push into a full stack";
+  assert !on_stack(s) "sector pushed twice";
+  stack[stack_level] := s;
+  stack_level := stack_level + 1;
+  holding[s].holder := FREE_SUPPLY;
+  undefine holding[s].tag;
+  undefine holding[s].page;
+  undefine data[s];
+  undefine link[s];
+  if link_hit(s) then
+    undefine link_cache[s % LINK_LINES];
+    link_cache[s % LINK_LINES].valid := false;
+  end;
+end;
+
+procedure finish(t : tag_t);
+begin
+  alias c : command[t] do
+    assert forall u : tag_t do
+      (older(u, t) & command[u].phase != FINISHED) -> command[u].page != c.page
+    end "commands on one page finished out of order";
+    c.phase := FINISHED;
+    switch c.opcode
+    case STORE:
+      if c.status = OK then
+        stored[c.page] := true;
+        stored_value[c.page] := c.value;
+        stored_count[c.page] := c.need;
+        for s : sector_t do
+          if held_by_command(s, t) then
+            holding[s].holder := PAGE;
+            holding[s].page := c.page;
+            undefine holding[s].tag;
+          end;
+        end;
+      end;
+      undefine c.value;
+    case LOAD:
+      if c.status = OK then
+        assert stored[c.page] & c.entry.count = stored_count[c.page]
+          "LOAD found an entry that disagrees with the last STORE";
+      else
+        assert !stored[c.page] "LOAD of a stored page gave ABSENT";
+      end;
+    case FREE:
+      if c.status = OK then
+        assert stored[c.page] "FREE of an absent page found an entry";
+        stored[c.page] := false;
+        undefine stored_value[c.page];
+        undefine stored_count[c.page];
+      else
+        assert !stored[c.page] "FREE of a stored page gave ABSENT";
+      end;
+    end;
+    for s : sector_t do
+      assert !held_by_command(s, t) "command finished holding a sector";
+    end;
+    c.delta := 0;
+    if c.status = OK then
+      switch c.opcode
+      case STORE:
+        c.delta := c.need;
+        if c.entry.valid then
+          c.delta := c.delta - c.entry.count;
+        end;
+      case FREE:
+        c.delta := 0 - c.entry.count;
+      else
+      end;
+    end;
+    if c.status != NO_SECTOR then
+      undefine c.need;
+    end;
+    if !c.table_fill then
+      undefine c.entry;
+      undefine c.page;
+    end;
+    undefine c.hit;
+    undefine c.written;
+    undefine c.chain;
+    undefine c.listed;
+    undefine c.position;
+    undefine c.write_id;
+    undefine c.link_fill_sector;
+    undefine c.link_fill_next;
+  end;
+end;
+
+procedure start_walk(t : tag_t);
+begin
+  alias c : command[t] do
+    undefine c.chain;
+    c.chain[0] := c.entry.head;
+    c.listed := 1;
+    c.position := 0;
+  end;
+end;
+
+procedure entry_known(t : tag_t);
+var nothing : content_t;
+    cleared : entry_t;
+begin
+  undefine nothing;
+  undefine cleared;
+  cleared.valid := false;
+  alias c : command[t] do
+    if c.opcode = LOAD then
+      c.phase := LOAD_WALK;
+      if c.entry.valid then
+        start_walk(t);
+      else
+        c.status := ABSENT;
+        c.phase := LOAD_READ;
+      end;
+    else
+      c.phase := FREE_WALK;
+      if c.entry.valid then
+        issue_write(WID_FREE_STT, STT_WRITE, t, 0, c.page, nothing, 0,
+                    cleared);
+        start_walk(t);
+      else
+        c.status := ABSENT;
+        finish(t);
+      end;
+    end;
+  end;
+end;
+
+procedure hand_to_back(t : tag_t);
+begin
+  alias c : command[t] do
+    if c.status != OK & !PUSH_AFTER_ACK then
+      -- the variant returns a refused page's sectors and ends it at once
+      for i : index_t do
+        if i < c.listed then
+          return_sector(c.chain[i]);
+        end;
+      end;
+      c.listed := 0;
+      c.acks := 0;
+      finish(t);
+    else
+      c.phase := STORE_BACK;
+    end;
+  end;
+end;
+
+-- command front end
+
+-- the command register's wait on a page conflict is folded into the
+-- issue, because it only delays the commands behind it
+
+procedure issue(o : opcode_t; p : page_t; v : value_t; n : need_t);
+var t : tag_t;
+    hit : boolean;
+begin
+  t := (oldest + in_flight) % TAGS;
+  in_flight := in_flight + 1;
+  hit := cache_valid & cache_page = p;
+  alias c : command[t] do
+    undefine c;
+    c.active := true;
+    c.opcode := o;
+    c.page := p;
+    c.status := OK;
+    c.acks := 0;
+    c.table_write := false;
+    c.read := NO_READ;
+    c.table_fill := false;
+    c.link_fill := false;
+    if hit then
+      c.entry := cache_entry;
+    end;
+    switch o
+    case STORE:
+      c.value := v;
+      c.need := n;
+      c.hit := hit;
+      c.phase := STORE_QUEUED;
+    case LOAD:
+      if hit then
+        entry_known(t);
+      else
+        c.phase := LOAD_TABLE;
+      end;
+    case FREE:
+      if hit then
+        cache_valid := false;
+        undefine cache_page;
+        undefine cache_entry;
+        entry_known(t);
+      else
+        c.phase := FREE_TABLE;
+      end;
+    end;
+  end;
+end;
+
+ruleset p : page_t; v : value_t; n : need_t do
+  rule "STORE issued"
+    in_flight < TAGS & (!CONFLICT_CHECK | !busy_page(p))
+  ==>
+  begin
+    issue(STORE, p, v, n);
+  end;
+end;
+
+ruleset p : page_t; o : opcode_t do
+  rule "LOAD or FREE issued"
+    o != STORE & in_flight < TAGS & (!CONFLICT_CHECK | !busy_page(p))
+  ==>
+  var v : value_t;
+      n : need_t;
+  begin
+    undefine v;
+    undefine n;
+    issue(o, p, v, n);
+  end;
+end;
+
+rule "response"
+  in_flight > 0 & command[oldest].phase = FINISHED & !command[oldest].table_fill
+==>
+begin
+  alias c : command[oldest] do
+    if c.status = NO_SECTOR then
+      assert SECTORS - reference_used < c.need
+        "NO_SECTOR although earlier commands left enough sectors";
+    end;
+    reference_used := reference_used + c.delta;
+    undefine c;
+    c.active := false;
+  end;
+  oldest := (oldest + 1) % TAGS;
+  in_flight := in_flight - 1;
+end;
+
+-- store engine
+
+ruleset t : tag_t do
+  rule "store front starts"
+    command[t].active & command[t].phase = STORE_QUEUED & front_clear(t)
+    & (command[t].hit | !TABLE_READ_WAIT | !write_outstanding(STT_WRITE))
+  ==>
+  begin
+    alias c : command[t] do
+      c.listed := 0;
+      c.write_id := WID_STORE + next_store_id;
+      next_store_id := (next_store_id + 1) % STORE_WRITE_IDS;
+      if c.hit then
+        c.phase := STORE_TAKE;
+      else
+        c.read := STT_READ;
+        c.phase := STORE_TABLE;
+      end;
+      undefine c.hit;
+    end;
+  end;
+
+  rule "store takes a sector"
+    command[t].active & taking(t) & !supply_empty()
+  ==>
+  var s : sector_t;
+      nothing : content_t;
+      content : content_t;
+      empty : entry_t;
+  begin
+    undefine nothing;
+    undefine empty;
+    if stack_level > 0 then
+      stack_level := stack_level - 1;
+      s := stack[stack_level];
+      undefine stack[stack_level];
+    else
+      s := fresh_next;
+      fresh_next := fresh_next + 1;
+    end;
+    assert holding[s].holder = FREE_SUPPLY "supply gave a sector that is held";
+    holding[s].holder := COMMAND;
+    holding[s].tag := t;
+    alias c : command[t] do
+      content.value := c.value;
+      content.index := c.listed;
+      issue_write(c.write_id, DATA_WRITE, t, s, 0, content, 0, empty);
+      if c.listed > 0 then
+        issue_write(c.write_id, LINK_WRITE, t, c.chain[c.listed - 1], 0,
+                    nothing, s, empty);
+        link_cache[c.chain[c.listed - 1] % LINK_LINES].valid := true;
+        link_cache[c.chain[c.listed - 1] % LINK_LINES].sector
+          := c.chain[c.listed - 1];
+        link_cache[c.chain[c.listed - 1] % LINK_LINES].next := s;
+      end;
+      c.chain[c.listed] := s;
+      c.listed := c.listed + 1;
+      c.phase := STORE_TAKE;
+      if c.listed = LIMIT | c.listed = c.need then
+        if c.need > LIMIT then
+          c.status := TOO_LARGE;
+        end;
+        hand_to_back(t);
+      end;
+    end;
+  end;
+
+  rule "store finds the supply empty"
+    command[t].active & taking(t) & supply_empty()
+    & command[t].phase = STORE_TAKE
+  ==>
+  begin
+    alias c : command[t] do
+      if SUPPLY_WAIT & oldest != t then
+        c.phase := STORE_WAIT;
+      else
+        if c.need > LIMIT then
+          c.status := TOO_LARGE;
+        else
+          c.status := NO_SECTOR;
+        end;
+        hand_to_back(t);
+      end;
+    end;
+  end;
+
+  rule "store gives up as oldest"
+    command[t].active & command[t].phase = STORE_WAIT & oldest = t
+    & supply_empty()
+  ==>
+  begin
+    alias c : command[t] do
+      if c.need > LIMIT then
+        c.status := TOO_LARGE;
+      else
+        c.status := NO_SECTOR;
+      end;
+      hand_to_back(t);
+    end;
+  end;
+
+  rule "store back stage takes the page"
+    command[t].active & command[t].phase = STORE_BACK
+    & command[t].acks = 0 & back_clear(t)
+  ==>
+  var nothing : content_t;
+  begin
+    undefine nothing;
+    alias c : command[t] do
+      if c.status != OK & c.listed = 0 then
+        finish(t);
+      elsif c.status != OK then
+        c.position := 0;
+        c.phase := STORE_RETURN;
+      else
+        c.written.valid := true;
+        c.written.head := c.chain[0];
+        c.written.count := c.need;
+        issue_write(WID_STORE_STT, STT_WRITE, t, 0, c.page, nothing, 0,
+                    c.written);
+        c.phase := STORE_COMMIT;
+      end;
+    end;
+  end;
+
+  rule "store returns a sector"
+    command[t].active & command[t].phase = STORE_RETURN
+  ==>
+  begin
+    alias c : command[t] do
+      assert held_by_command(c.chain[c.position], t)
+        "refused STORE returns a sector it does not hold";
+      return_sector(c.chain[c.position]);
+      c.position := c.position + 1;
+      if c.position = c.listed then
+        finish(t);
+      end;
+    end;
+  end;
+
+end;
+
+-- load engine
+
+ruleset t : tag_t do
+  rule "table read issued"
+    command[t].active
+    & (command[t].phase = LOAD_TABLE | command[t].phase = FREE_TABLE)
+    & command[t].read = NO_READ & isundefined(command[t].entry.valid)
+    & (!TABLE_READ_WAIT | !write_outstanding(STT_WRITE))
+  ==>
+  begin
+    command[t].read := STT_READ;
+  end;
+
+  -- chain walk of LOAD, FREE and a STORE's old chain
+  rule "walk looks up a link"
+    command[t].active
+    & (command[t].phase = LOAD_WALK | command[t].phase = FREE_WALK
+       | command[t].phase = STORE_CHAIN)
+    & !isundefined(command[t].listed)
+    & command[t].listed < command[t].entry.count
+    & command[t].read = NO_READ & !command[t].link_fill
+    & (link_hit(command[t].chain[command[t].listed - 1])
+       | !TABLE_READ_WAIT | !write_outstanding(LINK_WRITE))
+  ==>
+  var s : sector_t;
+  begin
+    alias c : command[t] do
+      s := c.chain[c.listed - 1];
+      if link_hit(s) then
+        assert held_by_page(link_cache[s % LINK_LINES].next, c.page)
+          "link cache leads out of the page's chain";
+        c.chain[c.listed] := link_cache[s % LINK_LINES].next;
+        c.listed := c.listed + 1;
+      else
+        c.read := LINK_READ;
+      end;
+    end;
+  end;
+
+  rule "walk returns a sector"
+    command[t].active
+    & (command[t].phase = FREE_WALK | command[t].phase = STORE_CHAIN)
+    & !isundefined(command[t].listed)
+    & command[t].position < command[t].entry.count
+    & (command[t].position + 1 < command[t].listed
+       | command[t].listed = command[t].entry.count)
+    & (!LINK_FILL_BEFORE_PUSH | !command[t].link_fill
+       | command[t].link_fill_sector != command[t].chain[command[t].position])
+  ==>
+  begin
+    alias c : command[t] do
+      assert held_by_page(c.chain[c.position], c.page)
+        "walk returns a sector outside the page's chain";
+      return_sector(c.chain[c.position]);
+      c.position := c.position + 1;
+    end;
+  end;
+
+  rule "walk ends"
+    command[t].active
+    & (command[t].phase = FREE_WALK | command[t].phase = STORE_CHAIN)
+    & !isundefined(command[t].listed)
+    & command[t].position = command[t].entry.count
+    & !command[t].table_write & !command[t].link_fill
+  ==>
+  begin
+    finish(t);
+  end;
+
+  rule "load walk ends"
+    command[t].active & command[t].phase = LOAD_WALK
+    & !isundefined(command[t].listed)
+    & command[t].listed = command[t].entry.count
+    & !command[t].link_fill
+  ==>
+  begin
+    command[t].phase := LOAD_READ;
+  end;
+
+  -- sector reader, LOADs in command order
+  rule "sector read issued"
+    command[t].active & command[t].phase = LOAD_READ
+    & command[t].status = OK & command[t].read = NO_READ
+    & command[t].position < command[t].entry.count & reader_clear(t)
+  ==>
+  begin
+    command[t].read := DATA_READ;
+  end;
+
+  rule "load page ends"
+    command[t].active & command[t].phase = LOAD_READ
+    & command[t].read = NO_READ
+    & (command[t].status != OK | command[t].position = command[t].entry.count)
+    & (!FILL_BEFORE_DONE | !command[t].table_fill)
+  ==>
+  begin
+    finish(t);
+  end;
+end;
+
+-- caches
+
+ruleset t : tag_t do
+  rule "translation cache fill"
+    command[t].active & command[t].table_fill
+  ==>
+  begin
+    alias c : command[t] do
+      cache_valid := true;
+      cache_page := c.page;
+      c.table_fill := false;
+      if c.opcode = STORE then
+        cache_entry := c.written;
+        if c.entry.valid then
+          start_walk(t);
+          c.phase := STORE_CHAIN;
+        else
+          finish(t);
+        end;
+      else
+        cache_entry := c.entry;
+      end;
+    end;
+  end;
+
+  rule "link cache fill"
+    command[t].active & command[t].link_fill
+  ==>
+  begin
+    alias c : command[t] do
+      alias line : link_cache[c.link_fill_sector % LINK_LINES] do
+        line.valid := true;
+        line.sector := c.link_fill_sector;
+        line.next := c.link_fill_next;
+      end;
+      c.link_fill := false;
+      undefine c.link_fill_sector;
+      undefine c.link_fill_next;
+    end;
+  end;
+end;
+
+-- pages outside the model share the link cache's line
+rule "link cache line evicted"
+  link_cache[0].valid
+==>
+begin
+  undefine link_cache[0];
+  link_cache[0].valid := false;
+end;
+
+-- AXI4 slave, writes in order per ID and in any order across IDs
+-- a table write's B goes to the slot that issued it, but the store
+-- engine only counts the B responses of its sector and link writes, so
+-- each one goes to the oldest page still waiting on that ID
+ruleset i : 0..WRITES-1 do
+  rule "write completes"
+    i < write_count
+    & forall j : 0..WRITES-1 do j < i -> writes[j].id != writes[i].id end
+  ==>
+  var found : boolean;
+      u : tag_t;
+  begin
+    found := false;
+    alias w : writes[i] do
+      switch w.kind
+      case DATA_WRITE:
+        data[w.sector] := w.content;
+      case LINK_WRITE:
+        link[w.sector] := w.next;
+      case STT_WRITE:
+        stt[w.page] := w.entry;
+      end;
+      if w.kind = STT_WRITE then
+        found := command[w.tag].active & command[w.tag].table_write;
+        if found then
+          command[w.tag].table_write := false;
+          if command[w.tag].phase = STORE_COMMIT then
+            command[w.tag].table_fill := true;
+            command[w.tag].phase := STORE_FILL;
+          end;
+        end;
+      else
+        for a := 0 to TAGS - 1 do
+          u := (oldest + a) % TAGS;
+          if !found & command[u].active & command[u].opcode = STORE
+             & command[u].phase != FINISHED & command[u].acks > 0
+             & command[u].write_id = w.id then
+            found := true;
+            command[u].acks := command[u].acks - 1;
+          end;
+        end;
+      end;
+      if !found then
+        error "unexpected B response";
+      end;
+    end;
+    for j := i to WRITES - 2 do
+      writes[j] := writes[j + 1];
+    end;
+    undefine writes[WRITES - 1];
+    write_count := write_count - 1;
+  end;
+end;
+
+ruleset t : tag_t do
+  rule "read returns"
+    command[t].active & command[t].read != NO_READ
+  ==>
+  var s : sector_t;
+  begin
+    alias c : command[t] do
+      switch c.read
+      case STT_READ:
+        switch c.phase
+        case STORE_TABLE:
+          c.entry := stt[c.page];
+          c.phase := STORE_TAKE;
+        case LOAD_TABLE:
+          c.entry := stt[c.page];
+          c.table_fill := true;
+          c.read := NO_READ;
+          entry_known(t);
+        case FREE_TABLE:
+          c.entry := stt[c.page];
+          c.read := NO_READ;
+          entry_known(t);
+        else
+          error "unexpected STT read data";
+        end;
+      case LINK_READ:
+        if c.phase != LOAD_WALK & c.phase != FREE_WALK
+           & c.phase != STORE_CHAIN then
+          error "unexpected link read data";
+        end;
+        s := c.chain[c.listed - 1];
+        assert !isundefined(link[s]) "walk read a link never written";
+        assert held_by_page(link[s], c.page)
+          "link in DRAM leads out of the page's chain";
+        c.chain[c.listed] := link[s];
+        c.listed := c.listed + 1;
+        c.link_fill := true;
+        c.link_fill_sector := s;
+        c.link_fill_next := link[s];
+      case DATA_READ:
+        if c.phase != LOAD_READ then
+          error "unexpected sector read data";
+        end;
+        s := c.chain[c.position];
+        assert !isundefined(data[s].value) "LOAD read a sector never written";
+        assert data[s].value = stored_value[c.page] & data[s].index = c.position
+          "LOAD returned data other than the last STORE wrote";
+        c.position := c.position + 1;
+      end;
+      c.read := NO_READ;
+    end;
+  end;
+end;
+
+startstate
+begin
+  for t : tag_t do
+    undefine command[t];
+    command[t].active := false;
+  end;
+  oldest := 0;
+  in_flight := 0;
+  next_store_id := 0;
+  cache_valid := false;
+  undefine cache_page;
+  undefine cache_entry;
+  for l : 0..LINK_LINES-1 do
+    undefine link_cache[l];
+    link_cache[l].valid := false;
+  end;
+  undefine stack;
+  stack_level := 0;
+  fresh_next := 0;
+  for p : page_t do
+    undefine stt[p];
+    stt[p].valid := false;
+    stored[p] := false;
+    undefine stored_value[p];
+    undefine stored_count[p];
+  end;
+  undefine link;
+  undefine data;
+  undefine writes;
+  write_count := 0;
+  for s : sector_t do
+    undefine holding[s];
+    holding[s].holder := FREE_SUPPLY;
+  end;
+  reference_used := 0;
+end;
+
+-- ownership
+
+invariant "free sectors are exactly those on the stack or never handed out"
+  forall s : sector_t do
+    (holding[s].holder = FREE_SUPPLY) = (s >= fresh_next | on_stack(s))
+  end;
+
+invariant "a sector is held only by a command in flight or a stored page"
+  forall s : sector_t do
+    (holding[s].holder = COMMAND -> command[holding[s].tag].active)
+    & (holding[s].holder = PAGE -> stored[holding[s].page])
+  end;
+
+invariant "no write reaches a sector that another command or a page holds"
+  forall i : 0..WRITES-1 do
+    (i < write_count & writes[i].kind != STT_WRITE)
+    -> (holding[writes[i].sector].holder != PAGE
+        & (holding[writes[i].sector].holder = COMMAND
+           -> holding[writes[i].sector].tag = writes[i].tag))
+  end;
+
+-- data
+
+invariant "a stored page's chain in DRAM holds what its last STORE wrote"
+  forall p : page_t do
+    (stored[p] & !busy_page(p))
+    -> (stt[p].valid & stt[p].count = stored_count[p]
+        & held_by_page(stt[p].head, p)
+        & !isundefined(data[stt[p].head].value)
+        & data[stt[p].head].value = stored_value[p]
+        & data[stt[p].head].index = 0
+        & (stt[p].count > 1
+           -> (!isundefined(link[stt[p].head])
+               & held_by_page(link[stt[p].head], p)
+               & !isundefined(data[link[stt[p].head]].value)
+               & data[link[stt[p].head]].value = stored_value[p]
+               & data[link[stt[p].head]].index = 1)))
+  end;
+
+invariant "an absent page has no valid STT entry"
+  forall p : page_t do
+    (!stored[p] & !busy_page(p)) -> !stt[p].valid
+  end;
+
+-- caches against DRAM
+
+invariant "translation cache agrees with the STT"
+  (cache_valid & !busy_page(cache_page))
+  -> entry_equal(cache_entry, stt[cache_page]);
+
+invariant "link cache agrees with the link table for every sector in use"
+  forall l : 0..LINK_LINES-1 do
+    (link_cache[l].valid & !link_write_outstanding(link_cache[l].sector)
+     & holding[link_cache[l].sector].holder != FREE_SUPPLY
+     & !isundefined(link[link_cache[l].sector]))
+    -> link[link_cache[l].sector] = link_cache[l].next
+  end;
+
+-- progress
+
+liveness "every command in flight responds"
+  in_flight = 0;
+
+-- reachability
+cover "a STORE waits for earlier commands on an empty supply"
+  exists t : tag_t do command[t].active & command[t].phase = STORE_WAIT end;
+
+cover "a STORE ends with NO_SECTOR"
+  exists t : tag_t do
+    command[t].active & command[t].phase = FINISHED
+    & command[t].status = NO_SECTOR
+  end;
+
+cover "a STORE ends with TOO_LARGE"
+  exists t : tag_t do
+    command[t].active & command[t].phase = FINISHED
+    & command[t].status = TOO_LARGE
+  end;
+
+cover "an overwrite returns the old chain"
+  exists t : tag_t do command[t].active & command[t].phase = STORE_CHAIN end;
+
+cover "a walk reads a link from DRAM"
+  exists t : tag_t do command[t].active & command[t].read = LINK_READ end;
+
+cover "a LOAD reads the second sector of its page"
+  exists t : tag_t do
+    command[t].active & command[t].read = DATA_READ
+    & command[t].position = 1
+  end;
+
+cover "stored pages hold every sector"
+  forall s : sector_t do holding[s].holder = PAGE end;
