@@ -1,0 +1,201 @@
+# the project's own checks beside sign-off; the Makefile includes this file
+# after flow/config.mk and tools/tools.mk
+
+include tools/checks.mk
+
+CHECKS_OUT ?= $(BUILD)/checks
+CHECK_THREADS ?= 4
+FAULTS_OUT = $(CHECKS_OUT)/faults
+OPENROAD = openroad -no_splash -exit
+SUBMAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory
+
+# inputs; the placed layout until the routed one exists
+SCAN_DEF ?= $(BUILD)/detail_place/cps.def
+SCAN_NETLIST ?=
+SCAN_CHAIN_FILE ?= $(BUILD)/scan_stitch/scan_chains.txt
+RESET_RTL ?= $(RTL)
+RESET_NETLIST ?=
+RESET_SEEDS ?= 1 2 3
+LAYOUT_DEF ?= $(BUILD)/detail_place/cps.def
+SYNTH_NETLIST ?= $(BUILD)/synth/cps.v
+SLEW_SDC ?= constraints/cps_func.sdc constraints/cps_shift.sdc
+SLEW_CORNERS ?= slow fast typical
+SPEF ?=
+RULES_DEF ?= $(BUILD)/final/cps.def
+RULE_PARTS ?= clock padding tracks
+BENCH_LOG ?=
+
+# Utilization is held to the floorplan's target within the rounding of
+# whole rows and sites.
+export UTILIZATION_TOLERANCE = 0.5
+
+# Trunks and branches are the nets of the tree that drive its buffers and
+# gates. Their wires below M6 count unless they lie within reach of one of
+# the net's pins, where the vias come down to the cells.
+export RULE_CLOCK_PORT = clk
+export RULE_CLOCK_TREE_CELLS = BUF* INV* HB* CKINV* ICG*
+export RULE_CLOCK_LAYERS = M6 M7
+export RULE_CLOCK_ACCESS_UM = 1.0
+export RULE_PAD_IGNORE = CORE_SPACER
+
+# full_page_cycles is bounded by the specification's figure; the other three
+# are held by sign-off's goals and need only be printed
+BENCH_FIGURES ?= store_page_cycles load_page_cycles hit_cycles full_page_cycles:136
+
+.PHONY: checks check-scan check-reset check-layout check-rules check-rules-placed check-bench-figures \
+  check-faults
+
+checks: check-scan check-reset check-layout check-rules check-bench-figures
+
+# cell models in three thresholds
+# The kit ships RVT models only, so the LVT and SLVT names are made by
+# renaming. Flip-flop and latch outputs get 10 ps, so that a register behind
+# more buffers of the zero-delay clock tree does not take its neighbour's
+# new value.
+$(CHECKS_OUT)/cells/cells.f: scripts/checks.mk
+	rm -rf $(@D) && mkdir -p $(@D)
+	for vt in R L SL; do \
+	  for kind in AO INVBUF OA SEQ SIMPLE; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" \
+	      -e 's/^\tbuf (\(QN\?\), \(int_fwire_IQN\?\));/\tbuf #0.01 (\1, \2);/' \
+	      $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$${kind}_RVT_TT_*.v > $(@D)/$${kind}_$$vt.v || exit 1; \
+	  done; \
+	  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(PLATFORM_DIR)/verilog/stdcell/empty.v > $(@D)/physical_$$vt.v || exit 1; \
+	done
+	test $$(grep -c 'buf #0.01' $(@D)/SEQ_R.v) -gt 20
+	ls $(@D)/*.v > $@
+
+# scan shift through every chain of the netlist, or of one written from
+# SCAN_DEF
+check-scan: $(CHECKS_OUT)/cells/cells.f
+	rm -rf $(CHECKS_OUT)/scan && mkdir -p $(CHECKS_OUT)/scan
+	if [ -n "$(SCAN_NETLIST)" ]; then \
+	  cp $(SCAN_NETLIST) $(CHECKS_OUT)/scan/cps.v; \
+	else \
+	  DEF=$(SCAN_DEF) NETLIST_OUT=$(CHECKS_OUT)/scan/cps.v $(OPENROAD) scripts/write_netlist.tcl \
+	    > $(CHECKS_OUT)/scan/netlist.log 2>&1 || { tail -20 $(CHECKS_OUT)/scan/netlist.log; exit 1; }; \
+	fi
+	awk '$$1 == "chain" { print "+length" $$2 "=" $$3; count++ } END { exit count != $(SCAN_CHAINS) }' \
+	  $(SCAN_CHAIN_FILE) > $(CHECKS_OUT)/scan/lengths.f || \
+	  { echo "check-scan: $(SCAN_CHAIN_FILE) does not list $(SCAN_CHAINS) chains"; exit 1; }
+	{ cat $<; ls models/*.sv; echo $(CHECKS_OUT)/scan/cps.v; echo scripts/scan_shift_tb.sv; } > $(CHECKS_OUT)/scan/files.f
+	status=0; \
+	$(call run_check_sim,$(CHECKS_OUT)/scan/files.f,scan_shift_tb,1,$(call check_sim_plusargs,$(CHECKS_OUT)/scan/lengths.f)) \
+	  > $(CHECKS_OUT)/scan/sim.log 2>&1 || status=$$?; \
+	grep -E '^(scan_shift|SCAN SHIFT)' $(CHECKS_OUT)/scan/sim.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' $(CHECKS_OUT)/scan/sim.log; then \
+	  tail -5 $(CHECKS_OUT)/scan/sim.log; echo "check-scan: FAIL (simulator status $$status)"; exit 1; \
+	fi
+
+# known control outputs after both resets at their minimum lengths: the
+# RTL from X, and a netlist, when given, from X and from random starts
+check-reset: $(CHECKS_OUT)/cells/cells.f
+	rm -rf $(CHECKS_OUT)/reset && mkdir -p $(CHECKS_OUT)/reset
+	{ cat $<; ls models/*.sv; echo $(RESET_RTL) | tr ' ' '\n'; echo scripts/reset_known_tb.sv; } > $(CHECKS_OUT)/reset/rtl.f
+	if [ -n "$(RESET_NETLIST)" ]; then \
+	  { cat $<; ls models/*.sv; echo $(RESET_NETLIST); echo scripts/reset_known_tb.sv; } > $(CHECKS_OUT)/reset/netlist.f; \
+	fi
+	failed=0; \
+	run() { \
+	  name=$$1; shift; status=0; \
+	  "$$@" > $(CHECKS_OUT)/reset/$$name.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^RESET KNOWN PASS' $(CHECKS_OUT)/reset/$$name.log; then \
+	    echo "check-reset: $$name passed"; \
+	  else \
+	    echo "check-reset: $$name FAILED (simulator status $$status)"; \
+	    grep -E '^reset_known|$(CHECK_SIM_ERROR)' $(CHECKS_OUT)/reset/$$name.log | head -30; \
+	    failed=1; \
+	  fi; \
+	}; \
+	run rtl_x $(call run_check_sim,$(CHECKS_OUT)/reset/rtl.f,reset_known_tb,1); \
+	if [ -n "$(RESET_NETLIST)" ]; then \
+	  run netlist_x $(call run_check_sim,$(CHECKS_OUT)/reset/netlist.f,reset_known_tb,1); \
+	  for seed in $(RESET_SEEDS); do \
+	    run netlist_random_$$seed $(call run_check_sim,$(CHECKS_OUT)/reset/netlist.f,reset_known_tb,$$seed,$(call check_sim_random_start,$$seed)); \
+	  done; \
+	fi; \
+	exit $$failed
+
+# utilization and threshold mix, then the slew at every clock pin in each
+# mode and corner
+check-layout:
+	rm -rf $(CHECKS_OUT)/layout && mkdir -p $(CHECKS_OUT)/layout
+	failed=0; \
+	DEF=$(LAYOUT_DEF) NETLIST=$(SYNTH_NETLIST) $(OPENROAD) scripts/layout_figures.tcl \
+	  > $(CHECKS_OUT)/layout/figures.log 2>&1 || failed=1; \
+	grep -E '^(figures|FIGURES)' $(CHECKS_OUT)/layout/figures.log || { tail -5 $(CHECKS_OUT)/layout/figures.log; failed=1; }; \
+	for sdc in $(SLEW_SDC); do for corner in $(SLEW_CORNERS); do echo "$$sdc $$corner"; done; done | \
+	  xargs -P $(CHECK_THREADS) -L 1 sh -c 'name=$$(basename $$0 .sdc)-$$1; \
+	    DEF=$(LAYOUT_DEF) SDC=$$0 CORNER=$$1 SPEF=$(SPEF) OUT_DIR=$(CHECKS_OUT)/layout \
+	    $(OPENROAD) scripts/clock_slew.tcl > $(CHECKS_OUT)/layout/$$name.log 2>&1' || failed=1; \
+	for sdc in $(SLEW_SDC); do for corner in $(SLEW_CORNERS); do \
+	  log=$(CHECKS_OUT)/layout/$$(basename $$sdc .sdc)-$$corner.log; \
+	  grep -E '^(clock_slew|CLOCK SLEW)' $$log || { tail -5 $$log; failed=1; }; \
+	  grep -q '^CLOCK SLEW PASS' $$log || failed=1; \
+	done; done; \
+	exit $$failed
+
+# manufacturing rules on the routed layout; on a placed one only the
+# padding and the blocked tracks apply
+check-rules:
+	rm -rf $(CHECKS_OUT)/rules && mkdir -p $(CHECKS_OUT)/rules
+	status=0; \
+	DEF=$(RULES_DEF) RULE_PARTS="$(RULE_PARTS)" $(OPENROAD) scripts/check_rules.tcl \
+	  > $(CHECKS_OUT)/rules/rules.log 2>&1 || status=$$?; \
+	grep -E '^(rules|RULES)' $(CHECKS_OUT)/rules/rules.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^RULES PASS' $(CHECKS_OUT)/rules/rules.log; then \
+	  tail -3 $(CHECKS_OUT)/rules/rules.log; echo "check-rules: FAIL"; exit 1; \
+	fi
+
+check-rules-placed:
+	$(SUBMAKE) check-rules RULES_DEF=$(BUILD)/detail_place/cps.def RULE_PARTS="padding tracks"
+
+# throughput and latency from the bench's workload run
+check-bench-figures:
+	mkdir -p $(CHECKS_OUT)/bench
+	if [ -n "$(BENCH_LOG)" ]; then \
+	  cp "$(BENCH_LOG)" $(CHECKS_OUT)/bench/workload.log; \
+	else \
+	  $(SUBMAKE) bench > $(CHECKS_OUT)/bench/workload.log 2>&1 || \
+	    echo "check-bench-figures: the bench ended with status $$?"; \
+	fi
+	tclsh scripts/bench_figures.tcl $(CHECKS_OUT)/bench/workload.log $(BENCH_FIGURES)
+
+# every check must refuse its bad input, for the reason planted in it
+# $(1) name, $(2) make words, $(3) line the failure must print
+expect_failure = \
+  if $(SUBMAKE) $(2) > $(FAULTS_OUT)/$(1).log 2>&1; then \
+    echo "check-faults: $(1) passed a bad input"; exit 1; \
+  elif ! grep -q -E '$(3)' $(FAULTS_OUT)/$(1).log; then \
+    tail -20 $(FAULTS_OUT)/$(1).log; echo "check-faults: $(1) failed, but not on '$(3)'"; exit 1; \
+  else \
+    echo "check-faults: $(1) refused its bad input"; \
+  fi
+
+# a case that no longer changes its input has lost its fault
+apply_case = sed -f $(1) $(2) > $(3) && ! cmp -s $(2) $(3) || { echo "check-faults: $(1) changes nothing"; exit 1; }
+
+FAULT_RTL = $(patsubst rtl/%,$(FAULTS_OUT)/rtl/%,$(RTL))
+
+check-faults:
+	rm -rf $(FAULTS_OUT) && mkdir -p $(FAULTS_OUT)/rtl
+	DEF=$(SCAN_DEF) NETLIST_OUT=$(FAULTS_OUT)/scan_good.v $(OPENROAD) scripts/write_netlist.tcl \
+	  > $(FAULTS_OUT)/netlist.log 2>&1 || { tail -20 $(FAULTS_OUT)/netlist.log; exit 1; }
+	$(call apply_case,tests/cases/scan_chain_cut.sed,$(FAULTS_OUT)/scan_good.v,$(FAULTS_OUT)/scan_chain_cut.v)
+	$(call expect_failure,scan,check-scan CHECKS_OUT=$(FAULTS_OUT)/scan SCAN_NETLIST=$(FAULTS_OUT)/scan_chain_cut.v,chain 3 .* [1-9][0-9]* wrong)
+	cp $(RTL) $(FAULTS_OUT)/rtl/
+	$(call apply_case,tests/cases/reg_phase_unknown.sed,rtl/cps_clock_reset.sv,$(FAULTS_OUT)/rtl/cps_clock_reset.sv)
+	$(call expect_failure,reset,check-reset CHECKS_OUT=$(FAULTS_OUT)/reset RESET_RTL="$(FAULT_RTL)" RESET_NETLIST=,reg_clk_phase unknown)
+	$(call expect_failure,figures,check-layout CHECKS_OUT=$(FAULTS_OUT)/layout LAYOUT_DEF=tests/cases/slvt_heavy.def \
+	  SYNTH_NETLIST=tests/cases/slvt_heavy.v SLEW_SDC=tests/cases/clock_slew_limit.sdc SLEW_CORNERS=typical,SLVT .* missed)
+	grep -q 'over 60 ps' $(FAULTS_OUT)/layout/layout/clock_slew_limit-typical.log || \
+	  { echo "check-faults: clock_slew passed a slew over its limit"; exit 1; }
+	$(call expect_failure,rules,check-rules CHECKS_OUT=$(FAULTS_OUT)/rules RULES_DEF=tests/cases/rules_violations.def \
+	  RULE_PARTS="clock padding tracks",RULES FAIL)
+	for count in clock_layers clock_spacing padding tracks_signal; do \
+	  grep -q -E "^rules: $$count +[1-9]" $(FAULTS_OUT)/rules/rules/rules.log || \
+	    { echo "check-faults: check_rules missed its $$count fault"; exit 1; }; \
+	done
+	$(call expect_failure,bench_figures,check-bench-figures CHECKS_OUT=$(FAULTS_OUT)/bench \
+	  BENCH_LOG=tests/cases/bench_missing_figure.log,full_page_cycles missing)
+	@echo "check-faults: every check refused its bad input"
