@@ -303,7 +303,10 @@ module cps_axi_master
   end
 
   always_ff @(posedge clk) begin
-    if (ar_pop && ar_second_valid)
+    if (core_reset) begin
+      ar_head.id <= '0;
+      ar_head.len <= '0;
+    end else if (ar_pop && ar_second_valid)
       ar_head <= ar_second;
     else if (ar_push && (!ar_head_valid || ar_pop))
       ar_head <= ar_push_request;
@@ -407,7 +410,10 @@ module cps_axi_master
   end
 
   always_ff @(posedge clk) begin
-    if (aw_pop && aw_second_valid)
+    if (core_reset) begin
+      aw_head.id <= '0;
+      aw_head.len <= '0;
+    end else if (aw_pop && aw_second_valid)
       aw_head <= aw_second;
     else if (aw_push && (!aw_head_valid || aw_pop))
       aw_head <= aw_push_request;
@@ -460,7 +466,9 @@ module cps_axi_master
   end
 
   always_ff @(posedge clk) begin
-    if (w_pop && w_second_valid)
+    if (core_reset)
+      w_head.last <= 1'b0;
+    else if (w_pop && w_second_valid)
       w_head <= w_second;
     else if (w_push && (!w_head_valid || w_pop))
       w_head <= w_push_beat;
