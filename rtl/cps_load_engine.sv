@@ -83,9 +83,8 @@ module cps_load_engine
   localparam logic [7:0] SECTOR_WORDS = 8'd16;
   localparam logic [7:0] STAGE_WORDS = 8'd128;
 
-  // Sector reads in flight are held to four. That is enough for the page
-  // rate, and it keeps the walk reads, which return behind them in the
-  // memory's order, from waiting on long bursts.
+  // four sector reads in flight carry the page rate without delaying the
+  // walk reads that return behind them in memory order
   localparam logic [3:0] SECTOR_READS = 4'd4;
 
   typedef struct packed {
@@ -126,8 +125,8 @@ module cps_load_engine
     return last;
   endfunction
 
-  // index of the page's last code word; the zero padding after the code is
-  // dropped on arrival, so that the decompressor never has to drain it
+  // index of the page's last code word, after which padding is dropped on
+  // arrival so that the decompressor need not drain it
   function automatic logic [6:0] final_of(input logic [15:0] length, input logic [2:0] last);
     logic [10:0] words;
     logic [6:0] bound;
@@ -363,6 +362,7 @@ module cps_load_engine
   logic [2:0] track_tail;
   logic [2:0] track_used;
   logic track_room;
+  logic walk_stage_valid;
   logic fast;
 
   assign stage_room = held <= STAGE_WORDS - SECTOR_WORDS;
@@ -392,7 +392,6 @@ module cps_load_engine
   logic [ADDR_W-1:0] walk_base;
   logic [ADDR_W-1:0] walk_offset;
   logic [ADDR_W-1:0] walk_sum;
-  logic walk_stage_valid;
   logic [ADDR_W-1:0] walk_stage_addr;
   logic [3:0] walk_stage_id;
 
@@ -443,13 +442,13 @@ module cps_load_engine
   logic [ADDR_W-1:0] sector_addr;
   logic sector_issue;
 
-  // once its walk has ended and its fills are taken, the current LOAD's
-  // list is copied and its slot let go, which gives the next walks a page
-  // more time; the last sector is read from the copy, so that the LOAD's
-  // error bit is final before its page can end
+  // the list is copied once the walk and its fills are done, and the slot
+  // let go early to give the next walks more time
   assign reader_copy = reader_active && !reader_copied && slot_quiet[reader_slot];
   assign reader_last = reader_copied ? reader_kept_last : slot_last[reader_slot];
   assign reader_finish = reader_active && reader_copied && reader_index == {1'b0, reader_kept_last} + 4'd1;
+
+  // the last sector comes from the copy, when the error bit is final
   assign reader_ready = reader_armed && (reader_index[2:0] != reader_last || reader_copied);
   assign reader_go = reader_ready
                   && stage_room
@@ -464,7 +463,7 @@ module cps_load_engine
     end
   end
 
-  // armed: the register holds the listed pointer at the reader's index
+  // pointer at the reader's index listed
   always_ff @(posedge clk) begin
     if (core_reset) begin
       reader_armed <= 1'b0;
@@ -504,8 +503,8 @@ module cps_load_engine
     end
   end
 
-  // an empty register takes its candidate; only the valid bit waits for
-  // the whole decision
+  // an empty register takes its candidate, and only the valid bit waits
+  // for the whole decision
   always_ff @(posedge clk) begin
     if (!ar_valid && !walk_stage_valid) begin
       ar_addr <= sector_addr;
@@ -881,7 +880,7 @@ module cps_load_engine
   assign sector_keep = reader_active ? keep_of(reader_index[2:0], track_final[track_current]) : first_keep_of(item_request.length);
 
   // the free tail entry loads what a fast start or an ordered start would
-  // write there; the two never meet, as fast needs an empty LOAD order
+  // write there, which never happen together
   always_ff @(posedge clk) begin
     if (track_room) begin
       if (order_count == 3'd0) begin
@@ -1157,8 +1156,7 @@ module cps_load_engine
         slot_ptr[s][slot_listed[s][2:0]] <= append_ptr[s];
         slot_tail[s] <= append_ptr[s];
       end
-      // a link read from memory is written back to the link cache while
-      // the walk goes on
+      // link fill data
       if (table_link && table_slot == 2'(s)) begin
         slot_fill_sector[s] <= slot_tail[s];
         slot_fill_next[s] <= table_next;
