@@ -1,0 +1,136 @@
+include tools/tools.mk
+include flow/config.mk
+
+BUILD ?= build/cps
+THREADS ?= 8
+export THREADS
+
+json = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+RTL := $(call json,d["files"])
+MACROS := $(call json,d["macros"])
+export MACROS
+BENCH_TOP := $(call json,[d["bench"]["top"]])
+BENCH_FILES := $(call json,d["bench"]["files"])
+BENCH_ARGS := $(call json,d["bench"]["plusargs"])
+
+SDC_FUNC := constraints/cps_func.sdc
+SDC_SHIFT := constraints/cps_shift.sdc
+LAYOUT_COMMON := flow/config.mk flow/libraries.tcl flow/read_constraints.tcl flow/padding.tcl
+
+.PHONY: synth floorplan place bench model ci-flow eqcheck early check-constraints check-placed \
+  check-placed-case FORCE
+
+synth: $(BUILD)/synth/cps.v
+floorplan: $(BUILD)/floorplan/cps.odb
+place: $(BUILD)/detail_place/cps.odb
+
+# A stage runs again when the contents of its inputs change; dates do not
+# count, since a fresh checkout has new ones.
+record_inputs = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } > $@.new && \
+  { cmp -s $@.new $@ || mv $@.new $@; } && rm -f $@.new
+
+layout_step = rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1) && \
+  $(2) STAGE_DIR=$(BUILD)/$(1) SDC=$(SDC_FUNC) $(call run_layout,flow/$(1).tcl) > $(BUILD)/$(1)/log.txt 2>&1 || \
+  { tail -30 $(BUILD)/$(1)/log.txt; exit 1; }
+
+# synthesis
+$(BUILD)/synth.inputs: FORCE
+	@$(call record_inputs,design.json $(RTL) tools/synth.tcl tools/tools.mk $(SDC_FUNC),LANES=$(LANES))
+
+$(BUILD)/synth/cps.v: $(BUILD)/synth.inputs
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call run_synthesis,$(@D),$(SDC_FUNC)) > $(@D)/log.txt 2>&1 || { tail -30 $(@D)/log.txt; exit 1; }
+	@head -4 $(@D)/results.txt
+	@awk '$$3 ~ /_ASAP7_75t_/ { all += $$1; if ($$3 ~ /_SL$$/) slvt += $$1 } \
+	  END { share = 100 * slvt / all; printf "synth: SLVT %.1f%% of %d cells\n", share, all; exit share > $(SLVT_MAX_PCT) }' \
+	  $(@D)/cells.txt
+
+# floorplan, scan swap, global placement, scan stitch, detailed placement
+$(BUILD)/floorplan.inputs: $(BUILD)/synth/cps.v FORCE
+	@$(call record_inputs,$< flow/floorplan.tcl $(LAYOUT_COMMON) $(SDC_FUNC),$(MACROS))
+
+$(BUILD)/floorplan/cps.odb: $(BUILD)/floorplan.inputs
+	$(call layout_step,floorplan,NETLIST=$(BUILD)/synth/cps.v)
+
+$(BUILD)/scan_swap.inputs: $(BUILD)/floorplan/cps.odb FORCE
+	@$(call record_inputs,$< flow/scan_swap.tcl $(LAYOUT_COMMON) $(SDC_FUNC))
+
+$(BUILD)/scan_swap/cps.odb: $(BUILD)/scan_swap.inputs
+	$(call layout_step,scan_swap,STAGE_IN=$(BUILD)/floorplan)
+
+$(BUILD)/global_place.inputs: $(BUILD)/scan_swap/cps.odb FORCE
+	@$(call record_inputs,$< flow/global_place.tcl $(LAYOUT_COMMON) $(SDC_FUNC))
+
+$(BUILD)/global_place/cps.odb: $(BUILD)/global_place.inputs
+	$(call layout_step,global_place,STAGE_IN=$(BUILD)/scan_swap)
+
+$(BUILD)/scan_stitch.inputs: $(BUILD)/global_place/cps.odb FORCE
+	@$(call record_inputs,$< flow/scan_stitch.tcl $(LAYOUT_COMMON) $(SDC_FUNC))
+
+$(BUILD)/scan_stitch/cps.odb: $(BUILD)/scan_stitch.inputs
+	$(call layout_step,scan_stitch,STAGE_IN=$(BUILD)/global_place)
+
+$(BUILD)/detail_place.inputs: $(BUILD)/scan_stitch/cps.odb FORCE
+	@$(call record_inputs,$< flow/detail_place.tcl $(LAYOUT_COMMON) $(SDC_FUNC))
+
+$(BUILD)/detail_place/cps.odb: $(BUILD)/detail_place.inputs
+	$(call layout_step,detail_place,STAGE_IN=$(BUILD)/scan_stitch)
+	@cat $(BUILD)/detail_place/timing.txt | head -3
+
+# checks of the CI subset
+ci-flow: check-constraints eqcheck early check-placed
+
+check-constraints: $(BUILD)/checks/constraints_func.txt $(BUILD)/checks/constraints_shift.txt
+
+$(BUILD)/checks/constraints_%.txt: $(BUILD)/detail_place/cps.odb constraints/cps_%.sdc flow/check_constraints.tcl FORCE
+	mkdir -p $(@D)
+	STAGE_IN=$(BUILD)/detail_place SDC=constraints/cps_$*.sdc $(call run_layout,flow/check_constraints.tcl) > $@.log 2>&1 || \
+	  { tail -30 $@.log; exit 1; }
+	mv $@.log $@
+
+eqcheck: $(BUILD)/eqcheck/verdict.txt
+
+$(BUILD)/eqcheck.inputs: $(BUILD)/floorplan/cps.odb $(BUILD)/scan_stitch/cps.odb FORCE
+	@$(call record_inputs,$(BUILD)/floorplan/cps.odb $(BUILD)/scan_stitch/cps.odb $(RTL) tools/eqcheck_rtl.yaml \
+	  tools/eqcheck_layout.yaml tools/eqcheck_netlist.tcl tools/tools.mk,LANES=$(LANES))
+
+$(BUILD)/eqcheck/verdict.txt: $(BUILD)/eqcheck.inputs
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	$(call run_reference,$(@D)) > $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
+	cp -r $(BUILD)/synth/hints $(@D)/in/hints
+	$(call run_netlist_export,$(BUILD)/floorplan,$(@D)/in/synth.v) > $(@D)/netlist.log 2>&1 || \
+	  { tail -20 $(@D)/netlist.log; exit 1; }
+	$(call run_netlist_export,$(BUILD)/scan_stitch,$(@D)/in/layout.v) >> $(@D)/netlist.log 2>&1 || \
+	  { tail -20 $(@D)/netlist.log; exit 1; }
+	$(call eqcheck_job,$(@D),rtl)
+	$(call eqcheck_job,$(@D),layout)
+	$(call run_eqcheck,$(@D),rtl)
+	$(call run_eqcheck,$(@D),layout)
+	grep -h -m1 Verdict $(@D)/rtl.out $(@D)/layout.out | tee $@.new && mv $@.new $@
+
+early: $(BUILD)/detail_place/cps.odb
+	signoff run signoff/cps.toml --early $(BUILD)/detail_place/cps.def
+
+check-placed: $(BUILD)/detail_place/cps.odb
+	DEF=$(BUILD)/detail_place/cps.def NETLIST=$(BUILD)/synth/cps.v openroad -no_splash -exit scripts/check_placed.tcl
+
+# the check must refuse a placement whose tag SRAM faces west
+check-placed-case: $(BUILD)/detail_place/cps.odb
+	mkdir -p $(BUILD)/cases
+	sed -f tests/cases/tag_sram_facing_west.sed $(BUILD)/detail_place/cps.def > $(BUILD)/cases/tag_sram_facing_west.def
+	if DEF=$(BUILD)/cases/tag_sram_facing_west.def NETLIST=$(BUILD)/synth/cps.v \
+	  openroad -no_splash -exit scripts/check_placed.tcl; then \
+	  echo "check_placed passed a bad placement"; exit 1; \
+	else \
+	  echo "check_placed refused the bad placement, as it should"; \
+	fi
+
+# simulation
+bench:
+	mkdir -p $(BUILD)/bench
+	verilator --binary --timing -Wno-fatal --top-module $(BENCH_TOP) -j $(THREADS) -Mdir $(BUILD)/bench/obj \
+	  $(RTL) models/*.sv $(BENCH_FILES) > $(BUILD)/bench/build.log 2>&1 || { tail -30 $(BUILD)/bench/build.log; exit 1; }
+	$(BUILD)/bench/obj/V$(BENCH_TOP) $(BENCH_ARGS)
+
+model:
+	$(MAKE) -C model model

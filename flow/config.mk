@@ -1,0 +1,50 @@
+# layout settings, by stage of the flow; the scripts read them from the environment
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# synthesis
+export LANES ?= 8
+export SLVT_MAX_PCT = 28
+
+# floorplan
+export CORE_UTILIZATION = 52
+export CORE_ASPECT = 4
+export CORE_MARGIN = 2.16
+export MACRO_HALO = 2.16
+export TAP_DISTANCE = 25
+export SIGNAL_LAYERS = M2-M7
+export PIN_LAYER_LONG = M5
+export PIN_LAYERS_WEST = M4 M6
+export PIN_MIN_DISTANCE = 2
+
+# macro row, west to east: master, instance pattern, orientation
+export MACRO_ROW = \
+  fakeram7_64x256 *store*even* MY \
+  fakeram7_64x256 *store*odd* R0 \
+  fakeram7_256x32 *free_stack* R0 \
+  fakeram_256x128 *tag* MY \
+  fakeram7_256x256 *data* R0 \
+  fakeram_256x64 *link* MY \
+  fakeram7_64x256 *load*even* MY \
+  fakeram7_64x256 *load*odd* R0
+
+# shares of the free width: west end, the gaps after each macro, east end
+export MACRO_GAPS = 10 22 6 6 26 6 6 22 6
+
+# power grid
+export PDN_STRAP_M5 = 0.12 5.632
+export PDN_STRAP_M8 = 1.6 10.8
+export PDN_STRAP_M9 = 1.6 25.6
+export BLOCKED_M7_EVERY = 4
+
+# placement
+export PLACE_DENSITY = 0.50
+export PAD_SITES = 1
+export PAD_MIN_PINS = 5
+
+# scan
+export SCAN_CHAINS = 8
+export SCAN_BALANCE_PCT = 10
+export SCAN_FLOP = SDFH
+export SCAN_EXCLUDE = */stage1_q*
+export SCAN_ENABLE_FANOUT = 32
