@@ -19,10 +19,11 @@ check_placement
 
 # slow corner after placement
 estimate_parasitics -placement
+set period [get_property [get_clocks clk] period]
 set wns [worst_slack -max]
 set tns [total_negative_slack -max]
 set report [open $out/timing.txt w]
-puts $report "slow corner after placement, ideal clocks, period 1176 ps"
+puts $report "slow corner after placement, ideal clocks, period [format %.0f $period] ps"
 puts $report "wns [format %.1f $wns] ps"
 puts $report "tns [format %.1f $tns] ps"
 puts $report ""
@@ -35,12 +36,12 @@ foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_
   set start_unit [lindex [split $start /] 0]
   set end_unit [lindex [split $end /] 0]
   puts $report [format "%8.1f  %-16s %-16s %s -> %s" $slack $start_unit $end_unit $start $end]
-  if {$slack < 0} {
+  if {$slack < 0.1 * $period} {
     dict incr unit_pairs "$start_unit -> $end_unit"
   }
 }
 puts $report ""
-puts $report "failing endpoints among these, by unit pair"
+puts $report "endpoints among these within a tenth of the period, by unit pair"
 dict for {pair count} $unit_pairs {
   puts $report [format "%6d  %s" $count $pair]
 }

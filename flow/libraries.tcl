@@ -10,3 +10,12 @@ foreach vt {LVT RVT SLVT} {
 foreach macro $::env(MACROS) {
   read_liberty $lib_dir/$macro.lib
 }
+
+# cells that repairs may not choose: flops and clock gates stay in LVT with
+# their scan twins, and the small xp cells stay out for pin access
+set_dont_use {
+  DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
+  DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL
+  ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
+  *x1p*_ASAP7* *xp*_ASAP7*
+}
