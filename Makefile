@@ -4,6 +4,7 @@ include flow/config.mk
 BUILD ?= build/cps
 THREADS ?= 8
 export THREADS
+include scripts/checks.mk
 
 json = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 RTL := $(call json,d["files"])
@@ -125,12 +126,37 @@ check-placed-case: $(BUILD)/detail_place/cps.odb
 	  echo "check_placed refused the bad placement, as it should"; \
 	fi
 
-# simulation
+# simulation, one run for each plusargs entry of the bench
+KIT_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_PERIOD := $(call json,[str(d["clocks"][0]["period_ns"])])
+
 bench:
-	mkdir -p $(BUILD)/bench
-	verilator --binary --timing -Wno-fatal --top-module $(BENCH_TOP) -j $(THREADS) -Mdir $(BUILD)/bench/obj \
-	  $(RTL) models/*.sv $(BENCH_FILES) > $(BUILD)/bench/build.log 2>&1 || { tail -30 $(BUILD)/bench/build.log; exit 1; }
-	$(BUILD)/bench/obj/V$(BENCH_TOP) $(BENCH_ARGS)
+	rm -rf $(BUILD)/bench && mkdir -p $(BUILD)/bench/logs
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module $(BENCH_TOP) -j $(THREADS) \
+	  -Mdir $(BUILD)/bench/obj $(RTL) models/*.sv $(KIT_CELL_MODELS) $(BENCH_FILES) \
+	  > $(BUILD)/bench/build.log 2>&1 || { tail -30 $(BUILD)/bench/build.log; exit 1; }
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	{ failed=0; while read -r args; do \
+	    name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	    $(BUILD)/bench/obj/V$(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD) > "$(BUILD)/bench/logs/$$name.log" 2>&1; \
+	    if [ "$$(tail -1 "$(BUILD)/bench/logs/$$name.log")" = "BENCH PASS" ]; then echo "bench: $$name passed"; \
+	    else echo "bench: $$name FAILED"; failed=1; fi; \
+	  done; exit $$failed; }
 
 model:
 	$(MAKE) -C model model
+
+# layout picture for the records
+picture:
+	PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" DEF=$(PICTURE_DEF) PICTURE=$(PICTURE) \
+	  $(PYTHON_EXE) scripts/layout_picture.py
+
+PICTURE_DEF ?= $(BUILD)/detail_place/cps.def
+PICTURE ?= runs/placed.png
+
+# continuous integration
+.PHONY: ci ci-function picture
+ci: ci-function ci-flow check-placed-case check-faults
+
+ci-function:
+	signoff run signoff/cps.toml --only lock,design,bench --out $(BUILD)/signoff/function
