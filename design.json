@@ -25,22 +25,73 @@
     "rtl/cps.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "cps_tb",
-    "files": ["tb/cps_ref_pkg.sv", "tb/cps_mem_model.sv", "tb/cps_tb.sv"],
+    "files": [
+      "tb/cps_ref_pkg.sv",
+      "tb/cps_mem_model.sv",
+      "tb/cps_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=both_resets +seed=3",
+      "+test=reset_min",
+      "+test=errors",
+      "+test=policy",
+      "+test=order",
+      "+test=spill",
+      "+test=format"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/cps_ref_pkg.sv",
-  "macros": ["fakeram7_64x256", "fakeram_256x128", "fakeram7_256x256", "fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeram7_256x256",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/cps_func.sdc"]},
-  "goal": {"figure": "bench_store_page_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/cps_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_store_page_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
