@@ -36,8 +36,8 @@ module cps_code_packer (
   end
 
   // a page's last group rounds the fill up to whole words, so the next
-  // page starts on a word boundary; end_words_q counts the words left in
-  // the page, and the rounded fill can reach three words (192 nibbles)
+  // page starts on a word boundary, and end_words_q counts the words left
+  // in the page (the rounded fill can reach 192 nibbles)
   assign out_free = ~word_valid | word_ready;
   assign emit = out_free & (fill_q >= 8'd64);
   assign emit_last = emit & (end_words_q == 2'd1);
@@ -63,9 +63,8 @@ module cps_code_packer (
 
   assign accept = group_valid & group_ready;
 
-  // place the group above the held bits; the low six offset bits are the
-  // same with or without this cycle's word, and the 64-nibble step, which
-  // waits for word_ready, comes last
+  // the group is placed above the held bits, and the 64-nibble step, the
+  // only one that waits for word_ready, comes last
   logic shift_high;
   logic [523:0] placed_low;
   logic [527:0] placed;
@@ -88,8 +87,8 @@ module cps_code_packer (
   logic [1:0] end_words_kept;
   logic shift_out;
 
-  // the accumulator has no reset of its own: it is shifted down during
-  // core_reset, which lasts longer than the three steps that clear it
+  // the accumulator has no reset of its own, because it is shifted down
+  // during core_reset, which lasts longer than the three steps that clear it
   assign shift_out = emit | core_reset;
 
   always_comb begin

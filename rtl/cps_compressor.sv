@@ -20,6 +20,28 @@ module cps_compressor #(
 
   localparam int HALVES = 8 / LANES;
 
+  // payload nibbles of a pair of codes, by lookup
+  function automatic logic [4:0] pair_nibbles(input logic [3:0] codes);
+    case (codes)
+      4'h0: pair_nibbles = 5'd0;
+      4'h1: pair_nibbles = 5'd1;
+      4'h2: pair_nibbles = 5'd3;
+      4'h3: pair_nibbles = 5'd8;
+      4'h4: pair_nibbles = 5'd1;
+      4'h5: pair_nibbles = 5'd2;
+      4'h6: pair_nibbles = 5'd4;
+      4'h7: pair_nibbles = 5'd9;
+      4'h8: pair_nibbles = 5'd3;
+      4'h9: pair_nibbles = 5'd4;
+      4'ha: pair_nibbles = 5'd6;
+      4'hb: pair_nibbles = 5'd11;
+      4'hc: pair_nibbles = 5'd8;
+      4'hd: pair_nibbles = 5'd9;
+      4'he: pair_nibbles = 5'd11;
+      default: pair_nibbles = 5'd16;
+    endcase
+  endfunction
+
   // input skid buffer
   logic in_valid_q;
   logic [255:0] in_data_q;
@@ -76,21 +98,21 @@ module cps_compressor #(
   end
 
   // stage and half control
-  logic s1_valid_q;
-  logic s1_free;
-  logic s1_load;
-  logic s3_valid_q;
-  logic s3_free;
+  logic class_valid_q;
+  logic class_free;
+  logic class_load;
+  logic out_valid_q;
+  logic out_free;
   logic fire;
   logic group_done;
   logic half_q;
   logic [6:0] beat_q;
   logic page_end;
 
-  assign s3_free = ~s3_valid_q | group_ready;
-  assign s1_load = s1_valid_q & s3_free;
-  assign s1_free = ~s1_valid_q | s3_free;
-  assign fire = in_valid_q & s1_free;
+  assign out_free = ~out_valid_q | group_ready;
+  assign class_load = class_valid_q & out_free;
+  assign class_free = ~class_valid_q | out_free;
+  assign fire = in_valid_q & class_free;
   assign page_end = beat_q == 7'd127;
 
   if (HALVES == 2) begin : g_half
@@ -167,9 +189,9 @@ module cps_compressor #(
   end
 
   // words pushed by the group
-  logic [7:0][1:0] s1_code_q;
-  logic [3:0][63:0] s1_pair_q;
-  logic s1_last_q;
+  logic [7:0][1:0] class_code_q;
+  logic [3:0][63:0] class_pair_q;
+  logic class_last_q;
   logic [7:0] push;
 
   always_comb begin
@@ -177,7 +199,7 @@ module cps_compressor #(
       if (i >= 8 - LANES) begin
         push[i] = lane_code[i - (8 - LANES)][1];
       end else begin
-        push[i] = s1_code_q[i][1];
+        push[i] = class_code_q[i][1];
       end
     end
   end
@@ -239,11 +261,11 @@ module cps_compressor #(
   // classified group
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      s1_valid_q <= 1'b0;
+      class_valid_q <= 1'b0;
     end else if (group_done) begin
-      s1_valid_q <= 1'b1;
-    end else if (s1_load) begin
-      s1_valid_q <= 1'b0;
+      class_valid_q <= 1'b1;
+    end else if (class_load) begin
+      class_valid_q <= 1'b0;
     end
   end
 
@@ -264,38 +286,29 @@ module cps_compressor #(
   always_ff @(posedge clk) begin
     if (fire) begin
       for (int l = 0; l < LANES; l++) begin
-        s1_code_q[LANES * int'(half_q) + l] <= lane_code[l];
+        class_code_q[LANES * int'(half_q) + l] <= lane_code[l];
       end
       for (int p = 0; p < LANES / 2; p++) begin
-        s1_pair_q[LANES / 2 * int'(half_q) + p] <= lane_pair[p];
+        class_pair_q[LANES / 2 * int'(half_q) + p] <= lane_pair[p];
       end
     end
     if (group_done) begin
-      s1_last_q <= page_end;
+      class_last_q <= page_end;
     end
   end
 
   // payload lengths in nibbles
-  logic [7:0][3:0] word_nibbles;
-  logic [3:0][4:0] pair_nibbles;
+  logic [3:0][4:0] pair_length;
   logic [5:0] low_nibbles;
   logic [1:0][127:0] quad_bits;
   logic [255:0] payload_bits;
   logic [6:0] group_nibbles;
 
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      case (s1_code_q[i])
-        2'd1: word_nibbles[i] = 4'd1;
-        2'd2: word_nibbles[i] = 4'd3;
-        2'd3: word_nibbles[i] = 4'd8;
-        default: word_nibbles[i] = 4'd0;
-      endcase
-    end
     for (int p = 0; p < 4; p++) begin
-      pair_nibbles[p] = 5'(word_nibbles[2 * p]) + 5'(word_nibbles[2 * p + 1]);
+      pair_length[p] = pair_nibbles({class_code_q[2 * p + 1], class_code_q[2 * p]});
     end
-    low_nibbles = 6'(pair_nibbles[0]) + 6'(pair_nibbles[1]);
+    low_nibbles = 6'(pair_length[0]) + 6'(pair_length[1]);
   end
 
   // the length is summed from counts of each code, apart from the shift
@@ -309,9 +322,9 @@ module cps_compressor #(
     partial_count = 4'd0;
     raw_count = 4'd0;
     for (int i = 0; i < 8; i++) begin
-      full_count = full_count + 4'(s1_code_q[i] == 2'd1);
-      partial_count = partial_count + 4'(s1_code_q[i] == 2'd2);
-      raw_count = raw_count + 4'(s1_code_q[i] == 2'd3);
+      full_count = full_count + 4'(class_code_q[i] == 2'd1);
+      partial_count = partial_count + 4'(class_code_q[i] == 2'd2);
+      raw_count = raw_count + 4'(class_code_q[i] == 2'd3);
     end
     group_nibbles = 7'(full_count) + 7'(partial_count) * 7'd3 + {raw_count, 3'b000};
   end
@@ -319,8 +332,8 @@ module cps_compressor #(
   // merge the pairs
   always_comb begin
     for (int q = 0; q < 2; q++) begin
-      quad_bits[q] = {64'd0, s1_pair_q[2 * q]}
-                   | ({64'd0, s1_pair_q[2 * q + 1]} << {pair_nibbles[2 * q], 2'b00});
+      quad_bits[q] = {64'd0, class_pair_q[2 * q]}
+                   | ({64'd0, class_pair_q[2 * q + 1]} << {pair_length[2 * q], 2'b00});
     end
     payload_bits = {128'd0, quad_bits[0]} | ({128'd0, quad_bits[1]} << {low_nibbles, 2'b00});
   end
@@ -328,22 +341,22 @@ module cps_compressor #(
   // group register
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      s3_valid_q <= 1'b0;
-    end else if (s1_load) begin
-      s3_valid_q <= 1'b1;
+      out_valid_q <= 1'b0;
+    end else if (class_load) begin
+      out_valid_q <= 1'b1;
     end else if (group_ready) begin
-      s3_valid_q <= 1'b0;
+      out_valid_q <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s1_load) begin
-      group_bits <= {payload_bits, s1_code_q};
+    if (class_load) begin
+      group_bits <= {payload_bits, class_code_q};
       group_length <= {group_nibbles, 2'b00} + 9'd16;
-      group_last <= s1_last_q;
+      group_last <= class_last_q;
     end
   end
 
-  assign group_valid = s3_valid_q;
+  assign group_valid = out_valid_q;
 
 endmodule

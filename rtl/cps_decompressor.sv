@@ -28,8 +28,26 @@ module cps_decompressor #(
     endcase
   endfunction
 
+  // payload nibbles of a pair of codes, by lookup
   function automatic logic [4:0] pair_nibbles(input logic [3:0] codes);
-    pair_nibbles = 5'(code_nibbles(codes[1:0])) + 5'(code_nibbles(codes[3:2]));
+    case (codes)
+      4'h0: pair_nibbles = 5'd0;
+      4'h1: pair_nibbles = 5'd1;
+      4'h2: pair_nibbles = 5'd3;
+      4'h3: pair_nibbles = 5'd8;
+      4'h4: pair_nibbles = 5'd1;
+      4'h5: pair_nibbles = 5'd2;
+      4'h6: pair_nibbles = 5'd4;
+      4'h7: pair_nibbles = 5'd9;
+      4'h8: pair_nibbles = 5'd3;
+      4'h9: pair_nibbles = 5'd4;
+      4'ha: pair_nibbles = 5'd6;
+      4'hb: pair_nibbles = 5'd11;
+      4'hc: pair_nibbles = 5'd8;
+      4'hd: pair_nibbles = 5'd9;
+      4'he: pair_nibbles = 5'd11;
+      default: pair_nibbles = 5'd16;
+    endcase
   endfunction
 
   // window state
@@ -43,14 +61,21 @@ module cps_decompressor #(
   logic [6:0] group_q;
 
   // slots past current_q hold the next page's words once this page's last
-  // word is in; they read as zeros until the page ends
+  // word is in, and they read as zeros until the page ends
   logic shift;
   logic past_end;
   logic avail_two;
   logic avail_three;
+  logic decode_near;
+  logic decode_far;
+  logic start_alone;
+  logic decode_start;
+  logic second_alone;
+  logic decode_second;
   logic decode_ok;
   logic decode;
   logic page_end;
+  logic page_end_near;
   logic [1:0] drop;
   logic accept;
   logic enter;
@@ -62,24 +87,29 @@ module cps_decompressor #(
   assign past_end = seen_last_q & (current_q == 2'd0);
   assign avail_two = seen_last_q | (current_q >= 2'd2);
   assign avail_three = seen_last_q | (current_q == 2'd3);
-  // a group that starts at nibbles 125 to 131 can reach 28 bits into the
-  // word being taken in this cycle, which W0's drop leaves room for; past
-  // 131 the window only shifts
-  logic decode_near;
-  logic decode_far;
 
+  // decode conditions
   assign decode_near = ((offset_q <= 8'd60) & avail_two) | ((offset_q <= 8'd124) & avail_three);
+
+  // a group that starts at nibble 125 to 131 can reach 28 bits into the
+  // word taken in this cycle, which the drop of slot 0 makes room for, and
+  // past nibble 131 the window only shifts
   assign decode_far = (offset_q > 8'd124) & (offset_q <= 8'd131) & avail_three
                     & (seen_last_q | word_valid);
-  // a page's first group can also start with W0 alone, taking the 16 bits
-  // it may need from W1 out of the word being taken in this cycle, so a
-  // page end that drops every slot costs no cycle
-  logic start_alone;
-  logic decode_start;
 
+  // a page's first group can start with slot 0 alone and take the 16 bits
+  // it may need from slot 1 out of the word taken in this cycle, so a page
+  // end that empties the window costs no cycle
   assign start_alone = (current_q == 2'd1) & ~seen_last_q;
   assign decode_start = (offset_q == 8'd0) & start_alone & word_valid;
-  assign decode_ok = decode_near | decode_far | decode_start;
+
+  // with two words present, a group at nibble 61 to 68 (such as a page's
+  // second group after a long first one) takes its last 8 nibbles or fewer
+  // from the word taken in this cycle
+  assign second_alone = (current_q == 2'd2) & ~seen_last_q & (offset_q > 8'd60) & (offset_q <= 8'd68);
+  assign decode_second = second_alone & word_valid;
+
+  assign decode_ok = decode_near | decode_far | decode_start | decode_second;
   assign decode = decode_ok & p1_free;
   assign page_end = decode & (group_q == 7'd127);
 
@@ -92,10 +122,8 @@ module cps_decompressor #(
   end
 
   // the page end term leaves out decode_far, whose cycles shift anyway, and
-  // decode_start, whose window has room, so word_ready never waits for
-  // word_valid
-  logic page_end_near;
-
+  // decode_start and decode_second, whose windows have room, so word_ready
+  // never waits for word_valid
   assign page_end_near = decode_near & p1_free & (group_q == 7'd127) & (current_q != 2'd0);
   assign word_ready = ~core_reset & (drain_q | (~next_last_q & ((filled_q != 2'd3) | shift
                                                                  | page_end_near)));
@@ -133,37 +161,50 @@ module cps_decompressor #(
   // group loop
   logic [271:0] extract_raw;
   logic [27:0] extract_far;
+  logic [271:0] extract_second;
   logic [271:0] extract;
   logic [15:0] code_vector;
 
   assign extract_raw = 272'({slot_q[2], slot_q[1], slot_q[0]} >> {offset_q, 2'b00});
 
-  // a group from nibble 125 on takes its top bits from the incoming word,
-  // apart from the main shifter, so word_data stays off the loop
+  // top bits from the incoming word, kept out of the main shifter so that
+  // word_data stays off the loop
   always_comb begin
-    if (offset_q > 8'd124) begin
+    if ((offset_q > 8'd124) & ~seen_last_q) begin
       extract_far = word_data[27:0] << {3'(8'd131 - offset_q), 2'b00};
     end else begin
       extract_far = 28'd0;
     end
   end
 
-  // past the page's last word the group reads zeros
+  always_comb begin
+    if (second_alone) begin
+      extract_second = {word_data[31:0], 240'd0} << {3'(8'd68 - offset_q), 2'b00};
+    end else begin
+      extract_second = 272'd0;
+    end
+  end
+
+  // past the page's last word the group reads zeros, and past slot 1 it
+  // reads the incoming word when second_alone
   logic [8:0] limit;
+  logic limit_on;
   logic [271:0] keep;
 
   assign limit = {1'b0, current_q, 6'd0} - {1'b0, offset_q};
+  assign limit_on = seen_last_q | second_alone;
 
   always_comb begin
     for (int j = 0; j < 68; j++) begin
-      keep[4 * j +: 4] = {4{~seen_last_q | (~limit[8] & (limit[7:0] > 8'(j)))}};
+      keep[4 * j +: 4] = {4{~limit_on | (~limit[8] & (limit[7:0] > 8'(j)))}};
     end
-    extract = (extract_raw | {extract_far, 244'd0}) & keep;
+    extract = (extract_raw & keep) | {extract_far, 244'd0} | extract_second;
     if (start_alone) begin
       extract[271:256] = word_data[15:0];
     end
   end
 
+  // pair lengths of the code vector
   logic [3:0][4:0] code_pairs;
 
   always_comb begin
