@@ -39,7 +39,7 @@ module cps_tb;
 
   // ports of a domain in reset are quiet from this edge of its clock after
   // the reset pin falls (interface document, clocks and resets)
-  localparam int QUIET_EDGE = 2;
+  localparam int QUIET_EDGE = 3;
 
   typedef struct {
     bit [39:0] stt;
