@@ -16,6 +16,16 @@ options.lefdef_config.produce_fills = False
 view = lay.LayoutView()
 view.load_layout(os.environ["DEF"], options, True)
 view.max_hier()
+
+# the straps would hide the cells
+hidden = ("M5", "M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8")
+layer = view.begin_layers()
+while not layer.at_end():
+    props = layer.current()
+    if props.source.split(".")[0].split(" ")[0] in hidden:
+        props.visible = False
+        view.set_layer_properties(layer, props)
+    layer.next()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")

@@ -1,0 +1,16 @@
+Runs
+====
+
+Each row is a run that reached the stage named, at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV and 35 ps of setup uncertainty. Slack before
+the clock tree is with ideal clocks. Area is the placed standard-cell
+area without the SRAMs (11,693.6 um2 inside the core).
+
+============ ============== ========= ======== ====== ========= ===== ========= ===========
+Run          Stage          WNS (ps)  TNS (ps) Hold   Overflow  DRC   Area um2  Record
+============ ============== ========= ======== ====== ========= ===== ========= ===========
+synth-first  synthesis      \-        \-       \-     \-        \-    10,950    synth_first
+place-1      detailed place +81.0     0        \-     \-        \-    13,138    place_1
+============ ============== ========= ======== ====== ========= ===== ========= ===========
+
+Bench runs are recorded in bench_1.

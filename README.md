@@ -1,0 +1,75 @@
+# Drumlin-CPS
+
+Drumlin-CPS is the compressed page store slice of a CXL memory-expansion
+controller. It takes cold 4 KB pages from the tiering engine, compresses
+them with a 16-entry dictionary coder, stores them as chains of 512-byte
+sectors in the DRAM of one DDR5 channel through a 256-bit AXI4 master, and
+returns or frees them on command. It is one flat block, `cps`, on ASAP7 at
+850 MHz (1.176 ns) at the SS corner, with eight SRAM macros.
+
+![placed layout](runs/placed.png)
+
+The picture is the placed block of run `place-1` (see runs/): the macro row
+on the south edge, the power straps on M8 and M9 over it.
+
+The block is **not signed off**. It has been taken through placement; the
+clock tree, routing, GDS and a whole sign-off run are open work.
+
+## Targets and results
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Core clock, slow corner | 1.176 ns | placed WNS +81.0 ps, TNS 0 (ideal clocks, 5% OCV, 35 ps) | place-1 |
+| Register clock | 2.352 ns, divided, synchronous | generated on the gate, timed with clk | place-1 |
+| Scan shift | 100 MHz, 8 chains within 10% | 8 chains of 2,159 to 2,160 flops; shift simulation passes on the placed netlist | place-1 |
+| Cells | about 50,000 (ceiling 100,000) | 75,600 at 8 lanes, 69,920 at 4 | synth-first |
+| Starting utilization | 52% | 52.00% (core 418.18 x 104.76 um) | place-1 |
+| Outline | 4:1 | 3.99:1 | place-1 |
+| Vt mix | SLVT at most 28% | 3.0% after placement | place-1 |
+| Layers | signals M1 to M7, power M8 and M9 | held by the placed-design check | place-1 |
+| Blocked M7 tracks | every fourth | 1,651 obstructions, none missing | place-1 |
+| Throughput | 128 cycles a page each way | see tb/pending | bench |
+| Translation hit | 6 cycles | see tb/pending | bench |
+| Static IR drop | 3% | not measured | |
+| Manufacturing rules | zero violations | padding and blocked tracks zero after placement; clock layers not routed yet | place-1 |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | the RTL, one module per file |
+| models/ | behavioural models of the SRAM macros |
+| tb/ | the top-level testbench, its memory model and reference model; tb/unit/ has unit benches |
+| model/ | Murphi models of the command protocol and the cache pipeline (`make model`) |
+| constraints/ | SDC for the functional and scan-shift modes |
+| flow/ | the layout scripts, one a stage |
+| scripts/ | the project's own checks |
+| signoff/ | the sign-off configuration, the locked limits and the open items |
+| tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
+| doc/ | specification, interface, integration notes, review table |
+| runs/ | records of the runs |
+
+## Building
+
+```
+make synth        # synthesis
+make place        # floorplan, scan swap, placement, scan stitch
+make bench        # the twelve testbench runs
+make model        # the Murphi models (needs rumur)
+make ci           # what CI runs
+```
+
+CI runs `.ci/run`, which calls `make ci`. The build folder is `build/`.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off:
+only a `SIGNOFF PASS` from it signs the block off. Synthesis, layout,
+simulation and equivalence tools, their versions and which runs each step
+are listed in tools/README.rst. Verilator, OpenROAD and KLayout run the
+testbench, the checks and the pictures, and rumur the protocol models.
+
+## Open items
+
+Every miss stands in signoff/pending or tb/pending with its figure and
+cause.
