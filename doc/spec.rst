@@ -264,11 +264,20 @@ sector's 16-beat read (ID RID_SECTOR). A translation hit with an empty
 sector reader goes from the cache's result straight into the request
 register, so that the first read address leaves six cycles after the
 command. Sector data goes into the staging buffer, and the buffer feeds the
-decompressor with the page's words, the last one marked. A LOAD is
-reported done when the decompressor signals the end of its page; an R
-response of SLVERR or DECERR gives BUS_ERROR.
+decompressor with the page's code words, the last one (by the entry's
+length) marked. The zero beats that pad a page's last sector are dropped as
+they arrive. At most four sector reads are outstanding, because read data
+returns in order and link reads would otherwise wait behind long bursts. A LOAD is
+reported done when the decompressor signals the end of its page, and not
+before the translation cache has taken its fill. An R response of SLVERR
+or DECERR gives BUS_ERROR. A LOAD whose STT read fails returns a zero page
+with count and length zero. After a failed link read a LOAD repeats its
+last good sector for the rest of the page, and a FREE returns only the
+sectors it has found, so the rest of that chain is lost to the free stack.
 
-A FREE writes the STT entry as zero (ID WID_FREE_STT) and pushes each
+A walk returns a sector to the free stack only after the link cache has
+taken that sector's fill, so that a late fill cannot overwrite the link of
+a new chain. A FREE writes the STT entry as zero (ID WID_FREE_STT) and pushes each
 sector after its link has been read, and the last one once the walk ends.
 It reports done when all pushes are taken and the STT write is
 acknowledged. A chain free pushes in the same way and pulses
@@ -314,6 +323,14 @@ and one outstanding write. It holds ENABLE, INIT and the configuration
 fields, reads the counters and status from the core domain, and gives a
 one-cycle ``error_clear`` pulse for every ERROR bit written with 1. INIT
 reads 1 from the write that sets it until ``init_ack`` is seen.
+
+Protocol models
+---------------
+
+The ordering rules above were checked before the RTL in two Murphi models,
+a message model of the commands, tables, caches and free stack, and a cycle
+model of the translation cache's pipeline. What they cover, what they leave
+out and what they decided is in the document on the protocol models.
 
 Clocking
 --------
