@@ -537,12 +537,16 @@ module cps_store_engine
     end
   end
 
+  // strobes by shifts: the synthesis front end dropped a variable part-select target here
   always_comb begin
     aw_strb = 32'd0;
     if (aw_kind_q == KIND_STT)
-      aw_strb[8*aw_lane_q[1:0] +: 8] = 8'hFF;
+      aw_strb = 32'h0000_00FF << {aw_lane_q[1:0], 3'd0};
     else if (aw_kind_q == KIND_LINK)
-      aw_strb[4*aw_lane_q +: 4] = 4'hF;
+      aw_strb = 32'h0000_000F << {aw_lane_q, 2'd0};
+  end
+
+  always_comb begin
     for (int i = 0; i < 256; i++)
       aw_data[i] = aw_word_q[i % 64] && aw_strb[i / 8];
   end

@@ -161,6 +161,15 @@ module cps_smoke_tb;
   logic [255:0] page [0:127];
   int errors = 0;
 
+  // transfer trace, to compare two builds
+  always @(posedge clk) begin
+    if ($test$plusargs("trace_axi")) begin
+      if (awvalid && awready) $display("T%0d AW id %h addr %h len %0d", cycle, awid, awaddr, awlen);
+      if (wvalid && wready) $display("T%0d W strb %h last %b data %h", cycle, wstrb, wlast, wdata[63:0]);
+      if (arvalid && arready) $display("T%0d AR id %h addr %h len %0d", cycle, arid, araddr, arlen);
+    end
+  end
+
   task automatic make_page(input int kind);
     for (int b = 0; b < 128; b++) begin
       for (int w = 0; w < 8; w++) begin
