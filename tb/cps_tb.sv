@@ -309,6 +309,22 @@ module cps_tb;
     #(period_ns * 0.35);
   endtask
 
+  // the register port's outputs move only on clk_reg edges, which follow a
+  // cycle with reg_clk_phase high
+  bit [36:0] axil_seen;
+  bit axil_phase_seen;
+  int axil_cycles;
+  always begin
+    tick();
+    axil_cycles++;
+    if (axil_cycles > 40 && !axil_phase_seen &&
+        {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid, s_axil_rdata} != axil_seen) begin
+      fail_later("a register port output changed in a cycle that does not end a clk_reg period");
+    end
+    axil_seen = {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid, s_axil_rdata};
+    axil_phase_seen = reg_clk_phase;
+  end
+
   // port drivers and monitors, one evaluation a cycle
   always begin
     tick();
@@ -1600,6 +1616,7 @@ module cps_tb;
   // the register reset alone, at its minimum length in each clk_reg phase,
   // while STOREs write sectors
   task automatic test_reg_reset();
+    bit [3:0] phase_after_reset;
     config_t c;
     bit [31:0] value;
     bit [1:0] resp;
@@ -1638,7 +1655,24 @@ module cps_tb;
       while (reg_clk_phase != phase) begin
         tick();
       end
-      reg_reset_now(length);
+      fork
+        reg_reset_now(length);
+        begin
+          // reg_clk_phase a few cycles into the reset, which sets it
+          bit [3:0] seen;
+          repeat (6) tick();
+          for (int k = 0; k < 4; k++) begin
+            seen[k] = reg_clk_phase;
+            tick();
+          end
+          if (variant == 0) begin
+            phase_after_reset = seen;
+          end else if (seen != phase_after_reset) begin
+            fail($sformatf("reg_clk_phase %b after a register reset started in phase %0d, %b after one in phase 0",
+                           seen, phase, phase_after_reset));
+          end
+        end
+      join
       axil_read(A_CTRL, 0, value, resp, aborted);
       if (resp != OKAY || aborted || value != 0) begin
         fail($sformatf("CTRL %08h response %0d in the first access after a register reset", value,
@@ -2248,6 +2282,24 @@ module cps_tb;
     load(32'h0000_0200);
     load(32'h0000_0301);
     check_counters(0, "overwrites under back pressure");
+
+    // FREE of pages whose entries have left the cache, then LOAD of each
+    for (int i = 0; i < 4; i++) begin
+      store(32'h0000_0c00 + 32'(i), random_page(2));
+    end
+    for (int k = 1; k <= 6; k++) begin
+      for (int i = 0; i < 4; i++) begin
+        store(32'h0000_0c00 + 32'(k * 256 + i), random_page(1));
+      end
+    end
+    wait_idle();
+    for (int i = 0; i < 4; i++) begin
+      free(32'h0000_0c00 + 32'(i));
+    end
+    for (int i = 0; i < 4; i++) begin
+      load(32'h0000_0c00 + 32'(i));
+    end
+    check_counters(0, "FREE of cold pages");
 
     // responses held for a long time while commands pile up
     rsp_ready_percent = 0;
