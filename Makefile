@@ -18,12 +18,15 @@ SDC_FUNC := constraints/cps_func.sdc
 SDC_SHIFT := constraints/cps_shift.sdc
 LAYOUT_COMMON := flow/config.mk flow/libraries.tcl flow/read_constraints.tcl flow/padding.tcl
 
-.PHONY: synth floorplan place bench model ci-flow eqcheck early check-constraints check-placed \
+.PHONY: synth floorplan place cts route final signoff bench model ci-flow eqcheck early check-constraints check-placed \
   check-placed-case FORCE
 
 synth: $(BUILD)/synth/cps.v
 floorplan: $(BUILD)/floorplan/cps.odb
 place: $(BUILD)/detail_place/cps.odb
+cts: $(BUILD)/cts/cps.odb
+route: $(BUILD)/detail_route/cps.odb
+final: $(BUILD)/final/cps.gds
 
 # A stage runs again when the contents of its inputs change; dates do not
 # count, since a fresh checkout has new ones.
@@ -31,7 +34,7 @@ record_inputs = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } > $@.new &&
   { cmp -s $@.new $@ || mv $@.new $@; } && rm -f $@.new
 
 layout_step = rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1) && \
-  $(2) STAGE_DIR=$(BUILD)/$(1) SDC=$(SDC_FUNC) $(call run_layout,flow/$(1).tcl) > $(BUILD)/$(1)/log.txt 2>&1 || \
+  $(2) STAGE_DIR=$(BUILD)/$(1) SDC=$(SDC_FUNC) $(call run_layout,$(or $(3),flow/$(1).tcl)) > $(BUILD)/$(1)/log.txt 2>&1 || \
   { tail -30 $(BUILD)/$(1)/log.txt; exit 1; }
 
 # synthesis
@@ -77,6 +80,53 @@ $(BUILD)/detail_place.inputs: $(BUILD)/scan_stitch/cps.odb FORCE
 $(BUILD)/detail_place/cps.odb: $(BUILD)/detail_place.inputs
 	$(call layout_step,detail_place,STAGE_IN=$(BUILD)/scan_stitch)
 	@cat $(BUILD)/detail_place/timing.txt | head -3
+
+# clock tree, with timing repair at both corners
+LAYOUT_TIMED := $(LAYOUT_COMMON) flow/corners.tcl flow/clock_nets.tcl
+
+$(BUILD)/cts.inputs: $(BUILD)/detail_place/cps.odb FORCE
+	@$(call record_inputs,$< flow/cts.tcl $(LAYOUT_TIMED) $(SDC_FUNC))
+
+$(BUILD)/cts/cps.odb: $(BUILD)/cts.inputs
+	$(call layout_step,cts,STAGE_IN=$(BUILD)/detail_place)
+	@cat $(BUILD)/cts/timing.txt
+
+# global and detailed routing
+$(BUILD)/global_route.inputs: $(BUILD)/cts/cps.odb FORCE
+	@$(call record_inputs,$< flow/global_route.tcl $(LAYOUT_TIMED) $(SDC_FUNC))
+
+$(BUILD)/global_route/cps.odb: $(BUILD)/global_route.inputs
+	$(call layout_step,global_route,STAGE_IN=$(BUILD)/cts)
+	@cat $(BUILD)/global_route/timing.txt
+
+$(BUILD)/detail_route.inputs: $(BUILD)/global_route/cps.odb FORCE
+	@$(call record_inputs,$< flow/detail_route.tcl $(LAYOUT_TIMED) $(SDC_FUNC))
+
+$(BUILD)/detail_route/cps.odb: $(BUILD)/detail_route.inputs
+	$(call layout_step,detail_route,STAGE_IN=$(BUILD)/global_route)
+	@cat $(BUILD)/detail_route/timing.txt
+
+# repair on the routed database, then fill, netlist and GDS
+$(BUILD)/eco.inputs: $(BUILD)/detail_route/cps.odb FORCE
+	@$(call record_inputs,$< flow/eco.tcl $(LAYOUT_TIMED) $(SDC_FUNC))
+
+$(BUILD)/eco/cps.odb: $(BUILD)/eco.inputs
+	$(call layout_step,eco,STAGE_IN=$(BUILD)/detail_route)
+	@cat $(BUILD)/eco/timing.txt
+
+$(BUILD)/final.inputs: $(BUILD)/eco/cps.odb FORCE
+	@$(call record_inputs,$< flow/finish.tcl flow/merge_gds.py $(LAYOUT_COMMON))
+
+$(BUILD)/final/cps.gds: $(BUILD)/final.inputs
+	$(call layout_step,final,STAGE_IN=$(BUILD)/eco,flow/finish.tcl)
+	DEF=$(BUILD)/final/cps.def GDS=$@.new $(PYTHON_EXE) flow/merge_gds.py > $(BUILD)/final/gds.log 2>&1 || \
+	  { tail -20 $(BUILD)/final/gds.log; exit 1; }
+	mv $@.new $@
+
+# sign-off from a clean build, then the project's own checks on the layout
+signoff: $(BUILD)/final/cps.gds
+	signoff run signoff/cps.toml --out $(BUILD)/signoff/full
+	$(MAKE) checks RULES_DEF=$(BUILD)/final/cps.def SCAN_DEF=$(BUILD)/final/cps.def LAYOUT_DEF=$(BUILD)/final/cps.def
 
 # checks of the CI subset
 ci-flow: check-constraints eqcheck early check-placed
@@ -139,7 +189,7 @@ bench:
 	{ failed=0; while read -r args; do \
 	    name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 	    $(BUILD)/bench/obj/V$(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD) > "$(BUILD)/bench/logs/$$name.log" 2>&1; \
-	    if [ "$$(tail -1 "$(BUILD)/bench/logs/$$name.log")" = "BENCH PASS" ]; then echo "bench: $$name passed"; \
+	    if [ "$$(grep "^BENCH" "$(BUILD)/bench/logs/$$name.log" | tail -1)" = "BENCH PASS" ]; then echo "bench: $$name passed"; \
 	    else echo "bench: $$name FAILED"; failed=1; fi; \
 	  done; exit $$failed; }
 
@@ -159,4 +209,4 @@ PICTURE ?= runs/placed.png
 ci: ci-function ci-flow check-placed-case check-faults
 
 ci-function:
-	signoff run signoff/cps.toml --only lock,design,bench --out $(BUILD)/signoff/function
+	signoff run signoff/cps.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function

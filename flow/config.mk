@@ -48,3 +48,19 @@ export SCAN_BALANCE_PCT = 10
 export SCAN_FLOP = SDFH
 export SCAN_EXCLUDE = */stage1_q*
 export SCAN_ENABLE_FANOUT = 32
+
+# clock tree and timing repair after it
+export CLOCK_LAYERS = M6-M7
+export CTS_WIRE_LAYER = M5
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+export HOLD_MARGIN = 15
+export SLEW_MARGIN = 20
+
+# routing
+export ROUTE_ADJUSTMENT = 0.25
+export ROUTE_ITERATIONS = 64
+
+# finish
+export FILL_CELLS = $(foreach vt,L R SL,$(addsuffix _ASAP7_75t_$(vt),DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5))

@@ -1,0 +1,70 @@
+set out $::env(STAGE_DIR)
+set_thread_count $::env(THREADS)
+
+read_db $::env(STAGE_IN)/cps.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+source flow/read_constraints.tcl
+source flow/padding.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+
+# trunks and branches keep to the clock layers; the router's clock range
+# alone lets them drop to lower layers
+source flow/clock_nets.tcl
+set_net_routing -layers $::env(CLOCK_LAYERS) [lmap net [clock_upper_nets clk] {$net getName}]
+
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
+report_corners eco_before $out/timing_before.txt
+
+# A round mends the timer's limits on slew and capacitance at the
+# extracted wires, then setup and hold, and routes the touched nets again.
+proc eco_round {out rules} {
+  global_route -start_incremental
+  repair_electrical
+  repair_timing -setup -skip_last_gasp
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
+  detailed_route -output_drc $out/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  check_wiring
+  extract_parasitics -for_timing -ext_model_file $rules
+}
+
+# slew misses with the scan inputs free, as sign-off counts them
+proc slew_violations {} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  source flow/read_constraints.tcl
+  return [regexp -all VIOLATED $report]
+}
+
+# Rerouting can leave a few new slew misses on long nets, so a second
+# round follows where the first leaves any.
+eco_round $out $rules
+set slew_count [slew_violations]
+puts "eco: $slew_count slew violations after the first round"
+if {$slew_count} {
+  eco_round $out $rules
+  puts "eco: [slew_violations] slew violations after the second round"
+}
+
+set violations 0
+if {[file exists $out/drc.rpt]} {
+  set drc [open $out/drc.rpt]
+  foreach line [split [read $drc] \n] {
+    if {[string match violation* $line]} { incr violations }
+  }
+  close $drc
+}
+puts "eco: $violations routing violations left"
+report_corners eco $out/timing.txt
+report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $out/paths_slow.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $out/paths_fast_hold.txt
+
+write_db $out/cps.odb
+write_def $out/cps.def
