@@ -762,8 +762,8 @@ module cps_datapath_tb #(
       // the skid buffer may take the first beats faster, so count from the fifth
       span = pgi_final - pgi_first + 1;
       expected_span = HALVES * (128 * pages - 5) + 1;
-      $display("FIGURE compressor_cycles %0d for beats 5 to %0d, expected %0d%s", span, 128 * pages,
-               expected_span, phase == 0 ? "" : " plus at most one a page");
+      $display("FIGURE compressor_cycles %0d for beats 5 to %0d, expected %0d (%0d more allowed)", span,
+               128 * pages, expected_span, phase == 0 ? 0 : pages);
       if (span < expected_span || span > expected_span + (phase == 0 ? 0 : pages)) begin
         fail("compressor throughput");
       end
