@@ -135,6 +135,8 @@ module cps_mem_model
   read_t r_q[$];
   int unsigned r_beat;
   int unsigned outstanding[bit [34:0]];
+  longint unsigned last_write_cycle[bit [34:0]];
+  bit [3:0] last_write_id[bit [34:0]];
   log_t sector_reads[$];
   log_t table_writes[$];
   bit log_sector_reads;
@@ -507,6 +509,10 @@ module cps_mem_model
       if (addr[4:0] != 0) begin
         bench_fail($sformatf("memory: table write at %010h is not line aligned", addr));
       end
+      if (entry.region == R_STT || entry.region == R_LINK || entry.region == R_SPILL) begin
+        last_write_cycle[addr[39:5]] = cycle;
+        last_write_id[addr[39:5]] = id;
+      end
       if (entry.region == R_STT || entry.region == R_LINK) begin
         outstanding[addr[39:5]] = outstanding.exists(addr[39:5]) ? outstanding[addr[39:5]] + 1 : 1;
         table_writes_total++;
@@ -687,8 +693,9 @@ module cps_mem_model
         table_reads_total++;
       end
       if (outstanding.exists(addr[39:5]) && outstanding[addr[39:5]] > 0) begin
-        bench_fail($sformatf("memory: read of %0s line %010h while a write to it awaits its response",
-                             region_name(entry.region), addr));
+        bench_fail($sformatf("memory: read of %0s line %010h (ARID %0d) while a write to it (AWID %0d, address accepted in cycle %0d) awaits its response",
+                             region_name(entry.region), addr, id, last_write_id[addr[39:5]],
+                             last_write_cycle[addr[39:5]]));
       end
     end else begin
       bench_fail($sformatf("memory: read at %010h has length %0d beats", addr, len + 1));
@@ -843,14 +850,16 @@ module cps_mem_model
       m_axi_rlast = 0;
     end
 
+    // a write is earlier than a read only when its address came in an
+    // earlier cycle; addresses taken in one cycle have no order
+    if (arhs) begin
+      accept_read(m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst);
+    end
     if (awhs) begin
       accept_write(m_axi_awid, m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst);
     end
     if (whs) begin
       take_beat(m_axi_wdata, m_axi_wstrb, m_axi_wlast);
-    end
-    if (arhs) begin
-      accept_read(m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst);
     end
   endfunction
 

@@ -1426,7 +1426,7 @@ module cps_tb;
     expect_item hit_load;
     int pgi_base;
     int pgo_base;
-    warm = 100;
+    warm = 160;
     steady = 60;
     void'($value$plusargs("warm=%d", warm));
     void'($value$plusargs("steady=%d", steady));
@@ -1436,16 +1436,18 @@ module cps_tb;
     start_slice(c);
     steady_knobs();
 
-    // pages spread over 16 sets, so that entries are evicted prior their LOAD
+    // pages spread over 16 sets, so that entries are evicted before their LOAD
     for (int i = 0; i < warm + steady; i++) begin
       pages.push_back(32'((i << 8) | ((i % 16) << 4)));
     end
     for (int i = 0; i < warm; i++) begin
       store(pages[i], random_page(1 + rnd.below(6)));
     end
+    // each LOAD is about 110 pages (some 380 sectors) behind the STOREs, more
+    // than the 256 lines of the link cache
     for (int j = 0; j < steady; j++) begin
       store(pages[warm + j], random_page(1 + rnd.below(6)));
-      load(pages[warm - steady - 10 + j]);
+      load(pages[warm - steady + j - 50]);
       if (j % 2 == 0) begin
         free(pages[j / 2]);
       end
@@ -1468,7 +1470,7 @@ module cps_tb;
     pgi_base = pgi_done.size();
     pgo_base = pgo_done.size();
     for (int i = 0; i < 16; i++) begin
-      full.push_back(32'h0000_8000 + 32'(i * 257));
+      full.push_back(32'h0000_e000 + 32'(i * 257));
     end
     for (int i = 0; i < 4; i++) begin
       store(full[i], random_page(8));
