@@ -529,10 +529,10 @@ module cps_axi_master
 
   assign push_outstanding = issue_seq[aw_push_id] - ack_seq[aw_push_id];
 
-  assert property (@(posedge clk) disable iff (core_reset) aw_push |-> aw_push_request.id[3:2] == 2'b00);
-  assert property (@(posedge clk) disable iff (core_reset) aw_push |-> push_outstanding != '1);
-  assert property (@(posedge clk) disable iff (core_reset) ld_aw_valid |-> ld_aw_len == 8'd0);
-  assert property (@(posedge clk) disable iff (core_reset) fs_aw_valid |-> fs_aw_len == 8'd0);
-  assert property (@(posedge clk) disable iff (core_reset) st_aw_valid && st_burst |-> !st_aw_table);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) aw_push |-> aw_push_request.id[3:2] == 2'b00);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) aw_push |-> push_outstanding != '1);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) ld_aw_valid |-> ld_aw_len == 8'd0);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) fs_aw_valid |-> fs_aw_len == 8'd0);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) st_aw_valid && st_burst |-> !st_aw_table);
 
 endmodule

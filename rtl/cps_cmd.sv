@@ -438,11 +438,11 @@ module cps_cmd
   end
 
   // done reports name busy tags
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     store_done_valid |-> busy[store_done.tag] && !done[store_done.tag]);
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     load_done_valid |-> busy[load_done.tag] && !done[load_done.tag]);
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     !(store_done_valid && load_done_valid && store_done.tag == load_done.tag));
 
 endmodule

@@ -461,14 +461,22 @@ module cps_decompressor #(
   end
 
   always_ff @(posedge clk) begin
-    if (front_free) begin
-      if (back_valid_q) begin
-        pgo_data <= back_data_q;
+    if (core_reset)
+      pgo_last <= 1'b0;
+    else if (front_free) begin
+      if (back_valid_q)
         pgo_last <= back_last_q;
-      end else if (group_done) begin
-        pgo_data <= group_word;
+      else if (group_done)
         pgo_last <= p2_last_q;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (front_free) begin
+      if (back_valid_q)
+        pgo_data <= back_data_q;
+      else if (group_done)
+        pgo_data <= group_word;
     end
     if (group_done & ~front_free) begin
       back_data_q <= group_word;

@@ -1293,19 +1293,19 @@ module cps_load_engine
 
   // checks
 
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     !(queue_push && queue_count == 3'd4 && !queue_pop));
 
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     item_take |-> item.status == ST_OK);
 
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     stage_in_valid |-> stage_in_ready);
 
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     held >= stage_count && held <= STAGE_WORDS);
 
-  assert property (@(posedge clk) disable iff (core_reset)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     page_done |-> track_used != 3'd0 && !head_finished);
 
 endmodule

@@ -752,9 +752,9 @@ module cps_store_engine
   assign done = done_q;
 
   // contract checks
-  assert property (@(posedge clk) disable iff (core_reset) queue_push |-> queue_count != 3'(QUEUE));
-  assert property (@(posedge clk) disable iff (core_reset) code_take && code_last |-> code_length == {3'd0, in_total, 5'd0});
-  assert property (@(posedge clk) disable iff (core_reset) r_store |-> r_last);
-  assert property (@(posedge clk) disable iff (core_reset) pop_take |-> front_taken < cfg.sector_limit);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) queue_push |-> queue_count != 3'(QUEUE));
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) code_take && code_last |-> code_length == {3'd0, in_total, 5'd0});
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) r_store |-> r_last);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) pop_take |-> front_taken < cfg.sector_limit);
 
 endmodule
