@@ -7,31 +7,37 @@ sectors in the DRAM of one DDR5 channel through a 256-bit AXI4 master, and
 returns or frees them on command. It is one flat block, `cps`, on ASAP7 at
 850 MHz (1.176 ns) at the SS corner, with eight SRAM macros.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
-The picture is the placed block of run `place-1` (see runs/): the macro row
-on the south edge, the power straps on M8 and M9 over it.
+The picture is the routed block of run `route-1` (see runs/), with the
+straps above M4 hidden: the macro row on the south edge in data-flow order,
+the standard cells above and between the macros.
 
-The block is **not signed off**. It has been taken through placement; the
-clock tree, routing, GDS and a whole sign-off run are open work.
+The block is **not signed off**. It has been taken through the clock tree,
+routing and an ECO stage to a merged GDS; the open items are listed in
+signoff/pending and tb/pending.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 1.176 ns | placed WNS +81.0 ps, TNS 0 (ideal clocks, 5% OCV, 35 ps) | place-1 |
-| Register clock | 2.352 ns, divided, synchronous | generated on the gate, timed with clk | place-1 |
+| Core clock, slow corner | 1.176 ns | setup WNS +53.2 ps, TNS 0 after routing and ECO (laypnr's timer); +54.7 ps in the sign-off slack check of an earlier routed database | route-1 |
+| Hold, SS and FF | 8 ps uncertainty | +29.2 ps at SS, +15.6 ps at FF after the ECO | route-1 |
+| Placed slack (issue target -59 ps or better) | within 5% of 1.176 ns | +81.0 ps with scan flops, clock gates, 5% OCV and 35 ps | place-1 |
+| Register clock | 2.352 ns, divided, synchronous | generated on the gate, timed with clk | route-1 |
 | Scan shift | 100 MHz, 8 chains within 10% | 8 chains of 2,159 to 2,160 flops; shift simulation passes on the placed netlist | place-1 |
-| Cells | about 50,000 (ceiling 100,000) | 75,600 at 8 lanes, 69,920 at 4 | synth-first |
+| Cells | about 50,000 (ceiling 100,000) | 75,600 at 8 lanes (69,920 at 4) | synth-first |
 | Starting utilization | 52% | 52.00% (core 418.18 x 104.76 um) | place-1 |
 | Outline | 4:1 | 3.99:1 | place-1 |
 | Vt mix | SLVT at most 28% | 3.0% after placement | place-1 |
 | Layers | signals M1 to M7, power M8 and M9 | held by the placed-design check | place-1 |
-| Blocked M7 tracks | every fourth | 1,651 obstructions, none missing | place-1 |
-| Throughput | 128 cycles a page each way | see tb/pending | bench |
-| Translation hit | 6 cycles | see tb/pending | bench |
-| Static IR drop | 3% | not measured | |
-| Manufacturing rules | zero violations | padding and blocked tracks zero after placement; clock layers not routed yet | place-1 |
+| Router DRC | none | 0 after detailed routing | route-1 |
+| Throughput, store | 128 cycles a page | 128 | bench-1 |
+| Throughput, load | 128 cycles a page | 134, open | bench-1 |
+| Eight-sector pages | about 136 cycles | 140, open | bench-1 |
+| Translation hit | 6 cycles | 6 | bench-1 |
+| Static IR drop | 3% | see the sign-off record | route-1 |
+| Manufacturing rules | zero violations | padding and blocked tracks zero after placement; the routed count is in the sign-off record | route-1 |
 
 ## Layout of the repository
 
@@ -54,6 +60,8 @@ clock tree, routing, GDS and a whole sign-off run are open work.
 ```
 make synth        # synthesis
 make place        # floorplan, scan swap, placement, scan stitch
+make final        # clock tree, routing, ECO, fill and GDS
+make signoff      # the whole sign-off run and the project's own checks
 make bench        # the twelve testbench runs
 make model        # the Murphi models (needs rumur)
 make ci           # what CI runs
