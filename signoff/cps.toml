@@ -40,6 +40,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arburst", "m_axi_arsize", "m_axi_awburst", "m_axi_awsize", "rsp_data[40]", "rsp_data[41]", "rsp_data[42]", "rsp_data[43]", "rsp_data[44]", "rsp_data[45]", "rsp_data[46]", "rsp_data[47]", "rsp_data[48]", "rsp_data[49]", "rsp_data[50]", "rsp_data[51]", "rsp_data[52]", "rsp_data[53]", "rsp_data[54]", "rsp_data[55]", "rsp_data[56]", "rsp_data[57]", "rsp_data[58]", "rsp_data[59]", "rsp_data[60]", "rsp_data[61]", "rsp_data[62]", "rsp_data[63]"]
+reason = "bursts are always INCR of 32-byte beats, and response bits 63:40 are reserved as zero"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n", "reg_rst_n"]
