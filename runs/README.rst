@@ -11,6 +11,7 @@ Run          Stage          WNS (ps)  TNS (ps) Hold   Overflow  DRC   Area um2  
 ============ ============== ========= ======== ====== ========= ===== ========= ===========
 synth-first  synthesis      \-        \-       \-     \-        \-    10,950    synth_first
 place-1      detailed place +81.0     0        \-     \-        \-    13,138    place_1
+route-1      ECO, GDS       +53.2     0        +15.6  see rec.  0     16,168    route_1
 ============ ============== ========= ======== ====== ========= ===== ========= ===========
 
 Bench runs are recorded in bench_1.

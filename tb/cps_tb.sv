@@ -177,9 +177,9 @@ module cps_tb;
   );
 
   // bench state
-  slice_model model;
-  prng rnd;
-  prng noise;
+  slice_model model = new();
+  prng rnd = new(64'h1);
+  prng noise = new(64'h77);
   string test_name;
   int unsigned seed;
   config_t current;
