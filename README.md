@@ -15,7 +15,7 @@ the standard cells above and between the macros.
 
 The block is **not signed off**. It has been taken through the clock tree,
 routing and an ECO stage to a merged GDS; the open items are listed in
-signoff/pending and tb/pending.
+signoff/pending.
 
 ## Targets and results
 
@@ -79,5 +79,7 @@ testbench, the checks and the pictures, and rumur the protocol models.
 
 ## Open items
 
-Every miss stands in signoff/pending or tb/pending with its figure and
-cause.
+Every miss stands in signoff/pending with its figure and cause. A whole
+sign-off run has been started on the routed database of route-1 but had not
+finished when this was written; RTL freeze has not been declared. Mutants
+that survive the bench are listed in runs/bench_1.rst.
