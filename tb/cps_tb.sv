@@ -189,8 +189,8 @@ module cps_tb;
   // command port
   command_item cmd_q[$];
   command_item cmd_current;
-  bit cmd_busy;
-  int cmd_gap_left;
+  bit cmd_busy = 0;
+  int cmd_gap_left = 0;
   int cmd_gap_min;
   int cmd_gap_max;
   int unsigned serial;
