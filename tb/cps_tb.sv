@@ -431,7 +431,13 @@ module cps_tb;
       end
     end
     cmd_valid = cmd_busy;
-    cmd_data = cmd_busy ? cmd_current.data : {noise.next(), noise.next(), noise.next()};
+    // an if, not a conditional operator: the coverage build reads both arms,
+    // and the handle is null while no command is shown
+    if (cmd_busy) begin
+      cmd_data = cmd_current.data;
+    end else begin
+      cmd_data = {noise.next(), noise.next(), noise.next()};
+    end
     if (cmd_busy && cmd_ready) begin
       accept_command(cmd_current);
       cmd_busy = 0;
