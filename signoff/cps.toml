@@ -1,10 +1,14 @@
 include = "signoff/cps.limits.toml"
 design = "design.json"
 
+# the build folder; a trial database is judged with -D build=FOLDER
+[vars]
+build = "build/cps"
+
 [files]
-synth = "build/cps/synth/cps.v"
-def = "build/cps/final/cps.def"
-gds = "build/cps/final/cps.gds"
+synth = "$build/synth/cps.v"
+def = "$build/final/cps.def"
+gds = "$build/final/cps.gds"
 
 [[mode]]
 name = "func"
