@@ -1,5 +1,5 @@
 # a layout step's netlist for eqcheck, without the scan outputs, which the
-# reference leaves out
+# reference leaves out, and without cells that hold no logic
 read_db $::env(STAGE_IN)/cps.odb
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
@@ -7,4 +7,8 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $::env(EQCHECK_NETLIST)
+set physical_cells {TAPCELL_ASAP7_75t_L}
+if {[info exists ::env(FILL_CELLS)]} {
+  lappend physical_cells {*}$::env(FILL_CELLS)
+}
+write_verilog -remove_cells $physical_cells $::env(EQCHECK_NETLIST)
