@@ -18,7 +18,7 @@ SDC_FUNC := constraints/cps_func.sdc
 SDC_SHIFT := constraints/cps_shift.sdc
 LAYOUT_COMMON := flow/config.mk flow/libraries.tcl flow/read_constraints.tcl flow/padding.tcl
 
-.PHONY: synth floorplan place cts route final signoff bench model ci-flow eqcheck early check-constraints check-placed \
+.PHONY: synth floorplan place cts route final signoff bench model ci-flow eqcheck eqcheck-routed early check-constraints check-placed \
   check-placed-case FORCE
 
 synth: $(BUILD)/synth/cps.v
@@ -124,9 +124,13 @@ $(BUILD)/final/cps.gds: $(BUILD)/final.inputs
 	mv $@.new $@
 
 # sign-off from a clean build, then the project's own checks on the layout
+# The own checks run even when the command fails, and the target then fails.
 signoff: $(BUILD)/final/cps.gds
-	signoff run signoff/cps.toml --out $(BUILD)/signoff/full
-	$(MAKE) checks RULES_DEF=$(BUILD)/final/cps.def SCAN_DEF=$(BUILD)/final/cps.def LAYOUT_DEF=$(BUILD)/final/cps.def
+	status=0; \
+	signoff run signoff/cps.toml --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) -k checks eqcheck-routed RULES_DEF=$(BUILD)/final/cps.def SCAN_DEF=$(BUILD)/final/cps.def \
+	  LAYOUT_DEF=$(BUILD)/final/cps.def RESET_NETLIST=$(BUILD)/checks/scan/cps.v || status=1; \
+	exit $$status
 
 # checks of the CI subset
 ci-flow: check-constraints eqcheck early check-placed
@@ -158,6 +162,23 @@ $(BUILD)/eqcheck/verdict.txt: $(BUILD)/eqcheck.inputs
 	$(call run_eqcheck,$(@D),rtl)
 	$(call run_eqcheck,$(@D),layout)
 	grep -h -m1 Verdict $(@D)/rtl.out $(@D)/layout.out | tee $@.new && mv $@.new $@
+
+# the routed netlist against the synthesized one, register by register,
+# with scan held off
+eqcheck-routed: $(BUILD)/eqcheck_routed/verdict.txt
+
+$(BUILD)/eqcheck_routed.inputs: $(BUILD)/final/cps.gds $(BUILD)/eqcheck/verdict.txt FORCE
+	@$(call record_inputs,$(BUILD)/final/cps.odb $(BUILD)/eqcheck/in/synth.v tools/eqcheck_routed.yaml \
+	  tools/eqcheck_netlist.tcl tools/tools.mk)
+
+$(BUILD)/eqcheck_routed/verdict.txt: $(BUILD)/eqcheck_routed.inputs
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	cp $(BUILD)/eqcheck/in/synth.v $(@D)/in/synth.v
+	$(call run_netlist_export,$(BUILD)/final,$(@D)/in/routed.v) > $(@D)/netlist.log 2>&1 || \
+	  { tail -20 $(@D)/netlist.log; exit 1; }
+	$(call eqcheck_job,$(@D),routed)
+	$(call run_eqcheck,$(@D),routed)
+	grep -h -m1 Verdict $(@D)/routed.out | tee $@.new && mv $@.new $@
 
 early: $(BUILD)/detail_place/cps.odb
 	signoff run signoff/cps.toml --early $(BUILD)/detail_place/cps.def
