@@ -67,3 +67,63 @@ Reserved routing
 
 Every fourth M7 track over the slice is kept free for the chip's routing,
 and the slice routes no signal above M7.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``views/`` of the build folder, from
+the final database of the flow. Each timing view and its parasitics come
+from a session that has only that corner's libraries loaded, with the clock
+tree propagated and the wires extracted with the kit's RC rules.
+``manifest.txt`` gives the checksum of the database and the checkout that
+the views were made from, and of each view.
+
+================ ============================================= =================
+File             Contents                                      Corner
+================ ============================================= =================
+cps.gds          layout with the cells merged                  \-
+cps.def          routed database                               \-
+cps.lef          abstract with outline, pins and obstructions  \-
+cps.v            netlist with scan, without fill, tap and      \-
+                 decap cells and without supply pins
+cps_ss.lib       timing view                                   SS, 0.63 V, 100 C
+cps_tt.lib       timing view                                   TT, 0.70 V, 25 C
+cps_ff.lib       timing view                                   FF, 0.77 V, 0 C
+cps_ss.spef      parasitics                                    SS
+cps_tt.spef      parasitics                                    TT
+cps_ff.spef      parasitics                                    FF
+cps.sdc          functional constraints                        \-
+cps_shift.sdc    scan shift constraints                        \-
+================ ============================================= =================
+
+The abstract closes every layer that the slice uses over the whole
+outline, except the reserved M7 tracks. Each of these is left open from
+the wire edge of one neighbouring track to that of the other, so the chip
+can route on it at the normal spacing.
+
+The timing views describe the functional mode, so scan_en and scan_mode
+are held at 0 and have no arcs. The register port's checks and arcs refer
+to ``clk``, because ``clk_reg`` is made inside the slice, so the top level
+must time them as multicycle paths of two core periods, the register
+clock's period. The tied outputs (the AXI4 burst type and size, and the reserved
+response bits) have no arcs. The setup and hold checks and the minimum
+period include the slice's own 5% OCV, and the minimum period its setup
+uncertainty too. The clock latency and the clock-to-output arcs carry
+neither, so the top level derates them itself.
+
+Caveats:
+
+- The SRAMs have a typical view only, which every corner uses, with a 10%
+  derate. No port arc passes through an SRAM, since every port is
+  registered next to its pin, but a view's minimum period is an estimate
+  wherever an SRAM path sets it.
+- The kit's RC rules have one corner, so the three SPEF files carry the
+  same resistance and capacitance.
+- The GDS has empty SRAM cells, because the kit ships no layout for them.
+- The views are only as current as the final database. They come from the
+  run that wrote it, and a later change of the RTL or the flow reaches
+  them only when the flow runs again.
+- ``cps.sdc`` and ``cps_shift.sdc`` take the port budgets from the mean
+  clock arrival at the slice's registers. The procedure that measures it is
+  part of the sign-off installation (``sdc.tcl``), which must be present
+  where the constraints are read.
