@@ -30,5 +30,12 @@ EQCHECK_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQC
 run_reference = $(SYNTH) ref --top cps -G LANES=$(LANES) $(addprefix --lib ,$(EQCHECK_LIBS)) \
   --remove-port scan_out --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL)
 run_netlist_export = STAGE_IN=$(1) EQCHECK_NETLIST=$(2) $(PNR) -exit tools/eqcheck_netlist.tcl
-eqcheck_job = sed -e "s|@LIBS@|$(EQCHECK_LIB_LIST)|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck_$(2).yaml > $(1)/$(2).yaml
-run_eqcheck = cd "$$(realpath $(1))" && $(EQCHECK) --config $(2).yaml > $(2).out 2>&1 || { tail -5 $(2).out; exit 1; }
+equivalence_job = sed -e "s|@LIBS@|$(EQCHECK_LIB_LIST)|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck_$(2).yaml > $(1)/$(2).yaml
+run_equivalence = cd "$$(realpath $(1))" && $(EQCHECK) --config $(2).yaml > $(2).out 2>&1 || { tail -5 $(2).out; exit 1; }
+
+# the first verdict line of each job: $(1) folder, $(2) jobs
+equivalence_verdict = grep -h -m1 Verdict $(foreach job,$(2),$(1)/$(job).out)
+
+# the files that the jobs read, for the stages' input records
+EQUIVALENCE_FILES = tools/eqcheck_rtl.yaml tools/eqcheck_layout.yaml tools/eqcheck_netlist.tcl tools/tools.mk
+EQUIVALENCE_ROUTED_FILES = tools/eqcheck_routed.yaml tools/eqcheck_netlist.tcl tools/tools.mk
