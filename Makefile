@@ -18,7 +18,7 @@ SDC_FUNC := constraints/cps_func.sdc
 SDC_SHIFT := constraints/cps_shift.sdc
 LAYOUT_COMMON := flow/config.mk flow/libraries.tcl flow/read_constraints.tcl flow/padding.tcl
 
-.PHONY: synth floorplan place cts route final signoff bench model ci-flow eqcheck eqcheck-routed early check-constraints check-placed \
+.PHONY: synth floorplan place cts route final signoff bench model ci-flow equivalence equivalence-routed early check-constraints check-placed \
   check-placed-case FORCE
 
 synth: $(BUILD)/synth/cps.v
@@ -157,12 +157,12 @@ $(BUILD)/views/manifest.txt: $(BUILD)/views.inputs
 signoff: $(BUILD)/final/cps.gds
 	status=0; \
 	signoff run signoff/cps.toml --out $(BUILD)/signoff/full || status=1; \
-	$(MAKE) -k checks eqcheck-routed RULES_DEF=$(BUILD)/final/cps.def SCAN_DEF=$(BUILD)/final/cps.def \
+	$(MAKE) -k checks equivalence-routed RULES_DEF=$(BUILD)/final/cps.def SCAN_DEF=$(BUILD)/final/cps.def \
 	  LAYOUT_DEF=$(BUILD)/final/cps.def RESET_NETLIST=$(BUILD)/checks/scan/cps.v || status=1; \
 	exit $$status
 
 # checks of the CI subset
-ci-flow: check-constraints eqcheck early check-placed
+ci-flow: check-constraints equivalence early check-placed
 
 check-constraints: $(BUILD)/checks/constraints_func.txt $(BUILD)/checks/constraints_shift.txt
 
@@ -172,13 +172,12 @@ $(BUILD)/checks/constraints_%.txt: $(BUILD)/detail_place/cps.odb constraints/cps
 	  { tail -30 $@.log; exit 1; }
 	mv $@.log $@
 
-eqcheck: $(BUILD)/eqcheck/verdict.txt
+equivalence: $(BUILD)/equivalence/verdict.txt
 
-$(BUILD)/eqcheck.inputs: $(BUILD)/floorplan/cps.odb $(BUILD)/scan_stitch/cps.odb FORCE
-	@$(call record_inputs,$(BUILD)/floorplan/cps.odb $(BUILD)/scan_stitch/cps.odb $(RTL) tools/eqcheck_rtl.yaml \
-	  tools/eqcheck_layout.yaml tools/eqcheck_netlist.tcl tools/tools.mk,LANES=$(LANES))
+$(BUILD)/equivalence.inputs: $(BUILD)/floorplan/cps.odb $(BUILD)/scan_stitch/cps.odb FORCE
+	@$(call record_inputs,$(BUILD)/floorplan/cps.odb $(BUILD)/scan_stitch/cps.odb $(RTL) $(EQUIVALENCE_FILES),LANES=$(LANES))
 
-$(BUILD)/eqcheck/verdict.txt: $(BUILD)/eqcheck.inputs
+$(BUILD)/equivalence/verdict.txt: $(BUILD)/equivalence.inputs
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	$(call run_reference,$(@D)) > $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
 	cp -r $(BUILD)/synth/hints $(@D)/in/hints
@@ -186,28 +185,27 @@ $(BUILD)/eqcheck/verdict.txt: $(BUILD)/eqcheck.inputs
 	  { tail -20 $(@D)/netlist.log; exit 1; }
 	$(call run_netlist_export,$(BUILD)/scan_stitch,$(@D)/in/layout.v) >> $(@D)/netlist.log 2>&1 || \
 	  { tail -20 $(@D)/netlist.log; exit 1; }
-	$(call eqcheck_job,$(@D),rtl)
-	$(call eqcheck_job,$(@D),layout)
-	$(call run_eqcheck,$(@D),rtl)
-	$(call run_eqcheck,$(@D),layout)
-	grep -h -m1 Verdict $(@D)/rtl.out $(@D)/layout.out | tee $@.new && mv $@.new $@
+	$(call equivalence_job,$(@D),rtl)
+	$(call equivalence_job,$(@D),layout)
+	$(call run_equivalence,$(@D),rtl)
+	$(call run_equivalence,$(@D),layout)
+	$(call equivalence_verdict,$(@D),rtl layout) | tee $@.new && mv $@.new $@
 
 # the routed netlist against the synthesized one, register by register,
 # with scan held off
-eqcheck-routed: $(BUILD)/eqcheck_routed/verdict.txt
+equivalence-routed: $(BUILD)/equivalence_routed/verdict.txt
 
-$(BUILD)/eqcheck_routed.inputs: $(BUILD)/final/cps.gds $(BUILD)/eqcheck/verdict.txt FORCE
-	@$(call record_inputs,$(BUILD)/final/cps.odb $(BUILD)/eqcheck/in/synth.v tools/eqcheck_routed.yaml \
-	  tools/eqcheck_netlist.tcl tools/tools.mk)
+$(BUILD)/equivalence_routed.inputs: $(BUILD)/final/cps.gds $(BUILD)/equivalence/verdict.txt FORCE
+	@$(call record_inputs,$(BUILD)/final/cps.odb $(BUILD)/equivalence/in/synth.v $(EQUIVALENCE_ROUTED_FILES))
 
-$(BUILD)/eqcheck_routed/verdict.txt: $(BUILD)/eqcheck_routed.inputs
+$(BUILD)/equivalence_routed/verdict.txt: $(BUILD)/equivalence_routed.inputs
 	rm -rf $(@D) && mkdir -p $(@D)/in
-	cp $(BUILD)/eqcheck/in/synth.v $(@D)/in/synth.v
+	cp $(BUILD)/equivalence/in/synth.v $(@D)/in/synth.v
 	$(call run_netlist_export,$(BUILD)/final,$(@D)/in/routed.v) > $(@D)/netlist.log 2>&1 || \
 	  { tail -20 $(@D)/netlist.log; exit 1; }
-	$(call eqcheck_job,$(@D),routed)
-	$(call run_eqcheck,$(@D),routed)
-	grep -h -m1 Verdict $(@D)/routed.out | tee $@.new && mv $@.new $@
+	$(call equivalence_job,$(@D),routed)
+	$(call run_equivalence,$(@D),routed)
+	$(call equivalence_verdict,$(@D),routed) | tee $@.new && mv $@.new $@
 
 early: $(BUILD)/detail_place/cps.odb
 	signoff run signoff/cps.toml --early $(BUILD)/detail_place/cps.def
