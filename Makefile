@@ -154,9 +154,13 @@ $(BUILD)/views/manifest.txt: $(BUILD)/views.inputs
 
 # sign-off from a clean build, then the project's own checks on the layout
 # The own checks run even when the command fails, and the target then fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_FLAGS ?=
+
 signoff: $(BUILD)/final/cps.gds
 	status=0; \
-	signoff run signoff/cps.toml --out $(BUILD)/signoff/full || status=1; \
+	signoff run signoff/cps.toml --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks equivalence-routed RULES_DEF=$(BUILD)/final/cps.def SCAN_DEF=$(BUILD)/final/cps.def \
 	  LAYOUT_DEF=$(BUILD)/final/cps.def RESET_NETLIST=$(BUILD)/checks/scan/cps.v || status=1; \
 	exit $$status
