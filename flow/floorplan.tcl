@@ -184,8 +184,11 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
   -spacing [expr {$m9_pitch / 2.0 - $m9_width}] -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# cut pitches keep the via arrays to the deck's spacing above M5
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Cut pitches keep the via arrays to the deck's spacing above M5. Seven
+# rows under each M8 strap keep the stack's M6 pads within M6's width limit
+# (0.64 um), where the full strap width gave 1.54 um pads that broke it and
+# pushed double-spaced clock wires on M6 down to M4 around each stack.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo $halo
