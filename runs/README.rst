@@ -4,7 +4,8 @@ Runs
 Each row is a run that reached the stage named, at the slow corner (SS,
 0.63 V, 100 C) with 5% OCV and 35 ps of setup uncertainty. Slack before
 the clock tree is with ideal clocks. Area is the placed standard-cell
-area without the SRAMs (11,693.6 um2 inside the core).
+area without the SRAMs (11,693.6 um2 inside the core). DRC is the
+router's count, or sign-off's judged markers for a run that reached it.
 
 ============ ============== ========= ======== ====== ========= ===== ========= ===========
 Run          Stage          WNS (ps)  TNS (ps) Hold   Overflow  DRC   Area um2  Record
@@ -12,6 +13,8 @@ Run          Stage          WNS (ps)  TNS (ps) Hold   Overflow  DRC   Area um2  
 synth-first  synthesis      \-        \-       \-     \-        \-    10,950    synth_first
 place-1      detailed place +81.0     0        \-     \-        \-    13,138    place_1
 route-1      ECO, GDS       +53.2     0        +15.6  see rec.  0     16,168    route_1
+route-2      sign-off       +50.3     0        +15.2  see rec.  415   15,872    route_2
+pdn-try      ECO, GDS       +73.4     0        +13.8  see rec.  0     15,775    route_2
 ============ ============== ========= ======== ====== ========= ===== ========= ===========
 
 Bench runs are recorded in bench_1.
