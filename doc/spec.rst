@@ -219,7 +219,9 @@ Store engine
 The store staging buffer is a 128-word FIFO (``cps_stage_fifo``) made of
 two 64x256 SRAMs, even words in one and odd words in the other, with small
 register buffers on both sides so that a write and a read that meet on one
-SRAM are both served at full rate.
+SRAM are both served at full rate. A word that finds the buffer empty goes
+straight to the output registers, which saves the three cycles of the SRAM
+write and read.
 
 The engine has a front stage and a back stage. The front takes the oldest
 STORE item and the matching page's words from the staging buffer. For an
@@ -232,6 +234,10 @@ on ID WID_STORE and through the link cache. When a page needs more sectors
 than the limit, or the stack is empty (see the ordering rules), the front
 stops writing and drains the page's remaining words. It then hands the page
 to the back stage, which holds up to two pages, and takes the next item.
+The handoff comes once the page's last word has been sent, while the zero
+beats of its last burst still go out, so that the next page's first write
+address overlaps them. The front pops the next sector as soon as a word for
+it is in the staging buffer.
 
 The back stage waits for the B responses of the page's writes on
 WID_STORE, which come in order because they share an ID. For a page with

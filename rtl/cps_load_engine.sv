@@ -611,8 +611,10 @@ module cps_load_engine
   logic [1:0] link_fill_pick;
   logic [1:0] link_fill_owner;
 
+  // a fill waits a cycle for a lookup loaded with it, which the cache
+  // would otherwise hold behind the fill on the way to the next link read
   assign link_fill_pick = first_of(slot_link_fill);
-  assign link_fill_load = !link_fill_valid && slot_link_fill != '0;
+  assign link_fill_load = !link_fill_valid && slot_link_fill != '0 && !lookup_load;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin

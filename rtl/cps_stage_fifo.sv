@@ -43,6 +43,10 @@ module cps_stage_fifo (
   logic pending;
   logic pending_bank;
 
+  // a word meeting an empty buffer goes straight to the output buffer,
+  // which saves the three cycles of the write and read
+  logic bypass;
+
   // a read takes its bank first and writes use what is left
   logic read_go;
   logic write_one;
@@ -124,7 +128,7 @@ module cps_stage_fifo (
     if (core_reset) begin
       in_count <= '0;
     end else begin
-      in_count <= in_left + 2'(in_go);
+      in_count <= in_left + 2'(in_go && !bypass);
     end
   end
 
@@ -142,31 +146,38 @@ module cps_stage_fifo (
   // output buffer update
   logic [255:0] read_word;
   logic [2:0] kept;
+  logic arrive;
+  logic [255:0] arrive_word;
 
   assign read_word = pending_bank ? bank_rdata[1] : bank_rdata[0];
   assign kept = out_go ? {1'b0, out_held[2:1]} : out_held;
+
+  // nothing is held behind the output buffer and it has a free place
+  assign bypass = in_go & (in_count == 2'd0) & (stored == 8'd0) & ~pending & ~kept[2];
+  assign arrive = pending | bypass;
+  assign arrive_word = pending ? read_word : in_data;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       out_held <= '0;
     end else begin
-      out_held <= pending ? {kept[1:0], 1'b1} : kept;
+      out_held <= arrive ? {kept[1:0], 1'b1} : kept;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pending && !kept[0]) begin
-      out_word[0] <= read_word;
+    if (arrive && !kept[0]) begin
+      out_word[0] <= arrive_word;
     end else if (out_go) begin
       out_word[0] <= out_word[1];
     end
-    if (pending && kept[0] && !kept[1]) begin
-      out_word[1] <= read_word;
+    if (arrive && kept[0] && !kept[1]) begin
+      out_word[1] <= arrive_word;
     end else if (out_go) begin
       out_word[1] <= out_word[2];
     end
-    if (pending && kept[1] && !kept[2]) begin
-      out_word[2] <= read_word;
+    if (arrive && kept[1] && !kept[2]) begin
+      out_word[2] <= arrive_word;
     end
   end
 

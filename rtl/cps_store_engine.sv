@@ -288,6 +288,7 @@ module cps_store_engine
   logic [3:0] beat;
   logic oldest_seen;
   logic supply_wait;
+  logic staged_ahead;
   logic ar_valid_q;
   logic [LINE_W-1:0] ar_line_q;
 
@@ -302,6 +303,7 @@ module cps_store_engine
   logic stop_large;
   logic stop_empty;
   logic streaming;
+  logic tail_pad;
   logic draining;
   logic word_take;
   logic word_last;
@@ -357,7 +359,7 @@ module cps_store_engine
   // sector supply, with the wait for an empty stack
   assign oldest_now = oldest_valid && oldest_tag == front_tag;
   assign oldest_turn = oldest_now && oldest_seen;
-  assign need_more = mark_here ? head_sectors > front_taken : front_words >= {front_taken, 4'd0};
+  assign need_more = mark_here ? head_sectors > front_taken : front_words >= {front_taken, 4'd0} || staged_ahead;
   assign over_limit = mark_here ? head_sectors > cfg.sector_limit : front_taken >= cfg.sector_limit;
   assign pop_try = front_busy && !front_stopped && !front_ended && !next_valid && pointer_room && need_more && !over_limit;
   assign pop_ready = pop_try && !pop_empty && (!supply_wait || oldest_turn);
@@ -368,12 +370,12 @@ module cps_store_engine
   // sector beats, zero after the page's last word
   assign streaming = stream_left != 2'd0;
   assign draining = front_busy && front_stopped && !streaming && !front_ended;
-  assign ws_valid = streaming && (front_ended || stage_out_valid);
-  assign ws_data = front_ended ? 256'd0 : stage_out_data;
+  assign ws_valid = streaming && (front_ended || tail_pad || stage_out_valid);
+  assign ws_data = (front_ended || tail_pad) ? 256'd0 : stage_out_data;
   assign ws_last = beat == 4'd15;
   assign ws_take = ws_valid && ws_ready;
   assign beat_end = ws_take && ws_last;
-  assign stage_out_ready = draining || (streaming && !front_ended && ws_ready);
+  assign stage_out_ready = draining || (streaming && !front_ended && !tail_pad && ws_ready);
   assign word_take = stage_out_valid && stage_out_ready;
   assign word_last = mark_here && front_words + 8'd1 == head_words;
   assign mark_pop = word_take && word_last;
@@ -384,7 +386,9 @@ module cps_store_engine
   assign link_write_next = next_ptr;
   assign cache_take = link_write_valid && link_write_ready;
 
-  assign front_handoff = front_busy && front_ended && !streaming && !next_valid && !ar_valid_q && !(aw_valid_q && aw_kind_q != KIND_STT);
+  // the front lets go while its last burst still streams padding, so that
+  // the next page's first burst address overlaps it
+  assign front_handoff = front_busy && front_ended && !next_valid && !ar_valid_q && !(aw_valid_q && aw_kind_q != KIND_STT);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -394,12 +398,16 @@ module cps_store_engine
       front_ended <= 1'b0;
       next_valid <= 1'b0;
       stream_left <= 2'd0;
+      tail_pad <= 1'b0;
       beat <= 4'd0;
       oldest_seen <= 1'b0;
       supply_wait <= 1'b0;
+      staged_ahead <= 1'b0;
       ar_valid_q <= 1'b0;
     end else begin
       oldest_seen <= front_take ? 1'b0 : oldest_now;
+      staged_ahead <= !front_take && !pop_take && !mark_here
+                   && {1'b0, front_words} + {1'b0, stage_count} > {1'b0, front_taken, 4'd0};
       // once the stack was seen empty, the next try waits for every earlier command
       if (front_take)
         supply_wait <= 1'b0;
@@ -425,6 +433,10 @@ module cps_store_engine
       else if (load_burst)
         next_valid <= 1'b0;
       stream_left <= stream_left + 2'(pop_take) - 2'(beat_end);
+      if (beat_end)
+        tail_pad <= 1'b0;
+      else if (front_handoff && streaming)
+        tail_pad <= 1'b1;
       if (ws_take)
         beat <= beat + 4'd1;
     end
@@ -756,5 +768,6 @@ module cps_store_engine
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0) code_take && code_last |-> code_length == {3'd0, in_total, 5'd0});
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0) r_store |-> r_last);
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0) pop_take |-> front_taken < cfg.sector_limit);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) front_handoff |-> stream_left <= 2'd1 && !tail_pad);
 
 endmodule
