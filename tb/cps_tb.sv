@@ -210,6 +210,7 @@ module cps_tb;
   bit pgi_show;
   int pgi_beat;
   int pgi_gap_percent;
+  bit pgi_hold;
   longint unsigned pgi_done[$];
   int pgo_beat;
   int pgo_ready_percent;
@@ -494,7 +495,7 @@ module cps_tb;
   // page input
 
   function automatic void drive_pgi();
-    if (!pgi_show) begin
+    if (!pgi_show && !pgi_hold) begin
       if (!pgi_busy && pgi_q.size() > 0) begin
         pgi_current = pgi_q.pop_front();
         pgi_busy = 1;
@@ -708,7 +709,7 @@ module cps_tb;
   endfunction
 
   function automatic command_item issue(bit [95:0] word, page_image image, int framing_beat = -1,
-                                        int bus_error = 0);
+                                        int bus_error = 0, page_code code = null);
     command_item item;
     item = new();
     item.data = word;
@@ -717,7 +718,7 @@ module cps_tb;
     item.image = image;
     if (item.owns_page) begin
       input_page entry;
-      item.code = encode_page(image);
+      item.code = code != null ? code : encode_page(image);
       entry = new();
       entry.image = image;
       entry.framing_beat = framing_beat;
@@ -2407,6 +2408,152 @@ module cps_tb;
     check_counters(0, "spill done");
   endtask
 
+  // FREEs that miss the cache in every walk slot, and a STORE whose supply is
+  // refilled by a FREE while an older LOAD is held back
+  task automatic test_supply();
+    config_t c;
+    bit [31:0] freed[$];
+    bit [31:0] fillers[$];
+    bit [31:0] held_page;
+    bit [31:0] chain_page;
+    bit [31:0] store_page;
+    bit [31:0] level;
+    bit [63:0] entry;
+    int waited;
+    c = default_config();
+    c.policy = 8'h40;
+    start_slice(c);
+    steady_knobs();
+
+    // four pages pushed out of the cache by four later STOREs to their sets
+    for (int i = 0; i < 4; i++) begin
+      freed.push_back(32'h0000_0021 + 32'(i));
+      run_one(command_word(OPC_STORE, freed[i]), random_page(1 + i));
+    end
+    for (int k = 1; k <= 4; k++) begin
+      for (int i = 0; i < 4; i++) begin
+        run_one(command_word(OPC_STORE, freed[i] + 32'(256 * k)), random_page(1));
+      end
+    end
+    foreach (freed[i]) begin
+      if (model.tec.find(freed[i]) >= 0) begin
+        fail($sformatf("page %0h still cached in the model, the cold FREE is not reached", freed[i]));
+      end
+    end
+
+    // back to back, so that each FREE takes the next walk slot and reads its
+    // STT line; a FREE must leave no entry in the cache for the LOADs to hit
+    foreach (freed[i]) begin
+      free(freed[i]);
+    end
+    foreach (freed[i]) begin
+      load(freed[i]);
+    end
+    check_counters(0, "FREE of cold pages in every slot");
+
+    // the supply: one sector left, so the STORE's first pop empties the stack
+    c.sectors = 8;
+    start_slice(c);
+    held_page = 32'h0000_0300;
+    chain_page = 32'h0000_0345;
+    store_page = 32'h0000_0377;
+    run_one(command_word(OPC_STORE, held_page), random_page(1));
+    run_one(command_word(OPC_STORE, chain_page), random_page(2));
+    for (int k = 1; k <= 4; k++) begin
+      fillers.push_back(chain_page + 32'(256 * k));
+      run_one(command_word(OPC_STORE, fillers[k - 1]), random_page(1));
+    end
+    if (model.tec.find(chain_page) >= 0 || model.free_sectors() != 1) begin
+      fail($sformatf("supply setup: page %0h cached %0d, %0d free sectors, expected a cold page and 1",
+                     chain_page, model.tec.find(chain_page) >= 0, model.free_sectors()));
+    end
+
+    // the LOAD stays the oldest command while its page is held at pgo. The
+    // FREE misses the cache, so it pushes its sectors only after its STT read,
+    // well after the STORE's first pop has taken the last sector.
+    pgo_ready_percent = 0;
+    load(held_page);
+    free(chain_page);
+    pgi_hold = 1;
+    store(store_page, random_page(3));
+    wait_accepted();
+    waited = 0;
+    do begin
+      reg_read(A_FREE_LEVEL, level);
+      waited++;
+    end while (level < 2 && waited < 200);
+    if (level < 2) begin
+      fail($sformatf("supply: FREE_LEVEL %0d, the FREE did not return its two sectors", level));
+    end
+
+    // the STORE never found the stack empty when it tried, so it takes the
+    // freed sectors and writes its STT entry without waiting to be the oldest
+    // command
+    pgi_hold = 0;
+    waited = 0;
+    entry = u_mem.read_stt(store_page);
+    while (!entry[63] && waited < 3000) begin
+      tick();
+      waited++;
+      entry = u_mem.read_stt(store_page);
+    end
+    if (!entry[63]) begin
+      fail($sformatf("supply: STORE of page %0h wrote no STT entry in %0d cycles while an older LOAD was held, with the freed sectors on the stack",
+                     store_page, waited));
+    end
+    pgo_ready_percent = 100;
+    wait_idle();
+    load(store_page);
+    load(held_page);
+    check_counters(0, "supply refilled by a younger FREE");
+  endtask
+
+  // sectors from 131,072 on set bit 17 and up of a link and of an STT head in
+  // the table lines. The 16,384 pages of eight sectors that use up the sectors
+  // below take some 2.3 million cycles, so this run is not in the list.
+  task automatic test_far_sectors();
+    config_t c;
+    page_image image;
+    page_code code;
+    bit [31:0] level;
+    bit [31:0] fresh;
+    int bulk;
+    c = default_config();
+    c.pages = 32'h0000_8000;
+    c.sectors = 28'h0002_0040;
+    start_slice(c);
+    steady_knobs();
+    bulk = 16384;
+    void'($value$plusargs("bulk=%d", bulk));
+    image = random_page(8);
+    code = encode_page(image);
+    for (int i = 0; i < bulk; i++) begin
+      while (cmd_q.size() > 4) begin
+        tick();
+      end
+      void'(issue(command_word(OPC_STORE, 32'(i)), image, -1, 0, code));
+    end
+    wait_idle();
+    reg_read(A_FRESH_NEXT, fresh);
+    reg_read(A_FREE_LEVEL, level);
+    $display("far_sectors: FRESH_NEXT %0d FREE_LEVEL %0d after %0d pages", fresh, level, bulk);
+    if (fresh != 8 * bulk || level != 0) begin
+      fail($sformatf("far_sectors: FRESH_NEXT %0d FREE_LEVEL %0d after %0d pages of eight sectors",
+                     fresh, level, bulk));
+    end
+
+    // heads above 65,535 in every lane of an STT line, and links from every
+    // lane of a link line
+    for (int i = 0; i < 4; i++) begin
+      store(32'h0000_7ff0 + 32'(i), random_page(8 - i));
+    end
+    wait_idle();
+    for (int i = 0; i < 4; i++) begin
+      load(32'h0000_7ff0 + 32'(i));
+    end
+    check_counters(0, "far sectors");
+  endtask
+
   // raw groups at every bit offset, boundaries and special content
   task automatic test_format();
     config_t c;
@@ -2499,6 +2646,7 @@ module cps_tb;
     pgi_show = 0;
     pgi_beat = 0;
     pgi_gap_percent = 0;
+    pgi_hold = 0;
     pgo_beat = 0;
     pgo_ready_percent = 100;
     rsp_ready_percent = 100;
@@ -2583,9 +2731,13 @@ module cps_tb;
       "reset_min": test_reset_min();
       "errors": test_errors();
       "policy": test_policy();
-      "order": test_order();
+      "order": begin
+        test_order();
+        test_supply();
+      end
       "spill": test_spill();
       "format": test_format();
+      "far_sectors": test_far_sectors();
       default: fail($sformatf("unknown test %0s", test_name));
     endcase
     wait_idle();
