@@ -261,4 +261,4 @@ PICTURE ?= runs/placed.png
 ci: ci-function ci-flow check-placed-case check-faults
 
 ci-function:
-	signoff run signoff/cps.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run signoff/cps.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function

@@ -8,6 +8,9 @@ export SLVT_MAX_PCT = 28
 
 # floorplan
 export CORE_UTILIZATION = 52
+# outline at RTL freeze: 52% of the frozen netlist's 22,780.9 um2
+export CORE_ROWS = 388
+export CORE_SITES = 7745
 export CORE_ASPECT = 4
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 2.16

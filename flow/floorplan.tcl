@@ -35,7 +35,14 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_height [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
 set rows [expr {int(ceil($core_height / $row_height))}]
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
-puts "floorplan: netlist area [format %.1f $netlist_area] um2, $rows rows of $sites sites"
+puts "floorplan: netlist area [format %.1f $netlist_area] um2, $rows rows of $sites sites at the target"
+
+# the outline frozen with the RTL, where config.mk gives it
+if {[info exists ::env(CORE_ROWS)] && [info exists ::env(CORE_SITES)]} {
+  set rows $::env(CORE_ROWS)
+  set sites $::env(CORE_SITES)
+  puts "floorplan: frozen outline of $rows rows of $sites sites"
+}
 
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $::env(CORE_MARGIN)
 source $platform/openRoad/make_tracks.tcl

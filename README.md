@@ -39,6 +39,21 @@ signoff/pending.
 | Static IR drop | 3% | see the sign-off record | route-1 |
 | Manufacturing rules | zero violations | padding and blocked tracks zero after placement; the routed count is in the sign-off record | route-1 |
 
+## RTL freeze
+
+The RTL is frozen at commit `68e2e39`. Synthesis of it gives 75,319 cells
+and 17,280 registers, and the netlist before scan, SRAMs included, covers
+22,780.9 um2. At the 52% starting utilization in a 4:1 core that gives the
+outline that `flow/config.mk` now fixes (388 rows of 7,745 sites):
+
+| Outline | Width (um) | Height (um) | Area (um2) |
+|---|---|---|---|
+| Core | 418.23 | 104.76 | 43,813.8 |
+| Die (2.16 um margin) | 422.55 | 109.08 | 46,091.8 (die_area_um2) |
+
+A later change of the RTL needs a reason from a report, a review or a
+failing test, and is recorded in runs/.
+
 ## Layout of the repository
 
 | Folder | Contents |
