@@ -18,10 +18,37 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
 report_corners eco_before $out/timing_before.txt
 
+# Sign-off holds the slew at register and SRAM clock pins to 60 ps at the
+# typical corner, which the tree builder does not aim at. A buffer whose
+# clock pins see more than 75 ps at the slow corner (the slow
+# corner's slews run about 1.45 times the typical ones) takes the largest
+# clock buffer size.
+set ::clock_slew_ps 75.0
+proc upsize_slow_leaves {} {
+  set drivers {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $::clock_slew_ps} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  foreach name [dict keys $drivers] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    if {[string match BUF* $master] && $master ne "BUFx12f_ASAP7_75t_L"} {
+      replace_cell $cell BUFx12f_ASAP7_75t_L
+      puts "eco: $name from $master to BUFx12f_ASAP7_75t_L for its clock pins' slew"
+    } else {
+      puts "eco: $name ($master) drives clock pins over $::clock_slew_ps ps and is left as it is"
+    }
+  }
+}
+
 # A round mends the timer's limits on slew and capacitance at the
 # extracted wires, then setup and hold, and routes the touched nets again.
 proc eco_round {out rules} {
   global_route -start_incremental
+  upsize_slow_leaves
   repair_electrical
   repair_timing -setup -skip_last_gasp
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
