@@ -156,8 +156,9 @@ check-bench-figures:
 	if [ -n "$(BENCH_LOG)" ]; then \
 	  cp "$(BENCH_LOG)" $(CHECKS_OUT)/bench/workload.log; \
 	else \
-	  $(SUBMAKE) bench > $(CHECKS_OUT)/bench/workload.log 2>&1 || \
+	  $(SUBMAKE) bench > $(CHECKS_OUT)/bench/bench.log 2>&1 || \
 	    echo "check-bench-figures: the bench ended with status $$?"; \
+	  cp "$(BUILD)/bench/logs/test=workload.log" $(CHECKS_OUT)/bench/workload.log; \
 	fi
 	tclsh scripts/bench_figures.tcl $(CHECKS_OUT)/bench/workload.log $(BENCH_FIGURES)
 
