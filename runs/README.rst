@@ -16,6 +16,7 @@ route-1      ECO, GDS       +53.2     0        +15.6  see rec.  0     16,168    
 route-2      sign-off       +50.3     0        +15.2  see rec.  415   15,872    route_2
 pdn-try      ECO, GDS       +73.4     0        +13.8  see rec.  0     15,775    route_2
 route-3      ECO, GDS       +56.6     0        +15.2  see rec.  0     15,635    bench_2
+route-4      sign-off       +56.6     0        +15.2  see rec.  0     15,635    route_4
 ============ ============== ========= ======== ====== ========= ===== ========= ===========
 
 Bench runs are recorded in bench_1 and bench_2.
