@@ -17,6 +17,9 @@ route-2      sign-off       +50.3     0        +15.2  see rec.  415   15,872    
 pdn-try      ECO, GDS       +73.4     0        +13.8  see rec.  0     15,775    route_2
 route-3      ECO, GDS       +56.6     0        +15.2  see rec.  0     15,635    bench_2
 route-4      sign-off       +56.6     0        +15.2  see rec.  0     15,635    route_4
+route-5      sign-off       +56.6     0        +15.2  see rec.  0     15,681    route_5
 ============ ============== ========= ======== ====== ========= ===== ========= ===========
 
-Bench runs are recorded in bench_1 and bench_2.
+Bench runs are recorded in bench_1 and bench_2. signoff.csv holds the
+main figures of route-5, written by ``signoff run --record``, against which
+the sign-off's record check compares later runs.

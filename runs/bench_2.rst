@@ -79,3 +79,18 @@ the stack is empty). Four survive:
 
 The last three arguments are reasoning and monitors over the bench's runs,
 not proofs.
+
+After freeze
+------------
+
+A third attempt at the load figure, on the frozen RTL of ``route-5``, put a
+one-entry park in the command front end for a STORE that waits for store
+room, so that the LOADs and FREEs behind it reach the cache, with sixteen
+response tags. All twelve runs passed, with assertions on, and the figures
+were store 128, load 130, hit 6 and eight-sector pages 136. Parks of two
+and four entries gave 130 and 136, because the sixteen tags then run out.
+The change was not landed: it still misses 128, adds about 675 flops, was
+not synthesized, and needs one check of the front end's unit bench (tags
+reach the cache in allocation order) to be weakened to an order within
+STOREs and within LOADs and FREEs. Thirty-two tags with a park are the next
+candidate, and were not tried.

@@ -9,35 +9,48 @@ returns or frees them on command. It is one flat block, `cps`, on ASAP7 at
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed block of run `route-1` (see runs/), with the
+The picture is the routed block of run `route-5` (see runs/), with the
 straps above M4 hidden: the macro row on the south edge in data-flow order,
 the standard cells above and between the macros.
 
-The block is **not signed off**. It has been taken through the clock tree,
-routing and an ECO stage to a merged GDS; the open items are listed in
-signoff/pending.
+The block is **not signed off**. The frozen RTL has been taken from a clean
+checkout through the whole flow, ECO included, to a merged GDS. The whole
+sign-off run on it ends in SIGNOFF OPEN: 27 checks pass, and the one miss,
+the load throughput goal, is listed. The project's own checks miss the
+eight-sector page bound by one cycle and the four-state reset of a netlist
+from X. Every open item is in signoff/pending with its figure and cause.
 
 ## Targets and results
 
+Figures are from run `route-5` (commit `44e3061`, `make signoff` in a
+clean checkout) unless another run is named. Timing that rests on the
+SRAMs is an estimate, since their Liberty is typical only.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 1.176 ns | setup WNS +53.2 ps, TNS 0 after routing and ECO (laypnr's timer); +54.7 ps in the sign-off slack check of an earlier routed database | route-1 |
-| Hold, SS and FF | 8 ps uncertainty | +29.2 ps at SS, +15.6 ps at FF after the ECO | route-1 |
-| Placed slack (issue target -59 ps or better) | within 5% of 1.176 ns | +81.0 ps with scan flops, clock gates, 5% OCV and 35 ps | place-1 |
-| Register clock | 2.352 ns, divided, synchronous | generated on the gate, timed with clk | route-1 |
-| Scan shift | 100 MHz, 8 chains within 10% | 8 chains of 2,159 to 2,160 flops; shift simulation passes on the placed netlist | place-1 |
-| Cells | about 50,000 (ceiling 100,000) | 75,600 at 8 lanes (69,920 at 4) | synth-first |
-| Starting utilization | 52% | 52.00% (core 418.18 x 104.76 um) | place-1 |
-| Outline | 4:1 | 3.99:1 | place-1 |
-| Vt mix | SLVT at most 28% | 3.0% after placement | place-1 |
-| Layers | signals M1 to M7, power M8 and M9 | held by the placed-design check | place-1 |
-| Router DRC | none | 0 after detailed routing | route-1 |
-| Throughput, store | 128 cycles a page | 128 | bench-1 |
-| Throughput, load | 128 cycles a page | 134, open | bench-1 |
-| Eight-sector pages | about 136 cycles | 140, open | bench-1 |
-| Translation hit | 6 cycles | 6 | bench-1 |
-| Static IR drop | 3% | see the sign-off record | route-1 |
-| Manufacturing rules | zero violations | padding and blocked tracks zero after placement; the routed count is in the sign-off record | route-1 |
+| Core clock, slow corner | 1.176 ns | setup slack +66.5 ps in sign-off; +56.6 ps, TNS 0 in the flow after the ECO | route-5 |
+| Hold, SS, TT and FF | 8 ps uncertainty | +14.7 ps at FF (the worst) and +33.7 ps at SS in sign-off; +33.9 ps at SS and +15.2 ps at FF in the flow | route-5 |
+| Placed slack (target -59 ps or better) | within 5% of 1.176 ns | +52.9 ps with scan flops, clock gates, 5% OCV and 35 ps | route-5 |
+| Register clock | 2.352 ns, divided, synchronous | generated on the gate, timed with clk | route-5 |
+| Skew at port registers | sign-off's bound | 14.5 ps against at most 58.8 ps (clk, SS) | route-5 |
+| Clock slew | sign-off's 60 ps at TT; the SDC's limits | 40.3 ps at TT in sign-off; own check at SS, TT and FF in both modes passes | route-5 |
+| Scan shift | 100 MHz, 8 chains within 10% | 8 chains of 2,159 to 2,160 flops; the shift simulation passes on the routed netlist | route-5 |
+| Cells | about 50,000 (ceiling 100,000) | 75,319 at synthesis, 8 lanes | route-5 |
+| Starting utilization | 52% | 51.99% (388 rows of 7,745 sites) | route-5 |
+| Outline | 4:1 | core 418.23 x 104.76 um, die 422.55 x 109.08 um | route-5 |
+| Vt mix | SLVT at most 28% | 0.92% of the logic cells | route-5 |
+| Layers | signals M1 to M7, power M8 and M9 | held by the placed-design check | route-5 |
+| DRC | no class beyond a stock block's | no judged violation (42,743 markers in the 13 rules that stock blocks break too) | route-5 |
+| Static IR drop | 3% | 1.79% (VSS) and 1.02% (VDD), with ideal supplies at the M9 pins | route-5 |
+| Manufacturing rules | zero | every count zero on the routed DEF: clock layers and spacing, padding, blocked M7 tracks | route-5 |
+| Four-state reset | no control output unknown | RTL passes; routed netlist passes from random starts, fails from X (listed) | route-5 |
+| Equivalence | RTL to routed netlist | RTL to synthesized netlist and synthesized to routed netlist, both EQUIVALENT | route-5 |
+| Coverage | 90% of lines and branches | lines 98.4%, branches 96.7% | route-5 |
+| Throughput, store | 128 cycles a page | 128 | bench-2 |
+| Throughput, load | 128 cycles a page | 133, open | bench-2 |
+| Eight-sector pages | 136 cycles (bound) | 137, open | bench-2 |
+| Translation hit | 6 cycles | 6 | bench-2 |
+| Power in the workload | none set | 90.1 mW, 61.4 mW of it in the SRAMs (estimate) | route-5 |
 
 ## RTL freeze
 
@@ -77,6 +90,7 @@ make synth        # synthesis
 make place        # floorplan, scan swap, placement, scan stitch
 make final        # clock tree, routing, ECO, fill and GDS
 make signoff      # the whole sign-off run and the project's own checks
+make views        # hand-off views: GDS, DEF, LEF, netlist, Liberty, SPEF, SDC
 make bench        # the twelve testbench runs
 make model        # the Murphi models (needs rumur)
 make ci           # what CI runs
@@ -92,9 +106,19 @@ simulation and equivalence tools, their versions and which runs each step
 are listed in tools/README.rst. Verilator, OpenROAD and KLayout run the
 testbench, the checks and the pictures, and rumur the protocol models.
 
+The command measures skew at the port registers and clock slew at the
+typical corner. The project's own checks, run by `make signoff` after it,
+cover what it does not: scan shift through every chain, the four-state
+reset, utilization and Vt mix, clock slew at every clock-tree pin at each
+corner and mode, the manufacturing rules and the throughput figures.
+`make check-faults` shows each of them refusing a bad input. The routed
+netlist is also proven equal to the synthesized one (`make
+equivalence-routed`).
+
 ## Open items
 
-Every miss stands in signoff/pending with its figure and cause. A whole
-sign-off run has been started on the routed database of route-1 but had not
-finished when this was written; RTL freeze has not been declared. Mutants
-that survive the bench are listed in runs/bench_1.rst.
+Every miss stands in signoff/pending with its figure and cause: the load
+and eight-sector throughput figures and the four-state check of a netlist
+from X. The
+records in runs/ give the diagnosis of each. Mutants that survive the bench
+are listed in runs/bench_2.rst with the reason each survives.
