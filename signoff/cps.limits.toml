@@ -93,3 +93,10 @@ max = 128
 [[goal]]
 figure = "bench_hit_cycles"
 max = 6
+
+# outline fixed at RTL freeze: 52% starting utilization of the frozen
+# netlist (standard cells and SRAMs before scan) in a 4:1 core
+[[goal]]
+figure = "die_area_um2"
+min = 46090
+max = 46093
