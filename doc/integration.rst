@@ -40,11 +40,21 @@ core cycle that ends on a rising edge of ``clk_reg``, or holds each change
 for two core cycles.
 
 ``core_rst_n`` and ``reg_rst_n`` may be asserted asynchronously. Each is
-released through a two-stage synchronizer inside the slice, and each must
-stay low for its minimum length (4 cycles of ``clk`` for the core reset, 8
-for the register reset). A register reset sets the phase of ``clk_reg``
-again, so a register controller that tracks the phase reads
-``reg_clk_phase`` after every register reset.
+released through synchronizers inside the slice, ``clk`` must run while
+either is low, and each must stay low for its minimum length (4 cycles of
+``clk`` for the core reset, 8 for the register reset). At power-up and after
+a scan test the chip's reset controller asserts both and releases
+``core_rst_n`` at least 8 cycles of ``clk`` after ``reg_rst_n`` falls, so
+that the core loads a known configuration. The register port's master is
+reset with ``reg_rst_n``, since a transfer that the slice has not completed
+when its register domain enters reset is lost.
+
+A register reset holds the register clock gate open, so ``clk_reg`` runs at
+the core rate for a few cycles while the register domain is held in reset.
+It runs at half rate again from the seventh ``clk`` edge after ``reg_rst_n``
+rises, and the register domain leaves reset on the eleventh. The phase of
+``clk_reg`` is set at the end of every register reset, so a register
+controller that tracks the phase reads ``reg_clk_phase`` after each one.
 
 AXI4 reset
 ----------

@@ -314,15 +314,27 @@ domain samples the AXI4-Lite inputs only at ``clk_reg`` edges, so an
 integrator that drives ``s_axil_*`` from ``clk`` holds each change for two
 core cycles, or aligns it with ``reg_clk_phase``.
 
-Both resets are asserted asynchronously and released through two-stage
-synchronizers. ``core_rst_n`` must be held low for at least 4 cycles of
-``clk`` and ``reg_rst_n`` for at least 8 cycles of ``clk`` (4 of
-``clk_reg``). No port accepts a transfer while the logic behind it is in
-reset: ``cmd_ready``, ``pgi_ready``, ``rsp_valid``, ``pgo_valid``,
-``m_axi_*valid``, ``m_axi_rready`` and ``m_axi_bready`` are low from the
-third ``clk`` edge after ``core_rst_n`` falls until the end of the reset,
-and the ``s_axil_*ready`` and ``s_axil_*valid`` outputs are low from the
-third ``clk_reg`` edge after ``reg_rst_n`` falls until its end.
+Both resets are asserted asynchronously and released through
+synchronizers, and ``clk`` must run while either is low. ``core_rst_n`` must
+be held low for at least 4 cycles of ``clk`` and ``reg_rst_n`` for at least
+8. At power-up and after a scan test both are asserted, and ``core_rst_n``
+rises at least 8 cycles of ``clk`` after ``reg_rst_n`` falls, because the
+core loads its copy of the configuration while it is in reset. No port
+accepts a transfer while the logic behind it is in reset: ``cmd_ready``,
+``pgi_ready``, ``rsp_valid``, ``pgo_valid``, ``m_axi_*valid``,
+``m_axi_rready`` and ``m_axi_bready`` are low from the third ``clk`` edge
+after ``core_rst_n`` falls until the end of the reset, and the
+``s_axil_*ready`` and ``s_axil_*valid`` outputs are low from the third
+``clk_reg`` edge after ``reg_rst_n`` falls until the eleventh ``clk`` edge
+after it rises.
+
+A register reset holds the register clock gate open, so ``clk_reg`` rises
+on every ``clk`` edge from the sixth after ``reg_rst_n`` falls to the fifth
+after it rises, and ``reg_clk_phase`` is high throughout. From the seventh
+edge after the rise ``clk_reg`` rises on every other edge again, and the
+eleventh is the register domain's first edge out of reset. Edges are
+counted from the first rising edge of ``clk`` after the pin changes, and a
+change that misses the synchronizer's setup time is seen one edge later.
 
 ================ ========================================================
 Reset            Effect
@@ -336,8 +348,11 @@ core alone       Commands, responses and page beats in flight are lost,
 register alone   The registers return to their reset values, so ENABLE
                  becomes 0 and no new command is accepted. READY is
                  cleared. Commands in flight finish on the core's copies of
-                 the configuration. The register clock's phase is set
-                 again in the first cycle of the reset, which
+                 the configuration. A register transfer that completes
+                 before the register port enters reset takes effect until
+                 the reset clears it, and one that does not is lost, so the
+                 port's master is reset with ``reg_rst_n``. The phase of
+                 ``clk_reg`` is set at the end of the reset, which
                  ``reg_clk_phase`` shows.
 both together    Both of the above.
 ================ ========================================================

@@ -62,16 +62,99 @@ section says so.
 Clock and reset
 ~~~~~~~~~~~~~~~
 
-A toggle flip-flop on ``clk`` enables the clock gate ``u_reg_gate``, whose
-output is ``clk_reg``. The register reset is synchronized on ``clk`` for the
-divider and on ``clk_reg`` for the register domain. In the first ``clk``
-cycle of a register reset the toggle is set so that ``clk_reg`` has a
-rising edge two ``clk`` cycles later, and it then toggles in every cycle,
-so ``clk_reg`` never stops and never runs at the core rate. In scan mode the
-gate's test enable holds it open. ``reg_clk_phase`` is the registered value
-of the toggle, high in the core cycle that ends on a rising edge of
-``clk_reg``. ``sweep_start`` is a one-cycle pulse in the first cycle after
-``core_reset`` falls.
+``clk_reg`` is the output of the clock gate ``u_reg_gate`` on ``clk``. The
+gate's enable is a toggle flip-flop, so ``clk_reg`` rises on every other
+rising edge of ``clk`` and the register domain is timed at two core
+periods. ``reg_clk_phase`` is a registered copy of the enable, high in the
+core cycle that ends on a rising edge of ``clk_reg``. In scan mode the
+gate's test enable holds it open. The core reset is ``core_rst_n`` through
+a two-stage synchronizer on ``clk``, and ``sweep_start`` is a one-cycle
+pulse in the first cycle after ``core_reset`` falls.
+
+The register reset is synchronized on ``clk`` (``divider_reset``) and then
+passes a three-stage shift register on ``clk``. While its last stage, the
+hold, is high, the gate's enable is forced high and the toggle is cleared.
+The OR of ``divider_reset`` and the three stages, the stretched reset, sets
+``reg_reset``, a flip-flop on ``clk_reg``, at the first ``clk_reg`` edge at
+which it is high. A second flip-flop on ``clk_reg`` keeps ``reg_reset``
+high until the second ``clk_reg`` edge at which the stretched reset is low.
+Because ``clk_reg`` is gated from ``clk``, the stretched reset reaches both
+flip-flops on an ordinary timed path, without a synchronizer.
+
+A register reset runs as in the table below. Edges are rising edges of
+``clk``, counted from 1 at the first edge after the pin changes. A change
+that misses the synchronizer's setup time is seen one edge later.
+
+========================================== =================================
+Event                                      Edge
+========================================== =================================
+``divider_reset`` rises                    2 after the fall
+``reg_reset`` rises                        3 or 4 after the fall, the first
+                                           ``clk_reg`` edge after edge 2
+register domain at its reset values        5 or 6 after the fall, the third
+                                           ``clk_reg`` edge after the fall
+gate held open, ``clk_reg`` on every edge  6 after the fall to 5 after the
+                                           rise
+``clk_reg`` on every other edge again      7, 9, 11 and so on after the
+                                           rise
+``reg_reset`` falls                        9 after the rise
+first register-domain edge out of reset    11 after the rise
+========================================== =================================
+
+From any start state, unknown values included, the reset makes
+``divider_reset`` and then the hold known and high. The hold forces the
+enable high and clears the toggle, so ``clk_reg`` is known from edge 6
+after the fall, ``reg_reset`` is high from that edge, and the register
+domain holds its reset values from edge 7. While the reset lasts, the
+register domain is clocked at the core rate with a constant reset. When the
+hold falls, the toggle runs from 0, so the last edge in reset and the first
+edge out of it are half-rate edges two core periods apart, and
+``reg_clk_phase`` is correct on every edge.
+
+While the gate is held open, the register domain's paths get one core
+period instead of two. Its registers with a reset load their reset value on
+every edge, and those without one (the held write address, data and
+strobes and the read address) load only on a handshake, which the ready
+outputs, held low by the reset, prevent. No register of the domain changes
+value in that time, so paths longer than one core period do no harm. The
+gate opens only after ``reg_reset`` has taken effect on a half-rate edge.
+Where ``clk_reg`` rises on odd edges, ``reg_reset`` rises at edge 3 and
+acts at edge 5, where the first core-rate period starts. Where it rises on
+even edges, the three events fall on edges 4, 6 and 6. Three stages is the
+smallest length that does this. Two would start the first core-rate period
+at edge 4 on even edges, the edge at which ``reg_reset`` rises, so the
+fan-out of ``reg_reset`` would get one core period.
+
+The register port must be in reset when ``reg_rst_n`` rises, so that a
+master reset by the same pin finds it quiet when its own reset ends. From
+any start state it is in reset from edge 7 after the fall. With one more
+edge for a fall seen late, the minimum register reset is 8 cycles of
+``clk``, with ``clk`` running. A longer reset keeps the gate open longer.
+
+The core loads its configuration copy from ``cfg_regs`` on every edge while
+``core_reset`` is high, as well as at INIT. When the state of the register
+domain is unknown (at power-up and after a scan test), the core reset must
+last until the register domain holds its reset values, which is edge 7
+after the fall of ``reg_rst_n``. The core loads its copy up to the second
+edge after ``core_rst_n`` rises. With one edge for each synchronizer that
+sees its pin one edge late or early, ``core_rst_n`` must then rise at least
+8 cycles of ``clk`` after ``reg_rst_n`` falls. A core reset at other times
+needs only its own minimum of 4 cycles, and it does not change the phase of
+``clk_reg``.
+
+A register transfer in flight when ``reg_rst_n`` falls can still complete
+until edge 5 or 6, and a write completed in that time takes effect until
+the reset clears it, including its one-cycle effects on the core (an ERROR
+clear or an INIT request). An INIT started in this way is spoiled by
+``reg_reset`` and leaves READY clear. A transfer not complete when the
+register domain takes its reset is lost, so the register port's master must
+be reset with ``reg_rst_n``.
+
+In shift mode the divider's flip-flops lie on the scan chains like any
+other, and the gate is held open by its test enable, so the toggle and the
+hold have no effect. After a scan test the phase of ``clk_reg`` and the
+register domain are unknown until a register reset, with the core reset
+ordered as at power-up.
 
 Command front end
 ~~~~~~~~~~~~~~~~~

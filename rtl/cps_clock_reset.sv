@@ -26,12 +26,16 @@ module cps_clock_reset (
 
   assign sweep_start = core_reset_q & ~core_reset;
 
-  // register clock divider
+  // register reset on clk, stretched
+  // the gate opens only after the register domain has taken its reset on a
+  // half-rate edge, because its own paths are timed at two core periods and
+  // must see no core-rate cycle while they can still move
+  localparam int OPEN_DELAY = 3;
+
   logic divider_reset;
-  logic divider_reset_q;
-  logic phase_run;
-  logic toggle;
-  logic toggle_next;
+  logic [OPEN_DELAY-1:0] reset_delay;
+  logic gate_hold;
+  logic reset_stretch;
 
   cps_sync u_reg_sync_core (
     .clk (clk),
@@ -40,38 +44,43 @@ module cps_clock_reset (
   );
 
   always_ff @(posedge clk) begin
-    divider_reset_q <= divider_reset;
+    reset_delay <= {reset_delay[OPEN_DELAY-2:0], divider_reset};
   end
 
-  // the phase is set only in the first cycle of a register reset, and the
-  // toggle keeps running after it, so clk_reg never stops
-  assign phase_run = ~divider_reset | divider_reset_q;
+  assign gate_hold = reset_delay[OPEN_DELAY-1];
+  assign reset_stretch = divider_reset | (|reset_delay);
 
-  always_comb begin
-    if (phase_run) begin
-      toggle_next = ~toggle;
-    end else begin
-      toggle_next = 1'b0;
-    end
-  end
+  // register clock divider
+  // the hold forces the gate open and clears the toggle, so both are known
+  // from any start state, and the toggle runs from 0 once the hold ends
+  logic toggle;
+  logic toggle_next;
+  logic gate_enable;
+
+  assign toggle_next = ~gate_hold & ~toggle;
+  assign gate_enable = toggle | gate_hold;
 
   always_ff @(posedge clk) begin
     toggle <= toggle_next;
-    reg_clk_phase <= toggle_next;
+    reg_clk_phase <= toggle_next | reset_delay[OPEN_DELAY-2];
   end
 
   cps_clock_gate u_reg_gate (
     .clk         (clk),
-    .enable      (toggle),
+    .enable      (gate_enable),
     .test_enable (scan_mode),
     .gated_clk   (clk_reg)
   );
 
-  // register reset
-  cps_sync u_reg_sync (
-    .clk (clk_reg),
-    .d   (~reg_rst_n),
-    .q   (reg_reset)
-  );
+  // register reset on clk_reg
+  // clk_reg is gated from clk, so the stretched reset arrives on a timed path
+  // and needs no synchronizer; the second flop holds the release until the
+  // second half-rate edge after the stretched reset ends
+  logic reset_stretch_q;
+
+  always_ff @(posedge clk_reg) begin
+    reset_stretch_q <= reset_stretch;
+    reg_reset <= reset_stretch | reset_stretch_q;
+  end
 
 endmodule

@@ -87,8 +87,9 @@ check-scan: $(CHECKS_OUT)/cells/cells.f
 	  tail -5 $(CHECKS_OUT)/scan/sim.log; echo "check-scan: FAIL (simulator status $$status)"; exit 1; \
 	fi
 
-# known control outputs after both resets at their minimum lengths: the
-# RTL from X, and a netlist, when given, from X and from random starts
+# known control outputs and the register clock's phase after the resets of
+# power-up: the RTL from X, and a netlist, when given, from X and from random
+# starts
 check-reset: $(CHECKS_OUT)/cells/cells.f
 	rm -rf $(CHECKS_OUT)/reset && mkdir -p $(CHECKS_OUT)/reset
 	{ cat $<; ls models/*.sv; echo $(RESET_RTL) | tr ' ' '\n'; echo scripts/reset_known_tb.sv; } > $(CHECKS_OUT)/reset/rtl.f

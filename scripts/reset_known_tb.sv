@@ -4,9 +4,16 @@ module reset_known_tb;
 
   `include "cps_ports.svh"
 
-  localparam int CORE_RESET_CYCLES = 4;
+  // at power-up the core copies the configuration registers while its reset
+  // is held, so that reset lasts until the register domain has taken its own
+  localparam int CORE_RESET_CYCLES = 8;
   localparam int REG_RESET_CYCLES = 8;
   localparam int WATCH_CYCLES = 400;
+
+  // first clk edge of the register domain out of reset, counted from the
+  // release of reg_rst_n
+  localparam int REG_RELEASE_EDGE = 11;
+  localparam int REG_FREE_CYCLE = REG_RESET_CYCLES + REG_RELEASE_EDGE;
 
   cps u_cps (.*);
 
@@ -55,6 +62,39 @@ module reset_known_tb;
     end
   endtask
 
+  int phase_wrong;
+  int phase_first;
+
+  // The register port is in reset when reg_rst_n rises and in the cycle
+  // before its first edge out of reset, the edge itself opens the idle port,
+  // and clk_reg rises on every other clk edge from then on.
+  function automatic int register_release_wrong(int cycle);
+    logic [4:0] handshakes;
+    logic phase_wanted;
+    handshakes = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid};
+    if (cycle == REG_RESET_CYCLES && handshakes !== 5'b00000) begin
+      $display("reset_known: register port %b in cycle %0d, when reg_rst_n rises", handshakes, cycle);
+      return 1;
+    end
+    if (cycle < REG_FREE_CYCLE - 1) begin
+      return 0;
+    end
+    phase_wanted = (REG_FREE_CYCLE - cycle) % 2 != 0;
+    if (reg_clk_phase !== phase_wanted) begin
+      if (!phase_wrong) phase_first = cycle;
+      phase_wrong++;
+    end
+    if (cycle == REG_FREE_CYCLE - 1 && handshakes !== 5'b00000) begin
+      $display("reset_known: register port %b in cycle %0d, still in reset", handshakes, cycle);
+      return 1;
+    end
+    if (cycle == REG_FREE_CYCLE && handshakes !== 5'b11100) begin
+      $display("reset_known: register port %b in cycle %0d, out of reset and idle", handshakes, cycle);
+      return 1;
+    end
+    return 0;
+  endfunction
+
   initial begin
     int failures;
 
@@ -66,25 +106,27 @@ module reset_known_tb;
     core_first = new[core_names.size()];
     register_first = new[register_names.size()];
 
-    // both resets from the first cycle, each for its minimum length
+    // both resets from the first cycle, the register reset for its minimum
+    // length and the core reset as power-up orders it
+    failures = 0;
     inputs_idle();
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
-    for (int cycle = 1; cycle <= REG_RESET_CYCLES + WATCH_CYCLES; cycle++) begin
+    for (int cycle = 1; cycle <= REG_FREE_CYCLE + WATCH_CYCLES; cycle++) begin
       @(negedge clk);
       if (cycle == CORE_RESET_CYCLES) core_rst_n = 1'b1;
       if (cycle == REG_RESET_CYCLES) reg_rst_n = 1'b1;
       if (cycle > CORE_RESET_CYCLES) begin
         count_unknown(64'(core_controls), $bits(core_controls), core_widths, core_unknown, core_first, cycle);
       end
-      if (cycle > REG_RESET_CYCLES) begin
+      if (cycle >= REG_RESET_CYCLES) begin
         count_unknown(64'(register_controls), $bits(register_controls), register_widths, register_unknown,
           register_first, cycle);
       end
+      failures += register_release_wrong(cycle);
     end
 
     // verdict
-    failures = 0;
     foreach (core_names[field]) begin
       if (core_unknown[field]) begin
         $display("reset_known: %s unknown in %0d cycles after the core reset, first in cycle %0d",
@@ -99,10 +141,15 @@ module reset_known_tb;
         failures++;
       end
     end
-    $display("reset_known: %0d control outputs watched for %0d cycles after release, %0d ever unknown",
+    if (phase_wrong) begin
+      $display("reset_known: reg_clk_phase out of phase in %0d cycles after the register reset, first in cycle %0d",
+        phase_wrong, phase_first);
+      failures++;
+    end
+    $display("reset_known: %0d control outputs watched for %0d cycles after release, %0d faults",
       core_names.size() + register_names.size(), WATCH_CYCLES, failures);
     if (failures) begin
-      $error("reset_known: control outputs unknown after reset");
+      $error("reset_known: control outputs unknown or out of phase after reset");
       $display("RESET KNOWN FAIL");
     end else begin
       $display("RESET KNOWN PASS");

@@ -41,6 +41,14 @@ module cps_tb;
   // the reset pin falls (interface document, clocks and resets)
   localparam int QUIET_EDGE = 3;
 
+  // the register reset's sequence in clk edges, the first edge after a pin
+  // change being 1, and its minimum length (interface document, clocks and
+  // resets)
+  localparam int REG_OPEN_EDGE = 6;
+  localparam int REG_CLOSE_EDGE = 5;
+  localparam int REG_FREE_EDGE = 11;
+  localparam int REG_RESET_MIN = 8;
+
   typedef struct {
     bit [39:0] stt;
     bit [39:0] link;
@@ -229,11 +237,15 @@ module cps_tb;
 
   // reset and clock phase watch
   int core_low;
-  int reg_low_edges;
   bit last_phase;
-  int phase_high_run;
-  int phase_low_run;
-  longint unsigned reg_reset_end;
+  bit clk_reg_rose;
+  bit last_clk_reg_edge;
+  bit reg_pin_low;
+  bit reg_reset_seen;
+  longint unsigned reg_fall;
+  longint unsigned reg_rise;
+  int reg_edges_since_fall;
+  int unsigned reg_releases;
 
   // service process requests
   bit service_go;
@@ -340,22 +352,20 @@ module cps_tb;
     return noise.below(100) < percent;
   endfunction
 
+  always @(posedge dut.clk_reg) begin
+    clk_reg_rose = 1;
+  end
+
   function automatic void watch_resets();
     if (!core_rst_n) begin
       core_low++;
     end else begin
       core_low = 0;
     end
-    if (!reg_rst_n) begin
-      if (last_phase) begin
-        reg_low_edges++;
-      end
-    end else begin
-      reg_low_edges = 0;
-    end
+    watch_register_clock();
     if (trace_resets && (!core_rst_n || !reg_rst_n || cycle < 40)) begin
-      $display("reset trace cycle %0d: core_rst_n %0d reg_rst_n %0d low edges %0d/%0d phase %0d cmd_ready %0d pgi_ready %0d rready %0d bready %0d awready %0d arready %0d",
-               cycle, core_rst_n, reg_rst_n, core_low, reg_low_edges, reg_clk_phase, cmd_ready,
+      $display("reset trace cycle %0d: core_rst_n %0d reg_rst_n %0d low %0d edges %0d phase %0d cmd_ready %0d pgi_ready %0d rready %0d bready %0d awready %0d arready %0d",
+               cycle, core_rst_n, reg_rst_n, core_low, reg_edges_since_fall, reg_clk_phase, cmd_ready,
                pgi_ready, m_axi_rready, m_axi_bready, s_axil_awready, s_axil_arready);
     end
     if (core_low >= QUIET_EDGE) begin
@@ -366,31 +376,62 @@ module cps_tb;
                        m_axi_arvalid, m_axi_rready, m_axi_bready));
       end
     end
-    if (reg_low_edges >= QUIET_EDGE) begin
-      if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid) begin
-        fail_later($sformatf("AXI4-Lite port active in register reset: awready %0d wready %0d arready %0d bvalid %0d rvalid %0d",
-                       s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
-      end
+  endfunction
+
+  // clk_reg, reg_clk_phase and the register port against the register
+  // reset's sequence, at every clk edge
+  function automatic void watch_register_clock();
+    bit edge_now;
+    bit edge_wanted;
+    bit in_reset;
+    bit [4:0] handshakes;
+    edge_now = clk_reg_rose;
+    clk_reg_rose = 0;
+    if (!reg_rst_n && !reg_pin_low) begin
+      reg_pin_low = 1;
+      reg_reset_seen = 1;
+      reg_fall = cycle;
+      reg_edges_since_fall = 0;
+    end else if (reg_rst_n && reg_pin_low) begin
+      reg_pin_low = 0;
+      reg_rise = cycle;
     end
-    if (!reg_rst_n) begin
-      reg_reset_end = cycle + 6;
+    if (edge_now) begin
+      reg_edges_since_fall++;
     end
-    if (started) begin
-      if (reg_clk_phase) begin
-        phase_high_run++;
-        phase_low_run = 0;
-      end else begin
-        phase_low_run++;
-        phase_high_run = 0;
-      end
-      if (phase_high_run > 1) begin
-        fail("reg_clk_phase high in two cycles in a row: clk_reg runs at the core rate");
-      end
-      if (phase_low_run > (cycle < reg_reset_end ? 3 : 1)) begin
-        fail($sformatf("reg_clk_phase low for %0d cycles: clk_reg has stopped", phase_low_run));
-      end
+
+    // clk_reg and reg_clk_phase
+    edge_wanted = !last_clk_reg_edge;
+    if (reg_reset_seen && cycle >= reg_fall + REG_OPEN_EDGE - 1 &&
+        (reg_pin_low || cycle <= reg_rise + REG_CLOSE_EDGE - 1)) begin
+      edge_wanted = 1;
     end
+    if (cycle > 1 && edge_now != edge_wanted) begin
+      fail($sformatf("clk_reg %0s at this clk edge, the register reset's sequence wants %0s (pin fell at %0d, rose at %0d)",
+                     edge_now ? "rose" : "stayed low", edge_wanted ? "an edge" : "none", reg_fall,
+                     reg_pin_low ? 0 : reg_rise));
+    end
+    if (cycle > 1 && last_phase != edge_now) begin
+      fail($sformatf("reg_clk_phase was %0d in the cycle before this clk edge, but clk_reg %0s", last_phase,
+                     edge_now ? "rose" : "did not rise"));
+    end
+    last_clk_reg_edge = edge_now;
     last_phase = reg_clk_phase;
+
+    // register port in reset, and its release
+    handshakes = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid};
+    in_reset = reg_pin_low || cycle < reg_rise + REG_FREE_EDGE - 1;
+    if (reg_reset_seen && in_reset && reg_edges_since_fall >= QUIET_EDGE && handshakes != 0) begin
+      fail_later($sformatf("AXI4-Lite port active in register reset: awready %0d wready %0d arready %0d bvalid %0d rvalid %0d",
+                     s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+    end
+    if (reg_reset_seen && !reg_pin_low && cycle == reg_rise + REG_FREE_EDGE - 1) begin
+      if (handshakes != 5'b11100) begin
+        fail($sformatf("AXI4-Lite handshakes %05b at the register domain's first edge out of reset, 11100 wanted",
+                       handshakes));
+      end
+      reg_releases++;
+    end
   endfunction
 
   function automatic void port_cycle();
@@ -1622,10 +1663,9 @@ module cps_tb;
     core_reset_round(5, 0);
   endtask
 
-  // the register reset alone, at its minimum length in each clk_reg phase,
-  // while STOREs write sectors
+  // the register reset alone, at its minimum length and longer, in each
+  // clk_reg phase, while STOREs write sectors
   task automatic test_reg_reset();
-    bit [3:0] phase_after_reset;
     config_t c;
     bit [31:0] value;
     bit [1:0] resp;
@@ -1638,8 +1678,9 @@ module cps_tb;
       int held;
       bit phase;
       int length;
+      int unsigned releases;
       phase = variant % 2;
-      length = 8 + variant / 2;
+      length = variant < 2 ? REG_RESET_MIN + variant : REG_RESET_MIN + 8 + 9 * (variant - 2);
       start_writes = u_mem.sector_writes;
       for (int i = 0; i < 8; i++) begin
         store(32'h300 + 32'(i * 5), random_page(3 + i % 4));
@@ -1664,28 +1705,15 @@ module cps_tb;
       while (reg_clk_phase != phase) begin
         tick();
       end
-      fork
-        reg_reset_now(length);
-        begin
-          // reg_clk_phase a few cycles into the reset, which sets it
-          bit [3:0] seen;
-          repeat (6) tick();
-          for (int k = 0; k < 4; k++) begin
-            seen[k] = reg_clk_phase;
-            tick();
-          end
-          if (variant == 0) begin
-            phase_after_reset = seen;
-          end else if (seen != phase_after_reset) begin
-            fail($sformatf("reg_clk_phase %b after a register reset started in phase %0d, %b after one in phase 0",
-                           seen, phase, phase_after_reset));
-          end
-        end
-      join
+      releases = reg_releases;
+      reg_reset_now(length);
       axil_read(A_CTRL, 0, value, resp, aborted);
       if (resp != OKAY || aborted || value != 0) begin
         fail($sformatf("CTRL %08h response %0d in the first access after a register reset", value,
                        resp));
+      end
+      if (reg_releases != releases + 1) begin
+        fail($sformatf("the release of a register reset of %0d cycles went unchecked", length));
       end
       check_reset_values("registers after a register reset");
       reg_read(A_STATUS, value);
@@ -1725,6 +1753,7 @@ module cps_tb;
     bit [1:0] resp;
     bit aborted;
     for (int round = 0; round < 5; round++) begin
+      int unsigned releases;
       int delay;
       int core_cycles;
       int reg_cycles;
@@ -1735,7 +1764,7 @@ module cps_tb;
       stop = 0;
       delay = 300 + rnd.below(3000);
       core_cycles = 4 + rnd.below(10);
-      reg_cycles = 8 + rnd.below(12);
+      reg_cycles = REG_RESET_MIN + rnd.below(18);
       skew = rnd.below(4);
       fork
         random_traffic(60, pool, 0, stop);
@@ -1746,6 +1775,7 @@ module cps_tb;
       join
       $display("both resets: round %0d after %0d cycles, core %0d reg %0d skew %0d", round, delay,
                core_cycles, reg_cycles, skew);
+      releases = reg_releases;
       both_resets_now(core_cycles, reg_cycles, skew);
       store(32'h1, random_page(1));
       axil_read(A_STATUS, 0, value, resp, aborted);
@@ -1753,6 +1783,9 @@ module cps_tb;
         fail($sformatf("STATUS %08h response %0d after both resets, READY must be 0", value, resp));
       end
       check_reset_values("registers after both resets");
+      if (reg_releases != releases + 1) begin
+        fail("the release of the register reset went unchecked");
+      end
       expect_reg(A_STORES, 0, "STORES after both resets");
       expect_reg(A_ERROR, 0, "ERROR after both resets");
       start_slice(random_config());
@@ -1765,8 +1798,8 @@ module cps_tb;
     end
   endtask
 
-  // resets at their minimum length in each cycle of a register transfer that
-  // crosses into the core (an ERROR clear or an INIT)
+  // resets at their minimum length in each cycle of a register transfer: a
+  // write that crosses into the core (an ERROR clear or an INIT), or a read
   task automatic test_reset_min();
     bit [31:0] value;
     bit [1:0] resp;
@@ -1774,7 +1807,7 @@ module cps_tb;
     start_slice(default_config());
     steady_knobs();
     for (int kind = 0; kind < 3; kind++) begin
-      for (int transfer = 0; transfer < 2; transfer++) begin
+      for (int transfer = 0; transfer < 3; transfer++) begin
         for (int offset = 0; offset < 8; offset++) begin
           bit [8:0] prior;
           // an error bit to clear
@@ -1782,23 +1815,26 @@ module cps_tb;
           prior = expected_error_bits();
           fork
             begin
+              bit [31:0] rdata;
               bit [1:0] wresp;
               bit waborted;
               if (transfer == 0) begin
                 axil_write(A_ERROR, 32'h20, 4'hf, 1, wresp, waborted);
-              end else begin
+              end else if (transfer == 1) begin
                 axil_write(A_CTRL, 32'h3, 4'hf, 1, wresp, waborted);
+              end else begin
+                axil_read(A_STORES, 1, rdata, wresp, waborted);
               end
             end
             begin
-              while (!s_axil_awvalid) begin
+              while (!s_axil_awvalid && !s_axil_arvalid) begin
                 tick();
               end
               quiet(offset);
               case (kind)
                 0: core_reset_now(4);
-                1: reg_reset_now(8);
-                default: both_resets_now(4, 8, 0);
+                1: reg_reset_now(REG_RESET_MIN);
+                default: both_resets_now(4, REG_RESET_MIN, 0);
               endcase
             end
           join
@@ -2655,11 +2691,11 @@ module cps_tb;
     last_rsp_valid = 0;
     last_rsp_ready = 0;
     core_low = 0;
-    reg_low_edges = 0;
     last_phase = 0;
-    phase_high_run = 0;
-    phase_low_run = 0;
-    reg_reset_end = 0;
+    last_clk_reg_edge = 0;
+    reg_pin_low = 0;
+    reg_reset_seen = 0;
+    reg_releases = 0;
     service_go = 0;
     reg_go = 0;
     reg_active = 0;

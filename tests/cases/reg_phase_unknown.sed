@@ -1,2 +1,4 @@
-# the phase output holds its own value, so no reset ever reaches it
-s/reg_clk_phase <= toggle_next;/reg_clk_phase <= reg_clk_phase;/
+# the toggle runs free of the register reset, so from an unknown start
+# nothing ever sets the phase of clk_reg
+s/assign toggle_next = ~gate_hold \& ~toggle;/assign toggle_next = ~toggle;/
+s/assign gate_enable = toggle | gate_hold;/assign gate_enable = toggle;/
