@@ -453,3 +453,71 @@ An eight-sector page needs 128 sector beats, up to 7 link beats and one STT
 beat on the AXI4 port, so it cannot stream in fewer than 136 cycles. A walk
 of a cold page costs about 41 cycles a hop at a memory latency of 40, so
 four walks run in flight to hide it.
+
+Size and outline
+----------------
+
+The cell count of the plan was a first estimate of 50,000 instances. Trial
+synthesis gave about 73,000 at 8 lanes and about 70,000 at 4, because the
+256-bit page, sector and AXI4 paths, the staging and the walk slots do not
+scale with the lane count. The throughput targets are stated at 8 lanes, and
+4 lanes saved only 5% of the cells, so ``LANES`` stays 8 and the planned size
+is about 75,000 instances. The frozen RTL synthesizes to 75,319 cells and
+17,280 registers.
+
+Utilization is standard-cell and macro area over core area, taken from the
+synthesized netlist before scan. At freeze that netlist covered 22,780.9 um2,
+so the starting utilization of 52% gives a core of 43,809 um2 or more. A 4:1
+core of whole rows and sites gives the outline below.
+
+============ =========== ============ ============ ===========================
+Outline      Width (um)  Height (um)  Area (um2)   Derivation
+============ =========== ============ ============ ===========================
+Core         418.23      104.76       43,813.8     388 rows of 0.27 um, 7,745
+                                                   sites of 0.054 um
+Die          422.55      109.08       46,091.8     2.16 um margin each side
+============ =========== ============ ============ ===========================
+
+The macros stand in one row along the south edge in data-flow order, from
+west to east: the store staging pair, the free stack, the tag SRAM, the data
+SRAM, the link cache and the load staging pair. Each macro keeps a 2.16 um
+halo. Pins on the long edges are on M5, and on the west edge on M4 and M6.
+
+Power grid
+----------
+
+============ ============ ========== ==========================================
+Layer        Width (um)   Pitch (um) Use
+============ ============ ========== ==========================================
+M1, M2       0.018        0.54       standard-cell rails on row edges
+M5           0.12         5.632      straps midway between blocked M7 tracks
+M8           1.6          10.8       straps, joined to M5 by via stacks of
+                                     seven cut rows
+M9           2.0          6.4        straps over the whole height, the block's
+                                     supply pins
+============ ============ ========== ==========================================
+
+The pitch is per net, and VDD and VSS alternate. The M5 to M8 stacks are held
+to seven cut rows so that their M6 pads stay within M6's width limit and
+leave room for the clock trunk. The macros join the grid on M4 and M5.
+
+The static drop is judged with the chip's bumps as the only feed. Each rail
+has a bump every 50 um each way: VDD at (25 + 50i, 25 + 50j) um and VSS at
+(50 + 50i, 50 + 50j) um from the die's lower-left corner, for bump centres
+inside the die, which gives 16 bumps of each rail. VSS then has no bump row
+within 42 um of the south edge, which is the worst alignment of a 50 um grid
+for the cells between the macros. A bump's 16 um pad feeds the M9 straps of
+its net that it covers, two or three at this pitch, at the pad's centre line
+and at its two edges along each strap. ``scripts/power_sources.py`` prints
+these feed points from the DEF for the sign-off configuration, and ``make
+check-power-sources`` compares them with the configuration.
+
+The M9 pitch follows from the drop. With one strap of each net every 25.6 um,
+as first planned, route-5's layout dropped 4.52% on VSS from these bumps
+(a pad over no strap of its net fed the nearest one),
+and 2.50% with the straps at 2.0 um every 6.4 um, in a trial that rebuilt
+only M9 on the same layout. M9 and M8 both have 0.4 ohm a square, so the
+drop falls mostly along M9 from the bump rows to the south edge. Widening
+M8 to 2.0 um gained 0.1 point, and was left out. The limit of 3% is the
+slice's share, and the chip's own drop from the package to the bumps adds
+to it.

@@ -37,7 +37,7 @@ export MACRO_GAPS = 10 22 6 6 26 6 6 22 6
 # power grid
 export PDN_STRAP_M5 = 0.12 5.632
 export PDN_STRAP_M8 = 1.6 10.8
-export PDN_STRAP_M9 = 1.6 25.6
+export PDN_STRAP_M9 = 2.0 6.4
 export BLOCKED_M7_EVERY = 4
 
 # placement

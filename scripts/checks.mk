@@ -43,9 +43,9 @@ export RULE_PAD_IGNORE = CORE_SPACER
 BENCH_FIGURES ?= store_page_cycles load_page_cycles hit_cycles full_page_cycles:136
 
 .PHONY: checks check-scan check-reset check-layout check-rules check-rules-placed check-bench-figures \
-  check-faults
+  check-power-sources check-faults
 
-checks: check-scan check-reset check-layout check-rules check-bench-figures
+checks: check-scan check-reset check-layout check-rules check-bench-figures check-power-sources
 
 # cell models in three thresholds
 # The kit ships RVT models only, so the LVT and SLVT names are made by
@@ -163,6 +163,19 @@ check-bench-figures:
 	fi
 	tclsh scripts/bench_figures.tcl $(CHECKS_OUT)/bench/workload.log $(BENCH_FIGURES)
 
+# the sign-off configuration's feed points against the straps of the layout
+POWER_DEF ?= $(BUILD)/detail_place/cps.def
+
+check-power-sources:
+	mkdir -p $(CHECKS_OUT)/power
+	python3 scripts/power_sources.py $(POWER_DEF) > $(CHECKS_OUT)/power/sources.txt
+	grep '^sources\.' signoff/cps.toml > $(CHECKS_OUT)/power/configured.txt || true
+	@if cmp -s $(CHECKS_OUT)/power/sources.txt $(CHECKS_OUT)/power/configured.txt; then \
+	  echo "power sources: $$(grep -o '"M9"' $(CHECKS_OUT)/power/sources.txt | wc -l) feed points agree with the straps of $(POWER_DEF)"; \
+	else \
+	  echo "power sources FAIL: signoff/cps.toml differs from scripts/power_sources.py on $(POWER_DEF)"; exit 1; \
+	fi
+
 # every check must refuse its bad input, for the reason planted in it
 # $(1) name, $(2) make words, $(3) line the failure must print
 expect_failure = \
@@ -200,4 +213,7 @@ check-faults:
 	done
 	$(call expect_failure,bench_figures,check-bench-figures CHECKS_OUT=$(FAULTS_OUT)/bench \
 	  BENCH_LOG=tests/cases/bench_missing_figure.log,full_page_cycles missing)
+	$(call apply_case,tests/cases/power_strap_moved.sed,$(SCAN_DEF),$(FAULTS_OUT)/power_strap_moved.def)
+	$(call expect_failure,power_sources,check-power-sources CHECKS_OUT=$(FAULTS_OUT)/power \
+	  POWER_DEF=$(FAULTS_OUT)/power_strap_moved.def,power sources FAIL)
 	@echo "check-faults: every check refused its bad input"

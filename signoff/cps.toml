@@ -64,3 +64,7 @@ reason = "in shift mode every flip-flop takes its scan input, so the reset synch
 [power]
 mode = "func"
 workload = "test=workload"
+# feed points of the plan's bumps, printed by scripts/power_sources.py from
+# the floorplan's DEF
+sources.VDD = [["M9", 32.96, 17.000], ["M9", 32.96, 25.000], ["M9", 32.96, 33.000], ["M9", 26.56, 17.000], ["M9", 26.56, 25.000], ["M9", 26.56, 33.000], ["M9", 20.16, 17.000], ["M9", 20.16, 25.000], ["M9", 20.16, 33.000], ["M9", 32.96, 67.000], ["M9", 32.96, 75.000], ["M9", 32.96, 83.000], ["M9", 26.56, 67.000], ["M9", 26.56, 75.000], ["M9", 26.56, 83.000], ["M9", 20.16, 67.000], ["M9", 20.16, 75.000], ["M9", 20.16, 83.000], ["M9", 77.76, 17.000], ["M9", 77.76, 25.000], ["M9", 77.76, 33.000], ["M9", 71.36, 17.000], ["M9", 71.36, 25.000], ["M9", 71.36, 33.000], ["M9", 77.76, 67.000], ["M9", 77.76, 75.000], ["M9", 77.76, 83.000], ["M9", 71.36, 67.000], ["M9", 71.36, 75.000], ["M9", 71.36, 83.000], ["M9", 128.96, 17.000], ["M9", 128.96, 25.000], ["M9", 128.96, 33.000], ["M9", 122.56, 17.000], ["M9", 122.56, 25.000], ["M9", 122.56, 33.000], ["M9", 116.16, 17.000], ["M9", 116.16, 25.000], ["M9", 116.16, 33.000], ["M9", 128.96, 67.000], ["M9", 128.96, 75.000], ["M9", 128.96, 83.000], ["M9", 122.56, 67.000], ["M9", 122.56, 75.000], ["M9", 122.56, 83.000], ["M9", 116.16, 67.000], ["M9", 116.16, 75.000], ["M9", 116.16, 83.000], ["M9", 180.16, 17.000], ["M9", 180.16, 25.000], ["M9", 180.16, 33.000], ["M9", 173.76, 17.000], ["M9", 173.76, 25.000], ["M9", 173.76, 33.000], ["M9", 167.36, 17.000], ["M9", 167.36, 25.000], ["M9", 167.36, 33.000], ["M9", 180.16, 67.000], ["M9", 180.16, 75.000], ["M9", 180.16, 83.000], ["M9", 173.76, 67.000], ["M9", 173.76, 75.000], ["M9", 173.76, 83.000], ["M9", 167.36, 67.000], ["M9", 167.36, 75.000], ["M9", 167.36, 83.000], ["M9", 231.36, 17.000], ["M9", 231.36, 25.000], ["M9", 231.36, 33.000], ["M9", 224.96, 17.000], ["M9", 224.96, 25.000], ["M9", 224.96, 33.000], ["M9", 218.56, 17.000], ["M9", 218.56, 25.000], ["M9", 218.56, 33.000], ["M9", 231.36, 67.000], ["M9", 231.36, 75.000], ["M9", 231.36, 83.000], ["M9", 224.96, 67.000], ["M9", 224.96, 75.000], ["M9", 224.96, 83.000], ["M9", 218.56, 67.000], ["M9", 218.56, 75.000], ["M9", 218.56, 83.000], ["M9", 282.56, 17.000], ["M9", 282.56, 25.000], ["M9", 282.56, 33.000], ["M9", 276.16, 17.000], ["M9", 276.16, 25.000], ["M9", 276.16, 33.000], ["M9", 269.76, 17.000], ["M9", 269.76, 25.000], ["M9", 269.76, 33.000], ["M9", 282.56, 67.000], ["M9", 282.56, 75.000], ["M9", 282.56, 83.000], ["M9", 276.16, 67.000], ["M9", 276.16, 75.000], ["M9", 276.16, 83.000], ["M9", 269.76, 67.000], ["M9", 269.76, 75.000], ["M9", 269.76, 83.000], ["M9", 333.76, 17.000], ["M9", 333.76, 25.000], ["M9", 333.76, 33.000], ["M9", 327.36, 17.000], ["M9", 327.36, 25.000], ["M9", 327.36, 33.000], ["M9", 320.96, 17.000], ["M9", 320.96, 25.000], ["M9", 320.96, 33.000], ["M9", 333.76, 67.000], ["M9", 333.76, 75.000], ["M9", 333.76, 83.000], ["M9", 327.36, 67.000], ["M9", 327.36, 75.000], ["M9", 327.36, 83.000], ["M9", 320.96, 67.000], ["M9", 320.96, 75.000], ["M9", 320.96, 83.000], ["M9", 378.56, 17.000], ["M9", 378.56, 25.000], ["M9", 378.56, 33.000], ["M9", 372.16, 17.000], ["M9", 372.16, 25.000], ["M9", 372.16, 33.000], ["M9", 378.56, 67.000], ["M9", 378.56, 75.000], ["M9", 378.56, 83.000], ["M9", 372.16, 67.000], ["M9", 372.16, 75.000], ["M9", 372.16, 83.000]]
+sources.VSS = [["M9", 55.36, 42.000], ["M9", 55.36, 50.000], ["M9", 55.36, 58.000], ["M9", 48.96, 42.000], ["M9", 48.96, 50.000], ["M9", 48.96, 58.000], ["M9", 42.56, 42.000], ["M9", 42.56, 50.000], ["M9", 42.56, 58.000], ["M9", 55.36, 92.000], ["M9", 55.36, 100.000], ["M9", 55.36, 105.929], ["M9", 48.96, 92.000], ["M9", 48.96, 100.000], ["M9", 48.96, 105.929], ["M9", 42.56, 92.000], ["M9", 42.56, 100.000], ["M9", 42.56, 105.929], ["M9", 106.56, 42.000], ["M9", 106.56, 50.000], ["M9", 106.56, 58.000], ["M9", 100.16, 42.000], ["M9", 100.16, 50.000], ["M9", 100.16, 58.000], ["M9", 93.76, 42.000], ["M9", 93.76, 50.000], ["M9", 93.76, 58.000], ["M9", 106.56, 92.000], ["M9", 106.56, 100.000], ["M9", 106.56, 105.929], ["M9", 100.16, 92.000], ["M9", 100.16, 100.000], ["M9", 100.16, 105.929], ["M9", 93.76, 92.000], ["M9", 93.76, 100.000], ["M9", 93.76, 105.929], ["M9", 157.76, 42.000], ["M9", 157.76, 50.000], ["M9", 157.76, 58.000], ["M9", 151.36, 42.000], ["M9", 151.36, 50.000], ["M9", 151.36, 58.000], ["M9", 144.96, 42.000], ["M9", 144.96, 50.000], ["M9", 144.96, 58.000], ["M9", 157.76, 92.000], ["M9", 157.76, 100.000], ["M9", 157.76, 105.929], ["M9", 151.36, 92.000], ["M9", 151.36, 100.000], ["M9", 151.36, 105.929], ["M9", 144.96, 92.000], ["M9", 144.96, 100.000], ["M9", 144.96, 105.929], ["M9", 208.96, 42.000], ["M9", 208.96, 50.000], ["M9", 208.96, 58.000], ["M9", 202.56, 42.000], ["M9", 202.56, 50.000], ["M9", 202.56, 58.000], ["M9", 196.16, 42.000], ["M9", 196.16, 50.000], ["M9", 196.16, 58.000], ["M9", 208.96, 92.000], ["M9", 208.96, 100.000], ["M9", 208.96, 105.929], ["M9", 202.56, 92.000], ["M9", 202.56, 100.000], ["M9", 202.56, 105.929], ["M9", 196.16, 92.000], ["M9", 196.16, 100.000], ["M9", 196.16, 105.929], ["M9", 253.76, 42.000], ["M9", 253.76, 50.000], ["M9", 253.76, 58.000], ["M9", 247.36, 42.000], ["M9", 247.36, 50.000], ["M9", 247.36, 58.000], ["M9", 253.76, 92.000], ["M9", 253.76, 100.000], ["M9", 253.76, 105.929], ["M9", 247.36, 92.000], ["M9", 247.36, 100.000], ["M9", 247.36, 105.929], ["M9", 304.96, 42.000], ["M9", 304.96, 50.000], ["M9", 304.96, 58.000], ["M9", 298.56, 42.000], ["M9", 298.56, 50.000], ["M9", 298.56, 58.000], ["M9", 292.16, 42.000], ["M9", 292.16, 50.000], ["M9", 292.16, 58.000], ["M9", 304.96, 92.000], ["M9", 304.96, 100.000], ["M9", 304.96, 105.929], ["M9", 298.56, 92.000], ["M9", 298.56, 100.000], ["M9", 298.56, 105.929], ["M9", 292.16, 92.000], ["M9", 292.16, 100.000], ["M9", 292.16, 105.929], ["M9", 356.16, 42.000], ["M9", 356.16, 50.000], ["M9", 356.16, 58.000], ["M9", 349.76, 42.000], ["M9", 349.76, 50.000], ["M9", 349.76, 58.000], ["M9", 343.36, 42.000], ["M9", 343.36, 50.000], ["M9", 343.36, 58.000], ["M9", 356.16, 92.000], ["M9", 356.16, 100.000], ["M9", 356.16, 105.929], ["M9", 349.76, 92.000], ["M9", 349.76, 100.000], ["M9", 349.76, 105.929], ["M9", 343.36, 92.000], ["M9", 343.36, 100.000], ["M9", 343.36, 105.929], ["M9", 407.36, 42.000], ["M9", 407.36, 50.000], ["M9", 407.36, 58.000], ["M9", 400.96, 42.000], ["M9", 400.96, 50.000], ["M9", 400.96, 58.000], ["M9", 394.56, 42.000], ["M9", 394.56, 50.000], ["M9", 394.56, 58.000], ["M9", 407.36, 92.000], ["M9", 407.36, 100.000], ["M9", 407.36, 105.929], ["M9", 400.96, 92.000], ["M9", 400.96, 100.000], ["M9", 400.96, 105.929], ["M9", 394.56, 92.000], ["M9", 394.56, 100.000], ["M9", 394.56, 105.929]]
