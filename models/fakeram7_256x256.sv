@@ -1,3 +1,5 @@
+`include "models/sram_access.svh"
+
 module fakeram7_256x256 (
   input  logic clk,
   input  logic ce_in,
@@ -16,6 +18,17 @@ module fakeram7_256x256 (
         mem[addr_in] <= wd_in;
       end
       rd_out <= mem[addr_in];
+    end
+  end
+
+  // access counts
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        sram_access_pkg::writes["fakeram7_256x256"]++;
+      end else begin
+        sram_access_pkg::reads["fakeram7_256x256"]++;
+      end
     end
   end
 

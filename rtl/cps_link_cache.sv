@@ -124,4 +124,9 @@ module cps_link_cache
     end
   end
 
+  // assertion
+  // A core reset lasts longer than one cycle, so a lookup in flight when it
+  // starts never reaches result_valid after it ends.
+  reset_clears_lookup: assert property (@(posedge clk) !core_reset && $past(core_reset) |-> !$past(read_valid));
+
 endmodule

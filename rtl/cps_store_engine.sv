@@ -386,6 +386,12 @@ module cps_store_engine
   assign link_write_next = next_ptr;
   assign cache_take = link_write_valid && link_write_ready;
 
+  // assertion
+  // A STORE stays the oldest command while the front holds it, because it
+  // responds only after the back stage has finished it, so oldest_turn never
+  // sees oldest_seen without oldest_now.
+  front_stays_oldest: assert property (@(posedge clk) disable iff (core_reset) front_busy && oldest_seen |-> oldest_now);
+
   // the front lets go while its last burst still streams padding, so that
   // the next page's first burst address overlaps it
   assign front_handoff = front_busy && front_ended && !next_valid && !ar_valid_q && !(aw_valid_q && aw_kind_q != KIND_STT);

@@ -400,6 +400,31 @@ module cps_mem_model
     return 1;
   endfunction
 
+  // a stored page as a table image that software wrote holds it
+  function automatic void preload_page(bit [31:0] page, int unsigned chain[$], page_code code);
+    bit [39:0] addr;
+    bit [255:0] line;
+    addr = stt_base + 40'(page) * 8;
+    line = read_line(addr);
+    line[64*addr[4:3] +: 64] = {1'b1, 15'd0, 16'(code.length), 4'(chain.size()), 28'(chain[0])};
+    lines[addr[39:5]] = line;
+    for (int i = 0; i + 1 < chain.size(); i++) begin
+      bit [39:0] link;
+      link = link_base + 40'(chain[i]) * 4;
+      line = read_line(link);
+      line[32*link[4:2] +: 32] = 32'(chain[i + 1]);
+      lines[link[39:5]] = line;
+    end
+    foreach (chain[s]) begin
+      for (int b = 0; b < 16; b++) begin
+        bit [39:0] beat;
+        beat = sector_base + 40'(chain[s]) * 512 + 40'(b) * 32;
+        lines[beat[39:5]] = 16 * s + b < code.word.size() ? code.word[16 * s + b] : '0;
+      end
+    end
+    stt_written({addr[39:5], 5'd0}, 32'hff << (8 * addr[4:3]));
+  endfunction
+
   function automatic void release_page(bit [31:0] page);
     if (chain_of.exists(page)) begin
       foreach (chain_of[page][i]) begin

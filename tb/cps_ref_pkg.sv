@@ -756,6 +756,7 @@ package cps_ref_pkg;
     bit [7:0] policy;
     page_record pages[bit [31:0]];
     int unsigned live_sectors;
+    int unsigned preloaded;
     int unsigned free_level;
     int unsigned fresh_next;
     bit free_exact;
@@ -789,6 +790,7 @@ package cps_ref_pkg;
     function void init();
       pages.delete();
       live_sectors = 0;
+      preloaded = 0;
       free_level = 0;
       fresh_next = 0;
       free_exact = 1;
@@ -817,8 +819,27 @@ package cps_ref_pkg;
       return pages.exists(page) && pages[page].valid;
     endfunction
 
+    // Sectors of a table image that software wrote before the commands were
+    // never handed out by the fresh-sector counter, so each of them adds one
+    // to FREE_LEVEL - FRESH_NEXT once it is freed.
     function int unsigned free_sectors();
-      return sector_count - live_sectors;
+      return sector_count - live_sectors + preloaded;
+    endfunction
+
+    function void preload(bit [31:0] page, page_image image, page_code code,
+                          int unsigned chain[$]);
+      page_record record;
+      record = new();
+      record.valid = 1;
+      record.count = chain.size();
+      record.length = code.length;
+      record.image = image;
+      record.code = code;
+      record.chain = chain;
+      record.chain_known = 1;
+      pages[page] = record;
+      live_sectors += chain.size();
+      preloaded += chain.size();
     endfunction
 
     function bit decode_error(bit [95:0] command);

@@ -291,6 +291,10 @@ module cps_tb;
   // first code words of the pages generated, for error signatures
   int unsigned first_word_uses[bit [255:0]];
 
+  // SRAM reads of the translation cache and commands at the last check
+  longint unsigned cache_reads_seen;
+  int unsigned commands_seen;
+
   function automatic void fail(string msg);
     bench_fail($sformatf("[%0s cycle %0d] %0s", test_name, cycle, msg));
   endfunction
@@ -1137,6 +1141,7 @@ module cps_tb;
     current = c;
     expect_reg(A_FREE_LEVEL, 0, "after INIT");
     expect_reg(A_FRESH_NEXT, 0, "after INIT");
+    mark_sram_use();
     reg_write(A_CTRL, 32'h1);
   endtask
 
@@ -1215,9 +1220,10 @@ module cps_tb;
     // fresh counter only when it is empty is noted
     reg_read(A_FREE_LEVEL, level);
     reg_read(A_FRESH_NEXT, fresh);
-    if (fresh - level != model.live_sectors || fresh > model.sector_count) begin
-      fail($sformatf("%0s: FRESH_NEXT %0d - FREE_LEVEL %0d must equal the %0d live sectors", what,
-                     fresh, level, model.live_sectors));
+    if (fresh - level + 32'(model.preloaded) != 32'(model.live_sectors) ||
+        fresh > model.sector_count) begin
+      fail($sformatf("%0s: FRESH_NEXT %0d - FREE_LEVEL %0d + %0d preloaded must equal the %0d live sectors",
+                     what, fresh, level, model.preloaded, model.live_sectors));
     end else if (model.free_exact && (level != model.free_level || fresh != model.fresh_next)) begin
       $display("note: %0s: FREE_LEVEL %0d FRESH_NEXT %0d, where a stack that counts up the fresh sectors only when it is empty gives %0d and %0d",
                what, level, fresh, model.free_level, model.fresh_next);
@@ -1226,6 +1232,55 @@ module cps_tb;
     model.free_level = level;
     model.fresh_next = fresh;
     model.free_exact = 1;
+    check_sram_use(what);
+  endtask
+
+  // SRAM use, a power check. The translation cache reads its two SRAMs once
+  // for a lookup and once for a fill, so at most twice a command, and an idle
+  // slice accesses no SRAM.
+  function automatic longint unsigned sram_reads(string name);
+    return sram_access_pkg::reads.exists(name) ? sram_access_pkg::reads[name] : 0;
+  endfunction
+
+  function automatic longint unsigned sram_accesses(string name);
+    return sram_reads(name) + (sram_access_pkg::writes.exists(name) ? sram_access_pkg::writes[name] : 0);
+  endfunction
+
+  function automatic longint unsigned cache_reads();
+    longint unsigned tags;
+    longint unsigned entries;
+    tags = sram_reads("fakeram_256x128");
+    entries = sram_reads("fakeram7_256x256");
+    return tags > entries ? tags : entries;
+  endfunction
+
+  function automatic void mark_sram_use();
+    cache_reads_seen = cache_reads();
+    commands_seen = serial;
+  endfunction
+
+  task automatic check_sram_use(string what);
+    longint unsigned counted[string];
+    longint unsigned lookups;
+    lookups = cache_reads() - cache_reads_seen;
+    if (lookups > 2 * longint'(serial - commands_seen)) begin
+      fail($sformatf("%0s: the translation cache SRAMs were read %0d times for %0d commands",
+                     what, lookups, serial - commands_seen));
+    end
+    foreach (sram_access_pkg::reads[name]) begin
+      counted[name] = sram_accesses(name);
+    end
+    foreach (sram_access_pkg::writes[name]) begin
+      counted[name] = sram_accesses(name);
+    end
+    quiet(64);
+    foreach (counted[name]) begin
+      if (sram_accesses(name) != counted[name]) begin
+        fail($sformatf("%0s: SRAM %0s accessed %0d times in 64 cycles while the slice is idle", what,
+                       name, sram_accesses(name) - counted[name]));
+      end
+    end
+    mark_sram_use();
   endtask
 
   // resets
@@ -2590,6 +2645,74 @@ module cps_tb;
     check_counters(0, "far sectors");
   endtask
 
+  // Links and STT heads with the high bits of a sector number set. Such
+  // sectors are handed out only after millions of others, so they are written
+  // here as a table image that software kept, after INIT and before the first
+  // command. FREEs and overwriting STOREs return them to the stack, and new
+  // STOREs link them again.
+  task automatic test_far_tables();
+    config_t c;
+    bit [27:0] families[4] = '{28'hfff_ff00, 28'ha5a_5a00, 28'h5a5_a500, 28'h002_0000};
+    bit [31:0] stored[$];
+    bit lanes[8];
+    c = default_config();
+    c.sectors = 28'hfff_ffff;
+    start_slice(c);
+    steady_knobs();
+
+    // four eight-sector pages, one in each entry of an STT line; the first
+    // two chains run up and the others down, so that every lane of a link
+    // line is linked when the stack hands the sectors out again
+    for (int p = 0; p < 4; p++) begin
+      page_image image;
+      page_code code;
+      int unsigned chain[$];
+      image = random_page(8);
+      code = encode_page(image);
+      for (int i = 0; i < 8; i++) begin
+        chain.push_back(families[p] + 28'(p < 2 ? i : 7 - i));
+      end
+      u_mem.preload_page(32'h0a0 + 32'(p), chain, code);
+      model.preload(32'h0a0 + 32'(p), image, code, chain);
+    end
+    for (int p = 0; p < 4; p++) begin
+      load(32'h0a0 + 32'(p));
+    end
+    wait_idle();
+    free(32'h0a0);
+    free(32'h0a1);
+    wait_idle();
+    store(32'h0a2, random_page(8));
+    store(32'h0a3, random_page(8));
+    wait_idle();
+    for (int p = 0; p < 4; p++) begin
+      store(32'h0b0 + 32'(p), random_page(8));
+    end
+    wait_idle();
+    check_counters(0, "far tables stored");
+
+    // every lane of a link line written with a far sector, and the pages
+    // read back
+    stored = '{32'h0a2, 32'h0a3, 32'h0b0, 32'h0b1, 32'h0b2, 32'h0b3};
+    foreach (stored[i]) begin
+      int unsigned chain[$];
+      chain = model.pages[stored[i]].chain;
+      for (int s = 0; s + 1 < chain.size(); s++) begin
+        if (chain[s + 1] >= 32'h2_0000) begin
+          lanes[chain[s] % 8] = 1;
+        end
+      end
+      load(stored[i]);
+    end
+    foreach (lanes[l]) begin
+      if (!lanes[l]) begin
+        fail($sformatf("far tables: no link to a far sector was written in lane %0d", l));
+      end
+    end
+    drain_pages(1);
+    check_counters(0, "far tables");
+  endtask
+
   // raw groups at every bit offset, boundaries and special content
   task automatic test_format();
     config_t c;
@@ -2772,7 +2895,10 @@ module cps_tb;
         test_supply();
       end
       "spill": test_spill();
-      "format": test_format();
+      "format": begin
+        test_format();
+        test_far_tables();
+      end
       "far_sectors": test_far_sectors();
       default: fail($sformatf("unknown test %0s", test_name));
     endcase

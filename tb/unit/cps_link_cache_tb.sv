@@ -233,6 +233,22 @@ module cps_link_cache_tb;
     sweep();
     compare_ram();
 
+    // cover of the assertion reset_clears_lookup: a core reset of one cycle
+    // right after a lookup, which the interface rules out, must stop the run
+    if ($test$plusargs("cover_short_reset")) begin
+      lookup_valid = 1'b1;
+      lookup_sector = 28'h25;
+      @(posedge clk);
+      #1;
+      lookup_valid = 1'b0;
+      core_reset = 1'b1;
+      @(posedge clk);
+      #1;
+      core_reset = 1'b0;
+      repeat (4) @(posedge clk);
+      $fatal(1, "FAIL cps_link_cache_tb: a one-cycle reset after a lookup passed the assertion");
+    end
+
     // swept lines hold tag 0 and must miss
     for (int s = 0; s < 256; s++) begin
       lookup_valid = 1'b1;

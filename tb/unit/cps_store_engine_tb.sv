@@ -418,6 +418,7 @@ module cps_store_engine_tb;
 
   pending_item_t item_pipe [$];
   int hit_rate = 50;
+  logic drop_oldest = 1'b0;
 
   function automatic logic page_busy(input int page);
     for (int k = respond_next; k < issue_next; k++) begin
@@ -494,6 +495,8 @@ module cps_store_engine_tb;
         oldest_valid <= respond_next < issue_next;
         oldest_tag <= 3'(respond_next % 8);
       end
+      if (drop_oldest)
+        oldest_valid <= 1'b0;
     end
   end
 
@@ -1127,6 +1130,17 @@ module cps_store_engine_tb;
     repeat (5) @(posedge clk);
     reset_request = 1'b0;
     repeat (5) @(posedge clk);
+
+    // cover of the assertion front_stays_oldest: a front end that retires the
+    // tag of the STORE still in the front must stop the run
+    if ($test$plusargs("cover_oldest")) begin
+      add_store(0, 8, ST_OK, 0, 0);
+      wait (dut.front_busy && dut.oldest_seen);
+      drop_oldest = 1'b1;
+      repeat (4) @(posedge clk);
+      $display("FAIL cps_store_engine_tb: the front's STORE lost its oldest tag and no assertion fired");
+      $finish;
+    end
 
     // new pages of every size class, refused items, other opcodes between
     add_store(0, 8, ST_OK, 0, 0);
