@@ -123,34 +123,37 @@ $(BUILD)/final/cps.gds: $(BUILD)/final.inputs
 	  { tail -20 $(BUILD)/final/gds.log; exit 1; }
 	mv $@.new $@
 
-# hand-off views of the final database: GDS, DEF, netlist, abstract, both
-# modes' constraints, and a timing view and parasitics for each corner
+# hand-off views of the final database: GDS, ODB and DEF, netlist,
+# abstract, and for each corner parasitics, timing views of both modes and
+# the hand-off constraints of both modes
 .PHONY: views
 SDC_VIEWS := constraints/cps_views.sdc
-VIEW_CORNERS := ss ff tt
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
 
 views: $(BUILD)/views/manifest.txt
 
 $(BUILD)/views.inputs: $(BUILD)/final/cps.gds FORCE
 	@$(call record_inputs,$(BUILD)/final/cps.odb $< flow/views_abstract.tcl flow/views_corner.tcl \
-	  flow/libraries_corner.tcl flow/read_constraints.tcl flow/config.mk $(SDC_VIEWS) $(SDC_FUNC) $(SDC_SHIFT),$(VIEW_CORNERS))
+	  flow/libraries_corner.tcl flow/read_constraints.tcl flow/config.mk scripts/handoff_sdc.tcl \
+	  $(SDC_VIEWS) $(SDC_FUNC) $(SDC_SHIFT),$(VIEW_CORNERS) $(VIEW_MODES))
 
-# Each corner has a session of its own, since a session with several
-# corners gives the fast view the slow corner's clock paths.
+# Each corner and mode has a session of its own, since a session with
+# several corners gives the fast view the slow corner's clock paths.
 $(BUILD)/views/manifest.txt: $(BUILD)/views.inputs
 	rm -rf $(@D) && mkdir -p $(@D)/logs
-	cp $(BUILD)/final/cps.gds $(BUILD)/final/cps.def $(SDC_SHIFT) $(@D)/
-	cp $(SDC_FUNC) $(@D)/cps.sdc
+	cp $(BUILD)/final/cps.gds $(BUILD)/final/cps.odb $(BUILD)/final/cps.def $(@D)/
 	STAGE_IN=$(BUILD)/final STAGE_DIR=$(@D) $(call run_layout,flow/views_abstract.tcl) > $(@D)/logs/abstract.txt 2>&1 || \
 	  { tail -30 $(@D)/logs/abstract.txt; exit 1; }
 	@grep '^views:' $(@D)/logs/abstract.txt
-	for corner in $(VIEW_CORNERS); do \
-	  CORNER=$$corner STAGE_IN=$(BUILD)/final STAGE_DIR=$(@D) SDC=$(SDC_VIEWS) $(call run_layout,flow/views_corner.tcl) \
-	    > $(@D)/logs/$$corner.txt 2>&1 || { tail -30 $(@D)/logs/$$corner.txt; exit 1; }; \
-	done
+	for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+	  CORNER=$$corner MODE=$$mode STAGE_IN=$(BUILD)/final STAGE_DIR=$(@D) SDC=$(SDC_VIEWS) \
+	    $(call run_layout,flow/views_corner.tcl) > $(@D)/logs/$${mode}_$$corner.txt 2>&1 || \
+	    { tail -30 $(@D)/logs/$${mode}_$$corner.txt; exit 1; }; \
+	done; done
 	@cat $(@D)/logs/timing_*.txt
 	cd $(@D) && { echo "views of $(abspath $(BUILD)/final/cps.odb), checkout $$(git -C $(CURDIR) describe --always --dirty)"; \
-	  sha256sum $(abspath $(BUILD)/final/cps.odb) cps*.*; } > manifest.txt.new && mv manifest.txt.new manifest.txt
+	  sha256sum cps*.*; } > manifest.txt.new && mv manifest.txt.new manifest.txt
 
 # sign-off from a clean build, then the project's own checks on the layout
 # The own checks run even when the command fails, and the target then fails.
@@ -161,7 +164,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final/cps.gds
 	status=0; \
 	signoff run signoff/cps.toml --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks equivalence-routed RULES_DEF=$(BUILD)/final/cps.def SCAN_DEF=$(BUILD)/final/cps.def \
+	$(MAKE) -k checks equivalence-routed views check-views RULES_DEF=$(BUILD)/final/cps.def SCAN_DEF=$(BUILD)/final/cps.def \
 	  LAYOUT_DEF=$(BUILD)/final/cps.def RESET_NETLIST=$(BUILD)/checks/scan/cps.v || status=1; \
 	exit $$status
 

@@ -4,27 +4,34 @@ Drumlin-CPS integration notes
 The chip carries four ``cps`` slices, one per DDR5 channel. Each stands
 between the tiering engine on its north side and the channel's memory
 controller on its south side, so its outline is a 4:1 rectangle with the
-long edges north and south. The views handed over are the GDS, the routed
-database as DEF, the scan-inserted netlist, parasitics as SPEF for each
-corner, a LEF abstract and Liberty timing views, and the constraints of both
-modes.
+long edges north and south. The outline is 422.55 um by 109.08 um. The
+views handed over are the GDS, the routed database as ODB and DEF, the
+scan-inserted netlist, parasitics as SPEF for each corner, a LEF abstract,
+Liberty timing views of the functional and the scan shift mode, and the
+constraints of both modes.
 
 Pin sides
 ---------
 
-============================== ====== ======= ===============================
-Ports                          Edge   Layers  Placement
-============================== ====== ======= ===============================
-pgi_*                          north  M5      over the compressor, west half
-cmd_*, rsp_*                   north  M5      mid-edge
-clk, core_rst_n, reg_rst_n     north  M5      mid-edge
-pgo_*                          north  M5      over the decompressor, east half
-m_axi_w*                       south  M5      beside the store staging SRAMs
-m_axi_aw*, m_axi_ar*, m_axi_b* south  M5      centre channel of the macro row
-m_axi_r*                       south  M5      beside the load staging SRAMs
-s_axil_*, reg_clk_phase        west   M4, M6
-scan_*                         west   M4, M6
-============================== ====== ======= ===============================
+Every signal pin lies on the north, south or west edge. The spans give the
+first and last pin centre along the edge, from the west corner on the long
+edges and from the south corner on the west edge. They were taken from the
+DEF of route-5 (commit a6a14a2). ``make check-views`` holds the abstract's
+pins to the DEF's, pin by pin.
+
+============================== ==== ===== ====== ================== ================================
+Ports                          Pins Edge  Layers Span (um)          Placement
+============================== ==== ===== ====== ================== ================================
+pgi_*                          259  north M5     27.420 to 97.788   over the compressor, west half
+cmd_*, rsp_*                   164  north M5     187.356 to 235.260 mid-edge
+clk, core_rst_n, reg_rst_n     3    north M5     210.300 to 210.492 mid-edge
+pgo_*                          259  north M5     334.716 to 399.996 over the decompressor, east half
+m_axi_w*                       291  south M5     64.764 to 96.540   beside the store staging SRAMs
+m_axi_aw*, m_axi_ar*, m_axi_b* 126  south M5     189.564 to 214.140 centre channel of the macro row
+m_axi_r*                       265  south M5     333.660 to 368.412 beside the load staging SRAMs
+s_axil_*, reg_clk_phase        107  west  M4, M6 73.308 to 87.248
+scan_*                         18   west  M4, M6 0.732 to 108.348
+============================== ==== ===== ====== ================== ================================
 
 Clock and reset entry
 ---------------------
@@ -75,51 +82,160 @@ to the bumps adds to it.
 Reserved routing
 ----------------
 
-Every fourth M7 track over the slice is kept free for the chip's routing,
-and the slice routes no signal above M7.
+The slice routes no signal above M7. Every fourth M7 track over the slice
+is kept free for the chip's routing: the tracks at x = 0.016 um + k x
+0.256 um (k = 0 to 1650) from the slice's west edge, 1651 tracks in all,
+on the M7 pitch of 0.064 um. The floorplan blocks them in the routed
+database, and the abstract leaves each of them open over the full height,
+one wire width and one spacing each side. No other M7 track fits a wire
+in the abstract, and the read-back check confirms both.
+
+The reserved tracks stay on the chip's M7 grid only when the slice stands
+in R0 or MX with its own grid (first track 0.016 um from the west edge) on
+the chip's. The width is not a whole number of pitches (422.55 um is
+6602.3 pitches), so in MY or R180 the reserved tracks fall between the
+chip's.
+
+Scan
+----
+
+Every flip-flop except the first stages of the synchronizers is a scan
+flop, in eight chains stitched by location. The shift clock is ``clk``, at
+up to 100 MHz, and ``scan_mode`` holds the register clock gate open, so
+every scan flop shifts on the rising edge of ``clk``. The scan flop
+passes its inverted output to the next, so a chain of odd length delivers
+the complement of what was shifted in.
+
+===== ============ ============= ===== =============
+Chain Input        Output        Flops Output sense
+===== ============ ============= ===== =============
+0     scan_in[0]   scan_out[0]   2160  true
+1     scan_in[1]   scan_out[1]   2160  true
+2     scan_in[2]   scan_out[2]   2159  inverted
+3     scan_in[3]   scan_out[3]   2160  true
+4     scan_in[4]   scan_out[4]   2160  true
+5     scan_in[5]   scan_out[5]   2159  inverted
+6     scan_in[6]   scan_out[6]   2160  true
+7     scan_in[7]   scan_out[7]   2159  inverted
+===== ============ ============= ===== =============
+
+The chain lengths are route-5's. The test mode settings are:
+
+============= ========== ======== ====================
+Mode          scan_mode  scan_en  ``clk`` period
+============= ========== ======== ====================
+functional    0          0        1.176 ns
+scan shift    1          1        10 ns
+============= ========== ======== ====================
+
+In the functional mode both controls must be tied low at the top level.
+In scan shift the scan ports have 4.0 ns of the 10 ns period, counted from
+the mean clock arrival at the slice's registers like the functional
+budgets, and every other port except the clock, the resets and the two
+controls has the same budget. A capture cycle (``scan_en`` low with
+``scan_mode`` high) has no constraints of its own, and no view describes
+it.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views into ``views/`` of the build folder, from
-the final database of the flow. Each timing view and its parasitics come
-from a session that has only that corner's libraries loaded, with the clock
-tree propagated and the wires extracted with the kit's RC rules.
-``manifest.txt`` gives the checksum of the database and the checkout that
-the views were made from, and of each view.
+the final database of the flow. Each corner and mode has a session of its
+own, with only that corner's libraries loaded, the clock tree propagated
+and the wires extracted with the kit's RC rules. ``manifest.txt`` names the
+database and the checkout (``git describe``) that the views were made from,
+and gives the SHA-256 checksum of each view.
 
-================ ============================================= =================
-File             Contents                                      Corner
-================ ============================================= =================
-cps.gds          layout with the cells merged                  \-
-cps.def          routed database                               \-
-cps.lef          abstract with outline, pins and obstructions  \-
-cps.v            netlist with scan, without fill, tap and      \-
-                 decap cells and without supply pins
-cps_ss.lib       timing view                                   SS, 0.63 V, 100 C
-cps_tt.lib       timing view                                   TT, 0.70 V, 25 C
-cps_ff.lib       timing view                                   FF, 0.77 V, 0 C
-cps_ss.spef      parasitics                                    SS
-cps_tt.spef      parasitics                                    TT
-cps_ff.spef      parasitics                                    FF
-cps.sdc          functional constraints                        \-
-cps_shift.sdc    scan shift constraints                        \-
-================ ============================================= =================
+===================== ============================================= =================
+File                  Contents                                      Corner
+===================== ============================================= =================
+cps.gds               layout with the cells merged                  \-
+cps.odb, cps.def      routed database                               \-
+cps.lef               abstract with outline, pins and obstructions  \-
+cps.v                 netlist with scan, without fill, tap and      \-
+                      decap cells and without supply pins
+cps_ss.lib            timing view, functional mode                  SS, 0.63 V, 100 C
+cps_tt.lib            timing view, functional mode                  TT, 0.70 V, 25 C
+cps_ff.lib            timing view, functional mode                  FF, 0.77 V, 0 C
+cps_scan_shift_ss.lib timing view, scan shift mode                  SS
+cps_scan_shift_tt.lib timing view, scan shift mode                  TT
+cps_scan_shift_ff.lib timing view, scan shift mode                  FF
+cps_ss.spef           parasitics                                    SS
+cps_tt.spef           parasitics                                    TT
+cps_ff.spef           parasitics                                    FF
+cps_func_ss.sdc       functional constraints                        SS
+cps_func_tt.sdc       functional constraints                        TT
+cps_func_ff.sdc       functional constraints                        FF
+cps_scan_shift_ss.sdc scan shift constraints                        SS
+cps_scan_shift_tt.sdc scan shift constraints                        TT
+cps_scan_shift_ff.sdc scan shift constraints                        FF
+===================== ============================================= =================
 
-The abstract closes every layer that the slice uses over the whole
-outline, except the reserved M7 tracks. Each of these is left open from
-the wire edge of one neighbouring track to that of the other, so the chip
-can route on it at the normal spacing.
+The timing views of the functional mode hold ``scan_en`` and ``scan_mode``
+at 0, and those of the scan shift mode hold both at 1 with ``clk`` at
+10 ns, so the two controls have no arcs in either. The tied outputs (the
+AXI4 burst type and size, and response bits 63 to 40) have no arcs either.
+The register port's checks and arcs refer to ``clk``, because ``clk_reg``
+is made inside the slice, so the top level must time them as multicycle
+paths of two core periods, the register clock's period. The setup and
+hold checks and the minimum period include the slice's own 5% OCV, and
+the minimum period its setup uncertainty too. The clock latency and the
+clock-to-output arcs carry neither, so the top level derates them itself.
+The views were written with no driving cell on ``clk``, so the top level's
+own clock driver counts once.
 
-The timing views describe the functional mode, so scan_en and scan_mode
-are held at 0 and have no arcs. The register port's checks and arcs refer
-to ``clk``, because ``clk_reg`` is made inside the slice, so the top level
-must time them as multicycle paths of two core periods, the register
-clock's period. The tied outputs (the AXI4 burst type and size, and the reserved
-response bits) have no arcs. The setup and hold checks and the minimum
-period include the slice's own 5% OCV, and the minimum period its setup
-uncertainty too. The clock latency and the clock-to-output arcs carry
-neither, so the top level derates them itself.
+The constraints are written from ``constraints/`` by the views' sessions
+and read in any SDC timer, without the sign-off installation. The source
+constraints place each port budget at the mean clock arrival at the
+slice's registers. The hand-off files give the same budgets as plain
+delays from the ``clk`` pin, resolved by the timer on the final database
+at each corner, so each corner has its own file. Delays on ``clk_reg``
+carry ``-source_latency_included``, because the resolved figure already
+holds the latency from ``clk`` to the register clock gate.
+
+``make check-views`` reads the views back, and ``make signoff`` runs it
+after the other checks. It checks every file against the manifest,
+reads the SS hand-off files in a second timer (OpenROAD, against
+``cps.v``) without a warning, compares the abstract's outline, pins, sides and layers with the DEF,
+finds room for a wire on every reserved M7 track of the abstract and on no
+other, and looks for an arc or a check at every port of each timing view.
+It then times the slice's final database at SS with the SS parasitics,
+under each hand-off file and under the source constraints (in the views'
+session), and once more with every port timed from ``clk`` at points of
+the SS view's tables: an ideal clock, 20 ps at the inputs and 46.08 fF at
+the outputs. The SS view, in a wrapper at the same points, must give
+every port's setup and hold slack within 2 ps of the block's.
+
+The tolerance is derived as follows. The clock and input points are points
+of every table, so only the tables' rounding (0.01 ps) remains there. At
+the outputs the timer adds the view's own pin capacitance (up to 3.5 fF)
+to the load, on a stretch of the tables that their slopes on either side
+of 46.08 fF show to be straight within 0.06 ps. The offset of the late
+clock-to-output arcs (below) adds up to 1.3 ps. The sum, 1.4 ps, is
+rounded up to 2 ps, an order below the faults that the comparison is
+meant for, such as a view from another corner, mode or derate.
+
+On route-5's views (commit a6a14a2) the check passed:
+
+========= ====================================================================
+Part      Result
+========= ====================================================================
+manifest  every checksum matches
+sdc       both SS hand-off files read in OpenROAD without a warning
+outline   422.55 um by 109.08 um, as in the DEF
+pins      1,492 pins (685 north, 682 south, 125 west), each as in the DEF
+tracks    1,651 M7 tracks open, every fourth of 6,602, each blocked in the DEF
+arcs      every port of the six timing views, but the tied outputs and the
+          held controls
+hand-off  inputs within 0.002 ps of the source constraints, outputs up to
+          45.3 ps stricter (bound 45.4 ps), in both modes
+timing    2,908 port slacks within 1.23 ps of the block (``s_axil_bresp[1]``,
+          setup)
+========= ====================================================================
+
+A view written with twice the slice's OCV (the case of ``make
+check-faults``) failed the timing part, with 1,410 port slacks off by up
+to 39.5 ps.
 
 Caveats:
 
@@ -127,13 +243,22 @@ Caveats:
   derate. No port arc passes through an SRAM, since every port is
   registered next to its pin, but a view's minimum period is an estimate
   wherever an SRAM path sets it.
+- The late clock-to-output arcs of the views read up to 1.3 ps more than
+  the slice's own timing of the same paths at SS (0.33 ps to 1.23 ps on
+  route-5), which errs on the safe side. For ``s_axil_bresp[1]`` the
+  offset was 1.17 ps rising and 1.05 ps falling at every load of its
+  tables, so it is no interpolation error. The early arcs and the input checks agree within
+  0.2 ps.
+- An output budget in the hand-off constraints loses the common clock
+  path credit that the timer gave against the reference register, so it
+  is stricter than the source's by up to that register's spread of early
+  and late clock arrival (45.4 ps at SS on route-5).
+- The source constraints bound each reset from its pin to its synchronizer
+  by 1.176 ns without clock latency, which a timing view cannot express. In
+  the views a reset has a setup check against ``clk`` and no hold check.
 - The kit's RC rules have one corner, so the three SPEF files carry the
   same resistance and capacitance.
 - The GDS has empty SRAM cells, because the kit ships no layout for them.
 - The views are only as current as the final database. They come from the
   run that wrote it, and a later change of the RTL or the flow reaches
   them only when the flow runs again.
-- ``cps.sdc`` and ``cps_shift.sdc`` take the port budgets from the mean
-  clock arrival at the slice's registers. The procedure that measures it is
-  part of the sign-off installation (``sdc.tcl``), which must be present
-  where the constraints are read.

@@ -41,29 +41,35 @@ write_abstract_lef -bloat_occupied_layers $out/cps.lef.full
 
 set m7 [[ord::get_db_tech] findLayer M7]
 set m7_half_width [expr {double([$m7 getWidth]) / $dbu / 2}]
+set m7_spacing [expr {double([$m7 getSpacing]) / $dbu}]
 set m7_tracks [[$block findTrackGrid $m7] getGridX]
-set m7_pitch [expr {double([lindex $m7_tracks 1] - [lindex $m7_tracks 0]) / $dbu}]
 set reserved {}
+for {set i 0} {$i < [llength $m7_tracks]} {incr i $::env(BLOCKED_M7_EVERY)} {
+  lappend reserved [expr {double([lindex $m7_tracks $i]) / $dbu}]
+}
+
+# the floorplan's blockages must sit on exactly these tracks
+set blocked {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {[$box getTechLayer] ne $m7 || [$box yMin] > [$die yMin] || [$box yMax] < [$die yMax]} continue
-  lappend reserved [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  lappend blocked [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
 }
-set reserved [lsort -real $reserved]
-if {![llength $reserved]} {
-  error "views: no reserved M7 tracks in the database"
+if {[lsort -real $blocked] ne $reserved} {
+  error "views: the M7 blockages ([llength $blocked]) are not every $::env(BLOCKED_M7_EVERY)th M7 track ([llength $reserved])"
 }
 
-# A corridor reaches to the wire edges of the neighbouring tracks, which
-# the block's router kept at least one spacing from the reserved track.
+# A corridor is a wire's width and one spacing each side, so a chip wire
+# fits on the reserved track and on no other.
 set m7_rects {}
 set x 0.0
-foreach track [concat $reserved [expr {$die_width + $m7_pitch - $m7_half_width}]] {
-  set end [expr {min($track - $m7_pitch + $m7_half_width, $die_width)}]
+set reach [expr {$m7_half_width + $m7_spacing}]
+foreach track [concat $reserved [expr {$die_width + $reach}]] {
+  set end [expr {min($track - $reach, $die_width)}]
   if {$end > $x} {
     lappend m7_rects [format "     RECT  %.3f 0 %.3f %.3f ;" $x $end $die_height]
   }
-  set x [expr {$track + $m7_pitch - $m7_half_width}]
+  set x [expr {$track + $reach}]
 }
 
 set file [open $out/cps.lef.full]

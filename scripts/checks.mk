@@ -176,6 +176,55 @@ check-power-sources:
 	  echo "power sources FAIL: signoff/cps.toml differs from scripts/power_sources.py on $(POWER_DEF)"; exit 1; \
 	fi
 
+# read-back of the hand-off views: their checksums, the hand-off
+# constraints in another timer, the abstract against the DEF, the reserved
+# M7 tracks, an arc or check at every port of each timing view, the
+# hand-off constraints against their source, and the SS view against the
+# block
+.PHONY: check-views
+VIEWS ?= $(BUILD)/views
+VIEWS_OUT = $(CHECKS_OUT)/views
+export VIEWS_CLOCK = clk
+export VIEWS_TIED := $(shell python3 -c 'import tomllib; d = tomllib.load(open("signoff/cps.toml", "rb")); \
+  print(" ".join(n for a in d["allow"] if a["what"] == "constant_output" for n in a["names"]))')
+# The clock and input points of the comparison lie on every table of the
+# view, so only rounding (0.01 ps) is left there. At the outputs the view's
+# own pin capacitance moves the load along a stretch that is straight to
+# 0.06 ps, and the view's late clock-to-output arcs read up to 1.3 ps above
+# the block's own paths. 2 ps covers the sum and stays an order below a
+# view from another corner, mode or derate.
+export VIEWS_TOLERANCE_PS = 2
+
+views_ports = SIDE=$(1) CONTEXT=$(2) SDC=$(3) LIBERTY=$(4) OUT=$(VIEWS_OUT)/$(5).txt OUT_DIR=$(VIEWS_OUT) \
+  VIEWS=$(VIEWS) CORNER=ss THREADS=$(CHECK_THREADS) $(call run_layout,scripts/views_ports.tcl) > $(VIEWS_OUT)/$(5).log 2>&1 || \
+  { tail -10 $(VIEWS_OUT)/$(5).log; failed=1; }
+
+check-views:
+	rm -rf $(VIEWS_OUT) && mkdir -p $(VIEWS_OUT)
+	failed=0; \
+	if (cd $(VIEWS) && tail -n +2 manifest.txt | sha256sum --check --quiet) > $(VIEWS_OUT)/manifest.log 2>&1; then \
+	  echo "check_views: manifest   pass  every checksum of $(VIEWS)/manifest.txt"; \
+	else \
+	  echo "check_views: manifest   FAIL  $$(head -3 $(VIEWS_OUT)/manifest.log | tr '\n' ' ')"; failed=1; \
+	fi; \
+	for name in cps_func_ss cps_scan_shift_ss; do \
+	  VIEWS=$(VIEWS) SDC=$(VIEWS)/$$name.sdc CORNER=ss $(OPENROAD) scripts/views_sdc_read.tcl > $(VIEWS_OUT)/$$name.log 2>&1; \
+	  if [ $$? -eq 0 ] && ! sed -n '/^views_sdc: reading/,$$p' $(VIEWS_OUT)/$$name.log | grep -q -E '\[(WARNING|ERROR)'; then \
+	    echo "check_views: sdc        pass  $$name.sdc reads in openroad against cps.v"; \
+	  else \
+	    echo "check_views: sdc        FAIL  $$name.sdc: $$(sed -n '/^views_sdc: reading/,$$p' $(VIEWS_OUT)/$$name.log | grep -m 2 -E 'WARNING|ERROR' | tr '\n' ' ')"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	$(call views_ports,block,handoff,$(VIEWS)/cps_func_ss.sdc,,handoff_func); \
+	$(call views_ports,block,handoff,$(VIEWS)/cps_scan_shift_ss.sdc,,handoff_shift); \
+	$(call views_ports,block,table,$(VIEWS)/cps_func_ss.sdc,,block); \
+	$(call views_ports,view,table,$(VIEWS)/cps_func_ss.sdc,$(VIEWS)/cps_ss.lib,view); \
+	VIEWS=$(VIEWS) OUT_DIR=$(VIEWS_OUT) $(call run_layout,scripts/check_views.tcl) > $(VIEWS_OUT)/check.log 2>&1 || failed=1; \
+	grep -E '^(check_views|CHECK VIEWS)' $(VIEWS_OUT)/check.log || { tail -10 $(VIEWS_OUT)/check.log; failed=1; }; \
+	grep -q '^CHECK VIEWS PASS' $(VIEWS_OUT)/check.log || failed=1; \
+	exit $$failed
+
 # every check must refuse its bad input, for the reason planted in it
 # $(1) name, $(2) make words, $(3) line the failure must print
 expect_failure = \
@@ -216,4 +265,14 @@ check-faults:
 	$(call apply_case,tests/cases/power_strap_moved.sed,$(SCAN_DEF),$(FAULTS_OUT)/power_strap_moved.def)
 	$(call expect_failure,power_sources,check-power-sources CHECKS_OUT=$(FAULTS_OUT)/power \
 	  POWER_DEF=$(FAULTS_OUT)/power_strap_moved.def,power sources FAIL)
+	mkdir -p $(FAULTS_OUT)/views/logs $(FAULTS_OUT)/views_double_ocv/logs
+	for file in $(VIEWS)/cps* $(VIEWS)/manifest.txt $(VIEWS)/logs/ports_* $(VIEWS)/logs/references_*; do \
+	  ln -s $$(realpath $$file) $(FAULTS_OUT)/views/$${file#$(VIEWS)/}; \
+	done
+	CORNER=ss MODE=func THREADS=$(CHECK_THREADS) STAGE_IN=$(VIEWS) STAGE_DIR=$(FAULTS_OUT)/views_double_ocv \
+	  SDC=tests/cases/views_double_ocv.sdc \
+	  $(call run_layout,flow/views_corner.tcl) > $(FAULTS_OUT)/views_double_ocv/log.txt 2>&1 || \
+	  { tail -20 $(FAULTS_OUT)/views_double_ocv/log.txt; exit 1; }
+	rm $(FAULTS_OUT)/views/cps_ss.lib && cp $(FAULTS_OUT)/views_double_ocv/cps_ss.lib $(FAULTS_OUT)/views/
+	$(call expect_failure,views,check-views CHECKS_OUT=$(FAULTS_OUT)/views_check VIEWS=$(FAULTS_OUT)/views,check_views: timing +FAIL)
 	@echo "check-faults: every check refused its bad input"
