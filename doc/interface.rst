@@ -222,7 +222,9 @@ with SLVERR, and a write there is ignored with SLVERR. Writes honour
 Offset  Register       Type Reset   Fields
 ======= ============== ==== ======= ==========================================
 0x000   CTRL           rw   0       0: ENABLE; 1: INIT (write 1 to start,
-                                    reads 1 until INIT has finished)
+                                    reads 1 until INIT has finished; up to
+                                    two spill writes queued before the start
+                                    still go to the old spill area)
 0x004   STATUS         ro   \-      0: READY (tables initialized); 1: IDLE
                                     (no command in flight); 2: SWEEP
                                     (cache sweep in progress)

@@ -272,6 +272,14 @@ priority, and a push waits (``*_push_ready`` low) while the top is full.
 ``level`` counts every pointer held on chip and in the spill area.
 ``clear`` and the core reset empty every level and reset the counter.
 
+``clear`` drops a spill write that the AXI4 master has not yet taken. Its
+pointers are discarded with the rest of the stack, and INIT may have moved
+the spill area, in which case the old area can already hold other data. A
+spill write that the master has taken is issued to the line it was formed
+for, which concerns at most the two entries of the master's write address
+buffer. A fill read already requested waits for its handshake, and its data
+is dropped.
+
 Compressor
 ~~~~~~~~~~
 

@@ -271,7 +271,9 @@ module cps_free_stack
   end
 
   // spill and fill of one 8-pointer line
-  // a clear lets a raised request complete to keep the handshake, and drops its fill data
+  // a clear drops a spill write that the AXI4 master has not taken, because its
+  // pointers are discarded and the old spill area may already be in other use
+  // a raised fill read completes to keep the handshake, and its data is dropped
   logic fill_data;
 
   assign fill_data = (state == FILL_WAIT) & r_valid & (r_id == RID_SPILL);
@@ -286,11 +288,6 @@ module cps_free_stack
       spill_lines <= '0;
       beat_index <= '0;
       case (state)
-        SPILL_WRITE: begin
-          if (aw_ready) begin
-            state <= IDLE;
-          end
-        end
         FILL_READ: begin
           drop_fill <= 1'b1;
           if (ar_ready) begin
@@ -387,7 +384,7 @@ module cps_free_stack
   assign ar_len = 8'd0;
   assign ar_table = 1'b1;
 
-  assign aw_valid = ~core_reset & (state == SPILL_WRITE);
+  assign aw_valid = ~flush & (state == SPILL_WRITE);
   assign aw_addr = line_addr;
   assign aw_id = WID_SPILL;
   assign aw_len = 8'd0;

@@ -262,6 +262,70 @@ module cps_store_engine
   assign rec_third = ring_next(rec_second);
   assign rec_tail = (rec_count == 2'd0) ? rec_first : (rec_count == 2'd1) ? rec_second : rec_third;
 
+  // record reads by ring position
+  // the indices never reach 3, and a read there takes record 2 rather than an
+  // element that does not exist, so no unknown value enters the logic
+  logic first_valid;
+  logic first_handed;
+  logic [TAG_W-1:0] first_tag;
+  logic [PAGE_W-1:0] first_page;
+  logic [3:0] first_status;
+  logic [7:0] first_words;
+  logic [3:0] first_needed;
+  logic [3:0] first_taken;
+  logic [PTR_W-1:0] first_head;
+  logic [3:0] first_writes;
+  logic first_reading;
+  logic first_error;
+  logic first_old_valid;
+  logic [3:0] first_old_count;
+  logic [PTR_W-1:0] first_old_head;
+  logic [3:0] second_writes;
+  logic second_reading;
+
+  always_comb begin
+    first_valid = rec_valid[RECORDS-1];
+    first_handed = rec_handed[RECORDS-1];
+    first_tag = rec_tag[RECORDS-1];
+    first_page = rec_page[RECORDS-1];
+    first_status = rec_status[RECORDS-1];
+    first_words = rec_words[RECORDS-1];
+    first_needed = rec_needed[RECORDS-1];
+    first_taken = rec_taken[RECORDS-1];
+    first_head = rec_head[RECORDS-1];
+    first_writes = rec_writes[RECORDS-1];
+    first_reading = rec_reading[RECORDS-1];
+    first_error = rec_error[RECORDS-1];
+    first_old_valid = rec_old_valid[RECORDS-1];
+    first_old_count = rec_old_count[RECORDS-1];
+    first_old_head = rec_old_head[RECORDS-1];
+    second_writes = rec_writes[RECORDS-1];
+    second_reading = rec_reading[RECORDS-1];
+    for (int i = 0; i < RECORDS - 1; i++) begin
+      if (rec_first == 2'(i)) begin
+        first_valid = rec_valid[i];
+        first_handed = rec_handed[i];
+        first_tag = rec_tag[i];
+        first_page = rec_page[i];
+        first_status = rec_status[i];
+        first_words = rec_words[i];
+        first_needed = rec_needed[i];
+        first_taken = rec_taken[i];
+        first_head = rec_head[i];
+        first_writes = rec_writes[i];
+        first_reading = rec_reading[i];
+        first_error = rec_error[i];
+        first_old_valid = rec_old_valid[i];
+        first_old_count = rec_old_count[i];
+        first_old_head = rec_old_head[i];
+      end
+      if (rec_second == 2'(i)) begin
+        second_writes = rec_writes[i];
+        second_reading = rec_reading[i];
+      end
+    end
+  end
+
   // front registers
   logic front_busy;
   logic [1:0] front_index;
@@ -512,8 +576,8 @@ module cps_store_engine
       if (push_take)
         pointer_read <= pointer_read + 4'd1;
       else if (pointer_release)
-        pointer_read <= pointer_read + rec_taken[rec_first];
-      pointer_count <= pointer_count + 5'(pop_take) - 5'(push_take) - (pointer_release ? 5'(rec_taken[rec_first]) : 5'd0);
+        pointer_read <= pointer_read + first_taken;
+      pointer_count <= pointer_count + 5'(pop_take) - 5'(push_take) - (pointer_release ? 5'(first_taken) : 5'd0);
     end
   end
 
@@ -543,7 +607,7 @@ module cps_store_engine
       aw_kind_q <= KIND_STT;
       aw_line_q <= back_line_q;
       aw_word_q <= fill_entry;
-      aw_lane_q <= {1'b0, rec_page[rec_first][1:0]};
+      aw_lane_q <= {1'b0, first_page[1:0]};
     end else if (load_link) begin
       aw_kind_q <= KIND_LINK;
       aw_line_q <= cur_link;
@@ -582,18 +646,28 @@ module cps_store_engine
 
   always_comb begin
     b_target = rec_third;
-    if (rec_writes[rec_second] != 4'd0)
+    if (second_writes != 4'd0)
       b_target = rec_second;
-    if (rec_writes[rec_first] != 4'd0)
+    if (first_writes != 4'd0)
       b_target = rec_first;
     r_target = rec_third;
-    if (rec_reading[rec_second])
+    if (second_reading)
       r_target = rec_second;
-    if (rec_reading[rec_first])
+    if (first_reading)
       r_target = rec_first;
   end
 
-  assign r_entry = r_data[64*rec_page[r_target][1:0] +: 64];
+  logic [PAGE_W-1:0] target_page;
+
+  always_comb begin
+    target_page = rec_page[RECORDS-1];
+    for (int i = 0; i < RECORDS - 1; i++) begin
+      if (r_target == 2'(i))
+        target_page = rec_page[i];
+    end
+  end
+
+  assign r_entry = r_data[64*target_page[1:0] +: 64];
 
   // record updates
   always_ff @(posedge clk) begin
@@ -657,22 +731,22 @@ module cps_store_engine
   end
 
   // back stage on the oldest record
-  assign back_active = rec_valid[rec_first] && rec_handed[rec_first];
-  assign back_status = rec_error[rec_first] ? ST_BUS_ERROR : rec_status[rec_first];
+  assign back_active = first_valid && first_handed;
+  assign back_status = first_error ? ST_BUS_ERROR : first_status;
 
   assign fill_valid = phase == BACK_FILL;
-  assign fill_page = rec_page[rec_first];
+  assign fill_page = first_page;
   assign fill_entry = '{
     valid: 1'b1,
     reserved: 15'd0,
-    length: {3'd0, rec_words[rec_first], 5'd0},
-    count: rec_taken[rec_first],
-    head: rec_head[rec_first]
+    length: {3'd0, first_words, 5'd0},
+    count: first_taken,
+    head: first_head
   };
 
   assign chain_free_valid = phase == BACK_CHAIN;
-  assign chain_free_head = rec_old_head[rec_first];
-  assign chain_free_count = rec_old_count[rec_first];
+  assign chain_free_head = first_old_head;
+  assign chain_free_count = first_old_count;
 
   assign push_valid = phase == BACK_PUSH;
   assign push_ptr = pointer_fifo[pointer_read];
@@ -683,11 +757,11 @@ module cps_store_engine
     pointer_release = 1'b0;
     case (phase)
       BACK_WAIT:
-        back_finish = back_active && rec_writes[rec_first] == 4'd0 && !rec_reading[rec_first] && back_status != ST_OK && rec_taken[rec_first] == 4'd0;
+        back_finish = back_active && first_writes == 4'd0 && !first_reading && back_status != ST_OK && first_taken == 4'd0;
       BACK_STT_WAIT:
         pointer_release = b_stt && !b_resp[1];
       BACK_FILL:
-        back_finish = fill_ready && !rec_old_valid[rec_first];
+        back_finish = fill_ready && !first_old_valid;
       BACK_CHAIN_WAIT:
         back_finish = chain_free_done;
       BACK_PUSH:
@@ -703,10 +777,10 @@ module cps_store_engine
     end else begin
       case (phase)
         BACK_WAIT: begin
-          if (back_active && rec_writes[rec_first] == 4'd0 && !rec_reading[rec_first]) begin
+          if (back_active && first_writes == 4'd0 && !first_reading) begin
             if (back_status == ST_OK)
               phase <= BACK_STT;
-            else if (rec_taken[rec_first] != 4'd0)
+            else if (first_taken != 4'd0)
               phase <= BACK_PUSH;
           end
         end
@@ -721,7 +795,7 @@ module cps_store_engine
         end
         BACK_FILL: begin
           if (fill_ready)
-            phase <= rec_old_valid[rec_first] ? BACK_CHAIN : BACK_WAIT;
+            phase <= first_old_valid ? BACK_CHAIN : BACK_WAIT;
         end
         BACK_CHAIN: begin
           if (chain_free_ready)
@@ -742,9 +816,9 @@ module cps_store_engine
   end
 
   always_ff @(posedge clk) begin
-    back_line_q <= stt_line(rec_page[rec_first][PAGE_W-1:2]);
+    back_line_q <= stt_line(first_page[PAGE_W-1:2]);
     if (phase == BACK_WAIT)
-      push_left <= rec_taken[rec_first];
+      push_left <= first_taken;
     else if (push_take)
       push_left <= push_left - 4'd1;
   end
@@ -759,10 +833,10 @@ module cps_store_engine
 
   always_ff @(posedge clk) begin
     if (back_finish) begin
-      done_q.tag <= rec_tag[rec_first];
+      done_q.tag <= first_tag;
       done_q.status <= back_status;
-      done_q.count <= rec_needed[rec_first];
-      done_q.length <= {3'd0, rec_words[rec_first], 5'd0};
+      done_q.count <= first_needed;
+      done_q.length <= {3'd0, first_words, 5'd0};
     end
   end
 
@@ -775,5 +849,6 @@ module cps_store_engine
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0) r_store |-> r_last);
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0) pop_take |-> front_taken < cfg.sector_limit);
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0) front_handoff |-> stream_left <= 2'd1 && !tail_pad);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) rec_first != 2'd3 && front_index != 2'd3);
 
 endmodule

@@ -2423,6 +2423,7 @@ module cps_tb;
     bit [31:0] level;
     bit [31:0] fresh;
     int pages;
+    int full_rounds = 0;
     bit seen[int unsigned];
     c = default_config();
     c.sectors = 2048;
@@ -2497,6 +2498,101 @@ module cps_tb;
     end
     store(32'h0000_0fff, random_page(3));
     check_counters(0, "spill done");
+
+    for (int round = 0; round < 4; round++) begin
+      bit full;
+      spill_at_init(round, full);
+      full_rounds += full;
+    end
+    if (full_rounds == 0) begin
+      fail("INIT never found the write buffer full of spill lines");
+    end
+  endtask
+
+  // INIT while the free stack spills to a stopped bus
+  // the last FREEs walk links from the link cache, so the bus is stopped once
+  // their STT entries are written and their sectors come back to a stack at
+  // its spill mark, and INIT, which moves the spill area, starts when they end
+  // only the two spill writes that the AXI4 master's buffer can hold may still
+  // go to the old area
+  task automatic spill_at_init(int round, output bit full);
+    config_t c;
+    bit [31:0] pages[$];
+    int unsigned written;
+    int unsigned spilled;
+    int unsigned late;
+    int waited;
+    int last;
+    bit judged;
+    c = current;
+    last = 3 + round % 3;
+    c.spill = c.spill + 40'h0040_0000;
+    reg_write(A_SPILL_LO, c.spill[31:0]);
+    reg_write(A_SPILL_HI, 32'(c.spill[39:32]));
+
+    // the last pages' links are read again after the other FREEs, which
+    // evict some of them
+    for (int i = 0; i < 45; i++) begin
+      pages.push_back(32'(3000 + 64 * round + i));
+      store(pages[i], random_page(8));
+    end
+    for (int i = last; i < 45; i++) begin
+      free(pages[i]);
+    end
+    for (int i = 0; i < last; i++) begin
+      load(pages[i]);
+    end
+    check_counters(0, "spill before INIT");
+
+    written = u_mem.table_writes_total;
+    for (int i = 0; i < last; i++) begin
+      free(pages[i]);
+    end
+    waited = 0;
+    while (u_mem.table_writes_total - written < last && waited < 4000) begin
+      tick();
+      waited++;
+    end
+    u_mem.set_stalls(0, 1);
+    spilled = u_mem.spill_writes_total;
+    reg_write(A_CTRL, 32'h2);
+    waited = 0;
+    while (exp_q.size() > 0 && waited < 400) begin
+      tick();
+      waited++;
+    end
+
+    // a FREE that still waits for a link read ends after the bus restarts,
+    // and so does the spill traffic before its INIT, so the round is not judged
+    judged = exp_q.size() == 0;
+    quiet(32);
+    u_mem.set_stalls(100, 1);
+    wait_responses();
+    u_mem.clear_stt(c.stt, c.pages);
+    quiet(64);
+    late = u_mem.spill_writes_total - spilled;
+    if (judged) begin
+      $display("spill: round %0d, %0d spill writes reached the old area after INIT", round, late);
+    end else begin
+      $display("spill: round %0d, %0d spill writes reached the old area after INIT, not judged", round,
+               late);
+    end
+    if (judged && late > 2) begin
+      fail($sformatf("%0d spill writes reached the old spill area after INIT, the write buffer holds two",
+                     late));
+    end
+    full = judged && late == 2;
+
+    // the slice has to come up on the new area
+    start_slice(c, 0);
+    steady_knobs();
+    for (int i = 0; i < 45; i++) begin
+      store(pages[i], random_page(8));
+    end
+    for (int i = 0; i < 45; i++) begin
+      free(pages[i]);
+    end
+    check_counters(0, "spill after INIT");
   endtask
 
   // FREEs that miss the cache in every walk slot, and a STORE whose supply is

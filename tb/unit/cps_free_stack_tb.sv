@@ -290,6 +290,10 @@ module cps_free_stack_tb;
       last_aw_addr = aw_addr;
       last_aw_data = aw_data;
     end else begin
+      // a clear drops a spill write that was not taken, since its line is stale
+      if (clear && aw_valid) begin
+        fail($sformatf("spill write to %h still offered during a clear", aw_addr));
+      end
       last_pop_show = 1'b0;
       last_ar_valid = ar_valid;
       last_ar_taken = ar_valid && ar_ready;
