@@ -120,6 +120,9 @@ Review of the plan
 Review of the reset, staging and allocation changes
 ---------------------------------------------------
 
+Rows 16 to 24 came from a review of the changed "Clock and reset" section
+of the specification by a reviewer who had no part in it.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 38 8 32 18
@@ -181,3 +184,94 @@ Review of the reset, staging and allocation changes
        command has responded, tries again, and ends with NO_SECTOR only if
        the supply is still empty.
      - cps_messages (variant no_supply_wait), test=order
+   * - 16
+     - After a register reset the phase of clk_reg is set by the edge at
+       which the synchronizer sees the rise, so it can differ from one
+       reset to the next and between slices. A master clocked from the
+       phase also receives core-rate edges after its own reset has ended.
+     - high
+     - None in the divider, since reg_clk_phase is the plan's port for the
+       phase. The interface and integration notes require the master to
+       qualify its transfers by reg_clk_phase or be clocked by a clock
+       aligned to it, and to start no transfer after a register reset until
+       reg_clk_phase has been low once. They also state when slices share
+       a phase.
+     - test=reg_reset, test=reset_min, with the bench's master waiting for
+       the phase
+   * - 17
+     - Both pins fall together at run time with the core reset at its
+       4-cycle minimum. The core's copy keeps the old configuration or
+       takes the reset values depending on the phase, while the registers
+       read back their reset values.
+     - medium
+     - None in the design. Both outcomes are stated, and they are safe
+       because a core reset clears READY and the INIT that must follow
+       reloads the copy before any command. The order at power-up and after
+       a scan test stays.
+     - test=both_resets, with two rounds of a 4-cycle core reset, one in
+       each phase
+   * - 18
+     - A write whose handshake completes on the edge that loads the
+       register domain's reset values is accepted, then lost without a
+       response.
+     - medium
+     - The port's ready and valid flip-flops are reset by reg_port_reset,
+       the input of reg_reset, so they clear at the edge at which reg_reset
+       rises, one edge before the first that loads reset values.
+     - test=reg_reset, test=reset_min, with the port checked quiet from the
+       second clk_reg edge after the fall; make check-reset
+   * - 19
+     - The first core-rate period started on the edge that loaded the reset
+       values, so the paths launched there (the held address's enable, the
+       one-cycle pulses to the core) got one core period.
+     - medium
+     - Five stages in the shift register, so the gate opens only after the
+       reset values have been loaded on one half-rate edge and loaded again
+       on the next with every input constant. The minimum register reset
+       becomes 10 cycles and the power-up order 9.
+     - test=reg_reset, test=reset_min, test=both_resets; make check-reset
+       on the RTL and the synthesized and placed netlists; the reset paths
+       timed on the placement
+   * - 20
+     - reg_clk_phase, described as a registered copy of the enable, would
+       be one cycle late and high in the cycles that start on a clk_reg
+       edge.
+     - medium
+     - The text now says what the RTL does. The flip-flop's input is the
+       next value of the enable, so it equals the enable in every cycle.
+     - every test of the bench, which checks reg_clk_phase at every clk
+       edge, resets included; make check-reset
+   * - 21
+     - At power-up, or on the return from scan with both pins already low,
+       every length counted from the fall is met at once, so the core can
+       load its copy before the register domain has been reset.
+     - high
+     - Both minimums and the power-up order count from the later of the
+       pin's fall and the first functional clk edge (scan_mode low).
+     - make check-reset from X and random starts; the return from scan is
+       not simulated
+   * - 22
+     - A core reset alone while the port writes CTRL.INIT or ERROR, and an
+       INIT started just before a register reset, had no stated outcome,
+       and nothing named the path by which reg_reset stops the INIT.
+     - medium
+     - None in the design, since the register domain is not in reset. An
+       INIT written during a core reset is kept and starts after the sweep,
+       an ERROR write has no effect, and an INIT running when reg_reset
+       rises is marked spoiled in the command unit and sets no READY. The
+       interface states each outcome.
+     - test=reset_min, with an INIT and an ERROR write cut by each reset in
+       every cycle
+   * - 23
+     - The gate's test enable was named as scan mode in one place and shift
+       mode in another, and capture was not covered.
+     - low
+     - The text names scan_mode, which holds the gate open in shift and in
+       capture, and states that capture runs at the tester's clock.
+     - the shift mode's constraints, with clk_reg equal to clk
+   * - 24
+     - The derivation of the power-up order let a synchronizer see its pin
+       one edge early, which cannot happen.
+     - low
+     - The order is derived from the late cases only.
+     - make check-reset with the core reset at 9 cycles

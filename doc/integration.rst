@@ -39,29 +39,41 @@ Clock and reset entry
 ``clk`` enters at the middle of the north edge. The register clock
 ``clk_reg`` is made inside the slice by a clock gate that passes every other
 pulse of ``clk``, so it needs no pin and no balancing at the top level. The
-AXI4-Lite port is timed on ``clk_reg``: its input and output delays are
-1.06 ns of the 2.352 ns register period, counted from the mean clock arrival
-at the slice's registers. A controller that drives the register port from
-``clk`` aligns its transfers with ``reg_clk_phase``, which is high in the
-core cycle that ends on a rising edge of ``clk_reg``, or holds each change
-for two core cycles.
+AXI4-Lite port is timed on ``clk_reg``: its input and output delays are 1.06
+ns of the 2.352 ns register period, counted from the mean clock arrival at
+the slice's registers. The register port's master qualifies its transfers by
+``reg_clk_phase``, which is high in exactly the core cycles that end on a
+rising edge of ``clk_reg``, or is clocked by a clock aligned to it. A master
+that serves several slices qualifies each slice by that slice's own
+``reg_clk_phase``.
 
 ``core_rst_n`` and ``reg_rst_n`` may be asserted asynchronously. Each is
 released through synchronizers inside the slice, ``clk`` must run while
 either is low, and each must stay low for its minimum length (4 cycles of
-``clk`` for the core reset, 8 for the register reset). At power-up and after
+``clk`` for the core reset, 10 for the register reset). At power-up and after
 a scan test the chip's reset controller asserts both and releases
-``core_rst_n`` at least 8 cycles of ``clk`` after ``reg_rst_n`` falls, so
-that the core loads a known configuration. The register port's master is
-reset with ``reg_rst_n``, since a transfer that the slice has not completed
-when its register domain enters reset is lost.
+``core_rst_n`` at least 9 cycles of ``clk`` after ``reg_rst_n`` falls, so
+that the core loads a known configuration. These lengths count from the
+later of the pin's fall and the first functional ``clk`` edge, which after a
+scan test is the first edge with ``scan_mode`` low. At other times the two
+resets may overlap in any order, since software runs INIT after either. The
+register port's master is reset with ``reg_rst_n``, since a transfer that
+the slice has not completed when its register domain enters reset is lost.
 
 A register reset holds the register clock gate open, so ``clk_reg`` runs at
-the core rate for a few cycles while the register domain is held in reset.
-It runs at half rate again from the seventh ``clk`` edge after ``reg_rst_n``
-rises, and the register domain leaves reset on the eleventh. The phase of
-``clk_reg`` is set at the end of every register reset, so a register
-controller that tracks the phase reads ``reg_clk_phase`` after each one.
+the core rate while the register domain is held in reset, and
+``reg_clk_phase`` is high in every cycle of that time. From the seventh
+``clk`` edge after ``reg_rst_n`` rises ``clk_reg`` runs at half rate again,
+the port's ready outputs rise on the eleventh, and the first transfer can
+complete on the thirteenth. The master starts no transfer until
+``reg_clk_phase`` has been low once after the reset. The phase of
+``clk_reg`` is set by the edge at which the slice sees ``reg_rst_n`` rise,
+so the slices that share the pin keep one phase only if the reset
+controller releases it from a flip-flop on ``clk`` with the setup time met
+at every slice.
+
+In scan mode the register clock gate is held open by ``scan_mode``, in
+shift and in capture alike, and capture runs at the tester's clock.
 
 AXI4 reset
 ----------

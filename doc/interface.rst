@@ -48,8 +48,8 @@ s_axil_b*          out   \-     AXI4-Lite write response: resp[1:0], valid; read
 s_axil_ar*         in    \-     AXI4-Lite read address: addr[11:0], valid; ready out
 s_axil_r*          out   \-     AXI4-Lite read data: data[31:0], resp[1:0], valid;
                                 ready in
-reg_clk_phase      out   1      high in the core cycle that ends on a clk_reg rising
-                                edge
+reg_clk_phase      out   1      high in every core cycle that ends on a clk_reg
+                                rising edge, low in every other
 scan_en            in    1      scan shift enable
 scan_mode          in    1      scan mode, holds the register clock gate open
 scan_in            in    8      scan chain inputs
@@ -311,32 +311,47 @@ Clocks and resets
 
 ``clk_reg`` runs at half the rate of ``clk``. Its rising edges coincide
 with every other rising edge of ``clk``, and ``reg_clk_phase`` is high in
-the core cycle that ends on a rising edge of ``clk_reg``. The register
-domain samples the AXI4-Lite inputs only at ``clk_reg`` edges, so an
-integrator that drives ``s_axil_*`` from ``clk`` holds each change for two
-core cycles, or aligns it with ``reg_clk_phase``.
+exactly the core cycles that end on a rising edge of ``clk_reg``. The
+register domain samples the AXI4-Lite inputs only at ``clk_reg`` edges. The
+port's master must either qualify its transfers by ``reg_clk_phase`` (drive
+a change after a core cycle in which it is high, and sample the outputs at
+the end of such a cycle) or be clocked by a clock aligned to it. In scan
+mode the gate is held open and ``reg_clk_phase`` is not meaningful.
 
 Both resets are asserted asynchronously and released through
 synchronizers, and ``clk`` must run while either is low. ``core_rst_n`` must
 be held low for at least 4 cycles of ``clk`` and ``reg_rst_n`` for at least
-8. At power-up and after a scan test both are asserted, and ``core_rst_n``
-rises at least 8 cycles of ``clk`` after ``reg_rst_n`` falls, because the
-core loads its copy of the configuration while it is in reset. No port
-accepts a transfer while the logic behind it is in reset: ``cmd_ready``,
-``pgi_ready``, ``rsp_valid``, ``pgo_valid``, ``m_axi_*valid``,
-``m_axi_rready`` and ``m_axi_bready`` are low from the third ``clk`` edge
-after ``core_rst_n`` falls until the end of the reset, and the
-``s_axil_*ready`` and ``s_axil_*valid`` outputs are low from the third
-``clk_reg`` edge after ``reg_rst_n`` falls until the eleventh ``clk`` edge
-after it rises.
+10. At power-up and after a scan test both are asserted, and ``core_rst_n``
+rises at least 9 cycles of ``clk`` after ``reg_rst_n`` falls, so that the
+core's copy of the configuration leaves reset holding the registers' reset
+values. These cycles count from the later of the pin's fall and the first
+functional ``clk`` edge: the first edge of ``clk`` at power-up, or the
+first edge with ``scan_mode`` low after a scan test. At other times the two
+resets may overlap in any order, and the INIT that follows a core reset
+reloads the copy.
+
+No port accepts a transfer while the logic behind it is in reset.
+``cmd_ready``, ``pgi_ready``, ``rsp_valid``, ``pgo_valid``,
+``m_axi_*valid``, ``m_axi_rready`` and ``m_axi_bready`` are low from the
+third ``clk`` edge after ``core_rst_n`` falls until the end of the reset.
+The ``s_axil_*ready`` and ``s_axil_*valid`` outputs are low from the fourth
+``clk`` edge after ``reg_rst_n`` falls until the eleventh after it rises,
+and the first transfer can complete on the thirteenth. They clear one
+``clk_reg`` edge before the register domain loads its reset values, so no
+transfer completes on an edge that loads them.
 
 A register reset holds the register clock gate open, so ``clk_reg`` rises
-on every ``clk`` edge from the sixth after ``reg_rst_n`` falls to the fifth
-after it rises, and ``reg_clk_phase`` is high throughout. From the seventh
-edge after the rise ``clk_reg`` rises on every other edge again, and the
-eleventh is the register domain's first edge out of reset. Edges are
-counted from the first rising edge of ``clk`` after the pin changes, and a
-change that misses the synchronizer's setup time is seen one edge later.
+on every ``clk`` edge from the eighth after ``reg_rst_n`` falls to the
+seventh after it rises, and ``reg_clk_phase`` is high in every cycle of
+that time. It is low for the first time after the seventh edge after the
+rise, and from then on ``clk_reg`` rises on every other edge. A master
+clocked or qualified by ``reg_clk_phase`` starts no transfer after a
+register reset until ``reg_clk_phase`` has been low once. The phase after
+the reset is set by the edge at which the slice's synchronizer sees the
+rise, so slices that share ``reg_rst_n`` share a phase only if its rise
+meets the setup time at ``clk``. Edges are counted from the first rising
+edge of ``clk`` after the pin changes, and a change that misses the
+synchronizer's setup time is seen one edge later.
 
 ================ ========================================================
 Reset            Effect
@@ -346,17 +361,25 @@ core alone       Commands, responses and page beats in flight are lost,
                  so the memory controller is reset with it, as AXI4
                  requires. The caches are swept for 256 cycles after the
                  release. READY is cleared. The registers keep their
-                 values, and the register clock keeps its phase.
+                 values, and the register clock keeps its phase. The
+                 register port stays open. A write of CTRL.INIT during
+                 the reset is kept, and the INIT starts once the sweep
+                 has ended. A write to ERROR during the reset has no
+                 effect, since the reset holds the bits clear.
 register alone   The registers return to their reset values, so ENABLE
                  becomes 0 and no new command is accepted. READY is
                  cleared. Commands in flight finish on the core's copies of
-                 the configuration. A register transfer that completes
-                 before the register port enters reset takes effect until
-                 the reset clears it, and one that does not is lost, so the
-                 port's master is reset with ``reg_rst_n``. The phase of
-                 ``clk_reg`` is set at the end of the reset, which
-                 ``reg_clk_phase`` shows.
-both together    Both of the above.
+                 the configuration. A write received in full before the
+                 port's outputs clear takes effect until the reset values
+                 replace it, and every other transfer in flight is lost
+                 without a response, so the port's master is reset with
+                 ``reg_rst_n``. An INIT that is running when the register
+                 domain enters reset runs its sweep to the end without
+                 setting READY, and CTRL.INIT, cleared by the reset, does
+                 not start it again.
+both together    Both of the above. The core's copy of the configuration
+                 holds either the old values or the reset values until
+                 the next INIT.
 ================ ========================================================
 
 A transfer on any port in the first cycle after a reset ends is accepted

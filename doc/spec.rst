@@ -65,96 +65,140 @@ Clock and reset
 ``clk_reg`` is the output of the clock gate ``u_reg_gate`` on ``clk``. The
 gate's enable is a toggle flip-flop, so ``clk_reg`` rises on every other
 rising edge of ``clk`` and the register domain is timed at two core
-periods. ``reg_clk_phase`` is a registered copy of the enable, high in the
-core cycle that ends on a rising edge of ``clk_reg``. In scan mode the
-gate's test enable holds it open. The core reset is ``core_rst_n`` through
-a two-stage synchronizer on ``clk``, and ``sweep_start`` is a one-cycle
-pulse in the first cycle after ``core_reset`` falls.
+periods. ``reg_clk_phase`` is a flip-flop whose input is the next value of
+the enable, so it equals the enable in every cycle, reset sequence
+included. It is high in exactly the core cycles that end on a rising edge
+of ``clk_reg``. The gate's test enable is ``scan_mode``, which holds the
+gate open through scan shift and capture, and capture runs at the tester's
+clock. The core reset is ``core_rst_n`` through a two-stage synchronizer on
+``clk``, and ``sweep_start`` is a one-cycle pulse in the first cycle after
+``core_reset`` falls.
 
 The register reset is synchronized on ``clk`` (``divider_reset``) and then
-passes a three-stage shift register on ``clk``. While its last stage, the
+passes a five-stage shift register on ``clk``. While its last stage, the
 hold, is high, the gate's enable is forced high and the toggle is cleared.
-The OR of ``divider_reset`` and the three stages, the stretched reset, sets
-``reg_reset``, a flip-flop on ``clk_reg``, at the first ``clk_reg`` edge at
-which it is high. A second flip-flop on ``clk_reg`` keeps ``reg_reset``
-high until the second ``clk_reg`` edge at which the stretched reset is low.
-Because ``clk_reg`` is gated from ``clk``, the stretched reset reaches both
-flip-flops on an ordinary timed path, without a synchronizer.
+The OR of ``divider_reset`` and the five stages is the stretched reset. A
+flip-flop on ``clk_reg`` keeps it for one more half-rate edge, and the OR
+of the two, ``reg_port_reset``, is the synchronous reset of the register
+port's ready and valid flip-flops and the input of ``reg_reset``, a
+flip-flop on ``clk_reg`` that resets the rest of the register domain. The
+port's handshake outputs therefore clear at the edge at which ``reg_reset``
+rises, one ``clk_reg`` edge before the first edge that loads reset values,
+and no transfer completes on an edge that loads them. Because ``clk_reg``
+is gated from ``clk``, the stretched reset reaches these flip-flops on an
+ordinary path timed at one core period, without a synchronizer.
 
 A register reset runs as in the table below. Edges are rising edges of
 ``clk``, counted from 1 at the first edge after the pin changes. A change
-that misses the synchronizer's setup time is seen one edge later.
+that misses the synchronizer's setup time is seen one edge later, which
+moves every later row by one edge.
 
-========================================== =================================
-Event                                      Edge
-========================================== =================================
-``divider_reset`` rises                    2 after the fall
-``reg_reset`` rises                        3 or 4 after the fall, the first
-                                           ``clk_reg`` edge after edge 2
-register domain at its reset values        5 or 6 after the fall, the third
-                                           ``clk_reg`` edge after the fall
-gate held open, ``clk_reg`` on every edge  6 after the fall to 5 after the
-                                           rise
-``clk_reg`` on every other edge again      7, 9, 11 and so on after the
-                                           rise
-``reg_reset`` falls                        9 after the rise
-first register-domain edge out of reset    11 after the rise
-========================================== =================================
-
-From any start state, unknown values included, the reset makes
-``divider_reset`` and then the hold known and high. The hold forces the
-enable high and clears the toggle, so ``clk_reg`` is known from edge 6
-after the fall, ``reg_reset`` is high from that edge, and the register
-domain holds its reset values from edge 7. While the reset lasts, the
-register domain is clocked at the core rate with a constant reset. When the
-hold falls, the toggle runs from 0, so the last edge in reset and the first
-edge out of it are half-rate edges two core periods apart, and
-``reg_clk_phase`` is correct on every edge.
+============================================ ===============================
+Event                                        Edge
+============================================ ===============================
+``divider_reset`` rises                      2 after the fall
+``reg_reset`` rises, port outputs clear      3 or 4 after the fall, the
+                                             first ``clk_reg`` edge after
+                                             edge 2
+register domain loads its reset values       5 or 6 after the fall
+reset values loaded again, inputs constant   7 or 8 after the fall
+gate held open, ``clk_reg`` on every edge    8 after the fall to 7 after
+                                             the rise
+``clk_reg`` on every other edge again        9, 11, 13 and so on after the
+                                             rise
+port outputs may rise, ``reg_reset`` falls   11 after the rise
+first register-domain edge out of reset      13 after the rise
+============================================ ===============================
 
 While the gate is held open, the register domain's paths get one core
-period instead of two. Its registers with a reset load their reset value on
-every edge, and those without one (the held write address, data and
-strobes and the read address) load only on a handshake, which the ready
-outputs, held low by the reset, prevent. No register of the domain changes
-value in that time, so paths longer than one core period do no harm. The
-gate opens only after ``reg_reset`` has taken effect on a half-rate edge.
-Where ``clk_reg`` rises on odd edges, ``reg_reset`` rises at edge 3 and
-acts at edge 5, where the first core-rate period starts. Where it rises on
-even edges, the three events fall on edges 4, 6 and 6. Three stages is the
-smallest length that does this. Two would start the first core-rate period
-at edge 4 on even edges, the edge at which ``reg_reset`` rises, so the
-fan-out of ``reg_reset`` would get one core period.
+period instead of two. The domain's registers with a reset load their
+reset value on every edge, and those without one (the held write address,
+data and strobes and the read address) load only on a handshake, which the
+cleared ready outputs prevent. The gate therefore opens only after the
+domain has spent a whole half-rate period at its reset values: they are
+loaded on one half-rate edge and loaded again on the next with every input
+of the domain's registers constant, and only then does a core-rate period
+start. Let edge d be the edge at which ``divider_reset`` rises, so that the
+hold rises at d + n with n stages, and the first edge that the gate adds is
+the first edge after d + n that is not a half-rate edge.
+
+- Where ``clk_reg`` rises at d + 1, the port clears at d + 1, the reset
+  values are loaded at d + 3 and again at d + 5, so the first added edge
+  must be d + 6 or later, which needs n = 4.
+- Where ``clk_reg`` rises at d, the stretched reset is still low before
+  that edge. The port clears at d + 2, the values are loaded at d + 4 and
+  d + 6, so the first added edge must be d + 7 or later, which needs
+  n = 5.
+
+A fall seen late gives d = 3 in place of 2 and leaves both cases as they
+are, so five stages cover both phases and a late fall. On release the last
+core-rate edge is 7 after the rise, and ``clk_reg`` next rises at edge 9,
+two core periods later, with ``reg_reset`` still high. ``reg_reset`` is
+launched at edge 11 and first used at edge 13, so every path of the domain
+keeps its two core periods across the release.
+
+From an unknown start (power-up and the end of a scan test) the toggle's
+value is unknown, so ``clk_reg`` is unknown until the hold rises at d + 5.
+``clk_reg`` is then known from edge d + 6, the port outputs are known low
+from that edge and the register domain holds its reset values from
+d + 7. In this case the register reset's fan-out gets one core period at
+d + 6, which it meets in the timing of the layout. On silicon the start is
+one of the two phases above, and the stages that still hold their
+power-up values can open the gate early for a few cycles before any state
+of the domain is valid.
 
 The register port must be in reset when ``reg_rst_n`` rises, so that a
 master reset by the same pin finds it quiet when its own reset ends. From
-any start state it is in reset from edge 7 after the fall. With one more
-edge for a fall seen late, the minimum register reset is 8 cycles of
-``clk``, with ``clk`` running. A longer reset keeps the gate open longer.
+an unknown start the port's ready and valid outputs are low from edge
+d + 6, and its response codes, which are reset by ``reg_reset``, hold their
+reset values from d + 7. That is edge 10 after a fall seen late, so the
+minimum register reset is 10 cycles of ``clk``. A longer reset keeps the
+gate open longer.
 
 The core loads its configuration copy from ``cfg_regs`` on every edge while
-``core_reset`` is high, as well as at INIT. When the state of the register
-domain is unknown (at power-up and after a scan test), the core reset must
-last until the register domain holds its reset values, which is edge 7
-after the fall of ``reg_rst_n``. The core loads its copy up to the second
-edge after ``core_rst_n`` rises. With one edge for each synchronizer that
-sees its pin one edge late or early, ``core_rst_n`` must then rise at least
-8 cycles of ``clk`` after ``reg_rst_n`` falls. A core reset at other times
-needs only its own minimum of 4 cycles, and it does not change the phase of
-``clk_reg``.
+``core_reset`` is high, as well as at INIT. ``core_reset`` falls at the
+second edge after ``core_rst_n`` rises, or the third if the rise is seen
+late, and that edge is the last load. At power-up and after a scan test the
+register domain holds its reset values from edge 10 after a late fall of
+``reg_rst_n``, so the last load must be at edge 11 or later, and
+``core_rst_n`` must rise at least 9 cycles of ``clk`` after ``reg_rst_n``
+falls. A late rise of ``core_rst_n`` only moves the last load later. The
+core's copy then holds the reset values and no state is left unknown.
 
-A register transfer in flight when ``reg_rst_n`` falls can still complete
-until edge 5 or 6, and a write completed in that time takes effect until
-the reset clears it, including its one-cycle effects on the core (an ERROR
-clear or an INIT request). An INIT started in this way is spoiled by
-``reg_reset`` and leaves READY clear. A transfer not complete when the
-register domain takes its reset is lost, so the register port's master must
-be reset with ``reg_rst_n``.
+Both minimums and this order count from the later of the pin's fall and
+the first functional ``clk`` edge, which is the first edge of ``clk`` at
+power-up and the first edge with ``scan_mode`` low after a scan test. The
+synchronizers and the shift register lie on the scan chains, so they hold
+scan data until that edge, whatever the pins did during the test.
 
-In shift mode the divider's flip-flops lie on the scan chains like any
-other, and the gate is held open by its test enable, so the toggle and the
-hold have no effect. After a scan test the phase of ``clk_reg`` and the
-register domain are unknown until a register reset, with the core reset
-ordered as at power-up.
+When the two resets overlap at other times, no order is required. The
+core's copy holds either the old configuration or the reset values,
+depending on the phase of ``clk_reg`` and on when the pins change. Both
+outcomes are safe because a core reset clears READY, and the INIT that
+must follow reloads the copy from the registers before any command is
+accepted. A core reset alone needs only its own minimum of 4 cycles, and
+it does not change the phase of ``clk_reg``.
+
+A write that the register domain has received in full before the edge at
+which ``reg_reset`` rises takes effect on that edge, including its
+one-cycle effects on the core (an ERROR clear or an INIT request), until
+the reset values replace it. Any other transfer in flight is lost, and no
+response is returned from that edge on, so the register port's master must
+be reset with ``reg_rst_n``. ``reg_reset`` also reaches the command unit,
+on a path timed like any other from ``clk_reg`` to ``clk``. An INIT that is
+running while it is high is marked spoiled, finishes its sweep, and sets
+neither READY nor ``init_ack``. Because the reset clears CTRL.INIT, the
+INIT does not start again.
+
+A write to CTRL.INIT during a core reset alone is held in ``init_req``, and
+the INIT starts once the sweep after the reset has ended. A write to ERROR
+during a core reset has no effect, since the core reset holds the bits
+clear. In both cases the register domain is not in reset and completes the
+transfer normally.
+
+After a scan test the phase of ``clk_reg`` and the register domain are
+unknown until a register reset, with the core reset ordered as at
+power-up.
 
 Command front end
 ~~~~~~~~~~~~~~~~~

@@ -88,19 +88,21 @@ module cps
   logic clk_reg;
   logic core_reset;
   logic reg_reset;
+  logic reg_port_reset;
   logic sweep_start;
 
   cps_clock_reset u_clock_reset (
-    .clk           (clk),
-    .core_rst_n    (core_rst_n),
-    .reg_rst_n     (reg_rst_n),
-    .scan_en       (scan_en),
-    .scan_mode     (scan_mode),
-    .clk_reg       (clk_reg),
-    .core_reset    (core_reset),
-    .reg_reset     (reg_reset),
-    .sweep_start   (sweep_start),
-    .reg_clk_phase (reg_clk_phase)
+    .clk            (clk),
+    .core_rst_n     (core_rst_n),
+    .reg_rst_n      (reg_rst_n),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .clk_reg        (clk_reg),
+    .core_reset     (core_reset),
+    .reg_reset      (reg_reset),
+    .reg_port_reset (reg_port_reset),
+    .sweep_start    (sweep_start),
+    .reg_clk_phase  (reg_clk_phase)
   );
 
   // registers
@@ -121,6 +123,7 @@ module cps
   cps_csr u_csr (
     .clk_reg        (clk_reg),
     .reg_reset      (reg_reset),
+    .reg_port_reset (reg_port_reset),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
     .s_axil_awaddr  (s_axil_awaddr),

@@ -7,6 +7,7 @@ module cps_clock_reset (
   output logic clk_reg,
   output logic core_reset,
   output logic reg_reset,
+  output logic reg_port_reset,
   output logic sweep_start,
   output logic reg_clk_phase
 );
@@ -27,10 +28,11 @@ module cps_clock_reset (
   assign sweep_start = core_reset_q & ~core_reset;
 
   // register reset on clk, stretched
-  // the gate opens only after the register domain has taken its reset on a
-  // half-rate edge, because its own paths are timed at two core periods and
-  // must see no core-rate cycle while they can still move
-  localparam int OPEN_DELAY = 3;
+  // the gate opens only after the register domain has loaded its reset
+  // values on one half-rate edge and loaded them again on the next, because
+  // its own paths are timed at two core periods and must be settled before
+  // the first core-rate cycle
+  localparam int OPEN_DELAY = 5;
 
   logic divider_reset;
   logic [OPEN_DELAY-1:0] reset_delay;
@@ -78,9 +80,11 @@ module cps_clock_reset (
   // second half-rate edge after the stretched reset ends
   logic reset_stretch_q;
 
+  assign reg_port_reset = reset_stretch | reset_stretch_q;
+
   always_ff @(posedge clk_reg) begin
     reset_stretch_q <= reset_stretch;
-    reg_reset <= reset_stretch | reset_stretch_q;
+    reg_reset <= reg_port_reset;
   end
 
 endmodule

@@ -3,6 +3,7 @@ module cps_csr
 (
   input  logic clk_reg,
   input  logic reg_reset,
+  input  logic reg_port_reset,
 
   input  logic s_axil_awvalid,
   output logic s_axil_awready,
@@ -134,12 +135,20 @@ module cps_csr
     if (reg_reset) begin
       aw_held <= 1'b0;
       w_held <= 1'b0;
+    end else begin
+      aw_held <= aw_held_next;
+      w_held <= w_held_next;
+    end
+  end
+
+  // the port's handshake flops take the reset one clk_reg edge ahead of the
+  // rest, so that no transfer completes on an edge that loads reset values
+  always_ff @(posedge clk_reg) begin
+    if (reg_port_reset) begin
       s_axil_awready <= 1'b0;
       s_axil_wready <= 1'b0;
       s_axil_bvalid <= 1'b0;
     end else begin
-      aw_held <= aw_held_next;
-      w_held <= w_held_next;
       s_axil_awready <= ~aw_held_next & ~bvalid_next;
       s_axil_wready <= ~w_held_next & ~bvalid_next;
       s_axil_bvalid <= bvalid_next;
@@ -356,10 +365,16 @@ module cps_csr
   always_ff @(posedge clk_reg) begin
     if (reg_reset) begin
       ar_held <= 1'b0;
+    end else begin
+      ar_held <= ar_held_next;
+    end
+  end
+
+  always_ff @(posedge clk_reg) begin
+    if (reg_port_reset) begin
       s_axil_arready <= 1'b0;
       s_axil_rvalid <= 1'b0;
     end else begin
-      ar_held <= ar_held_next;
       s_axil_arready <= ~ar_held_next & ~rvalid_next;
       s_axil_rvalid <= rvalid_next;
     end

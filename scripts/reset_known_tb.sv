@@ -6,14 +6,15 @@ module reset_known_tb;
 
   // at power-up the core copies the configuration registers while its reset
   // is held, so that reset lasts until the register domain has taken its own
-  localparam int CORE_RESET_CYCLES = 8;
-  localparam int REG_RESET_CYCLES = 8;
+  localparam int CORE_RESET_CYCLES = 9;
+  localparam int REG_RESET_CYCLES = 10;
   localparam int WATCH_CYCLES = 400;
 
-  // first clk edge of the register domain out of reset, counted from the
-  // release of reg_rst_n
-  localparam int REG_RELEASE_EDGE = 11;
-  localparam int REG_FREE_CYCLE = REG_RESET_CYCLES + REG_RELEASE_EDGE;
+  // clk edges after the release of reg_rst_n: the last edge of the held-open
+  // gate, and the edge at which the register port opens
+  localparam int GATE_CLOSE_EDGE = 7;
+  localparam int PORT_OPEN_EDGE = 11;
+  localparam int REG_FREE_CYCLE = REG_RESET_CYCLES + PORT_OPEN_EDGE;
 
   cps u_cps (.*);
 
@@ -65,9 +66,9 @@ module reset_known_tb;
   int phase_wrong;
   int phase_first;
 
-  // The register port is in reset when reg_rst_n rises and in the cycle
-  // before its first edge out of reset, the edge itself opens the idle port,
-  // and clk_reg rises on every other clk edge from then on.
+  // The register port is in reset when reg_rst_n rises and until the edge
+  // that opens it. reg_clk_phase is high while the gate is held open and
+  // alternates from its last edge on.
   function automatic int register_release_wrong(int cycle);
     logic [4:0] handshakes;
     logic phase_wanted;
@@ -76,10 +77,14 @@ module reset_known_tb;
       $display("reset_known: register port %b in cycle %0d, when reg_rst_n rises", handshakes, cycle);
       return 1;
     end
-    if (cycle < REG_FREE_CYCLE - 1) begin
+    if (cycle < REG_RESET_CYCLES) begin
       return 0;
     end
-    phase_wanted = (REG_FREE_CYCLE - cycle) % 2 != 0;
+    if (cycle < REG_RESET_CYCLES + GATE_CLOSE_EDGE) begin
+      phase_wanted = 1'b1;
+    end else begin
+      phase_wanted = (REG_FREE_CYCLE - cycle) % 2 != 0;
+    end
     if (reg_clk_phase !== phase_wanted) begin
       if (!phase_wrong) phase_first = cycle;
       phase_wrong++;

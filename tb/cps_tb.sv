@@ -43,11 +43,16 @@ module cps_tb;
 
   // the register reset's sequence in clk edges, the first edge after a pin
   // change being 1, and its minimum length (interface document, clocks and
-  // resets)
-  localparam int REG_OPEN_EDGE = 6;
-  localparam int REG_CLOSE_EDGE = 5;
-  localparam int REG_FREE_EDGE = 11;
-  localparam int REG_RESET_MIN = 8;
+  // resets); the bench changes the pins clear of the clk edges, so no change
+  // is seen late
+  localparam int GATE_OPEN_EDGE = 8;
+  localparam int GATE_CLOSE_EDGE = 7;
+  localparam int PORT_OPEN_EDGE = 11;
+  localparam int REG_RESET_MIN = 10;
+
+  // the register port is quiet from this clk_reg edge after the fall, one
+  // edge ahead of the first that loads the register domain's reset values
+  localparam int PORT_QUIET_EDGE = 2;
 
   typedef struct {
     bit [39:0] stt;
@@ -238,7 +243,6 @@ module cps_tb;
   // reset and clock phase watch
   int core_low;
   bit last_phase;
-  bit clk_reg_rose;
   bit last_clk_reg_edge;
   bit reg_pin_low;
   bit reg_reset_seen;
@@ -276,6 +280,7 @@ module cps_tb;
   bit [31:0] reg_r_data;
   bit [1:0] reg_r_resp;
   bit agent_last_phase;
+  bit agent_phase_known;
   int reg_waited;
 
   bit trace_resets;
@@ -356,10 +361,6 @@ module cps_tb;
     return noise.below(100) < percent;
   endfunction
 
-  always @(posedge dut.clk_reg) begin
-    clk_reg_rose = 1;
-  end
-
   function automatic void watch_resets();
     if (!core_rst_n) begin
       core_low++;
@@ -389,8 +390,9 @@ module cps_tb;
     bit edge_wanted;
     bit in_reset;
     bit [4:0] handshakes;
-    edge_now = clk_reg_rose;
-    clk_reg_rose = 0;
+    // clk_reg is not a port: reg_clk_phase marks the core cycles that end
+    // on its rising edge, and the unit bench holds the two together
+    edge_now = last_phase;
     if (!reg_rst_n && !reg_pin_low) begin
       reg_pin_low = 1;
       reg_reset_seen = 1;
@@ -406,32 +408,30 @@ module cps_tb;
 
     // clk_reg and reg_clk_phase
     edge_wanted = !last_clk_reg_edge;
-    if (reg_reset_seen && cycle >= reg_fall + REG_OPEN_EDGE - 1 &&
-        (reg_pin_low || cycle <= reg_rise + REG_CLOSE_EDGE - 1)) begin
+    if (reg_reset_seen && cycle >= reg_fall + GATE_OPEN_EDGE - 1 &&
+        (reg_pin_low || cycle <= reg_rise + GATE_CLOSE_EDGE - 1)) begin
       edge_wanted = 1;
     end
     if (cycle > 1 && edge_now != edge_wanted) begin
-      fail($sformatf("clk_reg %0s at this clk edge, the register reset's sequence wants %0s (pin fell at %0d, rose at %0d)",
-                     edge_now ? "rose" : "stayed low", edge_wanted ? "an edge" : "none", reg_fall,
+      fail($sformatf("reg_clk_phase shows clk_reg %0s at this clk edge, the register reset's sequence wants %0s (pin fell at %0d, rose at %0d)",
+                     edge_now ? "rising" : "low", edge_wanted ? "an edge" : "none", reg_fall,
                      reg_pin_low ? 0 : reg_rise));
-    end
-    if (cycle > 1 && last_phase != edge_now) begin
-      fail($sformatf("reg_clk_phase was %0d in the cycle before this clk edge, but clk_reg %0s", last_phase,
-                     edge_now ? "rose" : "did not rise"));
     end
     last_clk_reg_edge = edge_now;
     last_phase = reg_clk_phase;
 
-    // register port in reset, and its release
+    // register port in reset, and its release; with every ready and valid
+    // low from the second clk_reg edge, no transfer completes on an edge
+    // that loads the reset values
     handshakes = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid};
-    in_reset = reg_pin_low || cycle < reg_rise + REG_FREE_EDGE - 1;
-    if (reg_reset_seen && in_reset && reg_edges_since_fall >= QUIET_EDGE && handshakes != 0) begin
+    in_reset = reg_pin_low || cycle < reg_rise + PORT_OPEN_EDGE - 1;
+    if (reg_reset_seen && in_reset && reg_edges_since_fall >= PORT_QUIET_EDGE && handshakes != 0) begin
       fail_later($sformatf("AXI4-Lite port active in register reset: awready %0d wready %0d arready %0d bvalid %0d rvalid %0d",
                      s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
     end
-    if (reg_reset_seen && !reg_pin_low && cycle == reg_rise + REG_FREE_EDGE - 1) begin
+    if (reg_reset_seen && !reg_pin_low && cycle == reg_rise + PORT_OPEN_EDGE - 1) begin
       if (handshakes != 5'b11100) begin
-        fail($sformatf("AXI4-Lite handshakes %05b at the register domain's first edge out of reset, 11100 wanted",
+        fail($sformatf("AXI4-Lite handshakes %05b at the edge that opens the register port, 11100 wanted",
                        handshakes));
       end
       reg_releases++;
@@ -862,13 +862,20 @@ module cps_tb;
     reg_go = 0;
   endfunction
 
+  // after a register reset the master starts nothing until reg_clk_phase
+  // has been low once, since the held-open gate gives core-rate edges
   function automatic void reg_agent_step();
     bit phase;
     phase = reg_clk_phase;
+    if (!reg_rst_n) begin
+      agent_phase_known = 0;
+    end else if (!phase) begin
+      agent_phase_known = 1;
+    end
     if (reg_go && !reg_rst_n) begin
       reg_finish(1);
     end else if (reg_go) begin
-      if (!reg_active && (!reg_align || agent_last_phase)) begin
+      if (!reg_active && agent_phase_known && (!reg_align || agent_last_phase)) begin
         reg_active = 1;
         reg_waited = 0;
         reg_sampled = 0;
@@ -1801,6 +1808,9 @@ module cps_tb;
     end
   endtask
 
+  // both resets together; the first two rounds, one in each clk_reg phase,
+  // end the core reset at its minimum, before the register domain has taken
+  // its reset, so the core's copy may keep the old configuration until INIT
   task automatic test_both_resets();
     bit [31:0] pool[$];
     bit stop;
@@ -1818,9 +1828,9 @@ module cps_tb;
       page_pool(pool);
       stop = 0;
       delay = 300 + rnd.below(3000);
-      core_cycles = 4 + rnd.below(10);
-      reg_cycles = REG_RESET_MIN + rnd.below(18);
-      skew = rnd.below(4);
+      core_cycles = round < 2 ? 4 : 4 + rnd.below(10);
+      reg_cycles = round < 2 ? REG_RESET_MIN : REG_RESET_MIN + rnd.below(18);
+      skew = round < 2 ? 0 : rnd.below(4);
       fork
         random_traffic(60, pool, 0, stop);
         begin
@@ -1828,8 +1838,12 @@ module cps_tb;
           stop = 1;
         end
       join
-      $display("both resets: round %0d after %0d cycles, core %0d reg %0d skew %0d", round, delay,
-               core_cycles, reg_cycles, skew);
+      tick();
+      while (reg_clk_phase != round % 2) begin
+        tick();
+      end
+      $display("both resets: round %0d after %0d cycles, core %0d reg %0d skew %0d phase %0d", round, delay,
+               core_cycles, reg_cycles, skew, round % 2);
       releases = reg_releases;
       both_resets_now(core_cycles, reg_cycles, skew);
       store(32'h1, random_page(1));
@@ -2920,6 +2934,7 @@ module cps_tb;
     reg_active = 0;
     reg_sampled = 0;
     agent_last_phase = 0;
+    agent_phase_known = 0;
     extra_error_bits = '0;
     slverr_seen = 0;
     decerr_seen = 0;

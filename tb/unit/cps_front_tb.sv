@@ -43,6 +43,7 @@ module cps_front_tb;
   logic clk_reg;
   logic core_reset;
   logic reg_reset;
+  logic reg_port_reset;
   logic sweep_start;
   logic reg_clk_phase;
 
@@ -55,6 +56,7 @@ module cps_front_tb;
     .clk_reg       (clk_reg),
     .core_reset    (core_reset),
     .reg_reset     (reg_reset),
+    .reg_port_reset (reg_port_reset),
     .sweep_start   (sweep_start),
     .reg_clk_phase (reg_clk_phase)
   );
@@ -94,6 +96,7 @@ module cps_front_tb;
   cps_csr u_csr (
     .clk_reg        (clk_reg),
     .reg_reset      (reg_reset),
+    .reg_port_reset (reg_port_reset),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
     .s_axil_awaddr  (s_axil_awaddr),
@@ -205,10 +208,17 @@ module cps_front_tb;
   );
 
   // register clock phase monitor
+  // clk edges of the register reset's sequence, the first edge after a pin
+  // change being 1: the gate is held open from GATE_OPEN_EDGE after the fall
+  // to GATE_CLOSE_EDGE after the rise
+  localparam int GATE_OPEN_EDGE = 8;
+  localparam int GATE_CLOSE_EDGE = 7;
+
   int reg_edges = 0;
   int reg_edges_seen = 0;
-  int reg_gap = 0;
-  int since_reg_reset = 100;
+  int reg_fall_cycle = 0;
+  int reg_rise_cycle = 0;
+  logic reg_pin_low = 1'b1;
   logic phase_before = 1'b0;
   logic rose_last = 1'b0;
   logic phase_checks = 1'b0;
@@ -220,25 +230,39 @@ module cps_front_tb;
 
   always @(negedge clk) begin
     logic rose;
+    logic wanted;
     rose = reg_edges != reg_edges_seen;
     reg_edges_seen = reg_edges;
     if (rose) begin
       rose_at.push_back(cycle);
     end
+    wanted = !rose_last;
+    if (cycle >= reg_fall_cycle + GATE_OPEN_EDGE && (reg_pin_low || cycle <= reg_rise_cycle + GATE_CLOSE_EDGE)) begin
+      wanted = 1'b1;
+    end
     if (phase_checks) begin
       check(rose == phase_before, "reg_clk_phase does not match the clk_reg edge");
-      check(!(rose && rose_last), "clk_reg ran at the core rate");
-      if (rose) begin
-        reg_gap = 0;
-      end else begin
-        reg_gap++;
-      end
-      // only the first cycles of a register reset may stretch a period
-      check(reg_gap <= 1 || (reg_gap == 2 && since_reg_reset < 8), "clk_reg stopped or moved its phase");
+      check(rose == wanted, rose ? "clk_reg rose outside the register reset's sequence" :
+            "clk_reg missed an edge of the register reset's sequence");
     end
-    since_reg_reset = reg_rst_n ? since_reg_reset + 1 : 0;
+    if (!reg_rst_n && !reg_pin_low) begin
+      reg_pin_low = 1'b1;
+      reg_fall_cycle = cycle;
+    end else if (reg_rst_n && reg_pin_low) begin
+      reg_pin_low = 1'b0;
+      reg_rise_cycle = cycle;
+    end
     rose_last = rose;
     phase_before = reg_clk_phase;
+  end
+
+  // no transfer completes on a clk_reg edge that loads the reset values
+  always @(posedge clk_reg) begin
+    if (phase_checks && reg_reset) begin
+      check(!(s_axil_awvalid && s_axil_awready) && !(s_axil_wvalid && s_axil_wready) &&
+            !(s_axil_arvalid && s_axil_arready) && !(s_axil_bvalid && s_axil_bready) &&
+            !(s_axil_rvalid && s_axil_rready), "register transfer completed on a reset edge");
+    end
   end
 
   // reset monitors
@@ -822,8 +846,9 @@ module cps_front_tb;
     int start;
     logic [31:0] data;
     logic [1:0] resp;
-    logic edge4;
-    logic edge5;
+    logic last_open;
+    logic first_gap;
+    logic first_half;
     // align: the reset falls right after a clk edge that is (or is not) a clk_reg edge
     cycles(1);
     while (reg_clk_phase != rising) begin
@@ -832,18 +857,23 @@ module cps_front_tb;
     cycles(1);
     start = cycle;
     reg_rst_n = 1'b0;
-    cycles(8);
+    cycles(10);
     check(cfg.page_count == 32'd12 && cfg_regs.page_count == 32'd0, "configuration copy in the register reset");
     reg_rst_n = 1'b1;
-    // access in the first cycle after the reset ends
-    axil_write(A_PAGE_COUNT, 32'd77, 4'hF, OKAY);
-    edge4 = 1'b0;
-    edge5 = 1'b0;
-    foreach (rose_at[i]) begin
-      edge4 |= rose_at[i] == start + 4;
-      edge5 |= rose_at[i] == start + 5;
+    // the master starts once reg_clk_phase alternates again
+    while (reg_clk_phase) begin
+      cycles(1);
     end
-    check(!edge4 && edge5, $sformatf("clk_reg phase after the register reset (start %0d)", start));
+    axil_write(A_PAGE_COUNT, 32'd77, 4'hF, OKAY);
+    last_open = 1'b0;
+    first_gap = 1'b1;
+    first_half = 1'b0;
+    foreach (rose_at[i]) begin
+      last_open |= rose_at[i] == start + 10 + GATE_CLOSE_EDGE;
+      first_gap &= rose_at[i] != start + 10 + GATE_CLOSE_EDGE + 1;
+      first_half |= rose_at[i] == start + 10 + GATE_CLOSE_EDGE + 2;
+    end
+    check(last_open && first_gap && first_half, $sformatf("clk_reg phase after the register reset (start %0d)", start));
     expect_read(A_PAGE_COUNT, 32'd77);
     expect_read(A_POLICY, 32'h42);
     axil_read(A_CTRL, data, resp);
@@ -965,7 +995,7 @@ module cps_front_tb;
       traffic(60, 1);
       begin
         cycles(60);
-        reset_pulse(1'b0, 1'b1, 8);
+        reset_pulse(1'b0, 1'b1, 10);
         check(cfg.page_count == 32'd12, "configuration copy changed by the register reset");
         wait (!reg_reset);
         configure(32'd12);
@@ -983,7 +1013,7 @@ module cps_front_tb;
     axil_write(A_CTRL, 32'h0000_0003, 4'h1, OKAY);
     wait (stack_clears == clears + 1);
     cycles(50);
-    reset_pulse(1'b0, 1'b1, 8);
+    reset_pulse(1'b0, 1'b1, 10);
     wait (!sweeping);
     cycles(10);
     check(!tables_ready && !init_ack, "READY after a register reset during INIT");
@@ -1093,7 +1123,7 @@ module cps_front_tb;
 
     // both resets at minimum length
     sweeps_before = sweeps;
-    reset_pulse(1'b1, 1'b1, 8);
+    reset_pulse(1'b1, 1'b1, 10);
     wait (core_reset);
     flush_model();
     wait (!core_reset);
