@@ -204,22 +204,31 @@ Command front end
 ~~~~~~~~~~~~~~~~~
 
 ``cps_cmd`` holds the command skid buffer, whose output register is the
-command register, an eight-entry response table indexed by a 3-bit tag, the
-in-flight page table, the INIT sequence, the core's copy of the
-configuration, the counters and the sticky error bits.
+command register, a 16-entry response table indexed by a 4-bit tag, the
+store park, the in-flight page table, the INIT sequence, the core's copy of
+the configuration, the counters and the sticky error bits.
 
 A command in the command register is decoded in that cycle. An unknown
 opcode or a reserved bit gives INVALID, and a page at or above PAGE_COUNT
 gives RANGE. A LOAD or FREE with an error takes a tag and is marked done at
-once. Every other command, and a STORE with an error, is issued to the
-translation cache when its tag is free, its engine's ``room`` is high, the
-cache's ``lookup_ready`` is high and, unless it has an error, no command in
-flight has the same page. The issue takes the tag and enters the page in
-the in-flight table. The lookup request carries the tag, opcode, page and
-status, and an item with an error passes through the cache as a
-no-operation. The cache's result goes to both engines, and each takes the
-items of its opcodes: STORE to the store engine, LOAD and FREE to the load
-engine.
+once. A LOAD or FREE without an error is issued to the translation cache
+when its tag is free, the load engine's ``room`` is high, the cache's
+``lookup_ready`` is high, the park is not sending and no command in flight
+has the same page. A STORE, with or without an error, is issued into the
+store park, a one-entry register, when its tag is free, the park is empty
+and, unless it has an error, no command in flight has the same page. The
+issue takes the tag and enters the page in the in-flight table.
+
+The parked STORE is sent to the cache whenever the store engine's ``room``
+is high and no sweep runs, ahead of the command register. LOADs and FREEs
+can thus pass one STORE that waits for the store engine, which starts a
+cold page's chain walk earlier. STOREs reach the cache in tag order, and so
+do LOADs and FREEs, while a LOAD or FREE can reach it before the one parked
+STORE with an older tag. Responses still leave in tag order. The lookup
+request carries the tag, opcode, page and status, and an item with an error
+passes through the cache as a no-operation. The cache's result goes to both
+engines, and each takes the items of its opcodes: STORE to the store
+engine, LOAD and FREE to the load engine.
 
 An engine's done report marks its tag done with status, count and length
 and clears the page from the in-flight table. The oldest tag leaves as a
@@ -399,6 +408,18 @@ last pointer in the list, through the link cache and on a miss from DRAM
 (ID RID_WALK_LINK + slot, then a link cache fill), with one link read
 outstanding per slot, until the list holds the entry's count.
 
+A slot keeps the 32-byte line of its last link read, which holds the links
+of eight neighbouring sectors. When the cache misses a link that lies in
+that line, the walk takes it from the line and fills the cache with it, as
+after a read. Chains often run through neighbouring sectors, because the
+fresh-sector counter hands them out in order and the stack returns a freed
+chain's sectors together, so a walk then reads DRAM once for several links.
+Only links of the walk's own chain are taken from the line. They were all
+written before the page's STT entry and do not change during the walk,
+whereas the line's other links can. The line is dropped when the slot is
+taken and after a link read with an error. Every link still goes through a
+cache lookup, so the link counters count the same lookups as before.
+
 The sector reader serves the LOAD slots in command order. For each pointer
 it reserves 16 words in the load staging buffer and then issues the
 sector's 16-beat read (ID RID_SECTOR). A translation hit with an empty
@@ -452,7 +473,10 @@ write responses are passed to every requester, each taking its own IDs.
 
 A read request marked ``table`` waits while a table write (STT, link or
 spill line) to the same 32-byte line is outstanding, meaning issued and
-not yet acknowledged. Up to eight table writes can be outstanding.
+not yet acknowledged, and while a table write to that line is requested. A
+write granted in the read's cycle is otherwise not yet in the table of
+outstanding writes, and its address can reach the pins first. Up to eight
+table writes can be outstanding.
 ``slverr_event`` and ``decerr_event`` pulse for each such response on R
 or B.
 

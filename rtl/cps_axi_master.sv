@@ -248,13 +248,27 @@ module cps_axi_master
   assign ar_in[1] = '{id: st_ar_id, addr: st_ar_addr, len: st_ar_len};
   assign ar_in[2] = '{id: fs_ar_id, addr: fs_ar_addr, len: fs_ar_len};
 
-  // a table read waits for every table write to its line
+  // a table read waits for every table write to its line, including one
+  // still asking for its grant, since a write granted in the read's cycle
+  // is not yet tracked but can reach the pins first
+  logic [2:0] aw_asking;
+  logic [LINE_W-1:0] aw_line [3];
+
+  assign aw_asking = {fs_aw_valid & fs_aw_table, ld_aw_valid & ld_aw_table, st_aw_valid & st_aw_table};
+  assign aw_line[0] = st_aw_addr[ADDR_W-1:5];
+  assign aw_line[1] = ld_aw_addr[ADDR_W-1:5];
+  assign aw_line[2] = fs_aw_addr[ADDR_W-1:5];
+
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       ar_line[i] = ar_in[i].addr[ADDR_W-1:5];
       ar_blocked[i] = 1'b0;
       for (int e = 0; e < TRACK; e++) begin
         if (track_valid[e] && track_line[e] == ar_line[i])
+          ar_blocked[i] = 1'b1;
+      end
+      for (int w = 0; w < 3; w++) begin
+        if (aw_asking[w] && aw_line[w] == ar_line[i])
           ar_blocked[i] = 1'b1;
       end
     end

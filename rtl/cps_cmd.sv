@@ -150,9 +150,15 @@ module cps_cmd
   logic [SLOTS-1:0] page_match;
   logic conflict;
   logic hold;
-  logic room;
-  logic lookup_go;
+  logic store_go;
+  logic load_go;
   logic sweep_active;
+  logic park_valid;
+  logic [TAG_W-1:0] park_tag;
+  logic [PAGE_W-1:0] park_page;
+  logic [3:0] park_status;
+  logic park_send;
+  logic park_go;
 
   always_comb begin
     for (int t = 0; t < SLOTS; t++) begin
@@ -162,17 +168,48 @@ module cps_cmd
 
   assign conflict = |page_match;
   assign hold = core_reset | sweep_active | (init_req & ~init_ack);
-  assign room = head_store ? store_room : load_room;
-  assign lookup_go = room & tec_req_ready & (~head_ok | ~conflict);
-  assign issue = head_valid & ~busy[alloc_tag] & ~hold & (~head_lookup | lookup_go);
-  assign tec_req_valid = issue & head_lookup;
+  assign store_go = ~park_valid & (~head_ok | ~conflict);
+  assign load_go = load_room & tec_req_ready & ~park_send & ~conflict;
+  assign issue = head_valid & ~busy[alloc_tag] & ~hold & (head_store ? store_go : (~head_ok | load_go));
+  assign tec_req_valid = park_go | (issue & ~head_store & head_ok);
+
+  // store park
+  // A STORE waits here for store room with its tag taken, so that the LOADs
+  // and FREEs behind it reach the load engine early.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      park_valid <= 1'b0;
+    end else if (issue && head_store) begin
+      park_valid <= 1'b1;
+    end else if (park_go) begin
+      park_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue && head_store) begin
+      park_tag <= alloc_tag;
+      park_page <= head_page;
+      park_status <= head_status;
+    end
+  end
+
+  assign park_send = park_valid & store_room & ~sweep_active;
+  assign park_go = park_send & tec_req_ready;
 
   always_comb begin
     tec_req = '0;
-    tec_req.tag = alloc_tag;
-    tec_req.opcode = head_opcode;
-    tec_req.page = head_page;
-    tec_req.status = head_status;
+    if (park_send) begin
+      tec_req.tag = park_tag;
+      tec_req.opcode = OP_STORE;
+      tec_req.page = park_page;
+      tec_req.status = park_status;
+    end else begin
+      tec_req.tag = alloc_tag;
+      tec_req.opcode = head_opcode;
+      tec_req.page = head_page;
+      tec_req.status = head_status;
+    end
   end
 
   // response output buffer

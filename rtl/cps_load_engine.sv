@@ -385,6 +385,12 @@ module cps_load_engine
 
   // walk reads, staged once so that the address sum starts from registers
   logic [SLOTS-1:0] walk_request;
+  logic [PTR_W-1:0] line_link [SLOTS][8];
+  logic [PTR_W-4:0] line_index [SLOTS];
+  logic [SLOTS-1:0] line_valid;
+  logic [SLOTS-1:0] in_line;
+  logic [SLOTS-1:0] line_take;
+  logic [PTR_W-1:0] line_next [SLOTS];
   logic [1:0] walk_slot;
   logic walk_stt;
   logic walk_take;
@@ -395,9 +401,16 @@ module cps_load_engine
   logic [ADDR_W-1:0] walk_stage_addr;
   logic [3:0] walk_stage_id;
 
+  // a link in the line of the walk's last link read is taken from there
+  // once the cache has missed it, without a read of its own
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      walk_request[s] = slot_stt_read[s] || (slot_link[s] == LINK_READ && !slot_link_fill[s]);
+      in_line[s] = line_valid[s] && slot_tail[s][PTR_W-1:3] == line_index[s];
+      line_next[s] = line_link[s][slot_tail[s][2:0]];
+      line_take[s] = in_line[s]
+                  && !slot_link_fill[s]
+                  && ((link_result_valid && link_result_slot == 2'(s) && !link_result_hit) || slot_link[s] == LINK_READ);
+      walk_request[s] = slot_stt_read[s] || (slot_link[s] == LINK_READ && !slot_link_fill[s] && !in_line[s]);
     end
   end
 
@@ -572,6 +585,31 @@ module cps_load_engine
 
   assign table_entry = table_word;
   assign table_next = table_word[PTR_W-1:0];
+
+  // last link line of each walk
+  // Only the links of the walk's own chain are taken from it, since those
+  // were all written before the page's STT entry and stay until the walk
+  // ends, while the line's other links can change in the meantime.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (r_link && r_slot == 2'(s) && !r_error) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          line_link[s][lane] <= r_data[32 * lane +: PTR_W];
+        end
+        line_index[s] <= slot_tail[s][PTR_W-1:3];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (core_reset || slot_taken[s]) begin
+        line_valid[s] <= 1'b0;
+      end else if (r_link && r_slot == 2'(s)) begin
+        line_valid[s] <= !r_error;
+      end
+    end
+  end
 
   // link cache lookups
 
@@ -1099,6 +1137,10 @@ module cps_load_engine
         append[s] = 1'b1;
         append_ptr[s] = table_next;
       end
+      if (line_take[s]) begin
+        append[s] = 1'b1;
+        append_ptr[s] = line_next[s];
+      end
       // after a link error a LOAD repeats its last good sector, whose
       // content then stands for the rest of a page reported as BUS_ERROR
       if (slot_walking[s] && slot_repeat[s] && slot_link[s] == LINK_IDLE) begin
@@ -1162,6 +1204,10 @@ module cps_load_engine
       if (table_link && table_slot == 2'(s)) begin
         slot_fill_sector[s] <= slot_tail[s];
         slot_fill_next[s] <= table_next;
+      end
+      if (line_take[s]) begin
+        slot_fill_sector[s] <= slot_tail[s];
+        slot_fill_next[s] <= line_next[s];
       end
     end
   end
@@ -1254,6 +1300,10 @@ module cps_load_engine
           end else begin
             slot_link_fill[s] <= 1'b1;
           end
+        end
+        if (line_take[s]) begin
+          slot_link[s] <= LINK_IDLE;
+          slot_link_fill[s] <= 1'b1;
         end
         if (append[s]) begin
           slot_listed[s] <= slot_listed[s] + 4'd1;

@@ -4,8 +4,8 @@ package cps_pkg;
   localparam int PAGE_W = 32;
   localparam int PTR_W = 28;
   localparam int ADDR_W = 40;
-  localparam int TAG_SLOTS = 8;
-  localparam int TAG_W = 3;
+  localparam int TAG_SLOTS = 16;
+  localparam int TAG_W = 4;
 
   // command opcodes
   localparam logic [7:0] OP_STORE = 8'h01;

@@ -433,6 +433,12 @@ module cps_front_tb;
   int load_reserved = 0;
   int page_busy [logic [31:0]];
   int next_tag = 0;
+  // tags issued and not yet sent to the cache, in issue order
+  typedef struct {
+    logic [TAG_W-1:0] tag;
+    logic store;
+  } unsent_t;
+  unsent_t unsent [$];
   int retired = 0;
   int rsp_seen = 0;
   int count_model [8];
@@ -503,6 +509,7 @@ module cps_front_tb;
     load_reserved = 0;
     page_busy.delete();
     next_tag = 0;
+    unsent.delete();
     retired = 0;
     busy_model = 0;
     for (int i = 0; i < 8; i++) begin
@@ -545,6 +552,9 @@ module cps_front_tb;
         check(tec_req.opcode == OP_STORE || tec_req.status == ST_OK, "errored load or free sent to the cache");
       end
       if (u_cmd.issue) begin
+        if (u_cmd.head_lookup) begin
+          unsent.push_back('{tag: TAG_W'(next_tag), store: u_cmd.head_store});
+        end
         next_tag++;
         busy_model++;
       end
@@ -555,7 +565,17 @@ module cps_front_tb;
       if (started) begin
         check(tec_req.opcode == OP_STORE ? store_room : load_room, "lookup without engine room");
         lookup_cycle = cycle;
-        check(tec_req.tag == TAG_W'(next_tag - 1), "tag out of order");
+        // tags reach the cache in issue order, except that a LOAD or FREE
+        // may pass the one STORE held in the park
+        if (unsent.size() > 0 && tec_req.tag == unsent[0].tag) begin
+          check(unsent[0].store == (tec_req.opcode == OP_STORE), "opcode of the tag");
+          unsent.pop_front();
+        end else if (unsent.size() > 1 && unsent[0].store && tec_req.tag == unsent[1].tag) begin
+          check(!unsent[1].store && tec_req.opcode != OP_STORE, "STORE passed a STORE");
+          unsent.delete(1);
+        end else begin
+          check(1'b0, "tag out of order");
+        end
         if (tec_req.status == ST_OK) begin
           check(!page_busy.exists(tec_req.page), $sformatf("page %0d issued twice", tec_req.page));
           page_busy[tec_req.page] = 1;
@@ -568,6 +588,7 @@ module cps_front_tb;
           load_reserved++;
         end
       end
+      check(unsent.size() == 0 || (unsent.size() == 1 && unsent[0].store), "a command other than one parked STORE held back");
       start_history <= {start_history[2:0], started};
       tec_req_ready <= !started && !start_history[1] && (cache_block == 0 || $urandom_range(0, 3) != 0);
 

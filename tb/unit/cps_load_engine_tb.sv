@@ -298,6 +298,8 @@ module cps_load_engine_tb;
 
   int reset_cycles;
   int link_reads;
+  int expected_reads;
+  int expected_lookups;
   int link_hits;
   int link_misses;
 
@@ -358,15 +360,28 @@ module cps_load_engine_tb;
 
   // page preparation, as a STORE would leave the tables
 
+  // with neighbours set, the sector after the last one taken is taken when
+  // it is free, so that chains run through shared link lines
+  bit neighbours = 1'b0;
+  int last_taken = -2;
+
   task automatic take_sector(output int sector);
     int pick;
     if (pool.size() == 0) begin
       $fatal(1, "sector pool empty");
     end
     pick = $urandom_range(pool.size() - 1);
+    if (neighbours && in_pool.exists(last_taken + 1)) begin
+      foreach (pool[i]) begin
+        if (pool[i] == last_taken + 1) begin
+          pick = i;
+        end
+      end
+    end
     sector = pool[pick];
     pool.delete(pick);
     in_pool.delete(sector);
+    last_taken = sector;
   endtask
 
   task automatic store_page(input int page, input int count, input bit cache_links, input int cache_entry);
@@ -418,6 +433,24 @@ module cps_load_engine_tb;
       sector = link_mem[sector];
       chain.push_back(sector);
     end
+  endfunction
+
+  // link reads of a cold walk, where a link in the line of the walk's last
+  // read comes from that line
+  function automatic int cold_link_reads(input int page);
+    int chain[$];
+    int line;
+    int reads;
+    walk_into(stt_mem[page], chain);
+    line = -1;
+    reads = 0;
+    for (int i = 0; i + 1 < chain.size(); i++) begin
+      if (chain[i] / 8 != line) begin
+        line = chain[i] / 8;
+        reads++;
+      end
+    end
+    return reads;
   endfunction
 
   // expectations at issue
@@ -1425,7 +1458,9 @@ module cps_load_engine_tb;
     link_hits = 0;
     link_misses = 0;
     link_reads = 0;
+    expected_reads = 0;
     for (int p = 16; p < 48; p++) begin
+      expected_reads += cold_link_reads(p);
       command(int'(OP_LOAD), p);
     end
     wait_quiet(40000);
@@ -1433,7 +1468,7 @@ module cps_load_engine_tb;
     figure = real'(page_done_cycles[31] - page_done_cycles[figure_start]) / real'(31 - figure_start);
     $display("cold six-sector LOADs: %0.1f cycles a page", figure);
     $display("cold walk: %0d link lookups hit, %0d missed, %0d link reads", link_hits, link_misses, link_reads);
-    if (link_hits != 0 || link_reads != 32 * 5) begin
+    if (link_hits != 0 || link_misses != 32 * 5 || link_reads != expected_reads) begin
       fail("cold LOADs did not walk their chains from memory");
     end
     if (figure > 128.0) begin
@@ -1462,6 +1497,40 @@ module cps_load_engine_tb;
       fail($sformatf("cold eight-sector LOADs take %0.1f cycles a page", figure));
     end
     phase_end("cold_full_pages");
+
+    // cold LOADs of chains through neighbouring sectors, most of whose
+    // links come from the line of an earlier link read
+    for (int p = 16; p < 40; p++) begin
+      command(int'(OP_FREE), p);
+    end
+    wait_quiet(40000);
+    neighbours = 1'b1;
+    for (int p = 16; p < 40; p++) begin
+      store_page(p, 1 + $urandom_range(7), 0, 0);
+    end
+    neighbours = 1'b0;
+    wait_quiet(40000);
+    flush_caches();
+    link_hits = 0;
+    link_misses = 0;
+    link_reads = 0;
+    expected_reads = 0;
+    expected_lookups = 0;
+    for (int p = 16; p < 40; p++) begin
+      expected_reads += cold_link_reads(p);
+      expected_lookups += int'(stt_mem[p].count) - 1;
+      command(int'(OP_LOAD), p);
+    end
+    wait_quiet(40000);
+    $display("neighbour chains: %0d link lookups missed, %0d link reads", link_misses, link_reads);
+    if (link_hits != 0 || link_misses != expected_lookups || link_reads != expected_reads) begin
+      fail($sformatf("neighbour chains: %0d hits, %0d misses, %0d reads, expected 0, %0d and %0d",
+                     link_hits, link_misses, link_reads, expected_lookups, expected_reads));
+    end
+    if (expected_reads * 2 > expected_lookups) begin
+      fail("neighbour chains: too few links share a line to test the line");
+    end
+    phase_end("neighbour_chains");
 
     // random mix
     set_stalls(30);

@@ -439,7 +439,7 @@ module cps_store_engine_tb;
         item <= item_pipe[0].value;
         void'(item_pipe.pop_front());
       end
-      if (issue_next < commands.size() && issue_next - respond_next < 8 && cycle - last_issue >= 2) begin
+      if (issue_next < commands.size() && issue_next - respond_next < TAG_SLOTS && cycle - last_issue >= 2) begin
         command_t command;
         logic go;
         command = commands[issue_next];
@@ -449,7 +449,7 @@ module cps_store_engine_tb;
         if (go) begin
           pending_item_t entry;
           entry.due = cycle + 3;
-          entry.value.tag = 3'(issue_next % 8);
+          entry.value.tag = TAG_W'(issue_next % TAG_SLOTS);
           entry.value.page = 32'(command.page);
           entry.value.status = command.item_status;
           entry.value.hit = 1'b0;
@@ -490,10 +490,10 @@ module cps_store_engine_tb;
         commands[respond_next].responded = 1'b1;
         respond_next <= respond_next + 1;
         oldest_valid <= respond_next + 1 < issue_next;
-        oldest_tag <= 3'((respond_next + 1) % 8);
+        oldest_tag <= TAG_W'((respond_next + 1) % TAG_SLOTS);
       end else begin
         oldest_valid <= respond_next < issue_next;
-        oldest_tag <= 3'(respond_next % 8);
+        oldest_tag <= TAG_W'(respond_next % TAG_SLOTS);
       end
       if (drop_oldest)
         oldest_valid <= 1'b0;
@@ -900,7 +900,7 @@ module cps_store_engine_tb;
       logic [3:0] expected;
       index = -1;
       for (int k = respond_next; k < issue_next; k++) begin
-        if (3'(k % 8) == done.tag && !commands[k].done)
+        if (TAG_W'(k % TAG_SLOTS) == done.tag && !commands[k].done)
           index = k;
       end
       if (index < 0 || commands[index].kind != KIND_STORE) begin
