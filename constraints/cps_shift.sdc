@@ -12,6 +12,9 @@ create_generated_clock -name clk_reg -source [get_ports clk] -divide_by 1 \
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# clock pin slew: sign-off's 60 ps at the typical corner, scaled to the slow one
+set_max_transition 75 -clock_path [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -511,6 +511,55 @@ clk_reg        clock gate u_clock_reset/        2.352 ns     10 ns
 The register clock is a pulse-swallowed copy of ``clk`` on the same tree,
 so paths between the two are timed as synchronous at one core period.
 
+Clock tree and margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+One tree from the port ``clk`` serves both clocks. Each clock gate drives a
+subtree of its own, which the tree builder balances against the ungated
+registers. The leaves aim at 40 ps at the register clock pins at the slow
+corner, and no two cells of the tree lie more than 60 um apart, so that a
+gate whose registers are spread over the slice still meets the slew limit.
+
+The SRAM clock pins are not balanced with the registers. Each SRAM has a
+clock buffer of its own beside its clock pin, fed from the tree net whose
+arrival lies 30 ps ahead of the leaf buffers' inputs at the slow corner.
+The SRAM views require 50 ps of hold at every input, and the early clock
+covers part of it, while the SRAM inputs keep more than 140 ps of setup
+slack. Every other clock pin hangs on a leaf of the tree.
+
+Scan chain neighbours are stitched under the same clock gate where they
+can be. The flops are grouped by the gate that clocks them and by a tile of
+20 um, and each chain takes whole groups in turn. A neighbour on another
+branch of the tree sees that branch's skew and on-chip variation, and costs
+hold buffers on its scan input.
+
+=========================== ======= ==========================================
+Margin                      Value   Origin
+=========================== ======= ==========================================
+clock pin slew, slow corner 75 ps   60 ps at the typical corner x 1.28
+hold repair margin          7 ps    1 ps timer difference + 6 ps at the top
+setup uncertainty           35 ps   architecture
+hold uncertainty            8 ps    architecture
+=========================== ======= ==========================================
+
+Sign-off limits the clock pin slew to 60 ps at the typical corner. The
+constraints of both modes carry the limit as ``set_max_transition
+-clock_path``, which every corner is judged against. Its value scales 60 ps
+by the smallest slow-to-typical ratio of the output transition of the
+tree's buffers (BUFx4 to BUFx16f, LVT) over their tables' range, which is
+1.28 on the falling edge of BUFx16f (rising edges give 1.40 to 1.53). The
+wires add the same transition at every corner, so a pin whose slew comes
+mostly from its wire is not covered by the ratio, and the typical corner is
+judged by the project's own check and by sign-off as well.
+
+The hold margin of the timing repair covers the difference between the
+flow's timer and sign-off, which read hold within 1 ps of each other on the
+routed slice, and 6 ps by which hold inside a block reads worse in flat
+timing at the top level than in the block alone (sign-off guide, closing
+notes for asap7). A larger margin is paid by thousands of hold buffers,
+since most scan chain neighbours meet hold by less than 15 ps at the fast
+corner.
+
 Throughput and latency
 ----------------------
 

@@ -26,3 +26,17 @@ proc clock_upper_nets {port} {
   }
   return $upper
 }
+
+# the value of set_max_transition -clock_path in a mode's constraints
+proc clock_slew_limit {sdc} {
+  set handle [open $sdc]
+  set text [string map {"\\\n" " "} [read $handle]]
+  close $handle
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {[regexp {^set_max_transition\s+([0-9.]+)\s.*-clock_path} $line -> limit]} {
+      return $limit
+    }
+  }
+  error "clock_nets: [file tail $sdc] sets no set_max_transition -clock_path"
+}

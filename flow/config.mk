@@ -51,6 +51,7 @@ export SCAN_BALANCE_PCT = 10
 export SCAN_FLOP = SDFH
 export SCAN_EXCLUDE = */stage1_q*
 export SCAN_ENABLE_FANOUT = 32
+export SCAN_GROUP_UM = 20
 
 # clock tree and timing repair after it
 export CLOCK_LAYERS = M6-M7
@@ -58,7 +59,11 @@ export CTS_WIRE_LAYER = M5
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_MAX_SKEW = 30
-export HOLD_MARGIN = 15
+export CTS_MAX_SLEW = 40
+export CTS_BUFFER_DISTANCE = 60
+export SRAM_CLOCK_LEAD = 30
+export CLOCK_AHEAD_REACH_UM = 60
+export HOLD_MARGIN = 7
 export SLEW_MARGIN = 20
 
 # routing

@@ -27,47 +27,112 @@ foreach inst [$block getInsts] {
 # trunk's estimate belongs.
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
+  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr none
 
-# each SRAM joins the leaf net of its own clock whose driver lies nearest
+# clock pins moved onto a buffer of their own, fed from the tree net within
+# reach, behind the same clock gate, whose arrival lies closest to that of
+# the leaf buffers' inputs less the lead
 proc centre {object} {
   set box [$object getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-proc leaf_nets {net} {
-  set leaves {}
-  set has_sink 0
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[string match {BUF*} [$master getName]]} {
-      set next [[[$iterm getInst] findITerm Y] getNet]
-      lappend leaves {*}[leaf_nets $next]
-    } else {
-      set has_sink 1
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+proc is_buffer {iterm} {
+  string match BUF* [[[$iterm getInst] getMaster] getName]
+}
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_buffer $iterm]} {
+      lappend nets {*}[tree_nets [[[$iterm getInst] findITerm Y] getNet]]
     }
   }
-  if {$has_sink} { lappend leaves $net }
-  return $leaves
+  return $nets
 }
-foreach entry $sram_clocks {
-  lassign $entry pin net
-  lassign [centre [$pin getInst]] sram_x sram_y
-  set best_net $net
-  set best_distance inf
-  foreach leaf [leaf_nets $net] {
-    foreach iterm [$leaf getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      lassign [centre [$iterm getInst]] x y
-      set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best_net $leaf
+proc branch_root {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_buffer $driver]} { return $net }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+proc pin_of {iterm} {
+  get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc clock_ahead {pins net name lead} {
+  set block [ord::get_db_block]
+  set candidates {}
+  set leaf_inputs {}
+  foreach tree_net [tree_nets [branch_root $net]] {
+    set driver [net_driver $tree_net]
+    if {$driver eq "NULL" || ![is_buffer $driver]} continue
+    lassign [centre [$driver getInst]] x y
+    lappend candidates [list $tree_net [get_property [pin_of $driver] arrival_max_rise] $x $y]
+    foreach iterm [$tree_net getITerms] {
+      if {[$iterm isInputSignal] && ![is_buffer $iterm]} {
+        lappend leaf_inputs [get_property [pin_of [[$driver getInst] findITerm A]] arrival_max_rise]
+        break
       }
     }
   }
-  $pin connect $best_net
-  puts "cts: [[$pin getInst] getName] clocked from [$best_net getName]"
+  if {![llength $leaf_inputs]} { return 0 }
+  set leaf_inputs [lsort -real $leaf_inputs]
+  set target [expr {[lindex $leaf_inputs [expr {[llength $leaf_inputs] / 2}]] - $lead}]
+
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [centre $pin] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set pins_x [expr {$sum_x / [llength $pins]}]
+  set pins_y [expr {$sum_y / [llength $pins]}]
+  set reach [expr {$::env(CLOCK_AHEAD_REACH_UM) * [$block getDbUnitsPerMicron]}]
+  set feed $net
+  set best inf
+  foreach candidate $candidates {
+    lassign $candidate tree_net arrival x y
+    if {abs($x - $pins_x) + abs($y - $pins_y) > $reach} continue
+    if {abs($arrival - $target) < $best} {
+      set best [expr {abs($arrival - $target)}]
+      set feed $tree_net
+    }
+  }
+
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 1]]
+  set buffer [odb::dbInst_create $block $master $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $new_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $new_net
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $new_net
+  }
+  $buffer setLocation $pins_x $pins_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s drives %d clock pins from %s, %.1f ps against a target of %.1f ps" \
+    $name [llength $pins] [$feed getName] [expr {$target + $best}] $target]
+  return 1
+}
+estimate_parasitics -placement
+
+# On a shared leaf an SRAM's large clock pin came 50 to 100 ps after the
+# registers at the slow corner, with a slow edge, and every SRAM input paid
+# for it in hold buffers. Each SRAM gets a buffer of its own, fed so that it
+# is clocked SRAM_CLOCK_LEAD ahead of the registers; its 50 ps hold time then
+# costs fewer buffers, and its inputs have setup slack to spare.
+foreach entry $sram_clocks {
+  lassign $entry pin net
+  set name [string map {\\ {} / _} [[$pin getInst] getName]]_clock
+  clock_ahead [list $pin] $net $name $::env(SRAM_CLOCK_LEAD)
 }
 
 # A net that drives clock gates or buffers beside registers would route

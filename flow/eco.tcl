@@ -18,26 +18,38 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
 report_corners eco_before $out/timing_before.txt
 
-# Sign-off holds the slew at register and SRAM clock pins to 60 ps at the
-# typical corner, which the tree builder does not aim at. A buffer whose
-# clock pins see more than 75 ps at the slow corner (the slow
-# corner's slews run about 1.45 times the typical ones) takes the largest
-# clock buffer size.
-set ::clock_slew_ps 75.0
-proc upsize_slow_leaves {} {
+# The tree builder aims at the clock-path slew limit only at register pins.
+# Where any clock pin is over it, less SLEW_MARGIN percent, the net's
+# driver takes the next larger size: a buffer up to BUFx16f, a clock gate
+# up to ICGx8DC.
+set ::clock_slew_ps [expr {[clock_slew_limit $::env(SDC)] * (1 - $::env(SLEW_MARGIN) / 100.0)}]
+set ::clock_sizes {
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  ICGx4DC_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+}
+proc upsize_slow_clock_drivers {} {
   set drivers {}
-  foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= $::clock_slew_ps} continue
-    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+  foreach db_net [sta::find_all_clk_nets] {
+    set pins [get_pins -of_objects [get_nets [$db_net getName]]]
+    set slow 0
+    foreach pin $pins {
+      if {[get_property $pin slew_max] > $::clock_slew_ps} { set slow 1 }
+    }
+    if {!$slow} continue
+    foreach pin $pins {
+      if {[get_property $pin direction] eq "output"} {
+        dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
+      }
     }
   }
   foreach name [dict keys $drivers] {
     set cell [get_cells $name]
     set master [get_property $cell ref_name]
-    if {[string match BUF* $master] && $master ne "BUFx12f_ASAP7_75t_L"} {
-      replace_cell $cell BUFx12f_ASAP7_75t_L
-      puts "eco: $name from $master to BUFx12f_ASAP7_75t_L for its clock pins' slew"
+    set index [lsearch $::clock_sizes $master]
+    set next [lindex $::clock_sizes [expr {$index + 1}]]
+    if {$index >= 0 && [string range $next 0 2] eq [string range $master 0 2]} {
+      replace_cell $cell $next
+      puts "eco: $name from $master to $next for its clock pins' slew"
     } else {
       puts "eco: $name ($master) drives clock pins over $::clock_slew_ps ps and is left as it is"
     }
@@ -48,7 +60,7 @@ proc upsize_slow_leaves {} {
 # extracted wires, then setup and hold, and routes the touched nets again.
 proc eco_round {out rules} {
   global_route -start_incremental
-  upsize_slow_leaves
+  upsize_slow_clock_drivers
   repair_electrical
   repair_timing -setup -skip_last_gasp
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

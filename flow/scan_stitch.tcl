@@ -49,17 +49,43 @@ proc buffer_tree {root_net pins fanout name} {
   }
 }
 
-# scan flops in bands of equal count from south to north; each chain runs
-# east along the lower half of its band and back west along the upper half,
-# so that it starts and ends near the scan pins on the west edge
+# The chains follow the clock tree. Flops behind one clock gate within one
+# tile stand together in a chain, so that neighbours share a leaf of the
+# tree; a neighbour on another branch sees the tree's skew and its on-chip
+# variation, and takes hold buffers.
+set tile [expr {round($::env(SCAN_GROUP_UM) * $dbu)}]
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match $::env(SCAN_FLOP)* [[$inst getMaster] getName]]} {
-    lassign [centre $inst] x y
-    lappend flops [list $inst $x $y]
+  if {![string match $::env(SCAN_FLOP)* [[$inst getMaster] getName]]} continue
+  lassign [centre $inst] x y
+  set clock_driver clk
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set clock_driver [[$iterm getInst] getName] }
   }
+  set group "$clock_driver [expr {$x / $tile}] [expr {$y / $tile}]"
+  dict lappend group_members $group [list $x $y]
+  lappend flops [list $inst $x $y $group]
 }
-set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
+dict for {group members} $group_members {
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 0]
+    incr sum_y [lindex $member 1]
+  }
+  dict set group_centre $group [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+set flops [lmap entry $flops {concat $entry [dict get $group_centre [lindex $entry 3]]}]
+
+# groups in bands of equal count from south to north; each chain runs
+# east along the lower half of its band and back west along the upper half,
+# so that it starts and ends near the scan pins on the west edge
+proc by_group {entries index order} {
+  set entries [lsort -integer -$order -index [expr {$index - 3}] $entries]
+  set entries [lsort -index 3 $entries]
+  lsort -integer -$order -index $index $entries
+}
+set flops [by_group $flops 5 increasing]
 set chain_count $::env(SCAN_CHAINS)
 set flop_count [llength $flops]
 
@@ -77,8 +103,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
   set band [lrange $flops $first $last]
   set half [expr {[llength $band] / 2}]
-  set lower [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
-  set upper [lsort -integer -decreasing -index 1 [lrange $band $half end]]
+  set lower [by_group [lrange $band 0 [expr {$half - 1}]] 4 increasing]
+  set upper [by_group [lrange $band $half end] 4 decreasing]
   set order [concat $lower $upper]
 
   set scan_in_name [lindex $port_order $chain 0]

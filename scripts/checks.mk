@@ -254,6 +254,9 @@ check-faults:
 	  SYNTH_NETLIST=tests/cases/slvt_heavy.v SLEW_SDC=tests/cases/clock_slew_limit.sdc SLEW_CORNERS=typical,SLVT .* missed)
 	grep -q 'over 60 ps' $(FAULTS_OUT)/layout/layout/clock_slew_limit-typical.log || \
 	  { echo "check-faults: clock_slew passed a slew over its limit"; exit 1; }
+	sed -e '/^set_max_transition/d' tests/cases/clock_slew_limit.sdc > $(FAULTS_OUT)/clock_slew_no_limit.sdc
+	$(call expect_failure,clock_slew_no_limit,check-layout CHECKS_OUT=$(FAULTS_OUT)/no_limit LAYOUT_DEF=tests/cases/slvt_heavy.def \
+	  SYNTH_NETLIST=tests/cases/slvt_heavy.v SLEW_SDC=$(FAULTS_OUT)/clock_slew_no_limit.sdc SLEW_CORNERS=typical,sets no set_max_transition -clock_path)
 	$(call expect_failure,rules,check-rules CHECKS_OUT=$(FAULTS_OUT)/rules RULES_DEF=tests/cases/rules_violations.def \
 	  RULE_PARTS="clock padding tracks",RULES FAIL)
 	for count in clock_layers clock_spacing padding tracks_signal; do \

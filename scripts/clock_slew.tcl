@@ -50,7 +50,8 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   set parasitics "estimated from placement"
 }
 
-# the limit, if the mode's constraints set one on clock paths
+# the limit on clock paths in the mode's constraints; without one the
+# check fails
 set limit ""
 set handle [open $::env(SDC)]
 set text [read $handle]
@@ -64,9 +65,14 @@ foreach line [split [string map {"\\\n" " "} $text] "\n"] {
     }
   }
 }
+if {$limit eq ""} {
+  puts "clock_slew: [file tail $::env(SDC)] sets no set_max_transition -clock_path"
+  puts "CLOCK SLEW FAIL: $mode $corner"
+  exit 1
+}
 
-# every pin on every net of the clock networks: the tree's buffers and
-# gates, the clock pins of registers and SRAMs, and the port
+# every pin on every net of the clock networks: the port, the tree's
+# buffers and gates, and the clock pins of registers and SRAMs
 set pins {}
 foreach db_net [sta::find_all_clk_nets] {
   set net [sta::find_net [$db_net getName]]
@@ -76,11 +82,36 @@ foreach db_net [sta::find_all_clk_nets] {
   foreach pin [get_pins -of_objects $net] {
     dict set pins [get_full_name $pin] $pin
   }
+  foreach port [get_ports -quiet -of_objects $net] {
+    dict set pins [get_full_name $port] $port
+  }
 }
 if {![dict size $pins]} {
   error "clock_slew: no clock network found in $mode"
 }
+set missing 0
+foreach pin [all_registers -clock_pins] {
+  if {![dict exists $pins [get_full_name $pin]]} {
+    incr missing
+    if {$missing <= 5} {
+      puts "clock_slew: $mode $corner [get_full_name $pin] lies on no clock net"
+    }
+  }
+}
 
+proc pin_kind {pin} {
+  if {[llength [get_ports -quiet [get_full_name $pin]]]} { return port }
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match fakeram* $master]} { return sram }
+  if {[string match ICG* $master]} { return gate }
+  if {[regexp {^(BUF|INV|HB|CKINV)} $master]} { return buffer }
+  return register
+}
+
+foreach kind {port buffer gate register sram} {
+  dict set kind_count $kind 0
+  dict set kind_worst $kind 0.0
+}
 set worst 0.0
 set worst_pin ""
 set over 0
@@ -89,24 +120,30 @@ dict for {name pin} $pins {
   if {$slew eq ""} {
     error "clock_slew: no slew at $name"
   }
+  set kind [pin_kind $pin]
+  dict incr kind_count $kind
+  if {$slew > [dict get $kind_worst $kind]} {
+    dict set kind_worst $kind $slew
+  }
   if {$slew > $worst} {
     set worst $slew
     set worst_pin $name
   }
-  if {$limit ne "" && $slew > $limit} {
+  if {$slew > $limit} {
     incr over
     if {$over <= 5} {
       puts [format "clock_slew: %s %s %s %.1f ps over %s ps" $mode $corner $name $slew $limit]
     }
   }
 }
-puts [format "clock_slew: %s %s worst %.1f ps at %s, %d of %d clock pins over the limit" \
-  $mode $corner $worst $worst_pin $over [dict size $pins]]
-puts "clock_slew: $mode $corner, parasitics $parasitics"
-if {$limit eq ""} {
-  puts "clock_slew: [file tail $::env(SDC)] sets no set_max_transition -clock_path, so the slews above are judged against no limit"
+foreach kind {port buffer gate register sram} {
+  puts [format "clock_slew: %s %s %-8s %6d pins, worst %.1f ps" $mode $corner $kind \
+    [dict get $kind_count $kind] [dict get $kind_worst $kind]]
 }
-if {$over} {
+puts [format "clock_slew: %s %s worst %.1f ps at %s, %d of %d clock pins over %s ps" \
+  $mode $corner $worst $worst_pin $over [dict size $pins] $limit]
+puts "clock_slew: $mode $corner, parasitics $parasitics"
+if {$over || $missing} {
   puts "CLOCK SLEW FAIL: $mode $corner"
   exit 1
 }
