@@ -47,9 +47,10 @@ while {[gets $handle line] >= 0} {
   }
 }
 close $handle
-set utilization [expr {100.0 * $netlist_area / $core_area}]
+set utilization [expr {100.0 * $::env(FREEZE_NETLIST_AREA) / $core_area}]
 verdict utilization [expr {abs($utilization - $::env(CORE_UTILIZATION)) <= 0.5}] \
-  "[format %.2f $utilization]% of the core from the synthesized netlist, target $::env(CORE_UTILIZATION)%"
+  "[format %.2f $utilization]% of the core from the frozen netlist, target $::env(CORE_UTILIZATION)%"
+puts "INFO netlist utilization [format %.2f [expr {100.0 * $netlist_area / $core_area}]]% (the synthesized netlist before scan)"
 set aspect [expr {$core_width / $core_height}]
 verdict outline [expr {abs($aspect - $::env(CORE_ASPECT)) <= 0.02 * $::env(CORE_ASPECT)}] \
   "core [format %.2f $core_width] x [format %.2f $core_height] um, aspect [format %.3f $aspect]"

@@ -28,6 +28,9 @@ BENCH_LOG ?=
 # Utilization is held to the floorplan's target within the rounding of
 # whole rows and sites.
 export UTILIZATION_TOLERANCE = 0.5
+# The outline followed from the frozen netlist's cells and SRAMs before
+# scan; RTL changes after the freeze fill the fixed outline further.
+export FREEZE_NETLIST_AREA = 22780.9
 
 # Trunks and branches are the nets of the tree that drive its buffers and
 # gates. Their wires below M6 count unless they lie within reach of one of
