@@ -86,7 +86,8 @@ Review of the plan
      - high
      - The divider has its own synchronizer on clk, sets its phase in the
        first cycle of the reset and keeps toggling. reg_clk_phase shows
-       the phase.
+       the phase. This fix left the phase unknown after a start from X and
+       was replaced by the held-open gate of rows 16 to 24.
      - test=reg_reset, test=reset_min
    * - 8
      - Tags, valid bits, ranks and links lie in SRAMs that no reset clears.
