@@ -500,13 +500,13 @@ out and what they decided is in the document on the protocol models.
 Clocking
 --------
 
-============== ================================ ============ =========
-Clock          Source                           func         shift
-============== ================================ ============ =========
-clk            port clk                         1.176 ns     10 ns
-clk_reg        clock gate u_clock_reset/        2.352 ns     10 ns
+============== ================================ ============== =========
+Clock          Source                           func           shift
+============== ================================ ============== =========
+clk            port clk                         1.176 ns       10 ns
+clk_reg        clock gate u_clock_reset/        2.352 ns       10 ns
                u_reg_gate                       (edges 1 2 5)
-============== ================================ ============ =========
+============== ================================ ============== =========
 
 The register clock is a pulse-swallowed copy of ``clk`` on the same tree,
 so paths between the two are timed as synchronous at one core period.
