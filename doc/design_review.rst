@@ -257,7 +257,8 @@ of the specification by a reviewer who had no part in it.
        and nothing named the path by which reg_reset stops the INIT.
      - medium
      - None in the design, since the register domain is not in reset. An
-       INIT written during a core reset is kept and starts after the sweep,
+       INIT written during a core reset is kept and starts in the first
+       cycle after the reset, sharing the reset's sweep,
        an ERROR write has no effect, and an INIT running when reg_reset
        rises is marked spoiled in the command unit and sets no READY. The
        interface states each outcome.

@@ -6,67 +6,123 @@ north edge (commands, responses, page input, page output), an AXI4 master
 on the south edge, an AXI4-Lite register slave on the west edge and the scan
 controls. Every port except ``s_axil_*`` is timed on ``clk``. The register
 port is timed on ``clk_reg``, which is ``clk`` with every other pulse removed
-(see the clocks section).
+(see the clocks section). The module's one parameter, ``LANES`` (8), sets
+how many words of a beat the compressor and decompressor handle in a cycle,
+and changes no port.
 
 Ports
 -----
 
-================== ===== ====== ====================================================
-Port               Dir   Width  Function
-================== ===== ====== ====================================================
-clk                in    1      core clock, 850 MHz
-core_rst_n         in    1      core reset, asynchronous assertion, active low
-reg_rst_n          in    1      register reset, asynchronous assertion, active low
-cmd_valid          in    1      command valid
-cmd_ready          out   1      command ready
-cmd_data           in    96     command word
-rsp_valid          out   1      response valid
-rsp_ready          in    1      response ready
-rsp_data           out   64     response word
-pgi_valid          in    1      page input beat valid
-pgi_ready          out   1      page input beat ready
-pgi_data           in    256    page input beat, word 0 in bits 31:0
-pgi_last           in    1      last beat of a page (beat 127)
-pgo_valid          out   1      page output beat valid
-pgo_ready          in    1      page output beat ready
-pgo_data           out   256    page output beat, word 0 in bits 31:0
-pgo_last           out   1      last beat of a page (beat 127)
-m_axi_aw*          out   \-     AXI4 write address: id[3:0], addr[39:0], len[7:0],
-                                size[2:0], burst[1:0], valid; ready in
-m_axi_w*           out   \-     AXI4 write data: data[255:0], strb[31:0], last,
-                                valid; ready in
-m_axi_b*           in    \-     AXI4 write response: id[3:0], resp[1:0], valid;
-                                ready out
-m_axi_ar*          out   \-     AXI4 read address: id[3:0], addr[39:0], len[7:0],
-                                size[2:0], burst[1:0], valid; ready in
-m_axi_r*           in    \-     AXI4 read data: id[3:0], data[255:0], resp[1:0],
-                                last, valid; ready out
-s_axil_aw*         in    \-     AXI4-Lite write address: addr[11:0], valid; ready out
-s_axil_w*          in    \-     AXI4-Lite write data: data[31:0], strb[3:0], valid;
-                                ready out
-s_axil_b*          out   \-     AXI4-Lite write response: resp[1:0], valid; ready in
-s_axil_ar*         in    \-     AXI4-Lite read address: addr[11:0], valid; ready out
-s_axil_r*          out   \-     AXI4-Lite read data: data[31:0], resp[1:0], valid;
-                                ready in
-reg_clk_phase      out   1      high in every core cycle that ends on a clk_reg
-                                rising edge, low in every other
-scan_en            in    1      scan shift enable
-scan_mode          in    1      scan mode, holds the register clock gate open
-scan_in            in    8      scan chain inputs
-scan_out           out   8      scan chain outputs
-================== ===== ====== ====================================================
+In the clock column, "none" marks an asynchronous input and "static" an
+input that is held constant in each mode.
+
+=============== ===== ===== ======= ===========================================
+Port            Dir   Width Clock   Function
+=============== ===== ===== ======= ===========================================
+clk             in    1     \-      core clock, 850 MHz (1176 ps)
+core_rst_n      in    1     none    core reset, asynchronous assertion, active
+                                    low
+reg_rst_n       in    1     none    register reset, asynchronous assertion,
+                                    active low
+cmd_valid       in    1     clk     command valid
+cmd_ready       out   1     clk     command ready
+cmd_data        in    96    clk     command word
+rsp_valid       out   1     clk     response valid
+rsp_ready       in    1     clk     response ready
+rsp_data        out   64    clk     response word, bits 63:40 tied to zero
+pgi_valid       in    1     clk     page input beat valid
+pgi_ready       out   1     clk     page input beat ready
+pgi_data        in    256   clk     page input beat, word 0 in bits 31:0
+pgi_last        in    1     clk     last beat of a page (beat 127)
+pgo_valid       out   1     clk     page output beat valid
+pgo_ready       in    1     clk     page output beat ready
+pgo_data        out   256   clk     page output beat, word 0 in bits 31:0
+pgo_last        out   1     clk     last beat of a page (beat 127)
+m_axi_awvalid   out   1     clk     AXI4 write address valid
+m_axi_awready   in    1     clk     AXI4 write address ready
+m_axi_awid      out   4     clk     write ID, see the ID table
+m_axi_awaddr    out   40    clk     write byte address
+m_axi_awlen     out   8     clk     burst length less one (0 or 15)
+m_axi_awsize    out   3     clk     tied to 3'b101 (32 bytes)
+m_axi_awburst   out   2     clk     tied to 2'b01 (INCR)
+m_axi_wvalid    out   1     clk     AXI4 write data valid
+m_axi_wready    in    1     clk     AXI4 write data ready
+m_axi_wdata     out   256   clk     write data
+m_axi_wstrb     out   32    clk     byte strobes
+m_axi_wlast     out   1     clk     last beat of a burst
+m_axi_bvalid    in    1     clk     AXI4 write response valid
+m_axi_bready    out   1     clk     AXI4 write response ready
+m_axi_bid       in    4     clk     write response ID
+m_axi_bresp     in    2     clk     write response
+m_axi_arvalid   out   1     clk     AXI4 read address valid
+m_axi_arready   in    1     clk     AXI4 read address ready
+m_axi_arid      out   4     clk     read ID, see the ID table
+m_axi_araddr    out   40    clk     read byte address
+m_axi_arlen     out   8     clk     burst length less one (0 or 15)
+m_axi_arsize    out   3     clk     tied to 3'b101 (32 bytes)
+m_axi_arburst   out   2     clk     tied to 2'b01 (INCR)
+m_axi_rvalid    in    1     clk     AXI4 read data valid
+m_axi_rready    out   1     clk     AXI4 read data ready
+m_axi_rid       in    4     clk     read data ID
+m_axi_rdata     in    256   clk     read data
+m_axi_rresp     in    2     clk     read response
+m_axi_rlast     in    1     clk     last beat of a burst
+s_axil_awvalid  in    1     clk_reg AXI4-Lite write address valid
+s_axil_awready  out   1     clk_reg AXI4-Lite write address ready
+s_axil_awaddr   in    12    clk_reg register byte address
+s_axil_wvalid   in    1     clk_reg AXI4-Lite write data valid
+s_axil_wready   out   1     clk_reg AXI4-Lite write data ready
+s_axil_wdata    in    32    clk_reg write data
+s_axil_wstrb    in    4     clk_reg byte strobes
+s_axil_bvalid   out   1     clk_reg AXI4-Lite write response valid
+s_axil_bready   in    1     clk_reg AXI4-Lite write response ready
+s_axil_bresp    out   2     clk_reg write response, OKAY or SLVERR
+s_axil_arvalid  in    1     clk_reg AXI4-Lite read address valid
+s_axil_arready  out   1     clk_reg AXI4-Lite read address ready
+s_axil_araddr   in    12    clk_reg register byte address
+s_axil_rvalid   out   1     clk_reg AXI4-Lite read data valid
+s_axil_rready   in    1     clk_reg AXI4-Lite read data ready
+s_axil_rdata    out   32    clk_reg read data
+s_axil_rresp    out   2     clk_reg read response, OKAY or SLVERR
+reg_clk_phase   out   1     clk     high in every core cycle that ends on a
+                                    clk_reg rising edge, low in every other
+scan_en         in    1     static  scan shift enable
+scan_mode       in    1     static  scan mode, holds the register clock gate
+                                    open
+scan_in         in    8     clk     scan chain inputs
+scan_out        out   8     clk     scan chain outputs, tied to zero in the
+                                    RTL and driven by the chains once they
+                                    are stitched after placement
+=============== ===== ===== ======= ===========================================
 
 Every valid/ready pair follows the AXI4 rule: a transfer happens in a cycle
 in which both are high, and a valid that has been raised stays high, with
-its data unchanged, until the transfer. Every output is driven from a
-flip-flop next to its pin, and every input is registered once before it
-reaches logic.
+its data unchanged, until the transfer. Every output that is not tied is
+driven from a flip-flop next to its pin. Every data input goes to a
+flip-flop, and the valid and ready inputs take part in the handshake logic
+of the port's buffer in the cycle in which they arrive.
 
-The slice issues bursts of the INCR type only (``awburst`` and ``arburst``
-are 2'b01), always with ``awsize`` and ``arsize`` of 3'b101 (32 bytes).
-``m_axi_rready`` and ``m_axi_bready`` are high in every cycle outside the
-core reset, because the slice reserves room for all read data before it
-issues a read.
+The slice issues bursts of the INCR type only, of 32-byte beats. Table lines
+and spill lines move as single beats (``len`` 0) and sectors as 16-beat
+bursts (``len`` 15). ``m_axi_rready`` and ``m_axi_bready`` are high in
+every cycle outside the core reset, because the slice reserves room for all
+read data before it issues a read. The slice relies on the AXI4 rules that
+B responses of one ID and read bursts of one ID return in issue order.
+
+===== ========= ==========================================================
+ID    Channel   Transactions
+===== ========= ==========================================================
+0     read      sector bursts of a LOAD
+1     read      spill line fills of the free stack
+2     read      STT line of a STORE that missed in the translation cache
+4-7   read      STT lines of walks 0 to 3 (LOAD and FREE)
+8-11  read      link lines of walks 0 to 3 (LOAD, FREE and the old chain of
+                a STORE over a stored page)
+0     write     sector bursts and link entries of a STORE
+1     write     spill lines of the free stack
+2     write     STT entry of a STORE
+3     write     STT clear of a FREE
+===== ========= ==========================================================
 
 Commands
 --------
@@ -84,14 +140,24 @@ Bits      Field    Meaning
 
 STORE takes the next page on the page input port. Each STORE command owns
 exactly one page of 128 beats on ``pgi``, in command order, whatever its
-status, and the beats of a refused STORE are read and dropped. The page can
-arrive before, with or after its command. No other command uses ``pgi``.
+status, and the beats of a refused STORE are read and dropped. A word with
+opcode 8'h01 and a reserved bit set is a STORE with status INVALID and owns
+a page too. The page can arrive before, with or after its command, and the
+page input port takes beats whenever its buffer has room, even while the
+slice is in INIT or has no STORE waiting. No other command uses ``pgi``.
 
 LOAD returns the page on the page output port, 128 beats, when its status is
 OK or BUS_ERROR. A LOAD with any other status returns no beats. Pages leave
 in the order of their LOAD commands.
 
-FREE releases the page's sectors and removes its table entry.
+FREE releases the page's sectors and clears its STT entry. A FREE of a page
+without a valid entry writes nothing.
+
+Commands are issued in command order from a two-entry input buffer. A
+STORE is issued into a one-entry park, with its place in the response order
+kept, and leaves it when the store path has room, so that the LOADs and
+FREEs behind a waiting STORE can be issued. While the park is full, the
+next STORE waits in the input buffer.
 
 Responses
 ---------
@@ -107,13 +173,16 @@ Bits      Field     Meaning
 15:8      opcode    opcode of the command
 19:16     status    see the status table
 23:20     count     sectors of the page (STORE: sectors its code needs,
-                    up to 9; LOAD and FREE: sectors of the stored page)
+                    up to 9; LOAD and FREE: count of the STT entry)
 39:24     length    length of the page's code in bytes, a multiple of 32
+                    (STORE: its code; LOAD and FREE: length of the STT
+                    entry)
 63:40     reserved  zero
 ========= ========= =====================================================
 
 For a command with status RANGE or INVALID, count and length are zero. For
-LOAD and FREE with status ABSENT, count and length are zero.
+LOAD and FREE with status ABSENT, or with a failed read of the STT line,
+count and length are zero.
 
 Status codes
 ------------
@@ -122,18 +191,45 @@ Status codes
 Code   Name         Meaning
 ====== ============ ===================================================
 0      OK           done
-1      TOO_LARGE    STORE whose code needs more sectors than SECTOR_LIMIT;
-                    the table is unchanged
-2      RANGE        page number at or above PAGE_COUNT
+1      TOO_LARGE    STORE whose code needs more sectors than the core's
+                    copy of SECTOR_LIMIT; the table is unchanged
+2      RANGE        page number at or above the core's copy of
+                    PAGE_COUNT
 3      ABSENT       LOAD or FREE of a page that has no valid entry
 4      NO_SECTOR    STORE that found no free sector; the table is unchanged
-5      BUS_ERROR    an AXI4 response of SLVERR or DECERR during the command
+5      BUS_ERROR    an AXI4 response of SLVERR or DECERR to a transaction
+                    of the command
 6      INVALID      unknown opcode, or a reserved bit set
 ====== ============ ===================================================
 
 A STORE with status TOO_LARGE or NO_SECTOR returns every sector it took to
 the free stack before its response leaves. Its count and length report the
-whole code of the page.
+whole code of the page. A bus error has the following effect on each
+command, and ERROR bits 7 and 8 show it in every case:
+
+========= ===============================================================
+Command   Effect of BUS_ERROR
+========= ===============================================================
+STORE     The STT entry is not written, or its write failed, and the
+          slice keeps the old entry and chain. The sectors the STORE took
+          are returned to the free stack before the response. After a
+          failed STT write the entry in DRAM holds whatever the memory made
+          of that write. Count and length report
+          the page's code. A failed link read while the old chain of an
+          overwritten page is returned does not change the status, so the
+          STORE responds OK, and the sectors that follow the failed link
+          are not returned until the next INIT.
+LOAD      The page's 128 beats still leave. After a failed STT read they
+          are zero. After a failed link read the last sector read before
+          it stands in for the rest of the chain. Otherwise a sector's
+          beats are decoded from the data as returned.
+FREE      After a failed STT read nothing is written or returned. After a
+          failed link read the walk stops, the entry is still cleared, and
+          the sectors that follow the failed link are not returned until
+          the next INIT. A failed STT clear is seen only after the chain
+          has been returned and the page's translation cache line
+          invalidated (see the ordering section).
+========= ===============================================================
 
 Compressed format
 -----------------
@@ -195,15 +291,23 @@ Bits    Field     Meaning
 63      valid     the page is stored
 ======= ========= ===============================================
 
-A link entry holds the next sector of the chain in bits 27:0, and bits 31:28
-are written as zero. The last sector of a chain has no link written. Table
-lines (STT, link and spill) are read as single 32-byte beats and written as
-single beats with byte strobes, so that a write changes only its own entry.
-Sectors are read and written as 16-beat bursts, and the last sector of a
-page is padded with zero beats. The slice never writes outside the four
-regions. The STT must span 8 x PAGE_COUNT bytes, the link table and the
-spill area 4 x SECTOR_COUNT bytes each, and the sector area 512 x
-SECTOR_COUNT bytes.
+A STORE writes the entry with valid set, and a FREE writes all 64 bits as
+zero. A walk takes a count of 0 as 1 and a count above 8 as 8. A link entry
+holds the next sector of the chain in bits 27:0, and bits 31:28 are written
+as zero. The last sector of a chain has no link written. STT and link lines
+are read as single 32-byte beats and written as single beats with byte
+strobes, so that a write changes only its own entry.
+
+The spill area is a stack of 32-byte lines of eight pointers each, line *n*
+at SPILL_BASE + 32 x *n*, pointer *i* of the line in bits 32i+27:32i with
+the bits above it zero. The free stack writes and reads a whole line with
+every strobe set. A bus error on a spill line is seen only in ERROR bits 7
+and 8: the pointers of a failed spill write are lost, and a fill whose read
+fails puts the line's data on the free stack as it was returned. Sectors are
+read and written as 16-beat bursts, and the last sector of a page is padded
+with zero beats. The slice never writes outside the four regions. The STT
+must span 8 x PAGE_COUNT bytes, the link table and the spill area 4 x
+SECTOR_COUNT bytes each, and the sector area 512 x SECTOR_COUNT bytes.
 
 Software prepares the tables by clearing the STT region to zero before it
 starts INIT. The link table, the sector area and the spill area need no
@@ -214,21 +318,24 @@ Registers
 ---------
 
 Registers are 32 bits wide at byte addresses on the AXI4-Lite port. A read
-of an address outside the table, or of an unaligned address, returns zero
-with SLVERR, and a write there is ignored with SLVERR. Writes honour
-``wstrb``. Read-only fields ignore writes.
+of an address outside the table (0x00C and 0x068 to 0xFFC), or of an
+unaligned address, returns zero with SLVERR, and a write there is ignored
+with SLVERR. Every other access responds OKAY. Writes honour ``wstrb``.
+Fields in bits 7:0 of a register change only with ``wstrb[0]`` set, and the
+base and count registers merge the written bytes with their old contents.
+Read-only fields and bits that read as zero ignore writes.
 
 ======= ============== ==== ======= ==========================================
 Offset  Register       Type Reset   Fields
 ======= ============== ==== ======= ==========================================
-0x000   CTRL           rw   0       0: ENABLE; 1: INIT (write 1 to start,
-                                    reads 1 until INIT has finished; up to
-                                    two spill writes queued before the start
-                                    still go to the old spill area)
-0x004   STATUS         ro   \-      0: READY (tables initialized); 1: IDLE
-                                    (no command in flight); 2: SWEEP
-                                    (cache sweep in progress)
-0x008   ERROR          w1c  0       sticky error bits, see below
+0x000   CTRL           rw   0       0: ENABLE; 1: INIT (write 1 to request,
+                                    reads 1 until INIT has finished; a write
+                                    of 0 has no effect)
+0x004   STATUS         ro   0x2     0: READY (tables initialized); 1: IDLE
+                                    (every issued command has its response
+                                    queued for ``rsp``); 2: SWEEP (cache
+                                    sweep in progress)
+0x008   ERROR          w1c  0       8:0 sticky error bits, see below
 0x010   STT_BASE_LO    rw   0       31:5 base bits 31:5; 4:0 read as zero
 0x014   STT_BASE_HI    rw   0       7:0 base bits 39:32
 0x018   LINK_BASE_LO   rw   0       31:5 base bits 31:5; 4:0 read as zero
@@ -253,13 +360,23 @@ Offset  Register       Type Reset   Fields
 0x058   LINK_HITS      ro   0       link cache lookups that hit
 0x05C   LINK_MISSES    ro   0       link cache lookups that missed
 0x060   FREE_LEVEL     ro   0       free pointers held on chip and spilled
-0x064   FRESH_NEXT     ro   0       next sector of the fresh-sector counter
+0x064   FRESH_NEXT     ro   0       27:0 next sector of the fresh-sector
+                                    counter
 ======= ============== ==== ======= ==========================================
 
-The counters are 32 bits and wrap. They, the ERROR bits and the STATUS
-fields are held in the core domain and cleared by the core reset. A
-write to any other offset, read-only fields included, has no effect on
-them.
+The translation cache has four ways a set, and a line's rank runs from 0,
+kept longest, to 3, replaced first. A FREE that hits moves the line to rank
+3 and invalidates it. The reset values of CTRL and the configuration
+registers are loaded by the register reset.
+
+The counters are 32 bits and wrap. The response counters (STORES to ERRORS)
+count responses as they are transferred on ``rsp``, and a response with an
+unknown opcode counts in ERRORS only. The counters, the ERROR bits, the
+STATUS fields, FREE_LEVEL and FRESH_NEXT are held in the core domain and
+cleared by the core reset, which leaves STATUS at 0x2 and then at 0x6 for
+the sweep that follows the release. A register reset clears READY and
+changes nothing else of them. A write to any other offset,
+read-only fields included, has no effect on them.
 
 ERROR bits, each set by the event and cleared by writing 1:
 
@@ -278,8 +395,13 @@ Bit  Name         Set by
 8    DECERR       an AXI4 response of DECERR on R or B
 ==== ============ ==============================================
 
-A framing error does not change how beats are counted: a page is always 128
-beats.
+Bits 0 to 5 are set when the response is transferred on ``rsp``. Bits 7 and
+8 are set by any R beat or B response with that code, those of the free
+stack's spill lines included, whether or not a command reports BUS_ERROR.
+Bits 7:0 are cleared only with ``wstrb[0]`` set and bit 8 only with
+``wstrb[1]`` set. An event in the core cycle in which a clear takes effect
+leaves its bit set. A framing error does not change how beats are counted: a
+page is always 128 beats.
 
 Start-up and INIT
 -----------------
@@ -293,14 +415,17 @@ the slice as follows:
 3. Write CTRL.INIT to 1 and wait until it reads 0. STATUS.READY is then 1.
 4. Write CTRL.ENABLE to 1.
 
-INIT waits until no command is in flight, copies the configuration
-registers into the core domain, sweeps the translation cache and the link
-cache (256 cycles), empties the free stack, the spill area's count and the
-fresh-sector counter, and then sets READY. While INIT runs ``cmd_ready`` is
-low. The core uses only its copies, so a change to a configuration register
-takes effect at the next INIT, and INIT is required whenever a region, a
-count, the limit or the policy changes. ENABLE is not copied: while it is 0
-no command is accepted, and commands already accepted finish.
+Once CTRL.INIT is 1, no further command is issued. INIT starts when
+STATUS.IDLE is 1 and no sweep is running. At the start it clears READY, copies the configuration
+registers into the core domain, empties the free stack, the spill area's
+count and the fresh-sector counter, and sweeps the translation cache and
+the link cache (256 cycles). It then sets READY, and CTRL.INIT reads 0.
+``cmd_ready`` is low from the start until READY is set. The core uses only
+its copies, which are loaded at the start of INIT and during a core reset,
+so a change to a configuration register takes effect at the next INIT, and
+INIT is required whenever a region, a count, the limit or the policy
+changes. ENABLE is not copied: while it is 0 no command is accepted, and
+commands already accepted are issued and finish.
 
 READY is cleared by a core reset and by a register reset, because after
 either the tables in DRAM and the core's state no longer agree. Software
@@ -330,28 +455,30 @@ first edge with ``scan_mode`` low after a scan test. At other times the two
 resets may overlap in any order, and the INIT that follows a core reset
 reloads the copy.
 
-No port accepts a transfer while the logic behind it is in reset.
-``cmd_ready``, ``pgi_ready``, ``rsp_valid``, ``pgo_valid``,
-``m_axi_*valid``, ``m_axi_rready`` and ``m_axi_bready`` are low from the
-third ``clk`` edge after ``core_rst_n`` falls until the end of the reset.
-The ``s_axil_*ready`` and ``s_axil_*valid`` outputs are low from the fourth
-``clk`` edge after ``reg_rst_n`` falls until the eleventh after it rises,
-and the first transfer can complete on the thirteenth. They clear one
-``clk_reg`` edge before the register domain loads its reset values, so no
-transfer completes on an edge that loads them.
+Edges below are counted from the first rising edge of ``clk`` after the pin
+changes, which is edge 1, and a change that misses the synchronizer's setup
+time is seen one edge later. No port accepts a transfer while the logic
+behind it is in reset. ``cmd_ready``, ``pgi_ready``, ``rsp_valid``,
+``pgo_valid``, ``m_axi_*valid``, ``m_axi_rready`` and ``m_axi_bready`` are
+low from the third ``clk`` edge after ``core_rst_n`` falls until the end of
+the reset. The ``s_axil_*ready`` and ``s_axil_*valid`` outputs are low from
+the first ``clk_reg`` edge after the second ``clk`` edge after ``reg_rst_n``
+falls (the third or the fourth ``clk`` edge, by phase) until the eleventh
+``clk`` edge after it rises, and the first transfer can complete on the
+thirteenth. They clear one ``clk_reg`` edge before the register domain loads
+its reset values, so no transfer completes on an edge that loads them.
 
 A register reset holds the register clock gate open, so ``clk_reg`` rises
 on every ``clk`` edge from the eighth after ``reg_rst_n`` falls to the
 seventh after it rises, and ``reg_clk_phase`` is high in every cycle of
 that time. It is low for the first time after the seventh edge after the
-rise, and from then on ``clk_reg`` rises on every other edge. A master
-clocked or qualified by ``reg_clk_phase`` starts no transfer after a
-register reset until ``reg_clk_phase`` has been low once. The phase after
-the reset is set by the edge at which the slice's synchronizer sees the
-rise, so slices that share ``reg_rst_n`` share a phase only if its rise
-meets the setup time at ``clk``. Edges are counted from the first rising
-edge of ``clk`` after the pin changes, and a change that misses the
-synchronizer's setup time is seen one edge later.
+rise, and from then on ``clk_reg`` rises on every other edge, the ninth
+being the first. A master clocked or qualified by ``reg_clk_phase`` starts
+no transfer after a register reset until ``reg_clk_phase`` has been low
+once. The phase after the reset is set by the edge at which the slice's
+synchronizer sees the rise, so slices that share ``reg_rst_n`` share a
+phase only if its rise meets the setup time at ``clk``. A core reset does
+not touch the register clock.
 
 ================ ========================================================
 Reset            Effect
@@ -359,24 +486,29 @@ Reset            Effect
 core alone       Commands, responses and page beats in flight are lost,
                  and the AXI4 master drops its outstanding transactions,
                  so the memory controller is reset with it, as AXI4
-                 requires. The caches are swept for 256 cycles after the
-                 release. READY is cleared. The registers keep their
-                 values, and the register clock keeps its phase. The
-                 register port stays open. A write of CTRL.INIT during
-                 the reset is kept, and the INIT starts once the sweep
-                 has ended. A write to ERROR during the reset has no
-                 effect, since the reset holds the bits clear.
+                 requires. The core's copy of the configuration is
+                 reloaded from the registers while the reset lasts. The
+                 caches are swept for 256 cycles after the release.
+                 READY is cleared. The registers keep their values, and
+                 the register clock keeps its phase. The register port
+                 stays open. If CTRL.INIT is 1 at the release, whether
+                 written during the reset or left by an INIT that the
+                 reset cut, the INIT starts in the first cycle after the
+                 release, and the sweep that the release starts is its
+                 sweep. A write to ERROR during the reset has no effect,
+                 since the reset holds the bits clear.
 register alone   The registers return to their reset values, so ENABLE
                  becomes 0 and no new command is accepted. READY is
-                 cleared. Commands in flight finish on the core's copies of
-                 the configuration. A write received in full before the
-                 port's outputs clear takes effect until the reset values
-                 replace it, and every other transfer in flight is lost
-                 without a response, so the port's master is reset with
+                 cleared. Commands in flight, and those already accepted,
+                 finish on the core's copies of the configuration. A
+                 write received in full before the port's outputs clear
+                 takes effect until the reset values replace it, and
+                 every other transfer in flight is lost without a
+                 response, so the port's master is reset with
                  ``reg_rst_n``. An INIT that is running when the register
                  domain enters reset runs its sweep to the end without
-                 setting READY, and CTRL.INIT, cleared by the reset, does
-                 not start it again.
+                 setting READY, and an INIT that was requested and not yet
+                 started never starts, since the reset clears CTRL.INIT.
 both together    Both of the above. The core's copy of the configuration
                  holds either the old values or the reset values until
                  the next INIT.
@@ -389,40 +521,108 @@ Ordering
 --------
 
 The rules below fix the outcome wherever requests can meet on one page, one
-translation cache set, one STT or link line, one sector, or the free stack.
+translation cache set, one STT or link line, one sector, the spill area,
+the free stack or a register.
 
 =================================== ==========================================
 Requests that meet                  Outcome
 =================================== ==========================================
-two commands on one page            The later one waits until the earlier one
-                                    has responded, so they take effect in
-                                    command order.
-commands on different pages in one  Independent; the cache's ranks reflect the
-cache set                           order in which their lookups and fills
-                                    reach the cache, which is free.
+two commands on one page            The later one is not issued until the
+                                    earlier one has completed and its
+                                    response is queued for ``rsp``, so they
+                                    take effect in command order. The
+                                    commands behind it wait with it.
+FREE and LOAD of one page           As for any two commands on one page. A
+                                    LOAD after a FREE, with no STORE of the
+                                    page between, ends with ABSENT, and a
+                                    FREE after a LOAD starts after the
+                                    LOAD's last beat has been transferred.
+commands on different pages in one  Independent. The cache's ranks reflect
+cache set                           the order in which their lookups and
+                                    fills reach the cache, which is free.
 commands on pages sharing an STT    Independent, since a write changes only
-line                                its own entry by byte strobes; a read of
-                                    the line waits for every earlier write to
-                                    it to receive its B response.
+line                                its own entry by byte strobes. A read of
+                                    the line waits for every earlier write
+                                    to it to receive its B response.
+a table read and a write to the     A read of an STT, link or spill line is
+same line                           not issued while a write to that line
+                                    is waiting for its grant or for its B
+                                    response, so the read returns the
+                                    written data. The slice issues no write
+                                    to an entry whose read is still
+                                    outstanding, so a write is never held
+                                    behind a read.
 a sector and its link line          A sector is returned to the free stack
                                     only after every read and write of its
                                     data and link by the returning command
                                     has completed on AXI4 (reads returned,
-                                    writes acknowledged).
+                                    writes acknowledged), and after the
+                                    link cache has taken the fill of its
+                                    link.
 STORE and the free stack            Which free sector a STORE receives is
                                     free. A STORE that finds the supply empty
                                     waits until every earlier command has
-                                    responded, then takes a sector if one has
+                                    completed, then takes a sector if one has
                                     been returned, and otherwise ends with
                                     NO_SECTOR. Sectors returned by later
                                     commands can be taken too, so where a
                                     later FREE runs alongside, either outcome
                                     is correct.
-responses                           In command order.
+spill and fill                      The spill area is a stack of lines, and
+                                    a fill reads the line spilled last. The
+                                    fill's read waits for the B response of
+                                    that line's spill write, and the next
+                                    spill starts only after the fill's data
+                                    has returned.
+a command and INIT                  Commands issued before CTRL.INIT reads 1
+                                    complete on the old configuration, and
+                                    their responses leave normally. Until
+                                    INIT starts, ``cmd_ready`` can stay high,
+                                    and up to two commands are accepted.
+                                    They are issued after INIT, against the
+                                    new PAGE_COUNT and on the new copies.
+                                    Page beats already taken on ``pgi``
+                                    belong to the next STOREs in order,
+                                    whatever INIT does.
+INIT and the spill area             A spill write that the free stack has
+                                    not yet handed to the AXI4 master when
+                                    INIT starts is dropped, and a fill read
+                                    already issued completes with its data
+                                    dropped. Up to two spill writes that the
+                                    master holds still go to the old spill
+                                    area, and INIT does not wait for them.
+a register write during traffic     A write to a configuration register
+                                    changes nothing in the core until the
+                                    next INIT or core reset. ENABLE written
+                                    0 lowers ``cmd_ready`` one core cycle
+                                    after the register changes, so one more
+                                    command can be accepted. Reads of
+                                    STATUS, ERROR and the counters return
+                                    the core's value at the ``clk_reg`` edge
+                                    that samples it.
+ERROR clear and an error event      The event wins: a bit whose event falls
+                                    in the core cycle of the clear stays
+                                    set.
+CTRL.INIT and a running INIT        A write of 1 while INIT reads 1 starts
+                                    no second INIT, and the same holds for a
+                                    write in the ``clk_reg`` cycle in which
+                                    the running INIT finishes. Software
+                                    that changed the configuration during
+                                    an INIT writes INIT again after it
+                                    reads 0.
+overwrite of a stored page          The new entry is written and acknowledged
+                                    first, then the translation cache is
+                                    filled, then the old chain is returned,
+                                    and then the STORE responds.
+FREE and its STT clear              A FREE that hits invalidates the page's
+                                    cache line at its lookup. It returns each
+                                    sector once that sector's link has been
+                                    read, which can be before the clear is
+                                    acknowledged. The FREE responds after
+                                    the acknowledge.
+responses                           In command order, a STORE waiting for
+                                    store room included.
 LOAD data                           In LOAD command order; a page's beats may
                                     leave before the responses of earlier
                                     commands.
-overwrite of a stored page          The new entry is written and acknowledged
-                                    first, then the old chain is returned, and
-                                    then the STORE responds.
 =================================== ==========================================

@@ -108,7 +108,7 @@ values per STORE. The model leaves out the page ports and their beats,
 LANES, the response fields other than status and count, BUS_ERROR, RANGE
 and INVALID, the free stack's SRAM, spill area and push backpressure (three
 sectors never leave the top), more than two commands in flight (the
-response table holds eight and the load engine four walks), the cache's
+response table holds sixteen and the load engine four walks), the cache's
 ways and ranks, the lookup and fill latencies, the two-cycle link cache
 lookup, sector reads that overlap the walk, and INIT, READY, ENABLE and both
 resets.
