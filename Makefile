@@ -164,7 +164,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final/cps.gds
 	status=0; \
 	signoff run signoff/cps.toml --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks equivalence-routed views check-views RULES_DEF=$(BUILD)/final/cps.def SCAN_DEF=$(BUILD)/final/cps.def \
+	$(MAKE) -k checks equivalence-routed views check-views check-faults-views RULES_DEF=$(BUILD)/final/cps.def SCAN_DEF=$(BUILD)/final/cps.def \
 	  LAYOUT_DEF=$(BUILD)/final/cps.def RESET_NETLIST=$(BUILD)/checks/scan/cps.v || status=1; \
 	exit $$status
 

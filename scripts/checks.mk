@@ -46,7 +46,7 @@ export RULE_PAD_IGNORE = CORE_SPACER
 BENCH_FIGURES ?= store_page_cycles load_page_cycles hit_cycles full_page_cycles:136
 
 .PHONY: checks check-scan check-reset check-layout check-rules check-rules-placed check-bench-figures \
-  check-power-sources check-faults
+  check-power-sources check-faults check-faults-views
 
 checks: check-scan check-reset check-layout check-rules check-bench-figures check-power-sources
 
@@ -239,6 +239,15 @@ expect_failure = \
     echo "check-faults: $(1) refused its bad input"; \
   fi
 
+expect_failure_in = \
+  if $(SUBMAKE) $(3) > $(1)/$(2).log 2>&1; then \
+    echo "check-faults: $(2) passed a bad input"; exit 1; \
+  elif ! grep -q -E '$(4)' $(1)/$(2).log; then \
+    tail -20 $(1)/$(2).log; echo "check-faults: $(2) failed, but not on '$(4)'"; exit 1; \
+  else \
+    echo "check-faults: $(2) refused its bad input"; \
+  fi
+
 # a case that no longer changes its input has lost its fault
 apply_case = sed -f $(1) $(2) > $(3) && ! cmp -s $(2) $(3) || { echo "check-faults: $(1) changes nothing"; exit 1; }
 
@@ -271,14 +280,22 @@ check-faults:
 	$(call apply_case,tests/cases/power_strap_moved.sed,$(SCAN_DEF),$(FAULTS_OUT)/power_strap_moved.def)
 	$(call expect_failure,power_sources,check-power-sources CHECKS_OUT=$(FAULTS_OUT)/power \
 	  POWER_DEF=$(FAULTS_OUT)/power_strap_moved.def,power sources FAIL)
-	mkdir -p $(FAULTS_OUT)/views/logs $(FAULTS_OUT)/views_double_ocv/logs
-	for file in $(VIEWS)/cps* $(VIEWS)/manifest.txt $(VIEWS)/logs/ports_* $(VIEWS)/logs/references_*; do \
-	  ln -s $$(realpath $$file) $(FAULTS_OUT)/views/$${file#$(VIEWS)/}; \
-	done
-	CORNER=ss MODE=func THREADS=$(CHECK_THREADS) STAGE_IN=$(VIEWS) STAGE_DIR=$(FAULTS_OUT)/views_double_ocv \
-	  SDC=tests/cases/views_double_ocv.sdc \
-	  $(call run_layout,flow/views_corner.tcl) > $(FAULTS_OUT)/views_double_ocv/log.txt 2>&1 || \
-	  { tail -20 $(FAULTS_OUT)/views_double_ocv/log.txt; exit 1; }
-	rm $(FAULTS_OUT)/views/cps_ss.lib && cp $(FAULTS_OUT)/views_double_ocv/cps_ss.lib $(FAULTS_OUT)/views/
-	$(call expect_failure,views,check-views CHECKS_OUT=$(FAULTS_OUT)/views_check VIEWS=$(FAULTS_OUT)/views,check_views: timing +FAIL)
 	@echo "check-faults: every check refused its bad input"
+
+# the read-back check must refuse a view written with double OCV; it needs
+# the views of a final database, so make signoff runs it after make views
+VIEW_FAULTS_OUT = $(CHECKS_OUT)/faults_views
+
+check-faults-views:
+	rm -rf $(VIEW_FAULTS_OUT) && mkdir -p $(VIEW_FAULTS_OUT)
+	mkdir -p $(VIEW_FAULTS_OUT)/views/logs $(VIEW_FAULTS_OUT)/views_double_ocv/logs
+	for file in $(VIEWS)/cps* $(VIEWS)/manifest.txt $(VIEWS)/logs/ports_* $(VIEWS)/logs/references_*; do \
+	  ln -s $$(realpath $$file) $(VIEW_FAULTS_OUT)/views/$${file#$(VIEWS)/}; \
+	done
+	CORNER=ss MODE=func THREADS=$(CHECK_THREADS) STAGE_IN=$(VIEWS) STAGE_DIR=$(VIEW_FAULTS_OUT)/views_double_ocv \
+	  SDC=tests/cases/views_double_ocv.sdc \
+	  $(call run_layout,flow/views_corner.tcl) > $(VIEW_FAULTS_OUT)/views_double_ocv/log.txt 2>&1 || \
+	  { tail -20 $(VIEW_FAULTS_OUT)/views_double_ocv/log.txt; exit 1; }
+	rm $(VIEW_FAULTS_OUT)/views/cps_ss.lib && cp $(VIEW_FAULTS_OUT)/views_double_ocv/cps_ss.lib $(VIEW_FAULTS_OUT)/views/
+	$(call expect_failure_in,$(VIEW_FAULTS_OUT),views,check-views CHECKS_OUT=$(VIEW_FAULTS_OUT)/views_check VIEWS=$(VIEW_FAULTS_OUT)/views,check_views: timing +FAIL)
+	@echo "check-faults-views: the read-back check refused its bad view"

@@ -54,6 +54,11 @@ module cps_tb;
   // edge ahead of the first that loads the register domain's reset values
   localparam int PORT_QUIET_EDGE = 2;
 
+  // from an unknown start (power-up) the phase is unknown until the gate is
+  // held open, and the port is known quiet only from this clk edge after
+  // the fall
+  localparam int UNKNOWN_QUIET_EDGE = 8;
+
   typedef struct {
     bit [39:0] stt;
     bit [39:0] link;
@@ -246,6 +251,8 @@ module cps_tb;
   bit last_clk_reg_edge;
   bit reg_pin_low;
   bit reg_reset_seen;
+  bit reg_power_up;
+  bit phase_known;
   longint unsigned reg_fall;
   longint unsigned reg_rise;
   int reg_edges_since_fall;
@@ -395,6 +402,7 @@ module cps_tb;
     edge_now = last_phase;
     if (!reg_rst_n && !reg_pin_low) begin
       reg_pin_low = 1;
+      reg_power_up = !reg_reset_seen;
       reg_reset_seen = 1;
       reg_fall = cycle;
       reg_edges_since_fall = 0;
@@ -411,8 +419,9 @@ module cps_tb;
     if (reg_reset_seen && cycle >= reg_fall + GATE_OPEN_EDGE - 1 &&
         (reg_pin_low || cycle <= reg_rise + GATE_CLOSE_EDGE - 1)) begin
       edge_wanted = 1;
+      phase_known = 1;
     end
-    if (cycle > 1 && edge_now != edge_wanted) begin
+    if (phase_known && edge_now != edge_wanted) begin
       fail($sformatf("reg_clk_phase shows clk_reg %0s at this clk edge, the register reset's sequence wants %0s (pin fell at %0d, rose at %0d)",
                      edge_now ? "rising" : "low", edge_wanted ? "an edge" : "none", reg_fall,
                      reg_pin_low ? 0 : reg_rise));
@@ -425,7 +434,8 @@ module cps_tb;
     // that loads the reset values
     handshakes = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid};
     in_reset = reg_pin_low || cycle < reg_rise + PORT_OPEN_EDGE - 1;
-    if (reg_reset_seen && in_reset && reg_edges_since_fall >= PORT_QUIET_EDGE && handshakes != 0) begin
+    if (reg_reset_seen && in_reset && handshakes != 0 &&
+        (reg_power_up ? cycle >= reg_fall + UNKNOWN_QUIET_EDGE - 1 : reg_edges_since_fall >= PORT_QUIET_EDGE)) begin
       fail_later($sformatf("AXI4-Lite port active in register reset: awready %0d wready %0d arready %0d bvalid %0d rvalid %0d",
                      s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
     end
@@ -2928,6 +2938,8 @@ module cps_tb;
     last_clk_reg_edge = 0;
     reg_pin_low = 0;
     reg_reset_seen = 0;
+    reg_power_up = 0;
+    phase_known = 0;
     reg_releases = 0;
     service_go = 0;
     reg_go = 0;
