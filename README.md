@@ -9,48 +9,51 @@ returns or frees them on command. It is one flat block, `cps`, on ASAP7 at
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed block of run `route-5` (see runs/), with the
+The picture is the routed block of run `route-6` (see runs/), with the
 straps above M4 hidden: the macro row on the south edge in data-flow order,
 the standard cells above and between the macros.
 
-The block is **not signed off**. The frozen RTL has been taken from a clean
-checkout through the whole flow, ECO included, to a merged GDS. The whole
-sign-off run on it ends in SIGNOFF OPEN: 27 checks pass, and the one miss,
-the load throughput goal, is listed. The project's own checks miss the
-eight-sector page bound by one cycle and the four-state reset of a netlist
-from X. Every open item is in signoff/pending with its figure and cause.
+The block is **not signed off, and release 1.0 has not been made**. The
+closing run `route-6` (commit `c5e7b52`, `make signoff` in a clean clone)
+ends in SIGNOFF FAIL: 27 checks pass, every goal among them, and the
+gate-level runs fail on a fault of the bench's register clock monitor,
+which judged the phase before a reset had fixed it. The monitor was
+corrected after the run, and the gate-level runs were not judged again.
+That item stands in signoff/pending. Because the run did not pass, the
+release run (`signoff run signoff/cps.toml --release`) was not made.
 
 ## Targets and results
 
-Figures are from run `route-5` (commit `44e3061`, `make signoff` in a
-clean checkout) unless another run is named. Timing that rests on the
-SRAMs is an estimate, since their Liberty is typical only.
+Figures are from run `route-6` (commit `c5e7b52`, `make signoff` in a
+clean clone) unless another run is named. Timing that rests on the SRAMs
+is an estimate, since their Liberty is typical only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 1.176 ns | setup slack +66.5 ps in sign-off; +56.6 ps, TNS 0 in the flow after the ECO | route-5 |
-| Hold, SS, TT and FF | 8 ps uncertainty | +14.7 ps at FF (the worst) and +33.7 ps at SS in sign-off; +33.9 ps at SS and +15.2 ps at FF in the flow | route-5 |
-| Placed slack (target -59 ps or better) | within 5% of 1.176 ns | +52.9 ps with scan flops, clock gates, 5% OCV and 35 ps | route-5 |
-| Register clock | 2.352 ns, divided, synchronous | generated on the gate, timed with clk | route-5 |
-| Skew at port registers | sign-off's bound | 14.5 ps against at most 58.8 ps (clk, SS) | route-5 |
-| Clock slew | sign-off's 60 ps at TT; the SDC's limits | 40.3 ps at TT in sign-off; own check at SS, TT and FF in both modes passes | route-5 |
-| Scan shift | 100 MHz, 8 chains within 10% | 8 chains of 2,159 to 2,160 flops; the shift simulation passes on the routed netlist | route-5 |
-| Cells | about 50,000 (ceiling 100,000) | 75,319 at synthesis, 8 lanes | route-5 |
-| Starting utilization | 52% | 51.99% (388 rows of 7,745 sites) | route-5 |
-| Outline | 4:1 | core 418.23 x 104.76 um, die 422.55 x 109.08 um | route-5 |
-| Vt mix | SLVT at most 28% | 0.92% of the logic cells | route-5 |
-| Layers | signals M1 to M7, power M8 and M9 | held by the placed-design check | route-5 |
-| DRC | no class beyond a stock block's | no judged violation (42,743 markers in the 13 rules that stock blocks break too) | route-5 |
-| Static IR drop | 3% | 1.79% (VSS) and 1.02% (VDD), with ideal supplies at the M9 pins | route-5 |
-| Manufacturing rules | zero | every count zero on the routed DEF: clock layers and spacing, padding, blocked M7 tracks | route-5 |
-| Four-state reset | no control output unknown | RTL passes; routed netlist passes from random starts, fails from X (listed) | route-5 |
-| Equivalence | RTL to routed netlist | RTL to synthesized netlist and synthesized to routed netlist, both EQUIVALENT | route-5 |
-| Coverage | 90% of lines and branches | lines 98.4%, branches 96.7% | route-5 |
-| Throughput, store | 128 cycles a page | 128 | bench-2 |
-| Throughput, load | 128 cycles a page | 133, open | bench-2 |
-| Eight-sector pages | 136 cycles (bound) | 137, open | bench-2 |
-| Translation hit | 6 cycles | 6 | bench-2 |
-| Power in the workload | none set | 90.1 mW, 61.4 mW of it in the SRAMs (estimate) | route-5 |
+| Core clock, slow corner | 1.176 ns | setup slack +38.8 ps in sign-off | route-6 |
+| Hold, SS, TT and FF | 8 ps uncertainty | +11.1 ps at FF (the worst), +32.0 ps at SS | route-6 |
+| Register clock | 2.352 ns, divided, synchronous | generated on the gate, timed with clk; known after a register reset from any start | route-6 |
+| Skew at port registers | sign-off's bound | 22.8 ps against at most 58.8 ps (clk, SS) | route-6 |
+| Clock slew | sign-off's 60 ps at TT; 75 ps on clock paths in both SDCs | 32.7 ps at TT in sign-off; own check at SS, TT and FF in both modes passes | route-6 |
+| Scan shift | 100 MHz, 8 chains within 10% | 8 chains; the shift simulation passes on the routed netlist | route-6 |
+| Cells | about 75,000 (corrected from 50,000; ceiling 100,000) | 81,230 at synthesis, 8 lanes | route-6 |
+| Starting utilization | 52% | 51.99% of the frozen netlist; the current netlist fills 54.26% | route-6 |
+| Outline | 4:1 | core 418.23 x 104.76 um, die 46,091.8 um2 | route-6 |
+| Vt mix | SLVT at most 28% | 2.71% of the logic cells | route-6 |
+| DRC | no class beyond a stock block's | no judged violation | route-6 |
+| Static IR drop | 3% | 2.51% (VSS), fed at the plan's bumps | route-6 |
+| Manufacturing rules | zero | every count zero on the routed DEF | route-6 |
+| Four-state reset | no control output unknown | RTL and routed netlist from X and random starts pass | route-6 |
+| Equivalence | RTL to routed netlist | all three jobs EQUIVALENT, without RTL X taken as free | route-6 |
+| Gate-level runs | sign-off's gatesim | fail on the bench monitor, corrected, not judged again (listed) | route-6 |
+| Coverage | 90% of lines and branches | lines 98.6%, branches 97.0% | route-6 |
+| Mutants | sign-off's bars | 96.7% of all, 95% of control | route-6 |
+| Throughput, store | 128 cycles a page | 128 | route-6 |
+| Throughput, load | 128 cycles a page | 128 | route-6 |
+| Eight-sector pages | 136 cycles (bound) | 136 | route-6 |
+| Translation hit | 6 cycles | 6 | route-6 |
+| Power in the workload | none set | 91.4 mW, 61.4 mW of it in the SRAMs (estimate) | route-6 |
+| Hand-off views | read back | CHECK VIEWS PASS | route-6 |
 
 ## RTL freeze
 
@@ -117,8 +120,20 @@ equivalence-routed`).
 
 ## Open items
 
-Every miss stands in signoff/pending with its figure and cause: the load
-and eight-sector throughput figures and the four-state check of a netlist
-from X. The
-records in runs/ give the diagnosis of each. Mutants that survive the bench
-are listed in runs/bench_2.rst with the reason each survives.
+- signoff/pending: the gate-level runs (see above).
+- Known weaknesses, found by reading the RTL and not tested: a FREE returns
+  its sectors before its STT clear is acknowledged, so a failed clear can
+  leave an entry on reused sectors; the free stack ignores error responses
+  of spill writes and fills; an overwriting STORE gives OK after a link
+  error on the old chain; INIT does not wait for the two spill writes that
+  the AXI4 master may still hold.
+- Mutants 9 and 94 survive; each has an assertion and a cover, not a
+  proof (runs/bench_3.rst).
+- Input-port hold takes about 2,500 buffers, the largest class left.
+- The utilization check was corrected after route-6 and not run again on
+  its database.
+
+## Release
+
+Release 1.0 has not been made: the closing run ended in SIGNOFF FAIL on
+the gate-level runs, so the release bars were not run.
