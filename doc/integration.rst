@@ -15,21 +15,21 @@ Pin sides
 
 Every signal pin lies on the north, south or west edge. The spans give the
 first and last pin centre along the edge, from the west corner on the long
-edges and from the south corner on the west edge. They were taken from the
-DEF of route-5 (commit a6a14a2). ``make check-views`` holds the abstract's
-pins to the DEF's, pin by pin.
+edges and from the south corner on the west edge. The table is printed by
+``scripts/pin_table.py`` from the DEF of route-6 (commit c5e7b52).
+``make check-views`` holds the abstract's pins to the DEF's, pin by pin.
 
 ============================== ==== ===== ====== ================== ================================
 Ports                          Pins Edge  Layers Span (um)          Placement
 ============================== ==== ===== ====== ================== ================================
-pgi_*                          259  north M5     27.420 to 97.788   over the compressor, west half
+pgi_*                          259  north M5     21.372 to 80.796   over the compressor, west half
 cmd_*, rsp_*                   164  north M5     187.356 to 235.260 mid-edge
 clk, core_rst_n, reg_rst_n     3    north M5     210.300 to 210.492 mid-edge
-pgo_*                          259  north M5     334.716 to 399.996 over the decompressor, east half
-m_axi_w*                       291  south M5     64.764 to 96.540   beside the store staging SRAMs
-m_axi_aw*, m_axi_ar*, m_axi_b* 126  south M5     189.564 to 214.140 centre channel of the macro row
-m_axi_r*                       265  south M5     333.660 to 368.412 beside the load staging SRAMs
-s_axil_*, reg_clk_phase        107  west  M4, M6 73.308 to 87.248
+pgo_*                          259  north M5     342.204 to 407.004 over the decompressor, east half
+m_axi_w*                       291  south M5     66.012 to 96.540   beside the store staging SRAMs
+m_axi_aw*, m_axi_ar*, m_axi_b* 126  south M5     188.124 to 209.532 centre channel of the macro row
+m_axi_r*                       265  south M5     333.660 to 368.316 beside the load staging SRAMs
+s_axil_*, reg_clk_phase        107  west  M4, M6 69.372 to 80.604
 scan_*                         18   west  M4, M6 0.732 to 108.348
 ============================== ==== ===== ====== ================== ================================
 
@@ -121,17 +121,18 @@ the complement of what was shifted in.
 ===== ============ ============= ===== =============
 Chain Input        Output        Flops Output sense
 ===== ============ ============= ===== =============
-0     scan_in[0]   scan_out[0]   2160  true
-1     scan_in[1]   scan_out[1]   2160  true
-2     scan_in[2]   scan_out[2]   2159  inverted
-3     scan_in[3]   scan_out[3]   2160  true
-4     scan_in[4]   scan_out[4]   2160  true
-5     scan_in[5]   scan_out[5]   2159  inverted
-6     scan_in[6]   scan_out[6]   2160  true
-7     scan_in[7]   scan_out[7]   2159  inverted
+0     scan_in[0]   scan_out[0]   2370  true
+1     scan_in[1]   scan_out[1]   2370  true
+2     scan_in[2]   scan_out[2]   2370  true
+3     scan_in[3]   scan_out[3]   2369  inverted
+4     scan_in[4]   scan_out[4]   2370  true
+5     scan_in[5]   scan_out[5]   2370  true
+6     scan_in[6]   scan_out[6]   2370  true
+7     scan_in[7]   scan_out[7]   2369  inverted
 ===== ============ ============= ===== =============
 
-The chain lengths are route-5's. The test mode settings are:
+The chain lengths are route-6's, from the project's scan shift check
+(``make check-scan``), which shifted through every chain of its netlist. The test mode settings are:
 
 ============= ========== ======== ====================
 Mode          scan_mode  scan_en  ``clk`` period
