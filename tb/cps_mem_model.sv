@@ -117,6 +117,7 @@ module cps_mem_model
   bit next_error_armed;
   bit [1:0] read_sig_resp[bit [255:0]];
   bit [1:0] write_sig_resp[bit [255:0]];
+  bit error_data_zero;
   int unsigned slverr_sent;
   int unsigned decerr_sent;
 
@@ -247,6 +248,7 @@ module cps_mem_model
     error_on_read = 0;
     error_on_write = 0;
     next_error_armed = 0;
+    error_data_zero = 0;
     read_sig_resp.delete();
     write_sig_resp.delete();
   endfunction
@@ -290,6 +292,12 @@ module cps_mem_model
 
   function automatic void arm_write_signature(bit [255:0] signature, bit [1:0] resp);
     write_sig_resp[signature] = resp;
+  endfunction
+
+  // a read answered with an error need not carry the line's data, so the
+  // bench can have such beats carry zeros
+  function automatic void zero_error_data(bit on);
+    error_data_zero = on;
   endfunction
 
   function automatic bit read_signature_armed(bit [255:0] signature);
@@ -437,6 +445,14 @@ module cps_mem_model
     if (release_pending.exists(page)) begin
       release_pending.delete(page);
     end
+  endfunction
+
+  // the chain of a page whose entry in memory is still valid belongs to the
+  // page again, as after a FREE whose STT clear failed
+  function automatic void claim_page(bit [31:0] page);
+    bit [39:0] addr;
+    addr = stt_base + 40'(page) * 8;
+    stt_written({addr[39:5], 5'd0}, 32'hff << (8 * addr[4:3]));
   endfunction
 
   function automatic void mark_release_pending(bit [31:0] page);
@@ -852,6 +868,9 @@ module cps_mem_model
       m_axi_rvalid = 1;
       m_axi_rid = r_q[0].id;
       m_axi_rdata = read_line(r_q[0].addr + 40'(r_beat) * 32);
+      if (error_data_zero && r_q[0].resp != OKAY) begin
+        m_axi_rdata = '0;
+      end
       m_axi_rresp = r_q[0].resp;
       m_axi_rlast = r_beat == r_q[0].len;
       if (!m_axi_rready) begin

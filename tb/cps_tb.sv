@@ -35,7 +35,9 @@ module cps_tb;
   localparam bit [1:0] DECERR = 2'b11;
 
   localparam int R_STT = 1;
+  localparam int R_LINK = 2;
   localparam int R_SECTOR = 3;
+  localparam int R_SPILL = 4;
 
   // ports of a domain in reset are quiet from this edge of its clock after
   // the reset pin falls (interface document, clocks and resets)
@@ -2908,6 +2910,323 @@ module cps_tb;
     check_counters(0, "format too large");
   endtask
 
+  // Listed misses: weaknesses found by reading the RTL, each shown by a run
+  // of its own. They stay out of the sign-off list until the RTL is
+  // corrected (make bench-misses).
+
+  // A FREE whose STT clear is answered with SLVERR leaves the entry valid in
+  // memory, and a LOAD that misses the translation cache follows it. The
+  // chain must then stay out of the free stack, or a later STORE takes
+  // sectors that the entry still names.
+  task automatic test_miss_free_clear();
+    config_t c;
+    bit [31:0] level;
+    bit [63:0] entry;
+    int unsigned count;
+    c = default_config();
+    start_slice(c);
+    steady_knobs();
+    run_one(command_word(OPC_STORE, 32'h21), random_page(3));
+    count = model.pages[32'h21].count;
+    check_counters(1, "free clear stored");
+
+    // the FREE responds BUS_ERROR
+    u_mem.arm_next(R_STT, 1, SLVERR);
+    free(32'h21);
+    wait_accepted();
+    last_accepted.status_mask = 16'(1) << S_BUS_ERROR;
+    wait_idle();
+    if (u_mem.slverr_sent == 0) begin
+      fail("the STT clear of the FREE was not answered with SLVERR");
+    end
+
+    // the entry in memory decides whether the page is still stored
+    entry = u_mem.read_stt(32'h21);
+    reg_read(A_FREE_LEVEL, level);
+    $display("miss_free_clear: cycle %0d, STT entry %016h after the failed clear, FREE_LEVEL %0d",
+             cycle, entry, level);
+    if (entry[63]) begin
+      model.pages[32'h21].valid = 1;
+      model.live_sectors += count;
+      model.free_level -= count;
+      u_mem.claim_page(32'h21);
+    end
+
+    // the next STORE pops from the top of the stack, and the LOAD misses
+    run_one(command_word(OPC_STORE, 32'h22), random_page(3));
+    run_one(command_word(OPC_LOAD, 32'h21), null);
+    if (entry[63] && level != 0) begin
+      fail($sformatf("FREE_LEVEL %0d after a FREE whose STT clear failed, the entry still names the chain",
+                     level));
+    end
+    check_counters(0, "free clear");
+  endtask
+
+  // The free stack spills 8-pointer lines to DRAM and fills them back. A
+  // spill write or fill read answered with SLVERR loses that line's
+  // pointers, and the stack must not put the line's data on the stack in
+  // their place. Every sector a STORE takes afterwards lies in the sector
+  // area and is held by no other page.
+  task automatic test_miss_spill_error(bit on_write);
+    config_t c;
+    bit [31:0] fresh;
+    bit seen[int unsigned];
+    int unsigned errors;
+    int pages;
+    c = default_config();
+    c.sectors = 2048;
+    start_slice(c);
+    steady_knobs();
+    pages = 64;
+    for (int i = 0; i < pages; i++) begin
+      store(32'(i * 3), random_page(8));
+    end
+    check_counters(1, "spill error stored");
+
+    // the first spill write fails, and line 0 of the spill area keeps
+    // whatever it held
+    errors = u_mem.slverr_sent;
+    if (on_write) begin
+      u_mem.arm_next(R_SPILL, 1, SLVERR);
+    end
+    for (int i = 0; i < pages; i++) begin
+      free(32'(i * 3));
+    end
+    wait_idle();
+    if (u_mem.spill_writes_total == 0) begin
+      fail("no pointer was spilled to DRAM");
+    end
+
+    // the first fill read fails, and its beat carries zeros
+    if (!on_write) begin
+      u_mem.arm_next(R_SPILL, 0, SLVERR);
+      u_mem.zero_error_data(1);
+    end
+    for (int i = 0; i < pages; i++) begin
+      store(32'(1000 + i * 7), random_page(8));
+    end
+    wait_idle();
+    u_mem.zero_error_data(0);
+    if (u_mem.slverr_sent == errors) begin
+      fail($sformatf("no spill %0s was answered with SLVERR", on_write ? "write" : "fill read"));
+    end
+    $display("%0s: %0d spill writes, %0d spill reads, SLVERR on the first %0s", test_name,
+             u_mem.spill_writes_total, u_mem.spill_reads_total, on_write ? "write" : "fill read");
+
+    // every chain in range and every sector held once
+    reg_read(A_FRESH_NEXT, fresh);
+    for (int i = 0; i < pages; i++) begin
+      int unsigned chain[$];
+      string problem;
+      bit [63:0] entry;
+      entry = u_mem.read_stt(32'(1000 + i * 7));
+      if (!u_mem.chain_from(entry[27:0], entry[31:28], chain, problem)) begin
+        fail(problem);
+      end
+      foreach (chain[s]) begin
+        if (seen.exists(chain[s])) begin
+          fail($sformatf("sector %0d handed out twice", chain[s]));
+        end
+        seen[chain[s]] = 1;
+        if (chain[s] >= fresh) begin
+          fail($sformatf("sector %0d in use is not below FRESH_NEXT %0d", chain[s], fresh));
+        end
+      end
+    end
+    for (int i = 0; i < pages; i += 5) begin
+      load(32'(1000 + i * 7));
+    end
+    take_lost_pointers("spill error");
+    check_counters(0, "spill error taken back");
+  endtask
+
+  // pointers of a failed spill line stay out of the stack until the next
+  // INIT, so the model counts them with the live sectors; one line is lost
+  // at most
+  task automatic take_lost_pointers(string what);
+    bit [31:0] level;
+    bit [31:0] fresh;
+    int lost;
+    wait_idle();
+    reg_read(A_FREE_LEVEL, level);
+    reg_read(A_FRESH_NEXT, fresh);
+    lost = int'(fresh) - int'(level) + int'(model.preloaded) - int'(model.live_sectors);
+    if (lost != 0 && lost != 8) begin
+      fail($sformatf("%0s: FRESH_NEXT %0d - FREE_LEVEL %0d gives %0d sectors off the %0d live ones",
+                     what, fresh, level, lost, model.live_sectors));
+    end
+    model.live_sectors += lost;
+    model.free_exact = 0;
+  endtask
+
+  // An overwriting STORE walks the old chain to return it. A link read of
+  // that walk answered with SLVERR is an AXI4 error on a transaction of the
+  // STORE, so the STORE responds BUS_ERROR, while its new entry is written
+  // and the page loads as stored.
+  task automatic test_miss_overwrite_link_error();
+    config_t c;
+    page_image image;
+    page_code code;
+    int unsigned chain[$];
+    c = default_config();
+    start_slice(c);
+    steady_knobs();
+
+    // the old chain as a table image, so that its links are in DRAM only
+    image = random_page(4);
+    code = encode_page(image);
+    for (int i = 0; i < code.sectors; i++) begin
+      chain.push_back(4000 + i);
+    end
+    u_mem.preload_page(32'h31, chain, code);
+    model.preload(32'h31, image, code, chain);
+
+    u_mem.arm_next(R_LINK, 0, SLVERR);
+    store(32'h31, random_page(3));
+    wait_accepted();
+    last_accepted.status_mask = 16'(1) << S_BUS_ERROR;
+    wait_idle();
+    if (u_mem.slverr_sent == 0) begin
+      fail("no link read of the old chain was answered with SLVERR");
+    end
+
+    // the walk stops at the failed link after one lookup, and the sectors
+    // behind it stay out of the stack until the next INIT
+    model.walk_lookups -= chain.size() - 2;
+    model.live_sectors += chain.size() - 1;
+    model.free_level -= chain.size() - 1;
+    run_one(command_word(OPC_LOAD, 32'h31), null);
+    check_counters(0, "overwrite link error");
+  endtask
+
+  // INIT, which moves the spill area, while the free stack spills to a
+  // stopped bus. Once CTRL.INIT reads 0 the slice works on the new regions,
+  // so no spill write to the old area may reach memory after that, and INIT
+  // waits for those that the AXI4 master holds.
+  task automatic test_miss_init_spill();
+    config_t c;
+    int reached;
+    c = default_config();
+    c.sectors = 2048;
+    start_slice(c);
+    steady_knobs();
+    reached = 0;
+    for (int round = 0; round < 4 && reached == 0; round++) begin
+      bit held;
+      init_over_spill(round, held);
+      reached += held;
+    end
+    if (reached == 0) begin
+      fail("INIT never found a spill write held in the AXI4 master");
+    end
+  endtask
+
+  // the last FREEs walk links from the link cache, so the bus is stopped once
+  // their STT clears are out and their sectors come back to a stack at its
+  // spill mark
+  task automatic init_over_spill(int round, output bit held);
+    config_t c;
+    bit [31:0] pages[$];
+    bit [31:0] value;
+    int unsigned written;
+    int unsigned spilled;
+    int unsigned at_done;
+    int unsigned late;
+    longint unsigned start;
+    int waited;
+    int last;
+    bit judged;
+    bit done_stopped;
+    c = current;
+    last = 3 + round % 3;
+    c.spill = c.spill + 40'h0040_0000;
+    reg_write(A_SPILL_LO, c.spill[31:0]);
+    reg_write(A_SPILL_HI, 32'(c.spill[39:32]));
+    for (int i = 0; i < 45; i++) begin
+      pages.push_back(32'(3000 + 64 * round + i));
+      store(pages[i], random_page(8));
+    end
+    for (int i = last; i < 45; i++) begin
+      free(pages[i]);
+    end
+    for (int i = 0; i < last; i++) begin
+      load(pages[i]);
+    end
+    check_counters(0, "init spill before INIT");
+
+    written = u_mem.table_writes_total;
+    for (int i = 0; i < last; i++) begin
+      free(pages[i]);
+    end
+    waited = 0;
+    while (u_mem.table_writes_total - written < last && waited < 4000) begin
+      tick();
+      waited++;
+    end
+    u_mem.set_stalls(0, 1);
+    spilled = u_mem.spill_writes_total;
+    reg_write(A_CTRL, 32'h2);
+    waited = 0;
+    while (exp_q.size() > 0 && waited < 400) begin
+      tick();
+      waited++;
+    end
+
+    // a FREE that still waits for a link read ends only after the bus
+    // restarts, and INIT with it, so such a round is not judged
+    judged = exp_q.size() == 0;
+    done_stopped = 0;
+    start = cycle;
+    while (judged && !done_stopped && cycle - start < 1500) begin
+      reg_read(A_CTRL, value);
+      done_stopped = !value[1];
+    end
+    at_done = u_mem.spill_writes_total;
+    if (done_stopped) begin
+      $display("miss_init_spill: cycle %0d, CTRL.INIT reads 0 with the bus stopped, AWVALID %0d AWID %0d AWADDR %010h",
+               cycle, m_axi_awvalid, m_axi_awid, m_axi_awaddr);
+    end
+    u_mem.set_stalls(100, 1);
+    wait_responses();
+    waited = 0;
+    if (!done_stopped) begin
+      value = 32'h2;
+      while (value[1] && waited < 400) begin
+        reg_read(A_CTRL, value);
+        waited++;
+      end
+      if (value[1]) begin
+        fail("CTRL.INIT still reads 1 after the bus restarted");
+      end
+      at_done = u_mem.spill_writes_total;
+    end
+    quiet(64);
+    late = u_mem.spill_writes_total - at_done;
+    held = judged && u_mem.spill_writes_total > spilled;
+    if (judged) begin
+      $display("miss_init_spill: round %0d, %0d spill writes held across the stop, %0d reached the old area after CTRL.INIT read 0",
+               round, u_mem.spill_writes_total - spilled, late);
+    end else begin
+      $display("miss_init_spill: round %0d, not judged", round);
+    end
+    if (judged && late > 0) begin
+      fail($sformatf("%0d spill writes reached the old spill area after CTRL.INIT read 0, which INIT did not wait for",
+                     late));
+    end
+
+    // the slice has to come up on the new area
+    u_mem.clear_stt(c.stt, c.pages);
+    start_slice(c, 0);
+    steady_knobs();
+    for (int i = 0; i < 45; i++) begin
+      store(pages[i], random_page(8));
+    end
+    for (int i = 0; i < 45; i++) begin
+      free(pages[i]);
+    end
+    check_counters(0, "init spill after INIT");
+  endtask
+
   initial begin
     string name;
     int limit;
@@ -3023,6 +3342,11 @@ module cps_tb;
         test_far_tables();
       end
       "far_sectors": test_far_sectors();
+      "miss_free_clear": test_miss_free_clear();
+      "miss_spill_error": test_miss_spill_error(1);
+      "miss_fill_error": test_miss_spill_error(0);
+      "miss_overwrite_link_error": test_miss_overwrite_link_error();
+      "miss_init_spill": test_miss_init_spill();
       default: fail($sformatf("unknown test %0s", test_name));
     endcase
     wait_idle();
