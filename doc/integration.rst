@@ -16,7 +16,8 @@ Pin sides
 Every signal pin lies on the north, south or west edge. The spans give the
 first and last pin centre along the edge, from the west corner on the long
 edges and from the south corner on the west edge. The table is printed by
-``scripts/pin_table.py`` from the DEF of route-6 (commit c5e7b52).
+``scripts/pin_table.py`` from the DEF of route-7 (commit 455fa00), the
+release run.
 ``make check-views`` holds the abstract's pins to the DEF's, pin by pin.
 
 ============================== ==== ===== ====== ================== ================================
@@ -88,8 +89,11 @@ Power feed
 Supply straps run on M8 and M9, and the standard-cell rails on M1 and M2.
 The static IR-drop figure assumes one bump a rail every 50 um in each
 direction over the block, each taken as the points of the M9 straps under a
-16 um pad. The drop limit of 3% is the slice's alone; the chip's own drop
-to the bumps adds to it.
+16 um pad. On route-7 sign-off read a static drop of 2.51% (17.6 mV) on
+VSS, worst at the free stack's SRAM, and 1.61% (11.3 mV) on VDD, worst at
+the load staging SRAMs, with the workload's power at TT (91.4 mW, 61.4 mW
+of it in the SRAMs, whose views are typical only). The drop limit of 3% is
+the slice's alone; the chip's own drop to the bumps adds to it.
 
 Reserved routing
 ----------------
@@ -131,7 +135,7 @@ Chain Input        Output        Flops Output sense
 7     scan_in[7]   scan_out[7]   2369  inverted
 ===== ============ ============= ===== =============
 
-The chain lengths are route-6's, from the project's scan shift check
+The chain lengths are route-7's, from the project's scan shift check
 (``make check-scan``), which shifted through every chain of its netlist. The test mode settings are:
 
 ============= ========== ======== ====================
@@ -228,7 +232,7 @@ clock-to-output arcs (below) adds up to 1.3 ps. The sum, 1.4 ps, is
 rounded up to 2 ps, an order below the faults that the comparison is
 meant for, such as a view from another corner, mode or derate.
 
-On route-5's views (commit a6a14a2) the check passed:
+On route-7's views (commit 455fa00), the release run, the check passed:
 
 ========= ====================================================================
 Part      Result
@@ -238,34 +242,49 @@ sdc       both SS hand-off files read in OpenROAD without a warning
 outline   422.55 um by 109.08 um, as in the DEF
 pins      1,492 pins (685 north, 682 south, 125 west), each as in the DEF
 tracks    1,651 M7 tracks open, every fourth of 6,602, each blocked in the DEF
-arcs      every port of the six timing views, but the tied outputs and the
-          held controls
-hand-off  inputs within 0.002 ps of the source constraints, outputs up to
-          45.3 ps stricter (bound 45.4 ps), in both modes
-timing    2,908 port slacks within 1.23 ps of the block (``s_axil_bresp[1]``,
+arcs      every port of the six timing views (2,912 arc sets each), but the
+          tied outputs and the held controls
+hand-off  inputs within 0.001 ps of the source constraints, outputs up to
+          46.5 ps stricter (bound 47.3 ps), in both modes
+timing    2,908 port slacks within 1.98 ps of the block (``s_axil_wdata[0]``,
           setup)
 ========= ====================================================================
 
+The worst port of the timing part is an input, which the derivation of the
+tolerance above does not foresee, and it lies 0.02 ps inside the tolerance.
+Seven inputs read from 1.38 ps to 1.98 ps more setup slack in the SS view
+than in the block: ``s_axil_wdata[0]`` to ``[4]``, ``s_axil_wdata[7]`` and
+``s_axil_wstrb[0]``. They are the inputs with the largest pin capacitance
+in the view (10.5 fF to 14.8 fF, against 4.3 fF or less at every other
+input). On each of them timing repair replaced the port's input buffer by
+a buffer of its own that it placed 50 um to 60 um from the pin (read from
+the DEF), so the port's net runs that far on M5 and M6. Every other input
+agrees within 0.47 ps. The cause inside the timing model was not isolated;
+the offset follows the capacitance of the port's net. The view is optimistic on these
+seven, so the top level keeps 2 ps of setup margin on them at SS. The
+tolerance stays at 2 ps, and a later layout that moves these nets can fail
+the check on them.
+
 A view written with twice the slice's OCV (the case of ``make
-check-faults``) failed the timing part, with 1,410 port slacks off by up
-to 39.5 ps.
+check-faults-views``, which ``make signoff`` runs) failed the timing part
+on route-7, with 1,410 port slacks off by up to 35.5 ps.
 
 Caveats:
 
 - The SRAMs have a typical view only, which every corner uses, with a 10%
   derate. No port arc passes through an SRAM, since every port is
-  registered next to its pin, but a view's minimum period is an estimate
+  registered, but a view's minimum period is an estimate
   wherever an SRAM path sets it.
 - The late clock-to-output arcs of the views read up to 1.3 ps more than
-  the slice's own timing of the same paths at SS (0.33 ps to 1.23 ps on
-  route-5), which errs on the safe side. For ``s_axil_bresp[1]`` the
-  offset was 1.17 ps rising and 1.05 ps falling at every load of its
-  tables, so it is no interpolation error. The early arcs and the input checks agree within
-  0.2 ps.
+  the slice's own timing of the same paths at SS (0.33 ps to 1.28 ps on
+  route-7), which errs on the safe side. For ``s_axil_bresp[1]`` on
+  route-5 the offset was 1.17 ps rising and 1.05 ps falling at every load of its
+  tables, so it is no interpolation error. The early arcs agree within 0.05 ps, and the
+  input checks as the timing part above gives.
 - An output budget in the hand-off constraints loses the common clock
   path credit that the timer gave against the reference register, so it
   is stricter than the source's by up to that register's spread of early
-  and late clock arrival (45.4 ps at SS on route-5).
+  and late clock arrival (47.3 ps at SS on route-7).
 - The source constraints bound each reset from its pin to its synchronizer
   by 1.176 ns without clock latency, which a timing view cannot express. In
   the views a reset has a setup check against ``clk`` and no hold check.
@@ -275,3 +294,14 @@ Caveats:
 - The views are only as current as the final database. They come from the
   run that wrote it, and a later change of the RTL or the flow reaches
   them only when the flow runs again.
+
+Open items
+----------
+
+- The block is signed off at release 1.0 (route-7); the README lists the
+  items that stay open for the design, none of them a sign-off item.
+- Seven inputs of the register port have port nets of 50 um to 60 um and
+  read up to 1.98 ps of setup optimistic in the SS view (Hand-off views).
+- The SRAM timing is typical only, derated by 10% at every corner.
+- The GDS holds empty SRAM cells, so the chip's own layout checks see no
+  SRAM content.

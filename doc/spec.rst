@@ -560,6 +560,13 @@ notes for asap7). A larger margin is paid by thousands of hold buffers,
 since most scan chain neighbours meet hold by less than 15 ps at the fast
 corner.
 
+On route-7 the tree reaches the register clock pins 304 ps after the port,
+on average at SS, with 42.6 ps of skew over all registers and 22.8 ps over the port
+registers (sign-off's bound 58.8 ps). The worst clock pin slew is 63.5 ps
+at SS and 57.8 ps at TT, both at leaf buffer inputs, and 32.7 ps at the
+register pins at TT. Sign-off read setup slack of +38.8 ps at SS and hold
+slack of +11.1 ps at FF, the worst of the three corners.
+
 Throughput and latency
 ----------------------
 
@@ -579,6 +586,9 @@ beat on the AXI4 port, so it cannot stream in fewer than 136 cycles. A walk
 of a cold page costs about 41 cycles a hop at a memory latency of 40, so
 four walks run in flight to hide it.
 
+The bench's workload measured 128, 128, 6 and 136 cycles for the four
+figures on route-7's RTL, each at its target or bound.
+
 Size and outline
 ----------------
 
@@ -588,7 +598,11 @@ synthesis gave about 73,000 at 8 lanes and about 70,000 at 4, because the
 scale with the lane count. The throughput targets are stated at 8 lanes, and
 4 lanes saved only 5% of the cells, so ``LANES`` stays 8 and the planned size
 is about 75,000 instances. The frozen RTL synthesizes to 75,319 cells and
-17,280 registers.
+17,280 registers. The changes after the freeze (the load path of bench-3)
+take the netlist of the release run, route-7, to 81,230 cells and 18,960
+registers, which fill the fixed outline to 54.26%. Placed, with the clock
+tree, the repair and hold buffers, taps and fill, route-7 holds 102,218
+cells: 16,016 um2 of standard cells beside 11,475 um2 of SRAMs.
 
 Utilization is standard-cell and macro area over core area, taken from the
 synthesized netlist before scan. At freeze that netlist covered 22,780.9 um2,
@@ -643,6 +657,8 @@ as first planned, route-5's layout dropped 4.52% on VSS from these bumps
 and 2.50% with the straps at 2.0 um every 6.4 um, in a trial that rebuilt
 only M9 on the same layout. M9 and M8 both have 0.4 ohm a square, so the
 drop falls mostly along M9 from the bump rows to the south edge. Widening
-M8 to 2.0 um gained 0.1 point, and was left out. The limit of 3% is the
+M8 to 2.0 um gained 0.1 point, and was left out. On the release layout,
+route-7, sign-off read 2.51% on VSS, worst at the free stack's SRAM, and
+1.61% on VDD. The limit of 3% is the
 slice's share, and the chip's own drop from the package to the bumps adds
 to it.

@@ -9,51 +9,58 @@ returns or frees them on command. It is one flat block, `cps`, on ASAP7 at
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed block of run `route-6` (see runs/), with the
-straps above M4 hidden: the macro row on the south edge in data-flow order,
-the standard cells above and between the macros.
+The picture is the routed block of the release run `route-7` (see runs/),
+with the straps above M4 hidden: the macro row on the south edge in
+data-flow order, the standard cells above and between the macros.
 
-The block is **not signed off, and release 1.0 has not been made**. The
-closing run `route-6` (commit `c5e7b52`, `make signoff` in a clean clone)
-ends in SIGNOFF FAIL: 27 checks pass, every goal among them, and the
-gate-level runs fail on a fault of the bench's register clock monitor,
-which judged the phase before a reset had fixed it. The monitor was
-corrected after the run, and the gate-level runs were not judged again.
-That item stands in signoff/pending. Because the run did not pass, the
-release run (`signoff run signoff/cps.toml --release`) was not made.
+The block is **signed off at release 1.0**: the release run `route-7`
+(commit `455fa00`, `make signoff` in a clean clone) gives SIGNOFF PASS,
+every project check passes, and the release bars (`--release`) give
+SIGNOFF PASS as well. The Release section below names what stays open.
 
 ## Targets and results
 
-Figures are from run `route-6` (commit `c5e7b52`, `make signoff` in a
-clean clone) unless another run is named. Timing that rests on the SRAMs
-is an estimate, since their Liberty is typical only.
+Every figure is from run `route-7` (commit `455fa00`, `make signoff` in a
+clean clone, then `signoff run signoff/cps.toml --release`). Timing that
+rests on the SRAMs is an estimate, since their Liberty is typical only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 1.176 ns | setup slack +38.8 ps in sign-off | route-6 |
-| Hold, SS, TT and FF | 8 ps uncertainty | +11.1 ps at FF (the worst), +32.0 ps at SS | route-6 |
-| Register clock | 2.352 ns, divided, synchronous | generated on the gate, timed with clk; known after a register reset from any start | route-6 |
-| Skew at port registers | sign-off's bound | 22.8 ps against at most 58.8 ps (clk, SS) | route-6 |
-| Clock slew | sign-off's 60 ps at TT; 75 ps on clock paths in both SDCs | 32.7 ps at TT in sign-off; own check at SS, TT and FF in both modes passes | route-6 |
-| Scan shift | 100 MHz, 8 chains within 10% | 8 chains; the shift simulation passes on the routed netlist | route-6 |
-| Cells | about 75,000 (corrected from 50,000; ceiling 100,000) | 81,230 at synthesis, 8 lanes | route-6 |
-| Starting utilization | 52% | 51.99% of the frozen netlist; the current netlist fills 54.26% | route-6 |
-| Outline | 4:1 | core 418.23 x 104.76 um, die 46,091.8 um2 | route-6 |
-| Vt mix | SLVT at most 28% | 2.71% of the logic cells | route-6 |
-| DRC | no class beyond a stock block's | no judged violation | route-6 |
-| Static IR drop | 3% | 2.51% (VSS), fed at the plan's bumps | route-6 |
-| Manufacturing rules | zero | every count zero on the routed DEF | route-6 |
-| Four-state reset | no control output unknown | RTL and routed netlist from X and random starts pass | route-6 |
-| Equivalence | RTL to routed netlist | all three jobs EQUIVALENT, without RTL X taken as free | route-6 |
-| Gate-level runs | sign-off's gatesim | fail on the bench monitor, corrected, not judged again (listed) | route-6 |
-| Coverage | 90% of lines and branches | lines 98.6%, branches 97.0% | route-6 |
-| Mutants | sign-off's bars | 96.7% of all, 95% of control | route-6 |
-| Throughput, store | 128 cycles a page | 128 | route-6 |
-| Throughput, load | 128 cycles a page | 128 | route-6 |
-| Eight-sector pages | 136 cycles (bound) | 136 | route-6 |
-| Translation hit | 6 cycles | 6 | route-6 |
-| Power in the workload | none set | 91.4 mW, 61.4 mW of it in the SRAMs (estimate) | route-6 |
-| Hand-off views | read back | CHECK VIEWS PASS | route-6 |
+| Core clock, slow corner | 1.176 ns | setup slack +38.8 ps in sign-off | route-7 |
+| Hold, SS, TT and FF | 8 ps uncertainty | +11.1 ps at FF (the worst), +18.0 ps at TT, +32.0 ps at SS | route-7 |
+| Register clock | 2.352 ns, divided, synchronous | generated on the gate, timed with clk; known after a register reset from any start | route-7 |
+| Skew at port registers | sign-off's bound | 22.8 ps against at most 58.8 ps (clk, SS) | route-7 |
+| Clock slew | sign-off's 60 ps at TT; 75 ps on clock paths in both SDCs | 32.7 ps at TT in sign-off; own check: 24,505 clock pins within 75 ps at SS, TT and FF in both modes (worst 63.5 ps) | route-7 |
+| Scan shift | 100 MHz, 8 chains within 10% | 8 chains of 2,369 to 2,370 flops; the shift simulation passes on the routed netlist | route-7 |
+| Cells | about 75,000 (corrected from 50,000; ceiling 100,000) | 81,230 at synthesis, 8 lanes | route-7 |
+| Starting utilization | 52% | 51.99% of the frozen netlist; the current netlist fills 54.26% | route-7 |
+| Outline | 4:1 | core 418.23 x 104.76 um, die 46,091.8 um2 | route-7 |
+| Vt mix | SLVT at most 28% | 2.71% of the logic cells | route-7 |
+| DRC | no class beyond a stock block's | no judged violation | route-7 |
+| Static IR drop | 3% | 2.51% (VSS), 1.61% (VDD), fed at the plan's bumps | route-7 |
+| Manufacturing rules | zero | every count zero on the routed DEF | route-7 |
+| Four-state reset | no control output unknown | RTL and routed netlist from X and three random starts pass | route-7 |
+| Equivalence | RTL to routed netlist | all three jobs EQUIVALENT, without RTL X taken as free | route-7 |
+| Gate-level runs | sign-off's gatesim | 24 of 24: twelve runs on each netlist, from random and all-ones starts | route-7 |
+| Coverage | 90% of lines and branches | lines 98.6%, branches 97.0% | route-7 |
+| Mutants | sign-off's bars | 96.7% of all, 95% of control | route-7 |
+| Throughput, store | 128 cycles a page | 128 | route-7 |
+| Throughput, load | 128 cycles a page | 128 | route-7 |
+| Eight-sector pages | 136 cycles (bound) | 136 | route-7 |
+| Translation hit | 6 cycles | 6 | route-7 |
+| Power in the workload | none set | 91.4 mW at TT, 61.4 mW of it in the SRAMs (estimate) | route-7 |
+| Hand-off views | read back | CHECK VIEWS PASS, worst +1.98 ps against 2 ps | route-7 |
+
+## What is closed
+
+Issue by issue, the records in runs/ give the runs behind each step. The
+closure work after the first full pass fixed the clock tree and its hold
+buffers, the clock slew limit, the register clock from an unknown start,
+load throughput (133 to 128 cycles), eight-sector pages (137 to 136), the
+IR drop at the plan's bumps, two functional faults and two surviving
+mutants (runs/bench_3.rst, runs/route_6.rst). The hand-off views and
+their read-back check are in place (doc/integration.rst). signoff/pending
+is empty.
 
 ## RTL freeze
 
@@ -94,7 +101,8 @@ make place        # floorplan, scan swap, placement, scan stitch
 make final        # clock tree, routing, ECO, fill and GDS
 make signoff      # the whole sign-off run and the project's own checks
 make views        # hand-off views: GDS, DEF, LEF, netlist, Liberty, SPEF, SDC
-make bench        # the twelve testbench runs
+make bench        # the twelve testbench runs of the sign-off list
+make bench-misses # the five directed tests of the listed weaknesses (they fail)
 make model        # the Murphi models (needs rumur)
 make ci           # what CI runs
 ```
@@ -120,20 +128,43 @@ equivalence-routed`).
 
 ## Open items
 
-- signoff/pending: the gate-level runs (see above).
-- Known weaknesses, found by reading the RTL and not tested: a FREE returns
-  its sectors before its STT clear is acknowledged, so a failed clear can
-  leave an entry on reused sectors; the free stack ignores error responses
-  of spill writes and fills; an overwriting STORE gives OK after a link
-  error on the old chain; INIT does not wait for the two spill writes that
-  the AXI4 master may still hold.
+None of these is a sign-off item; signoff/pending is empty.
+
+- Four weaknesses, found by reading the RTL: a FREE returns its sectors
+  before its STT clear is acknowledged, so a failed clear leaves a valid
+  entry on sectors that are then reused; the free stack ignores error
+  responses of spill writes and fills; an overwriting STORE gives OK after
+  a link error on the old chain; INIT does not wait for the two spill
+  writes that the AXI4 master may still hold. Each is shown by a directed
+  test that fails on the release RTL (`make bench-misses`, five tests,
+  listed misses outside the sign-off bench list). The release's interface
+  document still gives the old outcomes for these cases.
 - Mutants 9 and 94 survive; each has an assertion and a cover, not a
   proof (runs/bench_3.rst).
 - Input-port hold takes about 2,500 buffers, the largest class left.
-- The utilization check was corrected after route-6 and not run again on
-  its database.
+- Seven register-port inputs (`s_axil_wdata[0]` to `[4]`, `[7]`,
+  `s_axil_wstrb[0]`) have port nets of 50 um to 60 um, because timing
+  repair placed their buffers there; the SS view reads up to 1.98 ps of
+  setup optimistic on them, 0.02 ps inside the read-back tolerance
+  (doc/integration.rst, Hand-off views).
+- The SRAMs have typical timing only, and the GDS holds them as empty
+  cells.
+- The unit benches in tb/unit/ have no make target.
 
 ## Release
 
-Release 1.0 has not been made: the closing run ended in SIGNOFF FAIL on
-the gate-level runs, so the release bars were not run.
+Release 1.0 is commit `455fa00`, run `route-7` (runs/route_7.rst):
+
+- `make signoff SIGNOFF_FLAGS=--record` in a clean clone: SIGNOFF PASS,
+  28 checks passed, 6 not applicable (frozen, antenna, rebuilt, levels,
+  faults, record), with every project check after it passing: scan shift,
+  four-state reset, utilization and Vt mix, clock slew, manufacturing
+  rules, throughput figures, power feed points, routed equivalence, the
+  views' read-back and its fault case.
+- `signoff run signoff/cps.toml --release` in the same clone: SIGNOFF
+  PASS, 29 checks passed (the record check among them, 19 of 19 figures
+  within their bounds of runs/signoff.csv), 5 not applicable.
+- Hand-off views: `make views` from that database, checked by `make
+  check-views` (doc/integration.rst).
+- Open items: as listed above, each with its figure; none is pending in
+  sign-off.
