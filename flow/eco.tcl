@@ -89,7 +89,14 @@ set slew_count [slew_violations]
 puts "eco: $slew_count slew violations after the first round"
 if {$slew_count} {
   eco_round $out $rules
-  puts "eco: [slew_violations] slew violations after the second round"
+  set slew_count [slew_violations]
+  puts "eco: $slew_count slew violations after the second round"
+}
+# A miss left after both rounds would fail sign-off's electrical check, so
+# the stage stops here (a trial layout, route-8, left one on the scan
+# enable's buffer tree and went on).
+if {$slew_count} {
+  error "eco: $slew_count slew violations left after two rounds"
 }
 
 set violations 0
