@@ -45,10 +45,28 @@ export RULE_PAD_IGNORE = CORE_SPACER
 # are held by sign-off's goals and need only be printed
 BENCH_FIGURES ?= store_page_cycles load_page_cycles hit_cycles full_page_cycles:136
 
-.PHONY: checks check-scan check-reset check-layout check-rules check-rules-placed check-bench-figures \
-  check-power-sources check-faults check-faults-views
+# A port's net reaches from its pin to the first cells behind it. 25 um of
+# route is about 6 fF (route-7's longest port nets held 14.8 fF over 60 um),
+# and the views' input checks agreed with the block within 0.47 ps up to
+# 4.3 fF. scan_en and scan_mode are held by case analysis in every timed
+# mode and drive trees of their own, so they are printed but not judged.
+PORT_NET_DEF ?= $(BUILD)/final/cps.def
+export PORT_NET_LIMIT_UM = 25
+PORT_NET_EXEMPT = scan_en scan_mode
 
-checks: check-scan check-reset check-layout check-rules check-bench-figures check-power-sources
+.PHONY: checks check-scan check-reset check-layout check-rules check-rules-placed check-bench-figures \
+  check-power-sources check-port-nets check-faults check-faults-views
+
+checks: check-scan check-reset check-layout check-rules check-bench-figures check-power-sources check-port-nets
+
+# every signal port's net short, on the routed layout
+check-port-nets:
+	mkdir -p $(CHECKS_OUT)/ports
+	python3 scripts/port_nets.py $(PORT_NET_DEF) $(PORT_NET_LIMIT_UM) $(PORT_NET_EXEMPT) \
+	  > $(CHECKS_OUT)/ports/port_nets.txt 2>&1; status=$$?; \
+	cat $(CHECKS_OUT)/ports/port_nets.txt; \
+	if [ $$status -ne 0 ] || ! grep -q '^PORT NETS PASS' $(CHECKS_OUT)/ports/port_nets.txt; then \
+	  echo "check-port-nets: FAIL"; exit 1; fi
 
 # cell models in three thresholds
 # The kit ships RVT models only, so the LVT and SLVT names are made by
@@ -280,6 +298,8 @@ check-faults:
 	$(call apply_case,tests/cases/power_strap_moved.sed,$(SCAN_DEF),$(FAULTS_OUT)/power_strap_moved.def)
 	$(call expect_failure,power_sources,check-power-sources CHECKS_OUT=$(FAULTS_OUT)/power \
 	  POWER_DEF=$(FAULTS_OUT)/power_strap_moved.def,power sources FAIL)
+	$(call expect_failure,port_nets,check-port-nets CHECKS_OUT=$(FAULTS_OUT)/ports \
+	  PORT_NET_DEF=tests/cases/port_net_long.def PORT_NET_EXEMPT=,far_in 61.6 um over the limit)
 	@echo "check-faults: every check refused its bad input"
 
 # the read-back check must refuse a view written with double OCV; it needs
