@@ -302,6 +302,9 @@ Open items
   items that stay open for the design, none of them a sign-off item.
 - Seven inputs of the register port have port nets of 50 um to 60 um and
   read up to 1.98 ps of setup optimistic in the SS view (Hand-off views).
+  The project's check of port nets, added after the release, fails on
+  them and on ``clk``; a corrected flow has not yet given a layout that
+  passes sign-off.
 - The SRAM timing is typical only, derated by 10% at every corner.
 - The GDS holds empty SRAM cells, so the chip's own layout checks see no
   SRAM content.

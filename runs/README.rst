@@ -20,9 +20,10 @@ route-4      sign-off       +56.6     0        +15.2  see rec.  0     15,635    
 route-5      sign-off       +56.6     0        +15.2  see rec.  0     15,681    route_5
 route-6      sign-off       +38.8     0        +11.1  see rec.  0     16,016    route_6
 route-7      release        +38.8     0        +11.1  see rec.  0     16,016    route_7
+route-8      sign-off       +76.2     0        +11.1  see rec.  0     15,983    route_8
 ============ ============== ========= ======== ====== ========= ===== ========= ===========
 
-Bench runs are recorded in bench_1, bench_2 and bench_3. signoff.csv holds the
+Bench runs are recorded in bench_1 to bench_4. signoff.csv holds the
 main figures of route-7, the release run, written by ``signoff run
 --record`` (they equal route-6's), against which the sign-off's record
 check compares later runs.

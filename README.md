@@ -138,15 +138,28 @@ None of these is a sign-off item; signoff/pending is empty.
   writes that the AXI4 master may still hold. Each is shown by a directed
   test that fails on the release RTL (`make bench-misses`, five tests,
   listed misses outside the sign-off bench list). The release's interface
-  document still gives the old outcomes for these cases.
+  document still gives the old outcomes for these cases. A trial
+  correction (branch `rtlfix-trial`) passes the five but fails the bench's
+  `order` test, whose supply case expects the old outcome; it did not land
+  (runs/bench_4.rst).
 - Mutants 9 and 94 survive; each has an assertion and a cover, not a
   proof (runs/bench_3.rst).
 - Input-port hold takes about 2,500 buffers, the largest class left.
 - Seven register-port inputs (`s_axil_wdata[0]` to `[4]`, `[7]`,
-  `s_axil_wstrb[0]`) have port nets of 50 um to 60 um, because timing
-  repair placed their buffers there; the SS view reads up to 1.98 ps of
-  setup optimistic on them, 0.02 ps inside the read-back tolerance
-  (doc/integration.rst, Hand-off views).
+  `s_axil_wstrb[0]`) have port nets of 50 um to 60 um, because the
+  timing-driven placement's repair placed their buffers there; the SS view
+  reads up to 1.98 ps of setup optimistic on them, 0.02 ps inside the
+  read-back tolerance (doc/integration.rst, Hand-off views). The own check
+  `check-port-nets`, added after the release, judges every signal port's
+  net against 25 um and fails on route-7's layout on these seven and on
+  `clk` (50 um to the tree's root buffer); `make signoff` therefore fails
+  on the release layout until the flow is corrected. A flow that keeps the
+  port nets out of that repair (branch `portbuf`, trial run route-8)
+  brought every signal port within 20.6 um and sign-off's setup slack to
+  +76.2 ps, but left one slew miss on the scan enable's buffer tree, which
+  sign-off's electrical check failed, and 0.36 um of clock wire off M6 and
+  M7, which the rules check failed; it did not land (runs/route_8.rst).
+  The ECO stage now stops on such a miss instead of going on.
 - The SRAMs have typical timing only, and the GDS holds them as empty
   cells.
 - The unit benches in tb/unit/ have no make target.
