@@ -264,6 +264,33 @@ bench-misses:
 	    else echo "bench-misses: $$name FAILED (listed miss)"; failed=1; fi; \
 	  done; exit $$failed; }
 
+# the unit benches of tb/unit, each built and run on its own; a bench
+# passes when it ends with status 0, prints a PASS line and no FAIL line.
+# cps_front_tb lists its files in cps_front_tb.f.
+UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
+
+.PHONY: unit-benches
+unit-benches:
+	rm -rf $(BUILD)/unit && mkdir -p $(BUILD)/unit
+	failed=0; for bench in $(UNIT_BENCHES); do \
+	  if [ -f tb/unit/$$bench.f ]; then \
+	    files=$$(sed "s#\$$FLOW_HOME/platforms/asap7#$(PLATFORM_DIR)#" tb/unit/$$bench.f); \
+	  else \
+	    files="$(RTL) $$(ls models/*.sv) $(KIT_CELL_MODELS) tb/unit/$$bench.sv"; \
+	  fi; \
+	  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module $$bench -j $(THREADS) \
+	      -Mdir $(BUILD)/unit/$$bench $$files > $(BUILD)/unit/$$bench.build.log 2>&1; then \
+	    echo "unit-benches: $$bench does not build ($$(grep -m1 -E '%Error|error:' $(BUILD)/unit/$$bench.build.log | cut -c1-120))"; \
+	    failed=1; continue; \
+	  fi; \
+	  timeout 600 $(BUILD)/unit/$$bench/V$$bench > $(BUILD)/unit/$$bench.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q PASS $(BUILD)/unit/$$bench.log && ! grep -q '^FAIL\|BENCH FAIL\| FAIL' $(BUILD)/unit/$$bench.log; then \
+	    echo "unit-benches: $$bench passed"; \
+	  else \
+	    echo "unit-benches: $$bench FAILED (status $$status)"; failed=1; \
+	  fi; \
+	done; exit $$failed
+
 model:
 	$(MAKE) -C model model
 

@@ -103,6 +103,7 @@ make signoff      # the whole sign-off run and the project's own checks
 make views        # hand-off views: GDS, DEF, LEF, netlist, Liberty, SPEF, SDC
 make bench        # the twelve testbench runs of the sign-off list
 make bench-misses # the five directed tests of the listed weaknesses (they fail)
+make unit-benches # the unit benches of tb/unit (one does not build; listed)
 make model        # the Murphi models (needs rumur)
 make ci           # what CI runs
 ```
@@ -162,7 +163,10 @@ None of these is a sign-off item; signoff/pending is empty.
   The ECO stage now stops on such a miss instead of going on.
 - The SRAMs have typical timing only, and the GDS holds them as empty
   cells.
-- The unit benches in tb/unit/ have no make target.
+- `make unit-benches` builds and runs the ten unit benches of tb/unit/:
+  nine pass on the release RTL, and `cps_front_tb` does not build in
+  Verilator (a C++ compile error in its fork handling), so the target
+  fails; that bench is not run.
 
 ## Release
 
