@@ -160,7 +160,12 @@ None of these is a sign-off item; signoff/pending is empty.
   +76.2 ps, but left one slew miss on the scan enable's buffer tree, which
   sign-off's electrical check failed, and 0.36 um of clock wire off M6 and
   M7, which the rules check failed; it did not land (runs/route_8.rst).
-  The ECO stage now stops on such a miss instead of going on.
+  The ECO stage now stops on such a miss instead of going on. A second
+  trial (route-9) also buffered `scan_en` and `scan_mode` at their pins:
+  every sign-off check passed but the record check, which fails on the
+  moved figures (setup +76.1 ps against route-7's +38.8 ps, wire length
+  16% lower), and the own rules check fails on 0.128 um of one clock net
+  on M5 (runs/route_9.rst). That branch is the next release's start.
 - The SRAMs have typical timing only, and the GDS holds them as empty
   cells.
 - `make unit-benches` builds and runs the ten unit benches of tb/unit/:
