@@ -17,6 +17,10 @@ The block is **signed off at release 1.0**: the release run `route-7`
 (commit `455fa00`, `make signoff` in a clean clone) gives SIGNOFF PASS,
 every project check passes, and the release bars (`--release`) give
 SIGNOFF PASS as well. The Release section below names what stays open.
+Commits after the release add tests and a check that the release does not
+pass: five directed tests of known weaknesses (`make bench-misses`) and
+the port-net check, which fails on the release layout, so `make signoff`
+at the head of main ends with that own check failing (Open items).
 
 ## Targets and results
 
