@@ -104,3 +104,46 @@ The worst port of the views' timing part lies 0.02 ps inside its
 tolerance, on an input whose net runs 50 um to 60 um from its pin; the
 integration notes give the seven such inputs and what the top level keeps
 for them.
+
+Worst paths
+-----------
+
+The worst path of each check, printed by scripts/worst_paths.py from
+sign-off's timing reports of this run (``timing/MODE/CORNER``):
+
+============== ========= ============================================== ==============================================
+Check          Slack     Startpoint                                     Endpoint
+============== ========= ============================================== ==============================================
+setup, func SS +38.8 ps  ``m_axi_wready`` (input)                       ``u_axi_master/clockgate$_37`` (enable)
+hold, func FF  +11.1 ps  ``u_compressor/class_pair_q[172]``             ``u_compressor/class_pair_q[188]`` (scan in)
+setup, shift SS +717.1 ps ``reg_rst_n`` (input, 1.176 ns max delay)     ``u_clock_reset/u_reg_sync_core/stage1_q``
+hold, shift FF +11.1 ps  ``u_compressor/class_pair_q[172]``             ``u_compressor/class_pair_q[188]`` (scan in)
+============== ========= ============================================== ==============================================
+
+The setup path is an AXI4 handshake input into one of the AXI4 master's
+clock gates. It starts 0.59 ns after the clock edge, as the port budget
+allows, passes four gates and a buffer, and ends on a clock gate's
+enable, whose setup time (85 ps) is four times a flip-flop's and whose
+clock arrives 78 ps before the flip-flops' that launch the budget. The
+budget and the gate's setup leave the margin; the logic itself takes
+0.33 ns::
+
+  0.5900    0.9189 ^ input external delay
+  0.0028    0.9217 ^ m_axi_wready (in)
+  0.0187    0.9404 ^ rebuffer10431/Y (BUFx3_ASAP7_75t_SL)
+  0.0425    0.9829 ^ _092592_/Y (OR2x4_ASAP7_75t_SL)
+  0.1090    1.0919 ^ remap16844/Y (AND2x2_ASAP7_75t_L)
+  0.0813    1.1732 ^ remap16845/Y (AND2x2_ASAP7_75t_SL)
+  0.0730    1.2462 ^ rebuffer23807/Y (BUFx3_ASAP7_75t_SL)
+ -0.0853    1.2858   library setup time
+            0.0388   slack (MET)
+
+The hold path is a scan connection: the QN output of one compressor
+register wired straight to the scan input of its neighbour in the chain,
+with the capturing register's clock gate 28 ps later than the launching
+one's. The data path is the flip-flop's own clock-to-output (29 ps) and
+0.1 ps of wire, so the skew between the two gates limits it. In func mode
+scan_en is not held constant, so the scan input is timed in both modes.
+The shift-mode setup paths are far from their limit (10 ns period); the
+worst is the register reset's input into its synchronizer under the
+1.176 ns maximum delay.
