@@ -124,7 +124,7 @@ The setup path is an AXI4 handshake input into one of the AXI4 master's
 clock gates. It starts 0.59 ns after the clock edge, as the port budget
 allows, passes four gates and a buffer, and ends on a clock gate's
 enable, whose setup time (85 ps) is four times a flip-flop's and whose
-clock arrives 99 ps before the flip-flop' that launch the budget. The
+clock arrives 99 ps before that of the flip-flop from which the budget is counted. The
 budget and the gate's setup leave the margin; the logic itself takes
 0.33 ns::
 
