@@ -111,21 +111,21 @@ Worst paths
 The worst path of each check, printed by scripts/worst_paths.py from
 sign-off's timing reports of this run (``timing/MODE/CORNER``):
 
-============== ========= ============================================== ==============================================
-Check          Slack     Startpoint                                     Endpoint
-============== ========= ============================================== ==============================================
-setup, func SS +38.8 ps  ``m_axi_wready`` (input)                       ``u_axi_master/clockgate$_37`` (enable)
-hold, func FF  +11.1 ps  ``u_compressor/class_pair_q[172]``             ``u_compressor/class_pair_q[188]`` (scan in)
-setup, shift SS +717.1 ps ``reg_rst_n`` (input, 1.176 ns max delay)     ``u_clock_reset/u_reg_sync_core/stage1_q``
-hold, shift FF +11.1 ps  ``u_compressor/class_pair_q[172]``             ``u_compressor/class_pair_q[188]`` (scan in)
-============== ========= ============================================== ==============================================
+=============== ========= ================================== ============================================
+Check           Slack     Startpoint                         Endpoint
+=============== ========= ================================== ============================================
+setup, func SS  +38.8 ps  ``m_axi_wready`` (input)           ``u_axi_master/clockgate$_37`` (enable)
+hold, func FF   +11.1 ps  ``u_compressor/class_pair_q[172]`` ``u_compressor/class_pair_q[188]`` (scan in)
+setup, shift SS +717.1 ps ``reg_rst_n`` (input)              ``u_clock_reset/u_reg_sync_core/stage1_q``
+hold, shift FF  +11.1 ps  ``u_compressor/class_pair_q[172]`` ``u_compressor/class_pair_q[188]`` (scan in)
+=============== ========= ================================== ============================================
 
 The setup path is an AXI4 handshake input into one of the AXI4 master's
 clock gates. It starts 0.59 ns after the clock edge, as the port budget
 allows, passes four gates and a buffer, and ends on a clock gate's
 enable, whose setup time (85 ps) is four times a flip-flop's and whose
-clock arrives 99 ps before that of the flip-flop from which the budget is counted. The
-budget and the gate's setup leave the margin; the logic itself takes
+clock arrives 99 ps before that of the flip-flop from which the budget
+is counted. The budget and the gate's setup leave the margin; the logic itself takes
 0.33 ns::
 
   0.5900    0.9189 ^ input external delay
