@@ -308,3 +308,5 @@ ci: ci-function ci-flow check-placed-case check-faults
 
 ci-function:
 	signoff run signoff/cps.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
+
+include scripts/rebuild.mk
