@@ -1,3 +1,4 @@
+--output-split-cfuncs 0
 rtl/cps_pkg.sv
 rtl/cps_sync.sv
 rtl/cps_clock_gate.sv

@@ -999,6 +999,9 @@ module cps_front_tb;
   endtask
 
   // resets and INIT in mid-traffic
+  // These tasks are inlined into the main sequence. When Verilator 5.046
+  // splits its C++ across functions, a fork's join variable is left behind
+  // in an earlier one, so cps_front_tb.f turns that splitting off.
   task automatic init_in_traffic();
     engine_delay = 200;
     fork

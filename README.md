@@ -107,7 +107,7 @@ make signoff      # the whole sign-off run and the project's own checks
 make views        # hand-off views: GDS, DEF, LEF, netlist, Liberty, SPEF, SDC
 make bench        # the twelve testbench runs of the sign-off list
 make bench-misses # the five directed tests of the listed weaknesses (they fail)
-make unit-benches # the unit benches of tb/unit (one does not build; listed)
+make unit-benches # the unit benches of tb/unit
 make model        # the Murphi models (needs rumur)
 make ci           # what CI runs
 ```
@@ -172,10 +172,15 @@ None of these is a sign-off item; signoff/pending is empty.
   on M5 (runs/route_9.rst). That branch is the next release's start.
 - The SRAMs have typical timing only, and the GDS holds them as empty
   cells.
-- `make unit-benches` builds and runs the ten unit benches of tb/unit/:
-  nine pass on the release RTL, and `cps_front_tb` does not build in
-  Verilator (a C++ compile error in its fork handling), so the target
-  fails; that bench is not run.
+- `make unit-benches` builds and runs the ten unit benches of tb/unit/,
+  and all ten pass on the release RTL. Verilator 5.046 splits the large
+  C++ function of `cps_front_tb`'s main sequence, into which the tasks with
+  `fork ... join` are inlined, and leaves a fork's join variable
+  (`__Vfork_2__sync`) declared in an earlier part than its use, so the C++
+  does not compile. `join_none` with `wait fork` fails the same way on a
+  trigger temporary. `cps_front_tb.f` therefore passes
+  `--output-split-cfuncs 0`, which keeps that function whole; the bench is
+  otherwise unchanged.
 
 ## Release
 
