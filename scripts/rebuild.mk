@@ -65,5 +65,6 @@ next-implementation:
 	  > $(NEXT_DIR)/build.log 2>&1 || { tail -30 $(NEXT_DIR)/build.log; exit 1; }; \
 	echo "next-implementation: built to the final DEF in $$(( $$(date +%s) - start )) s"
 	@grep -h -E '^(wns|tns|[a-z_]+ (slow|fast):)' $(NEXT_DIR)/build.log
-	$(CLEAN_MAKE_ENV) make -C $(NEXT_DIR) -k --no-print-directory check-port-nets check-rules \
+	@echo "next-implementation: make -C $(NEXT_DIR) -k check-port-nets check-rules BUILD=build/cps"
+	@$(CLEAN_MAKE_ENV) make -C $(NEXT_DIR) -k --no-print-directory check-port-nets check-rules \
 	  BUILD=build/cps CHECK_THREADS=$(NEXT_THREADS)

@@ -110,6 +110,8 @@ make bench-misses # the five directed tests of the listed weaknesses (they fail)
 make unit-benches # the unit benches of tb/unit
 make model        # the Murphi models (needs rumur)
 make ci           # what CI runs
+make check-rebuild       # release 1.0 built from its archive, compared with this checkout's build
+make next-implementation # the flow patch for the next re-implementation, built in a copy
 ```
 
 CI runs `.ci/run`, which calls `make ci`. The build folder is `build/`.
@@ -169,7 +171,15 @@ None of these is a sign-off item; signoff/pending is empty.
   every sign-off check passed but the record check, which fails on the
   moved figures (setup +76.1 ps against route-7's +38.8 ps, wire length
   16% lower), and the own rules check fails on 0.128 um of one clock net
-  on M5 (runs/route_9.rst). That branch is the next release's start.
+  on M5 (runs/route_9.rst). That branch is not kept. Its change, with
+  the clock trunk and branch nets routed first and without timing, is
+  flow/next_implementation.patch for the next full re-implementation,
+  since the frozen scripts must still rebuild release 1.0.
+  `make next-implementation` applies it to a copy under build/, builds
+  that to the final DEF and runs the port-net and rules checks: run
+  route-10 passes both (longest port net 20.6 um, no clock wire off M6
+  and M7, setup +78.1 ps after the ECO stage), and sign-off has not run
+  on it (runs/route_10.rst).
 - The SRAMs have typical timing only, and the GDS holds them as empty
   cells.
 - `make unit-benches` builds and runs the ten unit benches of tb/unit/,
@@ -197,5 +207,12 @@ Release 1.0 is commit `455fa00`, run `route-7` (runs/route_7.rst):
   within their bounds of runs/signoff.csv), 5 not applicable.
 - Hand-off views: `make views` from that database, checked by `make
   check-views` (doc/integration.rst).
+- Rebuild: `make check-rebuild` extracts `455fa00` with `git archive`,
+  builds it with its own Makefile on 4 threads and compares its
+  synthesized netlist and routed final DEF with this checkout's build.
+  Both files are the same byte for byte (sha256 `53e67509...` and
+  `a20565b6...`), and no line is left out of the comparison.
+  `make check-rebuild-fault` shows the comparison failing on one changed
+  DEF line.
 - Open items: as listed above, each with its figure; none is pending in
   sign-off.
