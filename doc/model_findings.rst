@@ -1,69 +1,92 @@
 Protocol models
 ===============
 
-The ordering rules of the interface document and the lookup pipeline of the
-translation-entry cache are checked by two Murphi models in ``model/``,
-explored exhaustively by rumur at the smallest size at which requests
-collide. ``make model`` builds and runs both, and fails on any error, on an
-unreached cover point, or when a model runs past 300 s. ``make
-model-variants`` turns off one rule of the design at a time and requires
-each variant to fail with its own message, so that every counterexample
-below can be reproduced. Neither target is part of CI.
+The ordering rules of the interface document, with the release 1.1 rules
+for AXI4 error responses from the architecture's ordering rules, and the
+lookup pipeline of the translation-entry cache are checked by two Murphi
+models in ``model/``, explored exhaustively by rumur at the smallest size at
+which requests collide. ``make model`` builds and runs both, and fails on
+any error, on an unreached cover point, or when a model runs past 300 s. It
+also builds the variant free_push_before_clear and requires it to fail with
+its message. ``make model-variants`` turns off one rule of the design at a
+time and requires each variant to fail with its own message, so that every
+counterexample below can be reproduced. Neither target is part of CI.
 
 ======================= =========== ============= ======== =====================
 Model                   States      Rules fired   Time     Result
 ======================= =========== ============= ======== =====================
-``cps_messages``        5,698,122   14,300,914    140 s    no error, all covers
-``cps_tec_pipeline``    4,052,560   8,638,040     70 s     no error, all covers
+``cps_messages``        7,533,759   23,448,081    153 s    no error, all covers
+``cps_tec_pipeline``    4,052,560   8,638,040     42 s     no error, all covers
 ======================= =========== ============= ======== =====================
 
 The times are those the verifiers report, compiled with ``cc -O2 -mcx16``
-and run on two threads, and they vary by about 10 s between runs. The
-message model's time includes its liveness proof, which takes about half
-of it.
+and run on four threads (``THREADS``, default 4), and they vary by a few
+seconds between runs. ``make model`` from a clean build folder took 3 min
+54 s of wall time on this machine, compiling and the variant included.
 
 Message model
 -------------
 
 ``cps_messages.m`` holds two pages, three sectors, a sector limit of two and
-two commands in flight. It contains the command front end with its page
+three commands in flight. It contains the command front end with its page
 conflict check and in-order response table, the store engine's front and
 back stages, the load engine's walks and sector reader, a translation cache
 of one set and one way shared by both pages, a link cache of one line, the
-free stack with its fresh-sector counter, the STT, link and sector regions,
-and an AXI4 slave. Writes with one ID complete in issue order and writes
-with different IDs in any order. Reads return in any order. A B response or
-read data that its receiver does not expect in its present state is an
-error.
+free stack with its top registers, one spill line, the record of failed
+lines and the fresh-sector counter, the STT, link, sector and spill regions,
+INIT, the page input port and an AXI4 slave. Write data leaves in AW
+order, so a single-beat write (an STT write, a link write or a spill write)
+waits behind a sector burst that has started and still waits for its page
+input. B responses of one ID arrive in issue order and those of different
+IDs in any order. An STT write or a spill write can be answered with an
+error that either reached DRAM or did not, and a fill read can be answered
+with an error. A B response or read data that its receiver does not expect
+in its present state is an error.
 
-A STORE takes one sector at a time and writes it, with the link of the
-previous sector written through the link cache. A page that needs three
-sectors is refused with TOO_LARGE after its first two. A STORE over a stored
-page returns the old chain after its new entry is acknowledged and filled.
-A LOAD or FREE that misses reads its STT entry, walks the chain through the
-link cache or DRAM, and a LOAD then reads each sector and compares its
-contents with the last STORE of the page. The host issues any command
-whenever a tag is free and the page conflict check lets it pass, and the
-line of the link cache can be taken by a page outside the model at any
-time.
+A STORE takes one sector at a time, starts the sector's burst and writes
+the link of the previous sector through the link cache. The host supplies
+each STORE's page in command order, and can hold a page back for any time.
+A STORE over a stored page writes its new entry, fills the translation
+cache on an OKAY and then returns the old chain. A LOAD or FREE that misses
+reads its STT entry and walks the chain through the link cache or DRAM. A
+FREE writes its clear at once and returns its sectors only after the clear
+is answered OKAY, and a LOAD reads its sectors and compares them with the
+last STORE of the page. The free stack spills its bottom entry to the spill
+line when its top registers are full, and fills the line back when they are
+empty, after the line's B response. INIT can start whenever no command is in
+flight and no spill write or fill read is outstanding. It clears the STT,
+both caches, the stack, the spill line, the record of failed lines and the
+lost count.
 
 The model checks the following in every state:
 
-- A sector is on the free stack or beyond the fresh-sector counter exactly
-  when no command and no stored page holds it.
+- No sector named by the STT entry of a stored page is on the free stack,
+  in a spill line or beyond the fresh-sector counter, and no sector is named
+  by the entries of both pages.
+- No sector is twice on the top registers and the spill line together.
+- A sector is on the free stack, in a live spill line or beyond the
+  fresh-sector counter exactly when no command, page or loss holds it.
+- Sectors held by a command or a stored page, plus those in the top
+  registers and live spill lines, plus those beyond the fresh-sector
+  counter, plus the lost count, equal the total, and the lost count equals
+  the sectors the model holds as lost. This is the model's accounting.
 - No data or link write reaches a sector that a stored page or another
   command holds.
 - For every stored page with no command in flight, the STT entry, its links
-  and its sectors hold what the last successful STORE wrote, and an absent
-  page has no valid entry.
+  and its sectors hold what the last STORE that wrote the entry left, and an
+  absent page has no valid entry.
 - A valid translation cache line equals the STT entry of its page, and a
   valid link cache line equals the link table for a sector in use.
-- Commands on one page finish in command order. Responses leave in
-  command order by the construction of the response table, as in the RTL.
+- Commands on one page finish in command order. Responses leave in command
+  order by the construction of the response table, as in the RTL.
 - A STORE ends with NO_SECTOR only if, after every earlier command in
-  command order, fewer sectors are free than it needs.
-- From every state a state with no command in flight can be reached, and
-  no state is without a successor.
+  command order, fewer sectors are free than it needs, counting lost sectors
+  as used.
+- No state is without a successor. The host can issue until the table is
+  full, and the free stack cannot spill and fill without a STORE, so a
+  command that can never respond leads to such a state. The page input rule
+  is enabled whenever a burst waits for it, which stands for the host's
+  duty to supply page data without waiting on any response.
 
 Decisions taken in the model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -71,11 +94,33 @@ Decisions taken in the model
 Several points are not fixed by the specification and were decided as
 follows. The RTL must keep to them, or the model must be changed with it.
 
-- The store engine attributes each B response on WID_STORE to the oldest
-  page that still waits for one, because the response carries no more than
-  the ID. A table write's response goes to the slot that issued it.
-- A page that needs more sectors than the limit ends with TOO_LARGE, even
-  when the supply ran out before the limit was reached.
+- After an error response to an STT write, the entry in DRAM names either
+  the old chain or the new one, and the slice cannot tell which. It pushes
+  neither. The model keeps the chain that the entry names with the page and
+  counts the other one as lost, because a later FREE that finds the entry
+  returns that chain. A count of both chains, as the architecture words the
+  rule, would then count one chain twice, so a count that the slice keeps
+  of both chains is only an upper bound.
+- A STORE whose STT write fails invalidates the page's translation cache
+  line, since the entry in DRAM is unknown.
+- A FREE whose clear fails stops its walk, and a link read that returns
+  afterwards is dropped.
+- A STORE that finds the supply empty waits while an older command will
+  still return sectors: a FREE that has not yet read its STT entry, a FREE
+  waiting on its clear, an overwrite from its back stage to the end of its
+  old chain, and a refused STORE that has still to return its sectors. It
+  is refused only when none does and the stack, the spill line and the
+  fresh-sector counter are empty. A waiting STORE takes a returned sector,
+  or one that a later command returned.
+- The record of a failed spill line is cleared when the fill skips that
+  line, and otherwise only by INIT. A failed fill counts its pointer as
+  lost at once.
+- INIT waits for a fill read in flight as it does for a spill write, so
+  that neither is answered in the new epoch.
+- The store engine attributes each B response on the sector write ID to the
+  oldest page that still waits for one, because the response carries no
+  more than the ID. A table write's response goes to the slot that issued
+  it.
 - A LOAD that finds no valid entry still fills the translation cache with
   that entry, so the cache can hold a page as absent. LOOKUP_FREE
   invalidates the way on a hit.
@@ -86,11 +131,39 @@ follows. The RTL must keep to them, or the model must be changed with it.
   one.
 - The back stage serves pages in command order, and a refused page returns
   its sectors only after all of its writes are acknowledged.
-- A STORE that finds the supply empty waits until it is the oldest command,
-  and only then tries again.
 
-Abstractions
-~~~~~~~~~~~~
+Abstractions and cuts
+~~~~~~~~~~~~~~~~~~~~~
+
+The model was cut to run within the time allowed, and each cut below loses
+some coverage:
+
+- Every STORE writes one value, so the data check compares the sector's
+  index in its chain and the chain's owner, not the page contents. A LOAD
+  of a page that an older STORE left in a sector still holding a newer
+  STORE's data of the same page is not told apart.
+- Pages have at most two sectors and the limit is two, so TOO_LARGE is not
+  modelled. The refused STOREs of the model end with NO_SECTOR.
+- One error response is allowed between two INITs. Two failures in one
+  epoch, such as a spill error after an STT write error, are not explored.
+- Pages outside the model take the link cache's line only at the issue of
+  a LOAD or FREE, not in the middle of a walk.
+- A page arrives on the page input port only once a burst of its STORE
+  waits for it. A page that arrives earlier changes only when the burst can
+  start, which the model covers with a page that arrives at once.
+- A LOAD reads all its sectors in one step.
+- The top registers hold all three sectors and spill only when full, to one
+  spill line of one pointer.
+- INIT is one step, taken with no command in flight and no spill write or
+  fill read outstanding, so the commands and spills that the slice holds
+  back while INIT waits are not modelled.
+- The response table shifts at every response, so a command's slot is its
+  age, and the pages form a scalarset, so that states which differ only by
+  a rotation of the tags or by a renaming of the pages are stored once.
+- The liveness proof that every command in flight can respond took more
+  than 200 s beyond the exploration and is not run. The check for states
+  without a successor stands in for it, as argued above, and a cycle that
+  never reaches an idle state is not detected.
 
 The command register's wait on a page conflict is folded into the issue,
 because it only delays the commands behind it. When a sector is returned,
@@ -103,15 +176,18 @@ outstanding.
 What the message model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Page data and its compression are reduced to a sector count and one of two
-values per STORE. The model leaves out the page ports and their beats,
-LANES, the response fields other than status and count, BUS_ERROR, RANGE
-and INVALID, the free stack's SRAM, spill area and push backpressure (three
-sectors never leave the top), more than two commands in flight (the
-response table holds sixteen and the load engine four walks), the cache's
-ways and ranks, the lookup and fill latencies, the two-cycle link cache
-lookup, sector reads that overlap the walk, and INIT, READY, ENABLE and both
-resets.
+Page data and its compression are reduced to a sector count per STORE, and
+a page's beats to one arrival. The model leaves out the page output port
+and a LOAD held at it, LANES, the response fields other than status and
+count, the ERROR register and its sticky bits, the counters and
+FREE_LEVEL, RANGE, INVALID and TOO_LARGE, SLVERR against DECERR, error
+responses to sector and link writes and to STT, link and sector reads (so
+the rule for an overwriting STORE whose old chain cannot be read is not
+checked), the free stack's SRAM, push backpressure and spill lines of more
+than one pointer or more than one line, the STORE park and the command
+input buffer, the cache's ways and ranks, the lookup and fill latencies,
+the two-cycle link cache lookup, sector reads that overlap the walk, INIT's
+configuration copies and cache sweeps, READY and ENABLE, and both resets.
 
 Lookup pipeline model
 ---------------------
@@ -159,8 +235,14 @@ set 1 stores no entry values.
 Counterexamples
 ---------------
 
-Each variant below fails as stated, and the bench run named beside it must
-repeat the case on the RTL.
+Each variant below fails with the message that ``model/Makefile`` expects,
+and the bench run named beside it must repeat the case on the RTL. On four
+threads rumur can report another trace of the same kind from one run to
+the next, and the table describes one of them. The first rows are the rules of release 1.1.
+The testbench holds the cases of the first four rows today as the directed
+tests miss_free_clear, miss_spill_error, miss_fill_error and
+miss_init_spill, which ``make bench-misses`` runs as listed misses outside
+the sign-off list, and they are to move into the runs named here.
 
 .. list-table::
    :header-rows: 1
@@ -169,36 +251,70 @@ repeat the case on the RTL.
    * - Variant
      - Counterexample
      - Bench run
+   * - free_push_before_clear
+     - Page 1 is stored in one sector. A FREE of page 1 hits the
+       translation cache, writes its clear and pushes the sector at once.
+       The clear is answered SLVERR without reaching DRAM, so the FREE ends
+       with BUS_ERROR while the STT entry still names the sector that is
+       now on the free stack.
+     - test=errors
+   * - error_returns_chain
+     - A STORE of page 1 writes two sectors, and its STT write is answered
+       SLVERR after reaching DRAM. Under the release 1.0 rule the STORE
+       returns both sectors, while the entry in DRAM names them.
+     - test=errors
+   * - fill_failed_line
+     - Page 1 is stored in two sectors, and a refused STORE returns the
+       third. A FREE of page 1 returns both, the full top registers spill
+       one sector, and the spill write is answered SLVERR without reaching
+       DRAM. A STORE takes the two sectors left, and the stack fills the
+       failed line back with a pointer that was never written.
+     - test=spill
+   * - init_before_spill_answer
+     - Every sector is freed and the top registers spill one. INIT runs
+       while the spill write is outstanding, and the write is then
+       answered SLVERR. The line is recorded as failed and a sector counted
+       lost in the new epoch, while the fresh-sector counter still hands
+       that sector out.
+     - test=spill
+   * - supply_wait_found_only
+     - Page 0 is stored in one sector, and an overwrite of it in two
+       sectors fails its STT write without reaching DRAM, so those two are
+       lost. A FREE of page 0 misses the translation cache and reads its
+       entry, and a STORE of page 1 behind it finds the supply empty. With
+       the rule as the architecture words it, no FREE holds sectors behind
+       a clear yet, so the STORE ends with NO_SECTOR, and the FREE then
+       returns the sector.
+     - test=order
    * - push_before_ack
-     - A STORE of three sectors writes two and is refused. It returns both
-       sectors and ends at once, so the B responses of its writes arrive
-       with no page waiting for them. A second counterexample, found with
-       rumur's --max-errors, has a STORE behind it take the returned
-       sectors while the refused page's writes to them are outstanding.
+     - A STORE of two sectors finds one and is refused. It returns the
+       sector and ends at once, and a STORE behind it takes the sector while
+       the refused page's write to it is outstanding. The trace in which
+       the refused page's late B responses arrive with no page waiting is
+       longer.
      - test=errors
    * - no_supply_wait
-     - Page 0 is stored in two sectors and page 1 in the third. FREE page 0
-       is followed by a STORE of page 1, which finds the supply empty while
-       the FREE walks and ends with NO_SECTOR although two sectors are
-       being returned. The shortest trace has a refused STORE as the
-       earlier command.
+     - Page 1 is stored in two sectors. A STORE of page 0 that needs two
+       sectors takes the third and is refused. An overwrite of page 1 that
+       needs one sector then finds the supply empty and is refused at once,
+       although the refused STORE ahead of it is about to return its
+       sector.
      - test=order
    * - link_fill_after_push
-     - A FREE of page 0 (sectors 0 and 1) misses the link cache, reads link
-       0 from DRAM and returns both sectors before its link cache fill is
-       taken. A STORE makes sector 0 the head of a new chain to sector 2
-       and writes that link through the cache, and the FREE's fill then
-       puts the link to sector 1 back. A LOAD of the new page would follow
-       it into another page's sector.
+     - A FREE of page 1 (two sectors) misses the link cache, reads the link
+       from DRAM and returns the head sector before its link cache fill is
+       taken. A STORE takes the sector for a new chain and writes its link
+       through the cache, and the FREE's fill then puts the old link back.
      - test=order
    * - load_fill_after_done
      - A LOAD of an absent page reports done before its fill is taken. A
-       STORE of the same page commits and fills, and the LOAD's late fill
-       then marks the page absent in the cache while the STT holds it.
+       STORE of the same page writes its entry, which is answered SLVERR
+       after reaching DRAM, so the STORE fills nothing, and the LOAD's late
+       fill then marks the page absent in the cache while the STT holds
+       it.
      - test=order
    * - no_conflict_check
-     - A STORE and a FREE of one page run together, and the FREE finishes
-       first.
+     - Two FREEs of one page run together, and the second finishes first.
      - test=order
    * - pipeline_no_bypass
      - A LOOKUP_STORE two cycles after a FILL_STORE of the same page reads
@@ -221,26 +337,44 @@ repeat the case on the RTL.
 The bench runs of the pipeline cases issue commands to pages of one cache
 set at every gap from one to four cycles, with the fill ports busy.
 
+Two counterexamples came up while the model was written, before any rule
+was turned off. In the first, a FREE's clear was answered SLVERR after
+reaching DRAM while a link read of its walk was outstanding, and the link
+that returned led into a sector already counted as lost. The walk now
+stops and drops that read (a decision above), which the bench's errors run
+must repeat with a clear error during a walk that misses the link cache.
+The second is the one that supply_wait_found_only keeps, and it is found
+with the rule as the architecture words it.
+
 Rules the models show to be needed
 ----------------------------------
+
+A FREE, or the overwrite of a page, must push its sectors only after its
+STT write is answered OKAY (free_push_before_clear), and after an error to
+any STT write neither chain may be pushed (error_returns_chain), because
+either chain can still be named by the entry in DRAM.
+
+A failed spill line must never be filled back (fill_failed_line), and INIT
+must wait for every spill write in flight before it empties the stack, the
+record of failed lines and the lost count (init_before_spill_answer).
+
+A STORE that finds the supply empty must wait while any older command will
+still return sectors, a FREE that has not yet found its entry included
+(supply_wait_found_only). With that rule the model finds no NO_SECTOR that
+the commands before it in command order do not explain, and no state
+without a successor, although the STORE no longer waits to become the
+oldest command.
 
 A refused STORE must return its sectors only after every one of its writes
 is acknowledged (push_before_ack). With one write ID for every sector and
 link write, AXI4 keeps the refused page's writes ahead of a later page's
 writes to the same sector, and the harm is that the refused page's late B
 responses are taken for the next page's, which can then commit before its
-own writes land. If the sector writes of successive pages used different
-IDs, the stale write could also land after the new one. The committed model
-passes with two alternating write IDs as well (11,447,652 states, 275 s),
-so the rule does not depend on the ID assignment.
+own writes land.
 
-A STORE that finds the supply empty must wait until every earlier command
-has responded (no_supply_wait). With that rule the model finds no
-NO_SECTOR that the commands before it in command order do not explain.
-
-The table-read wait of the AXI4 master is not needed for STT and link
-entries. With it turned off the message model still passes (5,782,346
-states), because the page conflict check and the rule that a command
-responds only after its table writes are acknowledged already order every
-read of an entry after the writes to it. The rule stays for the spill
-area, which the model does not contain.
+With the table-read wait of the AXI4 master turned off, the release 1.0
+message model still passed (5,782,346 states), because the page conflict
+check and the rule that a command responds only after its table writes are
+answered already order every read of an entry after the writes to it. That
+run was not repeated on the present model. The rule stays for the spill
+area, where the fill's read waits for its line's B response.

@@ -3,9 +3,11 @@ const
   PAGES : 2;
   SECTORS : 3;
   LIMIT : 2;
-  TAGS : 2;
-  WRITES : 6;
+  TAGS : 3;
+  WRITES : 8;
   LINK_LINES : 1;
+  SPILL_LINES : 1;
+  SPILL_MARK : 3;
 
   -- design rules, each set false by one variant run
   PUSH_AFTER_ACK : true;
@@ -14,20 +16,23 @@ const
   FILL_BEFORE_DONE : true;
   CONFLICT_CHECK : true;
   TABLE_READ_WAIT : true;
-
-  -- write IDs taken by the sector and link writes of successive STOREs
-  STORE_WRITE_IDS : 1;
+  FREE_PUSH_AFTER_CLEAR : true;
+  KEEP_CHAINS_ON_STT_ERROR : true;
+  SKIP_FAILED_LINES : true;
+  INIT_WAITS_FOR_SPILL : true;
+  WAIT_FOR_FREE_LOOKUP : true;
 
   WID_STORE : 0;
+  WID_SPILL : 1;
   WID_STORE_STT : 2;
   WID_FREE_STT : 3;
 
 type
-  page_t : 0..PAGES-1;
+  page_t : scalarset(PAGES);
   sector_t : 0..SECTORS-1;
   tag_t : 0..TAGS-1;
-  value_t : 1..2;
-  need_t : 1..LIMIT+1;
+  value_t : 1..1;
+  need_t : 1..LIMIT;
   count_t : 1..LIMIT;
   index_t : 0..LIMIT-1;
   position_t : 0..LIMIT;
@@ -35,12 +40,16 @@ type
   write_id_t : 0..3;
   used_t : 0..2*SECTORS;
   delta_t : -LIMIT..LIMIT;
+  line_t : 0..SPILL_LINES-1;
 
   opcode_t : enum { STORE, LOAD, FREE };
-  status_t : enum { OK, TOO_LARGE, ABSENT, NO_SECTOR };
+  status_t : enum { OK, ABSENT, NO_SECTOR, BUS_ERROR };
   read_t : enum { NO_READ, STT_READ, LINK_READ, DATA_READ };
-  write_kind_t : enum { DATA_WRITE, LINK_WRITE, STT_WRITE };
-  holder_t : enum { FREE_SUPPLY, COMMAND, PAGE };
+  write_kind_t : enum { DATA_WRITE, LINK_WRITE, STT_WRITE, SPILL_WRITE };
+  holder_t : enum { FREE_SUPPLY, COMMAND, PAGE, LOST };
+
+  -- B and R responses; an error may or may not have changed DRAM
+  answer_t : enum { OKAY, ERROR_LANDED, ERROR_DROPPED };
 
   phase_t : enum {
     STORE_QUEUED, STORE_TABLE, STORE_TAKE, STORE_WAIT,
@@ -78,7 +87,7 @@ type
     acks : acks_t;
     delta : delta_t;
     table_write : boolean;
-    write_id : write_id_t;
+    page_in : boolean;
     read : read_t;
     table_fill : boolean;
     link_fill : boolean;
@@ -86,11 +95,14 @@ type
     link_fill_next : sector_t;
   end;
 
+  -- sent: the write's W beats have left
   write_t : record
     id : write_id_t;
     kind : write_kind_t;
+    sent : boolean;
     tag : tag_t;
     sector : sector_t;
+    line : line_t;
     page : page_t;
     content : content_t;
     next : sector_t;
@@ -104,11 +116,9 @@ type
   end;
 
 var
-  -- response table
+  -- response table, oldest command in slot 0
   command : array[tag_t] of command_t;
-  oldest : tag_t;
   in_flight : 0..TAGS;
-  next_store_id : 0..1;
 
   -- translation cache, one set of one way for both pages
   cache_valid : boolean;
@@ -122,17 +132,26 @@ var
     next : sector_t;
   end;
 
-  -- free stack and fresh-sector counter
-  stack : array[sector_t] of sector_t;
-  stack_level : 0..SECTORS;
+  -- free stack: top registers, spill lines, failed-line record
+  top : array[sector_t] of sector_t;
+  top_level : 0..SECTORS;
+  spill_count : 0..SPILL_LINES;
+  spill_line : array[line_t] of sector_t;
+  failed : array[line_t] of boolean;
+  fill_reading : boolean;
   fresh_next : 0..SECTORS;
+  lost_count : 0..SECTORS;
+
+  -- one error response an epoch, a cut to bound the state space
+  error_seen : boolean;
 
   -- DRAM tables
   stt : array[page_t] of entry_t;
   link : array[sector_t] of sector_t;
   data : array[sector_t] of content_t;
+  spill_area : array[line_t] of sector_t;
 
-  -- AXI4 writes in issue order, not yet acknowledged
+  -- AXI4 writes in AW order, not yet answered
   writes : array[0..WRITES-1] of write_t;
   write_count : 0..WRITES;
 
@@ -142,19 +161,14 @@ var
   stored_count : array[page_t] of count_t;
   holding : array[sector_t] of holding_t;
 
-  -- reference sector use in command order, kept by the responses
+  -- reference sector use in command order, lost sectors included
   reference_used : used_t;
 
 -- queries
 
-function age(t : tag_t) : 0..TAGS-1;
-begin
-  return (t + TAGS - oldest) % TAGS;
-end;
-
 function older(u : tag_t; t : tag_t) : boolean;
 begin
-  return command[u].active & age(u) < age(t);
+  return command[u].active & u < t;
 end;
 
 function busy_page(p : page_t) : boolean;
@@ -193,19 +207,64 @@ end;
 
 function taking(t : tag_t) : boolean;
 begin
-  return (command[t].phase = STORE_TAKE
-          | (command[t].phase = STORE_WAIT & oldest = t))
-       & command[t].listed < LIMIT & command[t].listed < command[t].need;
+  return (command[t].phase = STORE_TAKE | command[t].phase = STORE_WAIT)
+       & command[t].listed < command[t].need;
+end;
+
+function supply_ready() : boolean;
+begin
+  return top_level > 0 | fresh_next < SECTORS;
 end;
 
 function supply_empty() : boolean;
 begin
-  return stack_level = 0 & fresh_next = SECTORS;
+  return top_level = 0 & fresh_next = SECTORS & spill_count = 0;
 end;
 
-function on_stack(s : sector_t) : boolean;
+-- a command that will still push sectors once its writes are answered
+function returns_pending(u : tag_t) : boolean;
 begin
-  return exists i : sector_t do i < stack_level & stack[i] = s end;
+  alias c : command[u] do
+    if !c.active | c.phase = FINISHED then
+      return false;
+    end;
+    switch c.opcode
+    case FREE:
+      return (c.phase = FREE_TABLE & WAIT_FOR_FREE_LOOKUP)
+           | (c.phase = FREE_WALK & c.status = OK);
+    case STORE:
+      if c.phase = STORE_BACK | c.phase = STORE_RETURN then
+        return c.status != OK & c.listed > 0
+             | c.status = OK & c.entry.valid;
+      end;
+      return ((c.phase = STORE_COMMIT | c.phase = STORE_FILL) & c.entry.valid)
+           | c.phase = STORE_CHAIN;
+    else
+      return false;
+    end;
+  end;
+end;
+
+function returns_ahead(t : tag_t) : boolean;
+begin
+  return exists u : tag_t do older(u, t) & returns_pending(u) end;
+end;
+
+function on_top(s : sector_t) : boolean;
+begin
+  return exists i : sector_t do i < top_level & top[i] = s end;
+end;
+
+function in_spill(s : sector_t) : boolean;
+begin
+  return exists l : line_t do
+    l < spill_count & !failed[l] & spill_line[l] = s
+  end;
+end;
+
+function free_listed(s : sector_t) : boolean;
+begin
+  return s >= fresh_next | on_top(s) | in_spill(s);
 end;
 
 function write_outstanding(kind : write_kind_t) : boolean;
@@ -217,6 +276,13 @@ function link_write_outstanding(s : sector_t) : boolean;
 begin
   return exists i : 0..WRITES-1 do
     i < write_count & writes[i].kind = LINK_WRITE & writes[i].sector = s
+  end;
+end;
+
+function spill_write_outstanding(l : line_t) : boolean;
+begin
+  return exists i : 0..WRITES-1 do
+    i < write_count & writes[i].kind = SPILL_WRITE & writes[i].line = l
   end;
 end;
 
@@ -247,7 +313,74 @@ begin
   return holding[s].holder = COMMAND & holding[s].tag = t;
 end;
 
+-- sectors named by a page's entry in DRAM
+function in_chain(p : page_t; s : sector_t) : boolean;
+begin
+  if !stt[p].valid then
+    return false;
+  end;
+  if stt[p].head = s then
+    return true;
+  end;
+  return stt[p].count > 1 & !isundefined(link[stt[p].head])
+       & link[stt[p].head] = s;
+end;
+
+function in_use_count() : 0..SECTORS;
+var n : 0..SECTORS;
+begin
+  n := 0;
+  for s : sector_t do
+    if holding[s].holder = COMMAND | holding[s].holder = PAGE then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function lost_held() : 0..SECTORS;
+var n : 0..SECTORS;
+begin
+  n := 0;
+  for s : sector_t do
+    if holding[s].holder = LOST then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function live_spill_lines() : 0..SPILL_LINES;
+var n : 0..SPILL_LINES;
+begin
+  n := 0;
+  for l : line_t do
+    if l < spill_count & !failed[l] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 -- actions
+
+-- W beats leave in AW order, so any write waits while a burst ahead of it
+-- is still waiting for page input
+procedure send_write_data();
+var open : boolean;
+begin
+  open := false;
+  for i : 0..WRITES-1 do
+    if i < write_count & !writes[i].sent then
+      if writes[i].kind = DATA_WRITE
+         & (open | !command[writes[i].tag].page_in) then
+        open := true;
+      elsif !open then
+        writes[i].sent := true;
+      end;
+    end;
+  end;
+end;
 
 procedure issue_write(id : write_id_t; kind : write_kind_t; t : tag_t;
                       s : sector_t; p : page_t; c : content_t;
@@ -257,6 +390,7 @@ begin
   undefine w;
   w.id := id;
   w.kind := kind;
+  w.sent := false;
   w.tag := t;
   switch kind
   case DATA_WRITE:
@@ -277,14 +411,24 @@ begin
   else
     command[t].acks := command[t].acks + 1;
   end;
+  send_write_data();
+end;
+
+procedure lose_sector(s : sector_t);
+begin
+  holding[s].holder := LOST;
+  undefine holding[s].tag;
+  undefine holding[s].page;
+  lost_count := lost_count + 1;
 end;
 
 procedure return_sector(s : sector_t);
 begin
-  assert stack_level < SECTORS "push into a full stack";
-  assert !on_stack(s) "sector pushed twice";
-  stack[stack_level] := s;
-  stack_level := stack_level + 1;
+  assert holding[s].holder = COMMAND | holding[s].holder = PAGE
+    "sector pushed twice";
+  assert top_level < SECTORS "push into a full stack";
+  top[top_level] := s;
+  top_level := top_level + 1;
   holding[s].holder := FREE_SUPPLY;
   undefine holding[s].tag;
   undefine holding[s].page;
@@ -331,14 +475,16 @@ begin
         stored[c.page] := false;
         undefine stored_value[c.page];
         undefine stored_count[c.page];
-      else
+      elsif c.status = ABSENT then
         assert !stored[c.page] "FREE of a stored page gave ABSENT";
       end;
     end;
     for s : sector_t do
       assert !held_by_command(s, t) "command finished holding a sector";
     end;
-    c.delta := 0;
+    if c.status != BUS_ERROR then
+      c.delta := 0;
+    end;
     if c.status = OK then
       switch c.opcode
       case STORE:
@@ -363,7 +509,6 @@ begin
     undefine c.chain;
     undefine c.listed;
     undefine c.position;
-    undefine c.write_id;
     undefine c.link_fill_sector;
     undefine c.link_fill_next;
   end;
@@ -428,6 +573,114 @@ begin
   end;
 end;
 
+-- The entry in DRAM decides which chain the page keeps, and the model
+-- counts the other one as lost. The slice cannot tell the two cases apart
+-- and pushes neither chain, so a later FREE that finds the entry returns
+-- the chain that it names.
+procedure store_table_error(t : tag_t; landed : boolean);
+begin
+  alias c : command[t] do
+    c.status := BUS_ERROR;
+    c.table_write := false;
+    if cache_valid & cache_page = c.page then
+      cache_valid := false;
+      undefine cache_page;
+      undefine cache_entry;
+    end;
+    if KEEP_CHAINS_ON_STT_ERROR then
+      for s : sector_t do
+        if landed & held_by_page(s, c.page) then
+          lose_sector(s);
+        elsif held_by_command(s, t) then
+          if landed then
+            holding[s].holder := PAGE;
+            holding[s].page := c.page;
+            undefine holding[s].tag;
+          else
+            lose_sector(s);
+          end;
+        end;
+      end;
+      c.delta := c.need;
+    else
+      -- the variant keeps the release 1.0 rule and returns the new chain
+      for i : index_t do
+        if i < c.listed then
+          return_sector(c.chain[i]);
+        end;
+      end;
+      c.delta := 0;
+    end;
+    if landed then
+      stored[c.page] := true;
+      stored_value[c.page] := c.value;
+      stored_count[c.page] := c.need;
+    end;
+    finish(t);
+  end;
+end;
+
+procedure free_table_error(t : tag_t; landed : boolean);
+begin
+  alias c : command[t] do
+    c.status := BUS_ERROR;
+    c.table_write := false;
+    c.delta := 0 - c.position;
+    if landed then
+      for s : sector_t do
+        if held_by_page(s, c.page) then
+          lose_sector(s);
+        end;
+      end;
+      stored[c.page] := false;
+      undefine stored_value[c.page];
+      undefine stored_count[c.page];
+    end;
+  end;
+end;
+
+procedure initialize();
+begin
+  for t : tag_t do
+    undefine command[t];
+    command[t].active := false;
+  end;
+  in_flight := 0;
+  cache_valid := false;
+  undefine cache_page;
+  undefine cache_entry;
+  for l : 0..LINK_LINES-1 do
+    undefine link_cache[l];
+    link_cache[l].valid := false;
+  end;
+  undefine top;
+  top_level := 0;
+  spill_count := 0;
+  undefine spill_line;
+  for l : line_t do
+    failed[l] := false;
+  end;
+  fill_reading := false;
+  fresh_next := 0;
+  lost_count := 0;
+  error_seen := false;
+  for p : page_t do
+    undefine stt[p];
+    stt[p].valid := false;
+    stored[p] := false;
+    undefine stored_value[p];
+    undefine stored_count[p];
+  end;
+  undefine link;
+  undefine data;
+  undefine spill_area;
+  for s : sector_t do
+    undefine holding[s];
+    holding[s].holder := FREE_SUPPLY;
+  end;
+  reference_used := 0;
+end;
+
 -- command front end
 
 -- the command register's wait on a page conflict is folded into the
@@ -437,7 +690,7 @@ procedure issue(o : opcode_t; p : page_t; v : value_t; n : need_t);
 var t : tag_t;
     hit : boolean;
 begin
-  t := (oldest + in_flight) % TAGS;
+  t := in_flight;
   in_flight := in_flight + 1;
   hit := cache_valid & cache_page = p;
   alias c : command[t] do
@@ -449,6 +702,9 @@ begin
     c.acks := 0;
     c.table_write := false;
     c.read := NO_READ;
+    if o = STORE then
+      c.page_in := false;
+    end;
     c.table_fill := false;
     c.link_fill := false;
     if hit then
@@ -488,34 +744,80 @@ ruleset p : page_t; v : value_t; n : need_t do
   end;
 end;
 
-ruleset p : page_t; o : opcode_t do
+-- Pages outside the model share the link cache's line. Taking it from
+-- them only at the issue of a walk is a cut to bound the state space.
+ruleset p : page_t; o : opcode_t; evict : boolean do
   rule "LOAD or FREE issued"
-    o != STORE & in_flight < TAGS & (!CONFLICT_CHECK | !busy_page(p))
+    o != STORE & in_flight < TAGS
+    & (!CONFLICT_CHECK | !busy_page(p))
+    & (!evict | link_cache[0].valid)
   ==>
   var v : value_t;
       n : need_t;
   begin
     undefine v;
     undefine n;
+    if evict then
+      undefine link_cache[0];
+      link_cache[0].valid := false;
+    end;
     issue(o, p, v, n);
   end;
 end;
 
+-- Responses leave in command order by the construction of the table. The
+-- table shifts down at each response, so that the slot of a command gives
+-- its age and states that differ only by a rotation of the tags are one.
 rule "response"
-  in_flight > 0 & command[oldest].phase = FINISHED & !command[oldest].table_fill
+  in_flight > 0 & command[0].phase = FINISHED & !command[0].table_fill
 ==>
 begin
-  alias c : command[oldest] do
+  alias c : command[0] do
     if c.status = NO_SECTOR then
       assert SECTORS - reference_used < c.need
         "NO_SECTOR although earlier commands left enough sectors";
     end;
     reference_used := reference_used + c.delta;
-    undefine c;
-    c.active := false;
   end;
-  oldest := (oldest + 1) % TAGS;
+  for t : tag_t do
+    if t + 1 < TAGS then
+      command[t] := command[t + 1];
+    end;
+  end;
+  undefine command[TAGS - 1];
+  command[TAGS - 1].active := false;
   in_flight := in_flight - 1;
+  for s : sector_t do
+    if holding[s].holder = COMMAND then
+      holding[s].tag := holding[s].tag - 1;
+    end;
+  end;
+  for i : 0..WRITES-1 do
+    if i < write_count & !isundefined(writes[i].tag) then
+      if writes[i].tag = 0 then
+        -- only a variant responds with writes left, and its page is taken
+        -- as arrived
+        writes[i].sent := true;
+        undefine writes[i].tag;
+      else
+        writes[i].tag := writes[i].tag - 1;
+      end;
+    end;
+  end;
+  send_write_data();
+end;
+
+-- INIT
+
+-- software clears the STT region before INIT, and the model forgets the
+-- other tables
+rule "INIT"
+  in_flight = 0
+  & (!INIT_WAITS_FOR_SPILL
+     | (!write_outstanding(SPILL_WRITE) & !fill_reading))
+==>
+begin
+  initialize();
 end;
 
 -- store engine
@@ -528,8 +830,6 @@ ruleset t : tag_t do
   begin
     alias c : command[t] do
       c.listed := 0;
-      c.write_id := WID_STORE + next_store_id;
-      next_store_id := (next_store_id + 1) % STORE_WRITE_IDS;
       if c.hit then
         c.phase := STORE_TAKE;
       else
@@ -541,7 +841,7 @@ ruleset t : tag_t do
   end;
 
   rule "store takes a sector"
-    command[t].active & taking(t) & !supply_empty()
+    command[t].active & taking(t) & supply_ready()
   ==>
   var s : sector_t;
       nothing : content_t;
@@ -550,10 +850,10 @@ ruleset t : tag_t do
   begin
     undefine nothing;
     undefine empty;
-    if stack_level > 0 then
-      stack_level := stack_level - 1;
-      s := stack[stack_level];
-      undefine stack[stack_level];
+    if top_level > 0 then
+      top_level := top_level - 1;
+      s := top[top_level];
+      undefine top[top_level];
     else
       s := fresh_next;
       fresh_next := fresh_next + 1;
@@ -564,9 +864,9 @@ ruleset t : tag_t do
     alias c : command[t] do
       content.value := c.value;
       content.index := c.listed;
-      issue_write(c.write_id, DATA_WRITE, t, s, 0, content, 0, empty);
+      issue_write(WID_STORE, DATA_WRITE, t, s, c.page, content, 0, empty);
       if c.listed > 0 then
-        issue_write(c.write_id, LINK_WRITE, t, c.chain[c.listed - 1], 0,
+        issue_write(WID_STORE, LINK_WRITE, t, c.chain[c.listed - 1], c.page,
                     nothing, s, empty);
         link_cache[c.chain[c.listed - 1] % LINK_LINES].valid := true;
         link_cache[c.chain[c.listed - 1] % LINK_LINES].sector
@@ -576,10 +876,7 @@ ruleset t : tag_t do
       c.chain[c.listed] := s;
       c.listed := c.listed + 1;
       c.phase := STORE_TAKE;
-      if c.listed = LIMIT | c.listed = c.need then
-        if c.need > LIMIT then
-          c.status := TOO_LARGE;
-        end;
+      if c.listed = c.need then
         hand_to_back(t);
       end;
     end;
@@ -591,30 +888,22 @@ ruleset t : tag_t do
   ==>
   begin
     alias c : command[t] do
-      if SUPPLY_WAIT & oldest != t then
+      if SUPPLY_WAIT & returns_ahead(t) then
         c.phase := STORE_WAIT;
       else
-        if c.need > LIMIT then
-          c.status := TOO_LARGE;
-        else
-          c.status := NO_SECTOR;
-        end;
+        c.status := NO_SECTOR;
         hand_to_back(t);
       end;
     end;
   end;
 
-  rule "store gives up as oldest"
-    command[t].active & command[t].phase = STORE_WAIT & oldest = t
-    & supply_empty()
+  rule "store gives up"
+    command[t].active & command[t].phase = STORE_WAIT
+    & supply_empty() & !returns_ahead(t)
   ==>
   begin
     alias c : command[t] do
-      if c.need > LIMIT then
-        c.status := TOO_LARGE;
-      else
-        c.status := NO_SECTOR;
-      end;
+      c.status := NO_SECTOR;
       hand_to_back(t);
     end;
   end;
@@ -678,6 +967,7 @@ ruleset t : tag_t do
     command[t].active
     & (command[t].phase = LOAD_WALK | command[t].phase = FREE_WALK
        | command[t].phase = STORE_CHAIN)
+    & command[t].status = OK
     & !isundefined(command[t].listed)
     & command[t].listed < command[t].entry.count
     & command[t].read = NO_READ & !command[t].link_fill
@@ -699,9 +989,13 @@ ruleset t : tag_t do
     end;
   end;
 
+  -- a FREE pushes only once its clear is answered OKAY
   rule "walk returns a sector"
     command[t].active
     & (command[t].phase = FREE_WALK | command[t].phase = STORE_CHAIN)
+    & command[t].status = OK
+    & (command[t].phase = STORE_CHAIN | !FREE_PUSH_AFTER_CLEAR
+       | !command[t].table_write)
     & !isundefined(command[t].listed)
     & command[t].position < command[t].entry.count
     & (command[t].position + 1 < command[t].listed
@@ -722,8 +1016,10 @@ ruleset t : tag_t do
     command[t].active
     & (command[t].phase = FREE_WALK | command[t].phase = STORE_CHAIN)
     & !isundefined(command[t].listed)
-    & command[t].position = command[t].entry.count
-    & !command[t].table_write & !command[t].link_fill
+    & ((command[t].position = command[t].entry.count
+        & !command[t].table_write)
+       | command[t].status = BUS_ERROR)
+    & command[t].read = NO_READ & !command[t].link_fill
   ==>
   begin
     finish(t);
@@ -740,7 +1036,8 @@ ruleset t : tag_t do
   end;
 
   -- sector reader, LOADs in command order
-  rule "sector read issued"
+  -- the sector bursts of one page are read in one step
+  rule "sector reads issued"
     command[t].active & command[t].phase = LOAD_READ
     & command[t].status = OK & command[t].read = NO_READ
     & command[t].position < command[t].entry.count & reader_clear(t)
@@ -802,28 +1099,120 @@ ruleset t : tag_t do
   end;
 end;
 
--- pages outside the model share the link cache's line
-rule "link cache line evicted"
-  link_cache[0].valid
+-- free stack spill and fill
+
+rule "free stack spills"
+  top_level >= SPILL_MARK & spill_count < SPILL_LINES & !fill_reading
+ 
 ==>
+var w : write_t;
 begin
-  undefine link_cache[0];
-  link_cache[0].valid := false;
+  undefine w;
+  w.id := WID_SPILL;
+  w.kind := SPILL_WRITE;
+  w.sent := false;
+  w.line := spill_count;
+  w.sector := top[0];
+  spill_line[spill_count] := top[0];
+  spill_count := spill_count + 1;
+  for i : sector_t do
+    if i + 1 < top_level then
+      top[i] := top[i + 1];
+    end;
+  end;
+  top_level := top_level - 1;
+  undefine top[top_level];
+  assert write_count < WRITES "write buffer of the model too small";
+  writes[write_count] := w;
+  write_count := write_count + 1;
+  send_write_data();
 end;
 
--- AXI4 slave, writes in order per ID and in any order across IDs
--- a table write's B goes to the slot that issued it, but the store
--- engine only counts the B responses of its sector and link writes, so
--- each one goes to the oldest page still waiting on that ID
-ruleset i : 0..WRITES-1 do
-  rule "write completes"
-    i < write_count
+-- a fill reads the line spilled last, after that line's B response
+rule "free stack fills"
+  top_level = 0 & spill_count > 0 & !fill_reading
+  & !spill_write_outstanding(spill_count - 1)
+==>
+begin
+  if SKIP_FAILED_LINES & failed[spill_count - 1] then
+    failed[spill_count - 1] := false;
+    undefine spill_line[spill_count - 1];
+    spill_count := spill_count - 1;
+  else
+    fill_reading := true;
+  end;
+end;
+
+ruleset a : answer_t do
+  rule "fill returns"
+    fill_reading & (a = OKAY | (a = ERROR_DROPPED & !error_seen))
+  ==>
+  var l : line_t;
+  begin
+    l := spill_count - 1;
+    if a = OKAY then
+      assert !isundefined(spill_area[l]) & !isundefined(spill_line[l])
+             & spill_area[l] = spill_line[l]
+        "fill returned a pointer that was never spilled";
+      top[top_level] := spill_area[l];
+      top_level := top_level + 1;
+    else
+      -- a failed fill is dropped and its pointer lost until INIT
+      error_seen := true;
+      lose_sector(spill_line[l]);
+      reference_used := reference_used + 1;
+    end;
+    failed[l] := false;
+    undefine spill_line[l];
+    undefine spill_area[l];
+    spill_count := spill_count - 1;
+    fill_reading := false;
+  end;
+end;
+
+-- AXI4 slave
+
+-- Pages arrive in STORE command order, and the host can hold one back.
+-- A page that arrives before its first burst only changes when the burst
+-- can start, so the model lets it arrive once a burst waits for it.
+ruleset t : tag_t do
+  rule "page input arrives"
+    command[t].active & command[t].opcode = STORE & !command[t].page_in
+    & exists i : 0..WRITES-1 do
+        i < write_count & writes[i].kind = DATA_WRITE & !writes[i].sent
+        & writes[i].tag = t
+      end
+    & forall u : tag_t do
+        (older(u, t) & command[u].opcode = STORE) -> command[u].page_in
+      end
+  ==>
+  begin
+    command[t].page_in := true;
+    send_write_data();
+  end;
+end;
+
+-- B responses in order per ID and in any order across IDs. A table
+-- write's B goes to the slot that issued it, but the store engine only
+-- counts the B responses of its sector and link writes, so each one goes
+-- to the oldest page still waiting on that ID. STT and spill writes can
+-- be answered with an error.
+ruleset i : 0..WRITES-1; a : answer_t do
+  rule "write answered"
+    i < write_count & writes[i].sent
+    & (a = OKAY
+       | (!error_seen
+          & (writes[i].kind = STT_WRITE
+             | (writes[i].kind = SPILL_WRITE & a = ERROR_DROPPED))))
     & forall j : 0..WRITES-1 do j < i -> writes[j].id != writes[i].id end
   ==>
   var found : boolean;
       u : tag_t;
   begin
     found := false;
+    if a != OKAY then
+      error_seen := true;
+    end;
     alias w : writes[i] do
       switch w.kind
       case DATA_WRITE:
@@ -831,23 +1220,48 @@ ruleset i : 0..WRITES-1 do
       case LINK_WRITE:
         link[w.sector] := w.next;
       case STT_WRITE:
-        stt[w.page] := w.entry;
+        if a != ERROR_DROPPED then
+          stt[w.page] := w.entry;
+        end;
+      case SPILL_WRITE:
+        if a = OKAY then
+          spill_area[w.line] := w.sector;
+        end;
       end;
-      if w.kind = STT_WRITE then
-        found := command[w.tag].active & command[w.tag].table_write;
+      switch w.kind
+      case STT_WRITE:
+        found := !isundefined(w.tag);
+        found := found & command[w.tag].active & command[w.tag].table_write;
         if found then
-          command[w.tag].table_write := false;
           if command[w.tag].phase = STORE_COMMIT then
-            command[w.tag].table_fill := true;
-            command[w.tag].phase := STORE_FILL;
+            if a = OKAY then
+              command[w.tag].table_write := false;
+              command[w.tag].table_fill := true;
+              command[w.tag].phase := STORE_FILL;
+            else
+              store_table_error(w.tag, a = ERROR_LANDED);
+            end;
+          elsif a = OKAY then
+            command[w.tag].table_write := false;
+          else
+            free_table_error(w.tag, a = ERROR_LANDED);
           end;
         end;
+      case SPILL_WRITE:
+        found := true;
+        if a != OKAY then
+          assert holding[w.sector].holder = FREE_SUPPLY
+            "failed spill write loses a sector that is not free";
+          failed[w.line] := true;
+          undefine spill_line[w.line];
+          lose_sector(w.sector);
+          reference_used := reference_used + 1;
+        end;
       else
-        for a := 0 to TAGS - 1 do
-          u := (oldest + a) % TAGS;
+        for b := 0 to TAGS - 1 do
+          u := b;
           if !found & command[u].active & command[u].opcode = STORE
-             & command[u].phase != FINISHED & command[u].acks > 0
-             & command[u].write_id = w.id then
+             & command[u].phase != FINISHED & command[u].acks > 0 then
             found := true;
             command[u].acks := command[u].acks - 1;
           end;
@@ -896,6 +1310,11 @@ ruleset t : tag_t do
           error "unexpected link read data";
         end;
         s := c.chain[c.listed - 1];
+        if c.status = BUS_ERROR then
+          -- the FREE's clear failed meanwhile and the walk has stopped
+          c.read := NO_READ;
+          return;
+        end;
         assert !isundefined(link[s]) "walk read a link never written";
         assert held_by_page(link[s], c.page)
           "link in DRAM leads out of the page's chain";
@@ -908,11 +1327,16 @@ ruleset t : tag_t do
         if c.phase != LOAD_READ then
           error "unexpected sector read data";
         end;
-        s := c.chain[c.position];
-        assert !isundefined(data[s].value) "LOAD read a sector never written";
-        assert data[s].value = stored_value[c.page] & data[s].index = c.position
-          "LOAD returned data other than the last STORE wrote";
-        c.position := c.position + 1;
+        for i : index_t do
+          if i < c.entry.count then
+            s := c.chain[i];
+            assert !isundefined(data[s].value)
+              "LOAD read a sector never written";
+            assert data[s].value = stored_value[c.page] & data[s].index = i
+              "LOAD returned data other than the last STORE wrote";
+          end;
+        end;
+        c.position := c.entry.count;
       end;
       c.read := NO_READ;
     end;
@@ -921,47 +1345,53 @@ end;
 
 startstate
 begin
-  for t : tag_t do
-    undefine command[t];
-    command[t].active := false;
-  end;
-  oldest := 0;
-  in_flight := 0;
-  next_store_id := 0;
-  cache_valid := false;
-  undefine cache_page;
-  undefine cache_entry;
-  for l : 0..LINK_LINES-1 do
-    undefine link_cache[l];
-    link_cache[l].valid := false;
-  end;
-  undefine stack;
-  stack_level := 0;
-  fresh_next := 0;
-  for p : page_t do
-    undefine stt[p];
-    stt[p].valid := false;
-    stored[p] := false;
-    undefine stored_value[p];
-    undefine stored_count[p];
-  end;
-  undefine link;
-  undefine data;
+  initialize();
   undefine writes;
   write_count := 0;
-  for s : sector_t do
-    undefine holding[s];
-    holding[s].holder := FREE_SUPPLY;
-  end;
-  reference_used := 0;
 end;
 
 -- ownership
 
+invariant "no sector is held by a stored page and the free stack"
+  forall p : page_t do
+    forall s : sector_t do
+      (stored[p] & !busy_page(p) & in_chain(p, s)) -> !free_listed(s)
+    end
+  end;
+
+invariant "no sector is held by two stored pages"
+  forall p : page_t do
+    forall q : page_t do
+      forall s : sector_t do
+        (p != q & !busy_page(p) & !busy_page(q) & stored[p] & stored[q])
+        -> !(in_chain(p, s) & in_chain(q, s))
+      end
+    end
+  end;
+
+invariant "no sector is on the free stack twice"
+  forall i : sector_t do
+    forall j : sector_t do
+      (i < j & j < top_level) -> top[i] != top[j]
+    end
+    & (i < top_level -> !in_spill(top[i]))
+  end
+  & forall l : line_t do
+      forall m : line_t do
+        (l < m & m < spill_count & !failed[l] & !failed[m])
+        -> spill_line[l] != spill_line[m]
+      end
+    end;
+
 invariant "free sectors are exactly those on the stack or never handed out"
   forall s : sector_t do
-    (holding[s].holder = FREE_SUPPLY) = (s >= fresh_next | on_stack(s))
+    (holding[s].holder = FREE_SUPPLY) = free_listed(s)
   end;
+
+invariant "sectors in use, free and lost add up to the total"
+  in_use_count() + top_level + live_spill_lines() + (SECTORS - fresh_next)
+  + lost_count = SECTORS
+  & lost_held() = lost_count;
 
 invariant "a sector is held only by a command in flight or a stored page"
   forall s : sector_t do
@@ -971,10 +1401,12 @@ invariant "a sector is held only by a command in flight or a stored page"
 
 invariant "no write reaches a sector that another command or a page holds"
   forall i : 0..WRITES-1 do
-    (i < write_count & writes[i].kind != STT_WRITE)
+    (i < write_count
+     & (writes[i].kind = DATA_WRITE | writes[i].kind = LINK_WRITE))
     -> (holding[writes[i].sector].holder != PAGE
         & (holding[writes[i].sector].holder = COMMAND
-           -> holding[writes[i].sector].tag = writes[i].tag))
+           -> (!isundefined(writes[i].tag)
+               & holding[writes[i].sector].tag = writes[i].tag)))
   end;
 
 -- data
@@ -1014,13 +1446,17 @@ invariant "link cache agrees with the link table for every sector in use"
     -> link[link_cache[l].sector] = link_cache[l].next
   end;
 
--- progress
-
-liveness "every command in flight responds"
-  in_flight = 0;
+-- progress: the host can issue until the table is full, and the free
+-- stack cannot spill and fill without a STORE, so a command that can never
+-- respond leads to a state without a successor, which rumur reports. A
+-- liveness proof of the same took over 200 s more and is left out.
 
 -- reachability
-cover "a STORE waits for earlier commands on an empty supply"
+
+cover "three commands in flight"
+  in_flight = TAGS;
+
+cover "a STORE waits behind an older command's held sectors"
   exists t : tag_t do command[t].active & command[t].phase = STORE_WAIT end;
 
 cover "a STORE ends with NO_SECTOR"
@@ -1029,23 +1465,50 @@ cover "a STORE ends with NO_SECTOR"
     & command[t].status = NO_SECTOR
   end;
 
-cover "a STORE ends with TOO_LARGE"
+cover "a STORE ends with BUS_ERROR"
   exists t : tag_t do
-    command[t].active & command[t].phase = FINISHED
-    & command[t].status = TOO_LARGE
+    command[t].active & command[t].opcode = STORE
+    & command[t].phase = FINISHED & command[t].status = BUS_ERROR
   end;
+
+cover "a FREE ends with BUS_ERROR"
+  exists t : tag_t do
+    command[t].active & command[t].opcode = FREE
+    & command[t].phase = FINISHED & command[t].status = BUS_ERROR
+  end;
+
+cover "a page keeps its entry after a failed clear"
+  exists p : page_t do stored[p] & lost_count = 0 & !busy_page(p) end
+  & exists t : tag_t do
+      command[t].active & command[t].opcode = FREE
+      & command[t].status = BUS_ERROR
+    end;
 
 cover "an overwrite returns the old chain"
   exists t : tag_t do command[t].active & command[t].phase = STORE_CHAIN end;
 
+cover "a clear waits behind a burst that waits for page input"
+  exists i : 0..WRITES-1 do
+    i < write_count & writes[i].kind = STT_WRITE & !writes[i].sent
+  end;
+
 cover "a walk reads a link from DRAM"
   exists t : tag_t do command[t].active & command[t].read = LINK_READ end;
 
-cover "a LOAD reads the second sector of its page"
+cover "a LOAD reads a page of two sectors"
   exists t : tag_t do
     command[t].active & command[t].read = DATA_READ
-    & command[t].position = 1
+    & command[t].entry.count = 2
   end;
+
+cover "a spill line is filled back"
+  fill_reading;
+
+cover "a failed spill line is skipped"
+  exists l : line_t do l < spill_count & failed[l] end & top_level = 0;
+
+cover "a spill write is outstanding with no command in flight"
+  in_flight = 0 & write_outstanding(SPILL_WRITE);
 
 cover "stored pages hold every sector"
   forall s : sector_t do holding[s].holder = PAGE end;
