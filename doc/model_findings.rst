@@ -15,14 +15,15 @@ counterexample below can be reproduced. Neither target is part of CI.
 ======================= =========== ============= ======== =====================
 Model                   States      Rules fired   Time     Result
 ======================= =========== ============= ======== =====================
-``cps_messages``        7,533,759   23,448,081    153 s    no error, all covers
-``cps_tec_pipeline``    4,052,560   8,638,040     42 s     no error, all covers
+``cps_messages``        7,533,759   23,448,081    109 s    no error, all covers
+``cps_tec_pipeline``    4,052,560   8,638,040     35 s     no error, all covers
 ======================= =========== ============= ======== =====================
 
 The times are those the verifiers report, compiled with ``cc -O2 -mcx16``
-and run on four threads (``THREADS``, default 4), and they vary by a few
-seconds between runs. ``make model`` from a clean build folder took 3 min
-54 s of wall time on this machine, compiling and the variant included.
+and run on four threads (``THREADS``, default 4). ``make model`` from a
+clean build folder took 2 min 47 s of wall time on this machine, compiling
+and the variant included. An earlier run of the same models took 3 min 54 s
+(153 s and 42 s), so the times depend on the other load of the machine.
 
 Message model
 -------------
@@ -139,9 +140,9 @@ The model was cut to run within the time allowed, and each cut below loses
 some coverage:
 
 - Every STORE writes one value, so the data check compares the sector's
-  index in its chain and the chain's owner, not the page contents. A LOAD
-  of a page that an older STORE left in a sector still holding a newer
-  STORE's data of the same page is not told apart.
+  index in its chain and the chain's owner, not the page contents. Stale
+  data of an earlier STORE of the same page in a sector of its chain is
+  therefore not detected.
 - Pages have at most two sectors and the limit is two, so TOO_LARGE is not
   modelled. The refused STOREs of the model end with NO_SECTOR.
 - One error response is allowed between two INITs. Two failures in one
@@ -157,15 +158,16 @@ some coverage:
 - INIT is one step, taken with no command in flight and no spill write or
   fill read outstanding, so the commands and spills that the slice holds
   back while INIT waits are not modelled.
-- The response table shifts at every response, so a command's slot is its
-  age, and the pages form a scalarset, so that states which differ only by
-  a rotation of the tags or by a renaming of the pages are stored once.
 - The liveness proof that every command in flight can respond took more
   than 200 s beyond the exploration and is not run. The check for states
   without a successor stands in for it, as argued above, and a cycle that
   never reaches an idle state is not detected.
 
-The command register's wait on a page conflict is folded into the issue,
+The response table shifts at every response, so that a command's slot is
+its age, and the pages form a scalarset. States that differ only by a
+rotation of the tags or by a renaming of the pages are thus stored once,
+which loses nothing. The command register's wait on a page conflict is
+folded into the issue,
 because it only delays the commands behind it. When a sector is returned,
 its contents and its link are forgotten, and its link cache line is
 invalidated, so any read of a free sector is reported as a read of a value
