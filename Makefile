@@ -248,22 +248,6 @@ bench:
 	    else echo "bench: $$name FAILED"; failed=1; fi; \
 	  done; exit $$failed; }
 
-# the listed misses, outside the sign-off list: a run for each known
-# weakness, which fails until the RTL is corrected
-.PHONY: bench-misses
-MISS_TESTS := miss_free_clear miss_spill_error miss_fill_error miss_overwrite_link_error miss_init_spill
-
-bench-misses:
-	rm -rf $(BUILD)/bench_misses && mkdir -p $(BUILD)/bench_misses/logs
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module $(BENCH_TOP) -j $(THREADS) \
-	  -Mdir $(BUILD)/bench_misses/obj $(RTL) models/*.sv $(KIT_CELL_MODELS) $(BENCH_FILES) \
-	  > $(BUILD)/bench_misses/build.log 2>&1 || { tail -30 $(BUILD)/bench_misses/build.log; exit 1; }
-	{ failed=0; for name in $(MISS_TESTS); do \
-	    $(BUILD)/bench_misses/obj/V$(BENCH_TOP) +test=$$name +period_ns=$(BENCH_PERIOD) > "$(BUILD)/bench_misses/logs/$$name.log" 2>&1; \
-	    if [ "$$(grep "^BENCH" "$(BUILD)/bench_misses/logs/$$name.log" | tail -1)" = "BENCH PASS" ]; then echo "bench-misses: $$name passed"; \
-	    else echo "bench-misses: $$name FAILED (listed miss)"; failed=1; fi; \
-	  done; exit $$failed; }
-
 # the unit benches of tb/unit, each built and run on its own; a bench
 # passes when it ends with status 0, prints a PASS line and no FAIL line.
 # cps_front_tb lists its files in cps_front_tb.f.

@@ -277,3 +277,207 @@ of the specification by a reviewer who had no part in it.
      - low
      - The order is derived from the late cases only.
      - make check-reset with the core reset at 9 cycles
+
+Review of the error-response rules
+----------------------------------
+
+Rows 25 to 29 came from a review of the rules for AXI4 error responses
+that release 1.1 adds to the ordering rules of the plan, by a reviewer who
+had no part in the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - A STORE's STT write is answered SLVERR although it reached DRAM, as a
+       partial-strobe read-modify-write can be. The STORE pushes its
+       sectors back, another STORE reuses them, and a later STORE or FREE
+       of the first page frees them again, so a LOAD returns another
+       page's data with status OK.
+     - high
+     - After an error response to any STT write, neither the old chain nor
+       the new one returns to the stack, and the sectors count in LOST
+       until INIT.
+     - test=errors, with STT write errors on a STORE, a FREE and an
+       overwrite, each with the write applied and not applied in the
+       memory model, whose ownership table fails any sector held by two
+       pages
+   * - 26
+     - Five directed tests added to the list of runs make 17 runs, while
+       sign-off allows twelve, and a separate bench does not count at a
+       release.
+     - high
+     - The cases run inside the existing runs errors, spill and order.
+     - the twelve runs of the bench list, within 40 seconds
+   * - 27
+     - A STORE that finds the stack empty may try again only as the oldest
+       command. With a LOAD held at pgo and a FREE waiting for its clear,
+       the STORE waits for the LOAD, and the order run's supply case
+       times out.
+     - medium
+     - The STORE waits while an older FREE or STORE is in flight and is
+       refused only when none is. The host supplies page data without
+       waiting on a response, as the interface states.
+     - test=order, supply case: a LOAD held at pgo, an older FREE whose
+       clear waits behind the STORE's burst, the page input held in the
+       middle of that burst
+   * - 28
+     - The message model has two tags, no error responses and no page
+       ports, and completes writes in any order, so a model of the new
+       FREE ordering cannot fail.
+     - medium
+     - The message model is to send W data in AW order, let the host hold
+       page data, answer STT and spill writes with an error (applied or
+       not) and have a third tag.
+     - make model: the message model with the three changes, whose
+       planted fault free_push_before_clear is found (protocol models
+       document)
+   * - 29
+     - INIT empties the stack at its start and then waits for a spill write
+       that gets SLVERR. The failed line is recorded in the new epoch, so
+       a good line spilled there later is never filled back.
+     - medium
+     - INIT waits for the spill write in flight. The free stack moves one
+       line at a time and keeps no record of failed lines, and an answer
+       that arrives after the clear changes nothing.
+     - test=spill, INIT rounds: the held spill write answered SLVERR, then
+       lines of the new area spilled and filled back with LOST at 0 and
+       no sector missing
+
+Review of the changed specification
+-----------------------------------
+
+Rows 30 to 40 came from a review of the interface and specification
+sections that release 1.1 changed, by a reviewer who had no part in the
+change and did not see the RTL. Each was checked against the RTL. Row 35
+was a fault of the design, and the others were faults or gaps of the text
+or were already answered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - A LOAD whose STT read is answered with an error fills the
+       translation cache with a zero entry, so the next LOAD of the page
+       ends ABSENT.
+     - high
+     - None in the design, since the load engine fills only from a valid
+       entry read with OKAY. The bus-error table and the load engine
+       section now state that no read answered with an error fills
+       either cache.
+     - test=errors, an STT read error on a LOAD that misses, then a LOAD
+       of the page that returns its data
+   * - 31
+     - A link read answered with an error fills the link cache, so a later
+       walk follows the error beat's data.
+     - high
+     - None in the design, since a link fill needs an OKAY response. Stated
+       with row 30.
+     - test=errors, a LOAD whose first link read gets SLVERR with a zero
+       beat, then a LOAD of the page that returns its data and a FREE
+   * - 32
+     - Start-up asks for the STT to be cleared before INIT, but on a
+       running slice a STORE accepted before INIT can write its entry into
+       the cleared STT.
+     - high
+     - The interface gives a procedure for a running slice: ENABLE 0, wait
+       for the response of every accepted command (STATUS.IDLE covers
+       issued commands only, and two accepted commands can still wait),
+       clear the STT, run INIT, and keep the old spill area until
+       CTRL.INIT reads 0.
+     - no run, since it is a software procedure
+   * - 33
+     - A core reset with AXI4 transactions open leaves late responses that
+       the reset core takes as its own.
+     - high
+     - None. The interface's reset table, row "core alone", already
+       requires the memory controller to be reset with the core, as AXI4
+       requires.
+     - test=core_reset, whose memory model drops its transactions with
+       the core reset
+   * - 34
+     - The issue rules of the specification do not say that issue stops
+       while CTRL.INIT is requested.
+     - medium
+     - None in the design, which holds issue while ``init_req`` is high
+       and ``init_ack`` low. The command front end section now says so.
+     - test=spill, INIT rounds written with FREEs in flight
+   * - 35
+     - A STORE that hit in the translation cache gets an error to its STT
+       write that still lands. The line keeps the old entry, so a LOAD
+       returns the old page while DRAM names the new one, and the page
+       changes when the line is evicted.
+     - medium
+     - The store engine's fill request carries ``fill_drop`` after an STT
+       write error, and the cache handles it as a FREE lookup's
+       invalidation, so the next command reads the entry in DRAM. The
+       bus-error table states the outcome.
+     - test=errors, a STORE hit with the STT write error landed and not
+       landed, LOADs before and after the set is refilled, then a FREE;
+       unit benches cps_tec_tb and cps_store_engine_tb
+   * - 36
+     - No rule binds the host on ``pgo`` and ``rsp``, so a host that waits
+       for a response before it takes page beats, or the reverse, can
+       stall the slice.
+     - medium
+     - The interface requires the host to take ``pgo`` beats and ``rsp``
+       responses without waiting for one another or for ``pgi``, and
+       says that a LOAD's response follows its last beat.
+     - no run, since it is a rule for the host
+   * - 37
+     - Pages of eight sectors cannot stream at one page per 128 cycles.
+     - medium
+     - None. The specification states the bound of 136 cycles for
+       eight-sector pages, as row 5 decided.
+     - test=workload, figure full_page_cycles
+   * - 38
+     - LOST counts both chains after an STT write error, while the entry in
+       DRAM names one of them, which a later FREE returns. The identity of
+       FRESH_NEXT minus FREE_LEVEL with the held sectors plus LOST is
+       then wrong.
+     - low
+     - The interface now calls LOST an upper bound of the sectors lost and
+       gives the relation as an inequality, with equality while no STT
+       write has failed since INIT, as the protocol models document
+       found.
+     - test=errors, LOST against both chains and FRESH_NEXT minus
+       FREE_LEVEL against the sectors held and withheld
+   * - 39
+     - A register reset during INIT, and a core reset while INIT is
+       requested, which then runs on the reset's sweep without an STT
+       clear before it, so an entry written by a STORE that the reset cut
+       can name a sector handed out again.
+     - low
+     - For the register reset none, since the INIT is marked spoiled (row
+       22). For the core reset the text is changed: software clears the
+       STT and runs INIT again after any core reset before it sets
+       ENABLE, also after the INIT that the reset's sweep carried. This
+       keeps the reset table's outcome.
+     - test=reset_min for both resets during INIT
+   * - 40
+     - Points left unclear: whether a fill answered after a clear counts
+       in the new LOST, whether a failed fill lowers the spill count, a
+       clear in the cycle of the spill write's handshake, whether LOST
+       wraps, failed link writes of a STORE, IDLE and INIT with responses
+       held back, and count and length of a LOAD after a failed link read.
+     - low
+     - None in the design. The text now states each: an answer after the
+       clear sets nothing, a fill lowers the count when it starts, no
+       handshake falls in the clear cycle, LOST wraps at 28 bits, link
+       writes fail as sector writes do, a tag is held until its response
+       moves to the ``rsp`` buffer, and count and length are the
+       entry's.
+     - test=spill for the answer after the clear and the failed fill; the
+       clear in the handshake cycle is not reached

@@ -146,6 +146,20 @@ a page too. The page can arrive before, with or after its command, and the
 page input port takes beats whenever its buffer has room, even while the
 slice is in INIT or has no STORE waiting. No other command uses ``pgi``.
 
+The host must supply a STORE's page without waiting for any response or
+any beat on ``pgo``. A sector burst of a STORE can start before all its
+page's beats have arrived, and the write data of later AXI4 writes, the STT
+clear of an older FREE among them, waits behind the burst. A host that held
+back page data until such a FREE responded would stall the slice.
+
+In the same way the host must take beats on ``pgo`` and responses on
+``rsp`` without waiting for one another or for ``pgi`` to take a beat. A
+LOAD's response leaves only after the last beat of its page has been
+transferred, and the responses of later commands wait behind it, so a host
+that held back ``pgo`` until that response arrived would stall the slice.
+A host that stopped taking responses would in turn stop the issue of new
+commands once all 16 tags of the response table are in use.
+
 LOAD returns the page on the page output port, 128 beats, when its status is
 OK or BUS_ERROR. A LOAD with any other status returns no beats. Pages leave
 in the order of their LOAD commands.
@@ -204,32 +218,50 @@ Code   Name         Meaning
 
 A STORE with status TOO_LARGE or NO_SECTOR returns every sector it took to
 the free stack before its response leaves. Its count and length report the
-whole code of the page. A bus error has the following effect on each
+whole code of the page.
+
+A write answered with an error may or may not have reached DRAM, since the
+memory controller can carry out a write with partial strobes as a
+read-modify-write. No sector whose owner depends on such a write goes back
+to the free stack. Those sectors are lost until the next INIT, and the LOST
+register counts them. A bus error has the following effect on each
 command, and ERROR bits 7 and 8 show it in every case:
 
 ========= ===============================================================
 Command   Effect of BUS_ERROR
 ========= ===============================================================
-STORE     The STT entry is not written, or its write failed, and the
-          slice keeps the old entry and chain. The sectors the STORE took
-          are returned to the free stack before the response. After a
-          failed STT write the entry in DRAM holds whatever the memory made
-          of that write. Count and length report
-          the page's code. A failed link read while the old chain of an
-          overwritten page is returned does not change the status, so the
-          STORE responds OK, and the sectors that follow the failed link
-          are not returned until the next INIT.
+STORE     After a failed sector write, link write or STT read the STT
+          entry is not written, and the sectors the STORE took are
+          returned to the free stack before the response. After a failed
+          STT write the entry in DRAM holds either the old or the new
+          entry. Neither the new chain nor the old chain of an
+          overwritten page is returned, and both count as lost. The
+          page's translation cache line is invalidated, so the next
+          command on the page reads the entry in DRAM, and every LOAD
+          returns the page that entry names until the page is written
+          again. When the old chain of an overwritten page is returned
+          and one of its link reads fails, the STORE reports BUS_ERROR,
+          its new entry stays written, and the sectors that follow the
+          failed link count as lost. Count and length report the page's
+          code.
 LOAD      The page's 128 beats still leave. After a failed STT read they
-          are zero. After a failed link read the last sector read before
-          it stands in for the rest of the chain. Otherwise a sector's
-          beats are decoded from the data as returned.
+          are zero, and count and length are zero. After a failed link
+          read the last sector read before it stands in for the rest of
+          the chain, and count and length are those of the entry.
+          Otherwise a sector's beats are decoded from the data as
+          returned.
 FREE      After a failed STT read nothing is written or returned. After a
           failed link read the walk stops, the entry is still cleared, and
-          the sectors that follow the failed link are not returned until
-          the next INIT. A failed STT clear is seen only after the chain
-          has been returned and the page's translation cache line
-          invalidated (see the ordering section).
+          the sectors that follow the failed link count as lost. After a
+          failed STT clear no sector of the chain is returned, and the
+          whole chain counts as lost. The page's translation cache line
+          is invalidated in every case.
 ========= ===============================================================
+
+A read answered with an error fills neither cache. The translation cache
+is not filled after a failed STT read, and the link cache is not filled
+after a failed link read, so the next command that needs the entry or the
+link reads it from DRAM again.
 
 Compressed format
 -----------------
@@ -301,9 +333,11 @@ strobes, so that a write changes only its own entry.
 The spill area is a stack of 32-byte lines of eight pointers each, line *n*
 at SPILL_BASE + 32 x *n*, pointer *i* of the line in bits 32i+27:32i with
 the bits above it zero. The free stack writes and reads a whole line with
-every strobe set. A bus error on a spill line is seen only in ERROR bits 7
-and 8: the pointers of a failed spill write are lost, and a fill whose read
-fails puts the line's data on the free stack as it was returned. Sectors are
+every strobe set, and the next line moves only after that write is
+answered. A bus error on a spill line is seen only in ERROR bits 7 and 8
+and in LOST. A line whose write is answered with an error is never read
+back, and a fill whose read is answered with an error is dropped, so the
+line's eight pointers count as lost in both cases. Sectors are
 read and written as 16-beat bursts, and the last sector of a page is padded
 with zero beats. The slice never writes outside the four regions. The STT
 must span 8 x PAGE_COUNT bytes, the link table and the spill area 4 x
@@ -318,7 +352,7 @@ Registers
 ---------
 
 Registers are 32 bits wide at byte addresses on the AXI4-Lite port. A read
-of an address outside the table (0x00C and 0x068 to 0xFFC), or of an
+of an address outside the table (0x00C and 0x06C to 0xFFC), or of an
 unaligned address, returns zero with SLVERR, and a write there is ignored
 with SLVERR. Every other access responds OKAY. Writes honour ``wstrb``.
 Fields in bits 7:0 of a register change only with ``wstrb[0]`` set, and the
@@ -362,21 +396,36 @@ Offset  Register       Type Reset   Fields
 0x060   FREE_LEVEL     ro   0       free pointers held on chip and spilled
 0x064   FRESH_NEXT     ro   0       27:0 next sector of the fresh-sector
                                     counter
+0x068   LOST           ro   0       27:0 sectors lost to error responses
+                                    since the last INIT
 ======= ============== ==== ======= ==========================================
 
 The translation cache has four ways a set, and a line's rank runs from 0,
 kept longest, to 3, replaced first. A FREE that hits moves the line to rank
-3 and invalidates it. The reset values of CTRL and the configuration
+3 and invalidates it, and so does a STORE whose STT write is answered with
+an error. The reset values of CTRL and the configuration
 registers are loaded by the register reset.
 
 The counters are 32 bits and wrap. The response counters (STORES to ERRORS)
 count responses as they are transferred on ``rsp``, and a response with an
 unknown opcode counts in ERRORS only. The counters, the ERROR bits, the
-STATUS fields, FREE_LEVEL and FRESH_NEXT are held in the core domain and
-cleared by the core reset, which leaves STATUS at 0x2 and then at 0x6 for
+STATUS fields, FREE_LEVEL, FRESH_NEXT and LOST are held in the core domain
+and cleared by the core reset, which leaves STATUS at 0x2 and then at 0x6 for
 the sweep that follows the release. A register reset clears READY and
 changes nothing else of them. A write to any other offset,
 read-only fields included, has no effect on them.
+
+LOST adds the sectors of each chain or spill line that an error response
+keeps off the free stack (see the bus-error table), once each, when the
+command that lost them completes or the line's response arrives. INIT and
+the core reset clear it. It is 28 bits wide and wraps. After a failed STT
+write both chains are counted, although the entry in DRAM still names one
+of them, and a later FREE of that page returns that chain as usual without
+lowering LOST. LOST is therefore an upper bound of the sectors lost, and
+FRESH_NEXT minus FREE_LEVEL is at most the sectors named by valid STT
+entries plus LOST. The two are equal while no STT write has been answered
+with an error since INIT, since a failed spill line, fill or link read
+counts exactly the sectors it keeps off the stack.
 
 ERROR bits, each set by the event and cleared by writing 1:
 
@@ -416,10 +465,16 @@ the slice as follows:
 4. Write CTRL.ENABLE to 1.
 
 Once CTRL.INIT is 1, no further command is issued. INIT starts when
-STATUS.IDLE is 1 and no sweep is running. At the start it clears READY, copies the configuration
-registers into the core domain, empties the free stack, the spill area's
-count and the fresh-sector counter, and sweeps the translation cache and
-the link cache (256 cycles). It then sets READY, and CTRL.INIT reads 0.
+STATUS.IDLE is 1 and no sweep is running. A command's tag stays in use
+until its response has moved into the two-entry ``rsp`` buffer, so a host
+that stops taking responses also holds back IDLE and the start of INIT.
+At the start INIT clears READY, copies the configuration registers into
+the core domain, empties the free stack, the spill area's
+count, the fresh-sector counter and LOST, and sweeps the translation cache
+and the link cache (256 cycles). INIT ends only after the free stack's
+spill write in flight, if any, has been answered, and otherwise sweeps
+another 256 cycles. The answer is then ignored, so nothing of the old
+contents reaches the new ones. INIT then sets READY, and CTRL.INIT reads 0.
 ``cmd_ready`` is low from the start until READY is set. The core uses only
 its copies, which are loaded at the start of INIT and during a core reset,
 so a change to a configuration register takes effect at the next INIT, and
@@ -427,9 +482,31 @@ INIT is required whenever a region, a count, the limit or the policy
 changes. ENABLE is not copied: while it is 0 no command is accepted, and
 commands already accepted are issued and finish.
 
+To initialize a running slice again, software first stops the traffic
+that could still write the old tables:
+
+1. Write CTRL.ENABLE to 0, and keep taking responses and ``pgo`` beats and
+   supplying the pages of accepted STOREs.
+2. Wait until every command accepted on ``cmd`` has had its response
+   transferred on ``rsp``. STATUS.IDLE alone does not show this, because it
+   covers issued commands only, and up to two accepted commands can wait
+   in the input buffer after ENABLE falls.
+3. Clear the STT region, write CTRL.INIT to 1 and wait until it reads 0.
+4. Write CTRL.ENABLE to 1.
+
+A command accepted before step 3 that was still to be issued could
+otherwise write its entry into the cleared STT after the clear. The old
+spill area must stay reserved for the slice until CTRL.INIT reads 0,
+because a spill write that the AXI4 master has taken still goes there.
+
 READY is cleared by a core reset and by a register reset, because after
 either the tables in DRAM and the core's state no longer agree. Software
-initializes the tables and runs INIT again after either reset.
+clears the STT region and runs INIT again after either reset, before it
+sets ENABLE. This holds after a core reset too when CTRL.INIT was 1 at its
+release. That INIT runs on the reset's sweep with no clear of the STT
+before it, so an entry written by a STORE that the reset cut can name a
+sector that the fresh-sector counter hands out again. Software writes
+CTRL.INIT again once that INIT reads 0, with the STT cleared in between.
 
 Clocks and resets
 -----------------
@@ -561,19 +638,22 @@ a sector and its link line          A sector is returned to the free stack
                                     link.
 STORE and the free stack            Which free sector a STORE receives is
                                     free. A STORE that finds the supply empty
-                                    waits until every earlier command has
-                                    completed, then takes a sector if one has
-                                    been returned, and otherwise ends with
-                                    NO_SECTOR. Sectors returned by later
-                                    commands can be taken too, so where a
-                                    later FREE runs alongside, either outcome
-                                    is correct.
+                                    waits while an earlier FREE or an
+                                    earlier STORE has not completed, since
+                                    either can still return sectors, and
+                                    takes them as they arrive. It ends with
+                                    NO_SECTOR only when the supply is empty
+                                    and no such command is left. It does not
+                                    wait for earlier LOADs. Sectors returned
+                                    by later commands can be taken too, so
+                                    where a later FREE runs alongside,
+                                    either outcome is correct.
 spill and fill                      The spill area is a stack of lines, and
                                     a fill reads the line spilled last. The
-                                    fill's read waits for the B response of
-                                    that line's spill write, and the next
-                                    spill starts only after the fill's data
-                                    has returned.
+                                    free stack moves one line at a time: a
+                                    spill write is answered before the next
+                                    spill or fill starts, and a fill's data
+                                    has returned before the next one.
 a command and INIT                  Commands issued before CTRL.INIT reads 1
                                     complete on the old configuration, and
                                     their responses leave normally. Until
@@ -588,9 +668,12 @@ INIT and the spill area             A spill write that the free stack has
                                     not yet handed to the AXI4 master when
                                     INIT starts is dropped, and a fill read
                                     already issued completes with its data
-                                    dropped. Up to two spill writes that the
-                                    master holds still go to the old spill
-                                    area, and INIT does not wait for them.
+                                    dropped. A spill write that the master
+                                    has taken still goes to the old spill
+                                    area, and INIT ends only after its
+                                    response, which changes neither LOST nor
+                                    the new stack. Release 1.0 did not wait
+                                    for it.
 a register write during traffic     A write to a configuration register
                                     changes nothing in the core until the
                                     next INIT or core reset. ENABLE written
@@ -610,16 +693,20 @@ CTRL.INIT and a running INIT        A write of 1 while INIT reads 1 starts
                                     that changed the configuration during
                                     an INIT writes INIT again after it
                                     reads 0.
-overwrite of a stored page          The new entry is written and acknowledged
-                                    first, then the translation cache is
-                                    filled, then the old chain is returned,
-                                    and then the STORE responds.
+overwrite of a stored page          The new entry is written and answered
+                                    OKAY first, then the translation cache
+                                    is filled, then the old chain is
+                                    returned, and then the STORE responds.
+                                    After an error response to the new
+                                    entry's write neither chain is returned.
 FREE and its STT clear              A FREE that hits invalidates the page's
-                                    cache line at its lookup. It returns each
-                                    sector once that sector's link has been
-                                    read, which can be before the clear is
-                                    acknowledged. The FREE responds after
-                                    the acknowledge.
+                                    cache line at its lookup. It returns its
+                                    sectors only after the clear is answered
+                                    OKAY, each once its link has been read.
+                                    The clear is a single-beat write, which
+                                    can wait behind a STORE's sector burst
+                                    that waits for page data. Release 1.0
+                                    returned sectors before the answer.
 responses                           In command order, a STORE waiting for
                                     store room included.
 LOAD data                           In LOAD command order; a page's beats may

@@ -218,6 +218,10 @@ has the same page. A STORE, with or without an error, is issued into the
 store park, a one-entry register, when its tag is free, the park is empty
 and, unless it has an error, no command in flight has the same page. The
 issue takes the tag and enters the page in the in-flight table.
+Nothing is issued from the command register during a sweep or while INIT
+is requested and not yet acknowledged (``init_req`` high and ``init_ack``
+low), so the commands accepted in that time wait for the new
+configuration. A STORE already parked is still sent.
 
 The parked STORE is sent to the cache whenever the store engine's ``room``
 is high and no sweep runs, ahead of the command register. LOADs and FREEs
@@ -233,7 +237,8 @@ engine, LOAD and FREE to the load engine.
 An engine's done report marks its tag done with status, count and length
 and clears the page from the in-flight table. The oldest tag leaves as a
 response once it is done, and the rsp output register is a two-entry
-buffer. ``oldest_tag`` and ``oldest_valid`` name the oldest tag in flight.
+buffer. ``oldest_tag`` and ``oldest_valid`` name the oldest tag in flight,
+and ``free_open`` has a bit for each tag that holds a FREE not yet done.
 
 ``cmd_ready`` is high when ENABLE, READY, no sweep and a free place in the
 skid buffer are all true, and it comes from a flip-flop.
@@ -241,7 +246,9 @@ skid buffer are all true, and it comes from a flip-flop.
 INIT starts when ``init_req`` is high and no command is in flight. It
 clears READY, loads the configuration copy from ``cfg_regs``, drives
 ``stack_clear`` for one cycle, sweeps for 256 cycles, sets READY and raises
-``init_ack``, which stays high until ``init_req`` falls. The sweep after a
+``init_ack``, which stays high until ``init_req`` falls. A sweep ends only
+in a 256th cycle in which the free stack's ``spill_busy`` is low, so INIT
+waits for the answer to a spill write that the AXI4 master has taken. The sweep after a
 core reset uses the same 256-cycle counter without INIT. READY is also
 cleared while ``reg_reset`` is high.
 
@@ -266,7 +273,9 @@ hit thus reaches the load engine's request register in the cycle after, and
 the AXI4 read address register one cycle later, six cycles after the
 command's handshake.
 
-Operations, with the fill ports taking priority over lookups:
+Operations, with the fill ports taking priority over lookups. The store
+engine's fill port carries ``store_fill_drop``, which turns its fill into a
+DROP_STORE:
 
 ================== ============================================================
 Operation          Effect
@@ -281,6 +290,8 @@ FILL_STORE         hit: the entry is replaced and the rank kept; miss: the
                    entry is inserted at the STORE fill rank
 FILL_LOAD          hit: the entry is replaced and the rank kept; miss: the
                    entry is inserted at the LOAD fill rank
+DROP_STORE         hit: the way is invalidated and moves to rank 3, as for
+                   LOOKUP_FREE; miss: nothing. No result leaves
 NOP                nothing; the item passes with the same latency
 ================== ============================================================
 
@@ -325,13 +336,36 @@ priority, and a push waits (``*_push_ready`` low) while the top is full.
 ``level`` counts every pointer held on chip and in the spill area.
 ``clear`` and the core reset empty every level and reset the counter.
 
+The line state machine moves one line at a time. After a spill write's
+handshake it goes back to SPILL_LAST with ``spill_wait`` set and waits
+there for the B response, and counts the line
+into the spill area only on OKAY. On an error the line is not counted, so
+it is never filled back and the next spill overwrites it. A fill whose R
+response is an error goes back to IDLE without writing the SRAM. In both
+cases ``line_lost`` takes eight pointers off ``level`` and adds them to
+``lost`` in the next cycle. ``lost`` also adds ``walk_lost`` from the load
+engine and ``store_lost`` from the store engine, and is cleared with
+``level``. It is 28 bits wide and wraps. A fill lowers the spill area's
+line count when it starts, so a failed fill leaves it lowered, and its
+line is gone from the area. ``spill_busy`` is high in SPILL_WRITE and
+while ``spill_wait`` is set. The wait uses SPILL_LAST, whose outputs are
+all idle, rather than a state of its own, so that the state keeps its
+three-bit encoding and the requests to the AXI4 master keep their
+decodes. The change to the layout then stays inside the line state
+machine.
+
 ``clear`` drops a spill write that the AXI4 master has not yet taken. Its
 pointers are discarded with the rest of the stack, and INIT may have moved
 the spill area, in which case the old area can already hold other data. A
 spill write that the master has taken is issued to the line it was formed
-for, which concerns at most the two entries of the master's write address
-buffer. A fill read already requested waits for its handshake, and its data
-is dropped.
+for, and the state machine stays in SPILL_LAST with ``spill_wait`` and
+``drop_fill`` set until
+its response, which then changes nothing. A fill read already requested
+waits for its handshake, and its data is dropped in the same way. Neither
+answer sets ``line_lost``, even when it is an error, so nothing of the old
+epoch counts in the new ``lost``. The spill write's ``aw_valid`` is low in
+the cycle of ``clear``, so a handshake cannot fall in that cycle, and the
+write is either taken before the clear or dropped.
 
 Compressor
 ~~~~~~~~~~
@@ -389,12 +423,25 @@ all responses OKAY it writes the STT entry (ID WID_STORE_STT), waits for
 its response, fills the translation cache, frees the old chain through the
 load engine when the page was stored before, and reports done. For a
 refused page it pushes back every sector it took, after all their writes
-have been acknowledged, and reports done. A SLVERR or DECERR response
-gives BUS_ERROR: the STT is not written and the sectors are pushed back.
+have been acknowledged, and reports done. A SLVERR or DECERR response to a
+sector write or to the STT read gives BUS_ERROR: the STT is not written and
+the sectors are pushed back. An error response to the STT write gives
+BUS_ERROR too, but the page's pointers are dropped from the pointer list
+without a push, its taken count is zeroed, and no chain free follows. The
+fill request then leaves with ``fill_drop`` high, which invalidates the
+page's translation cache line, because the entry in DRAM may be either
+one, and the STORE reports done. ``store_lost`` carries the new chain's
+count plus the old entry's count as a walk would take it, a count of 0
+being taken as 1 and one above 8 as 8.
+When the chain free reports ``chain_free_error`` with ``chain_free_done``,
+the STORE reports BUS_ERROR.
 
-The front's empty-supply rule: when the stack reports empty, the front
-waits until ``oldest_tag`` equals its item's tag, then tries again, and
-ends the page with NO_SECTOR only if the stack is still empty.
+The front's empty-supply rule: a pop that finds the stack empty ends the
+page with NO_SECTOR only while ``supply_wait`` is low. ``supply_wait`` is a
+register that is high in the cycle after the front takes an item and
+while ``free_open`` names a tag older than the item's (counted from
+``oldest_tag``) or an older page is still in the back stage. Until then
+the front keeps trying, and takes sectors as they are pushed.
 
 Load engine
 ~~~~~~~~~~~
@@ -403,7 +450,9 @@ The load engine keeps four walk slots. A slot takes a LOAD or FREE item, or
 a chain free from the store engine, and holds the page's entry and a list
 of up to eight sector pointers. A missed item first reads its STT line (ID
 RID_WALK_STT + slot). A LOAD then fills the translation cache, and an entry
-that is not valid ends the item with ABSENT. The walk reads the link of the
+that is not valid ends the item with ABSENT. A read answered with an error
+fills neither cache: the translation cache fill needs a valid entry and an
+OKAY response, and the link cache fill an OKAY response. The walk reads the link of the
 last pointer in the list, through the link cache and on a miss from DRAM
 (ID RID_WALK_LINK + slot, then a link cache fill), with one link read
 outstanding per slot, until the list holds the entry's count.
@@ -439,11 +488,16 @@ sectors it has found, so the rest of that chain is lost to the free stack.
 
 A walk returns a sector to the free stack only after the link cache has
 taken that sector's fill, so that a late fill cannot overwrite the link of
-a new chain. A FREE writes the STT entry as zero (ID WID_FREE_STT) and pushes each
-sector after its link has been read, and the last one once the walk ends.
-It reports done when all pushes are taken and the STT write is
-acknowledged. A chain free pushes in the same way and pulses
-``chain_free_done``.
+a new chain. A FREE writes the STT entry as zero (ID WID_FREE_STT) and,
+once that write is answered OKAY, pushes each sector after its link has
+been read, and the last one once the walk ends. An error response to the
+clear sets the slot's STT error, and the FREE reports BUS_ERROR without a
+push. It reports done when all pushes are taken, or none will be, and the
+STT write is answered. A chain free pushes in the same way and pulses
+``chain_free_done``, with ``chain_free_error`` set after a failed link
+read. At the completion of a FREE or chain free with a valid entry,
+``walk_lost`` carries the sectors of the walked chain that were not
+pushed.
 
 Decompressor
 ~~~~~~~~~~~~
@@ -487,7 +541,9 @@ Registers
 and one outstanding write. It holds ENABLE, INIT and the configuration
 fields, reads the counters and status from the core domain, and gives a
 one-cycle ``error_clear`` pulse for every ERROR bit written with 1. INIT
-reads 1 from the write that sets it until ``init_ack`` is seen.
+reads 1 from the write that sets it until ``init_ack`` is seen. LOST is
+read from the free stack's ``lost`` in the same way as FREE_LEVEL from its
+``level``.
 
 Protocol models
 ---------------
