@@ -308,3 +308,6 @@ ci: ci-function ci-flow check-placed-case check-faults
 
 ci-function:
 	signoff run signoff/cps.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
+
+# release 1.1 as an ECO on this database
+include eco/eco.mk

@@ -1,0 +1,121 @@
+# Release 1.1 as an ECO on release 1.0's routed database. The Makefile
+# includes this file; the release build under $(BUILD) is left as it is.
+
+include tools/eco.mk
+
+ECO_BUILD ?= build/eco
+ECO_PATCH ?= eco/release_1_1.patch
+# The routed database before fill: the fill is placed once, after the
+# ECO, by the release's finish script.
+ECO_START ?= $(BUILD)/eco
+ECO_SRC = $(ECO_BUILD)/src
+ECO_ROUNDS ?= 6
+export PORT_NET_KEEP = clk scan_en scan_mode
+
+ECO_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+ECO_LIBERTY = $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+ECO_LAYOUT = $(LAYOUT_TIMED) $(SDC_FUNC)
+
+.PHONY: eco eco-src eco-synth eco-diff eco-netlist eco-repair eco-route eco-final
+
+eco: $(ECO_BUILD)/final/cps.gds
+eco-src: $(ECO_SRC)/design.json
+eco-synth: $(ECO_BUILD)/synth/cps.v
+eco-diff: $(ECO_BUILD)/diff/change.tcl
+eco-netlist: $(ECO_BUILD)/netlist/cps.odb
+eco-repair: $(ECO_BUILD)/repair/cps.odb
+eco-route: $(ECO_BUILD)/route/cps.odb
+eco-final: $(ECO_BUILD)/final/cps.gds
+
+eco_step = rm -rf $(ECO_BUILD)/$(1) && mkdir -p $(ECO_BUILD)/$(1) && \
+  $(2) STAGE_DIR=$(ECO_BUILD)/$(1) SDC=$(SDC_FUNC) $(call run_layout,$(3)) > $(ECO_BUILD)/$(1)/log.txt 2>&1 || \
+  { tail -30 $(ECO_BUILD)/$(1)/log.txt; exit 1; }
+
+# the patched copy of the RTL, bench and design description
+ECO_SOURCES = design.json $(sort $(shell find rtl tb -type f))
+
+$(ECO_BUILD)/src.inputs: FORCE
+	@$(call record_inputs,$(ECO_PATCH) $(ECO_SOURCES))
+
+$(ECO_SRC)/design.json: $(ECO_BUILD)/src.inputs
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
+
+# synthesis of the copy with the release's script and constraints
+$(ECO_BUILD)/synth.inputs: $(ECO_SRC)/design.json FORCE
+	@$(call record_inputs,$$(find $(ECO_SRC) -type f | sort) tools/synth.tcl tools/eco.mk $(SDC_FUNC),LANES=$(LANES))
+
+$(ECO_BUILD)/synth/cps.v: $(ECO_BUILD)/synth.inputs
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call run_synthesis_of,$(@D),$(SDC_FUNC),$(ECO_SRC)/design.json) > $(@D)/log.txt 2>&1 || { tail -30 $(@D)/log.txt; exit 1; }
+	@head -4 $(@D)/results.txt
+
+# The change: endpoints whose function differs, found by signatures and
+# confirmed by the equivalence checker on the release netlist with the
+# edits; each round that fails adds the checker's points and
+# counterexamples to the next.
+$(ECO_BUILD)/diff.inputs: $(ECO_BUILD)/synth/cps.v $(ECO_START)/cps.odb FORCE
+	@$(call record_inputs,$< $(BUILD)/synth/cps.v $(ECO_START)/cps.def eco/netlist_diff.py $(ECO_COMPARE_FILES),$(ECO_ROUNDS))
+
+$(ECO_BUILD)/diff/change.tcl: $(ECO_BUILD)/diff.inputs
+	rm -rf $(@D) && mkdir -p $(@D)/check/in
+	cp $(ECO_BUILD)/synth/cps.v $(@D)/check/in/patched.v
+	$(call eco_compare_job,$(@D)/check)
+	checks=; for round in $$(seq $(ECO_ROUNDS)); do \
+	  python3 eco/netlist_diff.py $(BUILD)/synth/cps.v $(ECO_BUILD)/synth/cps.v $(ECO_START)/cps.def \
+	    --lef $(ECO_LEF) --liberty $(ECO_LIBERTY) --checks $$checks --out $(@D) > $(@D)/round_$$round.txt 2>&1 || \
+	    { cat $(@D)/round_$$round.txt; exit 1; }; \
+	  head -3 $(@D)/round_$$round.txt; \
+	  cp $(@D)/applied.v $(@D)/check/in/applied.v; \
+	  status=0; ($(call run_eco_compare,$(@D)/check)) || status=$$?; \
+	  grep -h -m1 Verdict $(@D)/check/eco.out; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 1 ]; then echo "eco-diff: the check ended with status $$status"; exit 1; fi; \
+	  cp $(@D)/check/eco.json $(@D)/check_$$round.json; \
+	  checks="$$checks $(@D)/check_$$round.json"; \
+	done; \
+	echo "eco-diff: the edits differ from the patched netlist after $(ECO_ROUNDS) rounds"; rm -f $@; exit 1
+
+# the edits on the routed database, the new cells placed, the ports
+# buffered, global routes for the changed nets
+$(ECO_BUILD)/netlist.inputs: $(ECO_BUILD)/diff/change.tcl FORCE
+	@$(call record_inputs,$< $(ECO_START)/cps.odb $(BUILD)/scan_stitch/scan_chains.txt eco/netlist.tcl $(ECO_LAYOUT),$(PORT_NET_LIMIT_UM) $(PORT_NET_KEEP))
+
+$(ECO_BUILD)/netlist/cps.odb: $(ECO_BUILD)/netlist.inputs
+	$(call eco_step,netlist,STAGE_IN=$(ECO_START) ECO_CHANGE=$(ECO_BUILD)/diff/change.tcl \
+	  SCAN_CHAINS_IN=$(BUILD)/scan_stitch/scan_chains.txt,eco/netlist.tcl)
+	@grep '^eco:' $(@D)/log.txt
+	@cat $(@D)/timing.txt
+
+# timing and electrical repair on the global routes
+$(ECO_BUILD)/repair.inputs: $(ECO_BUILD)/netlist/cps.odb FORCE
+	@$(call record_inputs,$< eco/repair.tcl $(ECO_LAYOUT))
+
+$(ECO_BUILD)/repair/cps.odb: $(ECO_BUILD)/repair.inputs
+	$(call eco_step,repair,STAGE_IN=$(ECO_BUILD)/netlist,eco/repair.tcl)
+	@grep '^eco:' $(@D)/log.txt
+	@cat $(@D)/timing.txt
+
+# detailed routing of the changed nets
+$(ECO_BUILD)/route.inputs: $(ECO_BUILD)/repair/cps.odb FORCE
+	@$(call record_inputs,$< eco/route.tcl $(ECO_LAYOUT))
+
+$(ECO_BUILD)/route/cps.odb: $(ECO_BUILD)/route.inputs
+	$(call eco_step,route,STAGE_IN=$(ECO_BUILD)/repair,eco/route.tcl)
+	@grep '^eco:' $(@D)/log.txt
+	@cat $(@D)/timing.txt
+
+# fill, netlist and GDS with the release's scripts
+$(ECO_BUILD)/final.inputs: $(ECO_BUILD)/route/cps.odb FORCE
+	@$(call record_inputs,$< flow/finish.tcl flow/merge_gds.py $(LAYOUT_COMMON))
+
+$(ECO_BUILD)/final/cps.gds: $(ECO_BUILD)/final.inputs
+	$(call eco_step,final,STAGE_IN=$(ECO_BUILD)/route,flow/finish.tcl)
+	DEF=$(ECO_BUILD)/final/cps.def GDS=$@.new $(PYTHON_EXE) flow/merge_gds.py > $(ECO_BUILD)/final/gds.log 2>&1 || \
+	  { tail -20 $(ECO_BUILD)/final/gds.log; exit 1; }
+	mv $@.new $@

@@ -1,0 +1,81 @@
+set out $::env(STAGE_DIR)
+set_thread_count $::env(THREADS)
+
+read_db $::env(STAGE_IN)/cps.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+source flow/read_constraints.tcl
+source flow/padding.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+source flow/clock_nets.tcl
+set_net_routing -layers $::env(CLOCK_LAYERS) [lmap net [clock_upper_nets clk] {$net getName}]
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+
+# The release's cells keep their sizes and places; repair sizes the ECO's
+# cells and buffers the nets around them.
+set frozen {}
+foreach inst [$block getInsts] {
+  if {![string match eco_* [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+    $inst setDoNotTouch 1
+    lappend frozen $inst
+  }
+}
+
+estimate_parasitics -global_routing
+report_corners eco_repair_before $out/timing_before.txt
+
+global_route -start_incremental
+repair_electrical
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+foreach inst $frozen { $inst setDoNotTouch 0 }
+
+# new cells take names of the ECO, so that the frozen check can tell them
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    $inst rename "eco_repair_[$inst getName]"
+    incr added
+  }
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# the nets of the new and moved cells are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  if {![string match eco_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+puts "eco: $added cells added by repair, [dict size $touched] nets of ECO cells"
+
+estimate_parasitics -global_routing
+report_corners eco_repair $out/timing.txt
+report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $out/paths_slow.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $out/paths_fast_hold.txt
+
+write_db $out/cps.odb
+write_def $out/cps.def
