@@ -7,8 +7,10 @@ For each signal port the distance is the largest Manhattan distance
 from the pin to the placement point of a cell on the port's net. The
 longest nets are printed; with LIMIT_UM, every port over the limit is
 listed and the exit status is 1 if there is one. Ports named in EXEMPT
-are printed but not judged. A port whose net has no cell, or a cell
-without a placement, is an error.
+are printed but not judged. A clock port (a net of USE CLOCK) is printed
+apart: its net is the root of the clock tree, whose slew and latency the
+clock checks judge. A port whose net has no cell, or a cell without a
+placement, is an error.
 """
 
 import re
@@ -47,6 +49,7 @@ def main():
         pins[net] = (name, int(place.group(1)), int(place.group(2)))
 
     rows = []
+    clocks = []
     failures = 0
     for entry in sections(text, "NETS").split("\n    - ")[1:]:
         net = entry.split()[0]
@@ -70,7 +73,9 @@ def main():
             distance = (abs(cx - px) + abs(cy - py)) / units
             if worst is None or distance > worst[0]:
                 worst = (distance, cell, len(cells))
-        if worst:
+        if worst and "+ USE CLOCK" in entry:
+            clocks.append((worst[0], port, worst[1]))
+        elif worst:
             rows.append((worst[0], port, worst[1], worst[2]))
     if failures:
         sys.exit(1)
@@ -79,6 +84,9 @@ def main():
         print("port_nets: %-24s %7.1f um to %s (%d cells on the net)" % (port, distance, cell, count))
     print("port_nets: %d ports, median %.1f um, longest %.1f um" %
           (len(rows), rows[len(rows) // 2][0], rows[0][0]))
+    for distance, port, cell in clocks:
+        print("port_nets: clock port %s %.1f um to %s, judged with the clock tree (slew and latency "
+              "in the clock checks), not against the limit" % (port, distance, cell))
     if limit is not None:
         missing = exempt - {r[1] for r in rows}
         if missing:
