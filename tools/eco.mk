@@ -16,3 +16,6 @@ eco_compare_job = sed -e "s|@LIBS@|$(EQCHECK_LIB_LIST)|" -e "s|@THREADS@|$(THREA
 run_eco_compare = cd "$$(realpath $(1))" && $(EQCHECK) --config eco.yaml > eco.out 2>&1
 
 ECO_COMPARE_FILES = tools/eqcheck_eco.yaml tools/eco.mk
+
+# the files that the ECO's equivalence jobs read beside the release's
+ECO_EQUIVALENCE_FILES = tools/eqcheck_eco_routed.yaml tools/eco.mk
