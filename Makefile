@@ -18,7 +18,7 @@ SDC_FUNC := constraints/cps_func.sdc
 SDC_SHIFT := constraints/cps_shift.sdc
 LAYOUT_COMMON := flow/config.mk flow/libraries.tcl flow/read_constraints.tcl flow/padding.tcl
 
-.PHONY: synth floorplan place cts route final signoff bench model ci-flow equivalence equivalence-routed early check-constraints check-placed \
+.PHONY: synth floorplan place cts route final signoff signoff-1.0 bench model ci-flow equivalence equivalence-routed early check-constraints check-placed \
   check-placed-case FORCE
 
 synth: $(BUILD)/synth/cps.v
@@ -155,13 +155,14 @@ $(BUILD)/views/manifest.txt: $(BUILD)/views.inputs
 	cd $(@D) && { echo "views of $(abspath $(BUILD)/final/cps.odb), checkout $$(git -C $(CURDIR) describe --always --dirty)"; \
 	  sha256sum cps*.*; } > manifest.txt.new && mv manifest.txt.new manifest.txt
 
-# sign-off from a clean build, then the project's own checks on the layout
+# release 1.0's sign-off from a clean build, then the project's own checks
+# on its layout; make signoff signs off release 1.1, the ECO (eco/eco.mk).
 # The own checks run even when the command fails, and the target then fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/final/cps.gds
+signoff-1.0: $(BUILD)/final/cps.gds
 	status=0; \
 	signoff run signoff/cps.toml --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks equivalence-routed views check-views check-faults-views RULES_DEF=$(BUILD)/final/cps.def SCAN_DEF=$(BUILD)/final/cps.def \

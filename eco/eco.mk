@@ -56,18 +56,20 @@ $(ECO_BUILD)/synth/cps.v: $(ECO_BUILD)/synth.inputs
 	@head -4 $(@D)/results.txt
 
 # The change: endpoints whose function differs, found by signatures and
-# confirmed by the equivalence checker on the release netlist with the
-# edits; each round that fails adds the checker's points and
+# confirmed by the equivalence checker on the routed database's netlist
+# with the edits; each round that fails adds the checker's points and
 # counterexamples to the next.
 $(ECO_BUILD)/diff.inputs: $(ECO_BUILD)/synth/cps.v $(ECO_START)/cps.odb FORCE
-	@$(call record_inputs,$< $(BUILD)/synth/cps.v $(ECO_START)/cps.def eco/netlist_diff.py $(ECO_COMPARE_FILES),$(ECO_ROUNDS))
+	@$(call record_inputs,$< $(ECO_START)/cps.odb eco/netlist_diff.py $(ECO_COMPARE_FILES) $(EQUIVALENCE_FILES),$(ECO_ROUNDS))
 
 $(ECO_BUILD)/diff/change.tcl: $(ECO_BUILD)/diff.inputs
 	rm -rf $(@D) && mkdir -p $(@D)/check/in
-	cp $(ECO_BUILD)/synth/cps.v $(@D)/check/in/patched.v
+	$(call run_netlist_export,$(ECO_START),$(@D)/layout.v) > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
+	sed -e 's/, scan_out);$$/);/' -e 's/^  output \[7:0\] scan_out;$$/  wire [7:0] scan_out;/' $(ECO_BUILD)/synth/cps.v \
+	  > $(@D)/check/in/patched.v
 	$(call eco_compare_job,$(@D)/check)
 	checks=; for round in $$(seq $(ECO_ROUNDS)); do \
-	  python3 eco/netlist_diff.py $(BUILD)/synth/cps.v $(ECO_BUILD)/synth/cps.v $(ECO_START)/cps.def \
+	  python3 eco/netlist_diff.py $(@D)/layout.v $(ECO_BUILD)/synth/cps.v $(ECO_START)/cps.def \
 	    --lef $(ECO_LEF) --liberty $(ECO_LIBERTY) --checks $$checks --out $(@D) > $(@D)/round_$$round.txt 2>&1 || \
 	    { cat $(@D)/round_$$round.txt; exit 1; }; \
 	  head -3 $(@D)/round_$$round.txt; \
@@ -119,3 +121,50 @@ $(ECO_BUILD)/final/cps.gds: $(ECO_BUILD)/final.inputs
 	DEF=$(ECO_BUILD)/final/cps.def GDS=$@.new $(PYTHON_EXE) flow/merge_gds.py > $(ECO_BUILD)/final/gds.log 2>&1 || \
 	  { tail -20 $(ECO_BUILD)/final/gds.log; exit 1; }
 	mv $@.new $@
+
+# equivalence: the patched RTL against its synthesized netlist, then that
+# netlist against the ECO's routed one, register by register; the ECO's
+# registers sit behind the release's clock gates, which the second job
+# takes as enables. The scan outputs leave the synthesized netlist as the
+# reference leaves them.
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_BUILD)/equivalence/verdict.txt
+
+ECO_RTL = $$(python3 -c 'import json, sys; print(" ".join("$(ECO_SRC)/" + f for f in json.load(open("$(ECO_SRC)/design.json"))["files"]))')
+
+$(ECO_BUILD)/equivalence.inputs: $(ECO_BUILD)/final/cps.gds FORCE
+	@$(call record_inputs,$(ECO_BUILD)/final/cps.odb $(ECO_BUILD)/synth/cps.v $$(find $(ECO_SRC) -type f | sort) \
+	  $(EQUIVALENCE_FILES) $(ECO_EQUIVALENCE_FILES),LANES=$(LANES))
+
+$(ECO_BUILD)/equivalence/verdict.txt: $(ECO_BUILD)/equivalence.inputs
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	$(call run_reference_of,$(@D),$(ECO_RTL)) > $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
+	cp -r $(ECO_BUILD)/synth/hints $(@D)/in/hints
+	sed -e 's/, scan_out);$$/);/' -e 's/^  output \[7:0\] scan_out;$$/  wire [7:0] scan_out;/' $(ECO_BUILD)/synth/cps.v > $(@D)/in/synth.v
+	$(call run_netlist_export,$(ECO_BUILD)/final,$(@D)/in/routed.v) > $(@D)/netlist.log 2>&1 || \
+	  { tail -20 $(@D)/netlist.log; exit 1; }
+	$(call equivalence_job,$(@D),rtl)
+	$(call equivalence_job,$(@D),eco_routed)
+	$(call run_equivalence,$(@D),rtl)
+	$(call run_equivalence,$(@D),eco_routed)
+	$(call equivalence_verdict,$(@D),rtl eco_routed) | tee $@.new && mv $@.new $@
+
+# Release 1.1's sign-off: release 1.0 built, the ECO applied, the ECO's
+# configuration signed off, then the own checks on the ECO's layout, with
+# the patched RTL and bench where a check simulates them. The views of the
+# ECO's layout are written by the release's rules with BUILD set to the
+# ECO's folder, its final layout taken as made.
+ECO_CHECKS = $(ECO_BUILD)/checks
+ECO_BENCH = $$(python3 -c 'import json; print(" ".join("$(ECO_SRC)/" + f for f in json.load(open("$(ECO_SRC)/design.json"))["bench"]["files"]))')
+
+signoff: $(ECO_BUILD)/final/cps.gds
+	status=0; \
+	signoff run signoff/cps_eco.toml --out $(ECO_BUILD)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k checks eco-equivalence CHECKS_OUT=$(ECO_CHECKS) SCAN_DEF=$(ECO_BUILD)/final/cps.def \
+	  SCAN_CHAIN_FILE=$(ECO_BUILD)/netlist/scan_chains.txt RESET_RTL="$(ECO_RTL)" RESET_NETLIST=$(ECO_CHECKS)/scan/cps.v \
+	  LAYOUT_DEF=$(ECO_BUILD)/final/cps.def SYNTH_NETLIST=$(ECO_BUILD)/synth/cps.v RULES_DEF=$(ECO_BUILD)/final/cps.def \
+	  POWER_DEF=$(ECO_BUILD)/final/cps.def PORT_NET_DEF=$(ECO_BUILD)/final/cps.def \
+	  RTL="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH)" || status=1; \
+	$(MAKE) -k -o $(ECO_BUILD)/final/cps.gds views check-views check-faults-views BUILD=$(ECO_BUILD) \
+	  CHECKS_OUT=$(ECO_CHECKS) || status=1; \
+	exit $$status

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Functional change between two synthesized netlists, as edits of a layout.
 
-Usage: netlist_diff.py RELEASE.v PATCHED.v LAYOUT.def --lef LEF... --liberty LIB...
+Usage: netlist_diff.py LAYOUT.v PATCHED.v LAYOUT.def --lef LEF... --liberty LIB...
        [--checks REPORT...] --out DIR
 
 Endpoints are register next states (data where the clock gate is
@@ -13,10 +13,11 @@ where its signatures differ, where its patched cone reads a new
 register, or where the equivalence checker's REPORT of an earlier round
 lists it; the counterexamples of those reports join the patterns. The cone of each changed endpoint is copied from
 the patched netlist down to the nets whose signature a cell of the
-layout already carries.
+layout already carries. LAYOUT.v is the netlist of the routed database
+itself, since its repairs have rebuilt logic under the synthesized names.
 
 DIR/change.tcl holds the edits for the layout script, DIR/applied.v the
-release netlist with the same edits, for the equivalence checker, and
+layout's netlist with the same edits, for the equivalence checker, and
 DIR/report.txt the endpoints and counts.
 """
 
@@ -46,6 +47,12 @@ def parse_lef(paths):
             elif words[0] == "DIRECTION" and macro and pin:
                 pins[macro][pin] = words[1]
     return pins
+
+
+def plain(name):
+    """A Verilog name without its escape."""
+    name = name.strip()
+    return name[1:].strip() if name.startswith("\\") else name
 
 
 def escape(name):
@@ -85,12 +92,12 @@ class Netlist:
                 if not expr:
                     continue
                 if expr.startswith("{"):
-                    bits = [b.strip() for b in expr.strip("{} ").split(",")]
+                    bits = [plain(b) for b in expr.strip("{} ").split(",")]
                     width = len(bits)
                     for i, bit in enumerate(bits):
                         conns["%s[%d]" % (pin, width - 1 - i)] = bit
                 else:
-                    conns[pin] = expr
+                    conns[pin] = plain(expr)
             self.conns[name] = conns
             kinds = directions.get(master)
             if kinds is None:
@@ -102,7 +109,7 @@ class Netlist:
                     self.loads[net].append((name, pin))
         for port in self.inputs:
             self.driver[port] = ("PORT", port)
-        self.registers = {n for n, m in self.masters.items() if m.startswith("DFF")}
+        self.registers = {n for n, m in self.masters.items() if m.startswith(("DFF", "SDF"))}
         self.gates = {n for n, m in self.masters.items() if m.startswith("ICG")}
         self.macros = {n for n, m in self.masters.items() if m.startswith("fakeram")}
 
@@ -393,8 +400,10 @@ def point_endpoint(netlist, point):
     return None
 
 
-def verilog_name(name):
-    return name if name.startswith("1'b") or re.match(r"^[A-Za-z_]\w*(\[\d+\])?$", name) else "\\%s " % name
+def verilog_name(name, ports=()):
+    if name.startswith("1'b") or name in ports or re.match(r"^[A-Za-z_]\w*$", name):
+        return name
+    return "\\%s " % name
 
 
 def write_netlist(path, netlist, conns, masters):
@@ -408,7 +417,7 @@ def write_netlist(path, netlist, conns, masters):
     with open(path, "w") as handle:
         handle.write(netlist.header)
         for wire in sorted(wires):
-            handle.write("  wire %s;\n" % verilog_name(wire))
+            handle.write("  wire %s;\n" % verilog_name(wire, ports))
         for name in sorted(conns):
             pins = conns[name]
             buses = collections.OrderedDict()
@@ -421,10 +430,10 @@ def write_netlist(path, netlist, conns, masters):
             words = []
             for pin, value in buses.items():
                 if isinstance(value, dict):
-                    bits = [verilog_name(value[i]) for i in sorted(value, reverse=True)]
+                    bits = [verilog_name(value[i], ports) for i in sorted(value, reverse=True)]
                     words.append("    .%s({ %s })" % (pin, ", ".join(bits)))
                 else:
-                    words.append("    .%s(%s)" % (pin, verilog_name(value)))
+                    words.append("    .%s(%s)" % (pin, verilog_name(value, ports)))
             handle.write("  %s %s (\n%s\n  );\n" % (masters[name], verilog_name(name), ",\n".join(words)))
         handle.write("endmodule\n")
 

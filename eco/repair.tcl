@@ -15,13 +15,19 @@ set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 
-# The release's cells keep their sizes and places; repair sizes the ECO's
-# cells and buffers the nets around them.
+# The release's cells keep their sizes and places, also where repair
+# legalizes its buffers; repair sizes the ECO's cells and buffers the
+# nets around them.
 set frozen {}
+set locked {}
 foreach inst [$block getInsts] {
   if {![string match eco_* [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
     $inst setDoNotTouch 1
     lappend frozen $inst
+  }
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 
@@ -43,13 +49,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
