@@ -83,6 +83,15 @@ proc cut {iterm} {
   }
 }
 
+# registers whose inferred kind changed take their new names
+set renamed [dict create]
+foreach entry $eco_renames {
+  lassign $entry before after
+  [find_inst $before] rename $after
+  dict set renamed $before $after
+  puts $report "renamed $before to $after"
+}
+
 # new cells and registers
 set new_cells {}
 foreach entry $eco_cells {
@@ -204,7 +213,9 @@ foreach line [split [read $handle] \n] {
   if {[regexp {^chain (\S+) \S+ (\S+) (\S+)} $line -> index scan_in scan_out]} {
     dict set chains $index [dict create scan_in $scan_in scan_out $scan_out]
   } elseif {[string trim $line] ne ""} {
-    dict lappend chain_flops $index [string trim $line]
+    set name [string trim $line]
+    if {[dict exists $renamed $name]} { set name [dict get $renamed $name] }
+    dict lappend chain_flops $index $name
   }
 }
 close $handle

@@ -113,6 +113,18 @@ class Netlist:
         self.gates = {n for n, m in self.masters.items() if m.startswith("ICG")}
         self.macros = {n for n, m in self.masters.items() if m.startswith("fakeram")}
 
+    def rename(self, before, after):
+        self.masters[after] = self.masters.pop(before)
+        self.conns[after] = self.conns.pop(before)
+        for net in self.conns[after].values():
+            if self.driver.get(net, (None,))[0] == before:
+                self.driver[net] = (after, self.driver[net][1])
+            self.loads[net] = [(after if n == before else n, p) for n, p in self.loads.get(net, [])]
+        for group in (self.registers, self.gates, self.macros):
+            if before in group:
+                group.discard(before)
+                group.add(after)
+
     def family(self, name):
         master = self.masters[name]
         return re.sub(r"x\d+(p\d+)?f?(DC)?_ASAP7_75t_(L|R|SL)$", "", master)
@@ -349,8 +361,8 @@ def layout_instances(path):
 
 
 # Sparse nets (decodes, wide comparisons) are where random signatures
-# alias. A cone that the checker found different once takes only dense
-# nets by signature; found again, it takes nets by structure alone.
+# alias, so cones take only dense nets by signature; a cone that the
+# checker found different takes nets by structure alone.
 DENSE_SHARE = (0.125, 0.875)
 
 
@@ -453,10 +465,25 @@ def main():
     old = Netlist(args.release, directions)
     new = Netlist(args.patched, directions)
     placed = layout_instances(args.layout)
+
+    # A register whose inferred kind changed keeps its RTL name under
+    # another suffix ($_SDFFE_PP0P_ for $_SDFF_PP0_): the layout's register
+    # takes the new name.
+    renames = []
+    old_by_base = {n.split("$")[0]: n for n in old.registers}
+    for name in sorted(new.registers - old.registers):
+        before = old_by_base.get(name.split("$")[0])
+        if before and before not in new.registers:
+            renames.append((before, name))
+            old.rename(before, name)
+            placed.add(escape(name))
     functions = parse_functions(args.liberty)
     failures = []
     for path in args.checks:
-        failures.extend(json.load(open(path)).get("diagnosis", {}).get("failing", []))
+        report = json.load(open(path))
+        failures.extend((report.get("diagnosis") or {}).get("failing", []))
+        for difference in (report.get("comparison") or {}).get("differences", []):
+            failures.append({"golden": difference["golden"], "leaves": difference.get("witness", {})})
     examples = [failure["leaves"] for failure in failures]
     old_sig = Signatures(old, functions, examples)
     new_sig = Signatures(new, functions, examples)
@@ -472,6 +499,17 @@ def main():
             problems.append("point %s names no endpoint" % failure["golden"])
         else:
             listed[end] += 1
+
+    # a difference in one bit of a register vector is looked for in all
+    # of its bits, since they were written by the same RTL
+    def vector(end):
+        return re.sub(r"\[\d+\](\$.*)?$", "", end.split("$")[0] if end.startswith("reg ") else end)
+    vectors = collections.Counter()
+    for end, count in listed.items():
+        vectors[vector(end)] = max(vectors[vector(end)], count)
+    for end in new_ends:
+        if vector(end) in vectors:
+            listed[end] = max(listed[end], vectors[vector(end)])
 
     # changed endpoints, and why
     added_registers = new.registers - old.registers
@@ -534,11 +572,11 @@ def main():
     refs = {}
     strict_refs = {}
 
-    def reference(net, strict=False):
+    def reference(net, strict=1):
         """The layout's net for a net of the patched netlist. Strict cones
         take from the layout only leaves and logic of the same structure,
         since signatures alone let a difference through there."""
-        memo = strict_refs if strict else refs
+        memo = refs.setdefault(strict, {})
         if net in memo:
             return memo[net]
         name, pin = new.driver.get(net, (None, None))
@@ -564,7 +602,7 @@ def main():
             problems.append("net %s of %s has no match in the layout" % (net, name))
             memo[net] = ("const", "0")
             return memo[net]
-        prefix = "eco_s" if strict else "eco"
+        prefix = "eco_s" if strict > 1 else "eco"
         cell = "%s_%s" % (prefix, name.strip("_").replace("/", "_"))
         net_name = "%s_net_%s" % (prefix, net.strip("_"))
         memo[net] = ("new", net_name)
@@ -579,7 +617,7 @@ def main():
     for end in changed + added:
         kind, rest = end.split(" ", 1)
         net = new_ends[end][2]
-        strict = listed[end]
+        strict = 1 + listed[end]
         if kind == "reg":
             edits.append(("pin", rest, "D", reference(net, strict)))
         elif kind == "macro":
@@ -588,23 +626,53 @@ def main():
         elif kind == "port":
             edits.append(("port", rest, "", reference(net, strict)))
 
-    # a changed or new register whose clock gate enable differs takes the
-    # clock of a layout register with that enable
+    # A changed or new register whose clock gate enable differs takes the
+    # clock of a layout register with that enable. Where the layout has no
+    # such gate, the register takes the free-running clock and holds its
+    # value through a multiplexer on D (enable ? D : Q, from QN).
     clocks = []
+    held = {}
     for end in changed + added:
         kind, name = end.split(" ", 1)
-        if kind != "reg" or (end in old_ends and new_ends[end][1] == old_ends[end][1]):
+        again = listed[end] > 1 and new.clock_root(new.conns[name]["CLK"]) in new.gates if kind == "reg" else False
+        if kind != "reg" or (end in old_ends and new_ends[end][1] == old_ends[end][1] and not again):
             continue
         # registers of one clock gate, since an enable's signature may
-        # alias; the check proves the first one's
-        siblings = clocked.get(new_ends[end][1], [])
-        if siblings:
-            gate = old.clock_root(old.conns[siblings[0]]["CLK"])
-            siblings = [s for s in siblings if old.clock_root(old.conns[s]["CLK"]) == gate][:50]
+        # alias; the check proves the first one's. A register that the
+        # checker found different twice takes the multiplexer, whose
+        # enable is copied by structure.
+        siblings = [] if again else clocked.get(new_ends[end][1], [])
         if not siblings:
-            problems.append("no register of the layout has the clock of %s" % name)
-            continue
+            root = new.clock_root(new.conns[name]["CLK"])
+            free = [s for s in clocked.get("port:clk", [])]
+            if root not in new.gates or not free:
+                problems.append("no register of the layout has the clock of %s" % name)
+                continue
+            held[name] = reference(new.conns[root]["ENA"], 2 if again else 1)
+            siblings = free
+        gate = old.clock_root(old.conns[siblings[0]]["CLK"])
+        siblings = [s for s in siblings if old.clock_root(old.conns[s]["CLK"]) == gate][:50]
         clocks.append((name, siblings))
+
+    inverted = {}
+    for index, (kind, target, pin, ref) in enumerate(edits):
+        if kind != "pin" or target not in held or pin != "D":
+            continue
+        enable = held.pop(target)
+        if enable not in inverted:
+            cell = "eco_hold_enable_%d" % len(inverted)
+            inverted[enable] = ("new", cell + "_net")
+            cells[cell] = "INVx1_ASAP7_75t_R"
+            pins.extend([(cell, "A", enable), (cell, "Y", inverted[enable])])
+        stem = "eco_hold_%d" % index
+        cells[stem + "_q"] = "INVx1_ASAP7_75t_R"
+        pins.extend([(stem + "_q", "A", ("pin", target, "QN")), (stem + "_q", "Y", ("new", stem + "_q_net"))])
+        cells[stem] = "AO22x1_ASAP7_75t_R"
+        pins.extend([(stem, "A1", enable), (stem, "A2", ref), (stem, "B1", inverted[enable]),
+                     (stem, "B2", ("new", stem + "_q_net")), (stem, "Y", ("new", stem + "_net"))])
+        edits[index] = (kind, target, pin, ("new", stem + "_net"))
+    for name in held:
+        problems.append("register %s needs a hold multiplexer but has no data edit" % name)
 
     # new registers as scan twins
     new_registers = []
@@ -647,9 +715,18 @@ def main():
             conns[name][pin] = "eco_open_%d" % opened
         return conns[name][pin]
 
+    # a removed register's chain neighbour takes its SI net, as the layout
+    # script stitches it
     for name in removed_registers:
+        output = conns[name].get("QN")
+        scan = conns[name].get("SI")
         del conns[name]
         del masters[name]
+        if output and scan:
+            for pins_of in conns.values():
+                for pin, net in pins_of.items():
+                    if net == output:
+                        pins_of[pin] = scan
     for name, master in new_registers:
         masters[name] = new.masters[name]
         conns[name] = {"QN": "eco_q_" + name}
@@ -679,6 +756,7 @@ def main():
 
     with open("%s/change.tcl" % args.out, "w") as handle:
         handle.write("# written by eco/netlist_diff.py from %s and %s\n" % (args.release, args.patched))
+        handle.write("set eco_renames {\n%s}\n" % "".join("  {{%s} {%s}}\n" % (escape(a), escape(b)) for a, b in renames))
         handle.write("set eco_cells {\n%s}\n" % "".join("  {%s %s}\n" % (c, m) for c, m in sorted(cells.items())))
         handle.write("set eco_registers {\n%s}\n" % "".join("  {{%s} %s}\n" % (escape(r), m) for r, m in new_registers))
         handle.write("set eco_removed {\n%s}\n" % "".join("  {%s}\n" % escape(r) for r in removed_registers))
@@ -699,7 +777,9 @@ def main():
             len(changed), ", ".join("%d by %s" % (n, r) for r, n in sorted(collections.Counter(reasons.values()).items())),
             len(added), len(removed)))
         line("netlist_diff: %d cells copied from the patched netlist, %d new registers, %d registers removed, "
-             "%d clocks moved" % (len(cells), len(new_registers), len(removed_registers), len(clocks)))
+             "%d renamed, %d clocks moved, %d held by multiplexers" % (len(cells), len(new_registers),
+                                                                     len(removed_registers), len(renames), len(clocks),
+                                                                     len([c for c in cells if c.startswith("eco_hold_") and c.count("_") == 2])))
         for end in changed:
             line("changed  %-60s %s" % (end, reasons[end]))
         for end in added:
