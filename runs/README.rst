@@ -22,6 +22,7 @@ route-6      sign-off       +38.8     0        +11.1  see rec.  0     16,016    
 route-7      release        +38.8     0        +11.1  see rec.  0     16,016    route_7
 route-8      sign-off       +76.2     0        +11.1  see rec.  0     15,983    route_8
 route-9      sign-off       +76.1     0        +11.1  see rec.  0     15,840    route_9
+eco-1        ECO, sign-off  +49.6     0        +11.1  see rec.  0     see rec.  eco_1
 ============ ============== ========= ======== ====== ========= ===== ========= ===========
 
 Bench runs are recorded in bench_1 to bench_4. signoff.csv holds the

@@ -1,0 +1,133 @@
+First ECO runs for release 1.1
+==============================
+
+Release 1.1 is built as an ECO on release 1.0's routed database
+(``make eco``, eco/eco.mk). ``make final`` rebuilt release 1.0 first in
+this worktree: its final DEF is identical to route-7's. The ECO starts
+from the release flow's eco stage, the routed database before fill, so
+that the fill is placed once, after the ECO, by the release's finish
+script. Its stages are:
+
+============ =====================================================================
+Stage        What it does
+============ =====================================================================
+src          copies rtl/, tb/ and design.json and applies eco/release_1_1.patch
+synth        synthesizes the copy with tools/synth.tcl and the release's constraints
+diff         finds the changed endpoints and writes the edits (eco/netlist_diff.py),
+             proven by the equivalence checker on the layout's netlist with the edits
+netlist      applies the edits to the database, places the new cells, stitches new
+             registers into the chains, buffers long port nets, routes globally
+repair       repairs slew, setup and hold on the global routes, the release's cells
+             held in size and place
+route        detailed routing of the nets without wires
+final        fill, netlist and GDS with flow/finish.tcl and flow/merge_gds.py
+============ =====================================================================
+
+Finding the changed endpoints
+-----------------------------
+
+The patched RTL is synthesized afresh, and synthesis restructures far
+beyond the change, so the endpoints were compared three ways on a
+stand-in patch (one changed condition and one new register in the free
+stack):
+
+=============================================== ==========================================
+Method                                          Endpoints flagged
+=============================================== ==========================================
+fan-in cones by structure                       13,985 by data, 11,734 by clock gate
+signatures (random, biased patterns)            none changed, the new register added
+equivalence checker, release against patched    ``u_free_stack/state[0]`` and one point
+                                                resting on the new register
+signatures, new-register fan-out and checker    2 changed, 1 added (correct, proven)
+=============================================== ==========================================
+
+Cones by structure are useless here. Signatures miss changes that only
+rare conditions show (a nine-bit threshold behind a state decode), and
+alias sparse nets such as address decodes when a cone takes nets from the
+layout. The checker finds the differences but stops at the first one in a
+register-by-register run. The flow therefore takes signatures for the
+first round, proves the layout's netlist with the edits against the
+patched netlist, and feeds each difference and its counterexample back
+(up to ``ECO_ROUNDS``). Cones of endpoints that the checker lists take
+layout nets by structure alone.
+
+The first method compared against the release's synthesized netlist.
+The release flow's repairs rebuild logic under the synthesized names
+(``remap*`` and rebuilt cells), so two registers of the stand-in ECO came
+out different in sign-off's equiv and rtl checks. The diff now reads the
+netlist of the routed database itself.
+
+Stand-in patch
+--------------
+
+================================ ================ ===================
+Figure                           Release 1.0      ECO (stand-in)
+================================ ================ ===================
+setup, func SS (stage report)    +38.6 ps         +38.9 ps
+hold, func FF (stage report)     +11.3 ps         +11.3 ps
+setup, func SS (sign-off)        +38.8 ps         +49.6 ps
+hold, func FF (sign-off)         +11.1 ps         +11.1 ps
+cells added / removed            \-               726 / 12
+cells resized / moved            \-               0 / 0
+nets rerouted                    \-               2,236
+routing violations               0                0
+port nets over 25 um             7                0
+================================ ================ ===================
+
+Timing at the new placement, on global routes and before repair, was
+-124.4 ps setup at SS: release paths into ``u_axi_master`` clock gates
+slowed where new cells loaded their nets. Repair on the global routes took
+it to +20.2 ps (global-route estimate) with 432 cells, 184 of them for
+setup, 171 hold buffers and 65 for slew; the routed database measured
++38.9 ps.
+
+The seven register-port inputs got a buffer beside their pins. The clock
+port is now reported apart by scripts/port_nets.py, as the root of the
+clock tree, at 50.0 um. ``scan_en`` and ``scan_mode`` run 122.9 um and
+129.2 um to their trees and stay exempt.
+
+One whole sign-off of ``signoff/cps_eco.toml`` ran on the stand-in ECO.
+It was started by ``make -n signoff``, which runs recipes that call make.
+Every check passed but equiv and rtl (the two registers above, on the
+database from the first diff method) and record (runs/signoff.csv has
+no row for cps_eco). The own checks did not run in it: its sub-makes
+only printed their commands. A partial run (lock, frozen, slack,
+electrical, routing, antenna) passed on the same database, antenna N/A.
+
+Release 1.1 patch
+-----------------
+
+The patch of branch rtl11 (7b2e7fb against the release) changes six RTL
+files and the bench. On it the diff finds 2,407 changed endpoints
+(667 by signature, 1,622 because their cones read one of the 40 new
+registers, the rest from the checker), one removed register and one
+renamed (``supply_wait``, whose inferred kind changed), and copies
+7,639 cells. The patched netlist regroups its clock gates: 528 registers
+need an enable that no clock gate of the layout has, and take the
+free-running clock and a hold multiplexer.
+
+The change did not converge within 24 rounds of the checker: each round
+names one register (``held``, ``top_count``, ``pointer_fifo``,
+``next_ptr`` and more), mostly registers behind clock gates whose new
+behaviour differs only under rare conditions, so no routed ECO of the
+release 1.1 patch exists yet, and ``signoff/cps_eco.toml`` still holds
+the stand-in's ``except`` list and goals.
+
+Open items and weaknesses
+-------------------------
+
+- The release 1.1 ECO is not built: the change needs more checker rounds
+  or a checker run that lists every differing point at once (``search:
+  points`` refuses clock gates taken as enables).
+- The patch is large for an ECO: about 2,400 endpoints and 7,600 copied
+  cells, against 287 cells for the stand-in. A fresh synthesis of the
+  patched RTL with the release's floorplan may be the better route.
+- The ``except`` list and the goals of ``signoff/cps_eco.toml`` are the
+  stand-in's and must be written again from the real patch's figures.
+- New registers with hold multiplexers add a gate level on their D paths
+  and give up their clock gates, which costs power.
+- Repair buffers release nets for slew on global-route estimates (65 on
+  the stand-in) that extraction may not need.
+- ``make signoff`` for the ECO, the own checks on its layout and
+  ``make eco-equivalence`` have not run end to end; the stand-in's
+  equivalence job found the two registers above.
