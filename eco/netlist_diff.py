@@ -503,7 +503,7 @@ def main():
     # a difference in one bit of a register vector is looked for in all
     # of its bits, since they were written by the same RTL
     def vector(end):
-        return re.sub(r"\[\d+\](\$.*)?$", "", end.split("$")[0] if end.startswith("reg ") else end)
+        return re.sub(r"(\[\d+\])+$", "", end.split("$")[0] if end.startswith("reg ") else end)
     vectors = collections.Counter()
     for end, count in listed.items():
         vectors[vector(end)] = max(vectors[vector(end)], count)
@@ -634,13 +634,13 @@ def main():
     held = {}
     for end in changed + added:
         kind, name = end.split(" ", 1)
-        again = listed[end] > 1 and new.clock_root(new.conns[name]["CLK"]) in new.gates if kind == "reg" else False
+        again = listed[end] > 0 and new.clock_root(new.conns[name]["CLK"]) in new.gates if kind == "reg" else False
         if kind != "reg" or (end in old_ends and new_ends[end][1] == old_ends[end][1] and not again):
             continue
         # registers of one clock gate, since an enable's signature may
-        # alias; the check proves the first one's. A register that the
-        # checker found different twice takes the multiplexer, whose
-        # enable is copied by structure.
+        # alias; the check proves the first one's. A gated register that
+        # the checker found different takes the multiplexer, whose enable
+        # is copied by structure.
         siblings = [] if again else clocked.get(new_ends[end][1], [])
         if not siblings:
             root = new.clock_root(new.conns[name]["CLK"])
