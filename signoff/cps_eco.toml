@@ -19,6 +19,8 @@ gds = "$eco/final/cps.gds"
 [frozen]
 start = "$build/final/cps.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+# The list and the goals below are the stand-in patch's (runs/eco_1.rst);
+# they are written again once the release 1.1 patch has a layout.
 # the gates whose cones the patch replaces, swept once nothing read them
 except = ["_085467_", "_099465_", "_099466_", "_099467_", "_099468_", "_099469_", "_114039_", "_115608_",
   "_121521_", "_123502_", "_141004_", "_141005_"]
