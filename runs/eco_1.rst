@@ -109,9 +109,13 @@ free-running clock and a hold multiplexer.
 The change did not converge within 24 rounds of the checker: each round
 names one register (``held``, ``top_count``, ``pointer_fifo``,
 ``next_ptr`` and more), mostly registers behind clock gates whose new
-behaviour differs only under rare conditions, so no routed ECO of the
-release 1.1 patch exists yet, and ``signoff/cps_eco.toml`` still holds
-the stand-in's ``except`` list and goals.
+behaviour differs only under rare conditions. A second run, in which a
+listed gated register takes the hold multiplexer at once and a listed bit
+marks its whole array, had not converged after 34 rounds either, and its
+change had grown to 13,636 copied cells and 2,136 hold multiplexers
+(``u_axi_master`` registers were still being listed). No routed ECO of
+the release 1.1 patch exists yet, and ``signoff/cps_eco.toml`` still
+holds the stand-in's ``except`` list and goals.
 
 Open items and weaknesses
 -------------------------
