@@ -9,7 +9,7 @@ ECO_PATCH ?= eco/release_1_1.patch
 # ECO, by the release's finish script.
 ECO_START ?= $(BUILD)/eco
 ECO_SRC = $(ECO_BUILD)/src
-ECO_ROUNDS ?= 40
+ECO_ROUNDS ?= 4
 export PORT_NET_KEEP = clk scan_en scan_mode
 
 ECO_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -55,12 +55,51 @@ $(ECO_BUILD)/synth/cps.v: $(ECO_BUILD)/synth.inputs
 	$(call run_synthesis_of,$(@D),$(SDC_FUNC),$(ECO_SRC)/design.json) > $(@D)/log.txt 2>&1 || { tail -30 $(@D)/log.txt; exit 1; }
 	@head -4 $(@D)/results.txt
 
-# The change: endpoints whose function differs, found by signatures and
-# confirmed by the equivalence checker on the routed database's netlist
-# with the edits; each round that fails adds the checker's points and
-# counterexamples to the next.
-$(ECO_BUILD)/diff.inputs: $(ECO_BUILD)/synth/cps.v $(ECO_START)/cps.odb FORCE
-	@$(call record_inputs,$< $(ECO_START)/cps.odb eco/netlist_diff.py $(ECO_COMPARE_FILES) $(EQUIVALENCE_FILES),$(ECO_ROUNDS))
+# The changed points at RTL level: the release RTL and the patched RTL
+# synthesized alike without clock gates, so that register names match,
+# and compared point by point. The first check names the registers
+# without partner (the patch's new and removed ones) and leaves every
+# point that rests on them undecided; they are cut to free inputs of both
+# netlists, and the second check decides every point and lists those that
+# differ, a superset that holds every point reading a cut register.
+.PHONY: eco-points
+eco-points: $(ECO_BUILD)/points/points.txt
+
+RELEASE_RTL = $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+$(ECO_BUILD)/points.inputs: $(ECO_SRC)/design.json FORCE
+	@$(call record_inputs,$$(find $(ECO_SRC) -type f | sort) $(ECO_SOURCES) eco/rtl_points.py eco/cut_registers.py \
+	  $(ECO_POINTS_FILES),LANES=$(LANES))
+
+$(ECO_BUILD)/points/points.txt: $(ECO_BUILD)/points.inputs
+	rm -rf $(@D) && mkdir -p $(@D)/in $(@D)/cut/in
+	$(call run_plain_synthesis,$(@D)/in/release.v,$(RELEASE_RTL)) > $(@D)/release.log 2>&1 || \
+	  { tail -20 $(@D)/release.log; exit 1; }
+	$(call run_plain_synthesis,$(@D)/in/patched.v,$(ECO_RTL)) > $(@D)/patched.log 2>&1 || \
+	  { tail -20 $(@D)/patched.log; exit 1; }
+	$(call eco_points_job,$(@D))
+	status=0; ($(call run_eco_points,$(@D))) || status=$$?; \
+	grep -h -m1 Verdict $(@D)/points.out; \
+	python3 eco/rtl_points.py paired $(@D)/points.json $$status > $(@D)/summary.txt 2>&1 || \
+	  { cat $(@D)/summary.txt; exit 1; }
+	python3 eco/cut_registers.py $(@D)/points.json $(@D)/in/release.v $(@D)/in/patched.v \
+	  $(@D)/cut/in/release.v $(@D)/cut/in/patched.v >> $(@D)/summary.txt 2>&1 || { cat $(@D)/summary.txt; exit 1; }
+	$(call eco_points_job,$(@D)/cut)
+	status=0; ($(call run_eco_points,$(@D)/cut)) || status=$$?; \
+	grep -h -m1 Verdict $(@D)/cut/points.out; \
+	python3 eco/rtl_points.py cut $(@D)/cut/points.json $$status $@.new >> $(@D)/summary.txt 2>&1 || \
+	  { cat $(@D)/summary.txt; rm -f $@.new; exit 1; }
+	@cat $(@D)/summary.txt
+	mv $@.new $@
+
+# The change: the endpoints of the RTL points and those whose cones read
+# new or removed registers, proven by the equivalence checker on the
+# routed database's netlist with the edits against the patched netlist.
+# A round that fails is a fallback: it adds the checker's points and
+# counterexamples to the next, and the diff's record says so.
+$(ECO_BUILD)/diff.inputs: $(ECO_BUILD)/synth/cps.v $(ECO_START)/cps.odb $(ECO_BUILD)/points/points.txt FORCE
+	@$(call record_inputs,$< $(ECO_START)/cps.odb $(ECO_BUILD)/points/points.txt eco/netlist_diff.py \
+	  $(ECO_COMPARE_FILES) $(EQUIVALENCE_FILES),$(ECO_ROUNDS))
 
 $(ECO_BUILD)/diff/change.tcl: $(ECO_BUILD)/diff.inputs
 	rm -rf $(@D) && mkdir -p $(@D)/check/in
@@ -70,13 +109,16 @@ $(ECO_BUILD)/diff/change.tcl: $(ECO_BUILD)/diff.inputs
 	$(call eco_compare_job,$(@D)/check)
 	checks=; for round in $$(seq $(ECO_ROUNDS)); do \
 	  python3 eco/netlist_diff.py $(@D)/layout.v $(ECO_BUILD)/synth/cps.v $(ECO_START)/cps.def \
-	    --lef $(ECO_LEF) --liberty $(ECO_LIBERTY) --checks $$checks --out $(@D) > $(@D)/round_$$round.txt 2>&1 || \
+	    --lef $(ECO_LEF) --liberty $(ECO_LIBERTY) --points $(ECO_BUILD)/points/points.txt --checks $$checks \
+	    --out $(@D) > $(@D)/round_$$round.txt 2>&1 || \
 	    { cat $(@D)/round_$$round.txt; exit 1; }; \
 	  head -3 $(@D)/round_$$round.txt; \
 	  cp $(@D)/applied.v $(@D)/check/in/applied.v; \
 	  status=0; ($(call run_eco_compare,$(@D)/check)) || status=$$?; \
 	  grep -h -m1 Verdict $(@D)/check/eco.out; \
-	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "eco-diff: proven in round $$round of $(ECO_ROUNDS)$$([ $$round -gt 1 ] && echo ', checker rounds were needed')" \
+	      | tee -a $(@D)/report.txt; exit 0; fi; \
 	  if [ $$status -ne 1 ]; then echo "eco-diff: the check ended with status $$status"; exit 1; fi; \
 	  cp $(@D)/check/eco.json $(@D)/check_$$round.json; \
 	  checks="$$checks $(@D)/check_$$round.json"; \

@@ -2,7 +2,7 @@
 """Functional change between two synthesized netlists, as edits of a layout.
 
 Usage: netlist_diff.py LAYOUT.v PATCHED.v LAYOUT.def --lef LEF... --liberty LIB...
-       [--checks REPORT...] --out DIR
+       [--points POINTS.txt] [--checks REPORT...] --out DIR
 
 Endpoints are register next states (data where the clock gate is
 enabled, the register's own value elsewhere), macro inputs and output
@@ -15,6 +15,15 @@ lists it; the counterexamples of those reports join the patterns. The cone of ea
 the patched netlist down to the nets whose signature a cell of the
 layout already carries. LAYOUT.v is the netlist of the routed database
 itself, since its repairs have rebuilt logic under the synthesized names.
+
+With --points, the changed endpoints are those of POINTS.txt, the
+equivalence checker's list of every differing point between the release
+RTL and the patched RTL, both synthesized without clock gates, with the
+new and removed registers cut to free inputs (eco/eco.mk, eco-points),
+plus every endpoint whose cone (D, and the enable of its clock gate in the
+patched netlist) reads a new register, or whose layout cone reads a
+removed one. Signatures then only choose the layout nets that cones end
+on.
 
 DIR/change.tcl holds the edits for the layout script, DIR/applied.v the
 layout's netlist with the same edits, for the equivalence checker, and
@@ -458,6 +467,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--checks", nargs="*", default=[], help="the checker's reports of earlier rounds")
+    parser.add_argument("--points", help="the points that differ between the release RTL and the patched RTL, "
+                        "both synthesized without clock gates, one a line")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -511,18 +522,47 @@ def main():
         if vector(end) in vectors:
             listed[end] = max(listed[end], vectors[vector(end)])
 
+    # endpoints that differ at RTL level; register names match the patched
+    # netlist's up to the inferred kind after '$'
+    pointed = set()
+    if args.points:
+        by_base = {"reg " + n.split("$")[0]: "reg " + n for n in new.registers}
+        for point in open(args.points).read().split():
+            # the plain netlists name the hierarchy with '.', the layout with '/'
+            name = (point.rsplit(":", 1)[0] if ":" in point else point).replace(".", "/")
+            end = by_base.get("reg " + name.split("$")[0]) or point_endpoint(new, name)
+            if end is None and "/" in name and name.rsplit("/", 1)[0] in new.macros:
+                end = "macro %s %s" % tuple(name.rsplit("/", 1))
+            if end is None or end not in new_ends:
+                problems.append("point %s names no endpoint" % point)
+            else:
+                pointed.add(end)
+                listed[end] = max(listed[end], 1)
+
     # changed endpoints, and why
     added_registers = new.registers - old.registers
     reads_new = reads_registers(new, added_registers)
+    reads_removed = reads_registers(old, old.registers - new.registers)
+
+    def enable_of(netlist, end):
+        kind, name = end.split(" ", 1)
+        root = netlist.clock_root(netlist.conns[name]["CLK"]) if kind == "reg" else None
+        return netlist.conns[root]["ENA"] if root in netlist.gates else None
     reasons = {}
     for end in new_ends:
         if end not in old_ends:
             continue
-        if new_ends[end][0] != old_ends[end][0]:
+        new_enable = enable_of(new, end)
+        old_enable = enable_of(old, end) if end.split(" ", 1)[1] in old.conns or not end.startswith("reg ") else None
+        if args.points and end in pointed:
+            reasons[end] = "RTL points"
+        elif not args.points and new_ends[end][0] != old_ends[end][0]:
             reasons[end] = "signature"
-        elif reads_new(new_ends[end][2]):
+        elif reads_new(new_ends[end][2]) or (new_enable and reads_new(new_enable)):
             reasons[end] = "reads a new register"
-        if end in listed:
+        elif args.points and (reads_removed(old_ends[end][2]) or (old_enable and reads_removed(old_enable))):
+            reasons[end] = "reads a removed register"
+        if end in listed and end not in pointed:
             reasons[end] = reasons[end] + " and equivalence check" if end in reasons else "equivalence check"
     changed = sorted(reasons)
     added = sorted(e for e in new_ends if e not in old_ends)
@@ -632,9 +672,40 @@ def main():
     # value through a multiplexer on D (enable ? D : Q, from QN).
     clocks = []
     held = {}
+
+    def kept_gate(name):
+        """Whether the register sits behind the same instantiated clock gate
+        in both netlists (such as the register domain's), with an enable
+        of the same function that reads no new register: it keeps its clock."""
+        root = new.clock_root(new.conns[name]["CLK"])
+        if root not in new.gates or root.startswith("_") or root not in old.gates or \
+                old.clock_root(old.conns[name]["CLK"]) != root:
+            return False
+        return all(old_sig.net(old.conns[root][p]) == new_sig.net(new.conns[root][p]) and
+                   not reads_new(new.conns[root][p]) for p in ("ENA", "SE") if p in new.conns[root])
+
+    gate_enables = {}
+
+    def gate_enable(root, strict):
+        """A clock gate's enable as logic: ENA, or ENA | SE where the gate
+        has a scan enable that is not tied low."""
+        enable = reference(new.conns[root]["ENA"], strict)
+        scan = new.conns[root].get("SE")
+        if scan is None or scan == "1'b0" or new.masters.get(new.driver.get(scan, ("",))[0], "").startswith("TIELO"):
+            return enable
+        scan = reference(scan, strict)
+        key = (enable, scan)
+        if key not in gate_enables:
+            cell = "eco_hold_or_%d" % len(gate_enables)
+            gate_enables[key] = ("new", cell + "_net")
+            cells[cell] = "OR2x2_ASAP7_75t_R"
+            pins.extend([(cell, "A", enable), (cell, "B", scan), (cell, "Y", gate_enables[key])])
+        return gate_enables[key]
     for end in changed + added:
         kind, name = end.split(" ", 1)
         again = listed[end] > 0 and new.clock_root(new.conns[name]["CLK"]) in new.gates if kind == "reg" else False
+        if again and end in old_ends and kept_gate(name):
+            again = False
         if kind != "reg" or (end in old_ends and new_ends[end][1] == old_ends[end][1] and not again):
             continue
         # registers of one clock gate, since an enable's signature may
@@ -643,12 +714,19 @@ def main():
         # is copied by structure.
         siblings = [] if again else clocked.get(new_ends[end][1], [])
         if not siblings:
+            # the free-running clock is the one before the gate: the port,
+            # or an outer gate such as the register domain's, whose
+            # registers in the layout share it
             root = new.clock_root(new.conns[name]["CLK"])
-            free = [s for s in clocked.get("port:clk", [])]
+            outer = new.clock_root(new.conns[root]["CLK"]) if root in new.gates else None
+            if outer in new.gates:
+                free = clocked.get("enable:%x" % new_sig.net(new.conns[outer]["ENA"]), [])
+            else:
+                free = clocked.get("port:clk", [])
             if root not in new.gates or not free:
                 problems.append("no register of the layout has the clock of %s" % name)
                 continue
-            held[name] = reference(new.conns[root]["ENA"], 2 if again else 1)
+            held[name] = gate_enable(root, 2 if again else 1)
             siblings = free
         gate = old.clock_root(old.conns[siblings[0]]["CLK"])
         siblings = [s for s in siblings if old.clock_root(old.conns[s]["CLK"]) == gate][:50]
