@@ -657,7 +657,9 @@ def main():
     for end in changed + added:
         kind, rest = end.split(" ", 1)
         net = new_ends[end][2]
-        strict = 1 + listed[end]
+        # with the RTL points every cone takes layout nets by structure
+        # alone, since signatures alias sparse nets
+        strict = max(2, 1 + listed[end]) if args.points else 1 + listed[end]
         if kind == "reg":
             edits.append(("pin", rest, "D", reference(net, strict)))
         elif kind == "macro":
@@ -726,7 +728,7 @@ def main():
             if root not in new.gates or not free:
                 problems.append("no register of the layout has the clock of %s" % name)
                 continue
-            held[name] = gate_enable(root, 2 if again else 1)
+            held[name] = gate_enable(root, 2 if again or args.points else 1)
             siblings = free
         gate = old.clock_root(old.conns[siblings[0]]["CLK"])
         siblings = [s for s in siblings if old.clock_root(old.conns[s]["CLK"]) == gate][:50]
