@@ -135,3 +135,46 @@ Open items and weaknesses
 - ``make signoff`` for the ECO, the own checks on its layout and
   ``make eco-equivalence`` have not run end to end; the stand-in's
   equivalence job found the two registers above.
+
+Release 1.1, reworked patch, changed points at RTL level
+---------------------------------------------------------
+
+The reworked patch keeps the free stack's state at 3 bits with a
+separate wait flag (``spill_wait``). The change is now found by
+``make eco-points``: release and patched RTL synthesized alike without
+clock gates, then checked point by point. That first check names the
+registers without partner (1 removed, 41 new) and leaves every other
+point undecided (39,529 of them on this patch; a trial that had shown
+none undecided did not repeat), so it alone gives no complete list. The
+registers without partner are then cut to free inputs of both netlists
+(``eco/cut_registers.py``), and the second check decided every point:
+3,493 differ. Both checks and both syntheses take about 35 s.
+
+================================================ ====================
+Figure                                           Release 1.1 (rework)
+================================================ ====================
+points that differ at RTL level                  3,493
+endpoints changed (with new-register readers)    3,868
+new / removed / renamed registers                41 / 1 / 1
+cells copied from the patched netlist            15,320
+registers on hold multiplexers                   3,336 (231 patched gates)
+checker rounds to the proof                      5 of 12 (fallback used)
+cells added / swept at the netlist stage         15,382 / 6,875
+cells moved by legalization                      5,557 (up to 62.6 um)
+global-route overflow                            133,153 (GRT-0232)
+================================================ ====================
+
+The wait flag is read by nearly all of the free stack's control, so the
+points that rest on new registers did not fall to a few hundred: 3,493
+of them differ once the new registers are free. The edits were proven
+equal to the patched netlist (round 5, clock gates as enables), but the
+netlist stage stopped at global routing with an overflow of 133,153 after
+legalization had moved 5,557 release cells up to 62.6 um. No routed
+release 1.1 ECO exists, and the sign-off, the ``except`` list and the
+goals of ``signoff/cps_eco.toml`` were not redone.
+
+The hold multiplexers (two cells each, 6,672 cells) cost far more than
+copying the 231 patched clock gates with their enable cones would; that
+copy, which the flow lacks, is the next step, as is asking whether a
+change of this size should be a fresh layout of the patched RTL on the
+release floorplan rather than an ECO.
