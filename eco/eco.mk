@@ -9,7 +9,7 @@ ECO_PATCH ?= eco/release_1_1.patch
 # ECO, by the release's finish script.
 ECO_START ?= $(BUILD)/eco
 ECO_SRC = $(ECO_BUILD)/src
-ECO_ROUNDS ?= 4
+ECO_ROUNDS ?= 12
 export PORT_NET_KEEP = clk scan_en scan_mode
 
 ECO_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
