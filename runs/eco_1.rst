@@ -178,3 +178,40 @@ copying the 231 patched clock gates with their enable cones would; that
 copy, which the flow lacks, is the next step, as is asking whether a
 change of this size should be a fresh layout of the patched RTL on the
 release floorplan rather than an ECO.
+
+Release 1.1, patch retaken (wait in SPILL_LAST)
+-----------------------------------------------
+
+The patch was reworked again: the free stack now waits in ``SPILL_LAST``
+with ``spill_wait`` set and keeps release 1.0's state encoding. The same
+flow (``make eco ECO_ROUNDS=12``) gave:
+
+================================================ ======================
+Figure                                           Release 1.1 (retaken)
+================================================ ======================
+points that differ at RTL level                  1,425
+endpoints changed                                1,440 (1,425 points,
+                                                 12 reading a new
+                                                 register, 2 from the
+                                                 checker, 1 reading the
+                                                 removed register)
+new / removed / renamed registers                41 / 1 / 1
+cells copied from the patched netlist            8,570
+registers on hold multiplexers                   1,296
+clocks moved                                     1,349
+checker rounds to the proof                      2 (fallback used once)
+cells added / swept at the netlist stage         8,626 / 3,323
+release cells moved by legalization              1,407 (up to 28.0 um)
+setup SS / hold FF, global routes, before repair -1,177.7 ps / -171.5 ps
+setup SS / hold FF after repair (estimate)       -68.6 ps / +6.5 ps
+cells added by repair                            4,613
+port nets                                        seven s_axil inputs
+                                                 buffered at their pins
+================================================ ======================
+
+Repair could not close setup: the worst paths run through release cells
+(``u_store_engine/phase`` to ``u_load_engine/held``), which repair holds
+in size and place, slowed by the loads of new cells. Detailed routing
+started from about 38,700 violations and was near 17,000 after its
+eighth pass; it was stopped there, so no routed ECO of this patch exists
+either, and no sign-off, partial or whole, has been run on one.
