@@ -212,6 +212,7 @@ port nets                                        seven s_axil inputs
 Repair could not close setup: the worst paths run through release cells
 (``u_store_engine/phase`` to ``u_load_engine/held``), which repair holds
 in size and place, slowed by the loads of new cells. Detailed routing
-started from about 38,700 violations and was near 17,000 after its
-eighth pass; it was stopped there, so no routed ECO of this patch exists
-either, and no sign-off, partial or whole, has been run on one.
+started from about 38,700 violations and stood near 15,500 after ten
+iterations (7 minutes), no longer falling; it was stopped there, so no
+routed ECO of this patch exists either, and no sign-off, partial or
+whole, has been run on one.
