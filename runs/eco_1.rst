@@ -160,7 +160,7 @@ cells copied from the patched netlist            15,320
 registers on hold multiplexers                   3,336 (231 patched gates)
 checker rounds to the proof                      5 of 12 (fallback used)
 cells added / swept at the netlist stage         15,382 / 6,875
-cells moved by legalization                      5,557 (up to 62.6 um)
+cells legalized over 12 rows away                5,557 (up to 62.6 um)
 global-route overflow                            133,153 (GRT-0232)
 ================================================ ====================
 
@@ -169,7 +169,8 @@ points that rest on new registers did not fall to a few hundred: 3,493
 of them differ once the new registers are free. The edits were proven
 equal to the patched netlist (round 5, clock gates as enables), but the
 netlist stage stopped at global routing with an overflow of 133,153 after
-legalization had moved 5,557 release cells up to 62.6 um. No routed
+legalization had put 5,557 cells, new ones such as ``eco_s_100254``,
+more than 12 rows from where they were wanted (up to 62.6 um). No routed
 release 1.1 ECO exists, and the sign-off, the ``except`` list and the
 goals of ``signoff/cps_eco.toml`` were not redone.
 
@@ -201,7 +202,7 @@ registers on hold multiplexers                   1,296
 clocks moved                                     1,349
 checker rounds to the proof                      2 (fallback used once)
 cells added / swept at the netlist stage         8,626 / 3,323
-release cells moved by legalization              1,407 (up to 28.0 um)
+cells legalized over 12 rows away                1,407 (up to 28.0 um)
 setup SS / hold FF, global routes, before repair -1,177.7 ps / -171.5 ps
 setup SS / hold FF after repair (estimate)       -68.6 ps / +6.5 ps
 cells added by repair                            4,613
