@@ -39,8 +39,8 @@ release 1.0 still describes the old outcomes.
 Trial of the corrections
 ------------------------
 
-A correction of all four was written in a separate worktree and is kept on
-the branch ``rtlfix-trial`` (commit ``08028e8``), not on main:
+A correction of all four was written in a separate worktree, as a trial
+commit that is not kept in the repository:
 
 - a FREE pushes its sectors only after an OKAY response to its STT clear,
   and after an error reports BUS_ERROR and keeps them off the stack;
@@ -52,7 +52,7 @@ the branch ``rtlfix-trial`` (commit ``08028e8``), not on main:
 - the AXI4 master says when its spill writes are answered, and INIT holds
   its last sweep step until then.
 
-On that branch the five tests pass and join the sign-off list, the workload
+With that trial the five tests pass and join the sign-off list, the workload
 figures stay at 128, 128, 6 and 136, and ``make bench`` passes 16 of the 17
 runs of the list. ``order`` fails on its supply case ("FREE_LEVEL 0, the
 FREE did not return its two sectors"): it holds a STORE's page input in
@@ -67,3 +67,9 @@ It did not land, because the ``order`` expectation is a decision on the
 requirements (whether a FREE may return its sectors before its table clear
 is acknowledged), which a test change alone must not make, and because a
 change of the RTL after release 1.0 needs a whole sign-off run of its own.
+
+The correction that release 1.1 makes follows the plan's ordering rules for
+error responses and supersedes this trial. It is the patch
+eco/release_1_1.patch, recorded in bench-5 and bench-6, in which the five
+cases run inside the ``errors`` and ``spill`` runs and the ``order`` run's
+supply case follows the new rule.

@@ -97,7 +97,8 @@ electrical, routing, antenna) passed on the same database, antenna N/A.
 Release 1.1 patch
 -----------------
 
-The patch of branch rtl11 (7b2e7fb against the release) changes six RTL
+The first version of the release 1.1 patch (bench-5, before the changes of
+bench-6 and the free stack's three-bit state) changes six RTL
 files and the bench. On it the diff finds 2,407 changed endpoints
 (667 by signature, 1,622 because their cones read one of the 40 new
 registers, the rest from the checker), one removed register and one

@@ -2,7 +2,7 @@ Trial run of short port nets
 ============================
 
 Run ``route-8`` is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone
-of commit ``bf9f077`` on the branch ``portbuf``: release 1.0's design with
+of a trial commit that is not kept in the repository: release 1.0's design with
 the port nets kept as they are through the timing-driven global placement
 (``set_dont_touch`` on every port's net around ``global_placement``), and
 the check of port nets. On route-7 that placement's repair had rebuffered
@@ -53,3 +53,7 @@ The change did what it was for: every signal port's net lies within
 known offset again. It did not land, because the layout fails sign-off
 on the scan enable's slew and the clock-layer rule. The runs/signoff.csv
 that this run wrote was not kept; the file holds route-7's figures.
+
+The trial's flow change is kept in main as flow/next_implementation.patch
+(commit ``871d194``), for the next full re-implementation, written again
+from this record and route-9's; route-10 ran it.

@@ -2,7 +2,7 @@ Second trial run of short port nets
 ===================================
 
 Run ``route-9`` is ``make signoff`` (without ``--record``) in a clean clone
-of commit ``4f81a6f`` on the branch ``portbuf``: route-8's flow, with a
+of a trial commit that is not kept in the repository: route-8's flow, with a
 buffer beside the pins of ``scan_en`` and ``scan_mode``, which
 ``buffer_ports`` leaves out because they are under case analysis. Their
 nets had run 120 um to 150 um to the first buffer of their trees, and the
@@ -46,6 +46,11 @@ standard-cell area       16,016 um2       15,840 um2       \-
 power in the workload    91.4 mW          92.1 mW          \-
 ======================== ================ ================ ================
 
-The branch did not land in this session: the clock wire on M5 fails an own
+The trial did not land as a release: the clock wire on M5 fails an own
 check, and a release from it needs ``make signoff SIGNOFF_FLAGS=--record``
-and the release bars once that is mended, which did not fit the session.
+and the release bars once that is mended. The flow change is kept in main
+as flow/next_implementation.patch (commit ``871d194``) for the next full
+re-implementation, since the frozen scripts must rebuild release 1.0. With
+the clock trunk and branch nets routed first and without timing, its run
+route-10 passes the rules check (no clock wire off M6 and M7) at setup
++78.1 ps after the ECO stage, against +76.1 ps here.
