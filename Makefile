@@ -291,8 +291,9 @@ PICTURE ?= runs/placed.png
 .PHONY: ci ci-function picture
 ci: ci-function ci-flow check-placed-case check-faults
 
-ci-function:
+ci-function: eco-src
 	signoff run signoff/cps.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
+	signoff run signoff/cps_eco.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function_eco
 
 include scripts/rebuild.mk
 

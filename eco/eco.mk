@@ -191,6 +191,11 @@ $(ECO_BUILD)/equivalence/verdict.txt: $(ECO_BUILD)/equivalence.inputs
 	$(call run_equivalence,$(@D),eco_routed)
 	$(call equivalence_verdict,$(@D),rtl eco_routed) | tee $@.new && mv $@.new $@
 
+# the twelve bench runs on the patched RTL and bench
+.PHONY: eco-bench
+eco-bench: $(ECO_SRC)/design.json
+	$(MAKE) bench BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH)"
+
 # Release 1.1's sign-off: release 1.0 built, the ECO applied, the ECO's
 # configuration signed off, then the own checks on the ECO's layout, with
 # the patched RTL and bench where a check simulates them. The views of the

@@ -16,13 +16,24 @@ data-flow order, the standard cells above and between the macros.
 The block is **signed off at release 1.0**: the release run `route-7`
 (commit `455fa00`, `make signoff` in a clean clone) gives SIGNOFF PASS,
 every project check passes, and the release bars (`--release`) give
-SIGNOFF PASS as well. The Release section below names what stays open.
-Commits after the release add tests and a check that the release does not
-pass: five directed tests of known weaknesses (`make bench-misses`) and
-the port-net check, which fails on the release layout, so `make signoff`
-at the head of main ends with that own check failing (Open items).
+SIGNOFF PASS as well. `make check-rebuild` shows that this checkout still
+rebuilds that database byte for byte.
 
-## Targets and results
+**Release 1.1 is not signed off.** It changes what the slice does after
+an AXI4 error response (the plan's ordering rules for error responses) and
+is made as an ECO on release 1.0's routed database: the RTL and bench
+change is the patch eco/release_1_1.patch, which make applies to a copy,
+and the ECO's stages (eco/eco.mk) change the routed database. The patched
+RTL passes the twelve bench runs, the unit benches and the protocol
+model, but the ECO's layout does not close yet: after three attempts the
+change takes about 8,600 copied cells, setup misses by 68.6 ps at SS after
+repair, and detailed routing does not converge (runs/eco_1.rst). `make
+signoff` at the head of main builds release 1.0, applies the ECO and signs
+off release 1.1 with signoff/cps_eco.toml, so it stops in the ECO's
+stages; `make signoff-1.0` re-signs release 1.0 on its own database. Both
+misses stand in signoff/pending.
+
+## Targets and results of release 1.0
 
 Every figure is from run `route-7` (commit `455fa00`, `make signoff` in a
 clean clone, then `signoff run signoff/cps.toml --release`). Timing that
@@ -85,14 +96,15 @@ failing test, and is recorded in runs/.
 
 | Folder | Contents |
 |---|---|
-| rtl/ | the RTL, one module per file |
+| rtl/ | the RTL of release 1.0, frozen, one module per file |
+| eco/ | release 1.1: the RTL and bench patch and the ECO's stages on release 1.0's routed database |
 | models/ | behavioural models of the SRAM macros |
 | tb/ | the top-level testbench, its memory model and reference model; tb/unit/ has unit benches |
 | model/ | Murphi models of the command protocol and the cache pipeline (`make model`) |
 | constraints/ | SDC for the functional and scan-shift modes |
 | flow/ | the layout scripts, one a stage |
 | scripts/ | the project's own checks |
-| signoff/ | the sign-off configuration, the locked limits and the open items |
+| signoff/ | the sign-off configurations (cps.toml for release 1.0, cps_eco.toml for release 1.1), the locked limits and the open items |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | doc/ | specification, interface, integration notes, review table |
 | runs/ | records of the runs |
@@ -103,10 +115,13 @@ failing test, and is recorded in runs/.
 make synth        # synthesis
 make place        # floorplan, scan swap, placement, scan stitch
 make final        # clock tree, routing, ECO, fill and GDS
-make signoff      # the whole sign-off run and the project's own checks
+make signoff      # release 1.1: release 1.0 built, the ECO, its sign-off and the own checks on its layout
+make signoff-1.0  # release 1.0's sign-off on its own database and the own checks
+make eco          # release 1.1's ECO on release 1.0's routed database (eco/eco.mk)
+make eco-points   # the register points that release 1.1 changes, found at RTL level
+make eco-bench    # the twelve bench runs on the patched RTL and bench
 make views        # hand-off views: GDS, DEF, LEF, netlist, Liberty, SPEF, SDC
 make bench        # the twelve testbench runs of the sign-off list
-make bench-misses # the five directed tests of the listed weaknesses (they fail)
 make unit-benches # the unit benches of tb/unit
 make model        # the Murphi models (needs rumur)
 make ci           # what CI runs
@@ -135,64 +150,68 @@ equivalence-routed`).
 
 ## Open items
 
-None of these is a sign-off item; signoff/pending is empty.
+Two misses stand in signoff/pending:
 
-- Four weaknesses, found by reading the RTL: a FREE returns its sectors
-  before its STT clear is acknowledged, so a failed clear leaves a valid
-  entry on sectors that are then reused; the free stack ignores error
-  responses of spill writes and fills; an overwriting STORE gives OK after
-  a link error on the old chain; INIT does not wait for the two spill
-  writes that the AXI4 master may still hold. Each is shown by a directed
-  test that fails on the release RTL (`make bench-misses`, five tests,
-  listed misses outside the sign-off bench list). The release's interface
-  document still gives the old outcomes for these cases. A trial
-  correction (branch `rtlfix-trial`) passes the five but fails the bench's
-  `order` test, whose supply case expects the old outcome; it did not land
-  (runs/bench_4.rst).
-- Mutants 9 and 94 survive; each has an assertion and a cover, not a
-  proof (runs/bench_3.rst).
-- Input-port hold takes about 2,500 buffers, the largest class left.
-- Seven register-port inputs (`s_axil_wdata[0]` to `[4]`, `[7]`,
-  `s_axil_wstrb[0]`) have port nets of 50 um to 60 um, because the
-  timing-driven placement's repair placed their buffers there; the SS view
-  reads up to 1.98 ps of setup optimistic on them, 0.02 ps inside the
-  read-back tolerance (doc/integration.rst, Hand-off views). The own check
-  `check-port-nets`, added after the release, judges every signal port's
-  net against 25 um and fails on route-7's layout on these seven and on
-  `clk` (50 um to the tree's root buffer); `make signoff` therefore fails
-  on the release layout until the flow is corrected. A flow that keeps the
-  port nets out of that repair (branch `portbuf`, trial run route-8)
-  brought every signal port within 20.6 um and sign-off's setup slack to
-  +76.2 ps, but left one slew miss on the scan enable's buffer tree, which
-  sign-off's electrical check failed, and 0.36 um of clock wire off M6 and
-  M7, which the rules check failed; it did not land (runs/route_8.rst).
-  The ECO stage now stops on such a miss instead of going on. A second
-  trial (route-9) also buffered `scan_en` and `scan_mode` at their pins:
-  every sign-off check passed but the record check, which fails on the
-  moved figures (setup +76.1 ps against route-7's +38.8 ps, wire length
-  16% lower), and the own rules check fails on 0.128 um of one clock net
-  on M5 (runs/route_9.rst). That branch is not kept. Its change, with
-  the clock trunk and branch nets routed first and without timing, is
-  flow/next_implementation.patch for the next full re-implementation,
+- `eco`: release 1.1's ECO does not close (see Release 1.1 below and
+  runs/eco_1.rst).
+- `check-port-nets` on release 1.0's layout: seven register-port inputs
+  (`s_axil_wdata[0]` to `[4]`, `[7]`, `s_axil_wstrb[0]`) run 50 um to
+  60 um to their first buffer, against 25 um, because the timing-driven
+  placement's repair put the buffers by their loads. The SS view reads up
+  to 1.98 ps of setup optimistic on them, 0.02 ps inside the read-back
+  tolerance (doc/integration.rst, Hand-off views). The ECO buffers them
+  at their pins; on the stand-in ECO of runs/eco_1.rst none was over the
+  limit. The clock port is judged apart, as the root of the clock tree
+  (50 um to its root buffer), whose slew and latency the clock checks
+  judge. For the next full re-implementation the port nets are kept out
+  of that repair by flow/next_implementation.patch (`make
+  next-implementation`, run route-10: longest port net 20.6 um, rules
+  check passing, setup +78.1 ps after the ECO stage; runs/route_10.rst),
   since the frozen scripts must still rebuild release 1.0.
-  `make next-implementation` applies it to a copy under build/, builds
-  that to the final DEF and runs the port-net and rules checks: run
-  route-10 passes both (longest port net 20.6 um, no clock wire off M6
-  and M7, setup +78.1 ps after the ECO stage), and sign-off has not run
-  on it (runs/route_10.rst).
+
+Other open points, none of them a sign-off item:
+
+- Mutants 9 and 94 survive on release 1.0; each has an assertion and a
+  cover, not a proof (runs/bench_3.rst).
+- Input-port hold takes about 2,500 buffers, the largest class left.
 - The SRAMs have typical timing only, and the GDS holds them as empty
   cells.
-- `make unit-benches` builds and runs the ten unit benches of tb/unit/,
-  and all ten pass on the release RTL. Verilator 5.046 splits the large
-  C++ function of `cps_front_tb`'s main sequence, into which the tasks with
-  `fork ... join` are inlined, and leaves a fork's join variable
-  (`__Vfork_2__sync`) declared in an earlier part than its use, so the C++
-  does not compile. `join_none` with `wait fork` fails the same way on a
-  trigger temporary. `cps_front_tb.f` therefore passes
-  `--output-split-cfuncs 0`, which keeps that function whole; the bench is
-  otherwise unchanged.
+- `cps_front_tb.f` passes `--output-split-cfuncs 0` to Verilator, since
+  Verilator 5.046 splits the C++ function of the bench's main sequence,
+  into which the tasks with `fork ... join` are inlined, and leaves a
+  fork's join variable (`__Vfork_2__sync`) declared in an earlier part
+  than its use. With it, the ten unit benches build and pass, on the
+  release RTL and on the patched one.
 
-## Release
+## Release 1.1
+
+Release 1.1 follows the plan's ordering rules for AXI4 error responses,
+which release 1.0 did not. What changes, as doc/interface.rst states it:
+
+- A FREE, or the free of an overwritten chain, returns its sectors only
+  after its STT write is answered OKAY. After an error response to any
+  STT write the command reports BUS_ERROR, neither chain returns, the
+  sectors count in the new register LOST (0x068), and a STORE's cache
+  line is dropped.
+- A spill line whose write fails is never filled back, and a fill whose
+  read fails is dropped, both counted in LOST.
+- An overwriting STORE whose old chain's link read fails reports
+  BUS_ERROR, and its new page is stored.
+- INIT waits for the spill write in flight before it empties the stack.
+- A STORE that finds the stack empty waits only while an older FREE or
+  STORE can still return sectors, not to become the oldest command.
+
+| Item | State | Record |
+|---|---|---|
+| RTL and bench change | eco/release_1_1.patch: 41 registers added, 1 removed; bench 12 of 12 runs within the 40 s budget, with the cases of the five former listed misses inside `errors` and `spill`, and `order`'s supply case rewritten; unit benches 10 of 10 | runs/bench_5.rst, runs/bench_6.rst |
+| Function sign-off of the patched RTL | see below | this section |
+| Protocol model | the message model extended (W data in AW order, page data withheld, STT and spill write errors landed or not, a third tag); `make model` passes and finds the planted fault of a FREE pushing before its clear is answered | doc/model_findings.rst |
+| Review | rows 25 to 40 of doc/design_review.rst, each with its covering run | doc/design_review.rst |
+| Release 1.0 rebuilt exactly | `make check-rebuild`: synthesized netlist and routed DEF equal byte for byte | runs/route_10.rst |
+| ECO layout | open: three attempts, none routed (signoff/pending row `eco`) | runs/eco_1.rst |
+| Sign-off of signoff/cps_eco.toml | not run on a layout | \- |
+
+## Release 1.0
 
 Release 1.0 is commit `455fa00`, run `route-7` (runs/route_7.rst):
 
@@ -214,5 +233,7 @@ Release 1.0 is commit `455fa00`, run `route-7` (runs/route_7.rst):
   `a20565b6...`), and no line is left out of the comparison.
   `make check-rebuild-fault` shows the comparison failing on one changed
   DEF line.
-- Open items: as listed above, each with its figure; none is pending in
-  sign-off.
+- Open items at the release: none was pending in sign-off. The port-net
+  check, added after the release, now fails on its layout (Open items).
+- The worst paths of the release run, with what limits each, are in
+  runs/route_7.rst.
