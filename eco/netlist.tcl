@@ -132,6 +132,15 @@ foreach entry $eco_ends {
   }
 }
 
+# registers of a copied clock gate move behind it
+foreach entry $eco_gated {
+  lassign $entry name ref
+  set clock [find_iterm [find_inst $name] CLK]
+  cut $clock
+  $clock connect [eco_net $ref]
+  puts $report "clock $name from the copied gate [lindex $ref 1]"
+}
+
 # places of the new cells: between the cells that drive them and the
 # cells that they drive, a few rounds so that chains of new cells settle
 set place [dict create]
@@ -181,7 +190,7 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
-# clocks: the leaf of the nearest register with the same clock gate enable
+# the nearest of the named instances
 proc nearest {inst names} {
   lassign [centre $inst] x y
   set best {}
@@ -195,6 +204,18 @@ proc nearest {inst names} {
   if {$best eq {}} { error "eco: none of [llength $names] registers for [$inst getName] is in the layout" }
   return [lindex $best 1]
 }
+
+# copied clock gates: the leaf of the nearest layout gate on the
+# free-running tree, at the gate's place
+foreach entry $eco_gates {
+  lassign $entry name leaves
+  set inst [find_inst $name]
+  set leaf [nearest $inst $leaves]
+  [find_iterm $inst CLK] connect [[find_iterm $leaf CLK] getNet]
+  puts $report "gate $name clocked from the leaf of [$leaf getName]"
+}
+
+# clocks: the leaf of the nearest register with the same clock gate enable
 foreach entry $eco_clocks {
   lassign $entry name siblings
   set inst [find_inst $name]
@@ -344,9 +365,109 @@ foreach bterm [$block getBTerms] {
   puts $report "port $name buffered at its pin ([format %.1f [expr {double($far) / $dbu}]] um to its farthest cell)"
 }
 
-# only the new cells move into legal places
 set moving [dict create]
 foreach inst $new_cells { dict set moving [$inst getName] 1 }
+
+# New cells that would crowd a full stretch of rows go to the nearest
+# bin that has room for them, at the point of that bin nearest to their
+# wanted place; legalization then moves them only within their bin.
+# ECO_BIN_FILL 0 leaves them at their wanted places.
+if {$::env(ECO_BIN_FILL) > 0} {
+  set bin_rows 8
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set bin_size [expr {$bin_rows * $row_height}]
+  set core_x [$core xMin]
+  set core_y [$core yMin]
+  set bins_x [expr {([$core xMax] - $core_x + $bin_size - 1) / $bin_size}]
+  set bins_y [expr {([$core yMax] - $core_y + $bin_size - 1) / $bin_size}]
+  set bin_fill $::env(ECO_BIN_FILL)
+  # cells with placement padding take their padded width
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set padded [dict create]
+  foreach name $padded_masters { dict set padded $name [expr {2 * $::env(PAD_SITES) * $site_width}] }
+  proc padded_area {inst box} {
+    set width [$box dx]
+    set name [[$inst getMaster] getName]
+    if {[dict exists $::padded $name]} { incr width [dict get $::padded $name] }
+    expr {double($width) * [$box dy]}
+  }
+  array set used {}
+  proc bin_of {x y} {
+    set i [expr {min(max(($x - $::core_x) / $::bin_size, 0), $::bins_x - 1)}]
+    set j [expr {min(max(($y - $::core_y) / $::bin_size, 0), $::bins_y - 1)}]
+    list $i $j
+  }
+  # the free area of each bin: its part of the core less the cells that
+  # stay, a cell counted in the bins that it covers
+  for {set i 0} {$i < $bins_x} {incr i} {
+    for {set j 0} {$j < $bins_y} {incr j} {
+      set x0 [expr {$core_x + $i * $bin_size}]
+      set y0 [expr {$core_y + $j * $bin_size}]
+      set w [expr {min($x0 + $bin_size, [$core xMax]) - $x0}]
+      set h [expr {min($y0 + $bin_size, [$core yMax]) - $y0}]
+      set used($i,$j) [expr {-double($w) * $h * $bin_fill}]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $moving [$inst getName]] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[$box dx] <= $bin_size && [$box dy] <= $row_height} {
+      lassign [bin_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] i j
+      set used($i,$j) [expr {$used($i,$j) + [padded_area $inst $box]}]
+      continue
+    }
+    lassign [bin_of [$box xMin] [$box yMin]] i0 j0
+    lassign [bin_of [expr {[$box xMax] - 1}] [expr {[$box yMax] - 1}]] i1 j1
+    for {set i $i0} {$i <= $i1} {incr i} {
+      for {set j $j0} {$j <= $j1} {incr j} {
+        set x0 [expr {$core_x + $i * $bin_size}]
+        set y0 [expr {$core_y + $j * $bin_size}]
+        set w [expr {min($x0 + $bin_size, [$box xMax]) - max($x0, [$box xMin])}]
+        set h [expr {min($y0 + $bin_size, [$box yMax]) - max($y0, [$box yMin])}]
+        if {$w > 0 && $h > 0} { set used($i,$j) [expr {$used($i,$j) + double($w) * $h}] }
+      }
+    }
+  }
+  set spread 0
+  set spread_far 0
+  foreach inst $new_cells {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set area [padded_area $inst $box]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [bin_of $cx $cy] i j
+    set found {}
+    for {set ring 0} {$ring < 12 && $found eq {}} {incr ring} {
+      set best {}
+      for {set di -$ring} {$di <= $ring} {incr di} {
+        for {set dj -$ring} {$dj <= $ring} {incr dj} {
+          if {max(abs($di), abs($dj)) != $ring} continue
+          set bi [expr {$i + $di}]
+          set bj [expr {$j + $dj}]
+          if {$bi < 0 || $bj < 0 || $bi >= $bins_x || $bj >= $bins_y} continue
+          if {$used($bi,$bj) + $area > 0} continue
+          set distance [expr {abs($di) + abs($dj)}]
+          if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $bi $bj] }
+        }
+      }
+      if {$best ne {}} { set found [lrange $best 1 2] }
+    }
+    if {$found eq {}} { lassign [list $i $j] bi bj } else { lassign $found bi bj }
+    set used($bi,$bj) [expr {$used($bi,$bj) + $area}]
+    if {$bi == $i && $bj == $j} continue
+    set x0 [expr {$core_x + $bi * $bin_size}]
+    set y0 [expr {$core_y + $bj * $bin_size}]
+    set nx [expr {min(max($cx, $x0 + [$box dx]), $x0 + $bin_size - [$box dx])}]
+    set ny [expr {min(max($cy, $y0 + $row_height), $y0 + $bin_size - $row_height)}]
+    $inst setLocation [expr {$nx - [$box dx] / 2}] [expr {$ny - [$box dy] / 2}]
+    incr spread
+    if {max(abs($bi - $i), abs($bj - $j)) > 1} { incr spread_far }
+  }
+  puts "eco: $spread new cells moved to a bin with room ($spread_far beyond the next bin), bins of $bin_rows rows, filled to $bin_fill"
+}
+
+# only the new cells move into legal places
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]] &&

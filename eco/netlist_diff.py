@@ -670,10 +670,11 @@ def main():
 
     # A changed or new register whose clock gate enable differs takes the
     # clock of a layout register with that enable. Where the layout has no
-    # such gate, the register takes the free-running clock and holds its
-    # value through a multiplexer on D (enable ? D : Q, from QN).
+    # such gate, the patched netlist's gate is copied, with its enable cone,
+    # onto the free-running clock, and the register moves behind the copy.
     clocks = []
     held = {}
+    copied_gates = {}
 
     def kept_gate(name):
         """Whether the register sits behind the same instantiated clock gate
@@ -686,23 +687,6 @@ def main():
         return all(old_sig.net(old.conns[root][p]) == new_sig.net(new.conns[root][p]) and
                    not reads_new(new.conns[root][p]) for p in ("ENA", "SE") if p in new.conns[root])
 
-    gate_enables = {}
-
-    def gate_enable(root, strict):
-        """A clock gate's enable as logic: ENA, or ENA | SE where the gate
-        has a scan enable that is not tied low."""
-        enable = reference(new.conns[root]["ENA"], strict)
-        scan = new.conns[root].get("SE")
-        if scan is None or scan == "1'b0" or new.masters.get(new.driver.get(scan, ("",))[0], "").startswith("TIELO"):
-            return enable
-        scan = reference(scan, strict)
-        key = (enable, scan)
-        if key not in gate_enables:
-            cell = "eco_hold_or_%d" % len(gate_enables)
-            gate_enables[key] = ("new", cell + "_net")
-            cells[cell] = "OR2x2_ASAP7_75t_R"
-            pins.extend([(cell, "A", enable), (cell, "B", scan), (cell, "Y", gate_enables[key])])
-        return gate_enables[key]
     for end in changed + added:
         kind, name = end.split(" ", 1)
         again = listed[end] > 0 and new.clock_root(new.conns[name]["CLK"]) in new.gates if kind == "reg" else False
@@ -712,8 +696,8 @@ def main():
             continue
         # registers of one clock gate, since an enable's signature may
         # alias; the check proves the first one's. A gated register that
-        # the checker found different takes the multiplexer, whose enable
-        # is copied by structure.
+        # the checker found different goes behind a copied gate, whose
+        # enable is copied by structure.
         siblings = [] if again else clocked.get(new_ends[end][1], [])
         if not siblings:
             # the free-running clock is the one before the gate: the port,
@@ -728,31 +712,46 @@ def main():
             if root not in new.gates or not free:
                 problems.append("no register of the layout has the clock of %s" % name)
                 continue
-            held[name] = gate_enable(root, 2 if again or args.points else 1)
-            siblings = free
+            # the patched clock gate is copied with its enable cone, its
+            # clock from the nearest leaf of the free-running tree: the
+            # layout's clock gates on that tree, else its free registers
+            strict = 2 if again or args.points else 1
+            if root not in copied_gates:
+                free_root = outer if outer in new.gates else "port:clk"
+                leaves = sorted(g for g in old.gates if escape(g) in placed and
+                                old.clock_root(old.conns[g]["CLK"]) == free_root)
+                copied_gates[root] = (leaves or free, strict)
+            else:
+                copied_gates[root] = (copied_gates[root][0], max(strict, copied_gates[root][1]))
+            held[name] = root
+            continue
         gate = old.clock_root(old.conns[siblings[0]]["CLK"])
         siblings = [s for s in siblings if old.clock_root(old.conns[s]["CLK"]) == gate][:50]
         clocks.append((name, siblings))
 
-    inverted = {}
-    for index, (kind, target, pin, ref) in enumerate(edits):
-        if kind != "pin" or target not in held or pin != "D":
-            continue
-        enable = held.pop(target)
-        if enable not in inverted:
-            cell = "eco_hold_enable_%d" % len(inverted)
-            inverted[enable] = ("new", cell + "_net")
-            cells[cell] = "INVx1_ASAP7_75t_R"
-            pins.extend([(cell, "A", enable), (cell, "Y", inverted[enable])])
-        stem = "eco_hold_%d" % index
-        cells[stem + "_q"] = "INVx1_ASAP7_75t_R"
-        pins.extend([(stem + "_q", "A", ("pin", target, "QN")), (stem + "_q", "Y", ("new", stem + "_q_net"))])
-        cells[stem] = "AO22x1_ASAP7_75t_R"
-        pins.extend([(stem, "A1", enable), (stem, "A2", ref), (stem, "B1", inverted[enable]),
-                     (stem, "B2", ("new", stem + "_q_net")), (stem, "Y", ("new", stem + "_net"))])
-        edits[index] = (kind, target, pin, ("new", stem + "_net"))
-    for name in held:
-        problems.append("register %s needs a hold multiplexer but has no data edit" % name)
+    # a copied gate drives its registers directly, without the tree's
+    # leaf buffers, so its size follows their count
+    gated_registers = collections.Counter(held.values())
+
+    def gate_master(root):
+        vt = new.masters[root].rsplit("_", 1)[1]
+        count = gated_registers[root]
+        size = next(s for limit, s in ((4, "x1"), (10, "x2"), (20, "x3"), (32, "x4DC"), (None, "x5p33DC"))
+                    if limit is None or count <= limit)
+        return "ICG%s_ASAP7_75t_%s" % (size, vt)
+    gate_copies = []
+    gate_nets = {}
+    for root in sorted(copied_gates):
+        leaves, strict = copied_gates[root]
+        cell = "eco_gate_%s" % re.sub(r"\W", "_", root.strip("_"))
+        gate_nets[root] = ("new", cell + "_gclk")
+        cells[cell] = gate_master(root)
+        pins.append((cell, "GCLK", gate_nets[root]))
+        pins.append((cell, "ENA", reference(new.conns[root]["ENA"], strict)))
+        if "SE" in new.conns[root]:
+            pins.append((cell, "SE", reference(new.conns[root]["SE"], strict)))
+        gate_copies.append((cell, leaves))
+    gated = sorted((name, gate_nets[root]) for name, root in held.items())
 
     # new registers as scan twins
     new_registers = []
@@ -826,6 +825,10 @@ def main():
             conns[buffer] = {"A": net_of(ref), "Y": target}
     for name, siblings in clocks:
         conns[name]["CLK"] = old.conns[siblings[0]]["CLK"]
+    for cell, leaves in gate_copies:
+        conns[cell]["CLK"] = old.conns[leaves[0]]["CLK"]
+    for name, ref in gated:
+        conns[name]["CLK"] = net_of(ref)
     write_netlist("%s/applied.v" % args.out, old, conns, masters)
 
     def tcl(item):
@@ -847,6 +850,9 @@ def main():
                                                        for k, t, p, r in edits))
         handle.write("set eco_clocks {\n%s}\n" % "".join("  {{%s} %s}\n" % (escape(r), tcl([escape(s) for s in sib]))
                                                          for r, sib in clocks))
+        handle.write("set eco_gates {\n%s}\n" % "".join("  {%s %s}\n" % (c, tcl([escape(s) for s in leaves]))
+                                                        for c, leaves in gate_copies))
+        handle.write("set eco_gated {\n%s}\n" % "".join("  {{%s} %s}\n" % (escape(r), tcl(ref)) for r, ref in gated))
 
     with open("%s/report.txt" % args.out, "w") as handle:
         def line(text):
@@ -857,9 +863,9 @@ def main():
             len(changed), ", ".join("%d by %s" % (n, r) for r, n in sorted(collections.Counter(reasons.values()).items())),
             len(added), len(removed)))
         line("netlist_diff: %d cells copied from the patched netlist, %d new registers, %d registers removed, "
-             "%d renamed, %d clocks moved, %d held by multiplexers" % (len(cells), len(new_registers),
-                                                                     len(removed_registers), len(renames), len(clocks),
-                                                                     len([c for c in cells if c.startswith("eco_hold_") and c.count("_") == 2])))
+             "%d renamed, %d clocks moved, %d registers behind %d copied clock gates" % (
+                 len(cells), len(new_registers), len(removed_registers), len(renames), len(clocks), len(gated),
+                 len(gate_copies)))
         for end in changed:
             line("changed  %-60s %s" % (end, reasons[end]))
         for end in added:

@@ -15,15 +15,27 @@ set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 
-# The release's cells keep their sizes and places, also where repair
-# legalizes its buffers; repair sizes the ECO's cells and buffers the
-# nets around them.
+# The release's cells keep their places, also where repair legalizes
+# its buffers. Repair first sizes the ECO's cells and buffers the nets
+# around them with the release's cells held in size; then, where setup
+# or slew still fails, it may size release cells in place and buffer
+# their nets. Cells of the clock tree stay as they are throughout.
 set frozen {}
 set locked {}
+set clock_cells {}
+set release_masters [dict create]
 foreach inst [$block getInsts] {
   if {![string match eco_* [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
     $inst setDoNotTouch 1
     lappend frozen $inst
+    dict set release_masters [$inst getName] [[$inst getMaster] getName]
+    set clock_cell [string match ICG* [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_cell 1
+      }
+    }
+    if {$clock_cell} { lappend clock_cells $inst }
   }
   if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]} {
     $inst setPlacementStatus LOCKED
@@ -37,6 +49,45 @@ report_corners eco_repair_before $out/timing_before.txt
 global_route -start_incremental
 repair_electrical
 repair_timing -setup -skip_last_gasp
+report_corners eco_repair_new_cells $out/timing_new_cells.txt
+
+# release cells on the paths that still fail: sizes in place, buffers
+# on their nets; no cell is moved, rebuilt or taken out
+foreach inst $frozen { $inst setDoNotTouch 0 }
+foreach inst $clock_cells { $inst setDoNotTouch 1 }
+repair_electrical
+repair_timing -setup -skip_last_gasp -skip_cell_moves -skip_remap -skip_buffer_removal -skip_gate_cloning
+foreach inst $frozen { $inst setDoNotTouch 1 }
+
+# A resized release cell stays where it stands; one that grew into
+# another release cell, which legalization may not move, takes its
+# size back.
+set rows [dict create]
+foreach inst $frozen {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set resized 0
+set restored 0
+foreach inst $frozen {
+  set start_master [dict get $release_masters [$inst getName]]
+  if {[[$inst getMaster] getName] eq $start_master} continue
+  set box [$inst getBBox]
+  set clash 0
+  foreach other [dict get $rows [$box yMin]] {
+    lassign $other x_min x_max other_inst
+    if {$other_inst ne $inst && $x_min < [$box xMax] && $x_max > [$box xMin]} { set clash 1; break }
+  }
+  if {$clash || [$box xMax] > [[$block getCoreArea] xMax]} {
+    $inst swapMaster [[ord::get_db] findMaster $start_master]
+    incr restored
+  } else {
+    incr resized
+  }
+}
+puts "eco: $resized release cells resized in place, $restored sizes taken back where they overlapped"
+report_corners eco_repair_release_cells $out/timing_release_cells.txt
+
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 foreach inst $frozen { $inst setDoNotTouch 0 }
 
