@@ -17,8 +17,9 @@ diff         finds the changed endpoints and writes the edits (eco/netlist_diff.
              proven by the equivalence checker on the layout's netlist with the edits
 netlist      applies the edits to the database, places the new cells, stitches new
              registers into the chains, buffers long port nets, routes globally
-repair       repairs slew, setup and hold on the global routes, the release's cells
-             held in size and place
+repair       repairs slew, setup and hold on the global routes; the release's cells
+             keep their places, and from the fourth attempt on may be sized in
+             place where a pass on the new cells leaves a miss
 route        detailed routing of the nets without wires
 final        fill, netlist and GDS with flow/finish.tcl and flow/merge_gds.py
 ============ =====================================================================
@@ -218,3 +219,104 @@ started from about 38,700 violations and stood near 15,500 after ten
 iterations (7 minutes), no longer falling; it was stopped there, so no
 routed ECO of this patch exists either, and no sign-off, partial or
 whole, has been run on one.
+
+Release 1.1, fourth attempt: copied clock gates, spread placement, repair of release cells
+------------------------------------------------------------------------------------------
+
+Same patch (wait in ``SPILL_LAST``), three changes to the flow, each judged
+at placement and global route before detailed routing:
+
+1. Copied clock gates in place of hold multiplexers
+   (eco/netlist_diff.py, eco/netlist.tcl). A changed or new register whose
+   patched clock gate the layout lacks now moves behind a copy of that
+   gate (``eco_gate_*``), with its enable and scan-enable cones copied by
+   structure. The copy's clock comes from the leaf of the nearest layout
+   clock gate on the free-running tree, taken once the copy is placed; it
+   drives its registers directly and is sized by their count (x1 up to 4
+   registers, x5p33DC above 32). The hold multiplexers and their
+   inverters are gone.
+2. New cells spread to bins with room (eco/netlist.tcl, ``ECO_BIN_FILL``).
+   After the centroid placement, the core is cut into bins of 8 by 8 rows;
+   a bin's free area is its area times ``ECO_BIN_FILL`` less the cells that
+   stay, padded cells at their padded width. A new cell whose bin is full
+   goes to the nearest bin with room (up to 12 bins away), at that bin's
+   point nearest its wanted place. ``ECO_BIN_FILL=0`` turns this off.
+3. Repair may size release cells (eco/repair.tcl). After the pass on the
+   new cells (release cells held, as before), a second slew and setup pass
+   may size release cells in place and buffer their nets, with no cell
+   moves, rebuilt logic, removed buffers or clones; clock tree cells stay
+   held, and release cells stay locked for legalization. A resized release
+   cell that grew into another release cell takes its size back. Hold
+   repair holds release cells as before.
+
+================================================ ======================= =======================
+Figure                                           Attempt 3 (retaken)     Attempt 4
+================================================ ======================= =======================
+points that differ at RTL level                  1,425                   1,425
+endpoints changed                                1,440                   1,440 (same split)
+new / removed / renamed registers                41 / 1 / 1              41 / 1 / 1
+cells copied from the patched netlist            8,570                   6,032
+registers on hold multiplexers                   1,296                   0
+registers behind copied clock gates              0                       1,296 (96 gates)
+clocks moved to a layout leaf                    1,349                   53
+checker rounds to the proof                      2 (fallback once)       2 (fallback once)
+cells added / swept at the netlist stage         8,626 / 3,323           6,177 / 3,322
+cells legalized over 12 rows away                1,407 (up to 28.0 um)   421 (up to 11.6 um)
+global route after the netlist stage             9,939 tracks over the   1,972 gcell edges over
+                                                 least held (GRT-1288)   the adjusted capacity
+                                                                         by 2,122 tracks, all
+                                                                         with free tracks
+setup SS / hold FF, global routes, before repair -1,177.7 ps / -171.5 ps -1,044.9 ps / -21.2 ps
+setup SS / hold FF after the new-cell pass       \-                      +20.2 ps / -21.2 ps
+setup SS / hold FF after repair (estimate)       -68.6 ps / +6.5 ps      +19.2 ps / +10.2 ps
+cells added by repair                            4,613                   2,052
+release cells resized                            0 (held)                0 (none needed)
+global route after repair                        \-                      1,870 edges over the
+                                                                         adjusted capacity by
+                                                                         1,968 tracks, all with
+                                                                         free tracks
+detailed routing violations                      38,700, then about      9,077, 4,033, 2,737,
+                                                 15,500 after ten        2,008, 1,215, 124, 46,
+                                                 iterations (stopped)    3, 4, 0 (routed, 44 s)
+setup SS / hold FF, extracted, routed            \-                      +38.9 ps / +10.9 ps
+hold SS, extracted, routed                       \-                      +28.3 ps
+================================================ ======================= =======================
+
+What each change gained, judged at the netlist stage (global routes,
+before repair):
+
+========================================= =========== ================ ============= ===================
+Netlist stage                             cells added cells over 12    setup SS      global route: edges
+                                                      rows (farthest)                / tracks over the
+                                                                                     adjusted capacity
+========================================= =========== ================ ============= ===================
+attempt 3 (hold multiplexers)             8,619       1,407 (28.0 um)  -1,177.7 ps   see above
+copied gates, no spreading                6,177       587 (32.4 um)    -952.4 ps     2,267 / 2,433
+copied gates, bins filled to 0.85         6,177       452 (11.4 um)    -1,066.0 ps   2,008 / 2,127
+copied gates, bins filled to 0.7          6,177       389 (9.3 um)     -967.0 ps     2,459 / 2,681
+copied gates, 0.85 with padded widths     6,177       421 (11.6 um)    -1,044.9 ps   1,972 / 2,122
+========================================= =========== ================ ============= ===================
+
+- The copied gates took 2,442 cells off the netlist stage (8,619 to
+  6,177; the cells copied from the patched netlist fell from 8,570 to
+  6,032), the gate level off 1,296 D paths, and most of the hold misses (fast hold -171.5 ps to
+  -21.9 ps). Setup before repair rose by 225 ps. The copies drive their
+  registers without leaf buffers, so those registers are clocked about
+  50 ps earlier than their neighbours (309.5 ps against 358.4 ps on the
+  worst path), which repair absorbed.
+- Spreading at 0.85 with padded widths cut the cells legalized over 12 rows
+  from 587 to 421 and their farthest move from 32.4 um to 11.6 um, and the
+  global-route edges over the adjusted capacity from 2,267 to 1,972. It
+  cost about 90 ps of worst setup and 5 % of total negative setup slack
+  before repair, which repair took back. A fill of 0.7 moved more cells
+  and crowded global routing more. About 400 cells still legalize over 12
+  rows from the place that the bins give them; the bins' area count does
+  not see how the free sites lie in the rows.
+- Resizing release cells was not used: after the first pass on the new
+  cells setup was met (+20.2 ps), so the release pass found no slew or
+  setup violation and sized nothing.
+- The global route still exceeds the adjusted capacity on about 1,900
+  gcell edges, though no edge has more wires than tracks; it was judged
+  near enough with setup met, and detailed routing converged in seven
+  iterations to no violation. check_wiring counted 25 loops, which the
+  router does not count as violations.
