@@ -62,7 +62,7 @@ proc eco_net {ref} {
     const {
       set master [expr {$name ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
       set tie [odb::dbInst_create $::block [$::db findMaster $master] "eco_tie_[incr ::tie_count]"]
-      set net [odb::dbNet_create $::block "eco_tie_$::tie_count"]
+      set net [odb::dbNet_create $::block "eco_tie_${::tie_count}_net"]
       foreach iterm [$tie getITerms] {
         if {[$iterm isOutputSignal]} { $iterm connect $net }
       }
