@@ -320,3 +320,27 @@ copied gates, 0.85 with padded widths     6,177       421 (11.6 um)    -1,044.9 
   near enough with setup met, and detailed routing converged in seven
   iterations to no violation. check_wiring counted 25 loops, which the
   router does not count as violations.
+
+Partial sign-off of the fourth attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-final`` wrote the fill, netlist and GDS, and
+``signoff run signoff/cps_eco.toml --only lock,frozen,equiv,slack,electrical,routing``
+ran on it (13 min 42 s):
+
+============ ======= ===================================================================
+Check        Result  Note
+============ ======= ===================================================================
+lock         N/A     no lock to compare
+slack        PASS    36 of 36; setup +49.6 ps, hold +10.5 ps (SRAM paths on typical views)
+electrical   PASS    13 of 13
+routing      PASS    6 of 6; wire 1,304 mm
+equiv        ERROR   the layout's netlist could not be read: a tie cell ``eco_tie_100``
+                     and its net had one name
+frozen       ERROR   the same
+============ ======= ===================================================================
+
+The tie nets are now named ``eco_tie_N_net``. No whole sign-off was run,
+and the ``except`` list and goals of ``signoff/cps_eco.toml`` are still the
+stand-in's (at most 868 cells added): frozen will fail on them, since this
+ECO adds about 8,200 cells.
