@@ -340,7 +340,24 @@ equiv        ERROR   the layout's netlist could not be read: a tie cell ``eco_ti
 frozen       ERROR   the same
 ============ ======= ===================================================================
 
-The tie nets are now named ``eco_tie_N_net``. No whole sign-off was run,
-and the ``except`` list and goals of ``signoff/cps_eco.toml`` are still the
-stand-in's (at most 868 cells added): frozen will fail on them, since this
-ECO adds about 8,200 cells.
+The tie nets are now named ``eco_tie_N_net``. The flow was run again
+from the netlist stage with that name (every stage figure came out the
+same), and ``--only lock,frozen,equiv`` ran on the new layout (its own
+output folder; slack, electrical and routing were not run again):
+
+============ ======= ===================================================================
+Check        Result  Note
+============ ======= ===================================================================
+lock         N/A     no lock to compare
+equiv        PASS    6 of 6 (scan_en and scan_mode at 0; scan_out not compared)
+frozen       FAIL    4 of 6: placement lists 3,320 removed cells (``_085106_`` and
+                     on: the cells that the netlist stage sweeps), and 8 names of the
+                     ``except`` list match no change
+============ ======= ===================================================================
+
+Frozen fails on the ``except`` list, which is still the stand-in's: the
+release 1.1 ECO removes 3,323 cells (3,322 swept and one register), none
+of them moved, and adds about 8,200 (6,177 at the netlist stage, 2,052 by
+repair), against the stand-in's goals of 287 removed and 868 added. The
+list, its reason and the goals must be written from these figures before
+frozen can pass; that was not done here. No whole sign-off was run.
