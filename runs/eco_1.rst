@@ -356,8 +356,8 @@ frozen       FAIL    4 of 6: placement lists 3,320 removed cells (``_085106_`` a
 ============ ======= ===================================================================
 
 Frozen fails on the ``except`` list, which is still the stand-in's: the
-release 1.1 ECO removes 3,323 cells (3,322 swept and one register), none
-of them moved, and adds about 8,200 (6,177 at the netlist stage, 2,052 by
+release 1.1 ECO removes 3,323 cells (3,322 swept and one register; the
+check names the first five, all removed, and gives no moved count), and adds about 8,200 (6,177 at the netlist stage, 2,052 by
 repair), against the stand-in's goals of 287 removed and 868 added. The
 list, its reason and the goals must be written from these figures before
 frozen can pass; that was not done here. No whole sign-off was run.
