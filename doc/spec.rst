@@ -678,6 +678,15 @@ west to east: the store staging pair, the free stack, the tag SRAM, the data
 SRAM, the link cache and the load staging pair. Each macro keeps a 2.16 um
 halo. Pins on the long edges are on M5, and on the west edge on M4 and M6.
 
+Every signal port's first cell lies within 25 um of its pin, so that the
+port's wire stays out of the budgets that the views give the top level
+(``make check-port-nets``). The clock port is judged otherwise: its net
+drives the clock tree's root buffer alone, and its wire is then part of
+the tree, whose latency and slew the clock checks and the views' clock
+arcs carry (50 um to the root buffer on release 1.0). ``scan_en`` and
+``scan_mode`` are exempt, since they feed buffer trees timed only in
+shift mode at 10 ns.
+
 Power grid
 ----------
 

@@ -300,6 +300,8 @@ check-faults:
 	  POWER_DEF=$(FAULTS_OUT)/power_strap_moved.def,power sources FAIL)
 	$(call expect_failure,port_nets,check-port-nets CHECKS_OUT=$(FAULTS_OUT)/ports \
 	  PORT_NET_DEF=tests/cases/port_net_long.def PORT_NET_EXEMPT=,far_in 61.6 um over the limit)
+	$(call expect_failure,port_nets_clock,check-port-nets CHECKS_OUT=$(FAULTS_OUT)/ports_clock \
+	  PORT_NET_DEF=tests/cases/port_net_clock.def PORT_NET_EXEMPT=,not a lone root buffer)
 	@echo "check-faults: every check refused its bad input"
 
 # the read-back check must refuse a view written with double OCV; it needs

@@ -7,9 +7,10 @@ For each signal port the distance is the largest Manhattan distance
 from the pin to the placement point of a cell on the port's net. The
 longest nets are printed; with LIMIT_UM, every port over the limit is
 listed and the exit status is 1 if there is one. Ports named in EXEMPT
-are printed but not judged. A clock port (a net of USE CLOCK) is printed
-apart: its net is the root of the clock tree, whose slew and latency the
-clock checks judge. A port whose net has no cell, or a cell without a
+are printed but not judged. A clock port (a net of USE CLOCK) is judged
+apart: its net must drive exactly one cell, the clock tree's root buffer
+(clkbuf_*), since the net is then part of the tree, whose slew and
+latency the clock checks judge. A port whose net has no cell, or a cell without a
 placement, is an error.
 """
 
@@ -74,7 +75,7 @@ def main():
             if worst is None or distance > worst[0]:
                 worst = (distance, cell, len(cells))
         if worst and "+ USE CLOCK" in entry:
-            clocks.append((worst[0], port, worst[1]))
+            clocks.append((worst[0], port, worst[1], worst[2]))
         elif worst:
             rows.append((worst[0], port, worst[1], worst[2]))
     if failures:
@@ -84,9 +85,13 @@ def main():
         print("port_nets: %-24s %7.1f um to %s (%d cells on the net)" % (port, distance, cell, count))
     print("port_nets: %d ports, median %.1f um, longest %.1f um" %
           (len(rows), rows[len(rows) // 2][0], rows[0][0]))
-    for distance, port, cell in clocks:
-        print("port_nets: clock port %s %.1f um to %s, judged with the clock tree (slew and latency "
-              "in the clock checks), not against the limit" % (port, distance, cell))
+    bad_clocks = 0
+    for distance, port, cell, count in clocks:
+        root = count == 1 and cell.startswith("clkbuf_")
+        bad_clocks += not root
+        print("port_nets: clock port %s %.1f um to %s, %s" % (port, distance, cell,
+              "the tree's root buffer alone, judged with the clock tree" if root else
+              "not a lone root buffer of the clock tree (%d cells on the net)" % count))
     if limit is not None:
         missing = exempt - {r[1] for r in rows}
         if missing:
@@ -94,9 +99,10 @@ def main():
         over = [r for r in rows if r[0] > limit and r[1] not in exempt]
         for distance, port, cell, _ in over:
             print("port_nets: %s %.1f um over the limit of %.1f um" % (port, distance, limit))
-        print("PORT NETS %s: %d of %d ports over %.1f um, %d exempt" %
-              ("FAIL" if over else "PASS", len(over), len(rows) - len(exempt), limit, len(exempt)))
-        sys.exit(1 if over else 0)
+        failed = over or bad_clocks
+        print("PORT NETS %s: %d of %d ports over %.1f um, %d exempt, %d clock ports not on a lone root buffer" %
+              ("FAIL" if failed else "PASS", len(over), len(rows) - len(exempt), limit, len(exempt), bad_clocks))
+        sys.exit(1 if failed else 0)
 
 
 if __name__ == "__main__":
