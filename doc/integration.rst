@@ -298,13 +298,19 @@ Caveats:
 Open items
 ----------
 
-- The block is signed off at release 1.0 (route-7); the README lists the
-  items that stay open for the design, none of them a sign-off item.
+- The block is signed off at release 1.0 (route-7), and the views above
+  are release 1.0's. Release 1.1, which changes the outcome of AXI4 error
+  responses and adds the register LOST (0x068), is made as an ECO on
+  release 1.0's routed database and is not signed off: its layout does
+  not close yet, so no release 1.1 views exist. The pins, outline and
+  port budgets stay those of release 1.0, which the ECO's sign-off
+  configuration holds frozen.
 - Seven inputs of the register port have port nets of 50 um to 60 um and
   read up to 1.98 ps of setup optimistic in the SS view (Hand-off views).
   The project's check of port nets, added after the release, fails on
-  them and on ``clk``; a corrected flow has not yet given a layout that
-  passes sign-off.
+  them. The release 1.1 ECO buffers them at their pins. The clock port is
+  judged as the root of the clock tree (the specification, Size and
+  outline).
 - The SRAM timing is typical only, derated by 10% at every corner.
 - The GDS holds empty SRAM cells, so the chip's own layout checks see no
   SRAM content.
