@@ -35,7 +35,10 @@ eco_step = rm -rf $(ECO_BUILD)/$(1) && mkdir -p $(ECO_BUILD)/$(1) && \
   $(2) STAGE_DIR=$(ECO_BUILD)/$(1) SDC=$(SDC_FUNC) $(call run_layout,$(3)) > $(ECO_BUILD)/$(1)/log.txt 2>&1 || \
   { tail -30 $(ECO_BUILD)/$(1)/log.txt; exit 1; }
 
-# the patched copy of the RTL, bench and design description
+# the patched copy of the RTL, bench and design description. Synthesis
+# reads the copy's description, whose paths count from its folder; sign-off
+# counts paths from the project's root, so it reads build/eco/design.json,
+# which names the copy's files from there.
 ECO_SOURCES = design.json $(sort $(shell find rtl tb -type f))
 
 $(ECO_BUILD)/src.inputs: FORCE
@@ -45,6 +48,10 @@ $(ECO_SRC)/design.json: $(ECO_BUILD)/src.inputs
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
 	patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 -c 'import json; d = json.load(open("$@")); \
+	  d["files"] = ["$(ECO_SRC)/" + f for f in d["files"]]; \
+	  d["bench"]["files"] = ["$(ECO_SRC)/" + f for f in d["bench"]["files"]]; \
+	  json.dump(d, open("$(ECO_BUILD)/design.json", "w"), indent=2)'
 
 # synthesis of the copy with the release's script and constraints
 $(ECO_BUILD)/synth.inputs: $(ECO_SRC)/design.json FORCE

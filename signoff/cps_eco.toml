@@ -1,6 +1,7 @@
 include = "signoff/cps.limits.toml"
-# the patched copy of the RTL and bench that make eco writes
-design = "build/eco/src/design.json"
+# the patched copy of the RTL and bench that make eco-src writes, named
+# from the project's root
+design = "build/eco/design.json"
 
 # release 1.0's build and the ECO's; a trial is judged with -D eco=FOLDER
 [vars]
