@@ -225,3 +225,9 @@ signoff: $(ECO_BUILD)/final/cps.gds
 	$(MAKE) -k -o $(ECO_BUILD)/final/cps.gds views check-views check-faults-views BUILD=$(ECO_BUILD) \
 	  CHECKS_OUT=$(ECO_CHECKS) || status=1; \
 	exit $$status
+
+# the frozen.except list of signoff/cps_eco_except.toml, written from the
+# ECO's final DEF; commit it when the ECO's layout changes
+.PHONY: eco-frozen-except
+eco-frozen-except: $(ECO_BUILD)/final/cps.gds
+	python3 eco/frozen_except.py $(BUILD)/final/cps.def $(ECO_BUILD)/final/cps.def signoff/cps_eco_except.toml

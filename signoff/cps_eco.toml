@@ -1,4 +1,4 @@
-include = "signoff/cps.limits.toml"
+include = ["signoff/cps.limits.toml", "signoff/cps_eco_except.toml"]
 # the patched copy of the RTL and bench that make eco-src writes, named
 # from the project's root
 design = "build/eco/design.json"
@@ -20,29 +20,31 @@ gds = "$eco/final/cps.gds"
 [frozen]
 start = "$build/final/cps.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# The list and the goals below are the stand-in patch's (runs/eco_1.rst);
-# they are written again once the release 1.1 patch has a layout.
-# the gates whose cones the patch replaces, swept once nothing read them
-except = ["_085467_", "_099465_", "_099466_", "_099467_", "_099468_", "_099469_", "_114039_", "_115608_",
-  "_121521_", "_123502_", "_141004_", "_141005_"]
-reason = "cells of the logic that the patch replaces, removed by the ECO"
+# The except list, in signoff/cps_eco_except.toml, names the cells that
+# the ECO removes: the gates of the replaced cones, swept once nothing
+# read them, and the replaced registers. No kept cell moves; the script
+# that writes the list stops on one that does.
+reason = "cells of the logic that the patch replaces, removed by the ECO once nothing reads them"
 
-# The patch brings N = 287 cells from its synthesized netlist (286 gates of
-# the changed cones and one register). Added cells are those, the seven
-# port buffers and the repair's buffers, which took 1.5 N on this patch:
-# at most 3 N + 7. No more cells go than the patch brings. Each added cell
-# has three to four nets, so at most 4 (3 N + 7) nets are routed again.
+# The patch brings N = 6,128 cells from its synthesized netlist: 6,032
+# gates and registers of the changed cones and 96 copied clock gates
+# (runs/eco_1.rst, fourth attempt). Added cells are those, the seven port
+# buffers, tie cells and the repair's cells, which took 0.34 N: at most
+# 1.5 N. The swept cells are release logic that only the replaced cones
+# read, so no more go than the patch brings: at most N. Each added cell
+# has three to four nets, and the incremental routing also reroutes the
+# nets of the cells beside them: at most 4 x 1.5 N.
 [[goal]]
 figure = "cells_added"
-max = 868
+max = 9192
 
 [[goal]]
 figure = "cells_removed"
-max = 287
+max = 6128
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3472
+max = 36768
 
 [[mode]]
 name = "func"
