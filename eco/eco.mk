@@ -231,3 +231,10 @@ signoff: $(ECO_BUILD)/final/cps.gds
 .PHONY: eco-frozen-except
 eco-frozen-except: $(ECO_BUILD)/final/cps.gds
 	python3 eco/frozen_except.py $(BUILD)/final/cps.def $(ECO_BUILD)/final/cps.def signoff/cps_eco_except.toml
+
+# the ECO's routed layout with its added cells in red, for the records
+.PHONY: eco-picture
+ECO_PICTURE ?= runs/eco_routed.png
+eco-picture: $(ECO_BUILD)/final/cps.gds
+	PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" START_DEF=$(BUILD)/final/cps.def DEF=$(ECO_BUILD)/final/cps.def \
+	  PICTURE=$(ECO_PICTURE) QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/eco_picture.py
