@@ -23,15 +23,22 @@ rebuilds that database byte for byte.
 an AXI4 error response (the plan's ordering rules for error responses) and
 is made as an ECO on release 1.0's routed database: the RTL and bench
 change is the patch eco/release_1_1.patch, which make applies to a copy,
-and the ECO's stages (eco/eco.mk) change the routed database. The patched
-RTL passes the twelve bench runs, the unit benches and the protocol
-model, but the ECO's layout does not close yet: after three attempts the
-change takes about 8,600 copied cells, setup misses by 68.6 ps at SS after
-repair, and detailed routing does not converge (runs/eco_1.rst). `make
-signoff` at the head of main builds release 1.0, applies the ECO and signs
-off release 1.1 with signoff/cps_eco.toml, so it stops in the ECO's
-stages; `make signoff-1.0` re-signs release 1.0 on its own database. Both
-misses stand in signoff/pending.
+and the ECO's stages (eco/eco.mk) change the routed database. Its sign-off
+run `route-11` (commit `5cecbca`, runs/route_11.rst) gives SIGNOFF FAIL
+with 26 checks passing: the function on the patched RTL and on the ECO's
+netlists, equivalence, every frozen class, routing, DRC, LVS, setup
+(+49.6 ps at SS) and hold (+10.5 ps at FF) pass, while one undriven input
+and the clock slew under the ECO's copied clock gates (95 ps against
+60 ps) fail, and of the project's checks scan shift, clock slew and the
+manufacturing rules fail. `make signoff` at the head of main builds
+release 1.0, applies the ECO and signs off release 1.1 with
+signoff/cps_eco.toml; `make signoff-1.0` re-signs release 1.0 on its own
+database. Each miss stands in signoff/pending with its cause.
+
+![release 1.1 ECO](runs/eco_routed.png)
+
+The second picture is route-11's layout, with the 8,223 cells that the ECO
+added in red.
 
 ## Targets and results of release 1.0
 
@@ -150,17 +157,18 @@ equivalence-routed`).
 
 ## Open items
 
-Two misses stand in signoff/pending:
+signoff/pending lists release 1.1's misses on route-11 (an undriven
+input, clock slew under the copied clock gates, scan shift, the clock
+slew check and one clock wire on M5; runs/route_11.rst gives the cause and
+fix of each) and one of release 1.0's layout:
 
-- `eco`: release 1.1's ECO does not close (see Release 1.1 below and
-  runs/eco_1.rst).
 - `check-port-nets` on release 1.0's layout: seven register-port inputs
   (`s_axil_wdata[0]` to `[4]`, `[7]`, `s_axil_wstrb[0]`) run 50 um to
   60 um to their first buffer, against 25 um, because the timing-driven
   placement's repair put the buffers by their loads. The SS view reads up
   to 1.98 ps of setup optimistic on them, 0.02 ps inside the read-back
   tolerance (doc/integration.rst, Hand-off views). The ECO buffers them
-  at their pins; on the stand-in ECO of runs/eco_1.rst none was over the
+  at their pins, and on route-11's layout no port net is over the
   limit. The clock port is judged apart, as the root of the clock tree
   (50 um to its root buffer), whose slew and latency the clock checks
   judge. For the next full re-implementation the port nets are kept out
@@ -204,12 +212,14 @@ which release 1.0 did not. What changes, as doc/interface.rst states it:
 | Item | State | Record |
 |---|---|---|
 | RTL and bench change | eco/release_1_1.patch: 41 registers added, 1 removed; bench 12 of 12 runs within the 40 s budget, with the cases of the five former listed misses inside `errors` and `spill`, and `order`'s supply case rewritten; unit benches 10 of 10 | runs/bench_5.rst, runs/bench_6.rst |
-| Function sign-off of the patched RTL | see below | this section |
+| Function sign-off of the patched RTL | bench, coverage (lines 99.1%, branches 97.8%) and mutants (96.7%, control 100%) pass in `signoff run signoff/cps_eco.toml --only lock,design,bench,coverage,mutants` and in route-11; survivor 9 is release 1.0's | runs/route_11.rst |
 | Protocol model | the message model extended (W data in AW order, page data withheld, STT and spill write errors landed or not, a third tag); `make model` passes and finds the planted fault of a FREE pushing before its clear is answered | doc/model_findings.rst |
 | Review | rows 25 to 40 of doc/design_review.rst, each with its covering run | doc/design_review.rst |
 | Release 1.0 rebuilt exactly | `make check-rebuild`: synthesized netlist and routed DEF equal byte for byte | runs/route_10.rst |
-| ECO layout | open: three attempts, none routed (signoff/pending row `eco`) | runs/eco_1.rst |
-| Sign-off of signoff/cps_eco.toml | not run on a layout | \- |
+| ECO layout | routed clean in the fourth attempt: 8,223 cells added, 3,324 removed, none moved or resized, 21,549 nets rerouted; every port net within 25 um | runs/eco_1.rst |
+| Sign-off of signoff/cps_eco.toml | route-11: SIGNOFF FAIL, 26 passed, structure (one undriven input) and clocks (slew 95.0 ps at TT) failed; lines 99.1%, branches 97.8%, mutants 96.7% and 100% of control; setup +49.6 ps SS, hold +10.5 ps FF; throughput 128, 128, 6, 136 | runs/route_11.rst |
+| Own checks on the ECO's layout | four-state reset, utilization, Vt mix and port nets pass; scan shift (7 of 8 chains unknown), clock slew and the rules check (0.192 um of clock wire on M5) fail; the rest had not finished when the run was recorded | runs/route_11.rst |
+| Release bars | not run, since the sign-off fails | \- |
 
 ## Release 1.0
 
