@@ -125,12 +125,17 @@ clock slew               76.0 ps at FF, more at SS and TT, on the   fail
 manufacturing rules      one clock net 0.192 um on M5               fail
 port nets                none over 25 um; clk to its root buffer    pass
                          alone (50.0 um)
+throughput figures       128, 128, 6, 136 (bound 136)               pass
+power feed points        270 points agree with the straps           pass
+equivalence              patched RTL to its synthesized netlist,    pass
+                         that netlist to the ECO's routed one:
+                         EQUIVALENT
+hand-off views           CHECK VIEWS PASS, worst -1.28 ps against   pass
+                         2 ps (``m_axi_wdata[229]`` setup)
 ======================== ========================================== ========
 
-The port-net figure is from scripts/port_nets.py on the same DEF, run by
-hand; the throughput, power feed point, equivalence and views checks
-that ``make signoff`` runs after these had not finished when this record
-was written, and their results are not given here. The scan chains
+The views' fault case (a double-OCV view that the read-back must refuse)
+was still running when this record was written. The scan chains
 that fail hold the registers that the ECO put behind its copied clock
 gates; the probable cause, not yet confirmed, is that the copies take
 their test enable from the patched netlist and not from ``scan_mode``,

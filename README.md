@@ -218,7 +218,7 @@ which release 1.0 did not. What changes, as doc/interface.rst states it:
 | Release 1.0 rebuilt exactly | `make check-rebuild`: synthesized netlist and routed DEF equal byte for byte | runs/route_10.rst |
 | ECO layout | routed clean in the fourth attempt: 8,223 cells added, 3,324 removed, none moved or resized, 21,549 nets rerouted; every port net within 25 um | runs/eco_1.rst |
 | Sign-off of signoff/cps_eco.toml | route-11: SIGNOFF FAIL, 26 passed, structure (one undriven input) and clocks (slew 95.0 ps at TT) failed; lines 99.1%, branches 97.8%, mutants 96.7% and 100% of control; setup +49.6 ps SS, hold +10.5 ps FF; throughput 128, 128, 6, 136 | runs/route_11.rst |
-| Own checks on the ECO's layout | four-state reset, utilization, Vt mix and port nets pass; scan shift (7 of 8 chains unknown), clock slew and the rules check (0.192 um of clock wire on M5) fail; the rest had not finished when the run was recorded | runs/route_11.rst |
+| Own checks on the ECO's layout | four-state reset, utilization, Vt mix, port nets, throughput, power feed points, equivalence of the routed netlist to the patched RTL and the views' read-back (worst -1.28 ps against 2 ps) pass; scan shift (7 of 8 chains unknown), clock slew and the rules check (0.192 um of clock wire on M5) fail | runs/route_11.rst |
 | Release bars | not run, since the sign-off fails | \- |
 
 ## Release 1.0
