@@ -14,6 +14,10 @@ export PORT_NET_KEEP = clk scan_en scan_mode
 # the share of a bin's area that new cells may fill before they go to
 # the nearest bin with room (eco/netlist.tcl)
 export ECO_BIN_FILL ?= 0.85
+# a copied clock gate is split where its registers spread wider, or
+# number more, than these (eco/netlist.tcl)
+export ECO_GATE_SPAN_UM ?= 16
+export ECO_GATE_FANOUT ?= 16
 
 ECO_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -138,7 +142,7 @@ $(ECO_BUILD)/diff/change.tcl: $(ECO_BUILD)/diff.inputs
 # the edits on the routed database, the new cells placed, the ports
 # buffered, global routes for the changed nets
 $(ECO_BUILD)/netlist.inputs: $(ECO_BUILD)/diff/change.tcl FORCE
-	@$(call record_inputs,$< $(ECO_START)/cps.odb $(BUILD)/scan_stitch/scan_chains.txt eco/netlist.tcl $(ECO_LAYOUT),$(PORT_NET_LIMIT_UM) $(PORT_NET_KEEP) $(ECO_BIN_FILL))
+	@$(call record_inputs,$< $(ECO_START)/cps.odb $(BUILD)/scan_stitch/scan_chains.txt eco/netlist.tcl $(ECO_LAYOUT),$(PORT_NET_LIMIT_UM) $(PORT_NET_KEEP) $(ECO_BIN_FILL) $(ECO_GATE_SPAN_UM) $(ECO_GATE_FANOUT))
 
 $(ECO_BUILD)/netlist/cps.odb: $(ECO_BUILD)/netlist.inputs
 	$(call eco_step,netlist,STAGE_IN=$(ECO_START) ECO_CHANGE=$(ECO_BUILD)/diff/change.tcl \

@@ -205,15 +205,81 @@ proc nearest {inst names} {
   return [lindex $best 1]
 }
 
-# copied clock gates: the leaf of the nearest layout gate on the
-# free-running tree, at the gate's place
+# Copied clock gates drive their registers without the tree's leaf
+# buffers. Each stands at the middle of its registers; one whose
+# registers spread over more than ECO_GATE_SPAN_UM, or number more than
+# ECO_GATE_FANOUT, is split into copies, one for each group of them
+# (route-11: 95 ps of clock slew behind a gate 100 um from its farthest
+# register). A copy takes its clock from the clock net of the nearest
+# layout gate on its free-running tree, and its test enable from that
+# gate's, which the release's scan stitching took from scan_en.
+proc sink_groups {pins span fanout} {
+  set xs [lmap pin $pins {lindex $pin 1}]
+  set ys [lmap pin $pins {lindex $pin 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= $fanout && max($dx, $dy) <= $span} { return [list $pins] }
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $pins]
+  set half [expr {[llength $sorted] / 2}]
+  concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $span $fanout] \
+    [sink_groups [lrange $sorted $half end] $span $fanout]
+}
+# the gate's size by the registers that it drives
+proc gate_master {vt count} {
+  foreach {limit size} {4 x1 10 x2 20 x3 32 x4DC} {
+    if {$count <= $limit} { return [$::db findMaster ICG${size}_ASAP7_75t_$vt] }
+  }
+  return [$::db findMaster ICGx5p33DC_ASAP7_75t_$vt]
+}
+set gate_span [expr {$::env(ECO_GATE_SPAN_UM) * $dbu}]
+set gate_copies 0
 foreach entry $eco_gates {
   lassign $entry name leaves
   set inst [find_inst $name]
-  set leaf [nearest $inst $leaves]
-  [find_iterm $inst CLK] connect [[find_iterm $leaf CLK] getNet]
-  puts $report "gate $name clocked from the leaf of [$leaf getName]"
+  set vt [lindex [split [[$inst getMaster] getName] _] end]
+  set pins {}
+  foreach iterm [[[find_iterm $inst GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend pins [list $iterm {*}[centre [$iterm getInst]]] }
+  }
+  if {![llength $pins]} { error "eco: the copied gate $name drives no register" }
+  set copy 0
+  foreach group [sink_groups $pins $gate_span $::env(ECO_GATE_FANOUT)] {
+    if {$copy == 0} {
+      set gate $inst
+      $gate swapMaster [gate_master $vt [llength $group]]
+    } else {
+      set gate [odb::dbInst_create $block [gate_master $vt [llength $group]] "${name}_$copy"]
+      [find_iterm $gate ENA] connect [[find_iterm $inst ENA] getNet]
+      set net [odb::dbNet_create $block "${name}_${copy}_gclk"]
+      [find_iterm $gate GCLK] connect $net
+      foreach pin $group {
+        set iterm [lindex $pin 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend new_cells $gate
+      incr gate_copies
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach pin $group {
+      incr sum_x [lindex $pin 1]
+      incr sum_y [lindex $pin 2]
+    }
+    set master [$gate getMaster]
+    $gate setLocation [expr {$sum_x / [llength $group] - [$master getWidth] / 2}] \
+      [expr {$sum_y / [llength $group] - [$master getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    set leaf [nearest $gate $leaves]
+    [find_iterm $gate CLK] connect [[find_iterm $leaf CLK] getNet]
+    set enable [find_iterm $gate SE]
+    $enable disconnect
+    $enable connect [[find_iterm $leaf SE] getNet]
+    puts $report "gate [$gate getName] [[$gate getMaster] getName] for [llength $group] registers, clocked from the leaf of [$leaf getName]"
+    incr copy
+  }
 }
+puts "eco: [llength $eco_gates] copied clock gates, $gate_copies more copies for groups of their registers"
 
 # clocks: the leaf of the nearest register with the same clock gate enable
 foreach entry $eco_clocks {
@@ -288,12 +354,37 @@ foreach name $eco_removed {
   set position [lsearch -exact $flops $name]
   set next [next_scan_pin $index $position]
   set scan_net [[find_iterm $inst SI] getNet]
+  set output_net [[find_iterm $inst QN] getNet]
   cut $next
   $next connect $scan_net
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ni {POWER GROUND}} { cut $iterm }
   }
   odb::dbInst_destroy $inst
+  # logic that the ECO keeps and that still reads the register takes a
+  # tie low, as eco/netlist_diff.py ties it in the netlist it proves
+  set loads {}
+  if {$output_net ne "NULL"} {
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+  }
+  if {[llength $loads]} {
+    set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] "eco_tie_[incr tie_count]"]
+    set tie_net [odb::dbNet_create $block "eco_tie_${tie_count}_net"]
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} { $iterm connect $tie_net }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $tie_net
+      puts $report "tied low [[$iterm getInst] getName]/[[$iterm getMTerm] getName], which read $name"
+    }
+    lassign [centre [[lindex $loads 0] getInst]] x y
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    lappend new_cells $tie
+  }
   dict set chains $index flops [lreplace $flops $position $position]
   lappend removed_names $name
   puts $report "removed $name from chain $index"

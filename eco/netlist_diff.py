@@ -748,8 +748,12 @@ def main():
         cells[cell] = gate_master(root)
         pins.append((cell, "GCLK", gate_nets[root]))
         pins.append((cell, "ENA", reference(new.conns[root]["ENA"], strict)))
+        # The test enable is the layout's, as the release's scan stitching
+        # gave its gates scan_en in place of the patched netlist's tie:
+        # that of a cell on the same free-running tree here, and that of
+        # the nearest such cell in the layout script.
         if "SE" in new.conns[root]:
-            pins.append((cell, "SE", reference(new.conns[root]["SE"], strict)))
+            pins.append((cell, "SE", ("pin", leaves[0], "SE")))
         gate_copies.append((cell, leaves))
     gated = sorted((name, gate_nets[root]) for name, root in held.items())
 
@@ -801,11 +805,13 @@ def main():
         scan = conns[name].get("SI")
         del conns[name]
         del masters[name]
+        # the chain's next pin takes SI; logic that still read the
+        # register's output takes a tie low, as the layout script ties it
         if output and scan:
-            for pins_of in conns.values():
+            for cell, pins_of in conns.items():
                 for pin, net in pins_of.items():
                     if net == output:
-                        pins_of[pin] = scan
+                        pins_of[pin] = scan if pin == "SI" or cell.startswith("scan_out_buffer") else "1'b0"
     for name, master in new_registers:
         masters[name] = new.masters[name]
         conns[name] = {"QN": "eco_q_" + name}
