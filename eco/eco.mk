@@ -10,6 +10,10 @@ ECO_PATCH ?= eco/release_1_1.patch
 ECO_START ?= $(BUILD)/eco
 ECO_SRC = $(ECO_BUILD)/src
 ECO_ROUNDS ?= 12
+# The ECO's scripts iterate over sets of names; a fixed hash seed makes
+# their edits the same in every build (a clean clone's netlist_diff.py
+# once took other clock siblings than the working build's).
+ECO_PYTHON = PYTHONHASHSEED=0 python3
 export PORT_NET_KEEP = clk scan_en scan_mode
 # the share of a bin's area that new cells may fill before they go to
 # the nearest bin with room (eco/netlist.tcl)
@@ -94,14 +98,14 @@ $(ECO_BUILD)/points/points.txt: $(ECO_BUILD)/points.inputs
 	$(call eco_points_job,$(@D))
 	status=0; ($(call run_eco_points,$(@D))) || status=$$?; \
 	grep -h -m1 Verdict $(@D)/points.out; \
-	python3 eco/rtl_points.py paired $(@D)/points.json $$status > $(@D)/summary.txt 2>&1 || \
+	$(ECO_PYTHON) eco/rtl_points.py paired $(@D)/points.json $$status > $(@D)/summary.txt 2>&1 || \
 	  { cat $(@D)/summary.txt; exit 1; }
-	python3 eco/cut_registers.py $(@D)/points.json $(@D)/in/release.v $(@D)/in/patched.v \
+	$(ECO_PYTHON) eco/cut_registers.py $(@D)/points.json $(@D)/in/release.v $(@D)/in/patched.v \
 	  $(@D)/cut/in/release.v $(@D)/cut/in/patched.v >> $(@D)/summary.txt 2>&1 || { cat $(@D)/summary.txt; exit 1; }
 	$(call eco_points_job,$(@D)/cut)
 	status=0; ($(call run_eco_points,$(@D)/cut)) || status=$$?; \
 	grep -h -m1 Verdict $(@D)/cut/points.out; \
-	python3 eco/rtl_points.py cut $(@D)/cut/points.json $$status $@.new >> $(@D)/summary.txt 2>&1 || \
+	$(ECO_PYTHON) eco/rtl_points.py cut $(@D)/cut/points.json $$status $@.new >> $(@D)/summary.txt 2>&1 || \
 	  { cat $(@D)/summary.txt; rm -f $@.new; exit 1; }
 	@cat $(@D)/summary.txt
 	mv $@.new $@
@@ -122,7 +126,7 @@ $(ECO_BUILD)/diff/change.tcl: $(ECO_BUILD)/diff.inputs
 	  > $(@D)/check/in/patched.v
 	$(call eco_compare_job,$(@D)/check)
 	checks=; for round in $$(seq $(ECO_ROUNDS)); do \
-	  python3 eco/netlist_diff.py $(@D)/layout.v $(ECO_BUILD)/synth/cps.v $(ECO_START)/cps.def \
+	  $(ECO_PYTHON) eco/netlist_diff.py $(@D)/layout.v $(ECO_BUILD)/synth/cps.v $(ECO_START)/cps.def \
 	    --lef $(ECO_LEF) --liberty $(ECO_LIBERTY) --points $(ECO_BUILD)/points/points.txt --checks $$checks \
 	    --out $(@D) > $(@D)/round_$$round.txt 2>&1 || \
 	    { cat $(@D)/round_$$round.txt; exit 1; }; \
@@ -218,7 +222,7 @@ eco-bench: $(ECO_SRC)/design.json
 ECO_CHECKS = $(ECO_BUILD)/checks
 ECO_BENCH = $$(python3 -c 'import json; print(" ".join("$(ECO_SRC)/" + f for f in json.load(open("$(ECO_SRC)/design.json"))["bench"]["files"]))')
 
-signoff: $(ECO_BUILD)/final/cps.gds
+signoff: $(ECO_BUILD)/final/cps.gds $(BUILD)/final/cps.gds
 	status=0; \
 	signoff run signoff/cps_eco.toml --out $(ECO_BUILD)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks eco-equivalence CHECKS_OUT=$(ECO_CHECKS) SCAN_DEF=$(ECO_BUILD)/final/cps.def \
@@ -233,8 +237,8 @@ signoff: $(ECO_BUILD)/final/cps.gds
 # the frozen.except list of signoff/cps_eco_except.toml, written from the
 # ECO's final DEF; commit it when the ECO's layout changes
 .PHONY: eco-frozen-except
-eco-frozen-except: $(ECO_BUILD)/final/cps.gds
-	python3 eco/frozen_except.py $(BUILD)/final/cps.def $(ECO_BUILD)/final/cps.def signoff/cps_eco_except.toml
+eco-frozen-except: $(ECO_BUILD)/final/cps.gds $(BUILD)/final/cps.gds
+	$(ECO_PYTHON) eco/frozen_except.py $(BUILD)/final/cps.def $(ECO_BUILD)/final/cps.def signoff/cps_eco_except.toml
 
 # the ECO's routed layout with its added cells in red, for the records
 .PHONY: eco-picture

@@ -726,7 +726,9 @@ def main():
             held[name] = root
             continue
         gate = old.clock_root(old.conns[siblings[0]]["CLK"])
-        siblings = [s for s in siblings if old.clock_root(old.conns[s]["CLK"]) == gate][:50]
+        # every sibling, in name order; the layout script takes the one
+        # nearest to the register's place
+        siblings = sorted(s for s in siblings if old.clock_root(old.conns[s]["CLK"]) == gate)
         clocks.append((name, siblings))
 
     # a copied gate drives its registers directly, without the tree's
