@@ -26,25 +26,28 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 # that writes the list stops on one that does.
 reason = "cells of the logic that the patch replaces, removed by the ECO once nothing reads them"
 
-# The patch brings N = 6,128 cells from its synthesized netlist: 6,032
-# gates and registers of the changed cones and 96 copied clock gates
-# (runs/eco_1.rst, fourth attempt). Added cells are those, the seven port
-# buffers, tie cells and the repair's cells, which took 0.34 N: at most
-# 1.5 N. The swept cells are release logic that only the replaced cones
-# read, so no more go than the patch brings: at most N. Each added cell
-# has three to four nets, and the incremental routing also reroutes the
-# nets of the cells beside them: at most 4 x 1.5 N.
+# The patch brings N = 6,073 cells from its synthesized netlist: 5,936
+# gates of the changed cones, 96 copied clock gates and 41 new registers
+# (eco/netlist_diff.py's count of 6,032 copied cells holds the gates;
+# route-11's bounds had counted the gates twice, N = 6,128). Added cells
+# are those, the further copies of clock gates for groups of their
+# registers, the port buffers, tie cells and the repair's cells, which
+# took 0.31 N in route-12: at most 1.5 N. The swept cells are release
+# logic that only the replaced cones read, so no more go than the patch
+# brings: at most N. Each added cell has three to four nets, and the
+# incremental routing also reroutes the nets of the cells beside them:
+# at most 4 x 1.5 N.
 [[goal]]
 figure = "cells_added"
-max = 9192
+max = 9109
 
 [[goal]]
 figure = "cells_removed"
-max = 6128
+max = 6073
 
 [[goal]]
 figure = "nets_rerouted"
-max = 36768
+max = 36438
 
 [[mode]]
 name = "func"
