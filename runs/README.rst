@@ -25,10 +25,12 @@ route-9      sign-off       +76.1     0        +11.1  see rec.  0     15,840    
 route-10     ECO, GDS       +78.1     0        +11.3  see rec.  0     15,797    route_10
 eco-1        ECO, sign-off  +49.6     0        +11.1  see rec.  0     see rec.  eco_1
 route-11     sign-off       +49.6     0        +10.5  see rec.  0     16,527    route_11
+route-12     release        +49.6     0        +8.2   see rec.  0     16,512    route_12
 ============ ============== ========= ======== ====== ========= ===== ========= ===========
 
 Bench runs are recorded in bench_1 to bench_6. signoff.csv holds the
 main figures of route-7, the release 1.0 run, written by ``signoff run
---record`` (they equal route-6's), under ``cps``, and those of route-11,
-release 1.1's ECO, under ``cps_eco``; the sign-off's record check compares
-later runs of each configuration with them.
+--record`` (they equal route-6's), under ``cps``, and those of route-12,
+the release 1.1 run on the ECO's layout, under ``cps_eco`` (in place of
+route-11's); the sign-off's record check compares later runs of each
+configuration with them.

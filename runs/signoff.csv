@@ -20,16 +20,16 @@ cps_eco,bench_full_page_cycles,136
 cps_eco,bench_hit_cycles,6
 cps_eco,bench_load_page_cycles,128
 cps_eco,bench_store_page_cycles,128
-cps_eco,cell_area_um2,16526.5
+cps_eco,cell_area_um2,16512.5
 cps_eco,core_area_um2,43813.8
 cps_eco,die_area_um2,46091.8
 cps_eco,excepted_endpoints,8
 cps_eco,exceptions,8
-cps_eco,hold_slack_ns,0.010486
+cps_eco,hold_slack_ns,0.008198
 cps_eco,max_delays_ns,1.176
 cps_eco,period_ns,1.176
-cps_eco,power_mw,91.5848
+cps_eco,power_mw,91.6727
 cps_eco,setup_slack_ns,0.049583
 cps_eco,synth_cells,80408
-cps_eco,timed_endpoints,82928
-cps_eco,wire_length_um,1.3041e+06
+cps_eco,timed_endpoints,83002
+cps_eco,wire_length_um,1.30242e+06

@@ -13,32 +13,65 @@ The picture is the routed block of the release run `route-7` (see runs/),
 with the straps above M4 hidden: the macro row on the south edge in
 data-flow order, the standard cells above and between the macros.
 
-The block is **signed off at release 1.0**: the release run `route-7`
-(commit `455fa00`, `make signoff` in a clean clone) gives SIGNOFF PASS,
-every project check passes, and the release bars (`--release`) give
-SIGNOFF PASS as well. `make check-rebuild` shows that this checkout still
-rebuilds that database byte for byte.
+The block is **signed off at release 1.1**: the release run `route-12`
+(commit `ed8c55c`, `make signoff SIGNOFF_FLAGS=--record` in a clean
+clone, runs/route_12.rst) gives SIGNOFF PASS for signoff/cps_eco.toml,
+every project check on the ECO's layout passes, and the release bars
+(`signoff run signoff/cps_eco.toml --release`) give SIGNOFF PASS as
+well, 30 checks passed. Release 1.1
+changes what the slice does after an AXI4 error response (the plan's
+ordering rules for error responses) and is made as an ECO on release
+1.0's routed database: the RTL and bench change is the patch
+eco/release_1_1.patch, which make applies to a copy, and the ECO's stages
+(eco/eco.mk) change the routed database, with release 1.0's die, pins,
+pin order and cell places kept. `make signoff` at the head of main builds
+release 1.0, applies the ECO and signs off release 1.1; `make signoff-1.0`
+re-signs release 1.0 on its own database, and `make check-rebuild`
+shows that the checkout still rebuilds release 1.0's database byte for
+byte (runs/route_10.rst; release 1.0's RTL and scripts have not changed
+since).
 
-**Release 1.1 is not signed off.** It changes what the slice does after
-an AXI4 error response (the plan's ordering rules for error responses) and
-is made as an ECO on release 1.0's routed database: the RTL and bench
-change is the patch eco/release_1_1.patch, which make applies to a copy,
-and the ECO's stages (eco/eco.mk) change the routed database. Its sign-off
-run `route-11` (commit `5cecbca`, runs/route_11.rst) gives SIGNOFF FAIL
-with 26 checks passing: the function on the patched RTL and on the ECO's
-netlists, equivalence, every frozen class, routing, DRC, LVS, setup
-(+49.6 ps at SS) and hold (+10.5 ps at FF) pass, while one undriven input
-and the clock slew under the ECO's copied clock gates (95 ps against
-60 ps) fail, and of the project's checks scan shift, clock slew and the
-manufacturing rules fail. `make signoff` at the head of main builds
-release 1.0, applies the ECO and signs off release 1.1 with
-signoff/cps_eco.toml; `make signoff-1.0` re-signs release 1.0 on its own
-database. Each miss stands in signoff/pending with its cause.
+Release 1.0 (run `route-7`, commit `455fa00`) was signed off before it;
+its layout fails the port-net check added after it (Open items).
 
 ![release 1.1 ECO](runs/eco_routed.png)
 
-The second picture is route-11's layout, with the 8,223 cells that the ECO
-added in red.
+The second picture is route-12's layout, with the 7,929 cells that the
+ECO added in red.
+
+## Targets and results of release 1.1
+
+Every figure is from run `route-12` (commit `ed8c55c`, `make signoff` in
+a clean clone), and the release bars from the same clone at `48dc809`,
+which corrected the ECO's goals. Timing that
+rests on the SRAMs is an estimate, since their Liberty is typical only.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner | 1.176 ns | setup slack +49.6 ps in sign-off | route-12 |
+| Hold, SS, TT and FF | 8 ps uncertainty | +8.2 ps at FF (the worst), +15.0 ps at TT, +26.6 ps at SS | route-12 |
+| Skew at port registers | sign-off's bound | 19.2 ps against at most 58.8 ps (clk, SS) | route-12 |
+| Clock slew | sign-off's 60 ps at TT; 75 ps on clock paths in both SDCs | 39.8 ps at TT in sign-off; own check: 24,765 clock pins within 75 ps at SS, TT and FF in both modes (worst 63.0 ps) | route-12 |
+| Scan shift | 100 MHz, 8 chains within 10% | 8 chains of 2,369 to 2,399 flops; the shift simulation passes on the routed netlist | route-12 |
+| Cells | about 75,000 (ceiling 100,000) | 80,408 at synthesis of the patched RTL | route-12 |
+| Utilization | 52% at the start | 53.99% of the patched netlist; 94.35% placed with taps and fill | route-12 |
+| Outline | 4:1 | release 1.0's: core 418.23 x 104.76 um, die 46,091.8 um2 | route-12 |
+| ECO size | goals derived from the patch's 6,073 cells | 7,929 cells added (at most 9,109), 3,325 removed (at most 6,073), none moved or resized, 20,462 nets rerouted (at most 36,438) | route-12 |
+| Vt mix | SLVT at most 28% | 3.54% of the logic cells | route-12 |
+| DRC | no class beyond a stock block's | no judged violation; 0 router violations | route-12 |
+| Static IR drop | 3% | 2.51% (VSS), fed at the plan's bumps | route-12 |
+| Manufacturing rules | zero | every count zero on the routed DEF | route-12 |
+| Port nets | 25 um to the first buffer | none of 1,489 signal ports over 25 um; clk drives the tree's root buffer alone, as the specification states | route-12 |
+| Four-state reset | no control output unknown | patched RTL and routed netlist from X and three random starts pass | route-12 |
+| Equivalence | patched RTL to routed netlist | sign-off's equiv and rtl pass; own jobs EQUIVALENT: patched RTL to its synthesized netlist, and that to the ECO's routed netlist | route-12 |
+| Gate-level runs | sign-off's gatesim | 24 of 24: twelve runs on each netlist, from random and all-ones starts | route-12 |
+| Coverage | 90% of lines and branches | lines 99.1%, branches 97.8% | route-12 |
+| Mutants | sign-off's bars | 96.7% of all, 100% of control | route-12 |
+| Throughput, store / load | 128 cycles a page | 128 / 128 | route-12 |
+| Eight-sector pages | 136 cycles (bound) | 136 | route-12 |
+| Translation hit | 6 cycles | 6 | route-12 |
+| Power in the workload | none set | 91.7 mW at TT, 61.4 mW of it in the SRAMs (estimate) | route-12 |
+| Hand-off views | read back | CHECK VIEWS PASS, worst -1.30 ps against 2 ps; the fault case is refused | route-12 |
 
 ## Targets and results of release 1.0
 
@@ -157,22 +190,21 @@ equivalence-routed`).
 
 ## Open items
 
-signoff/pending lists release 1.1's misses on route-11 (an undriven
-input, clock slew under the copied clock gates, scan shift, the clock
-slew check and one clock wire on M5; runs/route_11.rst gives the cause and
-fix of each) and one of release 1.0's layout:
+signoff/pending holds one row, for release 1.0's layout; release 1.1's
+sign-off has none open:
 
-- `check-port-nets` on release 1.0's layout: seven register-port inputs
-  (`s_axil_wdata[0]` to `[4]`, `[7]`, `s_axil_wstrb[0]`) run 50 um to
-  60 um to their first buffer, against 25 um, because the timing-driven
-  placement's repair put the buffers by their loads. The SS view reads up
-  to 1.98 ps of setup optimistic on them, 0.02 ps inside the read-back
-  tolerance (doc/integration.rst, Hand-off views). The ECO buffers them
-  at their pins, and on route-11's layout no port net is over the
-  limit. The clock port is judged apart, as the root of the clock tree
-  (50 um to its root buffer), whose slew and latency the clock checks
-  judge. For the next full re-implementation the port nets are kept out
-  of that repair by flow/next_implementation.patch (`make
+- `check-port-nets` on release 1.0's layout (`make signoff-1.0`): seven
+  register-port inputs (`s_axil_wdata[0]` to `[4]`, `[7]`,
+  `s_axil_wstrb[0]`) run 50 um to 60 um to their first buffer, against
+  25 um, because the timing-driven placement's repair put the buffers by
+  their loads. The SS view reads up to 1.98 ps of setup optimistic on
+  them, 0.02 ps inside the read-back tolerance (doc/integration.rst,
+  Hand-off views). Release 1.1's ECO buffers them at their pins: on
+  route-12's layout no port net is over the limit and the views' worst
+  port is 1.30 ps. The clock port is judged apart, as the root of the
+  clock tree (50 um to its root buffer), whose slew and latency the clock
+  checks judge. For the next full re-implementation the port nets are
+  kept out of that repair by flow/next_implementation.patch (`make
   next-implementation`, run route-10: longest port net 20.6 um, rules
   check passing, setup +78.1 ps after the ECO stage; runs/route_10.rst),
   since the frozen scripts must still rebuild release 1.0.
@@ -212,14 +244,14 @@ which release 1.0 did not. What changes, as doc/interface.rst states it:
 | Item | State | Record |
 |---|---|---|
 | RTL and bench change | eco/release_1_1.patch: 41 registers added, 1 removed; bench 12 of 12 runs within the 40 s budget, with the cases of the five former listed misses inside `errors` and `spill`, and `order`'s supply case rewritten; unit benches 10 of 10 | runs/bench_5.rst, runs/bench_6.rst |
-| Function sign-off of the patched RTL | bench, coverage (lines 99.1%, branches 97.8%) and mutants (96.7%, control 100%) pass in `signoff run signoff/cps_eco.toml --only lock,design,bench,coverage,mutants` and in route-11; survivor 9 is release 1.0's | runs/route_11.rst |
+| Function sign-off of the patched RTL | bench, coverage (lines 99.1%, branches 97.8%) and mutants (96.7%, control 100%) pass in route-12's sign-off, with the twelve runs at gate level on the ECO's synthesized and routed netlists (gatesim 24 of 24); CI runs the function group on the patched RTL; survivor 9 is release 1.0's | runs/route_12.rst |
 | Protocol model | the message model extended (W data in AW order, page data withheld, STT and spill write errors landed or not, a third tag); `make model` passes and finds the planted fault of a FREE pushing before its clear is answered | doc/model_findings.rst |
 | Review | rows 25 to 40 of doc/design_review.rst, each with its covering run | doc/design_review.rst |
 | Release 1.0 rebuilt exactly | `make check-rebuild`: synthesized netlist and routed DEF equal byte for byte | runs/route_10.rst |
-| ECO layout | routed clean in the fourth attempt: 8,223 cells added, 3,324 removed, none moved or resized, 21,549 nets rerouted; every port net within 25 um | runs/eco_1.rst |
-| Sign-off of signoff/cps_eco.toml | route-11: SIGNOFF FAIL, 26 passed, structure (one undriven input) and clocks (slew 95.0 ps at TT) failed; lines 99.1%, branches 97.8%, mutants 96.7% and 100% of control; setup +49.6 ps SS, hold +10.5 ps FF; throughput 128, 128, 6, 136 | runs/route_11.rst |
-| Own checks on the ECO's layout | four-state reset, utilization, Vt mix, port nets, throughput, power feed points, equivalence of the routed netlist to the patched RTL and the views' read-back (worst -1.28 ps against 2 ps) pass; scan shift (7 of 8 chains unknown), clock slew and the rules check (0.192 um of clock wire on M5) fail | runs/route_11.rst |
-| Release bars | not run, since the sign-off fails | \- |
+| ECO layout | route-12: 7,929 cells added, 3,325 removed, none moved or resized, 20,462 nets rerouted, routed clean; copied clock gates at their registers, split for groups (37 copies), with the layout's test enable; every port net within 25 um. Earlier attempts: runs/eco_1.rst | runs/route_12.rst |
+| Sign-off of signoff/cps_eco.toml | route-12: SIGNOFF PASS, 29 passed; setup +49.6 ps SS, hold +8.2 ps FF, clock slew 39.8 ps at TT; route-11 before it failed on an undriven input and the copied gates' clock slew (runs/route_11.rst) | runs/route_12.rst |
+| Own checks on the ECO's layout | all pass: scan shift through the eight chains, four-state reset, utilization and Vt mix, clock slew, manufacturing rules, port nets, throughput 128/128/6/136, power feed points, equivalence of the routed netlist to the patched RTL, the views' read-back (worst -1.30 ps against 2 ps) and its fault case | runs/route_12.rst |
+| Release bars | `signoff run signoff/cps_eco.toml --release` in route-12's clone at `48dc809`: SIGNOFF PASS, 30 passed, the record check 19 of 19 | runs/route_12.rst |
 
 ## Release 1.0
 
