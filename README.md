@@ -114,8 +114,12 @@ buffers, the clock slew limit, the register clock from an unknown start,
 load throughput (133 to 128 cycles), eight-sector pages (137 to 136), the
 IR drop at the plan's bumps, two functional faults and two surviving
 mutants (runs/bench_3.rst, runs/route_6.rst). The hand-off views and
-their read-back check are in place (doc/integration.rst). signoff/pending
-is empty.
+their read-back check are in place (doc/integration.rst). Release 1.0
+was signed off with signoff/pending empty. Release 1.1 (issue 12) turned
+the error-path faults of runs/bench_4.rst into an ECO on release 1.0's
+routed database and closed its first sign-off's misses in route-12
+(runs/route_11.rst, runs/route_12.rst); signoff/pending now holds only
+release 1.0's port-net row (Open items).
 
 ## RTL freeze
 
