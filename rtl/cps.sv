@@ -119,6 +119,7 @@ module cps
   logic sweeping;
   logic [31:0] free_level;
   logic [PTR_W-1:0] fresh_next;
+  logic [PTR_W-1:0] lost;
 
   cps_csr u_csr (
     .clk_reg        (clk_reg),
@@ -152,7 +153,8 @@ module cps
     .idle           (idle),
     .sweeping       (sweeping),
     .free_level     (free_level),
-    .fresh_next     (fresh_next)
+    .fresh_next     (fresh_next),
+    .lost           (lost)
   );
 
   // command front end
@@ -171,6 +173,8 @@ module cps
   done_t load_done;
   logic [TAG_W-1:0] oldest_tag;
   logic oldest_valid;
+  logic [TAG_SLOTS-1:0] free_open;
+  logic spill_busy;
   logic sweep_valid;
   logic [7:0] sweep_index;
   logic stack_clear;
@@ -220,6 +224,8 @@ module cps
     .load_done        (load_done),
     .oldest_tag       (oldest_tag),
     .oldest_valid     (oldest_valid),
+    .free_open        (free_open),
+    .spill_busy       (spill_busy),
     .link_hit_event   (link_hit_event),
     .link_miss_event  (link_miss_event),
     .slverr_event     (slverr_event),
@@ -232,6 +238,7 @@ module cps
   logic st_fill_ready;
   logic [PAGE_W-1:0] st_fill_page;
   stt_entry_t st_fill_entry;
+  logic st_fill_drop;
   logic ld_fill_valid;
   logic ld_fill_ready;
   logic [PAGE_W-1:0] ld_fill_page;
@@ -250,6 +257,7 @@ module cps
     .store_fill_ready (st_fill_ready),
     .store_fill_page  (st_fill_page),
     .store_fill_entry (st_fill_entry),
+    .store_fill_drop  (st_fill_drop),
     .load_fill_valid  (ld_fill_valid),
     .load_fill_ready  (ld_fill_ready),
     .load_fill_page   (ld_fill_page),
@@ -463,6 +471,8 @@ module cps
   logic store_push_valid;
   logic store_push_ready;
   logic [PTR_W-1:0] store_push_ptr;
+  logic [3:0] walk_lost;
+  logic [4:0] store_lost;
 
   cps_free_stack u_free_stack (
     .clk              (clk),
@@ -479,6 +489,8 @@ module cps
     .store_push_valid (store_push_valid),
     .store_push_ready (store_push_ready),
     .store_push_ptr   (store_push_ptr),
+    .walk_lost        (walk_lost),
+    .store_lost       (store_lost),
     .ar_valid         (fs_ar_valid),
     .ar_ready         (fs_ar_ready),
     .ar_addr          (fs_ar_addr),
@@ -502,7 +514,9 @@ module cps
     .b_id             (b_id),
     .b_resp           (b_resp),
     .level            (free_level),
-    .fresh_next       (fresh_next)
+    .fresh_next       (fresh_next),
+    .lost             (lost),
+    .spill_busy       (spill_busy)
   );
 
   // store path: compressor, code packer, store engine
@@ -554,6 +568,7 @@ module cps
   logic [PTR_W-1:0] chain_free_head;
   logic [3:0] chain_free_count;
   logic chain_free_done;
+  logic chain_free_error;
 
   cps_store_engine u_store_engine (
     .clk               (clk),
@@ -568,7 +583,7 @@ module cps
     .code_last         (code_last),
     .code_length       (code_length),
     .oldest_tag        (oldest_tag),
-    .oldest_valid      (oldest_valid),
+    .free_open         (free_open),
     .pop_valid         (pop_valid),
     .pop_ready         (pop_ready),
     .pop_empty         (pop_empty),
@@ -584,11 +599,14 @@ module cps
     .fill_ready        (st_fill_ready),
     .fill_page         (st_fill_page),
     .fill_entry        (st_fill_entry),
+    .fill_drop         (st_fill_drop),
     .chain_free_valid  (chain_free_valid),
     .chain_free_ready  (chain_free_ready),
     .chain_free_head   (chain_free_head),
     .chain_free_count  (chain_free_count),
     .chain_free_done   (chain_free_done),
+    .chain_free_error  (chain_free_error),
+    .store_lost        (store_lost),
     .ar_valid          (st_ar_valid),
     .ar_ready          (st_ar_ready),
     .ar_addr           (st_ar_addr),
@@ -638,6 +656,8 @@ module cps
     .chain_free_head    (chain_free_head),
     .chain_free_count   (chain_free_count),
     .chain_free_done    (chain_free_done),
+    .chain_free_error   (chain_free_error),
+    .walk_lost          (walk_lost),
     .fill_valid         (ld_fill_valid),
     .fill_ready         (ld_fill_ready),
     .fill_page          (ld_fill_page),

@@ -45,6 +45,8 @@ module cps_cmd
   input  done_t load_done,
   output logic [TAG_W-1:0] oldest_tag,
   output logic oldest_valid,
+  output logic [TAG_SLOTS-1:0] free_open,
+  input  logic spill_busy,
 
   input  logic link_hit_event,
   input  logic link_miss_event,
@@ -308,6 +310,13 @@ module cps_cmd
   assign oldest_valid = busy[head_tag];
   assign idle = ~|busy;
 
+  // FREEs in flight, which may still return sectors to an empty stack
+  always_comb begin
+    for (int t = 0; t < SLOTS; t++) begin
+      free_open[t] = busy[t] && !done[t] && slot_opcode[t] == OP_FREE;
+    end
+  end
+
   // init and sweep
   logic [7:0] sweep_count;
   logic sweep_end;
@@ -318,7 +327,8 @@ module cps_cmd
   logic tables_ready_next;
   logic sweep_active_next;
 
-  assign sweep_end = sweep_active & (sweep_count == 8'd255);
+  // INIT ends only once the free stack's spill write in flight is answered
+  assign sweep_end = sweep_active & (sweep_count == 8'd255) & ~spill_busy;
   assign init_start = init_req & ~init_ack & ~sweep_active & idle & ~core_reset;
   assign init_success = sweep_end & init_running & ~init_spoiled & ~reg_reset;
 

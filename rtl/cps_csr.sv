@@ -34,7 +34,8 @@ module cps_csr
   input  logic idle,
   input  logic sweeping,
   input  logic [31:0] free_level,
-  input  logic [PTR_W-1:0] fresh_next
+  input  logic [PTR_W-1:0] fresh_next,
+  input  logic [PTR_W-1:0] lost
 );
 
   // word offsets
@@ -57,6 +58,7 @@ module cps_csr
   localparam logic [9:0] REG_COUNTER_LAST = 10'h017;
   localparam logic [9:0] REG_FREE_LEVEL = 10'h018;
   localparam logic [9:0] REG_FRESH_NEXT = 10'h019;
+  localparam logic [9:0] REG_LOST = 10'h01A;
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -64,7 +66,7 @@ module cps_csr
   function automatic logic mapped(input logic [11:0] addr);
     logic [9:0] word;
     word = addr[11:2];
-    mapped = (addr[1:0] == 2'b00) && (word <= REG_FRESH_NEXT) && (word != 10'h003);
+    mapped = (addr[1:0] == 2'b00) && (word <= REG_LOST) && (word != 10'h003);
   endfunction
 
   function automatic logic [31:0] merge(input logic [31:0] old, input logic [31:0] data,
@@ -353,6 +355,7 @@ module cps_csr
         REG_POLICY: read_value = {24'b0, policy};
         REG_FREE_LEVEL: read_value = free_level;
         REG_FRESH_NEXT: read_value = {4'b0, fresh_next};
+        REG_LOST: read_value = {4'b0, lost};
         default: begin
           if (read_word >= REG_COUNTER_FIRST && read_word <= REG_COUNTER_LAST) begin
             read_value = counters[32*counter_index +: 32];

@@ -19,6 +19,9 @@ module cps_free_stack
   output logic store_push_ready,
   input  logic [PTR_W-1:0] store_push_ptr,
 
+  input  logic [3:0] walk_lost,
+  input  logic [4:0] store_lost,
+
   output logic ar_valid,
   input  logic ar_ready,
   output logic [ADDR_W-1:0] ar_addr,
@@ -44,7 +47,9 @@ module cps_free_stack
   input  logic [1:0] b_resp,
 
   output logic [31:0] level,
-  output logic [PTR_W-1:0] fresh_next
+  output logic [PTR_W-1:0] fresh_next,
+  output logic [PTR_W-1:0] lost,
+  output logic spill_busy
 );
 
   localparam int TOP = 16;
@@ -86,6 +91,7 @@ module cps_free_stack
   logic refill_pending;
   logic spill_capture;
   logic drop_fill;
+  logic line_lost;
   logic [2:0] beat_index;
   logic [PTR_W-1:0] beat [8];
   logic [ADDR_W-1:0] line_addr;
@@ -168,7 +174,16 @@ module cps_free_stack
     if (flush) begin
       held <= '0;
     end else begin
-      held <= held + PTR_W'(push_go) - PTR_W'(held_take);
+      held <= held + PTR_W'(push_go) - PTR_W'(held_take) - (line_lost ? PTR_W'(8) : PTR_W'(0));
+    end
+  end
+
+  // sectors lost to error responses since the last clear
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      lost <= '0;
+    end else begin
+      lost <= lost + PTR_W'(walk_lost) + PTR_W'(store_lost) + (line_lost ? PTR_W'(8) : PTR_W'(0));
     end
   end
 
@@ -274,19 +289,30 @@ module cps_free_stack
   // a clear drops a spill write that the AXI4 master has not taken, because its
   // pointers are discarded and the old spill area may already be in other use
   // a raised fill read completes to keep the handshake, and its data is dropped
+  // a spill write taken by the master is answered before the next line moves,
+  // so that a line whose write failed is never filled back; it waits in
+  // SPILL_LAST with spill_wait set, which keeps release 1.0's state encoding
+  // and leaves the line's requests as they were
   logic fill_data;
+  logic spill_answer;
+  logic spill_wait;
 
   assign fill_data = (state == FILL_WAIT) & r_valid & (r_id == RID_SPILL);
+  assign spill_answer = spill_wait & b_valid & (b_id == WID_SPILL);
+  assign spill_busy = (state == SPILL_WRITE) | spill_wait;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       state <= IDLE;
       drop_fill <= 1'b0;
+      line_lost <= 1'b0;
+      spill_wait <= 1'b0;
       beat_index <= '0;
       spill_lines <= '0;
     end else if (clear) begin
       spill_lines <= '0;
       beat_index <= '0;
+      line_lost <= 1'b0;
       case (state)
         FILL_READ: begin
           drop_fill <= 1'b1;
@@ -300,11 +326,21 @@ module cps_free_stack
             state <= IDLE;
           end
         end
+        SPILL_LAST: begin
+          if (spill_wait) begin
+            drop_fill <= ~spill_answer;
+          end
+          if (!spill_wait || spill_answer) begin
+            spill_wait <= 1'b0;
+            state <= IDLE;
+          end
+        end
         default: begin
           state <= IDLE;
         end
       endcase
     end else begin
+      line_lost <= 1'b0;
       case (state)
         IDLE: begin
           beat_index <= '0;
@@ -322,12 +358,23 @@ module cps_free_stack
           end
         end
         SPILL_LAST: begin
-          state <= SPILL_WRITE;
-          spill_lines <= spill_lines + 25'd1;
+          if (!spill_wait) begin
+            state <= SPILL_WRITE;
+          end
+          if (spill_answer) begin
+            spill_wait <= 1'b0;
+            drop_fill <= 1'b0;
+            state <= IDLE;
+            if (!drop_fill && b_resp == 2'b00) begin
+              spill_lines <= spill_lines + 25'd1;
+            end
+            line_lost <= ~drop_fill & (b_resp != 2'b00);
+          end
         end
         SPILL_WRITE: begin
           if (aw_ready) begin
-            state <= IDLE;
+            state <= SPILL_LAST;
+            spill_wait <= 1'b1;
           end
         end
         FILL_ADDR: begin
@@ -341,7 +388,8 @@ module cps_free_stack
         FILL_WAIT: begin
           if (fill_data) begin
             drop_fill <= 1'b0;
-            state <= drop_fill ? IDLE : FILL_WRITE;
+            state <= (drop_fill || r_resp != 2'b00) ? IDLE : FILL_WRITE;
+            line_lost <= ~drop_fill & (r_resp != 2'b00);
           end
         end
         FILL_WRITE: begin

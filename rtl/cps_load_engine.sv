@@ -14,6 +14,8 @@ module cps_load_engine
   input  logic [PTR_W-1:0] chain_free_head,
   input  logic [3:0] chain_free_count,
   output logic chain_free_done,
+  output logic chain_free_error,
+  output logic [3:0] walk_lost,
 
   output logic fill_valid,
   input  logic fill_ready,
@@ -713,6 +715,8 @@ module cps_load_engine
 
   // a pointer goes back once the next one is listed, which means its own
   // link has been read, and the last one once the walk has ended
+  // a FREE pushes only after its STT clear is answered OKAY, because a clear
+  // answered with an error may or may not have reached DRAM
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       pushable[s] = slot_busy[s]
@@ -720,7 +724,10 @@ module cps_load_engine
                  && slot_known[s]
                  && slot_pushed[s] < slot_listed[s]
                  && (slot_pushed[s] + 4'd1 < slot_listed[s] || !slot_walking[s])
-                 && !slot_link_fill[s];
+                 && !slot_link_fill[s]
+                 && !slot_stt_write[s]
+                 && !slot_write_wait[s]
+                 && !slot_stt_error[s];
       push_next[s] = slot_ptr[s][slot_pushed[s][2:0]];
     end
   end
@@ -1041,6 +1048,7 @@ module cps_load_engine
   logic [1:0] completion_slot;
   logic completion_report;
   logic [3:0] completion_status;
+  logic [3:0] completion_walked;
 
   assign track_report = head_finished && track_out != track_head;
 
@@ -1054,7 +1062,7 @@ module cps_load_engine
                         && !slot_walking[s]
                         && slot_link[s] == LINK_IDLE
                         && !slot_link_fill[s]
-                        && slot_pushed[s] == slot_listed[s]
+                        && (slot_pushed[s] == slot_listed[s] || slot_stt_error[s])
                         && !slot_stt_write[s]
                         && !slot_write_wait[s];
       end
@@ -1078,6 +1086,9 @@ module cps_load_engine
     end
   end
 
+  // sectors of a FREE or chain free that never went back
+  assign completion_walked = slot_entry_valid[completion_slot] ? {1'b0, slot_last[completion_slot]} + 4'd1 : 4'd0;
+
   always_comb begin
     slot_release = '0;
     if (completion_go) begin
@@ -1092,6 +1103,7 @@ module cps_load_engine
       head_finished <= 1'b0;
       done_valid <= 1'b0;
       chain_free_done <= 1'b0;
+      walk_lost <= '0;
     end else begin
       if (track_create) begin
         track_tail <= track_tail + 3'd1;
@@ -1102,6 +1114,13 @@ module cps_load_engine
       head_finished <= (head_finished && !track_report) || page_done;
       done_valid <= track_report || (completion_go && completion_report);
       chain_free_done <= completion_go && !slot_load[completion_slot] && !slot_free[completion_slot];
+      walk_lost <= completion_go && !slot_load[completion_slot] ? completion_walked - slot_pushed[completion_slot] : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (completion_go) begin
+      chain_free_error <= slot_error[completion_slot];
     end
   end
 
@@ -1329,6 +1348,7 @@ module cps_load_engine
           slot_write_wait[s] <= 1'b0;
           if (b_resp != 2'b00) begin
             slot_error[s] <= 1'b1;
+            slot_stt_error[s] <= 1'b1;
           end
         end
 

@@ -28,6 +28,7 @@ package cps_pkg;
   localparam logic [2:0] TOP_LOOKUP_FREE = 3'd3;
   localparam logic [2:0] TOP_FILL_STORE = 3'd4;
   localparam logic [2:0] TOP_FILL_LOAD = 3'd5;
+  localparam logic [2:0] TOP_DROP_STORE = 3'd6;
 
   // read IDs on the AXI4 master
   localparam logic [3:0] RID_SECTOR = 4'h0;

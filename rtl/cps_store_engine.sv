@@ -16,7 +16,7 @@ module cps_store_engine
   input  logic [15:0] code_length,
 
   input  logic [TAG_W-1:0] oldest_tag,
-  input  logic oldest_valid,
+  input  logic [TAG_SLOTS-1:0] free_open,
 
   input  logic pop_valid,
   output logic pop_ready,
@@ -35,12 +35,15 @@ module cps_store_engine
   input  logic fill_ready,
   output logic [PAGE_W-1:0] fill_page,
   output stt_entry_t fill_entry,
+  output logic fill_drop,
 
   output logic chain_free_valid,
   input  logic chain_free_ready,
   output logic [PTR_W-1:0] chain_free_head,
   output logic [3:0] chain_free_count,
   input  logic chain_free_done,
+  input  logic chain_free_error,
+  output logic [4:0] store_lost,
 
   output logic ar_valid,
   input  logic ar_ready,
@@ -350,7 +353,6 @@ module cps_store_engine
   logic cache_done;
   logic [1:0] stream_left;
   logic [3:0] beat;
-  logic oldest_seen;
   logic supply_wait;
   logic staged_ahead;
   logic ar_valid_q;
@@ -358,8 +360,7 @@ module cps_store_engine
 
   logic front_take;
   logic front_handoff;
-  logic oldest_now;
-  logic oldest_turn;
+  logic [TAG_SLOTS-1:0] older_free;
   logic need_more;
   logic over_limit;
   logic pop_try;
@@ -402,6 +403,18 @@ module cps_store_engine
 
   // back stage
   back_phase_t phase;
+
+  // sectors a walk of the old chain takes, since it reads a count of 0 as 1
+  // and one above 8 as 8
+  function automatic logic [3:0] walked_of(input logic [3:0] count);
+    if (count == 4'd0)
+      return 4'd1;
+    if (count > 4'd8)
+      return 4'd8;
+    return count;
+  endfunction
+
+  logic stt_failed;
   logic [LINE_W-1:0] back_line_q;
   logic [3:0] push_left;
   logic back_active;
@@ -420,16 +433,20 @@ module cps_store_engine
   assign front_take = (!front_busy || front_handoff) && queue_count != 3'd0 && rec_count != 2'(RECORDS);
   assign queue_pop = front_take;
 
-  // sector supply, with the wait for an empty stack
-  assign oldest_now = oldest_valid && oldest_tag == front_tag;
-  assign oldest_turn = oldest_now && oldest_seen;
+  // sector supply; an empty stack refuses the page only when no older FREE
+  // and no older STORE can still return sectors
+  always_comb begin
+    for (int t = 0; t < TAG_SLOTS; t++) begin
+      older_free[t] = free_open[t] && TAG_W'(TAG_W'(t) - oldest_tag) < TAG_W'(front_tag - oldest_tag);
+    end
+  end
   assign need_more = mark_here ? head_sectors > front_taken : front_words >= {front_taken, 4'd0} || staged_ahead;
   assign over_limit = mark_here ? head_sectors > cfg.sector_limit : front_taken >= cfg.sector_limit;
   assign pop_try = front_busy && !front_stopped && !front_ended && !next_valid && pointer_room && need_more && !over_limit;
-  assign pop_ready = pop_try && !pop_empty && (!supply_wait || oldest_turn);
+  assign pop_ready = pop_try && !pop_empty;
   assign pop_take = pop_ready && pop_valid;
   assign stop_large = front_busy && !front_stopped && !front_ended && !next_valid && need_more && over_limit;
-  assign stop_empty = pop_try && pop_valid && pop_empty && oldest_turn;
+  assign stop_empty = pop_try && pop_valid && pop_empty && !supply_wait;
 
   // sector beats, zero after the page's last word
   assign streaming = stream_left != 2'd0;
@@ -450,12 +467,6 @@ module cps_store_engine
   assign link_write_next = next_ptr;
   assign cache_take = link_write_valid && link_write_ready;
 
-  // assertion
-  // A STORE stays the oldest command while the front holds it, because it
-  // responds only after the back stage has finished it, so oldest_turn never
-  // sees oldest_seen without oldest_now.
-  front_stays_oldest: assert property (@(posedge clk) disable iff (core_reset) front_busy && oldest_seen |-> oldest_now);
-
   // the front lets go while its last burst still streams padding, so that
   // the next page's first burst address overlaps it
   assign front_handoff = front_busy && front_ended && !next_valid && !ar_valid_q && !(aw_valid_q && aw_kind_q != KIND_STT);
@@ -470,19 +481,14 @@ module cps_store_engine
       stream_left <= 2'd0;
       tail_pad <= 1'b0;
       beat <= 4'd0;
-      oldest_seen <= 1'b0;
       supply_wait <= 1'b0;
       staged_ahead <= 1'b0;
       ar_valid_q <= 1'b0;
     end else begin
-      oldest_seen <= front_take ? 1'b0 : oldest_now;
+      // a new page waits one cycle, until its own older commands are known
+      supply_wait <= front_take || older_free != '0 || (first_valid && rec_first != front_index);
       staged_ahead <= !front_take && !pop_take && !mark_here
                    && {1'b0, front_words} + {1'b0, stage_count} > {1'b0, front_taken, 4'd0};
-      // once the stack was seen empty, the next try waits for every earlier command
-      if (front_take)
-        supply_wait <= 1'b0;
-      else if (pop_try && pop_valid && pop_empty)
-        supply_wait <= 1'b1;
       if (front_take) begin
         front_busy <= 1'b1;
         front_index <= rec_tail;
@@ -725,8 +731,10 @@ module cps_store_engine
         if (r_resp[1])
           rec_error[i] <= 1'b1;
       end
-      if (phase == BACK_STT_WAIT && b_stt && b_resp[1] && rec_first == 2'(i))
+      if (phase == BACK_STT_WAIT && b_stt && b_resp[1] && rec_first == 2'(i)) begin
         rec_error[i] <= 1'b1;
+        rec_taken[i] <= 4'd0;
+      end
     end
   end
 
@@ -736,6 +744,7 @@ module cps_store_engine
 
   assign fill_valid = phase == BACK_FILL;
   assign fill_page = first_page;
+  assign fill_drop = stt_failed;
   assign fill_entry = '{
     valid: 1'b1,
     reserved: 15'd0,
@@ -759,9 +768,9 @@ module cps_store_engine
       BACK_WAIT:
         back_finish = back_active && first_writes == 4'd0 && !first_reading && back_status != ST_OK && first_taken == 4'd0;
       BACK_STT_WAIT:
-        pointer_release = b_stt && !b_resp[1];
+        pointer_release = b_stt;
       BACK_FILL:
-        back_finish = fill_ready && !first_old_valid;
+        back_finish = fill_ready && (!first_old_valid || stt_failed);
       BACK_CHAIN_WAIT:
         back_finish = chain_free_done;
       BACK_PUSH:
@@ -788,14 +797,16 @@ module cps_store_engine
           if (load_stt)
             phase <= BACK_STT_WAIT;
         end
-        // a failed STT write leaves the old entry, so the new sectors go back
+        // after a failed STT write either entry may be in DRAM, so neither
+        // chain goes back and the page's cache line is dropped instead of
+        // filled, so that the next command reads the entry from DRAM
         BACK_STT_WAIT: begin
           if (b_stt)
-            phase <= b_resp[1] ? BACK_PUSH : BACK_FILL;
+            phase <= BACK_FILL;
         end
         BACK_FILL: begin
           if (fill_ready)
-            phase <= first_old_valid ? BACK_CHAIN : BACK_WAIT;
+            phase <= first_old_valid && !stt_failed ? BACK_CHAIN : BACK_WAIT;
         end
         BACK_CHAIN: begin
           if (chain_free_ready)
@@ -816,6 +827,11 @@ module cps_store_engine
   end
 
   always_ff @(posedge clk) begin
+    if (phase == BACK_STT_WAIT && b_stt)
+      stt_failed <= b_resp[1];
+  end
+
+  always_ff @(posedge clk) begin
     back_line_q <= stt_line(first_page[PAGE_W-1:2]);
     if (phase == BACK_WAIT)
       push_left <= first_taken;
@@ -825,16 +841,19 @@ module cps_store_engine
 
   // completion report
   always_ff @(posedge clk) begin
-    if (core_reset)
+    if (core_reset) begin
       done_valid_q <= 1'b0;
-    else
+      store_lost <= 5'd0;
+    end else begin
       done_valid_q <= back_finish;
+      store_lost <= (phase == BACK_STT_WAIT && b_stt && b_resp[1]) ? 5'(first_taken) + (first_old_valid ? 5'(walked_of(first_old_count)) : 5'd0) : 5'd0;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (back_finish) begin
       done_q.tag <= first_tag;
-      done_q.status <= back_status;
+      done_q.status <= (phase == BACK_CHAIN_WAIT && chain_free_error) ? ST_BUS_ERROR : back_status;
       done_q.count <= first_needed;
       done_q.length <= {3'd0, first_words, 5'd0};
     end

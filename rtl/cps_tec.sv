@@ -16,6 +16,7 @@ module cps_tec
   output logic store_fill_ready,
   input  logic [PAGE_W-1:0] store_fill_page,
   input  stt_entry_t store_fill_entry,
+  input  logic store_fill_drop,
 
   input  logic load_fill_valid,
   output logic load_fill_ready,
@@ -67,7 +68,7 @@ module cps_tec
 
   always_comb begin
     if (store_fill_valid) begin
-      start_op = TOP_FILL_STORE;
+      start_op = store_fill_drop ? TOP_DROP_STORE : TOP_FILL_STORE;
       start_page = store_fill_page;
       start_entry = store_fill_entry;
     end else if (load_fill_valid) begin
@@ -231,6 +232,7 @@ module cps_tec
   logic any_hit;
   logic is_lookup;
   logic is_fill;
+  logic is_drop;
   logic [WAYS-1:0] invalid_first;
   logic [WAYS-1:0] rank_last;
   logic [WAYS-1:0] victim;
@@ -255,6 +257,7 @@ module cps_tec
   assign any_hit = |select_hit;
   assign is_lookup = (select_op == TOP_LOOKUP_STORE) | (select_op == TOP_LOOKUP_LOAD) | (select_op == TOP_LOOKUP_FREE);
   assign is_fill = (select_op == TOP_FILL_STORE) | (select_op == TOP_FILL_LOAD);
+  assign is_drop = select_op == TOP_DROP_STORE;
 
   // lowest invalid way, else the way at rank 3
   always_comb begin
@@ -289,7 +292,7 @@ module cps_tec
         new_rank = cfg.rank_load_hit;
         move = any_hit;
       end
-      TOP_LOOKUP_FREE: begin
+      TOP_LOOKUP_FREE, TOP_DROP_STORE: begin
         new_rank = 2'd3;
         move = any_hit;
       end
@@ -335,7 +338,7 @@ module cps_tec
         next_tag_line[32*w +: 24] = select_page[31:8];
         next_tag_line[32*w+24] = 1'b1;
       end
-      if (chosen[w] && any_hit && (select_op == TOP_LOOKUP_FREE)) begin
+      if (chosen[w] && any_hit && ((select_op == TOP_LOOKUP_FREE) || is_drop)) begin
         next_tag_line[32*w+24] = 1'b0;
       end
       if (select_hit[w]) begin
@@ -344,7 +347,7 @@ module cps_tec
     end
   end
 
-  assign tag_change = is_fill | (is_lookup & any_hit);
+  assign tag_change = is_fill | ((is_lookup | is_drop) & any_hit);
 
   // write stage
   always_ff @(posedge clk) begin
@@ -372,14 +375,14 @@ module cps_tec
       hit_event <= 1'b0;
       miss_event <= 1'b0;
     end else begin
-      result_valid <= select_valid & ~is_fill;
+      result_valid <= select_valid & ~is_fill & ~is_drop;
       hit_event <= select_valid & is_lookup & any_hit;
       miss_event <= select_valid & is_lookup & ~any_hit;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (select_valid && !is_fill) begin
+    if (select_valid && !is_fill && !is_drop) begin
       result.tag <= select_item_tag;
       result.opcode <= select_opcode;
       result.page <= select_page;

@@ -115,6 +115,8 @@ module cps_mem_model
   bit next_error_write;
   bit [1:0] next_error_resp;
   bit next_error_armed;
+  bit next_error_lands;
+  bit injected_lands;
   bit [1:0] read_sig_resp[bit [255:0]];
   bit [1:0] write_sig_resp[bit [255:0]];
   bit error_data_zero;
@@ -248,6 +250,7 @@ module cps_mem_model
     error_on_read = 0;
     error_on_write = 0;
     next_error_armed = 0;
+    next_error_lands = 0;
     error_data_zero = 0;
     read_sig_resp.delete();
     write_sig_resp.delete();
@@ -279,10 +282,13 @@ module cps_mem_model
     error_on_write = on_write;
   endfunction
 
-  function automatic void arm_next(int region, bit is_write, bit [1:0] resp);
+  // an armed write error can leave the write applied, as a partial-strobe
+  // write that the memory controller merged before it failed
+  function automatic void arm_next(int region, bit is_write, bit [1:0] resp, bit lands = 0);
     next_error_region = region;
     next_error_write = is_write;
     next_error_resp = resp;
+    next_error_lands = lands;
     next_error_armed = 1;
   endfunction
 
@@ -500,11 +506,13 @@ module cps_mem_model
   endfunction
 
   function automatic bit [1:0] injected(bit [39:0] addr, int region, bit is_write);
+    injected_lands = 0;
     if ((is_write ? error_on_write : error_on_read) && addr >= error_low && addr <= error_high) begin
       return error_resp;
     end
     if (next_error_armed && next_error_write == is_write && next_error_region == region) begin
       next_error_armed = 0;
+      injected_lands = next_error_lands;
       return next_error_resp;
     end
     return OKAY;
@@ -624,17 +632,25 @@ module cps_mem_model
     endcase
   endfunction
 
-  // a complete write lands in memory unless its response is an error
+  // a complete write lands in memory unless its response is an error that
+  // was armed to leave it unapplied
   function automatic void commit(write_t entry);
     bit [255:0] first;
+    bit lands;
     first = entry.data[0];
+    lands = 0;
     if (entry.region == R_SECTOR && write_sig_resp.exists(first)) begin
       entry.resp = write_sig_resp[first];
     end
     if (entry.resp == OKAY) begin
       entry.resp = injected(entry.addr, entry.region, 1);
+      lands = injected_lands;
     end
-    if (entry.resp == OKAY) begin
+    if (verbose && entry.resp != OKAY) begin
+      $display("memory: cycle %0d write %010h %0s answered %0d, %0s", cycle, entry.addr,
+               region_name(entry.region), entry.resp, lands ? "applied" : "not applied");
+    end
+    if (entry.resp == OKAY || lands) begin
       for (int beat = 0; beat <= entry.len; beat++) begin
         bit [34:0] key;
         bit [255:0] line;

@@ -628,6 +628,16 @@ package cps_ref_pkg;
       return 1;
     endfunction
 
+    // a STORE whose STT write failed drops its page's line to rank 3
+    function void drop(bit [31:0] page);
+      int way;
+      way = find(page);
+      if (way >= 0) begin
+        valid[page[7:0]][way] = 0;
+        move(page[7:0], way, 2'd3);
+      end
+    endfunction
+
     // a fill that misses takes the lowest invalid way, else the way at rank 3,
     // and moves it from its own rank
     function void fill(bit [31:0] page, bit from_store);
@@ -757,6 +767,11 @@ package cps_ref_pkg;
     page_record pages[bit [31:0]];
     int unsigned live_sectors;
     int unsigned preloaded;
+    // sectors that error responses kept off the stack until the next INIT:
+    // lost is the LOST register, and withheld those of them that no live
+    // page holds either
+    int unsigned lost;
+    int unsigned withheld;
     int unsigned free_level;
     int unsigned fresh_next;
     bit free_exact;
@@ -791,6 +806,8 @@ package cps_ref_pkg;
       pages.delete();
       live_sectors = 0;
       preloaded = 0;
+      lost = 0;
+      withheld = 0;
       free_level = 0;
       fresh_next = 0;
       free_exact = 1;
@@ -823,7 +840,7 @@ package cps_ref_pkg;
     // never handed out by the fresh-sector counter, so each of them adds one
     // to FREE_LEVEL - FRESH_NEXT once it is freed.
     function int unsigned free_sectors();
-      return sector_count - live_sectors + preloaded;
+      return sector_count - live_sectors - withheld + preloaded;
     endfunction
 
     function void preload(bit [31:0] page, page_image image, page_code code,
@@ -939,6 +956,9 @@ package cps_ref_pkg;
             item.status_mask = '0;
             item.status_mask[S_BUS_ERROR] = 1;
             free_exact = 0;
+            if (bus_error == 3) begin
+              tec.drop(page);
+            end
           end
           if (item.status_mask[S_OK]) begin
             page_record record;
@@ -967,7 +987,7 @@ package cps_ref_pkg;
             item.check_stored = 1;
           end else if (item.status_mask == (16'(1) << S_NO_SECTOR)) begin
             fresh_next = sector_count;
-            free_level = sector_count - live_sectors;
+            free_level = sector_count + preloaded - live_sectors - withheld;
             walk_exact = 0;
           end else begin
             free_exact = 0;

@@ -29,6 +29,7 @@ module cps_tb;
   localparam bit [11:0] A_LINK_MISSES = 12'h05c;
   localparam bit [11:0] A_FREE_LEVEL = 12'h060;
   localparam bit [11:0] A_FRESH_NEXT = 12'h064;
+  localparam bit [11:0] A_LOST = 12'h068;
 
   localparam bit [1:0] OKAY = 2'b00;
   localparam bit [1:0] SLVERR = 2'b10;
@@ -1149,6 +1150,12 @@ module cps_tb;
         break;
       end
     end while (value[1]);
+    take_init(c);
+  endtask
+
+  // the bench's side of a finished INIT, and ENABLE
+  task automatic take_init(config_t c);
+    bit [31:0] value;
     reg_read(A_STATUS, value);
     if (!value[0] || value[2]) begin
       fail($sformatf("STATUS %08h after INIT: READY must be 1 and SWEEP 0", value));
@@ -1160,6 +1167,7 @@ module cps_tb;
     current = c;
     expect_reg(A_FREE_LEVEL, 0, "after INIT");
     expect_reg(A_FRESH_NEXT, 0, "after INIT");
+    expect_reg(A_LOST, 0, "after INIT");
     mark_sram_use();
     reg_write(A_CTRL, 32'h1);
   endtask
@@ -1239,10 +1247,11 @@ module cps_tb;
     // fresh counter only when it is empty is noted
     reg_read(A_FREE_LEVEL, level);
     reg_read(A_FRESH_NEXT, fresh);
-    if (fresh - level + 32'(model.preloaded) != 32'(model.live_sectors) ||
+    expect_reg(A_LOST, model.lost, {what, ": LOST"});
+    if (fresh - level + 32'(model.preloaded) != 32'(model.live_sectors + model.withheld) ||
         fresh > model.sector_count) begin
-      fail($sformatf("%0s: FRESH_NEXT %0d - FREE_LEVEL %0d + %0d preloaded must equal the %0d live sectors",
-                     what, fresh, level, model.preloaded, model.live_sectors));
+      fail($sformatf("%0s: FRESH_NEXT %0d - FREE_LEVEL %0d + %0d preloaded must equal the %0d live and %0d withheld sectors",
+                     what, fresh, level, model.preloaded, model.live_sectors, model.withheld));
     end else if (model.free_exact && (level != model.free_level || fresh != model.fresh_next)) begin
       $display("note: %0s: FREE_LEVEL %0d FRESH_NEXT %0d, where a stack that counts up the fresh sectors only when it is empty gives %0d and %0d",
                what, level, fresh, model.free_level, model.fresh_next);
@@ -1285,6 +1294,16 @@ module cps_tb;
     if (lookups > 2 * longint'(serial - commands_seen)) begin
       fail($sformatf("%0s: the translation cache SRAMs were read %0d times for %0d commands",
                      what, lookups, serial - commands_seen));
+    end
+    // each spill write waits for its answer, so the free stack may still be
+    // moving lines for some hundreds of cycles after the last FREE
+    for (int i = 0; i < 32; i++) begin
+      longint unsigned stack_uses;
+      stack_uses = sram_accesses("fakeram7_256x32");
+      quiet(64);
+      if (sram_accesses("fakeram7_256x32") == stack_uses) begin
+        break;
+      end
     end
     foreach (sram_access_pkg::reads[name]) begin
       counted[name] = sram_accesses(name);
@@ -1963,7 +1982,7 @@ module cps_tb;
 
   // every status, the sticky error bits and the register rules
   task automatic test_errors();
-    bit [11:0] outside[6] = '{12'h00c, 12'h068, 12'h002, 12'h0ff, 12'h800, 12'hffc};
+    bit [11:0] outside[6] = '{12'h00c, 12'h06c, 12'h002, 12'h0ff, 12'h800, 12'hffc};
     config_t c;
     page_image image1;
     page_image image5;
@@ -2101,6 +2120,8 @@ module cps_tb;
     expect_reg(A_SECTOR_LO, 32'hffff_fe00, "SECTOR_BASE_LO low bits");
     reg_write(A_SPILL_HI, 32'hffff_ffff);
     expect_reg(A_SPILL_HI, 32'h0000_00ff, "SPILL_BASE_HI width");
+    reg_write(A_SECTOR_COUNT, 32'h0000_5a5a, 4'h2);
+    expect_reg(A_SECTOR_COUNT, {16'h0000, 8'h5a, 8'(c.sectors)}, "SECTOR_COUNT after a byte write");
     reg_write(A_SECTOR_COUNT, 32'hffff_ffff);
     expect_reg(A_SECTOR_COUNT, 32'h0fff_ffff, "SECTOR_COUNT width");
     reg_write(A_POLICY, 32'hffff_ff1b);
@@ -2449,7 +2470,7 @@ module cps_tb;
     bit [31:0] level;
     bit [31:0] fresh;
     int pages;
-    int full_rounds = 0;
+    int held_rounds = 0;
     bit seen[int unsigned];
     c = default_config();
     c.sectors = 2048;
@@ -2525,100 +2546,15 @@ module cps_tb;
     store(32'h0000_0fff, random_page(3));
     check_counters(0, "spill done");
 
-    for (int round = 0; round < 4; round++) begin
-      bit full;
-      spill_at_init(round, full);
-      full_rounds += full;
+    // INIT waits for the spill write that the AXI4 master holds
+    for (int round = 0; round < 4 && held_rounds == 0; round++) begin
+      bit held;
+      init_over_spill(round, held);
+      held_rounds += held;
     end
-    if (full_rounds == 0) begin
-      fail("INIT never found the write buffer full of spill lines");
+    if (held_rounds == 0) begin
+      fail("INIT never found a spill write held in the AXI4 master");
     end
-  endtask
-
-  // INIT while the free stack spills to a stopped bus
-  // the last FREEs walk links from the link cache, so the bus is stopped once
-  // their STT entries are written and their sectors come back to a stack at
-  // its spill mark, and INIT, which moves the spill area, starts when they end
-  // only the two spill writes that the AXI4 master's buffer can hold may still
-  // go to the old area
-  task automatic spill_at_init(int round, output bit full);
-    config_t c;
-    bit [31:0] pages[$];
-    int unsigned written;
-    int unsigned spilled;
-    int unsigned late;
-    int waited;
-    int last;
-    bit judged;
-    c = current;
-    last = 3 + round % 3;
-    c.spill = c.spill + 40'h0040_0000;
-    reg_write(A_SPILL_LO, c.spill[31:0]);
-    reg_write(A_SPILL_HI, 32'(c.spill[39:32]));
-
-    // the last pages' links are read again after the other FREEs, which
-    // evict some of them
-    for (int i = 0; i < 45; i++) begin
-      pages.push_back(32'(3000 + 64 * round + i));
-      store(pages[i], random_page(8));
-    end
-    for (int i = last; i < 45; i++) begin
-      free(pages[i]);
-    end
-    for (int i = 0; i < last; i++) begin
-      load(pages[i]);
-    end
-    check_counters(0, "spill before INIT");
-
-    written = u_mem.table_writes_total;
-    for (int i = 0; i < last; i++) begin
-      free(pages[i]);
-    end
-    waited = 0;
-    while (u_mem.table_writes_total - written < last && waited < 4000) begin
-      tick();
-      waited++;
-    end
-    u_mem.set_stalls(0, 1);
-    spilled = u_mem.spill_writes_total;
-    reg_write(A_CTRL, 32'h2);
-    waited = 0;
-    while (exp_q.size() > 0 && waited < 400) begin
-      tick();
-      waited++;
-    end
-
-    // a FREE that still waits for a link read ends after the bus restarts,
-    // and so does the spill traffic before its INIT, so the round is not judged
-    judged = exp_q.size() == 0;
-    quiet(32);
-    u_mem.set_stalls(100, 1);
-    wait_responses();
-    u_mem.clear_stt(c.stt, c.pages);
-    quiet(64);
-    late = u_mem.spill_writes_total - spilled;
-    if (judged) begin
-      $display("spill: round %0d, %0d spill writes reached the old area after INIT", round, late);
-    end else begin
-      $display("spill: round %0d, %0d spill writes reached the old area after INIT, not judged", round,
-               late);
-    end
-    if (judged && late > 2) begin
-      fail($sformatf("%0d spill writes reached the old spill area after INIT, the write buffer holds two",
-                     late));
-    end
-    full = judged && late == 2;
-
-    // the slice has to come up on the new area
-    start_slice(c, 0);
-    steady_knobs();
-    for (int i = 0; i < 45; i++) begin
-      store(pages[i], random_page(8));
-    end
-    for (int i = 0; i < 45; i++) begin
-      free(pages[i]);
-    end
-    check_counters(0, "spill after INIT");
   endtask
 
   // FREEs that miss the cache in every walk slot, and a STORE whose supply is
@@ -2632,6 +2568,7 @@ module cps_tb;
     bit [31:0] store_page;
     bit [31:0] level;
     bit [63:0] entry;
+    bit open_burst;
     int waited;
     c = default_config();
     c.policy = 8'h40;
@@ -2682,26 +2619,38 @@ module cps_tb;
     end
 
     // the LOAD stays the oldest command while its page is held at pgo. The
-    // FREE misses the cache, so it pushes its sectors only after its STT read,
-    // well after the STORE's first pop has taken the last sector.
+    // FREE misses the cache, and its STT clear, a single beat, waits behind the
+    // STORE's sector burst while the page input is held in the middle of it.
+    // The FREE's sectors must stay off the stack until the clear is answered.
     pgo_ready_percent = 0;
     load(held_page);
     free(chain_page);
-    pgi_hold = 1;
     store(store_page, random_page(3));
     wait_accepted();
     waited = 0;
-    do begin
-      reg_read(A_FREE_LEVEL, level);
+    while (pgi_beat < 40 && waited < 3000) begin
+      tick();
       waited++;
-    end while (level < 2 && waited < 200);
-    if (level < 2) begin
-      fail($sformatf("supply: FREE_LEVEL %0d, the FREE did not return its two sectors", level));
+    end
+    pgi_hold = 1;
+    quiet(400);
+    open_burst = u_mem.write_q.size() > 0 && u_mem.write_q[0].len == 15 &&
+                 u_mem.write_q[0].beats < 16;
+    reg_read(A_FREE_LEVEL, level);
+    entry = u_mem.read_stt(chain_page);
+    $display("supply: cycle %0d, page input held at beat %0d, sector burst open %0d, FREE_LEVEL %0d, STT entry of the freed page %016h",
+             cycle, pgi_beat, open_burst, level, entry);
+    if (!open_burst) begin
+      fail("supply: no sector burst of the STORE is open while its page input is held");
+    end
+    if (level != 0 || !entry[63]) begin
+      fail($sformatf("supply: FREE_LEVEL %0d with the STT clear of page %0h not answered (entry %016h)",
+                     level, chain_page, entry));
     end
 
-    // the STORE never found the stack empty when it tried, so it takes the
-    // freed sectors and writes its STT entry without waiting to be the oldest
-    // command
+    // once the page input goes on, the burst ends, the clear is answered, the
+    // FREE returns two sectors, and the STORE takes them and writes its STT
+    // entry without waiting for the LOAD held at pgo
     pgi_hold = 0;
     waited = 0;
     entry = u_mem.read_stt(store_page);
@@ -2711,14 +2660,14 @@ module cps_tb;
       entry = u_mem.read_stt(store_page);
     end
     if (!entry[63]) begin
-      fail($sformatf("supply: STORE of page %0h wrote no STT entry in %0d cycles while an older LOAD was held, with the freed sectors on the stack",
+      fail($sformatf("supply: STORE of page %0h wrote no STT entry in %0d cycles while an older LOAD was held",
                      store_page, waited));
     end
     pgo_ready_percent = 100;
     wait_idle();
     load(store_page);
     load(held_page);
-    check_counters(0, "supply refilled by a younger FREE");
+    check_counters(0, "supply refilled by an older FREE");
   endtask
 
   // sectors from 131,072 on set bit 17 and up of a link and of an STT head in
@@ -2918,48 +2867,196 @@ module cps_tb;
   // memory, and a LOAD that misses the translation cache follows it. The
   // chain must then stay out of the free stack, or a later STORE takes
   // sectors that the entry still names.
-  task automatic test_miss_free_clear();
+  // An error response to an STT write, applied in memory or not: the STORE,
+  // FREE or overwrite reports BUS_ERROR, neither its old chain nor its new one
+  // goes back to the stack, and LOST counts them. Where the entry in memory
+  // still names a chain, a later FREE returns it. The STOREs at the end take
+  // every sector the stack holds, so a withheld sector handed out again would
+  // be written while a live page holds it.
+  task automatic stt_write_errors();
     config_t c;
-    bit [31:0] level;
-    bit [63:0] entry;
+    page_image image;
+    page_code code;
+    page_record record;
+    int unsigned chain[$];
     int unsigned count;
+    bit [63:0] entry;
+    bit [31:0] level;
     c = default_config();
     start_slice(c);
     steady_knobs();
-    run_one(command_word(OPC_STORE, 32'h21), random_page(3));
-    count = model.pages[32'h21].count;
-    check_counters(1, "free clear stored");
+    for (int lands = 0; lands < 2; lands++) begin
+      bit [31:0] base;
+      base = 32'h40 + 32'(16 * lands);
 
-    // the FREE responds BUS_ERROR
-    u_mem.arm_next(R_STT, 1, SLVERR);
-    free(32'h21);
-    wait_accepted();
-    last_accepted.status_mask = 16'(1) << S_BUS_ERROR;
-    wait_idle();
-    if (u_mem.slverr_sent == 0) begin
-      fail("the STT clear of the FREE was not answered with SLVERR");
-    end
+      // STORE of a new page
+      image = random_page(3);
+      code = encode_page(image);
+      u_mem.arm_next(R_STT, 1, SLVERR, lands);
+      run_one(command_word(OPC_STORE, base), image, -1, 3);
+      entry = u_mem.read_stt(base);
+      if (entry[63] != lands) begin
+        fail($sformatf("STT write error on a STORE, %0s: entry %016h", lands ? "applied" : "not applied",
+                       entry));
+      end
+      model.lost += code.sectors;
+      if (lands) begin
+        record = new();
+        record.valid = 1;
+        record.count = code.sectors;
+        record.length = code.length;
+        record.image = image;
+        record.code = code;
+        record.chain_known = 0;
+        model.pages[base] = record;
+        model.live_sectors += code.sectors;
+      end else begin
+        model.withheld += code.sectors;
+      end
+      run_one(command_word(OPC_LOAD, base), null);
+      check_counters(0, "STT write error on a STORE");
 
-    // the entry in memory decides whether the page is still stored
-    entry = u_mem.read_stt(32'h21);
-    reg_read(A_FREE_LEVEL, level);
-    $display("miss_free_clear: cycle %0d, STT entry %016h after the failed clear, FREE_LEVEL %0d",
-             cycle, entry, level);
-    if (entry[63]) begin
-      model.pages[32'h21].valid = 1;
-      model.live_sectors += count;
+      // FREE of a stored page
+      run_one(command_word(OPC_STORE, base + 1), random_page(2));
+      count = model.pages[base + 1].count;
+      u_mem.arm_next(R_STT, 1, SLVERR, lands);
+      free(base + 1);
+      wait_accepted();
+      last_accepted.status_mask = 16'(1) << S_BUS_ERROR;
+      wait_idle();
+      entry = u_mem.read_stt(base + 1);
+      if (entry[63] == lands) begin
+        fail($sformatf("STT write error on a FREE, %0s: entry %016h", lands ? "applied" : "not applied",
+                       entry));
+      end
+      model.lost += count;
       model.free_level -= count;
-      u_mem.claim_page(32'h21);
+      if (lands) begin
+        model.withheld += count;
+      end else begin
+        model.pages[base + 1].valid = 1;
+        model.live_sectors += count;
+        u_mem.claim_page(base + 1);
+      end
+      run_one(command_word(OPC_LOAD, base + 1), null);
+      check_counters(0, "STT write error on a FREE");
+
+      // overwrite of a page whose entry and links are in DRAM only
+      image = random_page(4);
+      code = encode_page(image);
+      chain.delete();
+      for (int i = 0; i < code.sectors; i++) begin
+        chain.push_back(3000 + 16 * lands + i);
+      end
+      u_mem.preload_page(base + 2, chain, code);
+      model.preload(base + 2, image, code, chain);
+      image = random_page(3);
+      code = encode_page(image);
+      u_mem.arm_next(R_STT, 1, SLVERR, lands);
+      run_one(command_word(OPC_STORE, base + 2), image, -1, 3);
+      entry = u_mem.read_stt(base + 2);
+      if (!entry[63] || (entry[27:0] == 28'(chain[0])) == (lands == 1)) begin
+        fail($sformatf("STT write error on an overwrite, %0s: entry %016h",
+                       lands ? "applied" : "not applied", entry));
+      end
+      model.lost += code.sectors + chain.size();
+      if (lands) begin
+        record = new();
+        record.valid = 1;
+        record.count = code.sectors;
+        record.length = code.length;
+        record.image = image;
+        record.code = code;
+        record.chain_known = 0;
+        model.pages[base + 2] = record;
+        model.live_sectors += code.sectors;
+        model.live_sectors -= chain.size();
+        model.withheld += chain.size();
+      end else begin
+        model.withheld += code.sectors;
+      end
+      run_one(command_word(OPC_LOAD, base + 2), null);
+      check_counters(0, "STT write error on an overwrite");
+
+      // FREEs return the chains that the entries in memory still name, and
+      // LOST keeps its count
+      run_one(command_word(OPC_FREE, base), null);
+      run_one(command_word(OPC_FREE, base + 1), null);
+      run_one(command_word(OPC_FREE, base + 2), null);
+      check_counters(0, "FREEs after STT write errors");
     end
 
-    // the next STORE pops from the top of the stack, and the LOAD misses
-    run_one(command_word(OPC_STORE, 32'h22), random_page(3));
-    run_one(command_word(OPC_LOAD, 32'h21), null);
-    if (entry[63] && level != 0) begin
-      fail($sformatf("FREE_LEVEL %0d after a FREE whose STT clear failed, the entry still names the chain",
-                     level));
+    // every sector on the stack handed out once more
+    reg_read(A_FREE_LEVEL, level);
+    for (int i = 0; i < int'(level) / 8 + 2; i++) begin
+      store(32'h100 + 32'(i), random_page(8));
     end
-    check_counters(0, "free clear");
+    check_counters(0, "stack taken after STT write errors");
+  endtask
+
+  // A STORE that hits the cache and whose STT write fails drops the page's
+  // line, so LOADs read the entry in memory before and after the set is
+  // refilled and return the same data, and a FREE returns the chain that
+  // entry names. Fills at rank 0 let six STOREs to the set evict the page.
+  task automatic store_hit_stt_error();
+    config_t c;
+    page_image image;
+    page_code code;
+    page_record record;
+    int unsigned old_count;
+    bit [63:0] entry;
+    c = default_config();
+    c.policy = 8'h40;
+    start_slice(c);
+    steady_knobs();
+    for (int lands = 0; lands < 2; lands++) begin
+      bit [31:0] page;
+      page = 32'h21 + 32'(lands);
+      run_one(command_word(OPC_STORE, page), random_page(2));
+      run_one(command_word(OPC_LOAD, page), null);
+      if (model.tec.find(page) < 0) begin
+        fail($sformatf("page %0h not cached in the model, the STORE hit case is not reached", page));
+      end
+      old_count = model.pages[page].count;
+      image = random_page(3);
+      code = encode_page(image);
+      u_mem.arm_next(R_STT, 1, SLVERR, lands);
+      run_one(command_word(OPC_STORE, page), image, -1, 3);
+      entry = u_mem.read_stt(page);
+      if (!entry[63] || entry[31:28] != 4'(lands ? code.sectors : old_count)) begin
+        fail($sformatf("STT write error on a STORE hit, %0s: entry %016h",
+                       lands ? "applied" : "not applied", entry));
+      end
+      model.lost += code.sectors + old_count;
+      if (lands) begin
+        record = new();
+        record.valid = 1;
+        record.count = code.sectors;
+        record.length = code.length;
+        record.image = image;
+        record.code = code;
+        record.chain_known = 0;
+        model.pages[page] = record;
+        model.live_sectors += code.sectors;
+        model.live_sectors -= old_count;
+        model.withheld += old_count;
+      end else begin
+        model.withheld += code.sectors;
+      end
+
+      // the same data from the line filled after the error and from memory
+      run_one(command_word(OPC_LOAD, page), null);
+      run_one(command_word(OPC_LOAD, page), null);
+      for (int k = 1; k <= 6; k++) begin
+        run_one(command_word(OPC_STORE, page + 32'(256 * k)), random_page(1));
+      end
+      if (model.tec.find(page) >= 0) begin
+        fail($sformatf("page %0h still cached in the model, the eviction is not reached", page));
+      end
+      run_one(command_word(OPC_LOAD, page), null);
+      run_one(command_word(OPC_FREE, page), null);
+      check_counters(0, "STT write error on a STORE hit");
+    end
   endtask
 
   // The free stack spills 8-pointer lines to DRAM and fills them back. A
@@ -2967,7 +3064,7 @@ module cps_tb;
   // pointers, and the stack must not put the line's data on the stack in
   // their place. Every sector a STORE takes afterwards lies in the sector
   // area and is held by no other page.
-  task automatic test_miss_spill_error(bit on_write);
+  task automatic spill_line_error(bit on_write);
     config_t c;
     bit [31:0] fresh;
     bit seen[int unsigned];
@@ -3041,8 +3138,7 @@ module cps_tb;
   endtask
 
   // pointers of a failed spill line stay out of the stack until the next
-  // INIT, so the model counts them with the live sectors; one line is lost
-  // at most
+  // INIT, and exactly that one line is lost
   task automatic take_lost_pointers(string what);
     bit [31:0] level;
     bit [31:0] fresh;
@@ -3050,12 +3146,14 @@ module cps_tb;
     wait_idle();
     reg_read(A_FREE_LEVEL, level);
     reg_read(A_FRESH_NEXT, fresh);
-    lost = int'(fresh) - int'(level) + int'(model.preloaded) - int'(model.live_sectors);
-    if (lost != 0 && lost != 8) begin
-      fail($sformatf("%0s: FRESH_NEXT %0d - FREE_LEVEL %0d gives %0d sectors off the %0d live ones",
+    lost = int'(fresh) - int'(level) + int'(model.preloaded) - int'(model.live_sectors) -
+           int'(model.withheld);
+    if (lost != 8) begin
+      fail($sformatf("%0s: FRESH_NEXT %0d - FREE_LEVEL %0d gives %0d sectors off the %0d live ones, expected the 8 of one line",
                      what, fresh, level, lost, model.live_sectors));
     end
-    model.live_sectors += lost;
+    model.withheld += 8;
+    model.lost += 8;
     model.free_exact = 0;
   endtask
 
@@ -3063,7 +3161,7 @@ module cps_tb;
   // that walk answered with SLVERR is an AXI4 error on a transaction of the
   // STORE, so the STORE responds BUS_ERROR, while its new entry is written
   // and the page loads as stored.
-  task automatic test_miss_overwrite_link_error();
+  task automatic overwrite_link_error();
     config_t c;
     page_image image;
     page_code code;
@@ -3093,32 +3191,47 @@ module cps_tb;
     // the walk stops at the failed link after one lookup, and the sectors
     // behind it stay out of the stack until the next INIT
     model.walk_lookups -= chain.size() - 2;
-    model.live_sectors += chain.size() - 1;
+    model.withheld += chain.size() - 1;
+    model.lost += chain.size() - 1;
     model.free_level -= chain.size() - 1;
     run_one(command_word(OPC_LOAD, 32'h31), null);
     check_counters(0, "overwrite link error");
   endtask
 
-  // INIT, which moves the spill area, while the free stack spills to a
-  // stopped bus. Once CTRL.INIT reads 0 the slice works on the new regions,
-  // so no spill write to the old area may reach memory after that, and INIT
-  // waits for those that the AXI4 master holds.
-  task automatic test_miss_init_spill();
+  // A LOAD whose link read is answered with SLVERR fills no link cache entry,
+  // so the next LOAD of the page reads that link from DRAM again and returns
+  // the page. The error beat carries zeros, a link to sector 0, which a fill
+  // would have kept.
+  task automatic load_link_error();
     config_t c;
-    int reached;
+    page_image image;
+    page_code code;
+    int unsigned chain[$];
     c = default_config();
-    c.sectors = 2048;
     start_slice(c);
     steady_knobs();
-    reached = 0;
-    for (int round = 0; round < 4 && reached == 0; round++) begin
-      bit held;
-      init_over_spill(round, held);
-      reached += held;
+    image = random_page(4);
+    code = encode_page(image);
+    for (int i = 0; i < code.sectors; i++) begin
+      chain.push_back(3900 + 2 * i);
     end
-    if (reached == 0) begin
-      fail("INIT never found a spill write held in the AXI4 master");
+    u_mem.preload_page(32'h32, chain, code);
+    model.preload(32'h32, image, code, chain);
+
+    u_mem.arm_next(R_LINK, 0, SLVERR);
+    u_mem.zero_error_data(1);
+    run_one(command_word(OPC_LOAD, 32'h32), null, -1, 1);
+    u_mem.zero_error_data(0);
+    if (u_mem.slverr_sent == 0) begin
+      fail("no link read of the LOAD was answered with SLVERR");
     end
+
+    // the walk stops looking up links after the failed one
+    model.walk_lookups -= chain.size() - 2;
+    model.walk_exact = 0;
+    run_one(command_word(OPC_LOAD, 32'h32), null);
+    run_one(command_word(OPC_FREE, 32'h32), null);
+    check_counters(0, "LOAD link error");
   endtask
 
   // the last FREEs walk links from the link cache, so the bus is stopped once
@@ -3132,6 +3245,8 @@ module cps_tb;
     int unsigned spilled;
     int unsigned at_done;
     int unsigned late;
+    int unsigned errors;
+    int unsigned reads;
     longint unsigned start;
     int waited;
     int last;
@@ -3165,6 +3280,8 @@ module cps_tb;
     end
     u_mem.set_stalls(0, 1);
     spilled = u_mem.spill_writes_total;
+    errors = u_mem.slverr_sent;
+    u_mem.set_error_range(current.spill, current.spill + 40'(current.sectors) * 4 - 1, SLVERR, 0, 1);
     reg_write(A_CTRL, 32'h2);
     waited = 0;
     while (exp_q.size() > 0 && waited < 400) begin
@@ -3183,7 +3300,7 @@ module cps_tb;
     end
     at_done = u_mem.spill_writes_total;
     if (done_stopped) begin
-      $display("miss_init_spill: cycle %0d, CTRL.INIT reads 0 with the bus stopped, AWVALID %0d AWID %0d AWADDR %010h",
+      $display("init spill: cycle %0d, CTRL.INIT reads 0 with the bus stopped, AWVALID %0d AWID %0d AWADDR %010h",
                cycle, m_axi_awvalid, m_axi_awid, m_axi_awaddr);
     end
     u_mem.set_stalls(100, 1);
@@ -3201,22 +3318,26 @@ module cps_tb;
       at_done = u_mem.spill_writes_total;
     end
     quiet(64);
+    u_mem.clear_errors();
     late = u_mem.spill_writes_total - at_done;
     held = judged && u_mem.spill_writes_total > spilled;
     if (judged) begin
-      $display("miss_init_spill: round %0d, %0d spill writes held across the stop, %0d reached the old area after CTRL.INIT read 0",
-               round, u_mem.spill_writes_total - spilled, late);
+      $display("init spill: round %0d, %0d spill writes held across the stop and answered with %0d SLVERR, %0d reached the old area after CTRL.INIT read 0",
+               round, u_mem.spill_writes_total - spilled, u_mem.slverr_sent - errors, late);
     end else begin
-      $display("miss_init_spill: round %0d, not judged", round);
+      $display("init spill: round %0d, not judged", round);
     end
     if (judged && late > 0) begin
       fail($sformatf("%0d spill writes reached the old spill area after CTRL.INIT read 0, which INIT did not wait for",
                      late));
     end
 
-    // the slice has to come up on the new area
+    // the slice comes up on the new area after this INIT, and the failed
+    // write of the old epoch costs no line of the new one: lines spilled
+    // and filled back again lose no sector
     u_mem.clear_stt(c.stt, c.pages);
-    start_slice(c, 0);
+    reads = u_mem.spill_reads_total;
+    take_init(c);
     steady_knobs();
     for (int i = 0; i < 45; i++) begin
       store(pages[i], random_page(8));
@@ -3224,7 +3345,14 @@ module cps_tb;
     for (int i = 0; i < 45; i++) begin
       free(pages[i]);
     end
-    check_counters(0, "init spill after INIT");
+    check_counters(0, "init spill, spilled after INIT");
+    for (int i = 0; i < 45; i++) begin
+      store(pages[i], random_page(8));
+    end
+    check_counters(0, "init spill, filled after INIT");
+    if (u_mem.spill_reads_total == reads) begin
+      fail("no spill line was filled back after INIT");
+    end
   endtask
 
   initial begin
@@ -3330,23 +3458,28 @@ module cps_tb;
       "reg_reset": test_reg_reset();
       "both_resets": test_both_resets();
       "reset_min": test_reset_min();
-      "errors": test_errors();
+      "errors": begin
+        test_errors();
+        stt_write_errors();
+        store_hit_stt_error();
+        overwrite_link_error();
+        load_link_error();
+      end
       "policy": test_policy();
       "order": begin
         test_order();
         test_supply();
       end
-      "spill": test_spill();
+      "spill": begin
+        test_spill();
+        spill_line_error(1);
+        spill_line_error(0);
+      end
       "format": begin
         test_format();
         test_far_tables();
       end
       "far_sectors": test_far_sectors();
-      "miss_free_clear": test_miss_free_clear();
-      "miss_spill_error": test_miss_spill_error(1);
-      "miss_fill_error": test_miss_spill_error(0);
-      "miss_overwrite_link_error": test_miss_overwrite_link_error();
-      "miss_init_spill": test_miss_init_spill();
       default: fail($sformatf("unknown test %0s", test_name));
     endcase
     wait_idle();

@@ -37,8 +37,12 @@ module cps_free_stack_tb;
   logic b_valid = 1'b0;
   logic [3:0] b_id = '0;
   logic [1:0] b_resp = '0;
+  logic [3:0] walk_lost = '0;
+  logic [4:0] store_lost = '0;
   logic [31:0] level;
   logic [PTR_W-1:0] fresh_next;
+  logic [PTR_W-1:0] lost;
+  logic spill_busy;
 
   always #5 clk = ~clk;
 
@@ -79,8 +83,12 @@ module cps_free_stack_tb;
     .b_valid          (b_valid),
     .b_id             (b_id),
     .b_resp           (b_resp),
+    .walk_lost        (walk_lost),
+    .store_lost       (store_lost),
     .level            (level),
-    .fresh_next       (fresh_next)
+    .fresh_next       (fresh_next),
+    .lost             (lost),
+    .spill_busy       (spill_busy)
   );
 
   int errors = 0;
@@ -103,6 +111,7 @@ module cps_free_stack_tb;
     int due;
     logic [3:0] id;
     logic [255:0] data;
+    int epoch;
   } reply_t;
   reply_t r_queue [$];
   reply_t b_queue [$];
@@ -113,6 +122,11 @@ module cps_free_stack_tb;
   int noise_rate = 10;
   int spill_writes = 0;
   int fill_reads = 0;
+  int epoch = 0;
+  int lost_model = 0;
+  int lost_lines = 0;
+  int settle = 0;
+  int error_rate = 0;
   logic last_ar_valid = 1'b0;
   logic last_ar_taken = 1'b0;
   logic [ADDR_W-1:0] last_ar_addr;
@@ -151,7 +165,7 @@ module cps_free_stack_tb;
   logic pop_taken;
   logic walk_taken;
   logic store_taken;
-  int clear_state_seen [8];
+  int clear_state_seen [9];
 
   always @(negedge clk) begin
     pop_taken <= pop_valid && pop_ready && !pop_empty;
@@ -159,8 +173,16 @@ module cps_free_stack_tb;
     store_taken <= store_push_valid && store_push_ready;
     if (!core_reset && !clear) begin
       // outputs against the model
-      if (level !== 32'(pool.num())) begin
-        fail($sformatf("level %0d, model %0d", level, pool.num()));
+      // a line lost to an error response leaves level two cycles later
+      if (settle > 0) begin
+        settle--;
+      end else begin
+        if (level !== 32'(pool.num())) begin
+          fail($sformatf("level %0d, model %0d", level, pool.num()));
+        end
+        if (lost !== PTR_W'(lost_model)) begin
+          fail($sformatf("lost %0d, model %0d", lost, lost_model));
+        end
       end
       if (fresh_next !== PTR_W'(fresh_model)) begin
         fail($sformatf("fresh_next %0d, model %0d", fresh_next, fresh_model));
@@ -261,6 +283,7 @@ module cps_free_stack_tb;
         end
         rr.id = RID_SPILL;
         rr.due = cycle + $urandom_range(latency_max, latency_min);
+        rr.epoch = epoch;
         r_queue.push_back(rr);
         fill_reads++;
       end
@@ -278,7 +301,8 @@ module cps_free_stack_tb;
         mem[aw_addr] = aw_data;
         br.id = WID_SPILL;
         br.due = cycle + $urandom_range(latency_max, latency_min);
-        br.data = '0;
+        br.data = aw_data;
+        br.epoch = epoch;
         b_queue.push_back(br);
         spill_writes++;
       end
@@ -307,6 +331,7 @@ module cps_free_stack_tb;
         rr.id = RID_SPILL;
         rr.due = cycle + $urandom_range(latency_max, latency_min);
         rr.data = mem.exists(ar_addr) ? mem[ar_addr] : '0;
+        rr.epoch = -1;
         r_queue.push_back(rr);
       end
     end
@@ -325,8 +350,11 @@ module cps_free_stack_tb;
       r_valid = 1'b1;
       r_id = rr.id;
       r_data = rr.data;
-      r_resp = ($urandom_range(9) == 0) ? 2'b10 : 2'b00;
+      r_resp = ($urandom_range(99) < error_rate) ? 2'b10 : 2'b00;
       r_last = 1'b1;
+      if (r_resp != 2'b00 && rr.epoch == epoch) begin
+        drop_line(rr.data);
+      end
     end else if ($urandom_range(99) < noise_rate) begin
       r_valid = 1'b1;
       r_id = 4'($urandom_range(15));
@@ -337,10 +365,14 @@ module cps_free_stack_tb;
       r_last = 1'($urandom);
     end
     if (b_queue.size() != 0 && b_queue[0].due <= cycle) begin
-      void'(b_queue.pop_front());
+      reply_t br;
+      br = b_queue.pop_front();
       b_valid = 1'b1;
       b_id = WID_SPILL;
-      b_resp = 2'b00;
+      b_resp = ($urandom_range(99) < error_rate) ? 2'b10 : 2'b00;
+      if (b_resp != 2'b00 && br.epoch == epoch) begin
+        drop_line(br.data);
+      end
     end else if ($urandom_range(99) < noise_rate) begin
       b_valid = 1'b1;
       b_id = WID_STORE;
@@ -375,6 +407,22 @@ module cps_free_stack_tb;
     end
   end
 
+  // a line answered with an error is never put back, and its pointers count
+  // as lost
+  task automatic drop_line(logic [255:0] data);
+    for (int i = 0; i < 8; i++) begin
+      int p;
+      p = int'(data[32*i +: PTR_W]);
+      if (!pool.exists(p)) begin
+        fail($sformatf("pointer %0d of a failed line is not held", p));
+      end
+      pool.delete(p);
+    end
+    lost_model += 8;
+    lost_lines++;
+    settle = 3;
+  endtask
+
   task automatic forget_all();
     fresh_offered_empty = 1'b0;
     pool.delete();
@@ -390,6 +438,8 @@ module cps_free_stack_tb;
     clear_state_seen[dut.state]++;
     clear = 1'b1;
     forget_all();
+    epoch++;
+    lost_model = 0;
     @(posedge clk);
     #2;
     clear = 1'b0;
@@ -477,6 +527,9 @@ module cps_free_stack_tb;
     if (fill_reads < (total - 300) / 8) begin
       fail($sformatf("only %0d fill reads", fill_reads));
     end
+
+    // from here on one line in ten is answered with SLVERR
+    error_rate = 10;
 
     // swings across the thresholds with both sides active
     for (int i = 0; i < 16; i++) begin
@@ -594,9 +647,9 @@ module cps_free_stack_tb;
     end
     pops_wanted = 1'b0;
     wait_quiet();
-    $display("clear seen in line states: %0d %0d %0d %0d %0d %0d %0d %0d", clear_state_seen[0],
+    $display("clear seen in line states: %0d %0d %0d %0d %0d %0d %0d %0d %0d", clear_state_seen[0],
              clear_state_seen[1], clear_state_seen[2], clear_state_seen[3], clear_state_seen[4],
-             clear_state_seen[5], clear_state_seen[6], clear_state_seen[7]);
+             clear_state_seen[5], clear_state_seen[6], clear_state_seen[7], clear_state_seen[8]);
 
     // core reset in mid-traffic
     push_rate = 100;
@@ -611,6 +664,8 @@ module cps_free_stack_tb;
     pops_wanted = 1'b0;
     pushes_wanted = 1'b0;
     forget_all();
+    epoch++;
+    lost_model = 0;
     r_queue.delete();
     b_queue.delete();
     repeat (4) @(posedge clk);
@@ -632,8 +687,11 @@ module cps_free_stack_tb;
     pop_until(0);
     wait_quiet();
 
-    $display("pops %0d (fresh %0d), pushes %0d, empty answers %0d, spill writes %0d, fill reads %0d",
-             pops, fresh_pops, pushes, empty_answers, spill_writes, fill_reads);
+    $display("pops %0d (fresh %0d), pushes %0d, empty answers %0d, spill writes %0d, fill reads %0d, lines lost %0d",
+             pops, fresh_pops, pushes, empty_answers, spill_writes, fill_reads, lost_lines);
+    if (lost_lines == 0) begin
+      fail("no line was lost to an error response");
+    end
     if (errors == 0) begin
       $display("PASS cps_free_stack_tb");
     end else begin

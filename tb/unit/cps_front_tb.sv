@@ -92,6 +92,7 @@ module cps_front_tb;
   logic sweeping;
   logic [31:0] free_level = 32'h0001_2345;
   logic [PTR_W-1:0] fresh_next = 28'h0ABC_DEF;
+  logic [PTR_W-1:0] lost = 28'h0321_654;
 
   cps_csr u_csr (
     .clk_reg        (clk_reg),
@@ -125,7 +126,8 @@ module cps_front_tb;
     .idle           (idle),
     .sweeping       (sweeping),
     .free_level     (free_level),
-    .fresh_next     (fresh_next)
+    .fresh_next     (fresh_next),
+    .lost           (lost)
   );
 
   logic cmd_valid = 1'b0;
@@ -200,6 +202,8 @@ module cps_front_tb;
     .load_done        (load_done),
     .oldest_tag       (oldest_tag),
     .oldest_valid     (oldest_valid),
+    .free_open        (),
+    .spill_busy       (1'b0),
     .link_hit_event   (link_hit_event),
     .link_miss_event  (link_miss_event),
     .slverr_event     (slverr_event),
@@ -974,7 +978,8 @@ module cps_front_tb;
 
   task automatic map_check();
     axil_write(12'h00C, 32'hFFFF_FFFF, 4'hF, SLVERR);
-    axil_write(12'h068, 32'hFFFF_FFFF, 4'hF, SLVERR);
+    axil_write(12'h06C, 32'hFFFF_FFFF, 4'hF, SLVERR);
+    axil_write(12'h068, 32'hFFFF_FFFF, 4'hF, OKAY);
     axil_write(12'h031, 32'h0000_0001, 4'hF, SLVERR);
     axil_write(12'h832, 32'h0000_0001, 4'hF, SLVERR);
     axil_write(A_STATUS, 32'hFFFF_FFFF, 4'hF, OKAY);
@@ -986,7 +991,8 @@ module cps_front_tb;
     axil_write(A_PAGE_COUNT, 32'hAAAA_AAAA, 4'h0, OKAY);
     axil_write(A_PAGE_COUNT, 32'h0000_5500, 4'h2, OKAY);
     expect_read(12'h00C, 32'h0, SLVERR);
-    expect_read(12'h068, 32'h0, SLVERR);
+    expect_read(12'h06C, 32'h0, SLVERR);
+    expect_read(12'h068, 32'h0321_654);
     expect_read(12'h001, 32'h0, SLVERR);
     expect_read(12'h402, 32'h0, SLVERR);
     expect_read(12'hFFC, 32'h0, SLVERR);

@@ -27,6 +27,8 @@ module cps_load_engine_tb;
   logic [PTR_W-1:0] chain_free_head = '0;
   logic [3:0] chain_free_count = '0;
   logic chain_free_done;
+  logic chain_free_error;
+  logic [3:0] walk_lost;
   logic fill_valid;
   logic fill_ready = 1'b0;
   logic [PAGE_W-1:0] fill_page;
@@ -88,6 +90,8 @@ module cps_load_engine_tb;
     .chain_free_head    (chain_free_head),
     .chain_free_count   (chain_free_count),
     .chain_free_done    (chain_free_done),
+    .chain_free_error   (chain_free_error),
+    .walk_lost          (walk_lost),
     .fill_valid         (fill_valid),
     .fill_ready         (fill_ready),
     .fill_page          (fill_page),
@@ -159,6 +163,7 @@ module cps_load_engine_tb;
     bit write_expected;
     bit write_seen;
     bit write_acked;
+    int lost;
     bit page_ended;
     int code_words;
     int issue_cycle;
@@ -171,6 +176,7 @@ module cps_load_engine_tb;
     int remaining;
     bit truncated;
     bit chain_free;
+    command_c command;
   endclass
 
   class burst_c;
@@ -512,10 +518,14 @@ module cps_load_engine_tb;
         command.fill_expected = !command.hit;
       end else begin
         command.write_expected = 1'b1;
+        command.lost = int'(command.entry.count) - command.chain.size();
+        // after a failed STT clear no sector of the chain goes back
         if (error_write.exists(command.page)) begin
           command.status = int'(ST_BUS_ERROR);
+          command.lost = int'(command.entry.count);
+        end else begin
+          open_chain(command.chain, command.truncated, 1'b0, command);
         end
-        open_chain(command.chain, command.truncated, 1'b0);
       end
     end
     if (command.op == int'(OP_LOAD) && command.status != int'(ST_ABSENT)) begin
@@ -523,9 +533,11 @@ module cps_load_engine_tb;
     end
   endtask
 
-  task automatic open_chain(input int sectors[$], input bit truncated, input bit chain_free);
+  task automatic open_chain(input int sectors[$], input bit truncated, input bit chain_free,
+                            input command_c command = null);
     chain_c owner;
     owner = new();
+    owner.command = command;
     owner.sectors = sectors;
     owner.remaining = sectors.size();
     owner.truncated = truncated;
@@ -739,6 +751,10 @@ module cps_load_engine_tb;
       return;
     end
     owner = push_owner[sector];
+    if (owner.command != null && !owner.command.write_acked) begin
+      fail($sformatf("sector %0d of the FREE of page %0d pushed before its STT clear was answered",
+                     sector, owner.command.page));
+    end
     position = -1;
     foreach (owner.sectors[i]) begin
       if (owner.sectors[i] == sector) begin
@@ -868,6 +884,10 @@ module cps_load_engine_tb;
       if (command.write_expected && !command.write_acked) begin
         fail($sformatf("FREE of page %0d done before its STT write was answered", command.page));
       end
+      if (int'(walk_lost) != command.lost) begin
+        fail($sformatf("FREE of page %0d done with walk_lost %0d, expected %0d", command.page,
+                       walk_lost, command.lost));
+      end
     end
     foreach (command.chain[i]) begin
       if (owed_fill.exists(command.chain[i])) begin
@@ -889,6 +909,10 @@ module cps_load_engine_tb;
       return;
     end
     chain_done_seen++;
+    if (chain_free_error || walk_lost != 4'd0) begin
+      fail($sformatf("chain free done with chain_free_error %0d walk_lost %0d", chain_free_error,
+                     walk_lost));
+    end
     finished = 0;
     foreach (chains_open[i]) begin
       if (chains_open[i].chain_free && chains_open[i].remaining == 0) begin

@@ -39,7 +39,7 @@ module cps_store_engine_tb;
   logic code_last;
   logic [15:0] code_length;
   logic [TAG_W-1:0] oldest_tag;
-  logic oldest_valid;
+  logic [TAG_SLOTS-1:0] free_open;
   logic pop_valid;
   logic pop_ready;
   logic pop_empty;
@@ -55,11 +55,14 @@ module cps_store_engine_tb;
   logic fill_ready;
   logic [PAGE_W-1:0] fill_page;
   stt_entry_t fill_entry;
+  logic fill_drop;
   logic chain_free_valid;
   logic chain_free_ready;
   logic [PTR_W-1:0] chain_free_head;
   logic [3:0] chain_free_count;
   logic chain_free_done;
+  logic chain_free_error = 1'b0;
+  logic [4:0] store_lost;
   logic done_valid;
   done_t done;
 
@@ -140,7 +143,7 @@ module cps_store_engine_tb;
     .code_last         (code_last),
     .code_length       (code_length),
     .oldest_tag        (oldest_tag),
-    .oldest_valid      (oldest_valid),
+    .free_open         (free_open),
     .pop_valid         (pop_valid),
     .pop_ready         (pop_ready),
     .pop_empty         (pop_empty),
@@ -156,11 +159,14 @@ module cps_store_engine_tb;
     .fill_ready        (fill_ready),
     .fill_page         (fill_page),
     .fill_entry        (fill_entry),
+    .fill_drop         (fill_drop),
     .chain_free_valid  (chain_free_valid),
     .chain_free_ready  (chain_free_ready),
     .chain_free_head   (chain_free_head),
     .chain_free_count  (chain_free_count),
     .chain_free_done   (chain_free_done),
+    .chain_free_error  (chain_free_error),
+    .store_lost        (store_lost),
     .ar_valid          (st_ar_valid),
     .ar_ready          (st_ar_ready),
     .ar_addr           (st_ar_addr),
@@ -338,6 +344,7 @@ module cps_store_engine_tb;
     stt_entry_t old_entry;
     int allowed;
     logic release_done;
+    logic frees;
     logic issued;
     logic done;
     int done_cycle;
@@ -372,6 +379,7 @@ module cps_store_engine_tb;
     command.old_entry = '0;
     command.allowed = allowed;
     command.release_done = 1'b0;
+    command.frees = 1'b0;
     command.issued = 1'b0;
     command.done = 1'b0;
     command.done_cycle = 0;
@@ -381,7 +389,7 @@ module cps_store_engine_tb;
     commands.push_back(command);
   endtask
 
-  task automatic add_other(input logic release_now);
+  task automatic add_other(input logic release_now, input logic frees = 1'b1);
     command_t command;
     command.kind = KIND_OTHER;
     command.page = -1;
@@ -392,6 +400,7 @@ module cps_store_engine_tb;
     command.old_entry = '0;
     command.allowed = 0;
     command.release_done = release_now;
+    command.frees = frees;
     command.issued = 1'b0;
     command.done = 1'b0;
     command.done_cycle = 0;
@@ -418,7 +427,6 @@ module cps_store_engine_tb;
 
   pending_item_t item_pipe [$];
   int hit_rate = 50;
-  logic drop_oldest = 1'b0;
 
   function automatic logic page_busy(input int page);
     for (int k = respond_next; k < issue_next; k++) begin
@@ -431,7 +439,7 @@ module cps_store_engine_tb;
   always @(posedge clk) begin
     if (core_reset) begin
       item_valid <= 1'b0;
-      oldest_valid <= 1'b0;
+      free_open <= '0;
     end else begin
       item_valid <= 1'b0;
       if (item_pipe.size() != 0 && item_pipe[0].due <= cycle) begin
@@ -489,14 +497,21 @@ module cps_store_engine_tb;
       if (respond_next < issue_next && commands[respond_next].done && cycle >= commands[respond_next].done_cycle + 2) begin
         commands[respond_next].responded = 1'b1;
         respond_next <= respond_next + 1;
-        oldest_valid <= respond_next + 1 < issue_next;
         oldest_tag <= TAG_W'((respond_next + 1) % TAG_SLOTS);
       end else begin
-        oldest_valid <= respond_next < issue_next;
         oldest_tag <= TAG_W'(respond_next % TAG_SLOTS);
       end
-      if (drop_oldest)
-        oldest_valid <= 1'b0;
+      // other commands stand for FREEs unless marked, as the response table
+      // reports a FREE in flight
+      for (int t = 0; t < TAG_SLOTS; t++) begin
+        logic open;
+        open = 1'b0;
+        for (int k = respond_next; k < issue_next; k++) begin
+          if (k % TAG_SLOTS == t && commands[k].kind == KIND_OTHER && commands[k].frees && !commands[k].done)
+            open = 1'b1;
+        end
+        free_open[t] <= open;
+      end
     end
   end
 
@@ -617,6 +632,8 @@ module cps_store_engine_tb;
     int at;
   } fill_t;
   fill_t fills [$];
+  int drops [$];
+  int damaged_counts [3] = '{0, 12, 15};
   typedef struct {
     int head;
     int count;
@@ -638,7 +655,9 @@ module cps_store_engine_tb;
       chain_free_done <= 1'b0;
       if (link_write_valid && link_write_ready)
         link_cache[int'(link_write_sector)] = int'(link_write_next);
-      if (fill_valid && fill_ready) begin
+      if (fill_valid && fill_ready && fill_drop)
+        drops.push_back(int'(fill_page));
+      if (fill_valid && fill_ready && !fill_drop) begin
         fill_t fill;
         fill.page = int'(fill_page);
         fill.entry = fill_entry;
@@ -1116,6 +1135,13 @@ module cps_store_engine_tb;
     return real'(done_log[last] - done_log[first]) / real'(last - first);
   endfunction
 
+  int lost_total = 0;
+
+  always @(posedge clk) begin
+    if (!core_reset)
+      lost_total += int'(store_lost);
+  end
+
   initial begin
     int universe;
     cfg = '0;
@@ -1130,17 +1156,6 @@ module cps_store_engine_tb;
     repeat (5) @(posedge clk);
     reset_request = 1'b0;
     repeat (5) @(posedge clk);
-
-    // cover of the assertion front_stays_oldest: a front end that retires the
-    // tag of the STORE still in the front must stop the run
-    if ($test$plusargs("cover_oldest")) begin
-      add_store(0, 8, ST_OK, 0, 0);
-      wait (dut.front_busy && dut.oldest_seen);
-      drop_oldest = 1'b1;
-      repeat (4) @(posedge clk);
-      $display("FAIL cps_store_engine_tb: the front's STORE lost its oldest tag and no assertion fired");
-      $finish;
-    end
 
     // new pages of every size class, refused items, other opcodes between
     add_store(0, 8, ST_OK, 0, 0);
@@ -1203,17 +1218,62 @@ module cps_store_engine_tb;
     wait_quiet(20000);
     if (commands[commands.size() - 1].status != ST_BUS_ERROR)
       fail("STT read error did not end the store with BUS_ERROR");
-    stt_write_error = 1'b1;
-    add_store(0, 50, ST_OK, 1, allow(ST_BUS_ERROR));
-    wait_quiet(20000);
-    if (commands[commands.size() - 1].status != ST_BUS_ERROR)
-      fail("STT write error did not end the store with BUS_ERROR");
+    // after an STT write error neither chain goes back, and both count as lost
+    begin
+      int old_count;
+      old_count = (reference.exists(0) && reference[0].valid) ? int'(reference[0].count) : 0;
+      lost_total = 0;
+      stt_write_error = 1'b1;
+      add_store(0, 50, ST_OK, 1, allow(ST_BUS_ERROR));
+      wait_quiet(20000);
+      if (commands[commands.size() - 1].status != ST_BUS_ERROR)
+        fail("STT write error did not end the store with BUS_ERROR");
+      if (lost_total != sectors_of(50) + old_count)
+        fail($sformatf("store_lost gave %0d after an STT write error, expected %0d", lost_total,
+                       sectors_of(50) + old_count));
+      if (drops.size() != 1 || drops[0] != 0)
+        fail($sformatf("STT write error dropped %0d cache lines, expected page 0's alone", drops.size()));
+      drops.delete();
+      universe -= sectors_of(50);
+    end
+
+    // a damaged old entry counts the sectors a walk would take, a count of
+    // 0 as 1 and one above 8 as 8
+    foreach (damaged_counts[d]) begin
+      stt_entry_t damaged;
+      logic [39:0] address;
+      int walked;
+      damaged = '{valid: 1'b1, reserved: 15'd0, length: 16'd64, count: 4'(damaged_counts[d]), head: 28'd3};
+      address = STT_BASE + 40'(20 + d) * 8;
+      memory[address[39:5]][64*((20 + d) % 4) +: 64] = damaged;
+      reference[20 + d] = damaged;
+      walked = damaged_counts[d] == 0 ? 1 : (damaged_counts[d] > 8 ? 8 : damaged_counts[d]);
+      lost_total = 0;
+      stt_write_error = 1'b1;
+      add_store(20 + d, 30, ST_OK, d % 2 == 0 ? 1 : 0, allow(ST_BUS_ERROR));
+      wait_quiet(20000);
+      if (commands[commands.size() - 1].status != ST_BUS_ERROR)
+        fail("STT write error over a damaged entry did not end the store with BUS_ERROR");
+      if (lost_total != sectors_of(30) + walked)
+        fail($sformatf("store_lost gave %0d over an entry of count %0d, expected %0d", lost_total,
+                       damaged_counts[d], sectors_of(30) + walked));
+      drops.delete();
+      universe -= sectors_of(30);
+      memory[address[39:5]][64*((20 + d) % 4) +: 64] = '0;
+      reference.delete(20 + d);
+    end
+    lost_total = 0;
     add_store(17, 20, ST_OK, 0, 0);
     wait_quiet(20000);
     check_sectors(universe);
+    if (lost_total != 0)
+      fail("store_lost counted a store without an STT write error");
+    if (drops.size() != 0)
+      fail("a store without an STT write error dropped a cache line");
     $display("bus errors: done");
 
-    // empty supply: wait for the earlier command, then take a returned sector
+    // empty supply: wait while an earlier FREE is in flight, and take a
+    // sector that comes back meanwhile
     begin
       int held;
       int kept [$];
@@ -1230,8 +1290,8 @@ module cps_store_engine_tb;
       pops_before = pop_count;
       walk_pushes.push_back(kept.pop_front());
       repeat (100) @(posedge clk);
-      if (pop_count != pops_before)
-        fail("store took a sector before it was the oldest");
+      if (pop_count == pops_before)
+        fail("store did not take a sector returned while the earlier FREE was in flight");
       commands[held].release_done = 1'b1;
       wait_quiet(20000);
       if (commands[held + 1].status != ST_OK)
@@ -1250,6 +1310,15 @@ module cps_store_engine_tb;
       wait_quiet(20000);
       if (commands[held + 1].status != ST_NO_SECTOR)
         fail("empty supply did not end with NO_SECTOR");
+      // an earlier command that is no FREE does not hold the refusal
+      add_other(1'b0, 1'b0);
+      held = commands.size() - 1;
+      add_store(23, 20, ST_OK, 0, allow(ST_NO_SECTOR));
+      repeat (300) @(posedge clk);
+      if (commands[held + 1].status != ST_NO_SECTOR)
+        fail("empty supply waited for an earlier command that returns no sector");
+      commands[held].release_done = 1'b1;
+      wait_quiet(20000);
       // a sector taken, then none: pushed back after its write is acknowledged
       walk_pushes.push_back(kept.pop_front());
       repeat (5) @(posedge clk);

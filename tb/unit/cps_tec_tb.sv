@@ -13,6 +13,7 @@ module cps_tec_tb;
   logic store_fill_ready;
   logic [PAGE_W-1:0] store_fill_page = '0;
   stt_entry_t store_fill_entry;
+  logic store_fill_drop = 1'b0;
   logic load_fill_valid = 1'b0;
   logic load_fill_ready;
   logic [PAGE_W-1:0] load_fill_page = '0;
@@ -37,6 +38,7 @@ module cps_tec_tb;
     .store_fill_ready (store_fill_ready),
     .store_fill_page  (store_fill_page),
     .store_fill_entry (store_fill_entry),
+    .store_fill_drop  (store_fill_drop),
     .load_fill_valid  (load_fill_valid),
     .load_fill_ready  (load_fill_ready),
     .load_fill_page   (load_fill_page),
@@ -71,6 +73,7 @@ module cps_tec_tb;
 
   // coverage: [op][from rank][to rank]
   int cover_move [5][4][4];
+  int cover_drop [4];
   int gap_seen [8];
   int last_set_start [256];
 
@@ -144,6 +147,15 @@ module cps_tec_tb;
         end
         cover_move[op - 1][j][k]++;
         model_move(s, way, k);
+        return 1'b1;
+      end
+      int'(TOP_DROP_STORE): begin
+        if (!hit) begin
+          return 1'b0;
+        end
+        cover_drop[m_rank[s][way]]++;
+        m_valid[s][way] = 1'b0;
+        model_move(s, way, 2'd3);
         return 1'b1;
       end
       int'(TOP_FILL_STORE), int'(TOP_FILL_LOAD): begin
@@ -249,7 +261,7 @@ module cps_tec_tb;
       if (sf_go || lf_go || lk_go) begin
         logic [31:0] page;
         if (sf_go) begin
-          op = int'(TOP_FILL_STORE);
+          op = store_fill_drop ? int'(TOP_DROP_STORE) : int'(TOP_FILL_STORE);
           page = store_fill_page;
           writes = model_apply(op, page, store_fill_entry, hit, hit_entry);
         end else if (lf_go) begin
@@ -365,6 +377,7 @@ module cps_tec_tb;
           store_fill_valid = 1'b1;
           store_fill_page = pick_page();
           store_fill_entry = stt_entry_t'({$urandom, $urandom});
+          store_fill_drop = $urandom_range(99) < 15;
         end else begin
           sf_gap--;
         end
@@ -554,6 +567,12 @@ module cps_tec_tb;
             missing++;
           end
         end
+      end
+    end
+    for (int j = 0; j < 4; j++) begin
+      if (cover_drop[j] == 0) begin
+        $display("MISSING drop from rank %0d", j);
+        missing++;
       end
     end
     if (missing != 0) begin
