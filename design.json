@@ -15,6 +15,7 @@
     "rtl/cps_tec.sv",
     "rtl/cps_link_cache.sv",
     "rtl/cps_free_stack.sv",
+    "rtl/cps_out_buffer.sv",
     "rtl/cps_stage_fifo.sv",
     "rtl/cps_compressor.sv",
     "rtl/cps_code_packer.sv",
@@ -28,8 +29,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
+      "period_ns": 1.0,
+      "target_ns": 1.0
     }
   ],
   "reset": {

@@ -75,7 +75,10 @@ set_input_delay {*}$core_clock 0 $reset_inputs
 # The resets are asynchronous inputs into two-stage synchronizers, so no
 # clock edge applies. The bound of the functional mode is kept so that the
 # same wires are judged alike in both modes.
-set_max_delay 1176 -ignore_clock_latency -from $reset_inputs
+set grade 1ghz
+if {[info exists ::env(CPS_GRADE)]} { set grade $::env(CPS_GRADE) }
+set reset_bound [dict get {850mhz 1176 1ghz 1000} $grade]
+set_max_delay $reset_bound -ignore_clock_latency -from $reset_inputs
 # A hold check against an asynchronous edge means nothing; the
 # synchronizers resolve it.
 set_false_path -hold -from $reset_inputs

@@ -190,11 +190,11 @@ POWER_DEF ?= $(BUILD)/detail_place/cps.def
 check-power-sources:
 	mkdir -p $(CHECKS_OUT)/power
 	python3 scripts/power_sources.py $(POWER_DEF) > $(CHECKS_OUT)/power/sources.txt
-	grep '^sources\.' signoff/cps.toml > $(CHECKS_OUT)/power/configured.txt || true
+	grep '^sources\.' signoff/cps_1ghz.toml > $(CHECKS_OUT)/power/configured.txt || true
 	@if cmp -s $(CHECKS_OUT)/power/sources.txt $(CHECKS_OUT)/power/configured.txt; then \
 	  echo "power sources: $$(grep -o '"M9"' $(CHECKS_OUT)/power/sources.txt | wc -l) feed points agree with the straps of $(POWER_DEF)"; \
 	else \
-	  echo "power sources FAIL: signoff/cps.toml differs from scripts/power_sources.py on $(POWER_DEF)"; exit 1; \
+	  echo "power sources FAIL: signoff/cps_1ghz.toml differs from scripts/power_sources.py on $(POWER_DEF)"; exit 1; \
 	fi
 
 # read-back of the hand-off views: their checksums, the hand-off
@@ -206,7 +206,7 @@ check-power-sources:
 VIEWS ?= $(BUILD)/views
 VIEWS_OUT = $(CHECKS_OUT)/views
 export VIEWS_CLOCK = clk
-export VIEWS_TIED := $(shell python3 -c 'import tomllib; d = tomllib.load(open("signoff/cps.toml", "rb")); \
+export VIEWS_TIED := $(shell python3 -c 'import tomllib; d = tomllib.load(open("signoff/cps_1ghz.toml", "rb")); \
   print(" ".join(n for a in d["allow"] if a["what"] == "constant_output" for n in a["names"]))')
 # The clock and input points of the comparison lie on every table of the
 # view, so only rounding (0.01 ps) is left there. At the outputs the view's

@@ -1,70 +1,65 @@
-# release rebuild, the next re-implementation's flow; the Makefile includes
-# this file last
+# releases 1.0 and 1.1, each extracted from its own commit and built and
+# signed off there by its own make signoff; the Makefile includes this
+# file last
 
-.PHONY: check-rebuild rebuild-release check-rebuild-fault next-implementation
+.PHONY: signoff-1.0 signoff-1.1 check-release-1.0 check-release-1.1 check-release-fault
 
-# release rebuild
-REBUILD_COMMIT ?= 455fa00
-REBUILD_THREADS ?= 4
-REBUILD_DIR ?= build/rebuild/$(REBUILD_COMMIT)
-REBUILD_FILES = synth/cps.v final/cps.def
+RELEASE_COMMIT_1.0 = 455fa00
+RELEASE_COMMIT_1.1 = 48dc809
+RELEASE_THREADS ?= 8
+RELEASE_DIR = build/release-$(1)
 
-# The release builds from its own archive with its own Makefile. Every
-# variable that this checkout's makefiles set is taken out of its
-# environment, so that none of them reaches the release's flow. The call is
+# Every variable that this checkout's makefiles set is taken out of the
+# release's environment, so that none of them reaches its flow. The call is
 # a plain make, so that make -n prints it and does not run it.
 MAKEFILE_VARIABLES = $(foreach name,$(.VARIABLES),$(if $(filter file override,$(origin $(name))),$(name)))
 CLEAN_MAKE_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(addprefix -u ,$(MAKEFILE_VARIABLES))
 
-rebuild-release:
-	rm -rf $(REBUILD_DIR) && mkdir -p $(REBUILD_DIR)
-	git archive --format=tar $(REBUILD_COMMIT) | tar -x -C $(REBUILD_DIR)
-	@echo "rebuild: make -C $(REBUILD_DIR) final BUILD=build/cps THREADS=$(REBUILD_THREADS), log in $(REBUILD_DIR)/build.log"
-	@start=$$(date +%s); \
-	$(CLEAN_MAKE_ENV) make -C $(REBUILD_DIR) final BUILD=build/cps THREADS=$(REBUILD_THREADS) \
-	  > $(REBUILD_DIR)/build.log 2>&1 || { tail -30 $(REBUILD_DIR)/build.log; exit 1; }; \
-	echo "rebuild: $(REBUILD_COMMIT) built to its final DEF in $$(( $$(date +%s) - start )) s"
+# $(1) release; the release's make signoff fails the target, but the
+# comparison with its recorded build runs all the same
+define release_signoff
+	rm -rf $(call RELEASE_DIR,$(1)) && mkdir -p $(call RELEASE_DIR,$(1))
+	git archive --format=tar $(RELEASE_COMMIT_$(1)) | tar -x -C $(call RELEASE_DIR,$(1))
+	@echo "release $(1): make -C $(call RELEASE_DIR,$(1)) signoff THREADS=$(RELEASE_THREADS), log in $(call RELEASE_DIR,$(1))/signoff.log"
+	@start=$$(date +%s); status=0; \
+	$(CLEAN_MAKE_ENV) make -C $(call RELEASE_DIR,$(1)) signoff THREADS=$(RELEASE_THREADS) \
+	  > $(call RELEASE_DIR,$(1))/signoff.log 2>&1 || status=1; \
+	echo "release $(1): commit $(RELEASE_COMMIT_$(1)), make signoff ended with status $$status after $$(( $$(date +%s) - start )) s"; \
+	grep -h '^SIGNOFF ' $(call RELEASE_DIR,$(1))/signoff.log || echo "release $(1): no verdict line in the log"; \
+	$(MAKE) --no-print-directory check-release-$(1) || status=1; \
+	exit $$status
+endef
 
-# THREADS is no input of the stage records: a build/cps made with another
-# count is taken as it stands.
-check-rebuild: rebuild-release
-	start=$$(date +%s); \
-	$(SUBMAKE) final THREADS=$(REBUILD_THREADS) > $(REBUILD_DIR)/current.log 2>&1 || \
-	  { tail -30 $(REBUILD_DIR)/current.log; exit 1; }; \
-	echo "rebuild: checkout $$(git describe --always --dirty) built to its final DEF in $$(( $$(date +%s) - start )) s"
-	python3 scripts/compare_builds.py $(REBUILD_DIR)/build/cps $(BUILD) $(REBUILD_FILES)
+signoff-1.0:
+	$(call release_signoff,1.0)
 
-# the comparison must fail on one changed line of the routed DEF
-check-rebuild-fault: $(BUILD)/final/cps.gds
-	rm -rf $(BUILD)/cases/rebuild && mkdir -p $(BUILD)/cases/rebuild/final
-	$(call apply_case,tests/cases/rebuild_cell_flipped.sed,$(BUILD)/final/cps.def,$(BUILD)/cases/rebuild/final/cps.def)
-	status=0; \
-	python3 scripts/compare_builds.py $(BUILD) $(BUILD)/cases/rebuild final/cps.def > $(BUILD)/cases/rebuild/compare.log 2>&1 || status=$$?; \
-	cat $(BUILD)/cases/rebuild/compare.log; \
-	if [ $$status -eq 0 ]; then \
-	  echo "check-rebuild-fault: the comparison passed a changed DEF"; exit 1; \
-	elif ! grep -q 'final/cps.def differs on 1 lines' $(BUILD)/cases/rebuild/compare.log; then \
-	  echo "check-rebuild-fault: the comparison failed, but not on the one changed line"; exit 1; \
+signoff-1.1:
+	$(call release_signoff,1.1)
+
+# Release 1.0 must rebuild its synthesized netlist and routed DEF byte for
+# byte; runs/release_1_0.sha256 holds their digests from route-7's build.
+check-release-1.0:
+	cd $(call RELEASE_DIR,1.0) && sha256sum --strict -c $(CURDIR)/runs/release_1_0.sha256
+
+# Release 1.1's sign-off must give route-12's verdict and ECO figures.
+RELEASE_FIGURES_1.1 = cells_added=7929 cells_removed=3325 cells_moved=0 cells_resized=0 nets_rerouted=20462
+
+check-release-1.1:
+	python3 scripts/release_figures.py $(call RELEASE_DIR,1.1)/build/eco/signoff/full/report.json PASS \
+	  $(RELEASE_FIGURES_1.1)
+
+# The digest comparison must refuse release 1.0's rebuilt DEF with one
+# changed line, and pass its netlist; it runs after make signoff-1.0.
+RELEASE_CASE = $(BUILD)/cases/release
+
+check-release-fault:
+	rm -rf $(RELEASE_CASE) && mkdir -p $(RELEASE_CASE)/build/cps/final $(RELEASE_CASE)/build/cps/synth
+	cp $(call RELEASE_DIR,1.0)/build/cps/synth/cps.v $(RELEASE_CASE)/build/cps/synth/cps.v
+	$(call apply_case,tests/cases/rebuild_cell_flipped.sed,$(call RELEASE_DIR,1.0)/build/cps/final/cps.def,$(RELEASE_CASE)/build/cps/final/cps.def)
+	if $(MAKE) --no-print-directory check-release-1.0 RELEASE_DIR=$(RELEASE_CASE) > $(RELEASE_CASE)/check.log 2>&1; then \
+	  echo "check-release-fault: the digest comparison passed a changed DEF"; exit 1; \
+	elif ! grep -q 'final/cps.def: FAILED' $(RELEASE_CASE)/check.log || ! grep -q 'synth/cps.v: OK' $(RELEASE_CASE)/check.log; then \
+	  cat $(RELEASE_CASE)/check.log; echo "check-release-fault: the comparison failed, but not on the changed DEF alone"; exit 1; \
 	else \
-	  echo "check-rebuild-fault: the comparison refused the changed DEF"; \
+	  echo "check-release-fault: the digest comparison refused the changed DEF"; \
 	fi
-
-# next full re-implementation: this checkout's tracked files with the flow
-# change of flow/next_implementation.patch, built to the final DEF, then
-# the port nets and the manufacturing rules on that layout
-NEXT_DIR ?= build/next_implementation
-NEXT_THREADS ?= 4
-
-next-implementation:
-	rm -rf $(NEXT_DIR) && mkdir -p $(NEXT_DIR)
-	git ls-files -z | xargs -0 tar -c | tar -x -C $(NEXT_DIR)
-	patch -d $(NEXT_DIR) -p1 < flow/next_implementation.patch
-	@echo "next-implementation: make -C $(NEXT_DIR) final BUILD=build/cps THREADS=$(NEXT_THREADS), log in $(NEXT_DIR)/build.log"
-	@start=$$(date +%s); \
-	$(CLEAN_MAKE_ENV) make -C $(NEXT_DIR) final BUILD=build/cps THREADS=$(NEXT_THREADS) \
-	  > $(NEXT_DIR)/build.log 2>&1 || { tail -30 $(NEXT_DIR)/build.log; exit 1; }; \
-	echo "next-implementation: built to the final DEF in $$(( $$(date +%s) - start )) s"
-	@grep -h -E '^(wns|tns|[a-z_]+ (slow|fast):)' $(NEXT_DIR)/build.log
-	@echo "next-implementation: make -C $(NEXT_DIR) -k check-port-nets check-rules BUILD=build/cps"
-	@$(CLEAN_MAKE_ENV) make -C $(NEXT_DIR) -k --no-print-directory check-port-nets check-rules \
-	  BUILD=build/cps CHECK_THREADS=$(NEXT_THREADS)

@@ -1,4 +1,4 @@
-include = "signoff/cps.limits.toml"
+include = "signoff/cps_1ghz.limits.toml"
 design = "design.json"
 
 # the build folder; a trial database is judged with -D build=FOLDER

@@ -1,109 +1,0 @@
-include = ["signoff/cps.limits.toml", "signoff/cps_eco_except.toml"]
-# the patched copy of the RTL and bench that make eco-src writes, named
-# from the project's root
-design = "build/eco/design.json"
-
-# release 1.0's build and the ECO's; a trial is judged with -D eco=FOLDER
-[vars]
-build = "build/cps"
-eco = "build/eco"
-
-[files]
-synth = "$eco/synth/cps.v"
-def = "$eco/final/cps.def"
-gds = "$eco/final/cps.gds"
-
-# The ECO is judged against release 1.0's routed layout. The netlist,
-# logic and clock_tree classes cannot be kept, since the patch changes
-# the function and its new registers take clock pins on leaves of the
-# tree.
-[frozen]
-start = "$build/final/cps.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# The except list, in signoff/cps_eco_except.toml, names the cells that
-# the ECO removes: the gates of the replaced cones, swept once nothing
-# read them, and the replaced registers. No kept cell moves; the script
-# that writes the list stops on one that does.
-reason = "cells of the logic that the patch replaces, removed by the ECO once nothing reads them"
-
-# The patch brings N = 6,073 cells from its synthesized netlist: 5,936
-# gates of the changed cones, 96 copied clock gates and 41 new registers
-# (eco/netlist_diff.py's count of 6,032 copied cells holds the gates;
-# route-11's bounds had counted the gates twice, N = 6,128). Added cells
-# are those, the further copies of clock gates for groups of their
-# registers, the port buffers, tie cells and the repair's cells, which
-# took 0.31 N in route-12: at most 1.5 N. The swept cells are release
-# logic that only the replaced cones read, so no more go than the patch
-# brings: at most N. Each added cell has three to four nets, and the
-# incremental routing also reroutes the nets of the cells beside them:
-# at most 4 x 1.5 N.
-[[goal]]
-figure = "cells_added"
-max = 9109
-
-[[goal]]
-figure = "cells_removed"
-max = 6073
-
-[[goal]]
-figure = "nets_rerouted"
-max = 36438
-
-[[mode]]
-name = "func"
-sdc = ["constraints/cps_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cps_shift.sdc"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.sv"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram7_256x256"
-model = ["models/fakeram7_256x256.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["models/fakeram7_256x32.sv"]
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-[[allow]]
-what = "constant_output"
-names = ["m_axi_arburst", "m_axi_arsize", "m_axi_awburst", "m_axi_awsize", "rsp_data[40]", "rsp_data[41]", "rsp_data[42]", "rsp_data[43]", "rsp_data[44]", "rsp_data[45]", "rsp_data[46]", "rsp_data[47]", "rsp_data[48]", "rsp_data[49]", "rsp_data[50]", "rsp_data[51]", "rsp_data[52]", "rsp_data[53]", "rsp_data[54]", "rsp_data[55]", "rsp_data[56]", "rsp_data[57]", "rsp_data[58]", "rsp_data[59]", "rsp_data[60]", "rsp_data[61]", "rsp_data[62]", "rsp_data[63]"]
-reason = "bursts are always INCR of 32-byte beats, and response bits 63:40 are reserved as zero"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "both resets are asserted asynchronously at the pins and released through two-stage synchronizers"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in shift mode every flip-flop takes its scan input, so the reset synchronizers only shift chain data"
-
-[power]
-mode = "func"
-workload = "test=workload"
-# feed points of the plan's bumps, printed by scripts/power_sources.py from
-# the floorplan's DEF
-sources.VDD = [["M9", 32.96, 17.000], ["M9", 32.96, 25.000], ["M9", 32.96, 33.000], ["M9", 26.56, 17.000], ["M9", 26.56, 25.000], ["M9", 26.56, 33.000], ["M9", 20.16, 17.000], ["M9", 20.16, 25.000], ["M9", 20.16, 33.000], ["M9", 32.96, 67.000], ["M9", 32.96, 75.000], ["M9", 32.96, 83.000], ["M9", 26.56, 67.000], ["M9", 26.56, 75.000], ["M9", 26.56, 83.000], ["M9", 20.16, 67.000], ["M9", 20.16, 75.000], ["M9", 20.16, 83.000], ["M9", 77.76, 17.000], ["M9", 77.76, 25.000], ["M9", 77.76, 33.000], ["M9", 71.36, 17.000], ["M9", 71.36, 25.000], ["M9", 71.36, 33.000], ["M9", 77.76, 67.000], ["M9", 77.76, 75.000], ["M9", 77.76, 83.000], ["M9", 71.36, 67.000], ["M9", 71.36, 75.000], ["M9", 71.36, 83.000], ["M9", 128.96, 17.000], ["M9", 128.96, 25.000], ["M9", 128.96, 33.000], ["M9", 122.56, 17.000], ["M9", 122.56, 25.000], ["M9", 122.56, 33.000], ["M9", 116.16, 17.000], ["M9", 116.16, 25.000], ["M9", 116.16, 33.000], ["M9", 128.96, 67.000], ["M9", 128.96, 75.000], ["M9", 128.96, 83.000], ["M9", 122.56, 67.000], ["M9", 122.56, 75.000], ["M9", 122.56, 83.000], ["M9", 116.16, 67.000], ["M9", 116.16, 75.000], ["M9", 116.16, 83.000], ["M9", 180.16, 17.000], ["M9", 180.16, 25.000], ["M9", 180.16, 33.000], ["M9", 173.76, 17.000], ["M9", 173.76, 25.000], ["M9", 173.76, 33.000], ["M9", 167.36, 17.000], ["M9", 167.36, 25.000], ["M9", 167.36, 33.000], ["M9", 180.16, 67.000], ["M9", 180.16, 75.000], ["M9", 180.16, 83.000], ["M9", 173.76, 67.000], ["M9", 173.76, 75.000], ["M9", 173.76, 83.000], ["M9", 167.36, 67.000], ["M9", 167.36, 75.000], ["M9", 167.36, 83.000], ["M9", 231.36, 17.000], ["M9", 231.36, 25.000], ["M9", 231.36, 33.000], ["M9", 224.96, 17.000], ["M9", 224.96, 25.000], ["M9", 224.96, 33.000], ["M9", 218.56, 17.000], ["M9", 218.56, 25.000], ["M9", 218.56, 33.000], ["M9", 231.36, 67.000], ["M9", 231.36, 75.000], ["M9", 231.36, 83.000], ["M9", 224.96, 67.000], ["M9", 224.96, 75.000], ["M9", 224.96, 83.000], ["M9", 218.56, 67.000], ["M9", 218.56, 75.000], ["M9", 218.56, 83.000], ["M9", 282.56, 17.000], ["M9", 282.56, 25.000], ["M9", 282.56, 33.000], ["M9", 276.16, 17.000], ["M9", 276.16, 25.000], ["M9", 276.16, 33.000], ["M9", 269.76, 17.000], ["M9", 269.76, 25.000], ["M9", 269.76, 33.000], ["M9", 282.56, 67.000], ["M9", 282.56, 75.000], ["M9", 282.56, 83.000], ["M9", 276.16, 67.000], ["M9", 276.16, 75.000], ["M9", 276.16, 83.000], ["M9", 269.76, 67.000], ["M9", 269.76, 75.000], ["M9", 269.76, 83.000], ["M9", 333.76, 17.000], ["M9", 333.76, 25.000], ["M9", 333.76, 33.000], ["M9", 327.36, 17.000], ["M9", 327.36, 25.000], ["M9", 327.36, 33.000], ["M9", 320.96, 17.000], ["M9", 320.96, 25.000], ["M9", 320.96, 33.000], ["M9", 333.76, 67.000], ["M9", 333.76, 75.000], ["M9", 333.76, 83.000], ["M9", 327.36, 67.000], ["M9", 327.36, 75.000], ["M9", 327.36, 83.000], ["M9", 320.96, 67.000], ["M9", 320.96, 75.000], ["M9", 320.96, 83.000], ["M9", 378.56, 17.000], ["M9", 378.56, 25.000], ["M9", 378.56, 33.000], ["M9", 372.16, 17.000], ["M9", 372.16, 25.000], ["M9", 372.16, 33.000], ["M9", 378.56, 67.000], ["M9", 378.56, 75.000], ["M9", 378.56, 83.000], ["M9", 372.16, 67.000], ["M9", 372.16, 75.000], ["M9", 372.16, 83.000]]
-sources.VSS = [["M9", 55.36, 42.000], ["M9", 55.36, 50.000], ["M9", 55.36, 58.000], ["M9", 48.96, 42.000], ["M9", 48.96, 50.000], ["M9", 48.96, 58.000], ["M9", 42.56, 42.000], ["M9", 42.56, 50.000], ["M9", 42.56, 58.000], ["M9", 55.36, 92.000], ["M9", 55.36, 100.000], ["M9", 55.36, 105.929], ["M9", 48.96, 92.000], ["M9", 48.96, 100.000], ["M9", 48.96, 105.929], ["M9", 42.56, 92.000], ["M9", 42.56, 100.000], ["M9", 42.56, 105.929], ["M9", 106.56, 42.000], ["M9", 106.56, 50.000], ["M9", 106.56, 58.000], ["M9", 100.16, 42.000], ["M9", 100.16, 50.000], ["M9", 100.16, 58.000], ["M9", 93.76, 42.000], ["M9", 93.76, 50.000], ["M9", 93.76, 58.000], ["M9", 106.56, 92.000], ["M9", 106.56, 100.000], ["M9", 106.56, 105.929], ["M9", 100.16, 92.000], ["M9", 100.16, 100.000], ["M9", 100.16, 105.929], ["M9", 93.76, 92.000], ["M9", 93.76, 100.000], ["M9", 93.76, 105.929], ["M9", 157.76, 42.000], ["M9", 157.76, 50.000], ["M9", 157.76, 58.000], ["M9", 151.36, 42.000], ["M9", 151.36, 50.000], ["M9", 151.36, 58.000], ["M9", 144.96, 42.000], ["M9", 144.96, 50.000], ["M9", 144.96, 58.000], ["M9", 157.76, 92.000], ["M9", 157.76, 100.000], ["M9", 157.76, 105.929], ["M9", 151.36, 92.000], ["M9", 151.36, 100.000], ["M9", 151.36, 105.929], ["M9", 144.96, 92.000], ["M9", 144.96, 100.000], ["M9", 144.96, 105.929], ["M9", 208.96, 42.000], ["M9", 208.96, 50.000], ["M9", 208.96, 58.000], ["M9", 202.56, 42.000], ["M9", 202.56, 50.000], ["M9", 202.56, 58.000], ["M9", 196.16, 42.000], ["M9", 196.16, 50.000], ["M9", 196.16, 58.000], ["M9", 208.96, 92.000], ["M9", 208.96, 100.000], ["M9", 208.96, 105.929], ["M9", 202.56, 92.000], ["M9", 202.56, 100.000], ["M9", 202.56, 105.929], ["M9", 196.16, 92.000], ["M9", 196.16, 100.000], ["M9", 196.16, 105.929], ["M9", 253.76, 42.000], ["M9", 253.76, 50.000], ["M9", 253.76, 58.000], ["M9", 247.36, 42.000], ["M9", 247.36, 50.000], ["M9", 247.36, 58.000], ["M9", 253.76, 92.000], ["M9", 253.76, 100.000], ["M9", 253.76, 105.929], ["M9", 247.36, 92.000], ["M9", 247.36, 100.000], ["M9", 247.36, 105.929], ["M9", 304.96, 42.000], ["M9", 304.96, 50.000], ["M9", 304.96, 58.000], ["M9", 298.56, 42.000], ["M9", 298.56, 50.000], ["M9", 298.56, 58.000], ["M9", 292.16, 42.000], ["M9", 292.16, 50.000], ["M9", 292.16, 58.000], ["M9", 304.96, 92.000], ["M9", 304.96, 100.000], ["M9", 304.96, 105.929], ["M9", 298.56, 92.000], ["M9", 298.56, 100.000], ["M9", 298.56, 105.929], ["M9", 292.16, 92.000], ["M9", 292.16, 100.000], ["M9", 292.16, 105.929], ["M9", 356.16, 42.000], ["M9", 356.16, 50.000], ["M9", 356.16, 58.000], ["M9", 349.76, 42.000], ["M9", 349.76, 50.000], ["M9", 349.76, 58.000], ["M9", 343.36, 42.000], ["M9", 343.36, 50.000], ["M9", 343.36, 58.000], ["M9", 356.16, 92.000], ["M9", 356.16, 100.000], ["M9", 356.16, 105.929], ["M9", 349.76, 92.000], ["M9", 349.76, 100.000], ["M9", 349.76, 105.929], ["M9", 343.36, 92.000], ["M9", 343.36, 100.000], ["M9", 343.36, 105.929], ["M9", 407.36, 42.000], ["M9", 407.36, 50.000], ["M9", 407.36, 58.000], ["M9", 400.96, 42.000], ["M9", 400.96, 50.000], ["M9", 400.96, 58.000], ["M9", 394.56, 42.000], ["M9", 394.56, 50.000], ["M9", 394.56, 58.000], ["M9", 407.36, 92.000], ["M9", 407.36, 100.000], ["M9", 407.36, 105.929], ["M9", 400.96, 92.000], ["M9", 400.96, 100.000], ["M9", 400.96, 105.929], ["M9", 394.56, 92.000], ["M9", 394.56, 100.000], ["M9", 394.56, 105.929]]
