@@ -12,6 +12,47 @@ set block [ord::get_db_block]
 # a buffer at every port that meets logic
 buffer_ports -inputs -outputs
 
+# buffer_ports leaves out scan_en and scan_mode, which case analysis holds;
+# each gets a buffer beside its pin, inside the core, or its net runs
+# 120 um to 150 um to the first buffer of its tree.
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+foreach port {scan_en scan_mode} {
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
+    -buffer_name ${port}_pin -net_name ${port}_pin
+}
+
+# Each clock gate moves to the centre of the clock pins that it drives, so
+# that the tree hangs it at the leaf level. Placed by its enable logic, a
+# gate 20 um to 80 um from its registers fired up to 170 ps ahead of them,
+# and its enable path lost that lead.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr sinks
+  }
+  if {!$sinks} continue
+  $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+  incr gates_moved
+}
+puts "cts: $gates_moved clock gates moved to the centre of their clock pins"
+detailed_placement
+
 # The tree builder would give the SRAMs a tree of their own, clocked well
 # ahead of the registers; their clock pins come off for the build and go
 # onto the register tree after it.

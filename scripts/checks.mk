@@ -48,11 +48,11 @@ BENCH_FIGURES ?= store_page_cycles load_page_cycles hit_cycles full_page_cycles:
 # A port's net reaches from its pin to the first cells behind it. 25 um of
 # route is about 6 fF (route-7's longest port nets held 14.8 fF over 60 um),
 # and the views' input checks agreed with the block within 0.47 ps up to
-# 4.3 fF. scan_en and scan_mode are held by case analysis in every timed
-# mode and drive trees of their own, so they are printed but not judged.
+# 4.3 fF. scan_en and scan_mode are judged too, since the clock tree stage
+# puts a buffer beside each of their pins.
 PORT_NET_DEF ?= $(BUILD)/final/cps.def
 export PORT_NET_LIMIT_UM = 25
-PORT_NET_EXEMPT = scan_en scan_mode
+PORT_NET_EXEMPT =
 
 .PHONY: checks check-scan check-reset check-layout check-rules check-rules-placed check-bench-figures \
   check-power-sources check-port-nets check-faults check-faults-views
