@@ -295,3 +295,24 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 include scripts/rebuild.mk
+
+# endpoints under a slack limit, by path class, of a database timed with
+# the grade's constraints in both modes at the slow and fast corners;
+# TIMING_DB defaults to release 1.1's routed database as signoff-1.1
+# rebuilds it
+TIMING_DB ?= build/release-1.1/build/eco/final
+TIMING_OUT ?= $(BUILD)/timing_paths
+TIMING_LIMIT_PS ?= 0
+
+.PHONY: timing-paths
+timing-paths:
+	rm -rf $(TIMING_OUT) && mkdir -p $(TIMING_OUT)
+	for run in "func ss setup" "func ff hold" "shift ss setup" "shift ff hold"; do \
+	  set -- $$run; \
+	  MODE=$$1 CORNER=$$2 CHECK=$$3 SDC=constraints/cps_$$1.sdc STAGE_IN=$(TIMING_DB) STAGE_DIR=$(TIMING_OUT) \
+	    SLACK_LIMIT_PS=$(TIMING_LIMIT_PS) PARASITICS=extract THREADS=$(THREADS) \
+	    $(call run_layout,scripts/time_paths.tcl) > $(TIMING_OUT)/$$1_$$2_$$3.log 2>&1 || \
+	    { tail -5 $(TIMING_OUT)/$$1_$$2_$$3.log; exit 1; }; \
+	  grep '^time_paths' $(TIMING_OUT)/$$1_$$2_$$3.log; \
+	done
+	python3 scripts/path_classes.py $(TIMING_OUT)/endpoints_func_ss_setup.txt $(TIMING_OUT)/ready_func_ss_setup.txt
