@@ -246,6 +246,19 @@ check-views:
 	grep -q '^CHECK VIEWS PASS' $(VIEWS_OUT)/check.log || failed=1; \
 	exit $$failed
 
+# the release outline: die, rows, pins and macro row as release 1.1 has them
+.PHONY: check-outline
+OUTLINE_DEF ?= $(BUILD)/final/cps.def
+OUTLINE_REFERENCE = tests/cases/release_1_1_outline.txt
+
+check-outline:
+	mkdir -p $(CHECKS_OUT)/outline
+	python3 scripts/check_outline.py $(OUTLINE_DEF) $(OUTLINE_REFERENCE) \
+	  > $(CHECKS_OUT)/outline/outline.txt 2>&1; status=$$?; \
+	cat $(CHECKS_OUT)/outline/outline.txt; \
+	if [ $$status -ne 0 ] || ! grep -q '^OUTLINE PASS' $(CHECKS_OUT)/outline/outline.txt; then \
+	  echo "check-outline: FAIL"; exit 1; fi
+
 # every check must refuse its bad input, for the reason planted in it
 # $(1) name, $(2) make words, $(3) line the failure must print
 expect_failure = \
@@ -302,6 +315,9 @@ check-faults:
 	  PORT_NET_DEF=tests/cases/port_net_long.def PORT_NET_EXEMPT=,far_in 61.6 um over the limit)
 	$(call expect_failure,port_nets_clock,check-port-nets CHECKS_OUT=$(FAULTS_OUT)/ports_clock \
 	  PORT_NET_DEF=tests/cases/port_net_clock.def PORT_NET_EXEMPT=,not a lone root buffer)
+	$(call apply_case,tests/cases/pin_moved.sed,$(SCAN_DEF),$(FAULTS_OUT)/pin_moved.def)
+	$(call expect_failure,outline,check-outline CHECKS_OUT=$(FAULTS_OUT)/outline \
+	  OUTLINE_DEF=$(FAULTS_OUT)/pin_moved.def,pin places +FAIL +1 pin moved: m_axi_wready at M5 .95\.676)
 	@echo "check-faults: every check refused its bad input"
 
 # the read-back check must refuse a view written with double OCV; it needs
