@@ -25,11 +25,12 @@ RULES_DEF ?= $(BUILD)/final/cps.def
 RULE_PARTS ?= clock padding tracks
 BENCH_LOG ?=
 
-# Utilization is held to the floorplan's target within the rounding of
-# whole rows and sites.
+# The release outline must still give the floorplan's target on the frozen
+# netlist's area, within the rounding of whole rows and sites.
 export UTILIZATION_TOLERANCE = 0.5
-# The outline followed from the frozen netlist's cells and SRAMs before
-# scan; RTL changes after the freeze fill the fixed outline further.
+# The outline followed from the release 1.x freeze's cells and SRAMs before
+# scan. A later netlist fills the fixed outline further, and its fill is
+# recorded and bounded by the density of global placement.
 export FREEZE_NETLIST_AREA = 22780.9
 
 # Trunks and branches are the nets of the tree that drive its buffers and

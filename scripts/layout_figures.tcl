@@ -10,9 +10,10 @@ proc area {master} {
   expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
 }
 
-# utilization as the floorplan defines it: cells and macros of the
-# synthesized netlist, before scan, over the core
+# fill as the floorplan defines it: cells and SRAMs of the synthesized
+# netlist, before scan, over the core
 set netlist_area 0.0
+set netlist_macro_area 0.0
 set netlist_cells 0
 set unknown {}
 set handle [open $::env(NETLIST)]
@@ -25,6 +26,9 @@ while {[gets $handle line] >= 0} {
     continue
   }
   set netlist_area [expr {$netlist_area + [area $master]}]
+  if {[$master getType] eq "BLOCK"} {
+    set netlist_macro_area [expr {$netlist_macro_area + [area $master]}]
+  }
   incr netlist_cells
 }
 close $handle
@@ -34,17 +38,34 @@ if {!$netlist_cells} {
 if {[dict size $unknown]} {
   error "layout_figures: $::env(NETLIST) names masters that no LEF holds: [dict keys $unknown]"
 }
-# The starting utilization fixed the outline at RTL freeze, so it is
-# judged on the frozen netlist's area; the current netlist's share is
-# printed beside it.
-set utilization [expr {100.0 * $::env(FREEZE_NETLIST_AREA) / $core_area}]
-set utilization_ok [expr {abs($utilization - $::env(CORE_UTILIZATION)) <= $::env(UTILIZATION_TOLERANCE)}]
-if {!$utilization_ok} { incr failures }
-puts [format "figures: starting utilization %.2f%% (the frozen netlist's %.1f um2 over a core of %.1f um2), target %s%% within %s, %s" \
-  $utilization $::env(FREEZE_NETLIST_AREA) $core_area $::env(CORE_UTILIZATION) $::env(UTILIZATION_TOLERANCE) \
-  [expr {$utilization_ok ? "met" : "missed"}]]
-puts [format "figures: netlist utilization %.2f%% (%d cells and macros of the synthesized netlist, %.1f um2)" \
-  [expr {100.0 * $netlist_area / $core_area}] $netlist_cells $netlist_area]
+
+# The outline is the release's, sized at its freeze, so the frozen
+# netlist's area must still give the target on this core.
+set freeze_fill [expr {100.0 * $::env(FREEZE_NETLIST_AREA) / $core_area}]
+set outline_ok [expr {abs($freeze_fill - $::env(CORE_UTILIZATION)) <= $::env(UTILIZATION_TOLERANCE)}]
+if {!$outline_ok} { incr failures }
+puts [format "figures: outline %.2f x %.2f um core of %.1f um2, the release freeze's %.1f um2 fill %.2f%%, target %s%% within %s, %s" \
+  [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $core_area $::env(FREEZE_NETLIST_AREA) \
+  $freeze_fill $::env(CORE_UTILIZATION) $::env(UTILIZATION_TOLERANCE) [expr {$outline_ok ? "met" : "missed"}]]
+
+# The netlist's own fill of that outline is recorded, not held to the
+# target. Its bound is the fill at which the cells beside the SRAMs would
+# take PLACE_DENSITY of the rows, the density global placement spreads
+# them to; past it the placer has to raise its density over the setting.
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+set fill [expr {100.0 * $netlist_area / $core_area}]
+set fill_bound [expr {100.0 * ($netlist_macro_area + $::env(PLACE_DENSITY) * $row_area) / $core_area}]
+set fill_ok [expr {$fill <= $fill_bound}]
+if {!$fill_ok} { incr failures }
+puts [format "figures: starting fill %.2f%% of the release outline (%d cells and SRAMs of the synthesized netlist before scan, %.1f um2), beside the release freeze's %s%% of %.1f um2, bound %.2f%%, %s" \
+  $fill $netlist_cells $netlist_area $::env(CORE_UTILIZATION) $::env(FREEZE_NETLIST_AREA) $fill_bound \
+  [expr {$fill_ok ? "met" : "missed"}]]
+puts [format "figures: fill bound from the SRAMs' %.1f um2 and cells at density %s of the %.1f um2 of rows (the netlist's cells take %.2f%% of the rows)" \
+  $netlist_macro_area $::env(PLACE_DENSITY) $row_area [expr {100.0 * ($netlist_area - $netlist_macro_area) / $row_area}]]
 
 # the layout's own share, every placed instance counted
 set placed_area 0.0
