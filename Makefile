@@ -51,7 +51,7 @@ $(BUILD)/synth/cps.v: $(BUILD)/synth.inputs
 
 # floorplan, scan swap, global placement, scan stitch, detailed placement
 $(BUILD)/floorplan.inputs: $(BUILD)/synth/cps.v FORCE
-	@$(call record_inputs,$< flow/floorplan.tcl $(LAYOUT_COMMON) $(SDC_FUNC),$(MACROS))
+	@$(call record_inputs,$< flow/floorplan.tcl $(RELEASE_OUTLINE) $(LAYOUT_COMMON) $(SDC_FUNC),$(MACROS))
 
 $(BUILD)/floorplan/cps.odb: $(BUILD)/floorplan.inputs
 	$(call layout_step,floorplan,NETLIST=$(BUILD)/synth/cps.v)

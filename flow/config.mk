@@ -18,7 +18,8 @@ export TAP_DISTANCE = 25
 export SIGNAL_LAYERS = M2-M7
 export PIN_LAYER_LONG = M5
 export PIN_LAYERS_WEST = M4 M6
-export PIN_MIN_DISTANCE = 2
+# pins: release 1.1's places, layers and order
+export RELEASE_OUTLINE = flow/release_1_1_outline.txt
 
 # macro row, west to east: master, instance pattern, orientation
 export MACRO_ROW = \
@@ -64,6 +65,9 @@ export CTS_BUFFER_DISTANCE = 60
 export SRAM_CLOCK_LEAD = 30
 export CLOCK_AHEAD_REACH_UM = 60
 export HOLD_MARGIN = 7
+# setup slack that repair after the tree and on the routed database aims
+# to keep, for the detailed route and extraction to come
+export SETUP_MARGIN = 15
 export SLEW_MARGIN = 20
 
 # routing

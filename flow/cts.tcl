@@ -219,7 +219,7 @@ report_corners cts_before_repair $out/timing_before_repair.txt
 
 # electrical repair, then setup and hold at both corners
 repair_electrical
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement

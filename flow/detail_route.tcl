@@ -7,17 +7,14 @@ set ::clock_tree_built 1
 source flow/read_constraints.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# The trunk and branch nets are routed first and, without timing, keep to
-# the layers of their guides. With timing, a clock net's M6 wire that met
-# the M6 landing of a supply via stack (M5 strap to M8) went under it on
-# M4 and M5, which the clock-layer rule forbids.
 source flow/clock_nets.tcl
-set trunk_nets [lmap net [clock_upper_nets clk] {$net getName}]
 
 # touching the stop file ends the route early, with violations left
 lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
-detailed_route -no_timing -first_nets $trunk_nets -droute_stop_file $out/stop -output_drc $out/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+detailed_route -droute_stop_file $out/stop -output_drc $out/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+reroute_clock_nets_off_layers detail_route $out
 check_wiring
 
 # violations left by the router, one report entry each

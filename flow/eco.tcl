@@ -62,7 +62,7 @@ proc eco_round {out rules} {
   global_route -start_incremental
   upsize_slow_clock_drivers
   repair_electrical
-  repair_timing -setup -skip_last_gasp
+  repair_timing -setup -skip_last_gasp -setup_margin $::env(SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   detailed_placement
   check_placement
@@ -98,6 +98,10 @@ if {$slew_count} {
 if {$slew_count} {
   error "eco: $slew_count slew violations left after two rounds"
 }
+
+reroute_clock_nets_off_layers eco $out
+check_wiring
+extract_parasitics -for_timing -ext_model_file $rules
 
 set violations 0
 if {[file exists $out/drc.rpt]} {

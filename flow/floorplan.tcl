@@ -110,42 +110,36 @@ foreach box $macro_boxes {
     [expr {min($x2 + $halo, $core_urx)}] [expr {min($y2 + $halo, $core_ury)}]]
 }
 
-# pins
-proc port_names {patterns} {
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_full_name $port]
+# Pins stand at release 1.1's places, on its layers and in its order, so
+# that the chip's floorplan takes either grade. The release placed them
+# over their logic: page input over the compressor and page output over
+# the decompressor, commands, responses, clock and resets at mid-north,
+# AXI4 in the gaps of the macro row, the register port, register phase and
+# scan on the west edge. The table was written from release 1.1's routed
+# DEF by scripts/check_outline.py.
+set tech [ord::get_db_tech]
+set outline [open $::env(RELEASE_OUTLINE)]
+set placed_pins 0
+foreach line [split [read $outline] \n] {
+  if {[lindex $line 0] ne "pin" || [lindex $line 2] ne "SIGNAL"} continue
+  lassign $line - name - - - layer x1 y1 x2 y2
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "floorplan: release pin $name is no port of the netlist"
   }
-  return $names
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus PLACED
+  incr placed_pins
 }
-set store_pair_x1 [lindex $macro_boxes 0 0]
-set store_pair_x2 [lindex $macro_boxes 1 2]
-set load_pair_x1 [lindex $macro_boxes 6 0]
-set load_pair_x2 [lindex $macro_boxes 7 2]
-set middle [expr {$die_urx / 2.0}]
-
-# north: page input over the compressor, page output over the decompressor,
-# commands, responses, clock and resets at mid-edge
-set_io_pin_constraint -pin_names [port_names {pgi_*}] -region top:$store_pair_x1-$store_pair_x2
-set_io_pin_constraint -pin_names [port_names {pgo_*}] -region top:$load_pair_x1-$load_pair_x2
-set_io_pin_constraint -pin_names [port_names {cmd_* rsp_*}] \
-  -region top:[expr {$middle - 24}]-[expr {$middle + 24}]
-set_io_pin_constraint -pin_names [port_names {clk core_rst_n reg_rst_n}] -group -order \
-  -region top:[expr {$middle - 1}]-[expr {$middle + 1}]
-
-# south: AXI4 in the gaps of the macro row
-set_io_pin_constraint -pin_names [port_names {m_axi_w*}] \
-  -region bottom:[lindex $macro_boxes 0 2]-[lindex $macro_boxes 1 0]
-set_io_pin_constraint -pin_names [port_names {m_axi_r*}] \
-  -region bottom:[lindex $macro_boxes 6 2]-[lindex $macro_boxes 7 0]
-set_io_pin_constraint -pin_names [port_names {m_axi_aw* m_axi_b* m_axi_ar*}] \
-  -region bottom:[lindex $macro_boxes 3 2]-[lindex $macro_boxes 4 0]
-
-# west: register port, register phase and scan
-set_io_pin_constraint -pin_names [port_names {s_axil_* reg_clk_phase scan_*}] -region left:*
-
-place_pins -hor_layers $::env(PIN_LAYERS_WEST) -ver_layers $::env(PIN_LAYER_LONG) \
-  -min_distance $::env(PIN_MIN_DISTANCE) -min_distance_in_tracks
+close $outline
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[llength [$bterm getBPins]] != 1} {
+    error "floorplan: port [$bterm getName] has [llength [$bterm getBPins]] pins, not the release's one"
+  }
+}
+puts "floorplan: $placed_pins pins at release 1.1's places"
 
 # taps, with rows cut around the macros
 tapcell -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

@@ -23,7 +23,7 @@ estimate_parasitics -global_routing
 report_corners global_route_before_repair $out/timing_before_repair.txt
 global_route -start_incremental
 repair_electrical
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_incremental.rpt

@@ -250,7 +250,7 @@ check-views:
 # the release outline: die, rows, pins and macro row as release 1.1 has them
 .PHONY: check-outline
 OUTLINE_DEF ?= $(BUILD)/final/cps.def
-OUTLINE_REFERENCE = tests/cases/release_1_1_outline.txt
+OUTLINE_REFERENCE = flow/release_1_1_outline.txt
 
 check-outline:
 	mkdir -p $(CHECKS_OUT)/outline
