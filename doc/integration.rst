@@ -41,8 +41,9 @@ Clock and reset entry
 ``clk_reg`` is made inside the slice by a clock gate that passes every other
 pulse of ``clk``, so it needs no pin and no balancing at the top level. The
 AXI4-Lite port is timed on ``clk_reg``: its input and output delays are 1.06
-ns of the 2.352 ns register period, counted from the mean clock arrival at
-the slice's registers. The register port's master qualifies its transfers by
+ns of the 2.352 ns register period in release 1.x and 0.90 ns of 2.0 ns in
+the 1 GHz grade, counted from the mean clock arrival at the slice's
+registers. The register port's master qualifies its transfers by
 ``reg_clk_phase``, which is high in exactly the core cycles that end on a
 rising edge of ``clk_reg``, or is clocked by a clock aligned to it. A master
 that serves several slices qualifies each slice by that slice's own
@@ -92,8 +93,9 @@ direction over the block, each taken as the points of the M9 straps under a
 16 um pad. On route-7 sign-off read a static drop of 2.51% (17.6 mV) on
 VSS, worst at the free stack's SRAM, and 1.61% (11.3 mV) on VDD, worst at
 the load staging SRAMs, with the workload's power at TT (91.4 mW, 61.4 mW
-of it in the SRAMs, whose views are typical only). The drop limit of 3% is
-the slice's alone; the chip's own drop to the bumps adds to it.
+of it in the SRAMs, whose views are typical only). Release 1.1 (route-12)
+read the same 2.51% on VSS. The drop limit of 3% is the slice's alone;
+the chip's own drop to the bumps adds to it.
 
 Reserved routing
 ----------------
@@ -138,12 +140,13 @@ Chain Input        Output        Flops Output sense
 The chain lengths are route-7's, from the project's scan shift check
 (``make check-scan``), which shifted through every chain of its netlist. The test mode settings are:
 
-============= ========== ======== ====================
-Mode          scan_mode  scan_en  ``clk`` period
-============= ========== ======== ====================
-functional    0          0        1.176 ns
-scan shift    1          1        10 ns
-============= ========== ======== ====================
+============= ========== ======== =========== ===========
+Mode          scan_mode  scan_en  ``clk``,    ``clk``,
+                                  release 1.x 1 GHz grade
+============= ========== ======== =========== ===========
+functional    0          0        1.176 ns    1.000 ns
+scan shift    1          1        10 ns       10 ns
+============= ========== ======== =========== ===========
 
 In the functional mode both controls must be tied low at the top level.
 In scan shift the scan ports have 4.0 ns of the 10 ns period, counted from
@@ -269,6 +272,11 @@ A view written with twice the slice's OCV (the case of ``make
 check-faults-views``, which ``make signoff`` runs) failed the timing part
 on route-7, with 1,410 port slacks off by up to 35.5 ps.
 
+Release 1.1's views, written from route-12's final database, passed the
+check as well (CHECK VIEWS PASS). Their worst port differs from the block
+by -1.30 ps (``m_axi_wdata[229]``, setup), within the 2 ps tolerance, and
+the double-OCV view was refused.
+
 Caveats:
 
 - The SRAMs have a typical view only, which every corner uses, with a 10%
@@ -286,8 +294,9 @@ Caveats:
   is stricter than the source's by up to that register's spread of early
   and late clock arrival (47.3 ps at SS on route-7).
 - The source constraints bound each reset from its pin to its synchronizer
-  by 1.176 ns without clock latency, which a timing view cannot express. In
-  the views a reset has a setup check against ``clk`` and no hold check.
+  by one core period (1.176 ns, or 1.000 ns in the 1 GHz grade) without
+  clock latency, which a timing view cannot express. In the views a reset
+  has a setup check against ``clk`` and no hold check.
 - The kit's RC rules have one corner, so the three SPEF files carry the
   same resistance and capacitance.
 - The GDS has empty SRAM cells, because the kit ships no layout for them.
@@ -295,21 +304,76 @@ Caveats:
   run that wrote it, and a later change of the RTL or the flow reaches
   them only when the flow runs again.
 
+The 1 GHz grade
+---------------
+
+Release 2.0 is a 1 GHz grade of the slice with release 1.1's function.
+Its outline, pins, pin order, pin sides and layers, reserved M7 tracks
+and macro row are release 1.1's, so the chip's floorplan takes either
+grade unchanged, and it is handed over with the same set of views. Only
+the clocks and the budgets that scale with them change:
+
+=================================== ==================== ====================
+Item                                Release 1.x          Release 2.0
+=================================== ==================== ====================
+``clk``, functional mode            1.176 ns             1.000 ns
+``clk_reg``, functional mode        2.352 ns             2.000 ns, divided
+                                                         from ``clk`` as
+                                                         before
+``cmd_*``, ``rsp_*``, ``pgi_*``,    470 ps               400 ps
+``pgo_*`` and ``reg_clk_phase``
+``m_axi_*``                         590 ps               500 ps
+``s_axil_*``                        1.06 ns of 2.352 ns  0.90 ns of 2.0 ns
+``core_rst_n``, ``reg_rst_n`` to    1.176 ns             1.000 ns
+their synchronizers, max delay
+scan shift                          10 ns, 4.0 ns at     unchanged
+                                    the ports
+=================================== ==================== ====================
+
+The budgets count from the mean clock arrival at the slice's registers, as
+in release 1.x, and the uncertainty (35 ps setup, 8 ps hold) is the same.
+
+One thing is seen differently at the pins. The ready inputs of the
+channels that the slice drives (``m_axi_awready``, ``m_axi_wready``,
+``m_axi_arready``, ``s_axil_rready``, ``s_axil_bready``, ``pgo_ready`` and
+``rsp_ready``) reach, through at most one gate, the load enables of the slice's
+flip-flops and the enables of its clock gates. The outputs of those
+channels are still driven from flip-flops, and every other input is
+registered at its pin. The top level gives these ready inputs the port
+budget of the table (500 ps on AXI4, 400 ps north, 0.90 ns on AXI4-Lite),
+and the slice takes the rest of the cycle for the gate and the enable's
+setup. Their setup checks in the timing views therefore hold that gate and
+a clock gate's enable setup, and are larger than at an input that goes
+straight to a flip-flop. The behaviour at the pins is release 1.1's, cycle
+for cycle, wherever the interface document states it.
+
+The static drop at 1 GHz is expected at about 2.95% on release 1.1's grid,
+scaled with frequency from route-12's 2.51%, so the grade's grid
+reinforces the straps. The bumps assumed in the section Power feed stay,
+since the chip's bumps do not change with the grade. The grade's views,
+its timing, power and drop figures and the read-back result come from its
+own release run, and are added here from that run.
+
 Open items
 ----------
 
-- The block is signed off at release 1.0 (route-7), and the views above
-  are release 1.0's. Release 1.1, which changes the outcome of AXI4 error
-  responses and adds the register LOST (0x068), is made as an ECO on
-  release 1.0's routed database and is not signed off: its layout does
-  not close yet, so no release 1.1 views exist. The pins, outline and
-  port budgets stay those of release 1.0, which the ECO's sign-off
-  configuration holds frozen.
-- Seven inputs of the register port have port nets of 50 um to 60 um and
-  read up to 1.98 ps of setup optimistic in the SS view (Hand-off views).
-  The project's check of port nets, added after the release, fails on
-  them. The release 1.1 ECO buffers them at their pins. The clock port is
-  judged as the root of the clock tree (the specification, Size and
+- The block is signed off at release 1.1. Route-12 gave SIGNOFF PASS for
+  the ECO's configuration and for its release bars, and release 1.1's
+  views were built from its final database and read back (CHECK VIEWS
+  PASS, worst -1.30 ps against 2 ps). Release 1.1 changes the outcome of
+  AXI4 error responses and adds the register LOST (0x068). It is made as
+  an ECO on release 1.0's routed database, whose pins, outline and port
+  budgets the ECO's sign-off configuration held frozen. Release 1.0
+  (route-7) was signed off before it, and the read-back table of the
+  section Hand-off views is release 1.0's.
+- The 1 GHz grade is not signed off yet and has no views. Both come from
+  its own release run.
+- Seven inputs of the register port have port nets of 50 um to 60 um on
+  release 1.0's layout and read up to 1.98 ps of setup optimistic in its
+  SS view (Hand-off views). The project's check of port nets, added after
+  that release, fails on them. The release 1.1 ECO buffers them at their
+  pins, and on route-12's layout no port net is over 25 um. The clock port
+  is judged as the root of the clock tree (the specification, Size and
   outline).
 - The SRAM timing is typical only, derated by 10% at every corner.
 - The GDS holds empty SRAM cells, so the chip's own layout checks see no
