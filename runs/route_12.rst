@@ -112,14 +112,22 @@ cells resized / moved            \-               0 / 0            0 / 0
 nets rerouted                    \-               21,549           20,462
 ================================ ================ ================ ================
 
-The [frozen] figures are within the goals that signoff/cps_eco.toml
-derives from the patch's 6,128 copied cells: at most 9,192 added, 6,128
-removed and 36,768 nets rerouted. The die, the core, the pins and their
-order are release 1.0's, and no kept cell moved or changed size. The
-added cells are the patch's 6,032 gates and registers and 96 clock gates,
-the 37 further copies of those gates, the seven port buffers, one tie
-cell and the 1,806 cells that the repair added, by the ECO stages'
-logs.
+This run's sign-off judged the [frozen] figures against the goals that
+signoff/cps_eco.toml then derived from N = 6,128 cells: at most 9,192
+added, 6,128 removed and 36,768 nets rerouted. That count was wrong. The
+6,032 cells that the diff copies from the patched netlist already hold
+the 96 copied clock gates, which were counted again, and the 41 new
+registers were left out. The bounds were corrected in the configuration
+after the run (commit ``48dc809``) to N = 6,073 (5,936 gates of the
+changed cones, 96 copied clock gates and 41 new registers): at most 9,109
+added, 6,073 removed and 36,438 nets rerouted. The release bars judged the
+corrected bounds, against route-12's 7,929 added, 3,325 removed and 20,462
+rerouted. The die, the core, the pins and their order are release 1.0's,
+and no kept cell moved or changed size. The added cells are the patch's
+5,936 gates, 96 clock gates and 41 registers, the 37 further copies of
+those gates, the seven port buffers, one tie cell and the 1,806 cells
+that the repair added, by the ECO stages' logs. These make 7,924, five
+fewer than the frozen check counted, and the five were not traced.
 
 Worst paths
 -----------
@@ -187,9 +195,8 @@ Release bars
 
 ``signoff run signoff/cps_eco.toml --release`` in the same clone, after
 a pull of commit ``48dc809``, which derives the ECO's goals from the
-right count of the patch's cells (N = 6,073; route-11's bounds had
-counted the 96 copied gates twice) and changes nothing else that the
-run reads; 38 minutes::
+right count of the patch's cells (N = 6,073, see Before and after) and
+changes nothing else that the run reads. It took 38 minutes::
 
   SIGNOFF PASS cps_eco: 30 passed; not applicable: antenna, rebuilt,
   levels, faults
@@ -197,6 +204,7 @@ run reads; 38 minutes::
   PASS  goals        8 of 8 items passed
   PASS  record       19 of 19 items passed
 
-The record check compared the run's figures with those that route-12's
-``--record`` had written to runs/signoff.csv, all 19 within their
-bounds. Release 1.1 is signed off.
+The goals check judged the corrected bounds, and passed. The record check
+compared the run's figures with those that route-12's ``--record`` had
+written to runs/signoff.csv, all 19 within their bounds. Release 1.1 is
+signed off.
