@@ -19,7 +19,8 @@ input that is held constant in each mode.
 =============== ===== ===== ======= ===========================================
 Port            Dir   Width Clock   Function
 =============== ===== ===== ======= ===========================================
-clk             in    1     \-      core clock, 850 MHz (1176 ps)
+clk             in    1     \-      core clock, 850 MHz (1176 ps) in release
+                                    1.x, 1 GHz (1000 ps) in release 2.0
 core_rst_n      in    1     none    core reset, asynchronous assertion, active
                                     low
 reg_rst_n       in    1     none    register reset, asynchronous assertion,
@@ -101,6 +102,35 @@ its data unchanged, until the transfer. Every output that is not tied is
 driven from a flip-flop next to its pin. Every data input goes to a
 flip-flop, and the valid and ready inputs take part in the handshake logic
 of the port's buffer in the cycle in which they arrive.
+
+The port budgets below are the part of the period that the neighbour
+takes, counted from the mean clock arrival at the slice's registers, for
+input and output delays alike. Each reset is bounded by one core period
+from its pin to its synchronizer. In scan shift every port
+but the clock, the resets and the two scan controls has 4.0 ns of 10 ns
+in both releases.
+
+=================================== ===================== =====================
+Ports                               Release 1.x (850 MHz) Release 2.0 (1 GHz)
+=================================== ===================== =====================
+``cmd_*``, ``rsp_*``, ``pgi_*``,    470 ps                400 ps
+``pgo_*``, ``reg_clk_phase``
+``m_axi_*``                         590 ps                500 ps
+``s_axil_*``, on ``clk_reg``        1.06 ns of 2.352 ns   0.90 ns of 2.0 ns
+``core_rst_n``, ``reg_rst_n``,      1.176 ns              1.000 ns
+pin to synchronizer
+=================================== ===================== =====================
+
+In release 2.0 the ready input of each channel that the slice drives
+(``m_axi_awready``, ``m_axi_wready``, ``m_axi_arready``,
+``s_axil_rready``, ``s_axil_bready``, ``pgo_ready`` and ``rsp_ready``)
+reaches, through at most one gate, only the load enables of that
+channel's output register and of a second entry behind it, and the
+enables of their clock gates. Its path inside the slice is that gate and
+the enable's setup, in the part of the cycle that the port budget leaves.
+The channel's outputs are still driven from flip-flops, and every other
+input is registered at its pin. Release 2.0 behaves as release 1.1 at
+the pins, cycle for cycle, wherever this document states the behaviour.
 
 The slice issues bursts of the INCR type only, of 32-byte beats. Table lines
 and spill lines move as single beats (``len`` 0) and sectors as 16-beat

@@ -5,7 +5,8 @@ Drumlin-CPS is the compressed page store slice of a CXL memory-expansion
 controller. It stores cold 4 KB pages in compressed form in the DRAM of one
 DDR5 channel, between the tiering engine to the north and the channel's
 memory controller to the south. The slice is one flat block, ``cps``, on
-ASAP7 at 850 MHz (1.176 ns) at the SS corner, 0.63 V and 100 C. What is seen
+ASAP7 at 850 MHz (1.176 ns) at the SS corner, 0.63 V and 100 C, and release
+2.0 is a grade of it at 1 GHz (section Speed grade of 1 GHz). What is seen
 at its ports and registers is given in the interface document, which this
 specification does not repeat.
 
@@ -565,7 +566,9 @@ clk_reg        clock gate u_clock_reset/        2.352 ns       10 ns
 ============== ================================ ============== =========
 
 The register clock is a pulse-swallowed copy of ``clk`` on the same tree,
-so paths between the two are timed as synchronous at one core period.
+so paths between the two are timed as synchronous at one core period. The
+table gives release 1.x's periods, and the 1 GHz grade's are in the
+section Speed grade of 1 GHz.
 
 Clock tree and margins
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -727,3 +730,173 @@ route-7, sign-off read 2.51% on VSS, worst at the free stack's SRAM, and
 1.61% on VDD. The limit of 3% is the
 slice's share, and the chip's own drop from the package to the bumps adds
 to it.
+
+Speed grade of 1 GHz
+--------------------
+
+Release 2.0 is a faster grade of the slice for the chip's 1 GHz product.
+Its function is release 1.1's, and its ports, outline (die 46,091.8 um2),
+pin places and order, macro row and floorplan are release 1.1's, so the
+chip's floorplan takes either grade unchanged. Only the clocks and the
+budgets that scale with them change:
+
+=================================== ==================== ====================
+Item                                Release 1.x          Release 2.0
+=================================== ==================== ====================
+``clk``, func                       1.176 ns             1.000 ns
+``clk_reg``, func                   2.352 ns             2.000 ns, divided
+                                                         from ``clk`` as
+                                                         before
+north ports and ``reg_clk_phase``   470 ps               400 ps
+``m_axi_*``                         590 ps               500 ps
+``s_axil_*``                        1.06 ns of 2.352 ns  0.90 ns of 2.0 ns
+reset inputs, max delay             1.176 ns             1.000 ns
+shift                               10 ns, 4.0 ns at     unchanged
+                                    the ports
+=================================== ==================== ====================
+
+The budgets keep the neighbours' share of the period (40% north, 50% on
+AXI4 and 45% on AXI4-Lite). The corner, the uncertainty (35 ps setup, 8 ps
+hold), hold closure at SS, TT and FF, SLVT on at most 28% of the cells,
+the layers, the manufacturing rules, scan and the 3% IR limit are those
+of release 1.x. The grade is signed off as configuration ``cps_1ghz``, at
+the same level and top module, with its own hand-off views. Releases 1.0
+and 1.1 are still built and signed off from their own commits
+(``455fa00`` and ``48dc809``) by ``make signoff-1.0`` and ``make
+signoff-1.1``.
+
+Cycle figures
+~~~~~~~~~~~~~
+
+The figures of the section Throughput and latency stay: 128 cycles a page
+each way, a translation hit in 6 cycles and the bound of 136 cycles for an
+eight-sector page. One 32-byte beat a cycle at 1 GHz moves 32 GB/s each
+way. No stage is added on the hit path.
+
+Behaviour at the ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every change for speed keeps the behaviour at the ports that the
+interface document and this specification state, cycle for cycle:
+
+- Every port follows the valid/ready rule, with valid and data held until
+  the transfer, and every output that is not tied is driven from a
+  flip-flop.
+- A translation hit issues its first sector read address six cycles after
+  the LOAD command's handshake.
+- Pages stream at one beat a cycle on ``pgi`` and ``pgo`` while the other
+  side is ready, and ``m_axi_rready`` and ``m_axi_bready`` are high in
+  every cycle outside the core reset.
+- Responses and LOAD pages leave in command order.
+- The AXI4 traffic keeps the rules of the interface's section Ordering.
+  Bursts are INCR of 1 or 16 beats, write data follows the order of the
+  write addresses, and a table read is issued only after every earlier
+  write to its line has its B response.
+- The reset sequences counted in ``clk`` edges, ``reg_clk_phase`` and the
+  256-cycle sweep are unchanged.
+
+The top-level testbench is release 1.1's, locked, and every change for
+speed must pass it unchanged, with its figures ``store_page_cycles``,
+``load_page_cycles``, ``hit_cycles`` and ``full_page_cycles`` at 128, 128,
+6 and 136. The ready-pulse bench (``tb/unit/cps_ready_pulse_tb.sv``)
+drives every ready input of a driven channel from random patterns with
+one-cycle pulses: the memory model's AWREADY, WREADY and ARREADY, the
+AXI4-Lite master's RREADY and BREADY, and the ``pgo`` and ``rsp`` sinks.
+It checks that valid and payload stay stable until the handshake, that a
+burst carries AWLEN + 1 beats and gets one B, that no beat is taken
+twice, the DRAM contents against the reference model and ``hit_cycles``
+at 6. The output buffer has a unit bench of its own
+(``tb/unit/cps_out_buffer_tb.sv``).
+
+Ready inputs of the driven channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ready input of a channel that the slice drives cannot be registered at
+its pin. The output register would then see the handshake a cycle late and
+hold the beat into the next cycle, where ready can still be high, so the
+beat would be taken twice and a sector burst would carry 17 beats.
+Instead each such ready (``m_axi_awready``, ``m_axi_wready``,
+``m_axi_arready``, ``s_axil_rready``, ``s_axil_bready``, ``pgo_ready`` and
+``rsp_ready``) reaches, through at most one gate, only the load enables of
+the channel's output register and of a second entry behind it, and the
+enables of their clock gates. The two entries are ``cps_out_buffer``. Its
+output register drives the pins, the second entry takes the beat that
+arrives while the output is held, and its room signal comes from a
+register, so the source never waits on the ready input. Every other input
+is registered at its pin.
+
+This is what an integrator sees differently. The top level gives these
+ready inputs the port budget of the table like any other input, and the
+slice takes the rest of the cycle for one gate and the enable's setup, so
+their setup checks in the timing views are larger than at a registered
+input. The port budget leaves the AXI4 ready about 380 ps for the gate and
+its wires (1,000 ps less the 500 ps budget, the 35 ps uncertainty and the
+85 ps setup of a clock gate's enable), less the time by which the gate's
+clock leads its registers' clock. Release 1.0's path from the same pins
+had four gates and took 330 ps. For the same reason the clock gates stand
+by their registers, since a gate that fires ahead of its registers takes that lead
+from its enable path and adds hold buffers.
+
+Free-stack pop
+~~~~~~~~~~~~~~
+
+The next sector to hand out is held in a register, so a pop is decided
+from registered state, a cycle earlier than in release 1.x. The store
+engine needs a sector at most every 16 cycles, so the added cycle costs no
+throughput.
+
+Loops and the work list
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The dictionary loop stays one cycle, as the section Compressor states, and
+the decompressor's group loop stays one cycle, since 128-cycle loads need a
+group every cycle. Route-12's routed database, timed at 1.000 ns with the
+grade's constraints and nothing else changed, had a worst setup slack of
+-148.0 ps at SS on 2,585 failing endpoints in many path classes, because
+that layout was repaired for 1.176 ns. That run (timing-1ghz) is the work
+list, and each RTL change is sized against it.
+
+A placement of release 1.1's RTL at 1.000 ns, with ideal clocks, 5% OCV,
+the uncertainty, scan flops and clock gates in, gave the group loop
++70.5 ps and the dictionary loop +76.2 ps, with SLVT on 4.6% of the cells.
+Each loop must have +33 ps or better before the clock tree, because the
+group loop lost about 33 ps from placement to the routed sign-off in
+release 1.x. Both loops have that margin, so the fallback below is used
+only if a later run needs it.
+
+The group loop's fallback does not rest on SLVT. The next offset is
+computed ahead for every nibble position of the three-word window from the
+registered window, each position's group length coming from its code
+vector by the pair lookup. Every field of a group is a whole number of
+nibbles, so offsets 0 to 527 take 132 positions. The loop then holds only
+a 132-way select of an 8-bit offset and the shift adjustment, and the
+code-vector shifter and the pair-length adds move off it. The cost is
+about 132 length lookups.
+
+Power and outline
+~~~~~~~~~~~~~~~~~
+
+The macro power estimates scale with frequency:
+
+============== ========== ========
+Macro          850 MHz    1 GHz
+============== ========== ========
+64x256, each   6 mW       7.06 mW
+256x128        5 mW       5.88 mW
+256x256        8 mW       9.41 mW
+256x64         3 mW       3.53 mW
+256x32         2 mW       2.35 mW
+============== ========== ========
+
+They are estimates, since the SRAM models carry no power. Sign-off read a
+static drop of 2.51% on route-12 at 850 MHz, which at 1 GHz reaches about
+2.95% on the release grid, 0.05 points inside the limit. The grade
+reinforces the straps, and its own run gives the drop. The bumps stay as
+in the section Power grid, since the chip's bumps do not change with the
+grade.
+
+The outline is release 1.x's, fixed at that release's RTL freeze from 52%
+of its netlist, and is not derived again. The grade's netlist starts at
+whatever it fills of that core, which is recorded and not set, and the
+utilization check (``make check-layout``) reports it. Release 1.1's
+netlist fills 53.99%.
