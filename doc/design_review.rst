@@ -481,3 +481,72 @@ or were already answered.
        entry's.
      - test=spill for the answer after the clear and the failed fill; the
        clear in the handshake cycle is not reached
+
+Review of the 1 GHz grade
+-------------------------
+
+Rows 41 to 43 came from a review of the plan's section on the 1 GHz grade
+(release 2.0) by a reviewer who had no part in it and was given the
+requirements and the whole plan. The reviewer found no failing case in the
+hit path, the resets, scan shift, the register clock's paths, the Vt rule
+or the IR plan, and recomputed the grade's budgets, power estimates and
+throughput.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 41
+     - With the W channel's ready registered at its pin, beat 0 is taken at
+       the edge that ends cycle k, but the output register sees ready a
+       cycle late and holds beat 0 into cycle k + 1, where ready is still
+       high. The burst then carries 17 beats and every later sector is
+       shifted by one. AW, AR, the AXI4-Lite R and B channels, pgo and rsp
+       fail in the same way.
+     - high
+     - A ready input of a channel that the slice drives reaches, through at
+       most one gate, only the load enables of the channel's output
+       register and of a second entry behind it (``cps_out_buffer``), and
+       the pin is still driven from a flip-flop. Every other input is
+       registered at its pin.
+     - tb/unit/cps_ready_pulse_tb.sv, with one-cycle ready pulses on every
+       driven channel; tb/unit/cps_out_buffer_tb.sv; the AXI4 master's
+       unit bench with ready pulses; the timing of the ready inputs at
+       1.000 ns in the grade's run record
+   * - 42
+     - The loops' deficits at 1 GHz were taken from place-1, with ideal
+       clocks. Release 1.1's routed worst path is the group loop at
+       +49.6 ps, so at 1.000 ns it stands at about -126 ps rather than
+       -93 ps, and the same loss of about 33 ps from placement to routing
+       puts the dictionary loop at about -63 ps rather than -30 ps. The
+       pair-length lookup that the plan listed as a fix was already in the
+       design.
+     - medium
+     - The work list comes from a timing run of route-12's routed database
+       at 1.000 ns with the grade's constraints, and each RTL fix is sized
+       against it. The specification names the group loop's fallback that
+       does not rest on SLVT.
+     - run timing-1ghz, the work list from route-12 at 1.000 ns; the
+       grade's placement record, with each loop at +33 ps or better before
+       the clock tree and the SLVT share
+   * - 43
+     - The grade keeps release 1.x's core of 43,813.8 um2, which release
+       1.1's netlist already fills to 53.99%, so the grade's netlist cannot
+       start at 52% and the utilization check, which holds the start to
+       52% within 0.5 points, fails.
+     - low
+     - The outline is release 1.x's, fixed at that release's freeze, and
+       the grade's starting fill of it is recorded, not set.
+     - make check-layout, reporting the grade's starting fill of the
+       release outline
+
+Review of the RTL changes for speed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL changes for the 1 GHz grade are reviewed by one reader who had no
+part in them, and the findings are given here once that review has run.
