@@ -804,8 +804,11 @@ one-cycle pulses: the memory model's AWREADY, WREADY and ARREADY, the
 AXI4-Lite master's RREADY and BREADY, and the ``pgo`` and ``rsp`` sinks.
 It checks that valid and payload stay stable until the handshake, that a
 burst carries AWLEN + 1 beats and gets one B, that no beat is taken
-twice, the DRAM contents against the reference model and ``hit_cycles``
-at 6. The output buffer has a unit bench of its own
+twice, that every LOAD returns the stored page's 128 beats in order and
+that every response carries the expected status. Its memory answers
+OKAY only and its table never runs out of sectors, so error responses
+and spill traffic are left to the top-level testbench, which also holds
+``hit_cycles`` to 6. The output buffer has a unit bench of its own
 (``tb/unit/cps_out_buffer_tb.sv``).
 
 Ready inputs of the driven channels
