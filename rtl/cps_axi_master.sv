@@ -164,17 +164,7 @@ module cps_axi_master
   logic [SEQ_W-1:0] issue_seq [WRITE_IDS];
   logic [SEQ_W-1:0] ack_seq [WRITE_IDS];
   logic track_room;
-  logic [2:0] track_free;
-
-  assign track_room = ~&track_valid;
-
-  always_comb begin
-    track_free = 3'd0;
-    for (int e = TRACK - 1; e >= 0; e--) begin
-      if (!track_valid[e])
-        track_free = 3'(e);
-    end
-  end
+  logic [TRACK-1:0] track_free;
 
   // registered R and B
   logic rready_q;
@@ -297,38 +287,21 @@ module cps_axi_master
   end
 
   // read address pin buffer
-  logic ar_head_valid;
-  logic ar_second_valid;
   request_t ar_head;
-  request_t ar_second;
-  logic ar_pop;
 
-  assign ar_room = !ar_second_valid;
-  assign ar_pop = ar_head_valid && m_axi_arready;
+  cps_out_buffer #(
+    .WIDTH($bits(request_t))
+  ) u_ar_buffer (
+    .clk       (clk),
+    .reset     (core_reset),
+    .in_valid  (ar_push),
+    .in_room   (ar_room),
+    .in_data   (ar_push_request),
+    .out_valid (m_axi_arvalid),
+    .out_ready (m_axi_arready),
+    .out_data  (ar_head)
+  );
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      ar_head_valid <= 1'b0;
-      ar_second_valid <= 1'b0;
-    end else begin
-      ar_head_valid <= ar_push || ar_second_valid || (ar_head_valid && !ar_pop);
-      ar_second_valid <= (ar_second_valid && !ar_pop) || (ar_push && ar_head_valid && !ar_pop);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      ar_head.id <= '0;
-      ar_head.len <= '0;
-    end else if (ar_pop && ar_second_valid)
-      ar_head <= ar_second;
-    else if (ar_push && (!ar_head_valid || ar_pop))
-      ar_head <= ar_push_request;
-    if (ar_push && ar_head_valid && !ar_pop)
-      ar_second <= ar_push_request;
-  end
-
-  assign m_axi_arvalid = ar_head_valid;
   assign m_axi_arid = ar_head.id;
   assign m_axi_araddr = ar_head.addr;
   assign m_axi_arlen = ar_head.len;
@@ -404,38 +377,21 @@ module cps_axi_master
   end
 
   // write address pin buffer
-  logic aw_head_valid;
-  logic aw_second_valid;
   request_t aw_head;
-  request_t aw_second;
-  logic aw_pop;
 
-  assign aw_room = !aw_second_valid;
-  assign aw_pop = aw_head_valid && m_axi_awready;
+  cps_out_buffer #(
+    .WIDTH($bits(request_t))
+  ) u_aw_buffer (
+    .clk       (clk),
+    .reset     (core_reset),
+    .in_valid  (aw_push),
+    .in_room   (aw_room),
+    .in_data   (aw_push_request),
+    .out_valid (m_axi_awvalid),
+    .out_ready (m_axi_awready),
+    .out_data  (aw_head)
+  );
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      aw_head_valid <= 1'b0;
-      aw_second_valid <= 1'b0;
-    end else begin
-      aw_head_valid <= aw_push || aw_second_valid || (aw_head_valid && !aw_pop);
-      aw_second_valid <= (aw_second_valid && !aw_pop) || (aw_push && aw_head_valid && !aw_pop);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      aw_head.id <= '0;
-      aw_head.len <= '0;
-    end else if (aw_pop && aw_second_valid)
-      aw_head <= aw_second;
-    else if (aw_push && (!aw_head_valid || aw_pop))
-      aw_head <= aw_push_request;
-    if (aw_push && aw_head_valid && !aw_pop)
-      aw_second <= aw_push_request;
-  end
-
-  assign m_axi_awvalid = aw_head_valid;
   assign m_axi_awid = aw_head.id;
   assign m_axi_awaddr = aw_head.addr;
   assign m_axi_awlen = aw_head.len;
@@ -460,37 +416,21 @@ module cps_axi_master
   end
 
   // write data pin buffer
-  logic w_head_valid;
-  logic w_second_valid;
   beat_t w_head;
-  beat_t w_second;
-  logic w_pop;
 
-  assign w_room = !w_second_valid;
-  assign w_pop = w_head_valid && m_axi_wready;
+  cps_out_buffer #(
+    .WIDTH($bits(beat_t))
+  ) u_w_buffer (
+    .clk       (clk),
+    .reset     (core_reset),
+    .in_valid  (w_push),
+    .in_room   (w_room),
+    .in_data   (w_push_beat),
+    .out_valid (m_axi_wvalid),
+    .out_ready (m_axi_wready),
+    .out_data  (w_head)
+  );
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      w_head_valid <= 1'b0;
-      w_second_valid <= 1'b0;
-    end else begin
-      w_head_valid <= w_push || w_second_valid || (w_head_valid && !w_pop);
-      w_second_valid <= (w_second_valid && !w_pop) || (w_push && w_head_valid && !w_pop);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_reset)
-      w_head.last <= 1'b0;
-    else if (w_pop && w_second_valid)
-      w_head <= w_second;
-    else if (w_push && (!w_head_valid || w_pop))
-      w_head <= w_push_beat;
-    if (w_push && w_head_valid && !w_pop)
-      w_second <= w_push_beat;
-  end
-
-  assign m_axi_wvalid = w_head_valid;
   assign m_axi_wdata = w_head.data;
   assign m_axi_wstrb = w_head.strb;
   assign m_axi_wlast = w_head.last;
@@ -517,24 +457,49 @@ module cps_axi_master
   end
 
   // B responses of one ID come in issue order, so the sequence number names the write
+  logic track_set;
+  logic [TRACK-1:0] track_clear;
+  logic [TRACK-1:0] track_next;
+  logic [TRACK-1:0] track_free_next;
+
+  assign track_set = aw_push && aw_push_table;
+
+  always_comb begin
+    for (int e = 0; e < TRACK; e++)
+      track_clear[e] = b_known && track_valid[e] && track_id[e] == b_index && track_seq[e] == ack_seq[b_index];
+    track_next = (track_valid & ~track_clear) | (track_set ? track_free : '0);
+  end
+
+  // lowest free entry of the next cycle
+  always_comb begin
+    track_free_next = '0;
+    for (int e = TRACK - 1; e >= 0; e--) begin
+      if (!track_next[e])
+        track_free_next = TRACK'(1) << e;
+    end
+  end
+
+  // room and free entry are registered from the next state, so that the
+  // grant does not wait on an eight-input reduction of the table
   always_ff @(posedge clk) begin
     if (core_reset) begin
       track_valid <= '0;
+      track_room <= 1'b1;
+      track_free <= TRACK'(1);
     end else begin
-      for (int e = 0; e < TRACK; e++) begin
-        if (b_known && track_valid[e] && track_id[e] == b_index && track_seq[e] == ack_seq[b_index])
-          track_valid[e] <= 1'b0;
-      end
-      if (aw_push && aw_push_table)
-        track_valid[track_free] <= 1'b1;
+      track_valid <= track_next;
+      track_room <= ~&track_next;
+      track_free <= track_free_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (aw_push && aw_push_table) begin
-      track_id[track_free] <= aw_push_id;
-      track_seq[track_free] <= issue_seq[aw_push_id];
-      track_line[track_free] <= aw_push_request.addr[ADDR_W-1:5];
+    for (int e = 0; e < TRACK; e++) begin
+      if (track_set && track_free[e]) begin
+        track_id[e] <= aw_push_id;
+        track_seq[e] <= issue_seq[aw_push_id];
+        track_line[e] <= aw_push_request.addr[ADDR_W-1:5];
+      end
     end
   end
 

@@ -173,6 +173,13 @@ module cps_axi_master_tb;
       $display("ERROR cycle %0d: %s", cycle, message);
   endtask
 
+  // ready patterns of AW, W and AR, in that order
+  typedef enum int {
+    READY_RATE,
+    READY_PULSE,
+    READY_STALL
+  } ready_mode_t;
+
   // request records
   typedef struct {
     logic [ADDR_W-1:0] addr;
@@ -336,6 +343,9 @@ module cps_axi_master_tb;
 
   // memory side
   int ready_rate = 70;
+  ready_mode_t ready_mode [3] = '{READY_RATE, READY_RATE, READY_RATE};
+  int ready_low [3];
+  int ready_high [3];
   int latency_min = 5;
   int latency_max = 60;
   logic b_hold = 1'b0;
@@ -365,8 +375,39 @@ module cps_axi_master_tb;
   response_t b_pending [$];
   read_t r_pending [$];
   int last_b_due [16];
+  int aw_pin_id_count [16];
+  int b_id_count [16];
   int last_r_due [16];
   int r_beat = 0;
+
+  // a pulse is high for one cycle after a short gap, a stall holds ready
+  // low for hundreds of cycles between short open windows
+  function automatic logic next_ready(input int channel);
+    case (ready_mode[channel])
+      READY_PULSE: begin
+        if (ready_low[channel] > 0) begin
+          ready_low[channel]--;
+          return 1'b0;
+        end
+        ready_low[channel] = $urandom_range(5, 1);
+        return 1'b1;
+      end
+      READY_STALL: begin
+        if (ready_high[channel] > 0) begin
+          ready_high[channel]--;
+          return $urandom_range(99) < 70;
+        end
+        if (ready_low[channel] > 0) begin
+          ready_low[channel]--;
+          return 1'b0;
+        end
+        ready_low[channel] = $urandom_range(400, 100);
+        ready_high[channel] = $urandom_range(12, 1);
+        return 1'b1;
+      end
+      default: return $urandom_range(99) < ready_rate;
+    endcase
+  endfunction
 
   function automatic logic [1:0] random_resp();
     int roll;
@@ -402,6 +443,7 @@ module cps_axi_master_tb;
             fail("write size or burst type");
         end
         aw_pin_cycle.push_back(cycle);
+        aw_pin_id_count[m_axi_awid]++;
         pin_aw_count++;
       end
       if (m_axi_wvalid && m_axi_wready) begin
@@ -411,9 +453,14 @@ module cps_axi_master_tb;
           if (m_axi_wdata !== w_expected[pin_w_count] || m_axi_wstrb !== w_expected_strb[pin_w_count] || m_axi_wlast !== w_expected_last[pin_w_count])
             fail($sformatf("write beat %0d differs", pin_w_count));
         end
+        if (data_write >= aw_granted.size())
+          fail("write beat at the pins before its write was granted");
+        else if (m_axi_wlast !== (data_beat == int'(aw_granted[data_write].len)))
+          fail($sformatf("beat %0d of write %0d with awlen %0d has wlast %b", data_beat, data_write,
+                         aw_granted[data_write].len, m_axi_wlast));
         pin_w_count++;
         data_beat++;
-        if (m_axi_wlast) begin
+        if (m_axi_wlast && data_write < aw_granted.size()) begin
           response_t response;
           int due;
           if (data_beat != int'(aw_granted[data_write].len) + 1)
@@ -456,9 +503,9 @@ module cps_axi_master_tb;
         ar_pin_cycle.push_back(cycle);
         pin_ar_count++;
       end
-      m_axi_awready <= $urandom_range(99) < ready_rate;
-      m_axi_wready <= $urandom_range(99) < ready_rate;
-      m_axi_arready <= $urandom_range(99) < ready_rate;
+      m_axi_awready <= next_ready(0);
+      m_axi_wready <= next_ready(1);
+      m_axi_arready <= next_ready(2);
       // write responses, in order within an ID
       if (!(m_axi_bvalid && !m_axi_bready)) begin
         m_axi_bvalid <= 1'b0;
@@ -470,7 +517,10 @@ module cps_axi_master_tb;
               if (b_pending[j].id == b_pending[k].id)
                 earlier = 1'b1;
             end
-            if (!earlier && b_pending[k].due <= cycle && $urandom_range(99) < 70) begin
+            // a slave answers only a write whose address it has taken
+            if (!earlier && b_pending[k].write < pin_aw_count && b_pending[k].due <= cycle && $urandom_range(99) < 70) begin
+              if (aw_b_cycle[b_pending[k].write] >= 0)
+                fail($sformatf("second B for write %0d", b_pending[k].write));
               m_axi_bvalid <= 1'b1;
               m_axi_bid <= b_pending[k].id;
               m_axi_bresp <= b_pending[k].resp;
@@ -573,6 +623,71 @@ module cps_axi_master_tb;
     end
   end
 
+  // every B at the master's output answers a write address taken at the pins
+  always @(posedge clk) begin
+    if (core_reset) begin
+      for (int i = 0; i < 16; i++)
+        b_id_count[i] = 0;
+    end else if (b_valid) begin
+      b_id_count[b_id]++;
+      if (b_id_count[b_id] > aw_pin_id_count[b_id])
+        fail($sformatf("B %0d of ID %0d with %0d write addresses taken", b_id_count[b_id], b_id, aw_pin_id_count[b_id]));
+    end
+  end
+
+  // the registered room and free entry of the write tracker follow its table
+  always @(posedge clk) begin
+    if (!core_reset) begin
+      if (dut.track_room !== ~&dut.track_valid)
+        fail($sformatf("tracker room %b with entries %b", dut.track_room, dut.track_valid));
+      if (dut.track_room && dut.track_free !== (~dut.track_valid & (dut.track_valid + 1'b1)))
+        fail($sformatf("tracker free entry %b with entries %b", dut.track_free, dut.track_valid));
+    end
+  end
+
+  // two-entry pin buffers: valid is high exactly while an entry is held,
+  // and no channel ever holds more than two
+  int ar_held = 0;
+  int aw_held = 0;
+  int w_held = 0;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      ar_held = 0;
+      aw_held = 0;
+      w_held = 0;
+    end else begin
+      int ar_in;
+      int aw_in;
+      int w_in;
+      ar_in = 0;
+      aw_in = 0;
+      w_in = 0;
+      for (int p = 0; p < 3; p++) begin
+        if (ar_valid[p] && ar_ready[p])
+          ar_in++;
+        if (aw_valid[p] && aw_ready[p]) begin
+          aw_in++;
+          if (aw_len[p] == 8'd0)
+            w_in++;
+        end
+      end
+      if (ws_valid && ws_ready)
+        w_in++;
+      if (m_axi_arvalid !== (ar_held > 0))
+        fail($sformatf("arvalid %b with %0d read addresses held", m_axi_arvalid, ar_held));
+      if (m_axi_awvalid !== (aw_held > 0))
+        fail($sformatf("awvalid %b with %0d write addresses held", m_axi_awvalid, aw_held));
+      if (m_axi_wvalid !== (w_held > 0))
+        fail($sformatf("wvalid %b with %0d write beats held", m_axi_wvalid, w_held));
+      ar_held += ar_in - int'(m_axi_arvalid && m_axi_arready);
+      aw_held += aw_in - int'(m_axi_awvalid && m_axi_awready);
+      w_held += w_in - int'(m_axi_wvalid && m_axi_wready);
+      if (ar_held > 2 || aw_held > 2 || w_held > 2)
+        fail($sformatf("pin buffers hold %0d, %0d and %0d", ar_held, aw_held, w_held));
+    end
+  end
+
   // request generation
   logic [ADDR_W-1:0] table_lines [8];
 
@@ -642,7 +757,8 @@ module cps_axi_master_tb;
       busy = b_pending.size() != 0 || r_pending.size() != 0 || ws_index < ws_queue.size();
       for (int p = 0; p < 3; p++)
         busy = busy || ar_queue[p].size() != 0 || aw_queue[p].size() != 0;
-      busy = busy || pin_aw_count != aw_granted.size() || pin_ar_count != ar_granted.size() || m_axi_bvalid || m_axi_rvalid || b_valid || r_valid;
+      busy = busy || pin_aw_count != aw_granted.size() || pin_ar_count != ar_granted.size() || pin_w_count != w_expected.size();
+      busy = busy || m_axi_bvalid || m_axi_rvalid || b_valid || r_valid;
       if (!busy)
         break;
       @(posedge clk);
@@ -657,6 +773,42 @@ module cps_axi_master_tb;
         $display("  port %0d: reads %0d, writes %0d, aw_valid %b", p, ar_queue[p].size(), aw_queue[p].size(), aw_valid[p]);
     end
     repeat (4) @(posedge clk);
+    check_drained();
+  endtask
+
+  // nothing taken twice or lost, one B for each write address
+  task automatic check_drained();
+    if (pin_w_count != w_expected.size() || data_write != aw_granted.size() || data_beat != 0)
+      fail($sformatf("%0d of %0d write beats and %0d of %0d bursts at the pins, %0d beats into the next",
+                     pin_w_count, w_expected.size(), data_write, aw_granted.size(), data_beat));
+    if (pin_aw_count != aw_granted.size() || pin_ar_count != ar_granted.size())
+      fail($sformatf("%0d of %0d write addresses and %0d of %0d read addresses at the pins",
+                     pin_aw_count, aw_granted.size(), pin_ar_count, ar_granted.size()));
+    if (b_hold)
+      return;
+    for (int k = 0; k < aw_granted.size(); k++) begin
+      if (aw_b_cycle[k] < 0) begin
+        fail($sformatf("write %0d has no B", k));
+        break;
+      end
+    end
+    for (int i = 0; i < 16; i++) begin
+      if (b_id_count[i] != aw_pin_id_count[i])
+        fail($sformatf("ID %0d: %0d B for %0d write addresses", i, b_id_count[i], aw_pin_id_count[i]));
+    end
+  endtask
+
+  task automatic random_traffic(input string name, input int count, input int limit);
+    for (int n = 0; n < count; n++) begin
+      int port;
+      port = $urandom_range(2);
+      if ($urandom_range(1) != 0)
+        ar_queue[port].push_back(make_read(port));
+      else
+        add_write(port, make_write(port));
+    end
+    wait_idle(limit);
+    $display("%s: %0d reads, %0d writes, %0d write beats so far", name, ar_granted.size(), aw_granted.size(), pin_w_count);
   endtask
 
   // round-robin check on a log slice in which all three kept requesting
@@ -703,19 +855,27 @@ module cps_axi_master_tb;
     ready_rate = 70;
     request_rate = 60;
     error_rate = 10;
-    for (int n = 0; n < 3000; n++) begin
-      int port;
-      port = $urandom_range(2);
-      if ($urandom_range(1) != 0)
-        ar_queue[port].push_back(make_read(port));
-      else
-        add_write(port, make_write(port));
-    end
-    wait_idle(400000);
-    $display("random traffic: %0d reads, %0d writes, %0d write beats, slverr %0d/%0d, decerr %0d/%0d",
-             ar_granted.size(), aw_granted.size(), pin_w_count, slverr_seen, slverr_expected, decerr_seen, decerr_expected);
+    random_traffic("random traffic", 3000, 400000);
+    $display("error events: slverr %0d/%0d, decerr %0d/%0d", slverr_seen, slverr_expected, decerr_seen, decerr_expected);
     if (slverr_seen == 0 || decerr_seen == 0)
       fail("no error events seen");
+
+    // one-cycle ready pulses on every channel
+    ready_mode = '{READY_PULSE, READY_PULSE, READY_PULSE};
+    random_traffic("ready pulses", 1500, 400000);
+
+    // long stalls on every channel
+    ready_mode = '{READY_STALL, READY_STALL, READY_STALL};
+    random_traffic("ready stalls", 300, 2000000);
+
+    // every mix of the three patterns across the channels
+    for (int mix = 0; mix < 27; mix++) begin
+      ready_mode[0] = ready_mode_t'(mix % 3);
+      ready_mode[1] = ready_mode_t'((mix / 3) % 3);
+      ready_mode[2] = ready_mode_t'(mix / 9);
+      random_traffic($sformatf("ready mix %0d%0d%0d", ready_mode[0], ready_mode[1], ready_mode[2]), 60, 400000);
+    end
+    ready_mode = '{READY_RATE, READY_RATE, READY_RATE};
     error_rate = 0;
 
     // round robin on reads with all three requesting
