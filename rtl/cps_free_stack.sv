@@ -75,10 +75,8 @@ module cps_free_stack
   logic [3:0] top_back;
   logic [4:0] top_count;
 
-  // pop output register, or the fresh counter standing in for it
-  logic head_valid;
-  logic head_fresh;
-  logic [PTR_W-1:0] head_ptr;
+  // pop buffer, a copy of the fresh counter when pop_fresh is set
+  logic pop_fresh;
   logic [PTR_W-1:0] fresh;
   logic [PTR_W-1:0] held;
 
@@ -99,21 +97,18 @@ module cps_free_stack
   // emptiness
   logic lower_empty;
   logic fresh_left;
-  logic all_empty;
 
   assign lower_empty = (ram_count == 9'd0) & (spill_lines == 25'd0) & (state == IDLE) & ~refill_pending;
   assign fresh_left = fresh < cfg.sector_count;
-  assign all_empty = ~head_valid & (top_count == 5'd0) & lower_empty & ~fresh_left;
 
   // pop port
+  logic offered;
   logic pop_take;
-  logic head_free;
+  logic buffer_free;
 
-  assign pop_valid = ~flush & (head_valid | all_empty);
-  assign pop_empty = ~flush & all_empty;
-  assign pop_ptr = head_fresh ? fresh : head_ptr;
-  assign pop_take = ~flush & head_valid & pop_ready;
-  assign head_free = ~head_valid | pop_take;
+  assign offered = pop_valid & ~pop_empty;
+  assign pop_take = offered & pop_ready;
+  assign buffer_free = ~flush & ~offered;
 
   // push ports, walk first
   logic push_room;
@@ -126,64 +121,97 @@ module cps_free_stack
   assign store_push_ready = push_room & ~walk_push_valid;
   assign push_go = (walk_push_valid | store_push_valid) & push_room;
   assign push_ptr = walk_push_valid ? walk_push_ptr : store_push_ptr;
-  assign push_to_top = push_go & ~head_free;
+  assign push_to_top = push_go & ~buffer_free;
 
-  // head load order is push, top, fresh counter
+  // the buffer is loaded in the cycle after a pop, never in the pop's own
+  // cycle, so that pop_ready only clears it and selects the counters' sums
+  // load order is push, top, fresh counter, then the empty answer
   // a fresh sector once offered stays offered after later pushes, because a raised
   // pop_valid must hold its pointer until the pop is taken
   logic top_take;
   logic fresh_load;
+  logic empty_load;
   logic [3:0] front_last;
 
   assign front_last = top_front - 4'd1;
-  assign top_take = head_free & ~push_go & (top_count != 5'd0);
-  assign fresh_load = head_free & ~push_go & (top_count == 5'd0) & lower_empty & fresh_left &
-                      ~(pop_take & head_fresh);
+  assign top_take = buffer_free & ~push_go & (top_count != 5'd0);
+  assign fresh_load = buffer_free & ~push_go & (top_count == 5'd0) & lower_empty & fresh_left;
+  assign empty_load = buffer_free & ~push_go & (top_count == 5'd0) & lower_empty & ~fresh_left;
 
   always_ff @(posedge clk) begin
     if (flush) begin
-      head_valid <= 1'b0;
-      head_fresh <= 1'b0;
-    end else if (head_free) begin
-      head_valid <= push_go | top_take | fresh_load;
-      head_fresh <= fresh_load;
+      pop_valid <= 1'b0;
+      pop_empty <= 1'b0;
+      pop_fresh <= 1'b0;
+    end else if (pop_take) begin
+      pop_valid <= 1'b0;
+      pop_empty <= 1'b0;
+      pop_fresh <= 1'b0;
+    end else if (buffer_free) begin
+      pop_valid <= push_go | top_take | fresh_load | empty_load;
+      pop_empty <= empty_load;
+      pop_fresh <= fresh_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_free && push_go) begin
-      head_ptr <= push_ptr;
+    if (buffer_free && push_go) begin
+      pop_ptr <= push_ptr;
     end else if (top_take) begin
-      head_ptr <= top[front_last];
+      pop_ptr <= top[front_last];
+    end else if (fresh_load) begin
+      pop_ptr <= fresh;
     end
   end
 
   always_ff @(posedge clk) begin
     if (flush) begin
       fresh <= '0;
-    end else if (pop_take && head_fresh) begin
+    end else if (pop_take && pop_fresh) begin
       fresh <= fresh + 1'b1;
     end
   end
 
+  // both sums are formed without the pop, which only selects between them
   logic held_take;
+  logic [PTR_W-1:0] line_drop;
+  logic [PTR_W-1:0] held_kept;
+  logic [PTR_W-1:0] held_taken;
 
-  assign held_take = pop_take & ~head_fresh;
+  assign held_take = pop_take & ~pop_fresh;
+  assign line_drop = line_lost ? PTR_W'(8) : PTR_W'(0);
+  assign held_kept = held + PTR_W'(push_go) - line_drop;
+  assign held_taken = held - PTR_W'(!push_go) - line_drop;
 
   always_ff @(posedge clk) begin
     if (flush) begin
       held <= '0;
+    end else if (held_take) begin
+      held <= held_taken;
     end else begin
-      held <= held + PTR_W'(push_go) - PTR_W'(held_take) - (line_lost ? PTR_W'(8) : PTR_W'(0));
+      held <= held_kept;
     end
   end
 
   // sectors lost to error responses since the last clear
+  // the addends fit in six bits, so only the carry out of the low bits
+  // reaches the upper bits, as a select of their precomputed increment
+  logic [5:0] lost_step;
+  logic [6:0] lost_low;
+  logic [PTR_W-7:0] lost_high_next;
+
+  assign lost_step = 6'(walk_lost) + 6'(store_lost) + (line_lost ? 6'd8 : 6'd0);
+  assign lost_low = {1'b0, lost[5:0]} + {1'b0, lost_step};
+  assign lost_high_next = lost[PTR_W-1:6] + 1'b1;
+
   always_ff @(posedge clk) begin
     if (flush) begin
       lost <= '0;
     end else begin
-      lost <= lost + PTR_W'(walk_lost) + PTR_W'(store_lost) + (line_lost ? PTR_W'(8) : PTR_W'(0));
+      lost[5:0] <= lost_low[5:0];
+      if (lost_low[6]) begin
+        lost[PTR_W-1:6] <= lost_high_next;
+      end
     end
   end
 

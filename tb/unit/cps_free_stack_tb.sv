@@ -167,6 +167,51 @@ module cps_free_stack_tb;
   logic store_taken;
   int clear_state_seen [9];
 
+  // pop outputs as left by the last clock edge, and as seen a cycle earlier
+  logic pop_valid_edge;
+  logic pop_empty_edge;
+  logic [PTR_W-1:0] pop_ptr_edge;
+  logic pop_valid_last;
+  logic pop_empty_last;
+  logic [PTR_W-1:0] pop_ptr_last;
+  logic pop_free_last = 1'b1;
+  logic pop_taken_last = 1'b0;
+  logic flush_last = 1'b1;
+  int swing_empty_answers = 0;
+  bit in_swings = 1'b0;
+
+  // sampled before the drivers move, which is 1 ns after the edge
+  always @(posedge clk) begin
+    #0.5;
+    pop_valid_edge = pop_valid;
+    pop_empty_edge = pop_empty;
+    pop_ptr_edge = pop_ptr;
+  end
+
+  // the pop outputs are registers: an input never moves them within a
+  // cycle, and they change only after a pop, a cycle in which the buffer
+  // held no pointer, a clear or a core reset
+  always @(negedge clk) begin
+    if (cycle > 2) begin
+      if (pop_valid !== pop_valid_edge || pop_empty !== pop_empty_edge || pop_ptr !== pop_ptr_edge) begin
+        fail("pop outputs moved within a cycle");
+      end
+      if ((pop_valid !== pop_valid_last || pop_empty !== pop_empty_last || pop_ptr !== pop_ptr_last) &&
+          !pop_taken_last && !pop_free_last && !flush_last) begin
+        fail("pop outputs changed while a pointer was offered and not taken");
+      end
+      if (pop_taken_last && pop_valid) begin
+        fail("pop offered in the cycle after a pop");
+      end
+    end
+    pop_valid_last = pop_valid;
+    pop_empty_last = pop_empty;
+    pop_ptr_last = pop_ptr;
+    pop_free_last = !pop_valid || pop_empty;
+    pop_taken_last = pop_valid && pop_ready && !pop_empty;
+    flush_last = core_reset || clear;
+  end
+
   always @(negedge clk) begin
     pop_taken <= pop_valid && pop_ready && !pop_empty;
     walk_taken <= walk_push_valid && walk_push_ready;
@@ -201,6 +246,9 @@ module cps_free_stack_tb;
       if (pop_valid && pop_ready) begin
         if (pop_empty) begin
           empty_answers++;
+          if (in_swings && pushes_wanted) begin
+            swing_empty_answers++;
+          end
           if (pool.num() != 0 || fresh_model != int'(cfg.sector_count)) begin
             fail($sformatf("empty with %0d held and fresh at %0d", pool.num(), fresh_model));
           end
@@ -532,12 +580,20 @@ module cps_free_stack_tb;
     error_rate = 10;
 
     // swings across the thresholds with both sides active
+    // a pop takes two cycles, so the pop-heavy half pushes at 5% to let the
+    // stack run empty while pushes go on
+    in_swings = 1'b1;
     for (int i = 0; i < 16; i++) begin
       pops_wanted = 1'b1;
       pushes_wanted = 1'b1;
       pop_rate = (i % 2 == 0) ? 20 : 90;
-      push_rate = (i % 2 == 0) ? 90 : 20;
+      push_rate = (i % 2 == 0) ? 90 : 5;
       repeat (1500 + 400 * (i % 3)) @(posedge clk);
+    end
+    in_swings = 1'b0;
+    $display("%0d empty answers while pushes went on", swing_empty_answers);
+    if (swing_empty_answers == 0) begin
+      fail("the swings never ran the stack empty");
     end
     wait_quiet();
     push_rate = 100;
@@ -565,7 +621,7 @@ module cps_free_stack_tb;
       fail("a pop waited more than 16 cycles");
     end
 
-    // pops back to back from the sram
+    // pops from the sram at the buffer's rate, one every second cycle
     begin
       int pops_start;
       pops_wanted = 1'b1;
@@ -575,8 +631,8 @@ module cps_free_stack_tb;
       repeat (200) @(posedge clk);
       pops_wanted = 1'b0;
       $display("%0d pops in 200 cycles", pops - pops_start);
-      if (pops - pops_start < 195) begin
-        fail("pops from the sram below one a cycle");
+      if (pops - pops_start < 99) begin
+        fail("pops from the sram below one every second cycle");
       end
     end
     wait_quiet();
