@@ -76,6 +76,8 @@ module cps_free_stack
   logic [4:0] top_count;
 
   // pop buffer, a copy of the fresh counter when pop_fresh is set
+  logic pop_held;
+  logic pop_empty_held;
   logic pop_fresh;
   logic [PTR_W-1:0] fresh;
   logic [PTR_W-1:0] held;
@@ -106,6 +108,10 @@ module cps_free_stack
   logic pop_take;
   logic buffer_free;
 
+  // A clear or reset hides the buffer in its own cycle, so that no sector
+  // of the old epoch is taken while the stack empties.
+  assign pop_valid = ~flush & pop_held;
+  assign pop_empty = ~flush & pop_empty_held;
   assign offered = pop_valid & ~pop_empty;
   assign pop_take = offered & pop_ready;
   assign buffer_free = ~flush & ~offered;
@@ -140,16 +146,16 @@ module cps_free_stack
 
   always_ff @(posedge clk) begin
     if (flush) begin
-      pop_valid <= 1'b0;
-      pop_empty <= 1'b0;
+      pop_held <= 1'b0;
+      pop_empty_held <= 1'b0;
       pop_fresh <= 1'b0;
     end else if (pop_take) begin
-      pop_valid <= 1'b0;
-      pop_empty <= 1'b0;
+      pop_held <= 1'b0;
+      pop_empty_held <= 1'b0;
       pop_fresh <= 1'b0;
     end else if (buffer_free) begin
-      pop_valid <= push_go | top_take | fresh_load | empty_load;
-      pop_empty <= empty_load;
+      pop_held <= push_go | top_take | fresh_load | empty_load;
+      pop_empty_held <= empty_load;
       pop_fresh <= fresh_load;
     end
   end

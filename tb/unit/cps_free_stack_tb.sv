@@ -188,16 +188,21 @@ module cps_free_stack_tb;
     pop_ptr_edge = pop_ptr;
   end
 
-  // the pop outputs are registers: an input never moves them within a
-  // cycle, and they change only after a pop, a cycle in which the buffer
-  // held no pointer, a clear or a core reset
+  // the pop outputs are registers: no input but a clear or core reset,
+  // which withdraw the offer at once, moves them within a cycle, and they
+  // change only after a pop, a cycle in which the buffer held no pointer,
+  // a clear or a core reset
   always @(negedge clk) begin
     if (cycle > 2) begin
-      if (pop_valid !== pop_valid_edge || pop_empty !== pop_empty_edge || pop_ptr !== pop_ptr_edge) begin
+      if ((pop_valid !== pop_valid_edge || pop_empty !== pop_empty_edge || pop_ptr !== pop_ptr_edge) &&
+          !core_reset && !clear) begin
         fail("pop outputs moved within a cycle");
       end
+      if ((core_reset || clear) && (pop_valid || pop_empty)) begin
+        fail("pop offered during a clear or core reset");
+      end
       if ((pop_valid !== pop_valid_last || pop_empty !== pop_empty_last || pop_ptr !== pop_ptr_last) &&
-          !pop_taken_last && !pop_free_last && !flush_last) begin
+          !pop_taken_last && !pop_free_last && !flush_last && !core_reset && !clear) begin
         fail("pop outputs changed while a pointer was offered and not taken");
       end
       if (pop_taken_last && pop_valid) begin
