@@ -215,14 +215,17 @@ module cps_cmd
   end
 
   // response output buffer
-  logic [1:0] out_valid;
-  logic [39:0] out_data [2];
-  logic rsp_take;
+  logic rsp_back_valid;
+  logic [39:0] rsp_back_data;
+  logic [39:0] rsp_front_data;
+  logic rsp_room;
+  logic rsp_load;
+  logic rsp_hold;
   logic retire;
   logic [39:0] retire_data;
 
-  assign rsp_take = rsp_valid & rsp_ready;
-  assign retire = busy[head_tag] & done[head_tag] & ~out_valid[1];
+  assign rsp_room = ~rsp_back_valid;
+  assign retire = busy[head_tag] & done[head_tag] & rsp_room;
   assign retire_data = {slot_length[head_tag], slot_count[head_tag], slot_status[head_tag],
                         slot_opcode[head_tag], slot_id[head_tag]};
 
@@ -279,33 +282,62 @@ module cps_cmd
   end
 
   // response buffer
+  // rsp_ready reaches only the load enables of the two entries, through one
+  // gate each, as in cps_out_buffer
+  assign rsp_load = ~rsp_valid | rsp_ready;
+  assign rsp_hold = rsp_valid & (rsp_back_valid | retire);
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      out_valid <= '0;
+      rsp_valid <= 1'b0;
+      rsp_back_valid <= 1'b0;
     end else begin
-      if (rsp_take) begin
-        out_valid[0] <= out_valid[1] | retire;
-        out_valid[1] <= out_valid[1] & retire;
-      end else if (retire) begin
-        out_valid[0] <= 1'b1;
-        out_valid[1] <= out_valid[0];
+      if (rsp_load) begin
+        rsp_valid <= rsp_back_valid | retire;
       end
+      rsp_back_valid <= rsp_hold & ~rsp_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rsp_take && out_valid[1]) begin
-      out_data[0] <= out_data[1];
-    end else if (retire && (rsp_take || !out_valid[0])) begin
-      out_data[0] <= retire_data;
-    end
-    if (retire && out_valid[0] && (out_valid[1] || !rsp_take)) begin
-      out_data[1] <= retire_data;
+    if (rsp_load) begin
+      rsp_front_data <= rsp_back_valid ? rsp_back_data : retire_data;
     end
   end
 
-  assign rsp_valid = out_valid[0];
-  assign rsp_data = {24'b0, out_data[0]};
+  always_ff @(posedge clk) begin
+    if (retire) begin
+      rsp_back_data <= retire_data;
+    end
+  end
+
+  assign rsp_data = {24'b0, rsp_front_data};
+
+  // response sent in the cycle before
+  // The counters and ERROR bits take a response one cycle after its
+  // handshake, so that rsp_ready drives nothing but the buffer.
+  logic sent_valid_q;
+  logic sent_behind_q;
+  logic [7:0] sent_opcode_q;
+  logic [3:0] sent_status_q;
+  logic rsp_sent;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      sent_valid_q <= 1'b0;
+    end else begin
+      sent_valid_q <= rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_behind_q <= rsp_back_valid | retire;
+    sent_opcode_q <= rsp_front_data[15:8];
+    sent_status_q <= rsp_front_data[19:16];
+  end
+
+  assign rsp_sent = sent_valid_q & (sent_behind_q ? rsp_room : ~rsp_valid);
+
   assign oldest_tag = head_tag;
   assign oldest_valid = busy[head_tag];
   assign idle = ~|busy;
@@ -422,17 +454,12 @@ module cps_cmd
   // counters
   logic [31:0] count [8];
   logic [7:0] count_up;
-  logic [3:0] rsp_status;
-  logic [7:0] rsp_opcode;
-
-  assign rsp_status = out_data[0][19:16];
-  assign rsp_opcode = out_data[0][15:8];
 
   always_comb begin
-    count_up[0] = rsp_take & (rsp_opcode == OP_STORE);
-    count_up[1] = rsp_take & (rsp_opcode == OP_LOAD);
-    count_up[2] = rsp_take & (rsp_opcode == OP_FREE);
-    count_up[3] = rsp_take & (rsp_status != ST_OK);
+    count_up[0] = rsp_sent & (sent_opcode_q == OP_STORE);
+    count_up[1] = rsp_sent & (sent_opcode_q == OP_LOAD);
+    count_up[2] = rsp_sent & (sent_opcode_q == OP_FREE);
+    count_up[3] = rsp_sent & (sent_status_q != ST_OK);
     count_up[4] = tec_hit_event;
     count_up[5] = tec_miss_event;
     count_up[6] = link_hit_event;
@@ -467,7 +494,7 @@ module cps_cmd
   always_comb begin
     error_set = '0;
     for (int s = 1; s <= 6; s++) begin
-      error_set[s-1] = rsp_take & (rsp_status == 4'(s));
+      error_set[s-1] = rsp_sent & (sent_status_q == 4'(s));
     end
     error_set[6] = framing_event;
     error_set[7] = slverr_event;

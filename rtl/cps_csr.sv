@@ -98,38 +98,37 @@ module cps_csr
   logic [3:0] w_strb;
   logic aw_take;
   logic w_take;
-  logic b_take;
   logic write_now;
+  logic write_busy;
+  logic b_load;
   logic aw_held_next;
   logic w_held_next;
-  logic bvalid_next;
   logic write_mapped;
   logic [9:0] write_word;
 
   assign aw_take = s_axil_awvalid & s_axil_awready;
   assign w_take = s_axil_wvalid & s_axil_wready;
-  assign b_take = s_axil_bvalid & s_axil_bready;
   assign write_now = aw_held & w_held;
   assign write_mapped = mapped(aw_addr);
   assign write_word = aw_addr[11:2];
 
+  // bready reaches only the B register's enable, so the next address and
+  // data are taken one cycle after the response leaves
+  assign b_load = ~s_axil_bvalid | s_axil_bready;
+  assign write_busy = s_axil_bvalid | write_now;
+
   always_comb begin
     aw_held_next = aw_held;
     w_held_next = w_held;
-    bvalid_next = s_axil_bvalid;
     if (aw_take) begin
       aw_held_next = 1'b1;
     end
     if (w_take) begin
       w_held_next = 1'b1;
     end
-    if (b_take) begin
-      bvalid_next = 1'b0;
-    end
     if (write_now) begin
       aw_held_next = 1'b0;
       w_held_next = 1'b0;
-      bvalid_next = 1'b1;
     end
   end
 
@@ -151,9 +150,11 @@ module cps_csr
       s_axil_wready <= 1'b0;
       s_axil_bvalid <= 1'b0;
     end else begin
-      s_axil_awready <= ~aw_held_next & ~bvalid_next;
-      s_axil_wready <= ~w_held_next & ~bvalid_next;
-      s_axil_bvalid <= bvalid_next;
+      s_axil_awready <= ~aw_held_next & ~write_busy;
+      s_axil_wready <= ~w_held_next & ~write_busy;
+      if (b_load) begin
+        s_axil_bvalid <= write_now;
+      end
     end
   end
 
@@ -305,32 +306,30 @@ module cps_csr
   logic ar_held;
   logic [11:0] ar_addr;
   logic ar_take;
-  logic r_take;
   logic read_now;
+  logic read_busy;
+  logic r_load;
   logic ar_held_next;
-  logic rvalid_next;
   logic [9:0] read_word;
   logic [2:0] counter_index;
   logic [31:0] read_value;
 
   assign ar_take = s_axil_arvalid & s_axil_arready;
-  assign r_take = s_axil_rvalid & s_axil_rready;
   assign read_now = ar_held;
   assign read_word = ar_addr[11:2];
   assign counter_index = read_word[2:0];
 
+  // as on B, the next address is taken one cycle after the response leaves
+  assign r_load = ~s_axil_rvalid | s_axil_rready;
+  assign read_busy = s_axil_rvalid | read_now;
+
   always_comb begin
     ar_held_next = ar_held;
-    rvalid_next = s_axil_rvalid;
     if (ar_take) begin
       ar_held_next = 1'b1;
     end
-    if (r_take) begin
-      rvalid_next = 1'b0;
-    end
     if (read_now) begin
       ar_held_next = 1'b0;
-      rvalid_next = 1'b1;
     end
   end
 
@@ -378,8 +377,10 @@ module cps_csr
       s_axil_arready <= 1'b0;
       s_axil_rvalid <= 1'b0;
     end else begin
-      s_axil_arready <= ~ar_held_next & ~rvalid_next;
-      s_axil_rvalid <= rvalid_next;
+      s_axil_arready <= ~ar_held_next & ~read_busy;
+      if (r_load) begin
+        s_axil_rvalid <= read_now;
+      end
     end
   end
 

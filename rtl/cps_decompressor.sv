@@ -435,53 +435,44 @@ module cps_decompressor #(
   end
 
   // output buffer, two entries
-  logic back_valid_q;
-  logic [255:0] back_data_q;
-  logic back_last_q;
-  logic front_free;
-  logic take;
+  // The last flag is masked with group_done so that pgo_last is known from
+  // reset on, since the buffer's data registers have no reset.
+  logic [256:0] beat_data;
 
-  assign room = ~back_valid_q;
-  assign take = pgo_valid & pgo_ready;
-  assign front_free = ~pgo_valid | pgo_ready;
-  assign page_done = take & pgo_last;
+  cps_out_buffer #(
+    .WIDTH (257)
+  ) u_pgo_buffer (
+    .clk       (clk),
+    .reset     (core_reset),
+    .in_valid  (group_done),
+    .in_room   (room),
+    .in_data   ({p2_last_q & group_done, group_word}),
+    .out_valid (pgo_valid),
+    .out_ready (pgo_ready),
+    .out_data  (beat_data)
+  );
+
+  assign pgo_data = beat_data[255:0];
+  assign pgo_last = beat_data[256];
+
+  // last beat sent in the cycle before
+  // page_done pulses one cycle after the handshake, so that pgo_ready drives
+  // nothing but the buffer's enables.
+  logic sent_last_q;
+  logic sent_behind_q;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      pgo_valid <= 1'b0;
-      back_valid_q <= 1'b0;
+      sent_last_q <= 1'b0;
     end else begin
-      if (front_free) begin
-        pgo_valid <= back_valid_q | group_done;
-        back_valid_q <= 1'b0;
-      end else if (group_done) begin
-        back_valid_q <= 1'b1;
-      end
+      sent_last_q <= pgo_valid & pgo_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset)
-      pgo_last <= 1'b0;
-    else if (front_free) begin
-      if (back_valid_q)
-        pgo_last <= back_last_q;
-      else if (group_done)
-        pgo_last <= p2_last_q;
-    end
+    sent_behind_q <= ~room | group_done;
   end
 
-  always_ff @(posedge clk) begin
-    if (front_free) begin
-      if (back_valid_q)
-        pgo_data <= back_data_q;
-      else if (group_done)
-        pgo_data <= group_word;
-    end
-    if (group_done & ~front_free) begin
-      back_data_q <= group_word;
-      back_last_q <= p2_last_q;
-    end
-  end
+  assign page_done = sent_last_q & (sent_behind_q ? room : ~pgo_valid);
 
 endmodule

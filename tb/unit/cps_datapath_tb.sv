@@ -431,9 +431,24 @@ module cps_datapath_tb #(
     end
   end
 
+  // pgo sink: 0 at pgo_rate, 1 random one-cycle pulses, 2 long stalls
+  // broken by single pulses
+  int pgo_mode = 0;
+  int pgo_stall = 0;
+
   always @(posedge clk) begin
     code_ready <= $urandom_range(99) < code_rate;
-    pgo_ready <= $urandom_range(99) < pgo_rate;
+    if (pgo_mode == 0) begin
+      pgo_ready <= $urandom_range(99) < pgo_rate;
+    end else if (pgo_mode == 1) begin
+      pgo_ready <= $urandom_range(0, 2) == 0;
+    end else if (pgo_stall > 0) begin
+      pgo_stall--;
+      pgo_ready <= 1'b0;
+    end else begin
+      pgo_stall = ($urandom_range(0, 3) == 0) ? 0 : $urandom_range(8, 80);
+      pgo_ready <= 1'b1;
+    end
   end
 
   always @(posedge clk) begin
@@ -468,6 +483,34 @@ module cps_datapath_tb #(
   int reset_cycles = 0;
   bit measure = 1'b0;
   int gaps = 0;
+  logic pgo_wait = 1'b0;
+  logic [256:0] pgo_held;
+  logic last_sent = 1'b0;
+  int beats_made = 0;
+  int beats_taken = 0;
+  int pgo_stalled = 0;
+
+  // a beat holds until its handshake, and the buffer neither repeats nor
+  // drops one
+  always @(posedge clk) begin
+    if (core_reset) begin
+      pgo_wait <= 1'b0;
+      beats_made = 0;
+      beats_taken = 0;
+    end else begin
+      if (pgo_wait && !(pgo_valid && {pgo_last, pgo_data} == pgo_held)) begin
+        fail("pgo beat changed before its handshake");
+      end
+      pgo_wait <= pgo_valid && !pgo_ready;
+      pgo_held <= {pgo_last, pgo_data};
+      pgo_stalled += (pgo_valid && !pgo_ready) ? 1 : 0;
+      beats_made += u_decompressor.group_done ? 1 : 0;
+      beats_taken += (pgo_valid && pgo_ready) ? 1 : 0;
+      if (beats_taken > beats_made || beats_made > beats_taken + 2) begin
+        fail($sformatf("%0d beats made, %0d taken", beats_made, beats_taken));
+      end
+    end
+  end
 
   always @(posedge clk) begin
     cycle++;
@@ -553,18 +596,18 @@ module cps_datapath_tb #(
       if (pgo_last != (pgo_beat == 127)) begin
         fail("pgo_last wrong");
       end
-      if (page_done != pgo_last) begin
-        fail("page_done wrong");
-      end
       if (pgo_beat == 127) begin
         pgo_beat = 0;
         pages_out++;
       end else begin
         pgo_beat++;
       end
-    end else if (!core_reset && page_done) begin
-      fail("page_done without a handshake");
     end
+    // page_done follows the handshake of a last beat by one cycle
+    if (!core_reset && page_done != last_sent) begin
+      fail(page_done ? "page_done without a last beat" : "page_done missing after a last beat");
+    end
+    last_sent <= !core_reset && pgo_valid && pgo_ready && pgo_last;
     if (!core_reset && page_done) begin
       page_done_count++;
     end
@@ -585,6 +628,9 @@ module cps_datapath_tb #(
       count++;
     end
     repeat (20) @(posedge clk);
+    if (beats_made != beats_taken || pgo_valid) begin
+      fail($sformatf("idle with %0d beats made and %0d taken", beats_made, beats_taken));
+    end
     if (count >= limit) begin
       fail($sformatf("timeout: %0d beats in, %0d groups, %0d code words, %0d fed, %0d beats out left",
                      pgi_queue.size(), expect_group.size(), expect_code.size(), feed_queue.size(),
@@ -777,6 +823,25 @@ module cps_datapath_tb #(
       if (span != expected_span) begin
         fail("decompressor throughput");
       end
+    end
+
+    // pgo under random one-cycle pulses and then long stalls
+    for (int mode = 1; mode <= 2; mode++) begin
+      int stalled;
+      stalled = pgo_stalled;
+      pgo_mode = mode;
+      set_rates(100, 100, 100, 100);
+      loopback = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        queue_page($urandom_range(10), 0);
+      end
+      wait_idle(200000);
+      pgo_mode = 0;
+      if (pgo_stalled - stalled < (mode == 1 ? 500 : 5000)) begin
+        fail($sformatf("pgo stalled only %0d cycles", pgo_stalled - stalled));
+      end
+      $display("pgo sink %0d: %0d stalled cycles, %0d pages out, errors %0d", mode, pgo_stalled - stalled,
+               pages_out, errors);
     end
 
     // core resets of the minimum length in mid-traffic, each followed by

@@ -269,6 +269,122 @@ module cps_front_tb;
     end
   end
 
+  // ready patterns of the sinks: 0 always high, 1 random one-cycle pulses,
+  // 2 long stalls broken by single pulses
+  localparam int SINK_R = 0;
+  localparam int SINK_B = 1;
+  localparam int SINK_RSP = 2;
+  int reg_sink = 1;
+  int sink_stall [3] = '{0, 0, 0};
+
+  function automatic logic sink_ready(input int mode, input int sink);
+    if (mode == 0) begin
+      return 1'b1;
+    end
+    if (mode == 1) begin
+      return $urandom_range(0, 2) == 0;
+    end
+    if (sink_stall[sink] > 0) begin
+      sink_stall[sink]--;
+      return 1'b0;
+    end
+    sink_stall[sink] = ($urandom_range(0, 3) == 0) ? 0 : $urandom_range(8, 80);
+    return 1'b1;
+  endfunction
+
+  always @(posedge clk_reg) begin
+    s_axil_rready <= sink_ready(reg_sink, SINK_R);
+    s_axil_bready <= sink_ready(reg_sink, SINK_B);
+  end
+
+  // R and B hold until their handshakes, and every read and write gets
+  // exactly one response
+  logic r_wait = 1'b0;
+  logic [31:0] r_data_held;
+  logic [1:0] r_resp_held;
+  logic b_wait = 1'b0;
+  logic [1:0] b_resp_held;
+  int ar_count = 0;
+  int r_count = 0;
+  int aw_count = 0;
+  int w_count = 0;
+  int b_count = 0;
+  int r_stalled = 0;
+  int b_stalled = 0;
+
+  always @(posedge clk_reg) begin
+    if (reg_port_reset) begin
+      r_wait <= 1'b0;
+      b_wait <= 1'b0;
+      ar_count = 0;
+      r_count = 0;
+      aw_count = 0;
+      w_count = 0;
+      b_count = 0;
+    end else begin
+      if (r_wait) begin
+        check(s_axil_rvalid && s_axil_rdata == r_data_held && s_axil_rresp == r_resp_held,
+              "R changed before its handshake");
+      end
+      if (b_wait) begin
+        check(s_axil_bvalid && s_axil_bresp == b_resp_held, "B changed before its handshake");
+      end
+      r_wait <= s_axil_rvalid && !s_axil_rready;
+      r_data_held <= s_axil_rdata;
+      r_resp_held <= s_axil_rresp;
+      b_wait <= s_axil_bvalid && !s_axil_bready;
+      b_resp_held <= s_axil_bresp;
+      r_stalled += (s_axil_rvalid && !s_axil_rready) ? 1 : 0;
+      b_stalled += (s_axil_bvalid && !s_axil_bready) ? 1 : 0;
+      if (s_axil_arvalid && s_axil_arready) begin
+        check(r_count == ar_count, "read accepted before the last read's response");
+        ar_count++;
+      end
+      if (s_axil_rvalid && s_axil_rready) begin
+        check(r_count < ar_count, "read response taken twice");
+        r_count++;
+      end
+      if (s_axil_awvalid && s_axil_awready) begin
+        check(b_count == aw_count, "write address accepted before the last write's response");
+        aw_count++;
+      end
+      if (s_axil_wvalid && s_axil_wready) begin
+        check(b_count == w_count, "write data accepted before the last write's response");
+        w_count++;
+      end
+      if (s_axil_bvalid && s_axil_bready) begin
+        check(b_count < aw_count && b_count < w_count, "write response taken twice");
+        b_count++;
+      end
+    end
+  end
+
+  task automatic register_counts_check();
+    check(r_count == ar_count && b_count == aw_count && b_count == w_count,
+          $sformatf("register port lost a response: %0d/%0d reads, %0d/%0d/%0d writes",
+                    r_count, ar_count, b_count, aw_count, w_count));
+  endtask
+
+  // a response holds until its handshake
+  logic rsp_wait = 1'b0;
+  logic [63:0] rsp_data_held;
+  int rsp_taken = 0;
+  int rsp_stalled = 0;
+
+  always @(posedge clk) begin
+    if (core_reset || !armed) begin
+      rsp_wait <= 1'b0;
+    end else begin
+      if (rsp_wait) begin
+        check(rsp_valid && rsp_data == rsp_data_held, "response changed before its handshake");
+      end
+      rsp_wait <= rsp_valid && !rsp_ready;
+      rsp_data_held <= rsp_data;
+      rsp_taken += (rsp_valid && rsp_ready) ? 1 : 0;
+      rsp_stalled += (rsp_valid && !rsp_ready) ? 1 : 0;
+    end
+  end
+
   // reset monitors
   logic core_reset_prev = 1'b0;
   logic reg_reset_prev = 1'b0;
@@ -373,17 +489,14 @@ module cps_front_tb;
         s_axil_wstrb = strb;
       end
     end
-    s_axil_bready = 1'b1;
-    while (!s_axil_bvalid) begin
+    while (!(s_axil_bvalid && s_axil_bready)) begin
       reg_cycles(1);
     end
     check(s_axil_bresp == want, $sformatf("write 0x%03x bresp %0d", addr, s_axil_bresp));
     reg_cycles(1);
-    s_axil_bready = 1'b0;
   endtask
 
-  task automatic axil_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
-                           input int r_delay = 0);
+  task automatic axil_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
     s_axil_arvalid = 1'b1;
     s_axil_araddr = addr;
     while (!s_axil_arready) begin
@@ -391,21 +504,18 @@ module cps_front_tb;
     end
     reg_cycles(1);
     s_axil_arvalid = 1'b0;
-    reg_cycles(r_delay);
-    s_axil_rready = 1'b1;
-    while (!s_axil_rvalid) begin
+    while (!(s_axil_rvalid && s_axil_rready)) begin
       reg_cycles(1);
     end
     data = s_axil_rdata;
     resp = s_axil_rresp;
     reg_cycles(1);
-    s_axil_rready = 1'b0;
   endtask
 
   task automatic expect_read(input logic [11:0] addr, input logic [31:0] want, input logic [1:0] want_resp = OKAY);
     logic [31:0] data;
     logic [1:0] resp;
-    axil_read(addr, data, resp, $urandom_range(0, 2));
+    axil_read(addr, data, resp);
     check(data == want && resp == want_resp,
           $sformatf("read 0x%03x gave 0x%08x/%0d, expected 0x%08x/%0d", addr, data, resp, want, want_resp));
   endtask
@@ -520,6 +630,7 @@ module cps_front_tb;
       count_model[i] = 0;
     end
     error_model = '0;
+    rsp_taken = 0;
   endtask
 
   // fake cache, fake engines, response sink
@@ -694,7 +805,7 @@ module cps_front_tb;
         end
         rsp_seen++;
       end
-      rsp_ready <= rsp_block == 0 || $urandom_range(0, 2) == 0;
+      rsp_ready <= sink_ready(rsp_block, SINK_RSP);
 
       // oldest tag in flight
       check(oldest_valid == (next_tag != retired + (u_cmd.issue ? 1 : 0) - (u_cmd.retire ? 1 : 0)),
@@ -785,6 +896,7 @@ module cps_front_tb;
       limit++;
     end
     check(expected.size() == 0, $sformatf("%0d responses missing", expected.size()));
+    check(!rsp_valid && rsp_taken == retired, $sformatf("%0d responses taken, %0d retired", rsp_taken, retired));
   endtask
 
   // register checks
@@ -1004,6 +1116,28 @@ module cps_front_tb;
     axil_write(A_PAGE_COUNT, 32'd12, 4'hF, OKAY);
   endtask
 
+  // register accesses while R and B see long stalls
+  task automatic register_stalls();
+    logic [31:0] value;
+    int r_before;
+    int b_before;
+    r_before = r_stalled;
+    b_before = b_stalled;
+    reg_sink = 2;
+    for (int i = 0; i < 40; i++) begin
+      value = $urandom;
+      axil_write(A_POLICY, value, 4'hF, OKAY, $urandom_range(0, 2));
+      expect_read(A_POLICY, {24'b0, value[7:0]});
+      expect_read(12'h00C, 32'h0, SLVERR);
+      axil_write(12'h06C, value, 4'hF, SLVERR);
+    end
+    axil_write(A_POLICY, 32'h0000_001B, 4'hF, OKAY);
+    reg_sink = 1;
+    check(r_stalled - r_before > 1000 && b_stalled - b_before > 1000,
+          $sformatf("R stalled %0d cycles, B %0d", r_stalled - r_before, b_stalled - b_before));
+    register_counts_check();
+  endtask
+
   // resets and INIT in mid-traffic
   // These tasks are inlined into the main sequence. When Verilator 5.046
   // splits its C++ across functions, a fork's join variable is left behind
@@ -1068,6 +1202,7 @@ module cps_front_tb;
     logic [1:0] resp;
     int responses;
     int sweeps_before;
+    int stalled;
 
     // both resets from power-up
     flush_model();
@@ -1085,6 +1220,7 @@ module cps_front_tb;
     expect_read(A_STATUS, 32'h2);
     configure(32'd12);
     map_check();
+    register_stalls();
     run_init(1'b0);
     check(cfg.page_count == 32'd12 && cfg.sector_limit == 4'd5, "configuration copy");
     check(!cmd_ready, "cmd_ready before ENABLE");
@@ -1106,6 +1242,21 @@ module cps_front_tb;
     counters_check();
     error_bits_check();
     $display("phase 1: %0d responses", rsp_seen);
+
+    // responses and register reads under long stalls
+    responses = rsp_seen;
+    stalled = rsp_stalled;
+    rsp_block = 2;
+    traffic_events = 1'b1;
+    traffic(200, 0);
+    drain();
+    traffic_events = 1'b0;
+    reg_sink = 2;
+    counters_check();
+    reg_sink = 1;
+    rsp_block = 1;
+    check(rsp_stalled - stalled > 2000, $sformatf("responses stalled %0d cycles", rsp_stalled - stalled));
+    $display("long stalls: %0d responses, stalled %0d cycles", rsp_seen - responses, rsp_stalled - stalled);
 
     // INIT while commands are in flight waits for them
     init_in_traffic();
@@ -1176,7 +1327,9 @@ module cps_front_tb;
     check(reg_edges - int'(data) == 10, "clk_reg not open in scan mode");
     scan_mode = 1'b0;
 
+    register_counts_check();
     $display("responses %0d, sweeps %0d, stack clears %0d", rsp_seen, sweeps, stack_clears);
+    $display("stalled cycles: R %0d, B %0d, rsp %0d", r_stalled, b_stalled, rsp_stalled);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
