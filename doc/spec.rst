@@ -511,8 +511,9 @@ reads the dictionary as it stood before the group and shifts the group's
 raw and partial words in after it, as the compressor does. It produces
 exactly 128 beats a page. When a page's supplied words run out before 128
 groups, it reads zeros, and when 128 groups end before the page's last word,
-it drops the rest. ``page_done`` pulses with the handshake of the page's
-last beat. The pgo output register is a two-entry buffer.
+it drops the rest. ``page_done`` pulses in the cycle after the handshake
+of the page's last beat, since ``pgo_ready`` reaches only the output
+buffer. The pgo output register is a two-entry buffer.
 
 AXI4 master
 ~~~~~~~~~~~
@@ -840,13 +841,32 @@ had four gates and took 330 ps. For the same reason the clock gates stand
 by their registers, since a gate that fires ahead of its registers takes that lead
 from its enable path and adds hold buffers.
 
+Three timings inside the interface's freedom move by one cycle, because
+nothing but the output buffers may read these ready inputs:
+
+- On the register port, ``s_axil_arready`` rises one ``clk_reg`` cycle
+  after the R handshake and ``s_axil_awready`` and ``s_axil_wready`` one
+  after the B handshake, so back-to-back accesses take four ``clk_reg``
+  cycles instead of three. The slave still takes one read and one write at
+  a time.
+- The counters STORES to ERRORS and the ERROR bits of a response's status
+  change one core cycle after its ``rsp`` handshake.
+- A LOAD's response, and a command queued behind it, leave one cycle later,
+  since ``page_done`` follows the last beat's handshake by a cycle.
+
 Free-stack pop
 ~~~~~~~~~~~~~~
 
 The next sector to hand out is held in a register, so a pop is decided
-from registered state, a cycle earlier than in release 1.x. The store
-engine needs a sector at most every 16 cycles, so the added cycle costs no
-throughput.
+from registered state, a cycle earlier than in release 1.x. The register
+is refilled in the cycle after a pop, from a pointer pushed in that cycle,
+then the top entries, then the fresh-sector counter, so the stack gives
+one sector every second cycle. The store engine needs a sector at most
+every 16 cycles, so the added cycle costs no throughput. A pointer pushed
+in the cycle after a pop is handed out before the top entry, which the
+interface leaves free, and an empty stack answers NO_SECTOR up to a cycle
+later than in release 1.x. A clear or a core reset withdraws the offered
+sector in its own cycle, so no sector of an old epoch is taken.
 
 Loops and the work list
 ~~~~~~~~~~~~~~~~~~~~~~~

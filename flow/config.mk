@@ -35,9 +35,12 @@ export MACRO_ROW = \
 # shares of the free width: west end, the gaps after each macro, east end
 export MACRO_GAPS = 10 22 6 6 26 6 6 22 6
 
-# power grid
-export PDN_STRAP_M5 = 0.12 5.632
-export PDN_STRAP_M8 = 1.6 10.8
+# power grid. At 1 GHz route-15 dropped 2.92% on VSS, worst at the south
+# SRAMs, whose ground current runs 20 um to 40 um up to the bumps on M9 and
+# M5 alone; the M5 straps are widened from 0.12 um to the next width of
+# the table and the M8 straps to M8's widest, 2.0 um.
+export PDN_STRAP_M5 = 0.216 5.632
+export PDN_STRAP_M8 = 2.0 10.8
 export PDN_STRAP_M9 = 2.0 6.4
 export BLOCKED_M7_EVERY = 4
 
