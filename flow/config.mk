@@ -39,7 +39,7 @@ export MACRO_GAPS = 10 22 6 6 26 6 6 22 6
 # SRAMs, whose ground current runs 20 um to 40 um up to the bumps on M9 and
 # M5 alone; the M5 straps are widened from 0.12 um to the next width of
 # the table and the M8 straps to M8's widest, 2.0 um.
-export PDN_STRAP_M5 = 0.216 5.632
+export PDN_STRAP_M5 = 0.12 5.632
 export PDN_STRAP_M8 = 2.0 10.8
 export PDN_STRAP_M9 = 2.0 6.4
 export BLOCKED_M7_EVERY = 4

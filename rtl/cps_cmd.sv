@@ -476,9 +476,17 @@ module cps_cmd
     end
   end
 
+  // The response counters see a transfer one cycle after its handshake,
+  // since rsp_ready reaches only the output buffer. The registers read them
+  // with that cycle's count added, so a read still counts every response
+  // transferred before its sampling edge.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      counters[32*i +: 32] = count[i];
+      if (i < 4) begin
+        counters[32*i +: 32] = count[i] + 32'(count_up[i]);
+      end else begin
+        counters[32*i +: 32] = count[i];
+      end
     end
   end
 
@@ -501,15 +509,26 @@ module cps_cmd
     error_set[8] = decerr_event;
   end
 
+  // A response's bits arrive a cycle after its handshake, so a clear in
+  // that cycle wins over them, as it would have over the response itself.
+  // The other events set their bits in their own cycle and win.
+  logic [8:0] error_q;
+  logic [8:0] error_next;
+
+  assign error_next = (error_q & ~error_clear_now) | (error_set & ~(error_clear_now & 9'h03F));
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      error_bits <= '0;
+      error_q <= '0;
       error_clear_q <= '0;
     end else begin
-      error_bits <= (error_bits & ~error_clear_now) | error_set;
+      error_q <= error_next;
       error_clear_q <= error_clear;
     end
   end
+
+  // the response bits are read with that cycle's events, as the counters
+  assign error_bits = {error_q[8:6], error_next[5:0]};
 
   // done reports name busy tags
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
