@@ -841,7 +841,7 @@ had four gates and took 330 ps. For the same reason the clock gates stand
 by their registers, since a gate that fires ahead of its registers takes that lead
 from its enable path and adds hold buffers.
 
-Three timings inside the interface's freedom move by one cycle, because
+Two timings inside the interface's freedom move by one cycle, because
 nothing but the output buffers may read these ready inputs:
 
 - On the register port, ``s_axil_arready`` rises one ``clk_reg`` cycle
@@ -849,10 +849,14 @@ nothing but the output buffers may read these ready inputs:
   after the B handshake, so back-to-back accesses take four ``clk_reg``
   cycles instead of three. The slave still takes one read and one write at
   a time.
-- The counters STORES to ERRORS and the ERROR bits of a response's status
-  change one core cycle after its ``rsp`` handshake.
 - A LOAD's response, and a command queued behind it, leave one cycle later,
   since ``page_done`` follows the last beat's handshake by a cycle.
+
+The counters STORES to ERRORS and the ERROR bits of a response's status
+take a response one core cycle after its ``rsp`` handshake, but the
+registers read them with that cycle's response added, and a clear of a
+bit in that cycle wins over it, so what the register port sees is
+release 1.1's.
 
 Free-stack pop
 ~~~~~~~~~~~~~~
