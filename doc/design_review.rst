@@ -548,5 +548,55 @@ throughput.
 Review of the RTL changes for speed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL changes for the 1 GHz grade are reviewed by one reader who had no
-part in them, and the findings are given here once that review has run.
+One reader who had no part in the RTL changes for the 1 GHz grade read
+them against the requirements, the plan and the interface document: the
+output buffers of the driven channels, the AXI4 master's tracking table,
+the register port's R and B channels, the response buffer and counters,
+the page output and ``page_done``, and the free stack's registered pop. The
+reader hunted faults at resets, stalls and mode changes, worked each case
+cycle by cycle and confirmed the two below in simulations of the whole
+slice against release 1.1's RTL. The loops were not changed, so there was
+nothing of them to review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 44
+     - A response held at ``rsp`` is taken in the core cycle before the
+       one in which a write of 1 to its ERROR bit is carried out. The
+       response comes first, so the bit must end clear, but the response's
+       bit, now set a cycle after its handshake, lands in the clear's
+       cycle and wins.
+     - low
+     - A clear in that cycle wins over the response's bits; the other
+       events still win over a clear.
+     - cases of ``tb/unit/cps_front_tb.sv`` at each offset of the
+       handshake around the clear
+   * - 45
+     - A read of ERRORS (or STORES, LOADS, FREES, or ERROR bits 0 to 5)
+       whose sampling edge comes one core cycle after a response's
+       transfer misses that response.
+     - low
+     - The registers read the response counters and bits with that
+       cycle's response added.
+     - cases of ``tb/unit/cps_front_tb.sv`` with the sampling edge one to
+       three core cycles after a transfer
+
+The reader found no fault in the output buffer (compared with release
+1.1's AXI4 pin buffers over 200,000 random cycles with resets), in the
+paths of the seven ready inputs (each reaches only its buffer's load
+enables through one gate), in the register port's handshake and resets, in
+the AXI4 master's registered room and free entry, in the response buffer,
+in ``page_done``, or in the free stack (400,000 random cycles over six
+seeds with spill, fill, clears and core resets: no sector handed out
+twice or from an old epoch). The reader also noted three changes at the
+pins that the interface leaves free, which the specification now states
+(section Speed grade of 1 GHz), and that ``m_axi_awid``, ``awlen``,
+``arid``, ``arlen`` and ``wlast`` no longer have a reset of their own; the
+four-state reset check judges whether they are known after reset.
