@@ -167,7 +167,31 @@ signoff: $(BUILD)/final/cps.gds
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks equivalence-routed views check-views check-faults-views RULES_DEF=$(BUILD)/final/cps.def SCAN_DEF=$(BUILD)/final/cps.def \
 	  LAYOUT_DEF=$(BUILD)/final/cps.def RESET_NETLIST=$(BUILD)/checks/scan/cps.v || status=1; \
+	$(MAKE) -k clock-report hold-report || status=1; \
 	exit $$status
+
+# insertion delay, spread and clock-gate leads, and hold buffers by the
+# class of the check they serve, on the final database at SS and FF
+REPORT_OUT = $(BUILD)/reports
+
+.PHONY: clock-report hold-report
+clock-report:
+	mkdir -p $(REPORT_OUT)
+	for corner in ss ff; do \
+	  MODE=func CORNER=$$corner SDC=$(SDC_FUNC) STAGE_IN=$(BUILD)/final STAGE_DIR=$(REPORT_OUT) \
+	    $(call run_layout,scripts/clock_report.tcl) > $(REPORT_OUT)/clock_$$corner.log 2>&1 || \
+	    { tail -5 $(REPORT_OUT)/clock_$$corner.log; exit 1; }; \
+	  grep '^clock' $(REPORT_OUT)/clock_$$corner.log; \
+	done
+
+hold-report:
+	mkdir -p $(REPORT_OUT)
+	for corner in fast slow; do \
+	  CORNER=$$corner SDC=$(SDC_FUNC) STAGE_IN=$(BUILD)/final OUT_DIR=$(REPORT_OUT) \
+	    $(call run_layout,scripts/hold_breakdown.tcl) > $(REPORT_OUT)/hold_$$corner.log 2>&1 || \
+	    { tail -5 $(REPORT_OUT)/hold_$$corner.log; exit 1; }; \
+	  grep -E '^(buffers|slack)' $(REPORT_OUT)/hold_$$corner.log; \
+	done
 
 # checks of the CI subset
 ci-flow: check-constraints equivalence early check-placed

@@ -58,7 +58,7 @@ PORT_NET_EXEMPT =
 .PHONY: checks check-scan check-reset check-layout check-rules check-rules-placed check-bench-figures \
   check-power-sources check-port-nets check-faults check-faults-views
 
-checks: check-scan check-reset check-layout check-rules check-bench-figures check-power-sources check-port-nets
+checks: check-scan check-reset check-layout check-rules check-bench-figures check-power-sources check-port-nets check-outline
 
 # every signal port's net short, on the routed layout
 check-port-nets:
