@@ -12,6 +12,9 @@ module cps_front_tb;
   localparam logic [11:0] A_SECTOR_LIMIT = 12'h038;
   localparam logic [11:0] A_POLICY = 12'h03C;
   localparam logic [11:0] A_STORES = 12'h040;
+  localparam logic [11:0] A_LOADS = 12'h044;
+  localparam logic [11:0] A_FREES = 12'h048;
+  localparam logic [11:0] A_ERRORS = 12'h04C;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -134,7 +137,7 @@ module cps_front_tb;
   logic cmd_ready;
   logic [95:0] cmd_data = '0;
   logic rsp_valid;
-  logic rsp_ready = 1'b0;
+  logic rsp_ready;
   logic [63:0] rsp_data;
   logic sweep_valid;
   logic [7:0] sweep_index;
@@ -385,6 +388,13 @@ module cps_front_tb;
     end
   end
 
+  // the directed cases take over rsp_ready from the sink
+  logic rsp_sink_ready = 1'b0;
+  logic rsp_directed = 1'b0;
+  logic rsp_directed_ready = 1'b0;
+
+  assign rsp_ready = rsp_directed ? rsp_directed_ready : rsp_sink_ready;
+
   // reset monitors
   logic core_reset_prev = 1'b0;
   logic reg_reset_prev = 1'b0;
@@ -564,8 +574,12 @@ module cps_front_tb;
   int rsp_block = 0;
   int room_block = 0;
   int engine_delay = 40;
+  logic [3:0] engine_status = ST_OK;
 
   function automatic logic [3:0] result_status(input logic [7:0] opcode, input logic [31:0] page);
+    if (engine_status != ST_OK) begin
+      return engine_status;
+    end
     if (opcode == OP_STORE) begin
       return (page % 7 == 6) ? ST_TOO_LARGE : ST_OK;
     end else if (opcode == OP_LOAD) begin
@@ -648,7 +662,7 @@ module cps_front_tb;
       tec_miss_event <= 1'b0;
       store_room <= 1'b0;
       load_room <= 1'b0;
-      rsp_ready <= 1'b0;
+      rsp_sink_ready <= 1'b0;
       cache_pipe.delete();
       cache_due.delete();
       store_items.delete();
@@ -805,7 +819,7 @@ module cps_front_tb;
         end
         rsp_seen++;
       end
-      rsp_ready <= sink_ready(rsp_block, SINK_RSP);
+      rsp_sink_ready <= sink_ready(rsp_block, SINK_RSP);
 
       // oldest tag in flight
       check(oldest_valid == (next_tag != retired + (u_cmd.issue ? 1 : 0) - (u_cmd.retire ? 1 : 0)),
@@ -1088,6 +1102,140 @@ module cps_front_tb;
     end
   endtask
 
+  // a response against an ERROR clear or a register read, edge by edge
+  int rsp_edge = 0;
+  int clear_edge = 0;
+  int sample_edge = 0;
+
+  always @(posedge clk) begin
+    if (rsp_valid && rsp_ready) begin
+      rsp_edge = cycle;
+    end
+    if ((|error_clear) && !error_clear_prev) begin
+      clear_edge = cycle;
+    end
+    if (reg_clk_phase && u_csr.read_now) begin
+      sample_edge = cycle;
+    end
+  end
+
+  function automatic logic [95:0] status_command(input logic [3:0] status);
+    case (status)
+      ST_TOO_LARGE: return command(OP_STORE, 8'hE1, 32'd6);
+      ST_RANGE: return command(OP_LOAD, 8'hE2, 32'd400);
+      ST_ABSENT: return command(OP_FREE, 8'hE3, 32'd2);
+      ST_NO_SECTOR: return command(OP_STORE, 8'hE4, 32'd1);
+      ST_BUS_ERROR: return command(OP_LOAD, 8'hE5, 32'd1);
+      default: return command(8'h07, 8'hE6, 32'd1);
+    endcase
+  endfunction
+
+  task automatic hold_response(input logic [95:0] data, input logic [3:0] status);
+    rsp_directed = 1'b1;
+    rsp_directed_ready = 1'b0;
+    engine_status = (status == ST_NO_SECTOR || status == ST_BUS_ERROR) ? status : ST_OK;
+    send(data);
+    while (!rsp_valid) begin
+      cycles(1);
+    end
+    engine_status = ST_OK;
+  endtask
+
+  // rsp_ready high in the one cycle that ends on the given clk edge from now
+  task automatic response_at(input int edge_number);
+    cycles(edge_number - 1);
+    rsp_directed_ready = 1'b1;
+    cycles(1);
+    rsp_directed_ready = 1'b0;
+  endtask
+
+  // The write starts just after a clk_reg edge with AWREADY and WREADY high,
+  // so it is taken on clk edge 2, carried out on edge 4 and clears on edge
+  // 5. A response transferred before edge 5 is cleared with the write, one
+  // transferred on edge 5 or later keeps its bit.
+  task automatic clear_against_response(input logic [3:0] status, input int offset);
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [8:0] mask;
+    logic [8:0] want;
+    int start;
+    mask = 9'(1) << (status - 1);
+    hold_response(status_command(status), status);
+    do begin
+      reg_cycles(1);
+    end while (!(s_axil_awready && s_axil_wready));
+    start = cycle;
+    fork
+      axil_write(A_ERROR, {23'b0, mask}, 4'h1, OKAY);
+      response_at(5 + offset);
+    join
+    check(clear_edge >= start && rsp_edge >= start && rsp_edge - clear_edge == offset,
+          $sformatf("response %0d clk edges from the ERROR clear, planned %0d", rsp_edge - clear_edge, offset));
+    want = (offset >= 0) ? mask : 9'b0;
+    cycles(4);
+    axil_read(A_ERROR, data, resp);
+    check(data == {23'b0, want},
+          $sformatf("ERROR 0x%03x with a status %0d response %0d clk edges from the clear, expected 0x%03x",
+                    data[8:0], status, offset, want));
+    axil_write(A_ERROR, {23'b0, mask}, 4'h1, OKAY);
+    error_model = '0;
+  endtask
+
+  // The read starts just after a clk_reg edge with ARREADY high, so its
+  // address is taken on clk edge 2 and the register is sampled on edge 4.
+  task automatic read_against_response(input logic [95:0] command_data, input logic [3:0] status,
+                                       input logic [11:0] addr, input int offset);
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [31:0] want;
+    int start;
+    hold_response(command_data, status);
+    do begin
+      reg_cycles(1);
+    end while (!s_axil_arready);
+    start = cycle;
+    fork
+      axil_read(addr, data, resp);
+      response_at(4 - offset);
+    join
+    check(rsp_edge >= start && sample_edge >= start && sample_edge - rsp_edge == offset,
+          $sformatf("read of 0x%03x sampled %0d clk edges after the response, planned %0d",
+                    addr, sample_edge - rsp_edge, offset));
+    if (addr == A_ERROR) begin
+      want = {23'b0, error_model};
+    end else begin
+      want = 32'(count_model[(addr - A_STORES) / 4]);
+    end
+    check(data == want && resp == OKAY,
+          $sformatf("read of 0x%03x sampled %0d clk edges after a status %0d response gave 0x%08x, expected 0x%08x",
+                    addr, offset, status, data, want));
+    if (error_model != 0) begin
+      axil_write(A_ERROR, {23'b0, error_model}, 4'h1, OKAY);
+      error_model = '0;
+    end
+  endtask
+
+  task automatic response_races();
+    expect_read(A_ERROR, 32'h0);
+    for (int status = 1; status <= 6; status++) begin
+      for (int offset = -3; offset <= 3; offset++) begin
+        clear_against_response(4'(status), offset);
+      end
+    end
+    for (int offset = 1; offset <= 3; offset++) begin
+      read_against_response(command(OP_STORE, 8'hD0, 32'd1), ST_OK, A_STORES, offset);
+      read_against_response(command(OP_LOAD, 8'hD1, 32'd1), ST_OK, A_LOADS, offset);
+      read_against_response(command(OP_FREE, 8'hD2, 32'd1), ST_OK, A_FREES, offset);
+      read_against_response(command(OP_LOAD, 8'hD3, 32'd3), ST_ABSENT, A_ERRORS, offset);
+      read_against_response(status_command(ST_INVALID), ST_INVALID, A_ERRORS, offset);
+      for (int status = 1; status <= 6; status++) begin
+        read_against_response(status_command(4'(status)), 4'(status), A_ERROR, offset);
+      end
+    end
+    rsp_directed = 1'b0;
+    $display("response races: %0d clear cases, %0d read cases", 6 * 7, 3 * 11);
+  endtask
+
   task automatic map_check();
     axil_write(12'h00C, 32'hFFFF_FFFF, 4'hF, SLVERR);
     axil_write(12'h06C, 32'hFFFF_FFFF, 4'hF, SLVERR);
@@ -1241,6 +1389,8 @@ module cps_front_tb;
     traffic_events = 1'b0;
     counters_check();
     error_bits_check();
+    response_races();
+    counters_check();
     $display("phase 1: %0d responses", rsp_seen);
 
     // responses and register reads under long stalls
