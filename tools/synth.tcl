@@ -72,6 +72,20 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 16
+# Registers whose load enable an input port drives keep a hold multiplexer.
+# Behind a clock gate the port would gate their clock, and the timer's path
+# search from such a port did not end when one of them was the reference
+# pin of the port budgets (route-17's sign-off).
+set_clock_gating -except {
+  u_axi_master/r_data_q*
+  u_axi_master/u_ar_buffer/out_data*
+  u_axi_master/u_aw_buffer/out_data*
+  u_axi_master/u_w_buffer/out_data*
+  u_cmd/rsp_front_data*
+  u_compressor/skid_data_q*
+  u_compressor/in_data_q*
+  u_decompressor/u_pgo_buffer/out_data*
+}
 
 read_slang -top $top -G LANES=$arg(lanes) {*}$sources
 read_sdc -read_dir /opt/signoff $arg(sdc)
