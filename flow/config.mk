@@ -66,6 +66,9 @@ export CTS_MAX_SKEW = 30
 export CTS_MAX_SLEW = 40
 export CTS_BUFFER_DISTANCE = 60
 export SRAM_CLOCK_LEAD = 30
+# a clock gate is copied for each group of its registers within this span
+export CLOCK_GATE_SPAN_UM = 24
+export REGISTER_CLOCK_GATE = u_clock_reset/u_reg_gate/u_icg
 export CLOCK_AHEAD_REACH_UM = 60
 export HOLD_MARGIN = 7
 # setup slack that repair after the tree and on the routed database aims

@@ -26,31 +26,91 @@ foreach port {scan_en scan_mode} {
     -buffer_name ${port}_pin -net_name ${port}_pin
 }
 
-# Each clock gate moves to the centre of the clock pins that it drives, so
-# that the tree hangs it at the leaf level. Placed by its enable logic, a
-# gate 20 um to 80 um from its registers fired up to 170 ps ahead of them,
-# and its enable path lost that lead.
-set gates_moved 0
+# Each clock gate stands at the centre of the clock pins that it drives,
+# so that the tree hangs it at the leaf level. Placed by its enable logic,
+# a gate 20 um to 80 um from its registers fired up to 170 ps ahead of
+# them, and its enable path lost that lead. Where its pins spread wider
+# than CLOCK_GATE_SPAN_UM, they go to groups within that span, and each
+# group gets a copy of the gate with the same clock, enable and test
+# enable; one gate at the centre of two distant groups had left 84 ps of
+# slew at the tree's buffers (route-18).
+set span [expr {round($::env(CLOCK_GATE_SPAN_UM) * $dbu)}]
+set gates [list]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+  # the register clock's gate is the source of the generated clock clk_reg
+  if {[string map {\\ {}} [$inst getName]] eq $::env(REGISTER_CLOCK_GATE)} continue
+  if {[[$inst findITerm GCLK] getNet] eq "NULL"} continue
+  lappend gates $inst
+}
+set gates_moved 0
+set gate_copies 0
+foreach inst $gates {
   set gated [[$inst findITerm GCLK] getNet]
-  if {$gated eq "NULL"} continue
-  set sum_x 0
-  set sum_y 0
-  set sinks 0
+  set pins {}
   foreach iterm [$gated getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-    incr sinks
+    lappend pins [list $x $y $iterm]
   }
-  if {!$sinks} continue
-  $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+  if {![llength $pins]} continue
+
+  # groups by position, taken west to east: {x1 y1 x2 y2 pins}
+  set groups {}
+  foreach pin [lsort -integer -index 0 $pins] {
+    lassign $pin x y
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] x1 y1 x2 y2 members
+      set nx1 [expr {min($x1, $x)}]
+      set ny1 [expr {min($y1, $y)}]
+      set nx2 [expr {max($x2, $x)}]
+      set ny2 [expr {max($y2, $y)}]
+      if {$nx2 - $nx1 <= $span && $ny2 - $ny1 <= $span} {
+        lset groups $i [list $nx1 $ny1 $nx2 $ny2 [concat $members [list $pin]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y $x $y [list $pin]]
+    }
+  }
+
+  set index 0
+  foreach group $groups {
+    set members [lindex $group 4]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $members {
+      incr sum_x [lindex $pin 0]
+      incr sum_y [lindex $pin 1]
+    }
+    set gate $inst
+    if {$index > 0} {
+      set name "[$inst getName]_copy$index"
+      set gate [odb::dbInst_create $block [$inst getMaster] $name]
+      foreach terminal {CLK ENA SE} {
+        [$gate findITerm $terminal] connect [[$inst findITerm $terminal] getNet]
+      }
+      set net [odb::dbNet_create $block ${name}_gclk]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach pin $members {
+        set iterm [lindex $pin 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr gate_copies
+    }
+    $gate setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $gate setPlacementStatus PLACED
+    incr index
+  }
   incr gates_moved
 }
-puts "cts: $gates_moved clock gates moved to the centre of their clock pins"
+puts "cts: $gates_moved clock gates moved to the centre of their clock pins, $gate_copies copies for groups beyond $::env(CLOCK_GATE_SPAN_UM) um"
 detailed_placement
 
 # The tree builder would give the SRAMs a tree of their own, clocked well
