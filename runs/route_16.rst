@@ -94,3 +94,39 @@ and ``pgo_ready`` on their output registers, and ``pgi_valid`` on the page
 input's skid and input registers. Synthesis now leaves those registers
 with a hold multiplexer (tools/synth.tcl), so no input gates a clock;
 route-18 is the flow on that netlist.
+
+route-18 and route-19
+---------------------
+
+route-18 is the flow on the netlist without clock gates behind input
+ports (82,306 cells at synthesis, 1,001 clock gates). Its ECO stage
+stopped on two clock pins over the slew limit, the inputs of the two
+buffers under ``u_store_engine/clockgate$_101`` (84.4 and 76.3 ps against
+75 ps): the gate stood at the centre of two groups of registers some
+70 um apart and drove a long wire to each, and it was already the largest
+ICG. route-19 gives a gate whose registers spread wider than 24 um a
+copy for each group within that span, each at its group's centre with
+the gate's clock, enable and test enable (flow/cts.tcl). The register
+clock's gate is left alone, since its output is the source of
+``clk_reg``; a first try that split it too timed the CSR's registers on
+``clk`` and read -150.8 ps at the tree.
+
+================ ============== ==============
+Stage            route-18       route-19
+================ ============== ==============
+clock tree       +49.0 / +7.0   +34.5 / +7.0
+global route     +30.9 / +7.0   see log
+detailed route   +35.7 / +7.7   +46.7 / +7.8
+ECO              stopped        +46.7 / +10.3
+================ ============== ==============
+
+From ``scripts/clock_report.tcl`` on route-19's final database, the
+1,340 gates (338 of them copies) stand a median 0.8 um and at most
+34.7 um from their registers' centre, and lead them by a median 28.5 ps
+and at most 100.8 ps at SS; only the register clock's gate leads by over
+60 ps. Insertion delay at SS is 304.3 ps to 348.2 ps (mean 322.0 ps), a
+spread of 43.9 ps; at FF 178.6 ps to 205.4 ps. In route-17 107 gates had
+led by over 60 ps, up to 133.6 ps.
+
+``check-rules``, ``check-outline`` and ``check-port-nets`` pass on
+route-19's final DEF.
