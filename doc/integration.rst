@@ -347,12 +347,19 @@ a clock gate's enable setup, and are larger than at an input that goes
 straight to a flip-flop. The behaviour at the pins is release 1.1's, cycle
 for cycle, wherever the interface document states it.
 
-The static drop at 1 GHz is expected at about 2.95% on release 1.1's grid,
-scaled with frequency from route-12's 2.51%, so the grade's grid
-reinforces the straps. The bumps assumed in the section Power feed stay,
-since the chip's bumps do not change with the grade. The grade's views,
-its timing, power and drop figures and the read-back result come from its
-own release run, and are added here from that run.
+The static drop at 1 GHz read 2.92% on VSS with release 1.1's grid
+(route-15), worst at the south SRAMs, whose ground current runs north to
+the bumps, and 2.84% with the grade's M8 straps widened from 1.6 um to
+2.0 um (route-20), at the workload's 107.0 mW at TT with the SRAMs'
+power scaled to 1 GHz. The bumps assumed in the section Power feed stay,
+since the chip's bumps do not change with the grade.
+
+The grade's views come from route-20's final database by ``make views``,
+in the set and form of the section Hand-off views. Their read-back
+passed: the SS view's 2,908 port slacks agree with the block's within
+0.77 ps (``m_axi_arvalid`` setup), against a tolerance of 2 ps, and the
+fault case of a view written with double OCV is refused. Every port net
+of the grade is within 25 um of its first buffer.
 
 Open items
 ----------
@@ -366,8 +373,8 @@ Open items
   budgets the ECO's sign-off configuration held frozen. Release 1.0
   (route-7) was signed off before it, and the read-back table of the
   section Hand-off views is release 1.0's.
-- The 1 GHz grade is not signed off yet and has no views. Both come from
-  its own release run.
+- The 1 GHz grade is signed off at release 2.0 (route-20), with its own
+  views read back as above.
 - Seven inputs of the register port have port nets of 50 um to 60 um on
   release 1.0's layout and read up to 1.98 ps of setup optimistic in its
   SS view (Hand-off views). The project's check of port nets, added after

@@ -26,11 +26,26 @@ route-10     ECO, GDS       +78.1     0        +11.3  see rec.  0     15,797    
 eco-1        ECO, sign-off  +49.6     0        +11.1  see rec.  0     see rec.  eco_1
 route-11     sign-off       +49.6     0        +10.5  see rec.  0     16,527    route_11
 route-12     release        +49.6     0        +8.2   see rec.  0     16,512    route_12
+timing-1ghz  timing         -148.0    see rec. \-     \-        \-    \-        timing_1ghz
+route-13     ECO, GDS       +37.3     0        +11.2  \-        0     see rec.  route_13
+route-14     ECO, GDS       +4.4      0        +10.6  \-        0     see rec.  route_13
+route-15     part sign-off  +63.5     0        +11.1  \-        0     see rec.  route_13
+route-16     ECO, GDS       +41.5     0        +11.3  \-        0     see rec.  route_16
+route-17     part sign-off  +49.4     0        +11.2  \-        0     see rec.  route_16
+route-18     ECO (stopped)  \-        \-       \-     \-        \-    \-        route_16
+route-19     ECO, GDS       +46.7     0        +10.3  \-        0     see rec.  route_16
+route-20     release        +51.7     0        +10.1  see rec.  0     15,947    route_20
+rebuild-1.0  release        +38.8     0        +11.1  see rec.  0     16,016    releases
+rebuild-1.1  release        +49.6     0        +8.2   see rec.  0     16,512    releases
 ============ ============== ========= ======== ====== ========= ===== ========= ===========
 
-Bench runs are recorded in bench_1 to bench_6. signoff.csv holds the
+Runs from timing-1ghz on are at the grade's 1.000 ns; route-13 to
+route-19 give the flow's own slack (sign-off's for the partial runs
+route-15 and route-17). Bench runs are recorded in bench_1 to bench_6.
+signoff.csv holds the
 main figures of route-7, the release 1.0 run, written by ``signoff run
 --record`` (they equal route-6's), under ``cps``, and those of route-12,
 the release 1.1 run on the ECO's layout, under ``cps_eco`` (in place of
-route-11's); the sign-off's record check compares later runs of each
+route-11's), and those of route-20, the release 2.0 run, under
+``cps_1ghz``; the sign-off's record check compares later runs of each
 configuration with them.
