@@ -122,5 +122,16 @@ class is 1,602; the SRAM class comes from the hold time of about 50 ps
 that the SRAM models give their input pins. Which cause moved each class
 was not measured apart.
 
-Not run in this run: the release bars (``--release``), which follow in
-the same clone once the figures are committed.
+Release bars
+------------
+
+``signoff run signoff/cps_1ghz.toml --release`` in the same clone, after
+pulling commit ``053c119``, which holds route-20's figures in
+runs/signoff.csv and changes no design file (3,769 s)::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS cps_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI: ``.ci/run`` passed on a clean clone of ``0cd8f1a`` with an empty HOME
+in 1,171 s (lock not applicable there, as no lock folder stands beside
+that clone).
