@@ -21,8 +21,10 @@ runs/route_20.rst) gives SIGNOFF PASS for signoff/cps_1ghz.toml, 28
 checks passed, and every project check on its layout passes;
 the release bars (`signoff run signoff/cps_1ghz.toml --release` in the
 same clone at `053c119`, which added the run's figures) give SIGNOFF PASS
-as well, 29 checks passed, the record check 19 of 19. Releases 1.1 and 1.0 were each rebuilt
-from their commits and signed off again this way (runs/releases.rst).
+as well, 29 checks passed, the record check 19 of 19. Releases 1.1 and
+1.0 were each rebuilt from their commits and signed off again
+(runs/releases.rst; release 1.1's sign-off step ran a second time, alone,
+after the first was stopped for memory).
 
 ## Targets and results of release 2.0
 
