@@ -1,11 +1,12 @@
-# releases 1.0 and 1.1, each extracted from its own commit and built and
+# releases 1.0, 1.1 and 2.0, each extracted from its own commit and built and
 # signed off there by its own make signoff; the Makefile includes this
 # file last
 
-.PHONY: signoff-1.0 signoff-1.1 check-release-1.0 check-release-1.1 check-release-fault
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 check-release-1.0 check-release-1.1 check-release-2.0 check-release-fault
 
 RELEASE_COMMIT_1.0 = 455fa00
 RELEASE_COMMIT_1.1 = 48dc809
+RELEASE_COMMIT_2.0 = 053c119
 RELEASE_THREADS ?= 8
 RELEASE_DIR = build/release-$(1)
 
@@ -36,6 +37,9 @@ signoff-1.0:
 signoff-1.1:
 	$(call release_signoff,1.1)
 
+signoff-2.0:
+	$(call release_signoff,2.0)
+
 # Release 1.0 must rebuild its synthesized netlist and routed DEF byte for
 # byte; runs/release_1_0.sha256 holds their digests from route-7's build.
 check-release-1.0:
@@ -47,6 +51,12 @@ RELEASE_FIGURES_1.1 = cells_added=7929 cells_removed=3325 cells_moved=0 cells_re
 check-release-1.1:
 	python3 scripts/release_figures.py $(call RELEASE_DIR,1.1)/build/eco/signoff/full/report.json PASS \
 	  $(RELEASE_FIGURES_1.1)
+
+# Release 2.0's sign-off must pass and rebuild route-20's routed DEF byte
+# for byte; runs/release_2_0.sha256 holds its digest.
+check-release-2.0:
+	python3 scripts/release_figures.py $(call RELEASE_DIR,2.0)/build/cps/signoff/full/report.json PASS
+	cd $(call RELEASE_DIR,2.0) && sha256sum --strict -c $(CURDIR)/runs/release_2_0.sha256
 
 # The digest comparison must refuse release 1.0's rebuilt DEF with one
 # changed line, and pass its netlist; it runs after make signoff-1.0.

@@ -106,3 +106,13 @@ max = 46093
 [[goal]]
 figure = "bench_full_page_cycles"
 max = 136
+
+# release 2.1, power and area recovery: release 2.0 drew 107.0 mW at TT in
+# the workload and placed 15,947 um2 of standard cells; spare cells count
+[[goal]]
+figure = "power_mw"
+max = 94.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 15600
