@@ -11,9 +11,15 @@ and 1.0, at 850 MHz, are built from their own commits.
 
 ![routed layout](runs/routed.png)
 
-The picture is the grade's routed block of run `route-20` (see runs/), with
-the straps above M4 hidden: the macro row on the south edge in data-flow
-order, the standard cells above and between the macros.
+The picture is the routed block of run `route-20`, drawn from its final
+DEF by `make picture` (scripts/layout_picture.py). Fill, decap and tap
+cells and the wiring are left out. Above, the standard cells are coloured
+by unit and the macros of the south row are outlined and named. A register
+or clock gate takes its unit from its instance name, and a logic gate,
+whose name synthesis does not keep, takes the unit of most of the cells it
+connects to (36 of 61,963 gates are left without one). Clock-tree, hold,
+repair and port buffers have no unit. Below is the standard cell density
+in 5 um bins of the area beside the macros.
 
 The block is **signed off at release 2.0**: the release run `route-20`
 (commit `95c3c1f`, `make signoff SIGNOFF_FLAGS=--record` in a clean clone,
