@@ -338,3 +338,18 @@ check-faults-views:
 	rm $(VIEW_FAULTS_OUT)/views/cps_ss.lib && cp $(VIEW_FAULTS_OUT)/views_double_ocv/cps_ss.lib $(VIEW_FAULTS_OUT)/views/
 	$(call expect_failure_in,$(VIEW_FAULTS_OUT),views,check-views CHECKS_OUT=$(VIEW_FAULTS_OUT)/views_check VIEWS=$(VIEW_FAULTS_OUT)/views,check_views: timing +FAIL)
 	@echo "check-faults-views: the read-back check refused its bad view"
+
+.PHONY: sram-duty
+
+# chip-enable duty of each SRAM in the workload, on RTL
+DUTY_OUT ?= $(CHECKS_OUT)/sram_duty
+
+sram-duty:
+	rm -rf $(DUTY_OUT) && mkdir -p $(DUTY_OUT)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module cps_sram_duty -j $(CHECK_THREADS) \
+	  -Mdir $(DUTY_OUT)/obj $(RTL) models/*.sv $(KIT_CELL_MODELS) $(BENCH_FILES) scripts/sram_duty.sv \
+	  > $(DUTY_OUT)/build.log 2>&1 || { tail -30 $(DUTY_OUT)/build.log; exit 1; }
+	$(DUTY_OUT)/obj/Vcps_sram_duty +test=workload +period_ns=$(BENCH_PERIOD) > $(DUTY_OUT)/workload.log 2>&1
+	grep -q '^BENCH PASS' $(DUTY_OUT)/workload.log || { tail -20 $(DUTY_OUT)/workload.log; exit 1; }
+	grep '^DUTY' $(DUTY_OUT)/workload.log | awk '$$2 == "cycles" { print; next } \
+	  { sub(/.*\./, "", $$2); printf "DUTY %-14s %6d of %6d cycles %6.2f %%\n", $$2, $$3, $$4, 100 * $$3 / $$4 }'
