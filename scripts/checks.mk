@@ -339,7 +339,23 @@ check-faults-views:
 	$(call expect_failure_in,$(VIEW_FAULTS_OUT),views,check-views CHECKS_OUT=$(VIEW_FAULTS_OUT)/views_check VIEWS=$(VIEW_FAULTS_OUT)/views,check_views: timing +FAIL)
 	@echo "check-faults-views: the read-back check refused its bad view"
 
-.PHONY: sram-duty
+# power by group of a routed layout in the workload at TT, from the
+# activity, parasitics and totals of a sign-off run on that layout
+POWER_LAYOUT ?= $(BUILD)/final/cps.def
+POWER_RUN ?= $(BUILD)/signoff/full
+POWER_NETLIST ?= $(BUILD)/final/cps.v
+POWER_LIMITS ?= signoff/cps_1ghz.limits.toml
+POWER_OUT ?= $(CHECKS_OUT)/power_breakdown
+
+.PHONY: power-breakdown sram-duty
+power-breakdown:
+	rm -rf $(POWER_OUT) && mkdir -p $(POWER_OUT)
+	PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" THREADS=$(CHECK_THREADS) LAYOUT=$(abspath $(POWER_LAYOUT)) \
+	  SIGNOFF_RUN=$(abspath $(POWER_RUN)) OUT=$(POWER_OUT)/instances.tsv \
+	  $(OPENROAD) scripts/power_breakdown.tcl > $(POWER_OUT)/session.log 2>&1 || \
+	  { tail -20 $(POWER_OUT)/session.log; exit 1; }
+	python3 scripts/power_breakdown.py $(POWER_OUT)/instances.tsv $(POWER_RUN) $(POWER_LIMITS) $(POWER_NETLIST) \
+	  > $(POWER_OUT)/breakdown.txt; status=$$?; cat $(POWER_OUT)/breakdown.txt; exit $$status
 
 # chip-enable duty of each SRAM in the workload, on RTL
 DUTY_OUT ?= $(CHECKS_OUT)/sram_duty
