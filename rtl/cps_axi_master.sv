@@ -288,12 +288,16 @@ module cps_axi_master
 
   // read address pin buffer
   request_t ar_head;
+  logic ar_active;
+
+  assign ar_active = ld_ar_valid | st_ar_valid | fs_ar_valid;
 
   cps_out_buffer #(
     .WIDTH($bits(request_t))
   ) u_ar_buffer (
     .clk       (clk),
     .reset     (core_reset),
+    .in_active (ar_active),
     .in_valid  (ar_push),
     .in_room   (ar_room),
     .in_data   (ar_push_request),
@@ -378,12 +382,16 @@ module cps_axi_master
 
   // write address pin buffer
   request_t aw_head;
+  logic aw_active;
+
+  assign aw_active = st_aw_valid | ld_aw_valid | fs_aw_valid;
 
   cps_out_buffer #(
     .WIDTH($bits(request_t))
   ) u_aw_buffer (
     .clk       (clk),
     .reset     (core_reset),
+    .in_active (aw_active),
     .in_valid  (aw_push),
     .in_room   (aw_room),
     .in_data   (aw_push_request),
@@ -416,13 +424,19 @@ module cps_axi_master
   end
 
   // write data pin buffer
+  // a burst's beats come while w_bursts counts it, and a single beat with
+  // its write address
   beat_t w_head;
+  logic w_active;
+
+  assign w_active = aw_active | (w_bursts != 2'd0);
 
   cps_out_buffer #(
     .WIDTH($bits(beat_t))
   ) u_w_buffer (
     .clk       (clk),
     .reset     (core_reset),
+    .in_active (w_active),
     .in_valid  (w_push),
     .in_room   (w_room),
     .in_data   (w_push_beat),

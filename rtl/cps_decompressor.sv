@@ -444,6 +444,7 @@ module cps_decompressor #(
   ) u_pgo_buffer (
     .clk       (clk),
     .reset     (core_reset),
+    .in_active (p2_valid_q),
     .in_valid  (group_done),
     .in_room   (room),
     .in_data   ({p2_last_q & group_done, group_word}),

@@ -4,6 +4,7 @@ module cps_out_buffer #(
   input  logic clk,
   input  logic reset,
 
+  input  logic in_active,
   input  logic in_valid,
   output logic in_room,
   input  logic [WIDTH-1:0] in_data,
@@ -40,7 +41,24 @@ module cps_out_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // output register clock
+  // The gate is open where a valid word can load: from the entry behind, or
+  // from the source, whose registered in_active is high in every cycle of
+  // in_valid. A word waiting at the pins is kept by its hold multiplexer,
+  // and the reset opens the gate so that the register leaves reset known.
+  logic front_enable;
+  logic front_clk;
+
+  assign front_enable = reset | back_valid_q | in_active;
+
+  cps_clock_gate u_front_gate (
+    .clk         (clk),
+    .enable      (front_enable),
+    .test_enable (1'b0),
+    .gated_clk   (front_clk)
+  );
+
+  always_ff @(posedge front_clk) begin
     if (front_load) begin
       out_data <= back_valid_q ? back_data_q : in_data;
     end
@@ -51,5 +69,7 @@ module cps_out_buffer #(
       back_data_q <= in_data;
     end
   end
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) in_valid |-> in_active);
 
 endmodule

@@ -4,6 +4,7 @@ module cps_out_buffer_tb;
 
   logic clk = 1'b0;
   logic reset = 1'b1;
+  logic in_active = 1'b0;
   logic in_valid = 1'b0;
   logic in_room;
   logic [WIDTH-1:0] in_data = '0;
@@ -18,6 +19,7 @@ module cps_out_buffer_tb;
   ) dut (
     .clk       (clk),
     .reset     (reset),
+    .in_active (in_active),
     .in_valid  (in_valid),
     .in_room   (in_room),
     .in_data   (in_data),
@@ -49,6 +51,10 @@ module cps_out_buffer_tb;
   int stall_run = 0;
   int resets = 0;
   int resets_holding = 0;
+  int gate_closed = 0;
+  int gate_closed_waiting = 0;
+  int gate_closed_taken = 0;
+  int reset_loads = 0;
 
   // stimulus knobs
   int pattern = P_HALF;
@@ -57,6 +63,7 @@ module cps_out_buffer_tb;
   int pulse_count = 0;
   int stall_left = 0;
   int offer_percent = 70;
+  int active_percent = 50;
   bit driving = 1'b0;
   bit reset_pending = 1'b0;
 
@@ -77,6 +84,8 @@ module cps_out_buffer_tb;
   logic last_taken = 1'b0;
   logic [WIDTH-1:0] last_data;
   logic last_ready = 1'b0;
+  logic [WIDTH-1:0] last_in_data;
+  int reset_edges = 0;
 
   function automatic void fail(string what);
     errors++;
@@ -111,6 +120,11 @@ module cps_out_buffer_tb;
       1: offer_percent = 70;
       2: offer_percent = 30;
       default: offer_percent = $urandom_range(100);
+    endcase
+    case ($urandom_range(3))
+      0: active_percent = 100;
+      1: active_percent = 0;
+      default: active_percent = $urandom_range(100);
     endcase
   endfunction
 
@@ -149,6 +163,17 @@ module cps_out_buffer_tb;
     seen_valid = out_valid;
     seen_data = out_data;
 
+    // In reset the output register takes in_data at every edge after the
+    // first, so that it leaves reset known; the gate's reset term does it.
+    reset_edges = reset ? reset_edges + 1 : 0;
+    if (reset_edges >= 2) begin
+      reset_loads++;
+      if (out_data !== last_in_data) begin
+        fail($sformatf("out_data %h in reset, where the reset edge should have loaded in_data %h",
+                       out_data, last_in_data));
+      end
+    end
+
     // the hold rule against the previous cycle
     if (!reset && last_valid && !last_taken) begin
       if (out_valid !== 1'b1 || out_data !== last_data) begin
@@ -175,6 +200,7 @@ module cps_out_buffer_tb;
 
     // inputs that the outputs must not follow within the cycle
     #0.1;
+    in_active = 1'($urandom_range(1));
     in_valid = 1'($urandom_range(1));
     in_data = WIDTH'($urandom);
     out_ready = 1'($urandom_range(1));
@@ -187,6 +213,7 @@ module cps_out_buffer_tb;
       reset = 1'b1;
       reset_pending = 1'b0;
     end
+    in_active = 1'($urandom_range(1));
     in_valid = 1'b0;
     out_ready = 1'b0;
     if (!reset && driving) begin
@@ -198,7 +225,10 @@ module cps_out_buffer_tb;
       if (ready_mode != M_PATTERN) begin
         out_ready = ready_mode == M_ALWAYS;
       end
-      if (in_room && offer_mode != M_NEVER &&
+      // in_active stands for the source's registered term, high in every
+      // cycle in which it offers a word and in some others
+      in_active = offer_mode == M_ALWAYS || $urandom_range(99) < active_percent;
+      if (in_active && in_room && offer_mode != M_NEVER &&
           (offer_mode == M_ALWAYS || $urandom_range(99) < offer_percent)) begin
         in_valid = 1'b1;
         in_data = next_word();
@@ -208,6 +238,26 @@ module cps_out_buffer_tb;
     check_stable("as the inputs were driven");
     #0.3;
     check_stable("before the next edge");
+
+    // A word that shows at the pins after the edge and is not the one
+    // there now must load at the edge, so the gate must be open for it.
+    if (!reset) begin
+      int after;
+      after = held.size() - int'(out_valid && out_ready) + int'(in_valid && in_room);
+      if ((!out_valid || out_ready) && after > 0 && dut.front_enable !== 1'b1) begin
+        fail($sformatf("gate closed in a cycle that loads a word (out_valid %b, out_ready %b, %0d held, in_valid %b)",
+                       out_valid, out_ready, held.size(), in_valid));
+      end
+      if (dut.front_enable === 1'b0) begin
+        gate_closed++;
+        if (out_valid && !out_ready) begin
+          gate_closed_waiting++;
+        end
+        if (out_valid && out_ready) begin
+          gate_closed_taken++;
+        end
+      end
+    end
 
     // handshakes at the coming edge
     if (!reset) begin
@@ -248,6 +298,7 @@ module cps_out_buffer_tb;
     last_taken = out_valid && out_ready;
     last_data = out_data;
     last_ready = out_ready;
+    last_in_data = in_data;
   end
 
   // a reset releases at an edge, so a word shown after it is new
@@ -352,8 +403,13 @@ module cps_out_buffer_tb;
     $display("words in %0d, out %0d, pulses taken %0d, full cycles %0d (%0d with a word out), longest stall %0d, resets %0d (%0d with words held)",
              words_in, words_out, pulses_taken, full_cycles, both_moves_full, longest_stall, resets,
              resets_holding);
+    $display("gate closed in %0d cycles (%0d with a word waiting, %0d with the last word taken), %0d loads in reset",
+             gate_closed, gate_closed_waiting, gate_closed_taken, reset_loads);
     if (pulses_taken < 1000 || full_cycles < 1000 || longest_stall < 30) begin
       fail("the patterns did not reach pulses, a full buffer and long stalls");
+    end
+    if (gate_closed_waiting < 1000 || gate_closed_taken < 100 || reset_loads < 10) begin
+      fail("the gate was not closed often enough with a word waiting and taken, or not loaded in reset");
     end
     if (errors == 0) begin
       $display("PASS cps_out_buffer_tb");
