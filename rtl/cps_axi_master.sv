@@ -193,12 +193,6 @@ module cps_axi_master
   end
 
   always_ff @(posedge clk) begin
-    if (m_axi_rvalid) begin
-      r_id_q <= m_axi_rid;
-      r_data_q <= m_axi_rdata;
-      r_resp_q <= m_axi_rresp;
-      r_last_q <= m_axi_rlast;
-    end
     if (m_axi_bvalid) begin
       b_id_q <= m_axi_bid;
       b_resp_q <= m_axi_bresp;
@@ -311,6 +305,42 @@ module cps_axi_master
   assign m_axi_arlen = ar_head.len;
   assign m_axi_arsize = 3'b101;
   assign m_axi_arburst = 2'b01;
+
+  // R register clock
+  // A read counts from its push into the AR buffer until the cycle after
+  // its last beat, so the count is nonzero in every cycle in which R data
+  // can arrive. It enables the R register's clock gate, which m_axi_rvalid
+  // must not do. The requesters open about 25 reads at most (sector, walk,
+  // STT and fill reads), and six bits leave room for a deeper master.
+  logic [5:0] reads_open;
+  logic r_enable;
+  logic r_clk;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      reads_open <= '0;
+    end else begin
+      reads_open <= reads_open + 6'(ar_push) - 6'(r_valid_q && r_last_q);
+    end
+  end
+
+  assign r_enable = reads_open != '0;
+
+  cps_clock_gate u_r_gate (
+    .clk         (clk),
+    .enable      (r_enable),
+    .test_enable (1'b0),
+    .gated_clk   (r_clk)
+  );
+
+  always_ff @(posedge r_clk) begin
+    if (m_axi_rvalid) begin
+      r_id_q <= m_axi_rid;
+      r_data_q <= m_axi_rdata;
+      r_resp_q <= m_axi_rresp;
+      r_last_q <= m_axi_rlast;
+    end
+  end
 
   // write address arbitration
   logic [2:0] aw_table;
@@ -527,5 +557,7 @@ module cps_axi_master
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0) ld_aw_valid |-> ld_aw_len == 8'd0);
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0) fs_aw_valid |-> fs_aw_len == 8'd0);
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0) st_aw_valid && st_burst |-> !st_aw_table);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) m_axi_rvalid |-> r_enable);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) ar_push |-> reads_open != '1);
 
 endmodule

@@ -208,6 +208,25 @@ module cps_axi_master_tb;
   int ar_grant_log [$];
   int aw_grant_log [$];
 
+  // The requesters keep fewer than 63 reads open, counted from the grant
+  // to the cycle after the last beat, as the master's gate count requires.
+  // The count lags a cycle and up to three requests can be granted after
+  // a raise, hence the margin.
+  localparam int READS_OPEN_LIMIT = 56;
+  int reads_open = 0;
+  int reads_open_most = 0;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      reads_open <= 0;
+    end else begin
+      reads_open <= reads_open + int'(ar_valid[0] && ar_ready[0]) + int'(ar_valid[1] && ar_ready[1])
+                    + int'(ar_valid[2] && ar_ready[2]) - int'(r_valid && r_last);
+      if (reads_open > reads_open_most)
+        reads_open_most <= reads_open;
+    end
+  end
+
   // requester drivers
   for (genvar p = 0; p < 3; p++) begin : g_requester
     always @(posedge clk) begin
@@ -218,7 +237,7 @@ module cps_axi_master_tb;
         if (ar_valid[p] && ar_ready[p])
           void'(ar_queue[p].pop_front());
         if ((ar_valid[p] && ar_ready[p]) || !ar_valid[p]) begin
-          if (ar_queue[p].size() > 0 && $urandom_range(99) < request_rate) begin
+          if (ar_queue[p].size() > 0 && reads_open < READS_OPEN_LIMIT && $urandom_range(99) < request_rate) begin
             request_t next;
             next = ar_queue[p][0];
             ar_valid[p] <= 1'b1;
@@ -973,6 +992,9 @@ module cps_axi_master_tb;
       wait_idle(20000);
     end
 
+    $display("reads open at most %0d", reads_open_most);
+    if (reads_open_most < READS_OPEN_LIMIT)
+      fail("the reads open never reached their limit");
     if (errors == 0)
       $display("PASS cps_axi_master_tb");
     else
