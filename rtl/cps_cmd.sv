@@ -299,7 +299,22 @@ module cps_cmd
     end
   end
 
-  always_ff @(posedge clk) begin
+  // front register clock
+  // The gate is open where a valid response can load, from the entry
+  // behind or from a retire, both formed from registers alone.
+  logic rsp_front_enable;
+  logic rsp_front_clk;
+
+  assign rsp_front_enable = rsp_back_valid | retire;
+
+  cps_clock_gate u_rsp_front_gate (
+    .clk         (clk),
+    .enable      (rsp_front_enable),
+    .test_enable (1'b0),
+    .gated_clk   (rsp_front_clk)
+  );
+
+  always_ff @(posedge rsp_front_clk) begin
     if (rsp_load) begin
       rsp_front_data <= rsp_back_valid ? rsp_back_data : retire_data;
     end
