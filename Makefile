@@ -275,28 +275,32 @@ bench:
 
 # the unit benches of tb/unit, each built and run on its own; a bench
 # passes when it ends with status 0, prints a PASS line and no FAIL line.
-# cps_front_tb lists its files in cps_front_tb.f.
+# cps_front_tb lists its files in cps_front_tb.f. UNIT_RTL and UNIT_OUT let
+# a fault case run a bench on changed RTL in a folder of its own.
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
+UNIT_RTL ?= $(RTL)
+UNIT_OUT ?= $(BUILD)/unit
 
 .PHONY: unit-benches
 unit-benches:
-	rm -rf $(BUILD)/unit && mkdir -p $(BUILD)/unit
+	rm -rf $(UNIT_OUT) && mkdir -p $(UNIT_OUT)
 	failed=0; for bench in $(UNIT_BENCHES); do \
 	  if [ -f tb/unit/$$bench.f ]; then \
 	    files=$$(sed "s#\$$FLOW_HOME/platforms/asap7#$(PLATFORM_DIR)#" tb/unit/$$bench.f); \
 	  else \
-	    files="$(RTL) $$(ls models/*.sv) $(KIT_CELL_MODELS) tb/unit/$$bench.sv"; \
+	    files="$(UNIT_RTL) $$(ls models/*.sv) $(KIT_CELL_MODELS) tb/unit/$$bench.sv"; \
 	  fi; \
 	  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module $$bench -j $(THREADS) \
-	      -Mdir $(BUILD)/unit/$$bench $$files > $(BUILD)/unit/$$bench.build.log 2>&1; then \
-	    echo "unit-benches: $$bench does not build ($$(grep -m1 -E '%Error|error:' $(BUILD)/unit/$$bench.build.log | cut -c1-120))"; \
+	      -Mdir $(UNIT_OUT)/$$bench $$files > $(UNIT_OUT)/$$bench.build.log 2>&1; then \
+	    echo "unit-benches: $$bench does not build ($$(grep -m1 -E '%Error|error:' $(UNIT_OUT)/$$bench.build.log | cut -c1-120))"; \
 	    failed=1; continue; \
 	  fi; \
-	  timeout 600 $(BUILD)/unit/$$bench/V$$bench > $(BUILD)/unit/$$bench.log 2>&1; status=$$?; \
-	  if [ $$status -eq 0 ] && grep -q PASS $(BUILD)/unit/$$bench.log && ! grep -q '^FAIL\|BENCH FAIL\| FAIL' $(BUILD)/unit/$$bench.log; then \
+	  timeout 600 $(UNIT_OUT)/$$bench/V$$bench > $(UNIT_OUT)/$$bench.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q PASS $(UNIT_OUT)/$$bench.log && ! grep -q '^FAIL\|BENCH FAIL\| FAIL' $(UNIT_OUT)/$$bench.log; then \
 	    echo "unit-benches: $$bench passed"; \
 	  else \
 	    echo "unit-benches: $$bench FAILED (status $$status)"; failed=1; \
+	    grep -m3 'FAIL' $(UNIT_OUT)/$$bench.log | cut -c1-160 | sed 's/^/  /'; \
 	  fi; \
 	done; exit $$failed
 

@@ -56,7 +56,7 @@ export PORT_NET_LIMIT_UM = 25
 PORT_NET_EXEMPT =
 
 .PHONY: checks check-scan check-reset check-layout check-rules check-rules-placed check-bench-figures \
-  check-power-sources check-port-nets check-faults check-faults-views
+  check-power-sources check-port-nets check-faults check-faults-out-buffer check-faults-views
 
 checks: check-scan check-reset check-layout check-rules check-bench-figures check-power-sources check-port-nets check-outline
 
@@ -285,7 +285,7 @@ apply_case = sed -f $(1) $(2) > $(3) && ! cmp -s $(2) $(3) || { echo "check-faul
 
 FAULT_RTL = $(patsubst rtl/%,$(FAULTS_OUT)/rtl/%,$(RTL))
 
-check-faults:
+check-faults: check-faults-out-buffer
 	rm -rf $(FAULTS_OUT) && mkdir -p $(FAULTS_OUT)/rtl
 	DEF=$(SCAN_DEF) NETLIST_OUT=$(FAULTS_OUT)/scan_good.v $(OPENROAD) scripts/write_netlist.tcl \
 	  > $(FAULTS_OUT)/netlist.log 2>&1 || { tail -20 $(FAULTS_OUT)/netlist.log; exit 1; }
@@ -320,6 +320,18 @@ check-faults:
 	$(call expect_failure,outline,check-outline CHECKS_OUT=$(FAULTS_OUT)/outline \
 	  OUTLINE_DEF=$(FAULTS_OUT)/pin_moved.def,pin places +FAIL +1 pin moved: m_axi_wready at M5 .95\.676)
 	@echo "check-faults: every check refused its bad input"
+
+# the out buffer's bench must refuse a clock gate whose enable misses a
+# cycle in which the output register loads; it needs no layout, so CI's
+# check-faults runs it first
+BUFFER_FAULTS_OUT = $(CHECKS_OUT)/faults_out_buffer
+
+check-faults-out-buffer:
+	rm -rf $(BUFFER_FAULTS_OUT) && mkdir -p $(BUFFER_FAULTS_OUT)/rtl
+	cp $(RTL) $(BUFFER_FAULTS_OUT)/rtl/
+	$(call apply_case,tests/cases/out_buffer_gate_late.sed,rtl/cps_out_buffer.sv,$(BUFFER_FAULTS_OUT)/rtl/cps_out_buffer.sv)
+	$(call expect_failure_in,$(BUFFER_FAULTS_OUT),out_buffer_gate,unit-benches UNIT_BENCHES=cps_out_buffer_tb \
+	  UNIT_RTL="$(patsubst rtl/%,$(BUFFER_FAULTS_OUT)/rtl/%,$(RTL))" UNIT_OUT=$(BUFFER_FAULTS_OUT)/unit,gate closed in a cycle that loads a word)
 
 # the read-back check must refuse a view written with double OCV; it needs
 # the views of a final database, so make signoff runs it after make views
