@@ -72,10 +72,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 16
-# Registers whose load enable an input port drives keep a hold multiplexer.
-# Behind a clock gate the port would gate their clock, and the timer's path
-# search from such a port did not end when one of them was the reference
-# pin of the port budgets (route-17's sign-off).
+# Registers whose load enable an input port drives keep a hold multiplexer
+# and get no inferred gate. Behind such a gate the port would gate their
+# clock, and the timer's path search from such a port did not end when one
+# of them was the reference pin of the port budgets (route-17's sign-off).
+# All but the page input's registers sit behind clock gates of the RTL,
+# which are enabled from registers alone.
 set_clock_gating -except {
   u_axi_master/r_data_q*
   u_axi_master/u_ar_buffer/out_data*
