@@ -125,8 +125,8 @@ In release 2.0 the ready input of each channel that the slice drives
 (``m_axi_awready``, ``m_axi_wready``, ``m_axi_arready``,
 ``s_axil_rready``, ``s_axil_bready``, ``pgo_ready`` and ``rsp_ready``)
 reaches, through at most one gate, only the load enables of that
-channel's output register and of a second entry behind it, and the
-enables of their clock gates. Its path inside the slice is that gate and
+channel's output register and of a second entry behind it, and no clock
+gate's enable. Its path inside the slice is that gate and
 the enable's setup, in the part of the cycle that the port budget leaves.
 The channel's outputs are still driven from flip-flops, and every other
 input is registered at its pin. Release 2.0 behaves as release 1.1 at

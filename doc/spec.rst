@@ -627,6 +627,68 @@ at SS and 57.8 ps at TT, both at leaf buffer inputs, and 32.7 ps at the
 register pins at TT. Sign-off read setup slack of +38.8 ps at SS and hold
 slack of +11.1 ps at FF, the worst of the three corners.
 
+Registers on hold multiplexers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers below have an input port in their load enable. Synthesis
+leaves them out of its clock gating and keeps each on a hold multiplexer,
+because with an inferred gate the port would gate the clock of registers
+that time its own budget, and sign-off's path search from
+``m_axi_rvalid`` did not end on such a register (route-17). From release
+2.1 every group but the page input's sits behind a clock gate
+(``cps_clock_gate``) that the RTL places and enables from registers
+alone, so the clock stops while the channel is idle. The hold multiplexer
+stays, and the port's path into the load enable is unchanged.
+
+=========================== ==================== ===== ============= ================================
+Instance                    Registers            Bits  Port in the   Clock gate enable
+                                                       load enable
+=========================== ==================== ===== ============= ================================
+u_axi_master                r_data_q, r_id_q,    263   m_axi_rvalid  a read open, counted from its
+                            r_resp_q, r_last_q                       push into the AR buffer until
+                                                                     the cycle after its last beat
+u_axi_master/u_ar_buffer    out_data             52    m_axi_arready core reset, entry behind, or a
+                                                                     read request of the load
+                                                                     engine, store engine or free
+                                                                     stack
+u_axi_master/u_aw_buffer    out_data             52    m_axi_awready core reset, entry behind, or a
+                                                                     write request
+u_axi_master/u_w_buffer     out_data             289   m_axi_wready  core reset, entry behind, a
+                                                                     write request, or a burst whose
+                                                                     last beat has not entered
+u_decompressor/u_pgo_buffer out_data             257   pgo_ready     core reset, entry behind, or a
+                                                                     group in the word decoder
+u_cmd                       rsp_front_data       40    rsp_ready     entry behind, or a response
+                                                                     retiring from the table
+u_compressor                skid_data_q,         257   pgi_valid     none
+                            skid_last_q
+u_compressor                in_data_q, in_last_q 257   pgi_valid     none
+=========================== ==================== ===== ============= ================================
+
+A source's term is a register or decodes registers: the request valids of
+the load and store engines, the free stack's line state, the master's
+count of open bursts and the decompressor's group valid. Each output
+buffer takes it as ``in_active`` and asserts that ``in_valid`` is never
+high without it. The master asserts that ``m_axi_rvalid`` comes only while
+a read is open and that its six-bit count of open reads never wraps, since
+the requesters open about 25 reads at most. A word that waits at the pins
+needs no clock, since its hold multiplexer keeps it, and with ready high
+and nothing behind it the register would load no valid word. The core
+reset opens the output buffers' gates, so that their registers leave reset
+holding the sources' idle values and AWLEN, ARLEN, WLAST and ``pgo_last``
+are known.
+
+While a channel's valid is low, its payload pins follow the source's idle
+value only while the gate is open and otherwise hold their last value,
+where release 2.0 followed the source in every cycle. The interface
+specifies payload only while valid is high, so this is within it.
+
+The page input's registers stay on the clock. A page can arrive before
+its STORE, in any cycle in which ``pgi_ready`` is high, so a gate enabled
+from registers would be open whenever the input has room, which is
+nearly every idle cycle. The AXI4-Lite R and B registers load from
+registered state (``read_now``, ``write_now``) and synthesis gates them.
+
 Throughput and latency
 ----------------------
 
@@ -822,8 +884,8 @@ beat would be taken twice and a sector burst would carry 17 beats.
 Instead each such ready (``m_axi_awready``, ``m_axi_wready``,
 ``m_axi_arready``, ``s_axil_rready``, ``s_axil_bready``, ``pgo_ready`` and
 ``rsp_ready``) reaches, through at most one gate, only the load enables of
-the channel's output register and of a second entry behind it, and the
-enables of their clock gates. The two entries are ``cps_out_buffer``. Its
+the channel's output register and of a second entry behind it, and no
+clock gate's enable. The two entries are ``cps_out_buffer``. Its
 output register drives the pins, the second entry takes the beat that
 arrives while the output is held, and its room signal comes from a
 register, so the source never waits on the ready input. Every other input
