@@ -273,6 +273,20 @@ bench:
 	    else echo "bench: $$name FAILED"; failed=1; fi; \
 	  done; exit $$failed; }
 
+# cycles in which each clock gate of the hold-multiplexer registers is
+# closed, in the bench's workload run
+GATE_DUTY_OUT = $(BUILD)/gate_duty
+
+.PHONY: gate-duty
+gate-duty:
+	rm -rf $(GATE_DUTY_OUT) && mkdir -p $(GATE_DUTY_OUT)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module gate_duty_tb -j $(THREADS) \
+	  -Mdir $(GATE_DUTY_OUT)/obj $(RTL) models/*.sv $(KIT_CELL_MODELS) $(BENCH_FILES) scripts/gate_duty_tb.sv \
+	  > $(GATE_DUTY_OUT)/build.log 2>&1 || { tail -30 $(GATE_DUTY_OUT)/build.log; exit 1; }
+	$(GATE_DUTY_OUT)/obj/Vgate_duty_tb +test=workload +period_ns=$(BENCH_PERIOD) > $(GATE_DUTY_OUT)/workload.log 2>&1
+	grep '^BENCH' $(GATE_DUTY_OUT)/workload.log | tail -1
+	grep '^gate_duty' $(GATE_DUTY_OUT)/workload.log
+
 # the unit benches of tb/unit, each built and run on its own; a bench
 # passes when it ends with status 0, prints a PASS line and no FAIL line.
 # cps_front_tb lists its files in cps_front_tb.f. UNIT_RTL and UNIT_OUT let
