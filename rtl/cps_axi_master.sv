@@ -312,6 +312,9 @@ module cps_axi_master
   // can arrive. It enables the R register's clock gate, which m_axi_rvalid
   // must not do. The requesters open about 25 reads at most (sector, walk,
   // STT and fill reads), and six bits leave room for a deeper master.
+  // The ID, response and last stay on the clock: every requester decodes
+  // its enables from them, and behind a gate synthesis took those enables
+  // for late and left about 1,300 of their bits ungated.
   logic [5:0] reads_open;
   logic r_enable;
   logic r_clk;
@@ -335,8 +338,13 @@ module cps_axi_master
 
   always_ff @(posedge r_clk) begin
     if (m_axi_rvalid) begin
-      r_id_q <= m_axi_rid;
       r_data_q <= m_axi_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (m_axi_rvalid) begin
+      r_id_q <= m_axi_rid;
       r_resp_q <= m_axi_rresp;
       r_last_q <= m_axi_rlast;
     end
