@@ -635,7 +635,7 @@ leaves them out of its clock gating and keeps each on a hold multiplexer,
 because with an inferred gate the port would gate the clock of registers
 that time its own budget, and sign-off's path search from
 ``m_axi_rvalid`` did not end on such a register (route-17). From release
-2.1 every group but the page input's sits behind a clock gate
+2.1 every wide group but the page input's sits behind a clock gate
 (``cps_clock_gate``) that the RTL places and enables from registers
 alone, so the clock stops while the channel is idle. The hold multiplexer
 stays, and the port's path into the load enable is unchanged.
@@ -644,9 +644,11 @@ stays, and the port's path into the load enable is unchanged.
 Instance                    Registers            Bits  Port in the   Clock gate enable
                                                        load enable
 =========================== ==================== ===== ============= ================================
-u_axi_master                r_data_q, r_id_q,    263   m_axi_rvalid  a read open, counted from its
-                            r_resp_q, r_last_q                       push into the AR buffer until
+u_axi_master                r_data_q             256   m_axi_rvalid  a read open, counted from its
+                                                                     push into the AR buffer until
                                                                      the cycle after its last beat
+u_axi_master                r_id_q, r_resp_q,    7     m_axi_rvalid  none
+                            r_last_q
 u_axi_master/u_ar_buffer    out_data             52    m_axi_arready core reset, entry behind, or a
                                                                      read request of the load
                                                                      engine, store engine or free
@@ -683,9 +685,15 @@ value only while the gate is open and otherwise hold their last value,
 where release 2.0 followed the source in every cycle. The interface
 specifies payload only while valid is high, so this is within it.
 
-The page input's registers stay on the clock. A page can arrive before
-its STORE, in any cycle in which ``pgi_ready`` is high, so a gate enabled
-from registers would be open whenever the input has room, which is
+The R channel's ID, response and last stay on the clock, since every
+requester decodes its register enables from them. With them behind the
+gate, synthesis estimated those enables late and kept about 1,300 bits of
+the load engine, staging buffer and free stack on hold multiplexers
+instead of its own gates.
+
+The page input's registers stay on the clock as well. A page can arrive
+before its STORE, in any cycle in which ``pgi_ready`` is high, so a gate
+enabled from registers would be open whenever the input has room, which is
 nearly every idle cycle. The AXI4-Lite R and B registers load from
 registered state (``read_now``, ``write_now``) and synthesis gates them.
 
