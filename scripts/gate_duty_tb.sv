@@ -7,7 +7,7 @@ module gate_duty_tb;
   localparam int GATES = 6;
 
   string names [GATES] = '{"r", "ar", "aw", "w", "pgo", "rsp"};
-  int bits [GATES] = '{263, 52, 52, 289, 257, 40};
+  int bits [GATES] = '{256, 52, 52, 289, 257, 40};
   logic [GATES-1:0] enables;
   longint closed [GATES];
   longint cycles = 0;
