@@ -193,12 +193,6 @@ module cps_axi_master
   end
 
   always_ff @(posedge clk) begin
-    if (m_axi_rvalid) begin
-      r_id_q <= m_axi_rid;
-      r_data_q <= m_axi_rdata;
-      r_resp_q <= m_axi_rresp;
-      r_last_q <= m_axi_rlast;
-    end
     if (m_axi_bvalid) begin
       b_id_q <= m_axi_bid;
       b_resp_q <= m_axi_bresp;
@@ -288,12 +282,16 @@ module cps_axi_master
 
   // read address pin buffer
   request_t ar_head;
+  logic ar_active;
+
+  assign ar_active = ld_ar_valid | st_ar_valid | fs_ar_valid;
 
   cps_out_buffer #(
     .WIDTH($bits(request_t))
   ) u_ar_buffer (
     .clk       (clk),
     .reset     (core_reset),
+    .in_active (ar_active),
     .in_valid  (ar_push),
     .in_room   (ar_room),
     .in_data   (ar_push_request),
@@ -307,6 +305,50 @@ module cps_axi_master
   assign m_axi_arlen = ar_head.len;
   assign m_axi_arsize = 3'b101;
   assign m_axi_arburst = 2'b01;
+
+  // R register clock
+  // A read counts from its push into the AR buffer until the cycle after
+  // its last beat, so the count is nonzero in every cycle in which R data
+  // can arrive. It enables the R register's clock gate, which m_axi_rvalid
+  // must not do. The requesters open about 25 reads at most (sector, walk,
+  // STT and fill reads), and six bits leave room for a deeper master.
+  // The ID, response and last stay on the clock: every requester decodes
+  // its enables from them, and behind a gate synthesis took those enables
+  // for late and left about 1,300 of their bits ungated.
+  logic [5:0] reads_open;
+  logic r_enable;
+  logic r_clk;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      reads_open <= '0;
+    end else begin
+      reads_open <= reads_open + 6'(ar_push) - 6'(r_valid_q && r_last_q);
+    end
+  end
+
+  assign r_enable = reads_open != '0;
+
+  cps_clock_gate u_r_gate (
+    .clk         (clk),
+    .enable      (r_enable),
+    .test_enable (1'b0),
+    .gated_clk   (r_clk)
+  );
+
+  always_ff @(posedge r_clk) begin
+    if (m_axi_rvalid) begin
+      r_data_q <= m_axi_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (m_axi_rvalid) begin
+      r_id_q <= m_axi_rid;
+      r_resp_q <= m_axi_rresp;
+      r_last_q <= m_axi_rlast;
+    end
+  end
 
   // write address arbitration
   logic [2:0] aw_table;
@@ -378,12 +420,16 @@ module cps_axi_master
 
   // write address pin buffer
   request_t aw_head;
+  logic aw_active;
+
+  assign aw_active = st_aw_valid | ld_aw_valid | fs_aw_valid;
 
   cps_out_buffer #(
     .WIDTH($bits(request_t))
   ) u_aw_buffer (
     .clk       (clk),
     .reset     (core_reset),
+    .in_active (aw_active),
     .in_valid  (aw_push),
     .in_room   (aw_room),
     .in_data   (aw_push_request),
@@ -416,13 +462,19 @@ module cps_axi_master
   end
 
   // write data pin buffer
+  // a burst's beats come while w_bursts counts it, and a single beat with
+  // its write address
   beat_t w_head;
+  logic w_active;
+
+  assign w_active = aw_active | (w_bursts != 2'd0);
 
   cps_out_buffer #(
     .WIDTH($bits(beat_t))
   ) u_w_buffer (
     .clk       (clk),
     .reset     (core_reset),
+    .in_active (w_active),
     .in_valid  (w_push),
     .in_room   (w_room),
     .in_data   (w_push_beat),
@@ -513,5 +565,7 @@ module cps_axi_master
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0) ld_aw_valid |-> ld_aw_len == 8'd0);
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0) fs_aw_valid |-> fs_aw_len == 8'd0);
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0) st_aw_valid && st_burst |-> !st_aw_table);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) m_axi_rvalid |-> r_enable);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) ar_push |-> reads_open != '1);
 
 endmodule
