@@ -159,6 +159,7 @@ module cps
 
   // command front end
   logic tec_req_valid;
+  logic tec_req_pending;
   logic tec_req_ready;
   lookup_t tec_req;
   logic tec_rsp_valid;
@@ -210,6 +211,7 @@ module cps
     .sweep_index      (sweep_index),
     .stack_clear      (stack_clear),
     .tec_req_valid    (tec_req_valid),
+    .tec_req_pending  (tec_req_pending),
     .tec_req_ready    (tec_req_ready),
     .tec_req          (tec_req),
     .tec_rsp_valid    (tec_rsp_valid),
@@ -251,6 +253,7 @@ module cps
     .sweep_valid      (sweep_valid),
     .sweep_index      (sweep_index),
     .lookup_valid     (tec_req_valid),
+    .lookup_pending   (tec_req_pending),
     .lookup_ready     (tec_req_ready),
     .lookup_req       (tec_req),
     .store_fill_valid (st_fill_valid),

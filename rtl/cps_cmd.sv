@@ -30,6 +30,7 @@ module cps_cmd
   output logic stack_clear,
 
   output logic tec_req_valid,
+  output logic tec_req_pending,
   input  logic tec_req_ready,
   output lookup_t tec_req,
   input  logic tec_rsp_valid,
@@ -174,6 +175,12 @@ module cps_cmd
   assign load_go = load_room & tec_req_ready & ~park_send & ~conflict;
   assign issue = head_valid & ~busy[alloc_tag] & ~hold & (head_store ? store_go : (~head_ok | load_go));
   assign tec_req_valid = park_go | (issue & ~head_store & head_ok);
+
+  // registered cover of tec_req_valid for the cache's clock gates
+  logic head_walk;
+
+  assign head_walk = (head_opcode == OP_LOAD) | (head_opcode == OP_FREE);
+  assign tec_req_pending = (park_valid & store_room) | (head_valid & head_walk & load_room & ~busy[alloc_tag]);
 
   // store park
   // A STORE waits here for store room with its tag taken, so that the LOADs
@@ -529,6 +536,9 @@ module cps_cmd
 
   // the response bits are read with that cycle's events, as the counters
   assign error_bits = {error_q[8:6], error_next[5:0]};
+
+  // lookups only under the gates' term
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) tec_req_valid |-> tec_req_pending);
 
   // done reports name busy tags
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0)

@@ -266,13 +266,21 @@ module cps_free_stack
 
   assign ram_ce = ~flush & (line_read | line_write | top_spill | top_refill);
 
+  // sram clock gate
+  // open through a line's eight reads or writes and while the top is over
+  // the spill level or under the refill level with the sram not empty
+  logic ram_open;
+
+  assign ram_open = line_read | line_write | (top_count > 5'd12) | ((top_count <= 5'd4) & (ram_count != 9'd0));
+
   cps_sram_256x32 u_stack_ram (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (ram_we),
-    .addr  (ram_addr),
-    .wdata (ram_wdata),
-    .rdata (ram_rdata)
+    .clk          (clk),
+    .clock_enable (ram_open),
+    .ce           (ram_ce),
+    .we           (ram_we),
+    .addr         (ram_addr),
+    .wdata        (ram_wdata),
+    .rdata        (ram_rdata)
   );
 
   // top ring update

@@ -71,13 +71,21 @@ module cps_link_cache
   assign ram_we = sweep_valid | write_go | fill_go;
   assign ram_ce = ram_we | lookup_go;
 
+  // sram clock gate
+  // every request comes from a register of the sweep counter or of an
+  // engine and stays until it is served, so the gate follows the requests
+  logic ram_open;
+
+  assign ram_open = sweep_valid | write_valid | fill_valid | lookup_valid;
+
   cps_sram_256x64 u_link_ram (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (ram_we),
-    .addr  (ram_addr),
-    .wdata (ram_wdata),
-    .rdata (ram_rdata)
+    .clk          (clk),
+    .clock_enable (ram_open),
+    .ce           (ram_ce),
+    .we           (ram_we),
+    .addr         (ram_addr),
+    .wdata        (ram_wdata),
+    .rdata        (ram_rdata)
   );
 
   // read stage

@@ -80,22 +80,36 @@ module cps_stage_fifo (
     end
   end
 
+  // bank clock gates
+  // a bank's clock runs while a held input word is bound for it or while a
+  // read of it can start, both known from registers alone
+  logic [1:0] bank_open;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_open[b] = ((in_count != 2'd0) & (write_pos[0] == 1'(b))) | (in_count == 2'd2)
+                   | ((stored != 8'd0) & (read_pos[0] == 1'(b)) & ~out_held[2] & ~(out_held[1] & pending));
+    end
+  end
+
   cps_sram_64x256 u_even_ram (
-    .clk   (clk),
-    .ce    (bank_ce[0]),
-    .we    (bank_we[0]),
-    .addr  (bank_addr[0]),
-    .wdata (bank_wdata[0]),
-    .rdata (bank_rdata[0])
+    .clk          (clk),
+    .clock_enable (bank_open[0]),
+    .ce           (bank_ce[0]),
+    .we           (bank_we[0]),
+    .addr         (bank_addr[0]),
+    .wdata        (bank_wdata[0]),
+    .rdata        (bank_rdata[0])
   );
 
   cps_sram_64x256 u_odd_ram (
-    .clk   (clk),
-    .ce    (bank_ce[1]),
-    .we    (bank_we[1]),
-    .addr  (bank_addr[1]),
-    .wdata (bank_wdata[1]),
-    .rdata (bank_rdata[1])
+    .clk          (clk),
+    .clock_enable (bank_open[1]),
+    .ce           (bank_ce[1]),
+    .we           (bank_we[1]),
+    .addr         (bank_addr[1]),
+    .wdata        (bank_wdata[1]),
+    .rdata        (bank_rdata[1])
   );
 
   // pointers

@@ -9,6 +9,7 @@ module cps_tec
   input  logic [7:0] sweep_index,
 
   input  logic lookup_valid,
+  input  logic lookup_pending,
   output logic lookup_ready,
   input  lookup_t lookup_req,
 
@@ -149,22 +150,36 @@ module cps_tec
     end
   end
 
+  // sram clock gates
+  // a start needs a fill request of an engine or lookup_pending, the
+  // command front end's registered term that covers lookup_valid, and the
+  // writes come from the sweep counter and the write stage
+  logic start_open;
+  logic tag_open;
+  logic data_open;
+
+  assign start_open = store_fill_valid | load_fill_valid | lookup_pending;
+  assign tag_open = sweep_valid | write_pending | start_open;
+  assign data_open = sweep_valid | write_data_pending | start_open;
+
   cps_sram_256x128 u_tag_ram (
-    .clk   (clk),
-    .ce    (tag_ce),
-    .we    (tag_we),
-    .addr  (ram_addr),
-    .wdata (tag_wdata),
-    .rdata (tag_rdata)
+    .clk          (clk),
+    .clock_enable (tag_open),
+    .ce           (tag_ce),
+    .we           (tag_we),
+    .addr         (ram_addr),
+    .wdata        (tag_wdata),
+    .rdata        (tag_rdata)
   );
 
   cps_sram_256x256 u_data_ram (
-    .clk   (clk),
-    .ce    (data_ce),
-    .we    (data_we),
-    .addr  (ram_addr),
-    .wdata (data_wdata),
-    .rdata (data_rdata)
+    .clk          (clk),
+    .clock_enable (data_open),
+    .ce           (data_ce),
+    .we           (data_we),
+    .addr         (ram_addr),
+    .wdata        (data_wdata),
+    .rdata        (data_rdata)
   );
 
   // read stage

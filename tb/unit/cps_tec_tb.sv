@@ -32,6 +32,7 @@ module cps_tec_tb;
     .sweep_valid      (sweep_valid),
     .sweep_index      (sweep_index),
     .lookup_valid     (lookup_valid),
+    .lookup_pending   (lookup_valid),
     .lookup_ready     (lookup_ready),
     .lookup_req       (lookup_req),
     .store_fill_valid (store_fill_valid),
