@@ -319,7 +319,26 @@ check-faults:
 	$(call apply_case,tests/cases/pin_moved.sed,$(SCAN_DEF),$(FAULTS_OUT)/pin_moved.def)
 	$(call expect_failure,outline,check-outline CHECKS_OUT=$(FAULTS_OUT)/outline \
 	  OUTLINE_DEF=$(FAULTS_OUT)/pin_moved.def,pin places +FAIL +1 pin moved: m_axi_wready at M5 .95\.676)
+	$(SUBMAKE) check-faults-gates
 	@echo "check-faults: every check refused its bad input"
+
+# an SRAM clock gate that closes a cycle early must fail its unit's gate
+# bench on the wrapper's assertion; it needs no layout, so it also runs alone
+GATE_FAULTS_OUT = $(CHECKS_OUT)/faults_gates
+GATE_FAULT_UNITS = stage_fifo free_stack tec link_cache
+
+.PHONY: check-faults-gates
+check-faults-gates:
+	rm -rf $(GATE_FAULTS_OUT) && mkdir -p $(GATE_FAULTS_OUT)
+	for unit in $(GATE_FAULT_UNITS); do \
+	  mkdir -p $(GATE_FAULTS_OUT)/$$unit/rtl && cp $(RTL) $(GATE_FAULTS_OUT)/$$unit/rtl/ || exit 1; \
+	  $(call apply_case,tests/cases/gate_early_$$unit.sed,rtl/cps_$$unit.sv,$(GATE_FAULTS_OUT)/$$unit/rtl/cps_$$unit.sv); \
+	  $(call expect_failure_in,$(GATE_FAULTS_OUT),gate_early_$$unit,unit-benches BUILD=$(GATE_FAULTS_OUT)/$$unit/build \
+	    UNIT_BENCHES=cps_$${unit}_gate_tb RTL="$(patsubst rtl/%,$(GATE_FAULTS_OUT)/$$unit/rtl/%,$(RTL))",unit-benches: cps_[a-z_]+_gate_tb FAILED); \
+	  grep -q 'Assertion failed in .*access_clock_open' $(GATE_FAULTS_OUT)/$$unit/build/unit/cps_$${unit}_gate_tb.log || \
+	    { echo "check-faults: gate_early_$$unit failed, but not on the wrapper's assertion"; exit 1; }; \
+	done
+	@echo "check-faults-gates: every gate closed a cycle early failed its bench"
 
 # the read-back check must refuse a view written with double OCV; it needs
 # the views of a final database, so make signoff runs it after make views
