@@ -300,6 +300,19 @@ unit-benches:
 	  fi; \
 	done; exit $$failed
 
+# open and access cycles of each SRAM clock gate in the bench's workload
+# run, from the unit benches' gate checks bound into the bench
+.PHONY: sram-activity
+sram-activity:
+	rm -rf $(BUILD)/sram_activity && mkdir -p $(BUILD)/sram_activity
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module $(BENCH_TOP) -j $(THREADS) \
+	  -Mdir $(BUILD)/sram_activity/obj $(RTL) models/*.sv $(KIT_CELL_MODELS) $(BENCH_FILES) tb/unit/cps_sram_gate_check.svh \
+	  > $(BUILD)/sram_activity/build.log 2>&1 || { tail -30 $(BUILD)/sram_activity/build.log; exit 1; }
+	$(BUILD)/sram_activity/obj/V$(BENCH_TOP) +test=workload +period_ns=$(BENCH_PERIOD) > $(BUILD)/sram_activity/workload.log 2>&1
+	grep -q '^BENCH PASS' $(BUILD)/sram_activity/workload.log
+	awk '$$1 == "gate" { printf "%-56s open %5.1f%%  access %5.1f%%  violations %d  mismatches %d\n", \
+	  $$2, 100 * $$6 / $$4, 100 * $$8 / $$4, $$16, $$18 }' $(BUILD)/sram_activity/workload.log
+
 model:
 	$(MAKE) -C model model
 
