@@ -45,8 +45,9 @@ AXI4 master       cps_axi_master
 
 SRAMs are used only through the wrappers ``cps_sram_64x256``,
 ``cps_sram_256x128``, ``cps_sram_256x256``, ``cps_sram_256x64`` and
-``cps_sram_256x32``. Each has ports ``clk``, ``ce``, ``we``, ``addr``,
-``wdata`` and ``rdata``. A read (``ce`` high, ``we`` low) gives the word on
+``cps_sram_256x32``. Each has ports ``clk``, ``clock_enable``, ``ce``,
+``we``, ``addr``, ``wdata`` and ``rdata``, and clocks its macro through a
+clock gate (section SRAM clock gates). A read (``ce`` high, ``we`` low) gives the word on
 ``rdata`` after the next clock edge, and ``rdata`` is used only in that
 cycle. A write replaces the whole word. The clock gate wrapper
 ``cps_clock_gate`` and the synchronizer wrapper ``cps_sync`` hold the only
@@ -927,3 +928,64 @@ of its netlist, and is not derived again. The grade's netlist starts at
 whatever it fills of that core, which is recorded and not set, and the
 utilization check (``make check-layout``) reports it. Release 1.1's
 netlist fills 53.99%.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper clocks its macro through a clock gate, ``u_clock_gate``
+(a ``cps_clock_gate``), enabled by the wrapper input ``clock_enable``. Its
+test enable is tied low in the RTL and joined to ``scan_en`` in the layout,
+as for the gates that synthesis inserts. The owning unit forms the enable
+from registers through a few gates, never from a port of the slice or from
+a request formed in the same cycle, so that it is open in every cycle in
+which the macro's ``ce`` can be high. The macro's read data changes only at
+an edge with ``ce`` high, so a stopped clock leaves ``rdata`` as the last
+read left it, and every unit takes ``rdata`` in the cycle after the read.
+The wrapper asserts (``access_clock_open``) that ``ce`` is never high at an
+edge while ``clock_enable`` is low.
+
+====================== =============================== ===========================================
+SRAM                   Enable                          Covers
+====================== =============================== ===========================================
+staging bank, store    ``in_count`` nonzero with       A write takes a word from the input
+and load engine        ``write_pos[0]`` on the bank,   buffer, to the bank of ``write_pos[0]``
+(``u_even_ram``,       or ``in_count`` two; or         or, as the second of two, to the other.
+``u_odd_ram``)         ``stored`` nonzero with         A read needs a stored word and a free
+                       ``read_pos[0]`` on the bank and place in the output buffer. All are
+                       room in the output buffer       registers of the FIFO.
+free stack             line state SPILL_READ or        The line transfers are those two states.
+(``u_stack_ram``)      FILL_WRITE; ``top_count`` above A top spill needs more than twelve
+                       12; ``top_count`` at most 4     entries, and a refill at most four with
+                       with ``ram_count`` nonzero      the SRAM not empty.
+translation cache      ``sweep_valid``,                The sweep counter and the write stage
+tags (``u_tag_ram``)   ``write_pending``, either       write. A start needs a fill request or
+                       engine's fill request, or       ``lookup_valid``, and the command front
+                       ``tec_req_pending``             end raises ``lookup_valid`` only under
+                                                       ``tec_req_pending``.
+translation cache      as the tags, with               The write stage writes entries only for
+entries                ``write_data_pending`` in place fills.
+(``u_data_ram``)       of ``write_pending``
+link cache             ``sweep_valid``, or a write,    Every access is a sweep step or the
+(``u_link_ram``)       fill or lookup request          handshake of one of these requests, each
+                                                       a register of its engine held until
+                                                       served.
+====================== =============================== ===========================================
+
+``tec_req_pending`` is high while the store park holds a STORE and the
+store engine's ``room`` is high, or while the command register holds a
+LOAD or FREE, the load engine's ``room`` is high and the next tag is free.
+It comes from registers of the front end and of the engines, and an
+assertion in ``cps_cmd`` checks that it covers ``tec_req_valid``. The fill
+requests (``fill_valid`` of both engines, which carries the store engine's
+drop) and the link cache's requests are registers of the engines or, for
+the store engine's link write, an AND of its registers. The sweep after a
+core reset and after INIT is ``sweep_valid``.
+
+In the bench's workload run (``make sram-activity``, 32,346 cycles) the
+staging banks, the link cache and the free stack are clocked exactly in
+their access cycles: 15.4% for each store bank, 10.8% for each load bank,
+5.0% for the link cache and none for the free stack, whose top stays
+between its refill and spill levels. The translation cache's gates are
+open in 8.9% of the cycles for 4.6% (tags) and 4.5% (entries) of accesses,
+since a request waits while an operation ahead of it compares and writes.
+
