@@ -973,7 +973,8 @@ link cache             ``sweep_valid``, or a write,    Every access is a sweep s
 
 ``tec_req_pending`` is high while the store park holds a STORE and the
 store engine's ``room`` is high, or while the command register holds a
-LOAD or FREE, the load engine's ``room`` is high and the next tag is free.
+LOAD or FREE, the load engine's ``room`` is high, the next tag is free and
+no command in flight has the same page.
 It comes from registers of the front end and of the engines, and an
 assertion in ``cps_cmd`` checks that it covers ``tec_req_valid``. The fill
 requests (``fill_valid`` of both engines, which carries the store engine's
@@ -986,6 +987,7 @@ staging banks, the link cache and the free stack are clocked exactly in
 their access cycles: 15.4% for each store bank, 10.8% for each load bank,
 5.0% for the link cache and none for the free stack, whose top stays
 between its refill and spill levels. The translation cache's gates are
-open in 8.9% of the cycles for 4.6% (tags) and 4.5% (entries) of accesses,
-since a request waits while an operation ahead of it compares and writes.
+open in 4.8% (tags) and 4.7% (entries) of the cycles, for 4.6% and 4.5%
+of accesses, the rest being cycles in which a request waits while the
+operation ahead of it compares.
 

@@ -180,7 +180,7 @@ module cps_cmd
   logic head_walk;
 
   assign head_walk = (head_opcode == OP_LOAD) | (head_opcode == OP_FREE);
-  assign tec_req_pending = (park_valid & store_room) | (head_valid & head_walk & load_room & ~busy[alloc_tag]);
+  assign tec_req_pending = (park_valid & store_room) | (head_valid & head_walk & load_room & ~busy[alloc_tag] & ~conflict);
 
   // store park
   // A STORE waits here for store room with its tag taken, so that the LOADs
