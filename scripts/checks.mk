@@ -319,6 +319,7 @@ check-faults: check-faults-out-buffer
 	$(call apply_case,tests/cases/pin_moved.sed,$(SCAN_DEF),$(FAULTS_OUT)/pin_moved.def)
 	$(call expect_failure,outline,check-outline CHECKS_OUT=$(FAULTS_OUT)/outline \
 	  OUTLINE_DEF=$(FAULTS_OUT)/pin_moved.def,pin places +FAIL +1 pin moved: m_axi_wready at M5 .95\.676)
+	$(SUBMAKE) check-faults-gates
 	@echo "check-faults: every check refused its bad input"
 
 # the out buffer's bench must refuse a clock gate whose enable misses a
@@ -332,6 +333,24 @@ check-faults-out-buffer:
 	$(call apply_case,tests/cases/out_buffer_gate_late.sed,rtl/cps_out_buffer.sv,$(BUFFER_FAULTS_OUT)/rtl/cps_out_buffer.sv)
 	$(call expect_failure_in,$(BUFFER_FAULTS_OUT),out_buffer_gate,unit-benches UNIT_BENCHES=cps_out_buffer_tb \
 	  UNIT_RTL="$(patsubst rtl/%,$(BUFFER_FAULTS_OUT)/rtl/%,$(RTL))" UNIT_OUT=$(BUFFER_FAULTS_OUT)/unit,gate closed in a cycle that loads a word)
+
+# an SRAM clock gate that closes a cycle early must fail its unit's gate
+# bench on the wrapper's assertion; it needs no layout, so it also runs alone
+GATE_FAULTS_OUT = $(CHECKS_OUT)/faults_gates
+GATE_FAULT_UNITS = stage_fifo free_stack tec link_cache
+
+.PHONY: check-faults-gates
+check-faults-gates:
+	rm -rf $(GATE_FAULTS_OUT) && mkdir -p $(GATE_FAULTS_OUT)
+	for unit in $(GATE_FAULT_UNITS); do \
+	  mkdir -p $(GATE_FAULTS_OUT)/$$unit/rtl && cp $(RTL) $(GATE_FAULTS_OUT)/$$unit/rtl/ || exit 1; \
+	  $(call apply_case,tests/cases/gate_early_$$unit.sed,rtl/cps_$$unit.sv,$(GATE_FAULTS_OUT)/$$unit/rtl/cps_$$unit.sv); \
+	  $(call expect_failure_in,$(GATE_FAULTS_OUT),gate_early_$$unit,unit-benches BUILD=$(GATE_FAULTS_OUT)/$$unit/build \
+	    UNIT_BENCHES=cps_$${unit}_gate_tb RTL="$(patsubst rtl/%,$(GATE_FAULTS_OUT)/$$unit/rtl/%,$(RTL))",unit-benches: cps_[a-z_]+_gate_tb FAILED); \
+	  grep -q 'Assertion failed in .*access_clock_open' $(GATE_FAULTS_OUT)/$$unit/build/unit/cps_$${unit}_gate_tb.log || \
+	    { echo "check-faults: gate_early_$$unit failed, but not on the wrapper's assertion"; exit 1; }; \
+	done
+	@echo "check-faults-gates: every gate closed a cycle early failed its bench"
 
 # the read-back check must refuse a view written with double OCV; it needs
 # the views of a final database, so make signoff runs it after make views
