@@ -170,8 +170,9 @@ signoff: $(BUILD)/final/cps.gds
 	$(MAKE) -k clock-report hold-report || status=1; \
 	exit $$status
 
-# insertion delay, spread and clock-gate leads, and hold buffers by the
-# class of the check they serve, on the final database at SS and FF
+# insertion delay, spread and clock-gate leads at SS and FF, and hold
+# buffers by the class of the check they serve, on the final database's
+# extracted wires at FF, TT and SS
 REPORT_OUT = $(BUILD)/reports
 
 .PHONY: clock-report hold-report
@@ -186,7 +187,7 @@ clock-report:
 
 hold-report:
 	mkdir -p $(REPORT_OUT)
-	for corner in fast slow; do \
+	for corner in fast typical slow; do \
 	  CORNER=$$corner SDC=$(SDC_FUNC) STAGE_IN=$(BUILD)/final OUT_DIR=$(REPORT_OUT) \
 	    $(call run_layout,scripts/hold_breakdown.tcl) > $(REPORT_OUT)/hold_$$corner.log 2>&1 || \
 	    { tail -5 $(REPORT_OUT)/hold_$$corner.log; exit 1; }; \
