@@ -19,8 +19,6 @@ foreach vt {LVT RVT SLVT} {
 foreach macro $::env(MACROS) {
   read_liberty $lib_dir/$macro.lib
 }
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set mode [string map {cps_ {}} [file rootname [file tail $::env(SDC)]]]
 set block [ord::get_db_block]
@@ -39,6 +37,11 @@ if {!$routed} {
   error "hold_breakdown: [file tail $::env(STAGE_IN)] has no routed wires"
 }
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints find as they are read, so they follow the wires.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 
 # cell counts and area
 proc area_um2 {inst} {
