@@ -18,7 +18,7 @@ SDC_FUNC := constraints/cps_func.sdc
 SDC_SHIFT := constraints/cps_shift.sdc
 LAYOUT_COMMON := flow/config.mk flow/libraries.tcl flow/read_constraints.tcl flow/padding.tcl
 
-.PHONY: synth floorplan place cts route final signoff bench model ci-flow equivalence equivalence-routed early check-constraints check-placed \
+.PHONY: synth floorplan place cts route recover final signoff bench model ci-flow equivalence equivalence-routed early check-constraints check-placed \
   check-placed-case FORCE
 
 synth: $(BUILD)/synth/cps.v
@@ -26,6 +26,7 @@ floorplan: $(BUILD)/floorplan/cps.odb
 place: $(BUILD)/detail_place/cps.odb
 cts: $(BUILD)/cts/cps.odb
 route: $(BUILD)/detail_route/cps.odb
+recover: $(BUILD)/recover/cps.odb
 final: $(BUILD)/final/cps.gds
 
 # A stage runs again when the contents of its inputs change; dates do not
@@ -114,11 +115,19 @@ $(BUILD)/eco/cps.odb: $(BUILD)/eco.inputs
 	$(call layout_step,eco,STAGE_IN=$(BUILD)/detail_route)
 	@cat $(BUILD)/eco/timing.txt
 
-$(BUILD)/final.inputs: $(BUILD)/eco/cps.odb FORCE
+# hold buffers out and cells downsized against the routed timing
+$(BUILD)/recover.inputs: $(BUILD)/eco/cps.odb FORCE
+	@$(call record_inputs,$< flow/recover.tcl $(LAYOUT_TIMED) $(SDC_FUNC))
+
+$(BUILD)/recover/cps.odb: $(BUILD)/recover.inputs
+	$(call layout_step,recover,STAGE_IN=$(BUILD)/eco)
+	@cat $(BUILD)/recover/recovered.txt $(BUILD)/recover/timing.txt
+
+$(BUILD)/final.inputs: $(BUILD)/recover/cps.odb FORCE
 	@$(call record_inputs,$< flow/finish.tcl flow/merge_gds.py $(LAYOUT_COMMON))
 
 $(BUILD)/final/cps.gds: $(BUILD)/final.inputs
-	$(call layout_step,final,STAGE_IN=$(BUILD)/eco,flow/finish.tcl)
+	$(call layout_step,final,STAGE_IN=$(BUILD)/recover,flow/finish.tcl)
 	DEF=$(BUILD)/final/cps.def GDS=$@.new $(PYTHON_EXE) flow/merge_gds.py > $(BUILD)/final/gds.log 2>&1 || \
 	  { tail -20 $(BUILD)/final/gds.log; exit 1; }
 	mv $@.new $@

@@ -65,12 +65,22 @@ export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_MAX_SKEW = 30
 export CTS_MAX_SLEW = 40
 export CTS_BUFFER_DISTANCE = 60
-export SRAM_CLOCK_LEAD = 30
+# The SRAMs' inputs need 50 ps of hold at every corner. At a lead of 30 ps
+# they took 3,078 of route-20's 7,899 hold buffers, and their worst setup
+# at SS still had 104.6 ps; 50 ps of that goes to hold.
+export SRAM_CLOCK_LEAD = 80
 # a clock gate is copied for each group of its registers within this span
 export CLOCK_GATE_SPAN_UM = 24
 export REGISTER_CLOCK_GATE = u_clock_reset/u_reg_gate/u_icg
 export CLOCK_AHEAD_REACH_UM = 60
+# Hold margin on extracted wires: 1 ps between the flow's timer and
+# sign-off, 6 ps for the chip's flat timing. Repair by default also pads
+# ends that meet it narrowly (route-20 took 1,498 buffers
+# for 32 failing ends at global route, 983 in the ECO stage where none
+# failed), so each repair keeps to the ends that miss.
 export HOLD_MARGIN = 7
+# hold repair at the tree, on placement estimates
+export HOLD_MARGIN_PLACED = 0
 # setup slack that repair after the tree and on the routed database aims
 # to keep, for the detailed route and extraction to come
 export SETUP_MARGIN = 15

@@ -277,10 +277,12 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_corners cts_before_repair $out/timing_before_repair.txt
 
-# electrical repair, then setup and hold at both corners
+# Electrical repair, then setup and hold at both corners. Hold is mended
+# here only where the placement estimate misses it, without the margin;
+# the margin is added on the extracted wires of the routed layout.
 repair_electrical
 repair_timing -setup -skip_last_gasp -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PLACED) -hold_missed_only
 detailed_placement
 check_placement
 

@@ -63,7 +63,7 @@ proc eco_round {out rules} {
   upsize_slow_clock_drivers
   repair_electrical
   repair_timing -setup -skip_last_gasp -setup_margin $::env(SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
   detailed_placement
   check_placement
   global_route -end_incremental

@@ -18,13 +18,13 @@ set_net_routing -layers $::env(CLOCK_LAYERS) [lmap net [clock_upper_nets clk] {$
 # placement, not passed on to the detailed router.
 global_route -congestion_report_file $out/congestion.rpt
 
-# setup and hold on the routes, then the routes of the changed nets
+# setup on the routes, then the routes of the changed nets; hold waits
+# for the extracted wires of the ECO stage
 estimate_parasitics -global_routing
 report_corners global_route_before_repair $out/timing_before_repair.txt
 global_route -start_incremental
 repair_electrical
 repair_timing -setup -skip_last_gasp -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_incremental.rpt
 check_placement
