@@ -180,7 +180,7 @@ signoff: $(BUILD)/final/cps.gds
 	exit $$status
 
 # insertion delay, spread and clock-gate leads at SS and FF, and hold
-# buffers by the class of the check they serve, on the final database's
+# buffers by the class of the check they serve, on the final layout's
 # extracted wires at FF, TT and SS
 REPORT_OUT = $(BUILD)/reports
 
@@ -196,8 +196,10 @@ clock-report:
 
 hold-report:
 	mkdir -p $(REPORT_OUT)
+	DEF=$(BUILD)/final/cps.def SPEF=$(REPORT_OUT)/final.spef $(OPENROAD) -threads $(THREADS) flow/extract_spef.tcl \
+	  > $(REPORT_OUT)/spef.log 2>&1 || { tail -5 $(REPORT_OUT)/spef.log; exit 1; }
 	for corner in fast typical slow; do \
-	  CORNER=$$corner SDC=$(SDC_FUNC) STAGE_IN=$(BUILD)/final OUT_DIR=$(REPORT_OUT) \
+	  CORNER=$$corner SDC=$(SDC_FUNC) STAGE_IN=$(BUILD)/final OUT_DIR=$(REPORT_OUT) SPEF=$(REPORT_OUT)/final.spef \
 	    $(call run_layout,scripts/hold_breakdown.tcl) > $(REPORT_OUT)/hold_$$corner.log 2>&1 || \
 	    { tail -5 $(REPORT_OUT)/hold_$$corner.log; exit 1; }; \
 	  grep -E '^(buffers|slack)' $(REPORT_OUT)/hold_$$corner.log; \

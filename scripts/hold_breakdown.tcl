@@ -1,7 +1,8 @@
 # Hold buffers and hold slack of a routed layout, by path class, for one
 # mode and one corner a session. STAGE_IN holds cps.odb, SDC names the
 # mode's constraints, CORNER is slow, fast or typical, OUT_DIR takes the
-# tables.
+# tables, and SPEF, when set, gives the parasitics in place of the
+# router's extraction.
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set corner $::env(CORNER)
@@ -36,7 +37,11 @@ foreach net [$block getNets] {
 if {!$routed} {
   error "hold_breakdown: [file tail $::env(STAGE_IN)] has no routed wires"
 }
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+}
 
 # The port budgets count from the register nearest the mean clock arrival,
 # which the constraints find as they are read, so they follow the wires.
