@@ -194,6 +194,7 @@ report_corners recover_unbuffered $out/timing_unbuffered.txt
 set checked 0
 set short_ends 0
 set worst_short 0.0
+set bound_file [open $out/bound_misses.txt w]
 dict for {end_name left} $hold_budget {
   if {![dict exists $spent $end_name]} continue
   foreach corner $corners {
@@ -206,9 +207,11 @@ dict for {end_name left} $hold_budget {
     if {$actual < [dict get $left $corner] - 0.05} {
       incr short_ends
       set worst_short [expr {max($worst_short, [dict get $left $corner] - $actual)}]
+      puts $bound_file [format "%s %s %.2f %.2f" $end_name $corner [dict get $left $corner] $actual]
     }
   }
 }
+close $bound_file
 puts [format "recover: %d endpoint checks behind removed buffers, %d below the bound, by up to %.2f ps" \
   $checked $short_ends $worst_short]
 
@@ -236,7 +239,30 @@ if {$short} {
 
 reroute_clock_nets_off_layers recover $out
 check_wiring
-time_routed
+
+# The router's extractor gives port-input nets more capacitance than the
+# open extractor that sign-off uses, and hold there read 2.8 ps better
+# (pgi_data[112] on the recovery trial, +6.8 against +4.0 ps at FF). The
+# last check is made on the open extractor's parasitics, and its misses
+# are repaired and routed.
+proc time_open {out} {
+  write_def $out/check.def
+  exec env DEF=$out/check.def SPEF=$out/check.spef openroad -no_splash -threads $::env(THREADS) -exit \
+    flow/extract_spef.tcl > $out/check_spef.log 2>@1
+  file delete $out/check.def
+  read_spef $out/check.spef
+  source flow/read_constraints.tcl
+}
+time_open $out
+report_corners recover_open $out/timing_open.txt
+if {[worst_slack -min -corner fast] < $::env(HOLD_MARGIN) || [worst_slack -min -corner slow] < $::env(HOLD_MARGIN)} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+  eco_route $out
+  reroute_clock_nets_off_layers recover $out
+  check_wiring
+  time_open $out
+}
 set slew_count [slew_violations]
 puts "recover: $slew_count slew and capacitance violations"
 if {$slew_count} {
