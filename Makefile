@@ -117,7 +117,7 @@ $(BUILD)/eco/cps.odb: $(BUILD)/eco.inputs
 
 # hold buffers out and cells downsized against the routed timing
 $(BUILD)/recover.inputs: $(BUILD)/eco/cps.odb FORCE
-	@$(call record_inputs,$< flow/recover.tcl $(LAYOUT_TIMED) $(SDC_FUNC))
+	@$(call record_inputs,$< flow/recover.tcl flow/extract_spef.tcl scripts/read_layout.tcl $(LAYOUT_TIMED) $(SDC_FUNC))
 
 $(BUILD)/recover/cps.odb: $(BUILD)/recover.inputs
 	$(call layout_step,recover,STAGE_IN=$(BUILD)/eco)
