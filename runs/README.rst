@@ -37,6 +37,10 @@ route-19     ECO, GDS       +46.7     0        +10.3  \-        0     see rec.  
 route-20     release        +51.7     0        +10.1  see rec.  0     15,947    route_20
 rebuild-1.0  release        +38.8     0        +11.1  see rec.  0     16,016    releases
 rebuild-1.1  release        +49.6     0        +8.2   see rec.  0     16,512    releases
+rec-trial    part sign-off  +25.0     0        +6.8   \-        0     15,549    recovery_trial
+rec-1        part sign-off  +23.1     0        +4.7   \-        0     15,259    rec_1
+rec-2        part sign-off  +23.1     0        +5.1   \-        0     15,263    rec_1
+rec-3        part sign-off  +23.1     0        +6.0   \-        0     15,269    rec_1
 ============ ============== ========= ======== ====== ========= ===== ========= ===========
 
 Runs from timing-1ghz on are at the grade's 1.000 ns; route-13 to
