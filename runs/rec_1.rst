@@ -94,6 +94,14 @@ and from rec-3's recover stage, whose check on the open extractor found
   [INFO RSZ-0032] Inserted 122 hold buffers.
   recover fast: setup wns 247.3 ps, tns 0.0 ps, hold wns 7.1 ps, tns 0.0 ps
 
-Not checked: power, equivalence of the routed netlist, the other sign-off
-groups (clocks, sdc, DRC, LVS, IR), the spare cells and SRAM clock gates
-that release 2.1 adds, and the clock report's SRAM leads.
+On rec-3's layout ``make equivalence-routed BUILD=build/cps`` found the
+RTL, the synthesized netlist, the stitched layout and the routed netlist
+equivalent (three EQUIVALENT verdicts), and ``make check-layout`` passed
+(SLVT 2.41% of the cells; clock-pin slew at most 57.6 ps at SS against
+75 ps, in both modes and three corners, on the report's parasitics). The
+clock report reads insertion delay at SS 299.7 ps to 332.5 ps, a spread
+of 32.8 ps.
+
+Not checked: power, the other sign-off groups (clocks, sdc, DRC, LVS,
+IR), the scan shift and reset simulations, and the spare cells and SRAM
+clock gates that release 2.1 adds.
