@@ -100,8 +100,9 @@ equivalent (three EQUIVALENT verdicts), and ``make check-layout`` passed
 (SLVT 2.41% of the cells; clock-pin slew at most 57.6 ps at SS against
 75 ps, in both modes and three corners, on the report's parasitics). The
 clock report reads insertion delay at SS 299.7 ps to 332.5 ps, a spread
-of 32.8 ps.
+of 32.8 ps. ``make check-scan`` shifted every chain of the final layout's
+netlist (SCAN SHIFT PASS, 8 chains of 2,378) and ``make check-reset``
+passed the RTL and that netlist from X and from three random starts.
 
 Not checked: power, the other sign-off groups (clocks, sdc, DRC, LVS,
-IR), the scan shift and reset simulations, and the spare cells and SRAM
-clock gates that release 2.1 adds.
+IR), and the spare cells and SRAM clock gates that release 2.1 adds.
