@@ -112,8 +112,10 @@ report_corners recover_downsized $out/timing_downsized.txt
 # a buffer out can advance the paths through it by no more than the delay
 # from its net's driver to its loads, wires included, so each endpoint
 # behind it keeps a budget, its hold slack above HOLD_MARGIN, from which
-# every buffer taken out ahead of it is paid. The driver's new load only
-# delays it, and the routed timing afterwards is the judge.
+# every buffer taken out ahead of it is paid. The bound leaves out the
+# slew of the merged nets and the router's moves, which took up to 5.8 ps
+# more at FF on route-20 (413 of 8,282 endpoint checks), so the routed
+# timing afterwards decides and its misses are repaired.
 set corners {fast slow}
 set hold_budget {}
 foreach corner $corners {
