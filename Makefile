@@ -23,7 +23,7 @@ LAYOUT_COMMON := flow/config.mk flow/libraries.tcl flow/read_constraints.tcl flo
 
 synth: $(BUILD)/synth/cps.v
 floorplan: $(BUILD)/floorplan/cps.odb
-place: $(BUILD)/detail_place/cps.odb
+place: $(BUILD)/spares/cps.odb
 cts: $(BUILD)/cts/cps.odb
 route: $(BUILD)/detail_route/cps.odb
 final: $(BUILD)/final/cps.gds
@@ -49,7 +49,8 @@ $(BUILD)/synth/cps.v: $(BUILD)/synth.inputs
 	  END { share = 100 * slvt / all; printf "synth: SLVT %.1f%% of %d cells\n", share, all; exit share > $(SLVT_MAX_PCT) }' \
 	  $(@D)/cells.txt
 
-# floorplan, scan swap, global placement, scan stitch, detailed placement
+# floorplan, scan swap, global placement, scan stitch, detailed placement,
+# spare cells
 $(BUILD)/floorplan.inputs: $(BUILD)/synth/cps.v FORCE
 	@$(call record_inputs,$< flow/floorplan.tcl $(RELEASE_OUTLINE) $(LAYOUT_COMMON) $(SDC_FUNC),$(MACROS))
 
@@ -81,14 +82,22 @@ $(BUILD)/detail_place/cps.odb: $(BUILD)/detail_place.inputs
 	$(call layout_step,detail_place,STAGE_IN=$(BUILD)/scan_stitch)
 	@cat $(BUILD)/detail_place/timing.txt | head -3
 
+# spare cells, fixed before the clock tree
+$(BUILD)/spares.inputs: $(BUILD)/detail_place/cps.odb FORCE
+	@$(call record_inputs,$< flow/spares.tcl $(LAYOUT_COMMON) $(SDC_FUNC),$(SPARE_COLUMNS) $(SPARE_ROWS) $(SPARE_CELLS))
+
+$(BUILD)/spares/cps.odb: $(BUILD)/spares.inputs
+	$(call layout_step,spares,STAGE_IN=$(BUILD)/detail_place)
+	@head -1 $(BUILD)/spares/spares.txt
+
 # clock tree, with timing repair at both corners
 LAYOUT_TIMED := $(LAYOUT_COMMON) flow/corners.tcl flow/clock_nets.tcl
 
-$(BUILD)/cts.inputs: $(BUILD)/detail_place/cps.odb FORCE
+$(BUILD)/cts.inputs: $(BUILD)/spares/cps.odb FORCE
 	@$(call record_inputs,$< flow/cts.tcl $(LAYOUT_TIMED) $(SDC_FUNC))
 
 $(BUILD)/cts/cps.odb: $(BUILD)/cts.inputs
-	$(call layout_step,cts,STAGE_IN=$(BUILD)/detail_place)
+	$(call layout_step,cts,STAGE_IN=$(BUILD)/spares)
 	@cat $(BUILD)/cts/timing.txt
 
 # global and detailed routing

@@ -57,6 +57,16 @@ export SCAN_EXCLUDE = */stage1_q*
 export SCAN_ENABLE_FANOUT = 32
 export SCAN_GROUP_UM = 20
 
+# spare cells: groups on a grid of columns by rows over the core, each of
+# kind:master:count; the tie cell drives every input, and the flip-flops'
+# clock pins join clk
+export SPARE_COLUMNS = 12
+export SPARE_ROWS = 3
+export SPARE_CELLS = tie:TIELOx1_ASAP7_75t_L:1 inv:INVx1_ASAP7_75t_L:2 nand:NAND2x1_ASAP7_75t_L:2 \
+  nor:NOR2x1_ASAP7_75t_L:2 aoi:AOI22x1_ASAP7_75t_L:1 oai:OAI22x1_ASAP7_75t_L:1 xor:XOR2x1_ASAP7_75t_L:1 \
+  buf:BUFx2_ASAP7_75t_L:1 dff:DFFHQNx1_ASAP7_75t_L:2
+export SPARE_REACH_UM = 30
+
 # clock tree and timing repair after it
 export CLOCK_LAYERS = M6-M7
 export CTS_WIRE_LAYER = M5
