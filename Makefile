@@ -175,7 +175,7 @@ signoff: $(BUILD)/final/cps.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks equivalence-routed views check-views check-faults-views RULES_DEF=$(BUILD)/final/cps.def SCAN_DEF=$(BUILD)/final/cps.def \
-	  LAYOUT_DEF=$(BUILD)/final/cps.def RESET_NETLIST=$(BUILD)/checks/scan/cps.v || status=1; \
+	  LAYOUT_DEF=$(BUILD)/final/cps.def SPARE_DEF=$(BUILD)/final/cps.def RESET_NETLIST=$(BUILD)/checks/scan/cps.v || status=1; \
 	$(MAKE) -k clock-report hold-report || status=1; \
 	exit $$status
 

@@ -56,9 +56,10 @@ export PORT_NET_LIMIT_UM = 25
 PORT_NET_EXEMPT =
 
 .PHONY: checks check-scan check-reset check-layout check-rules check-rules-placed check-bench-figures \
-  check-power-sources check-port-nets check-faults check-faults-views
+  check-power-sources check-port-nets check-spares check-faults check-faults-views
 
-checks: check-scan check-reset check-layout check-rules check-bench-figures check-power-sources check-port-nets check-outline
+checks: check-scan check-reset check-layout check-rules check-bench-figures check-power-sources check-port-nets check-outline \
+  check-spares
 
 # every signal port's net short, on the routed layout
 check-port-nets:
@@ -260,6 +261,19 @@ check-outline:
 	if [ $$status -ne 0 ] || ! grep -q '^OUTLINE PASS' $(CHECKS_OUT)/outline/outline.txt; then \
 	  echo "check-outline: FAIL"; exit 1; fi
 
+# spare groups within reach of every point of the rows, each of the set mix,
+# tied, off the scan chains and clocked from the tree
+SPARE_DEF ?= $(BUILD)/spares/cps.def
+SPARE_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+check-spares:
+	mkdir -p $(CHECKS_OUT)/spares
+	python3 scripts/spare_reach.py $(SPARE_DEF) $(SPARE_LEFS) > $(CHECKS_OUT)/spares/spares.txt 2>&1; status=$$?; \
+	cat $(CHECKS_OUT)/spares/spares.txt; \
+	if [ $$status -ne 0 ] || ! grep -q '^SPARES PASS' $(CHECKS_OUT)/spares/spares.txt; then \
+	  echo "check-spares: FAIL"; exit 1; fi
+
 # every check must refuse its bad input, for the reason planted in it
 # $(1) name, $(2) make words, $(3) line the failure must print
 expect_failure = \
@@ -285,7 +299,7 @@ apply_case = sed -f $(1) $(2) > $(3) && ! cmp -s $(2) $(3) || { echo "check-faul
 
 FAULT_RTL = $(patsubst rtl/%,$(FAULTS_OUT)/rtl/%,$(RTL))
 
-check-faults:
+check-faults: $(BUILD)/spares/cps.odb
 	rm -rf $(FAULTS_OUT) && mkdir -p $(FAULTS_OUT)/rtl
 	DEF=$(SCAN_DEF) NETLIST_OUT=$(FAULTS_OUT)/scan_good.v $(OPENROAD) scripts/write_netlist.tcl \
 	  > $(FAULTS_OUT)/netlist.log 2>&1 || { tail -20 $(FAULTS_OUT)/netlist.log; exit 1; }
@@ -319,6 +333,9 @@ check-faults:
 	$(call apply_case,tests/cases/pin_moved.sed,$(SCAN_DEF),$(FAULTS_OUT)/pin_moved.def)
 	$(call expect_failure,outline,check-outline CHECKS_OUT=$(FAULTS_OUT)/outline \
 	  OUTLINE_DEF=$(FAULTS_OUT)/pin_moved.def,pin places +FAIL +1 pin moved: m_axi_wready at M5 .95\.676)
+	$(call apply_case,tests/cases/spare_group_removed.sed,$(SPARE_DEF),$(FAULTS_OUT)/spare_group_removed.def)
+	$(call expect_failure,spares,check-spares CHECKS_OUT=$(FAULTS_OUT)/spares \
+	  SPARE_DEF=$(FAULTS_OUT)/spare_group_removed.def,reach +FAIL .* over the limit of $(SPARE_REACH_UM) um)
 	@echo "check-faults: every check refused its bad input"
 
 # the read-back check must refuse a view written with double OCV; it needs
