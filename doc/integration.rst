@@ -156,6 +156,23 @@ controls has the same budget. A capture cycle (``scan_en`` low with
 ``scan_mode`` high) has no constraints of its own, and no view describes
 it.
 
+Spare cells
+-----------
+
+From release 2.1 the slice holds 36 groups of spare cells for metal-only
+fixes, on a grid of 12 columns by 3 rows over the core (pitch 34.85 um by
+34.92 um, groups under an SRAM moved beside or above it), so that every
+point of the standard-cell rows lies within 30 um of a group. The cells of
+a group are named ``spare_COLUMN_ROW_KINDINDEX``, column 0 at the west and
+row 0 at the south, with kinds ``tie``, ``inv``, ``nand``, ``nor``,
+``aoi``, ``oai``, ``xor``, ``buf`` and ``dff``, and the specification lists
+the cells. Every input of a group is tied low through the group's own
+TIELOx1 (net ``spare_COLUMN_ROW_tie``), and a fix frees the inputs it uses
+from that net. The two DFFHQNx1 of each group are clocked on ``clk`` from
+leaves of the slice's tree, with D tied low and QN open, and are on no scan
+chain. The spares are in the hand-off netlist and GDS, and add nothing to
+the timing views.
+
 Hand-off views
 --------------
 

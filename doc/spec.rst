@@ -732,6 +732,85 @@ route-7, sign-off read 2.51% on VSS, worst at the free stack's SRAM, and
 slice's share, and the chip's own drop from the package to the bumps adds
 to it.
 
+Spare cells
+-----------
+
+From release 2.1 the slice carries spare cells, so that a later fix can be
+made in the metal layers alone. They stand in 36 groups, one at the centre
+of each tile of a grid of 12 columns by 3 rows over the core, a pitch of
+34.85 um by 34.92 um. A centre that falls under an SRAM or its halo moves
+to the nearest side or top of that keep-out, 3 um clear of it. Every point
+of the standard-cell rows then lies within 30 um, in a straight line, of a
+cell of some group. On the first layout built with them the farthest point
+lay 23.9 um from a group, on the west edge of the core. A route is
+Manhattan, so it can take up to 1.41 times that distance.
+
+Every group holds the same cells, all of them LVT, the only threshold that
+the flow allows for flip-flops:
+
+========= ====================== ===== ==========
+Kind      Cell                   Count Area (um2)
+========= ====================== ===== ==========
+tie       TIELOx1_ASAP7_75t_L    1     0.044
+inv       INVx1_ASAP7_75t_L      2     0.087
+nand      NAND2x1_ASAP7_75t_L    2     0.175
+nor       NOR2x1_ASAP7_75t_L     2     0.175
+aoi       AOI22x1_ASAP7_75t_L    1     0.146
+oai       OAI22x1_ASAP7_75t_L    1     0.146
+xor       XOR2x1_ASAP7_75t_L     1     0.175
+buf       BUFx2_ASAP7_75t_L      1     0.073
+dff       DFFHQNx1_ASAP7_75t_L   2     0.583
+group                            13    1.604
+slice     36 groups              468   57.74
+========= ====================== ===== ==========
+
+A cell is named ``spare_COLUMN_ROW_KINDINDEX``, with columns 0 to 11 from
+west to east, rows 0 to 2 from south to north and the index from 0 (for
+example ``spare_6_2_nand1``). Every input of a group, the flip-flops' D
+included, is on the net ``spare_COLUMN_ROW_tie`` of the group's TIELO cell,
+and every output is open. The flip-flops have no scan input and no reset
+and are on no scan chain. Their clock pins are on ``clk`` before the clock
+tree is built, so that each gets a leaf of the tree. A flip-flop whose
+clock pin was tied would be an unclocked register to the timer. The 72
+spare flip-flops load the tree and take about 0.85 fJ a cycle each at TT
+(the Liberty's clock-pin energy with D low, and the pin's charge), about
+0.06 mW at 1 GHz before the tree's share. This is an estimate.
+
+The spares are placed after detailed placement, with the placed design held
+still, and are fixed (FIRM) before the clock tree. The gates and the tie
+cells are also marked dont_touch, so that no repair resizes or removes them.
+The flip-flops are not, since the tree builder must connect their clock
+pins. They keep their size because they lie on no timed data path: D is
+constant and QN drives nothing. Their area counts in ``cell_area_um2``.
+
+Sign-off's structure and equivalence checks passed on the placed netlist
+with the spares (the equivalence check takes the spare flip-flops, which
+nothing reads, as spares). Its timing checks need routed parasitics, so
+the constraint checks were run as an early run on the same placed layout,
+in both modes, and passed. No check refused a spare kind, so the mix is
+the one planned. ``make check-spares`` holds a layout to the grid's reach,
+the mix, the ties, open outputs, scan and the clock, and runs in ``make
+signoff`` on the final layout.
+
+A metal-only change can build the following from one group:
+
+- any gate of two inputs, from NAND2, NOR2 and INV, and an inversion of
+  polarity at any net;
+- a 2:1 multiplexer from AOI22 or OAI22 with one inverter for the select
+  and one for the output, or an AND-OR or OR-AND term of four inputs;
+- a parity or compare bit from XOR2;
+- a buffer to split a long or heavily loaded net, or to add hold delay;
+- a constant 0 from the tie cell, or a 1 through an inverter;
+- a register of up to two bits on ``clk``. DFFHQNx1 gives only the inverted
+  output, and has no reset and no enable, so a reset or load enable takes
+  a gate ahead of D (NOR2 with the reset, or the multiplexer above). A
+  spare flip-flop stays outside the scan chains, and on an ungated leaf of
+  the core clock unless its clock pin is moved to another tree net within
+  reach.
+
+A fix that needs more than one group takes cells from neighbouring groups,
+with the longer wires that this implies.
+
 Speed grade of 1 GHz
 --------------------
 
