@@ -1,19 +1,8 @@
 #!/usr/bin/env python3
-"""Spare cell groups of a placed or routed DEF, against the flow's settings.
+"""usage: spare_reach.py DEF LEF...
 
-Usage: spare_reach.py DEF LEF...
-
-Groups are the cells named spare_COLUMN_ROW_KINDINDEX. The check reads
-SPARE_CELLS (kind:master:count, one tie cell among them), SPARE_REACH_UM,
-MACRO_HALO and RULE_CLOCK_PORT from the environment, and the sites, pins
-and macro sizes from the LEF files. It fails when a point of the
-standard-cell rows, outside every macro and its halo, lies farther than
-SPARE_REACH_UM in a straight line from the nearest cell of a group; when
-a group's cells differ from SPARE_CELLS; when a spare is not fixed, an
-input is not on its group's tie net or an output drives anything; when a
-spare touches scan (a scan flip-flop, or a net on SI or SE); when a spare
-flip-flop's clock pin does not reach the clock port through buffers,
-inverters and clock gates; and when the DEF or a LEF cannot be read.
+SPARE_CELLS, SPARE_REACH_UM, MACRO_HALO and RULE_CLOCK_PORT come from the
+flow's settings in the environment.
 """
 
 import math
@@ -24,7 +13,6 @@ import sys
 CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 SPARE = re.compile(r"^spare_(\d+)_(\d+)_([a-z]+)(\d+)$")
 TREE_CELLS = re.compile(r"^(BUF|INV|HB|CKINV|ICG)")
-TREE_INPUTS = {"A", "CLK"}
 TREE_OUTPUTS = {"Y", "GCLK"}
 SCAN_PINS = {"SI", "SE"}
 STEP_UM = 0.5
@@ -91,16 +79,16 @@ def read_def(path):
             raise Unparsed(f"{path}: component '{entry[:60]}' has no master or status")
         xy = (int(place.group(2)), int(place.group(3)), place.group(4)) if place.group(2) else None
         components[words[0]] = (words[1], place.group(1), xy)
-    pins = {}
-    for entry in statements(section(text, "PINS", path)):
-        net = re.search(r"\+ NET (\S+)", entry)
-        if net:
-            pins[entry.split()[0]] = net.group(1)
+    section(text, "PINS", path)
     nets = {}
     for entry in statements(section(text, "NETS", path)):
         head = re.split(r" \+ ", entry, maxsplit=1)[0]
         nets[head.split()[0]] = re.findall(r"\( (\S+) (\S+) \)", head)
-    return int(units.group(1)), rows, components, pins, nets
+    by_cell = {}
+    for name, connections in nets.items():
+        for component, _ in connections:
+            by_cell.setdefault(component, []).append(name)
+    return int(units.group(1)), rows, components, nets, by_cell
 
 
 def spare_mix():
@@ -159,33 +147,20 @@ def reach(rows, sites, keepouts, groups, units):
     return worst, where
 
 
-def clock_path(net, pins, nets, components, port, limit=64):
+def clock_path(net, nets, by_cell, components, port, limit=64):
     for _ in range(limit):
         connections = nets.get(net, [])
         if ("PIN", port) in connections:
             return None
-        drivers = [(c, p) for c, p in connections if c != "PIN" and p in TREE_OUTPUTS
+        drivers = [c for c, p in connections if c != "PIN" and p in TREE_OUTPUTS
                    and TREE_CELLS.match(components.get(c, ("",))[0])]
         if len(drivers) != 1:
             return f"net {net} is not driven by a tree cell or the port {port}"
-        cell = drivers[0][0]
-        inputs = [n for n, connections in [(n, nets[n]) for n in nets_of(cell, nets)]
-                  if any(c == cell and p in TREE_INPUTS for c, p in connections)]
+        inputs = [n for n in by_cell.get(drivers[0], []) if (drivers[0], "A") in nets[n] or (drivers[0], "CLK") in nets[n]]
         if not inputs:
-            return f"tree cell {cell} has no clock input net"
+            return f"tree cell {drivers[0]} has no clock input net"
         net = inputs[0]
     return f"no port {port} within {limit} tree cells"
-
-
-NETS_BY_CELL = {}
-
-
-def nets_of(cell, nets):
-    if not NETS_BY_CELL:
-        for name, connections in nets.items():
-            for component, _ in connections:
-                NETS_BY_CELL.setdefault(component, []).append(name)
-    return NETS_BY_CELL.get(cell, [])
 
 
 def listed(items):
@@ -196,13 +171,14 @@ def listed(items):
 def main():
     if len(sys.argv) < 3:
         sys.exit(__doc__)
-    limit = float(os.environ.get("SPARE_REACH_UM", "30"))
-    halo = float(os.environ.get("MACRO_HALO", "0"))
-    port = os.environ.get("RULE_CLOCK_PORT", "clk")
     try:
+        settings = [os.environ.get(name) for name in ("SPARE_REACH_UM", "MACRO_HALO", "RULE_CLOCK_PORT")]
+        if None in settings:
+            raise Unparsed("SPARE_REACH_UM, MACRO_HALO and RULE_CLOCK_PORT must be set")
+        limit, halo, port = float(settings[0]), float(settings[1]), settings[2]
         mix, tie_kind = spare_mix()
         sites, masters = read_lefs(sys.argv[2:])
-        units, rows, components, pins, nets = read_def(sys.argv[1])
+        units, rows, components, nets, by_cell = read_def(sys.argv[1])
         for site, *_ in rows:
             if site not in sites:
                 raise Unparsed(f"{sys.argv[1]}: row site {site} is in no LEF")
@@ -242,8 +218,8 @@ def main():
         if place[2] in {"E", "W", "FE", "FW"}:
             width, height = height, width
         groups.setdefault(group, []).append((x, y, x + width, y + height))
-    if not kinds:
-        print(f"spares: {sys.argv[1]} holds no spare cell")
+    if not groups:
+        print(f"spares: {sys.argv[1]} holds no placed spare cell")
         print("SPARES FAIL")
         return 1
 
@@ -256,13 +232,13 @@ def main():
             problems["mix"].append(f"{group} has {' '.join(f'{k}:{v}' for k, v in sorted(counts.items()))}"
                                    + (f", {' '.join(wrong_masters)} of another master" if wrong_masters else ""))
         ties = [name for name, _ in members.get(tie_kind, [])]
-        tie_nets = {net for tie in ties for net in nets_of(tie, nets)}
+        tie_nets = {net for tie in ties for net in by_cell.get(tie, [])}
         for kind, cells in members.items():
             for name, master in cells:
                 cell_pins = masters[master][2]
                 if "SI" in cell_pins or "SE" in cell_pins:
                     problems["scan"].append(f"{name} is a scan flip-flop ({master})")
-                connected = {pin: net for net in nets_of(name, nets) for c, pin in nets[net] if c == name}
+                connected = {pin: net for net in by_cell.get(name, []) for c, pin in nets[net] if c == name}
                 for pin, (direction, use) in cell_pins.items():
                     if use in {"POWER", "GROUND"}:
                         continue
@@ -273,7 +249,7 @@ def main():
                         if net and len(nets[net]) > 1:
                             problems["outputs"].append(f"{name}/{pin} drives {net}")
                     elif direction == "INPUT" and use == "CLOCK":
-                        failure = clock_path(net, pins, nets, components, port) if net else "no net"
+                        failure = clock_path(net, nets, by_cell, components, port) if net else "no net"
                         if failure:
                             problems["clock"].append(f"{name}/{pin}: {failure}")
                     elif direction == "INPUT" and net not in tie_nets:
@@ -281,7 +257,7 @@ def main():
 
     worst, where = reach(rows, sites, keepouts, groups, units)
     row_height = max(height for _, height in sites.values())
-    exact = math.hypot(STEP_UM / 2, row_height / 2)
+    error = math.hypot(STEP_UM / 2, row_height / 2)
     failed = False
 
     def result(label, items, summary):
@@ -304,11 +280,11 @@ def main():
     result("scan", problems["scan"], "no scan flip-flop, no SI or SE connected")
     result("clock", problems["clock"], f"every flip-flop's clock pin reaches {port} through the tree")
     x, y, nearest = where
-    if worst + exact > limit:
+    if worst + error > limit:
         result("reach", [f"{worst:.2f} um at ({x:.2f}, {y:.2f}) from {nearest}, over the limit of {limit:g} um"], "")
     else:
         result("reach", [], f"worst {worst:.2f} um at ({x:.2f}, {y:.2f}) from {nearest}, "
-               f"sampled every {STEP_UM} um along the row edges (exact within {exact:.2f} um), limit {limit:g} um")
+               f"sampled every {STEP_UM} um along the row edges (exact within {error:.2f} um), limit {limit:g} um")
     print("SPARES FAIL" if failed else "SPARES PASS")
     return 1 if failed else 0
 
