@@ -37,11 +37,12 @@ route-19     ECO, GDS       +46.7     0        +10.3  \-        0     see rec.  
 route-20     release        +51.7     0        +10.1  see rec.  0     15,947    route_20
 rebuild-1.0  release        +38.8     0        +11.1  see rec.  0     16,016    releases
 rebuild-1.1  release        +49.6     0        +8.2   see rec.  0     16,512    releases
+spares-1     ECO, GDS       +40.8     0        +11.2  \-        0     16,074    spares_1
 ============ ============== ========= ======== ====== ========= ===== ========= ===========
 
 Runs from timing-1ghz on are at the grade's 1.000 ns; route-13 to
-route-19 give the flow's own slack (sign-off's for the partial runs
-route-15 and route-17). Bench runs are recorded in bench_1 to bench_6.
+route-19 and spares-1 give the flow's own slack (sign-off's for the
+partial runs route-15 and route-17). Bench runs are recorded in bench_1 to bench_6.
 signoff.csv holds the
 main figures of route-7, the release 1.0 run, written by ``signoff run
 --record`` (they equal route-6's), under ``cps``, and those of route-12,
