@@ -784,11 +784,14 @@ pins. They keep their size because they lie on no timed data path: D is
 constant and QN drives nothing. Their area counts in ``cell_area_um2``.
 
 Sign-off's structure and equivalence checks passed on the placed netlist
-with the spares (the equivalence check takes the spare flip-flops, which
-nothing reads, as spares). Its timing checks need routed parasitics, so
-the constraint checks were run as an early run on the same placed layout,
-in both modes, and passed. No check refused a spare kind, so the mix is
-the one planned. ``make check-spares`` holds a layout to the grid's reach,
+with the spares (run spares-1). Equivalence proved the synthesized
+netlist's 19,026 registers and passed with the 72 spare flip-flops, which
+nothing reads, beside them. Sign-off's timing checks need routed wires.
+On the placed layout only its early run times the design, with ideal
+clocks, and its constraint checks passed in both modes, but they passed
+as well with every spare clock pin tied, so that run cannot show an
+unclocked spare. No check refused a spare kind, so the mix is the one
+planned. ``make check-spares`` holds a layout to the grid's reach,
 the mix, the ties, open outputs, scan and the clock, and runs in ``make
 signoff`` on the final layout.
 
