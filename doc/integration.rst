@@ -170,8 +170,8 @@ the cells. Every input of a group is tied low through the group's own
 TIELOx1 (net ``spare_COLUMN_ROW_tie``), and a fix frees the inputs it uses
 from that net. The two DFFHQNx1 of each group are clocked on ``clk`` from
 leaves of the slice's tree, with D tied low and QN open, and are on no scan
-chain. The spares are in the hand-off netlist and GDS, and add nothing to
-the timing views.
+chain. The spares are in the hand-off netlist and GDS. They reach no
+port, so the timing views carry no arc of theirs.
 
 Hand-off views
 --------------

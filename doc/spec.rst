@@ -741,8 +741,8 @@ of each tile of a grid of 12 columns by 3 rows over the core, a pitch of
 34.85 um by 34.92 um. A centre that falls under an SRAM or its halo moves
 to the nearest side or top of that keep-out, 3 um clear of it. Every point
 of the standard-cell rows then lies within 30 um, in a straight line, of a
-cell of some group. On the first layout built with them the farthest point
-lay 23.9 um from a group, on the west edge of the core. A route is
+cell of some group. On the first layout built with them (run spares-1)
+the farthest point lay 23.9 um from a group, on the west edge of the core. A route is
 Manhattan, so it can take up to 1.41 times that distance.
 
 Every group holds the same cells, all of them LVT, the only threshold that
