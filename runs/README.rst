@@ -41,11 +41,12 @@ rec-trial    part sign-off  +25.0     0        +6.8   \-        0     15,549    
 rec-1        part sign-off  +23.1     0        +4.7   \-        0     15,259    rec_1
 rec-2        part sign-off  +23.1     0        +5.1   \-        0     15,263    rec_1
 rec-3        part sign-off  +23.1     0        +6.0   \-        0     15,269    rec_1
+spares-1     ECO, GDS       +40.8     0        +11.2  \-        0     16,074    spares_1
 ============ ============== ========= ======== ====== ========= ===== ========= ===========
 
 Runs from timing-1ghz on are at the grade's 1.000 ns; route-13 to
-route-19 give the flow's own slack (sign-off's for the partial runs
-route-15 and route-17). Bench runs are recorded in bench_1 to bench_6.
+route-19 and spares-1 give the flow's own slack (sign-off's for the
+partial runs route-15 and route-17). Bench runs are recorded in bench_1 to bench_6.
 signoff.csv holds the
 main figures of route-7, the release 1.0 run, written by ``signoff run
 --record`` (they equal route-6's), under ``cps``, and those of route-12,
