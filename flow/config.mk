@@ -66,6 +66,9 @@ export CTS_MAX_SKEW = 30
 export CTS_MAX_SLEW = 40
 export CTS_BUFFER_DISTANCE = 60
 export SRAM_CLOCK_LEAD = 30
+# a gated SRAM's clock buffer: 35 ps of edge at SS into the 25 fF pin,
+# where BUFx8 gives 49 ps for the same delay through gate and buffer
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # a clock gate is copied for each group of its registers within this span
 export CLOCK_GATE_SPAN_UM = 24
 export REGISTER_CLOCK_GATE = u_clock_reset/u_reg_gate/u_icg

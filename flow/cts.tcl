@@ -41,7 +41,10 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
   # the register clock's gate is the source of the generated clock clk_reg
   if {[string map {\\ {}} [$inst getName]] eq $::env(REGISTER_CLOCK_GATE)} continue
-  if {[[$inst findITerm GCLK] getNet] eq "NULL"} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  # an SRAM's gate is placed beside the macro's clock pin after the tree
+  if {[lsearch -exact [lmap iterm [$gated getITerms] {[$iterm getInst] isBlock}] 1] >= 0} continue
   lappend gates $inst
 }
 set gates_moved 0
@@ -114,14 +117,29 @@ puts "cts: $gates_moved clock gates moved to the centre of their clock pins, $ga
 detailed_placement
 
 # The tree builder would give the SRAMs a tree of their own, clocked well
-# ahead of the registers; their clock pins come off for the build and go
-# onto the register tree after it.
+# ahead of the registers. A gated SRAM's clock gate loses its clock pin for
+# the build, an ungated SRAM its own clock pin; both go onto the register
+# tree after it.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
 set sram_clocks {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![$inst isBlock]} continue
   set pin [$inst findITerm clk]
-  lappend sram_clocks [list $pin [$pin getNet]]
-  $pin disconnect
+  set driver [net_driver [$pin getNet]]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set gate_clock [[$driver getInst] findITerm CLK]
+    lappend sram_gates [list $pin [$driver getInst] [$gate_clock getNet]]
+    $gate_clock disconnect
+  } else {
+    lappend sram_clocks [list $pin [$pin getNet]]
+    $pin disconnect
+  }
 }
 
 # The platform's clock wire is far more resistive than M5, where the
@@ -131,18 +149,12 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr none
 
-# clock pins moved onto a buffer of their own, fed from the tree net within
-# reach, behind the same clock gate, whose arrival lies closest to that of
-# the leaf buffers' inputs less the lead
+estimate_parasitics -placement
+
+# the tree's nets and arrivals
 proc centre {object} {
   set box [$object getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return NULL
 }
 proc is_buffer {iterm} {
   string match BUF* [[[$iterm getInst] getMaster] getName]
@@ -166,74 +178,151 @@ proc branch_root {net} {
 proc pin_of {iterm} {
   get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
-proc clock_ahead {pins net name lead} {
-  set block [ord::get_db_block]
+proc arrival {iterm} {
+  get_property [pin_of $iterm] arrival_max_rise
+}
+
+# buffer-driven nets of the tree under net as {net arrival x y}, at their
+# drivers, and the median arrival at the leaf buffers' inputs
+proc tree_arrivals {net} {
   set candidates {}
   set leaf_inputs {}
   foreach tree_net [tree_nets [branch_root $net]] {
     set driver [net_driver $tree_net]
     if {$driver eq "NULL" || ![is_buffer $driver]} continue
     lassign [centre [$driver getInst]] x y
-    lappend candidates [list $tree_net [get_property [pin_of $driver] arrival_max_rise] $x $y]
+    lappend candidates [list $tree_net [arrival $driver] $x $y]
     foreach iterm [$tree_net getITerms] {
       if {[$iterm isInputSignal] && ![is_buffer $iterm]} {
-        lappend leaf_inputs [get_property [pin_of [[$driver getInst] findITerm A]] arrival_max_rise]
+        lappend leaf_inputs [arrival [[$driver getInst] findITerm A]]
         break
       }
     }
   }
-  if {![llength $leaf_inputs]} { return 0 }
-  set leaf_inputs [lsort -real $leaf_inputs]
-  set target [expr {[lindex $leaf_inputs [expr {[llength $leaf_inputs] / 2}]] - $lead}]
+  if {![llength $leaf_inputs]} { return [list $candidates {}] }
+  list $candidates [lindex [lsort -real $leaf_inputs] [expr {[llength $leaf_inputs] / 2}]]
+}
 
-  set sum_x 0
-  set sum_y 0
-  foreach pin $pins {
-    lassign [centre $pin] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set pins_x [expr {$sum_x / [llength $pins]}]
-  set pins_y [expr {$sum_y / [llength $pins]}]
-  set reach [expr {$::env(CLOCK_AHEAD_REACH_UM) * [$block getDbUnitsPerMicron]}]
+# the candidate within CLOCK_AHEAD_REACH_UM of x y whose arrival lies
+# closest to target, else the given net
+proc nearest_feed {candidates x y target net} {
+  set reach [expr {$::env(CLOCK_AHEAD_REACH_UM) * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set feed $net
   set best inf
   foreach candidate $candidates {
-    lassign $candidate tree_net arrival x y
-    if {abs($x - $pins_x) + abs($y - $pins_y) > $reach} continue
+    lassign $candidate tree_net arrival feed_x feed_y
+    if {abs($feed_x - $x) + abs($feed_y - $y) > $reach} continue
     if {abs($arrival - $target) < $best} {
       set best [expr {abs($arrival - $target)}]
       set feed $tree_net
     }
   }
-
-  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 1]]
-  set buffer [odb::dbInst_create $block $master $name]
-  set new_net [odb::dbNet_create $block ${name}_net]
-  $new_net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $new_net
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $new_net
-  }
-  $buffer setLocation $pins_x $pins_y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s drives %d clock pins from %s, %.1f ps against a target of %.1f ps" \
-    $name [llength $pins] [$feed getName] [expr {$target + $best}] $target]
-  return 1
+  return $feed
 }
-estimate_parasitics -placement
 
 # On a shared leaf an SRAM's large clock pin came 50 to 100 ps after the
 # registers at the slow corner, with a slow edge, and every SRAM input paid
 # for it in hold buffers. Each SRAM gets a buffer of its own, fed so that it
 # is clocked SRAM_CLOCK_LEAD ahead of the registers; its 50 ps hold time then
-# costs fewer buffers, and its inputs have setup slack to spare.
+# costs fewer buffers, and its inputs have setup slack to spare. The buffer
+# of an ungated SRAM hangs on the tree net whose arrival lies closest to
+# the leaf buffers' inputs less the lead.
 foreach entry $sram_clocks {
   lassign $entry pin net
   set name [string map {\\ {} / _} [[$pin getInst] getName]]_clock
-  clock_ahead [list $pin] $net $name $::env(SRAM_CLOCK_LEAD)
+  lassign [tree_arrivals $net] candidates leaf_input
+  if {$leaf_input eq ""} continue
+  set target [expr {$leaf_input - $::env(SRAM_CLOCK_LEAD)}]
+  lassign [centre $pin] x y
+  set feed [nearest_feed $candidates $x $y $target $net]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 1]] $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $new_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $new_net
+  $pin connect $new_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s drives %s from %s, %.1f ps against a target of %.1f ps" \
+    $name [[$pin getInst] getName] [$feed getName] [arrival [net_driver $feed]] $target]
+}
+
+# An ICGx1 would give the macro's 25 fF clock pin a 270 ps edge at the slow
+# corner, so a gated SRAM's gate drives a buffer of its own, and both stand
+# beside the macro's clock pin, outside the halo. The gate hangs on the tree
+# net whose arrival leads the registers' median by SRAM_CLOCK_LEAD plus the
+# gate's and the buffer's delays, as timed from a first feed; the gate's
+# enable is timed against that early edge.
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+foreach entry $sram_gates {
+  lassign $entry pin gate net
+  set macro [$pin getInst]
+  set name [string map {\\ {} / _} [$macro getName]]_clock
+  set gated [[$gate findITerm GCLK] getNet]
+  $gated setSigType CLOCK
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set pin_net [odb::dbNet_create $block ${name}_net]
+  $pin_net setSigType CLOCK
+  $pin disconnect
+  $pin connect $pin_net
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $pin_net
+
+  # the buffer next to the macro's edge, the gate beyond it
+  lassign [centre $pin] pin_x pin_y
+  set box [$macro getBBox]
+  set y [expr {$pin_y - [$buffer_master getHeight] / 2}]
+  set buffer_width [$buffer_master getWidth]
+  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+    set buffer_x [expr {[$box xMin] - $halo - $buffer_width}]
+    set gate_x [expr {$buffer_x - [[$gate getMaster] getWidth]}]
+  } else {
+    set buffer_x [expr {[$box xMax] + $halo}]
+    set gate_x [expr {$buffer_x + $buffer_width}]
+  }
+  $buffer setLocation $buffer_x $y
+  $gate setLocation $gate_x $y
+  $buffer setPlacementStatus PLACED
+  $gate setPlacementStatus PLACED
+}
+if {[llength $sram_gates]} {
+  set registers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    lappend registers [arrival $clock_pin]
+  }
+  set registers [lindex [lsort -real $registers] [expr {[llength $registers] / 2}]]
+  set delays {}
+  foreach pass {first timed} {
+    foreach entry $sram_gates {
+      lassign $entry pin gate net
+      set delay [expr {[dict exists $delays $gate] ? [dict get $delays $gate] : 0}]
+      set clock_pin [$gate findITerm CLK]
+      lassign [tree_arrivals $net] candidates
+      lassign [centre $gate] x y
+      set feed [nearest_feed $candidates $x $y [expr {$registers - $::env(SRAM_CLOCK_LEAD) - $delay}] $net]
+      if {[$clock_pin getNet] ne "NULL"} { $clock_pin disconnect }
+      $clock_pin connect $feed
+    }
+    estimate_parasitics -placement
+    foreach entry $sram_gates {
+      lassign $entry pin gate net
+      set driver [net_driver [[$gate findITerm CLK] getNet]]
+      if {$driver eq "NULL"} { set driver [$gate findITerm CLK] }
+      dict set delays $gate [expr {[arrival $pin] - [arrival $driver]}]
+    }
+  }
+  foreach entry $sram_gates {
+    lassign $entry pin gate
+    set gate_clock [arrival [$gate findITerm CLK]]
+    puts [format "cts: %s on %s, clock %.1f ps, SRAM pin %.1f ps, %.1f ps ahead of the registers' median %.1f ps" \
+      [$gate getName] [[[$gate findITerm CLK] getNet] getName] $gate_clock [arrival $pin] \
+      [expr {$registers - [arrival $pin]}] $registers]
+  }
 }
 
 # A net that drives clock gates or buffers beside registers would route
