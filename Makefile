@@ -170,7 +170,7 @@ signoff: $(BUILD)/final/cps.gds
 	$(MAKE) -k clock-report hold-report || status=1; \
 	exit $$status
 
-# insertion delay, spread and clock-gate leads, and hold buffers by the
+# insertion delay, spread, clock-gate and SRAM clock leads, and hold buffers by the
 # class of the check they serve, on the final database at SS and FF
 REPORT_OUT = $(BUILD)/reports
 

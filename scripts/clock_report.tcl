@@ -1,8 +1,9 @@
-# Insertion delay and skew at the register clock pins, and each clock
-# gate's lead over its registers, of STAGE_IN/cps.odb in one mode and
-# corner. A gate's lead is the mean arrival at its registers' clock pins
-# less the arrival at its own clock pin; its distance is from the gate to
-# its registers' centre.
+# Insertion delay and skew at the register clock pins, each clock gate's
+# lead over its registers, and each SRAM clock pin's and SRAM gate's lead
+# over the registers' mean, of STAGE_IN/cps.odb in one mode and corner. A
+# gate's lead is the mean arrival at its registers' clock pins less the
+# arrival at its own clock pin; its distance is from the gate to its
+# registers' centre.
 set out $::env(STAGE_DIR)
 set corner $::env(CORNER)
 set_thread_count $::env(THREADS)
@@ -97,6 +98,62 @@ if {$gates} {
   set line [format "clock gates %s %s: %d gates, lead min %.1f median %.1f max %.1f ps, distance to registers median %.1f max %.1f um" \
     $::env(MODE) $corner $gates [lindex $leads 0] [lindex $leads [expr {$gates / 2}]] [lindex $leads end] \
     [lindex $distances [expr {$gates / 2}]] [lindex $distances end]]
+  puts $line
+  puts $report $line
+}
+# each SRAM's clock pin and, where it has one, its clock gate, against the
+# registers' mean arrival
+set mean [expr {$total / $count}]
+set pin_leads {}
+set gate_leads {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+  set pin_arrival [pin_arrival $pin]
+  lappend pin_leads [expr {$mean - $pin_arrival}]
+  set gate NULL
+  set net [$pin getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} break
+    set name [[$driver getMaster] getName]
+    if {[string match ICG* $name]} {
+      set gate $driver
+      break
+    }
+    if {![regexp {^(BUF|INV|HB)} $name]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  set hold inf
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} continue
+    set slack [get_property [get_pins [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]] slack_min]
+    if {$slack ne "" && $slack < $hold} { set hold $slack }
+  }
+  set line [format "clock sram %s %s %s: pin %.1f ps, lead %.1f ps, input hold %.1f ps" $::env(MODE) $corner \
+    [string map {\\ {}} [$inst getName]] $pin_arrival [expr {$mean - $pin_arrival}] $hold]
+  if {$gate ne "NULL"} {
+    set gate_arrival [pin_arrival [$gate findITerm CLK]]
+    lappend gate_leads [expr {$mean - $gate_arrival}]
+    set enable [get_property [get_pins [string map {\\ {}} "[$gate getName]/ENA"]] slack_max]
+    append line [format "; gate %s clock %.1f ps, lead %.1f ps, enable setup %.1f ps" [string map {\\ {}} [$gate getName]] \
+      $gate_arrival [expr {$mean - $gate_arrival}] $enable]
+  }
+  puts $line
+  puts $report $line
+}
+if {[llength $pin_leads]} {
+  set pin_leads [lsort -real $pin_leads]
+  set line [format "clock srams %s %s: %d SRAMs, %d gated, pin lead min %.1f max %.1f ps over the registers' mean %.1f ps" \
+    $::env(MODE) $corner [llength $pin_leads] [llength $gate_leads] [lindex $pin_leads 0] [lindex $pin_leads end] $mean]
+  if {[llength $gate_leads]} {
+    set gate_leads [lsort -real $gate_leads]
+    append line [format ", gate lead min %.1f max %.1f ps" [lindex $gate_leads 0] [lindex $gate_leads end]]
+  }
   puts $line
   puts $report $line
 }
