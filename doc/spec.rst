@@ -581,12 +581,19 @@ registers. The leaves aim at 40 ps at the register clock pins at the slow
 corner, and no two cells of the tree lie more than 60 um apart, so that a
 gate whose registers are spread over the slice still meets the slew limit.
 
-The SRAM clock pins are not balanced with the registers. Each SRAM has a
-clock buffer of its own beside its clock pin, fed from the tree net whose
-arrival lies 30 ps ahead of the leaf buffers' inputs at the slow corner.
-The SRAM views require 50 ps of hold at every input, and the early clock
-covers part of it, while the SRAM inputs keep more than 140 ps of setup
-slack. Every other clock pin hangs on a leaf of the tree.
+The SRAM clock pins are not balanced with the registers. Each SRAM's clock
+gate drives a clock buffer of its own (BUFx12f), and both stand beside the
+macro's clock pin, outside its halo, since the gate alone would give the
+25 fF pin an edge of about 270 ps at the slow corner. The gate's clock pin
+hangs on the tree net whose arrival leads the registers' median by 30 ps
+plus the gate's and the buffer's delays, so that the SRAM clock pin leads
+the registers by about 30 ps at the slow corner. The tree's nets arrive in
+steps of about one buffer's delay, so the leads fall between about 15 and
+45 ps. The gate itself fires about 100 ps ahead of the registers, and its
+enable is timed against that edge. The SRAM views require 50 ps of hold
+at every input, and the early clock covers part of it, while the SRAM
+inputs keep setup slack to spare. Every other clock pin hangs on a leaf of
+the tree.
 
 Scan chain neighbours are stitched under the same clock gate where they
 can be. The flops are grouped by the gate that clocks them and by a tile of
