@@ -188,9 +188,9 @@ signoff: $(BUILD)/final/cps.gds
 	$(MAKE) -k clock-report hold-report || status=1; \
 	exit $$status
 
-# insertion delay, spread and clock-gate leads at SS and FF, and hold
-# buffers by the class of the check they serve, on the final layout's
-# extracted wires at FF, TT and SS
+# insertion delay, spread, clock-gate and SRAM clock leads at SS and FF,
+# and hold buffers by the class of the check they serve, on the final
+# layout's extracted wires at FF, TT and SS
 REPORT_OUT = $(BUILD)/reports
 
 .PHONY: clock-report hold-report
