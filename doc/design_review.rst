@@ -600,3 +600,84 @@ pins that the interface leaves free, which the specification now states
 (section Speed grade of 1 GHz), and that ``m_axi_awid``, ``awlen``,
 ``arid``, ``arlen`` and ``wlast`` no longer have a reset of their own; the
 four-state reset check judges whether they are known after reset.
+
+Review of the power and area recovery
+-------------------------------------
+
+Rows 46 to 50 came from a review of the plan's section on the power and
+area recovery (release 2.1) by a reviewer who had no part in it and was
+given the requirements and the whole plan. The reviewer recomputed the
+SRAM clock power from the macros' Liberty and the saving at the
+workload's duty, and found no failing case in the read data under a
+stopped clock, the output buffers' ready paths, scan shift, the first
+cycle after a reset or the IR drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 46
+     - Hold repaired with the 8 ps uncertainty as its only margin leaves
+       the repaired scan hops a few tenths of a picosecond from failing in
+       the flow's timer. Sign-off reads about 1 ps worse and fails hold at
+       FF, and the chip's flat timing reads about 6 ps worse again.
+     - high
+     - Hold is repaired on the routed layout's extracted wires with the
+       flow's 7 ps margin (``HOLD_MARGIN``), and its last check uses the
+       open extractor that sign-off uses. The buffers that the old report
+       could not class are removed against that timing.
+     - ``make hold-report`` on the release run's layout, every buffer
+       classed, and sign-off's hold at SS, TT and FF
+   * - 47
+     - 4,000 hold buffers free about 280 um2, not 400, and spares and new
+       clock gates add about 165 um2, so the plan's levers end at 15,607
+       to 15,820 um2 against the goal. Threshold swaps free no area.
+     - medium
+     - Downsizing is sized by a recovery trial on route-20's routed
+       database before the RTL changes, and the area goal is set at
+       15,600 um2.
+     - runs/recovery_trial.rst, and sign-off's ``cell_area_um2`` on the
+       release run
+   * - 48
+     - An SRAM gate enabled by a lookup in flight is closed for the set
+       sweep after a reset or INIT and for the store engine's fill, so an
+       overwriting STORE's new entry is never written and a later LOAD
+       returns sectors that another page now owns.
+     - high
+     - Each gate's registered enable covers every cycle in which the
+       macro's chip enable can be high, and each wrapper asserts
+       (``access_clock_open``) that chip enable is never high while its
+       gate is closed.
+     - the locked bench's twelve runs with the assertions compiled in;
+       ``tb/unit/cps_*_gate_tb.sv``; ``make check-faults-gates``, where a
+       gate closed a cycle early fails its bench
+   * - 49
+     - An ICGx1 drives the macro's 25 fF clock pin with about 270 ps of
+       transition at SS, the flow's step that hangs macro clock pins
+       ahead of the registers leaves the pin unconnected behind a gate,
+       and a gate ahead of the SRAM's buffer fires about 100 ps before the
+       registers, taking that time from its enable.
+     - medium
+     - The gate drives a BUFx12f of its own beside the macro's clock pin.
+       The gate is hung where the tree leads the registers by the SRAM
+       lead plus the gate's and the buffer's delays, and its enable is
+       timed with that lead.
+     - the own clock-slew check at every corner and mode, sign-off's
+       clocks and slack, and the clock report's lead and enable slack of
+       each SRAM gate
+   * - 50
+     - A spare flip-flop with its inputs tied has a constant clock pin,
+       which the timer reports as an unclocked register, and sign-off's
+       constrained check fails on two pins a group, seen only at the
+       routed sign-off.
+     - medium
+     - A spare flip-flop's clock pin joins ``clk`` before the tree is
+       built, with D tied and Q open.
+     - sign-off's structure and equivalence on the placed netlist with
+       spares (run spares-1), and its constrained check on the release
+       run; ``make check-spares`` holds every spare clock pin to the tree
