@@ -417,3 +417,26 @@ sram-duty:
 	grep -q '^BENCH PASS' $(DUTY_OUT)/workload.log || { tail -20 $(DUTY_OUT)/workload.log; exit 1; }
 	grep '^DUTY' $(DUTY_OUT)/workload.log | awk '$$2 == "cycles" { print; next } \
 	  { sub(/.*\./, "", $$2); printf "DUTY %-14s %6d of %6d cycles %6.2f %%\n", $$2, $$3, $$4, 100 * $$3 / $$4 }'
+
+# no input port but the clock reaches the enable of a clock gate, the RTL's
+# own or one that synthesis inferred, on the synthesized netlist
+GATE_ENABLE_NETLIST ?= $(SYNTH_NETLIST)
+
+.PHONY: check-gate-enables check-faults-gate-enables
+check-gate-enables:
+	mkdir -p $(CHECKS_OUT)/gate_enables
+	NETLIST=$(GATE_ENABLE_NETLIST) SDC=$(SDC_FUNC) CLOCK_PORT=clk CORNER=ss $(OPENROAD) scripts/gate_enable_ports.tcl \
+	  > $(CHECKS_OUT)/gate_enables/check.log 2>&1; status=$$?; \
+	grep '^gate_enable_ports' $(CHECKS_OUT)/gate_enables/check.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^GATE ENABLE PORTS PASS' $(CHECKS_OUT)/gate_enables/check.log; then \
+	  echo "check-gate-enables: FAIL"; exit 1; \
+	fi
+
+# the check must refuse a netlist whose R register gate takes m_axi_rvalid
+GATE_ENABLE_FAULTS_OUT = $(CHECKS_OUT)/faults_gate_enables
+
+check-faults-gate-enables:
+	rm -rf $(GATE_ENABLE_FAULTS_OUT) && mkdir -p $(GATE_ENABLE_FAULTS_OUT)
+	$(call apply_case,tests/cases/gate_enable_port.sed,$(SYNTH_NETLIST),$(GATE_ENABLE_FAULTS_OUT)/cps.v)
+	$(call expect_failure_in,$(GATE_ENABLE_FAULTS_OUT),gate_enable_port,check-gate-enables \
+	  CHECKS_OUT=$(GATE_ENABLE_FAULTS_OUT) GATE_ENABLE_NETLIST=$(GATE_ENABLE_FAULTS_OUT)/cps.v,m_axi_rvalid reaches u_axi_master/u_r_gate/u_icg/ENA)
