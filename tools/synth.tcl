@@ -76,14 +76,16 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 16
 # and get no inferred gate. Behind such a gate the port would gate their
 # clock, and the timer's path search from such a port did not end when one
 # of them was the reference pin of the port budgets (route-17's sign-off).
-# All but the page input's registers sit behind clock gates of the RTL,
-# which are enabled from registers alone.
+# All but the page input's and the command input's registers sit behind
+# clock gates of the RTL, which are enabled from registers alone.
 set_clock_gating -except {
   u_axi_master/r_data_q*
   u_axi_master/u_ar_buffer/out_data*
   u_axi_master/u_aw_buffer/out_data*
   u_axi_master/u_w_buffer/out_data*
+  u_cmd/head_cmd*
   u_cmd/rsp_front_data*
+  u_cmd/spare_cmd*
   u_compressor/skid_data_q*
   u_compressor/in_data_q*
   u_decompressor/u_pgo_buffer/out_data*
