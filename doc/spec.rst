@@ -643,10 +643,13 @@ leaves them out of its clock gating and keeps each on a hold multiplexer,
 because with an inferred gate the port would gate the clock of registers
 that time its own budget, and sign-off's path search from
 ``m_axi_rvalid`` did not end on such a register (route-17). From release
-2.1 every wide group but the page input's sits behind a clock gate
-(``cps_clock_gate``) that the RTL places and enables from registers
-alone, so the clock stops while the channel is idle. The hold multiplexer
-stays, and the port's path into the load enable is unchanged.
+2.1 every wide group but those of the page and command inputs sits behind
+a clock gate (``cps_clock_gate``) that the RTL places and enables from
+registers alone, so the clock stops while the channel is idle. The hold
+multiplexer stays, and the port's path into the load enable is unchanged.
+``make check-gate-enables`` searches the synthesized netlist for a path
+from any input but ``clk`` to the enable of any clock gate, the RTL's and
+those that synthesis infers, and fails on one.
 
 =========================== ==================== ===== ============= ================================
 Instance                    Registers            Bits  Port in the   Clock gate enable
@@ -670,6 +673,7 @@ u_decompressor/u_pgo_buffer out_data             257   pgo_ready     core reset,
                                                                      group in the word decoder
 u_cmd                       rsp_front_data       40    rsp_ready     entry behind, or a response
                                                                      retiring from the table
+u_cmd                       head_cmd, spare_cmd  192   cmd_valid     none
 u_compressor                skid_data_q,         257   pgi_valid     none
                             skid_last_q
 u_compressor                in_data_q, in_last_q 257   pgi_valid     none
@@ -702,7 +706,9 @@ instead of its own gates.
 The page input's registers stay on the clock as well. A page can arrive
 before its STORE, in any cycle in which ``pgi_ready`` is high, so a gate
 enabled from registers would be open whenever the input has room, which is
-nearly every idle cycle. The AXI4-Lite R and B registers load from
+nearly every idle cycle. The command register and the spare entry behind it
+stay on the clock for the same reason, since a command can arrive in any
+cycle in which ``cmd_ready`` is high. The AXI4-Lite R and B registers load from
 registered state (``read_now``, ``write_now``) and synthesis gates them.
 
 Throughput and latency
