@@ -681,3 +681,67 @@ cycle after a reset or the IR drop.
      - sign-off's structure and equivalence on the placed netlist with
        spares (run spares-1), and its constrained check on the release
        run; ``make check-spares`` holds every spare clock pin to the tree
+
+Review of the RTL changes for power (release 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rows from 51 on came from one reader who had no part in release 2.1's RTL
+changes and was given the requirements, the plan and those changes: the
+SRAM clock gates in the wrappers with enables from the owning units,
+``tec_req_pending`` from the command front end, and the clock gates of the
+output buffers, the AXI4 R data register and the response register. The
+reader hunted faults of ordinary operation, of limits, errors and mode
+changes (either reset at any cycle, INIT and the sweeps, stalls on every
+channel, spill and refill of the free stack, error responses, scan) and of
+budgets (the timing of the gate enables, and any input port in an enable's
+cone), and worked each candidate in a simulation or a path search.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 51
+     - Six clock gates that synthesis infers for ``u_cmd/spare_cmd`` (16
+       bits each) have ``cmd_valid`` on their enable, through the
+       command handshake. The spare entry takes ``cmd_data`` while the
+       command register is full, so the port gates the clock of its own
+       budget's registers, which the plan forbids. The synthesis script
+       and the specification stated that no gate takes a port. Release
+       2.0's synthesis (d49b6a4) has the same six gates.
+     - low
+     - ``u_cmd/head_cmd`` and ``u_cmd/spare_cmd`` join the synthesis
+       script's clock-gating exceptions and stay on hold multiplexers,
+       and the specification lists them (192 bits). Synthesis area rises
+       from 23,646.5 to 23,658.4 um2.
+     - ``make check-gate-enables`` on the synthesized netlist, no path
+       from any input but ``clk`` to any of 1,012 gate enables; ``make
+       check-faults-gate-enables``, whose case puts ``m_axi_rvalid`` on
+       the R register gate's enable
+
+The reader found no fault in the gates' enables against the cycles they
+must cover: each SRAM enable against its macro's chip enable (staging
+banks, free stack, translation cache with ``tec_req_pending`` against
+``tec_req_valid``, link cache), and the output buffers', R data and
+response registers' enables against their loads. The locked bench's twelve
+runs on these RTL changes and on release 2.0's RTL (d49b6a4) gave the same
+port trace in every cycle (``make port-trace``: every valid and ready, and
+each payload while its valid is high; 8,950 to 96,762 cycles a run), with
+at most eight reads open and no R beat at a closed gate, and so did
+``cps_ready_pulse_tb`` (224,031 cycles) and a copy of it whose memory
+answers reads after 800 to 1,199 cycles and writes after 600 to 899
+(783,409 cycles, at most nine reads open). Removing either term of the
+response register's enable fails ``cps_front_tb``. The four-state reset
+check passed on the RTL and on the synthesized netlist, from X and from a
+random start. No input port lies in the cone of any of the 15 enables of
+the RTL's gates, and at synthesis with ideal clocks at SS the enables have
+333 ps (response register) to 755 ps (R register) of setup slack, the SRAM
+gates at least 410 ps (translation cache, from the command register),
+which covers their lead of up to about 130 ps. The RTL ties the gates'
+test enables low and the scan stitch joins them to ``scan_en`` (1,011
+gates). On the placed netlist of this synthesis the scan shift check
+passed through all eight chains, and capture was not simulated.
