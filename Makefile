@@ -308,6 +308,41 @@ gate-duty:
 	grep '^BENCH' $(GATE_DUTY_OUT)/workload.log | tail -1
 	grep '^gate_duty' $(GATE_DUTY_OUT)/workload.log
 
+# the bench's runs on this RTL and on TRACE_BASE's, each with a trace of
+# the ports at every clk edge (scripts/port_trace.sv), which must agree in
+# every cycle
+TRACE_BASE ?= d49b6a4
+TRACE_OUT = $(BUILD)/port_trace
+
+.PHONY: port-trace
+port-trace:
+	rm -rf $(TRACE_OUT) && mkdir -p $(TRACE_OUT)/base $(TRACE_OUT)/head
+	git archive $(TRACE_BASE) design.json rtl models | tar -x -C $(TRACE_OUT)/base
+	base_rtl=$$(cd $(TRACE_OUT)/base && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); \
+	for side in head base; do \
+	  if [ $$side = head ]; then files="$(RTL) $$(ls models/*.sv)"; \
+	  else files="$$(for f in $$base_rtl; do echo $(TRACE_OUT)/base/$$f; done) $$(ls $(TRACE_OUT)/base/models/*.sv)"; fi; \
+	  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module $(BENCH_TOP) -j $(THREADS) \
+	    -Mdir $(TRACE_OUT)/$$side/obj $$files $(KIT_CELL_MODELS) $(BENCH_FILES) scripts/port_trace.sv \
+	    > $(TRACE_OUT)/$$side.build.log 2>&1 || { tail -30 $(TRACE_OUT)/$$side.build.log; exit 1; }; \
+	done
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	{ failed=0; while read -r args; do \
+	    name=$$(echo "$$args" | tr -d '+' | tr ' =' ',_'); \
+	    for side in head base; do \
+	      $(TRACE_OUT)/$$side/obj/V$(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD) +trace=$(TRACE_OUT)/$$side/$$name.trace \
+	        > $(TRACE_OUT)/$$side/$$name.log 2>&1; \
+	    done; \
+	    cycles=$$(wc -l < $(TRACE_OUT)/head/$$name.trace); \
+	    if ! grep -q '^BENCH PASS' $(TRACE_OUT)/head/$$name.log || ! grep -q '^BENCH PASS' $(TRACE_OUT)/base/$$name.log; then \
+	      echo "port-trace: $$name FAILED in the bench"; failed=1; \
+	    elif cmp -s $(TRACE_OUT)/head/$$name.trace $(TRACE_OUT)/base/$$name.trace; then \
+	      echo "port-trace: $$name equal to $(TRACE_BASE) in $$cycles cycles"; \
+	    else \
+	      echo "port-trace: $$name DIFFERS from $(TRACE_BASE) from cycle $$(cmp $(TRACE_OUT)/head/$$name.trace $(TRACE_OUT)/base/$$name.trace | awk '{print $$NF}')"; failed=1; \
+	    fi; \
+	  done; exit $$failed; }
+
 # the unit benches of tb/unit, each built and run on its own; a bench
 # passes when it ends with status 0, prints a PASS line and no FAIL line.
 # cps_front_tb lists its files in cps_front_tb.f. UNIT_RTL and UNIT_OUT let
