@@ -740,8 +740,10 @@ check passed on the RTL and on the synthesized netlist, from X and from a
 random start. No input port lies in the cone of any of the 15 enables of
 the RTL's gates, and at synthesis with ideal clocks at SS the enables have
 333 ps (response register) to 755 ps (R register) of setup slack, the SRAM
-gates at least 410 ps (translation cache, from the command register),
-which covers their lead of up to about 130 ps. The RTL ties the gates'
-test enables low and the scan stitch joins them to ``scan_en`` (1,011
-gates). On the placed netlist of this synthesis the scan shift check
-passed through all eight chains, and capture was not simulated.
+gates at least 410 ps (translation cache, from the command register), more
+than the gates' lead over the registers (about 100 ps in run sram-clock-1,
+with the SRAM lead at 30 ps, and about 50 ps more with the 80 ps of the
+recovery flow). The RTL ties the gates' test enables low and the scan
+stitch joins them to ``scan_en`` (1,011 gates). On the placed netlist of
+this synthesis the scan shift check passed through all eight chains, and
+capture was not simulated.
