@@ -215,7 +215,7 @@ hold-report:
 	done
 
 # checks of the CI subset
-ci-flow: check-constraints equivalence early check-placed
+ci-flow: check-constraints equivalence early check-placed check-gate-enables
 
 check-constraints: $(BUILD)/checks/constraints_func.txt $(BUILD)/checks/constraints_shift.txt
 

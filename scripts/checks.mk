@@ -59,7 +59,7 @@ PORT_NET_EXEMPT =
   check-power-sources check-port-nets check-spares check-faults check-faults-out-buffer check-faults-views
 
 checks: check-scan check-reset check-layout check-rules check-bench-figures check-power-sources check-port-nets check-outline \
-  check-spares
+  check-spares check-gate-enables
 
 # every signal port's net short, on the routed layout
 check-port-nets:
@@ -337,6 +337,7 @@ check-faults: check-faults-out-buffer $(BUILD)/spares/cps.odb
 	$(call expect_failure,spares,check-spares CHECKS_OUT=$(FAULTS_OUT)/spares \
 	  SPARE_DEF=$(FAULTS_OUT)/spare_group_removed.def,reach +FAIL .* over the limit of $(SPARE_REACH_UM) um)
 	$(SUBMAKE) check-faults-gates
+	$(SUBMAKE) check-faults-gate-enables
 	@echo "check-faults: every check refused its bad input"
 
 # the out buffer's bench must refuse a clock gate whose enable misses a
@@ -423,7 +424,7 @@ sram-duty:
 GATE_ENABLE_NETLIST ?= $(SYNTH_NETLIST)
 
 .PHONY: check-gate-enables check-faults-gate-enables
-check-gate-enables:
+check-gate-enables: $(GATE_ENABLE_NETLIST)
 	mkdir -p $(CHECKS_OUT)/gate_enables
 	NETLIST=$(GATE_ENABLE_NETLIST) SDC=$(SDC_FUNC) CLOCK_PORT=clk CORNER=ss $(OPENROAD) scripts/gate_enable_ports.tcl \
 	  > $(CHECKS_OUT)/gate_enables/check.log 2>&1; status=$$?; \
