@@ -101,5 +101,7 @@ from 52.5 to 41.7 um but added 64 clock buffers and cost 7 ps of setup at the
 tree, and keeping repair off the ICG*DC sizes gave a worst clock slew of
 50.8 ps at SS, 113 um2 less cell area and setup +40.0 ps against +52.9 ps.
 
-Not run: the sign-off beyond its slack group (clocks, electrical, sdc and the
-rest), equivalence, views and the own checks other than the clock slew.
+``make check-rules`` on the final DEF passed (every count zero: 401 trunk
+and branch nets on M6 and M7 with double spacing, the eight gate-to-buffer
+nets among them). Not run: the sign-off beyond its slack group (clocks,
+electrical, sdc and the rest), equivalence, views and the other own checks.
