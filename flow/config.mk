@@ -92,6 +92,10 @@ export CLOCK_AHEAD_REACH_UM = 60
 # for 32 failing ends at global route, 983 in the ECO stage where none
 # failed), so each repair keeps to the ends that miss.
 export HOLD_MARGIN = 7
+# On the same parasitics the flow's timer read hold 1.3 ps better than
+# sign-off's (rec-3), so the last repair on the open extractor's wires aims
+# this much past HOLD_MARGIN.
+export HOLD_TIMER_GAP = 1
 # hold repair at the tree, on placement estimates
 export HOLD_MARGIN_PLACED = 0
 # setup slack that repair after the tree and on the routed database aims

@@ -100,11 +100,13 @@ proc eco_route {out} {
   time_routed
 }
 
-# Downsizing and threshold swaps spend the setup slack above SETUP_MARGIN
-# at the slow corner. The cells that they change lose their wires until
-# the route, so hold is repaired after it, on extracted wires.
+# Downsizing spends the setup slack above SETUP_MARGIN at the slow corner.
+# With threshold swaps in the same call the repair took back every change
+# on one layout (int-2, 50 ps in hand); the swaps free no area. The cells
+# that it changes lose their wires until the route, so hold is repaired
+# after it, on extracted wires.
 global_route -start_incremental
-repair_timing -recover_power 100 -setup_margin $::env(SETUP_MARGIN)
+repair_timing -recover_power 100 -setup_margin $::env(SETUP_MARGIN) -skip_vt_swap
 eco_route $out
 report_corners recover_downsized $out/timing_downsized.txt
 
@@ -257,9 +259,10 @@ proc time_open {out} {
 }
 time_open $out
 report_corners recover_open $out/timing_open.txt
-if {[worst_slack -min -corner fast] < $::env(HOLD_MARGIN) || [worst_slack -min -corner slow] < $::env(HOLD_MARGIN)} {
+set hold_open [expr {$::env(HOLD_MARGIN) + $::env(HOLD_TIMER_GAP)}]
+if {[worst_slack -min -corner fast] < $hold_open || [worst_slack -min -corner slow] < $hold_open} {
   global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+  repair_timing -hold -hold_margin $hold_open -hold_missed_only
   eco_route $out
   reroute_clock_nets_off_layers recover $out
   check_wiring
