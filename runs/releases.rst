@@ -179,7 +179,28 @@ Rebuild
 ``make signoff-2.0`` extracts ``053c119`` and runs its ``make signoff``.
 ``check-release-2.0`` then requires SIGNOFF PASS and a routed DEF equal
 byte for byte to route-20's, whose digest runs/release_2_0.sha256 holds.
-The record of this rebuild will be added here.
+
+Run ``rebuild-2.0`` is ``make signoff-2.0`` in main's build folder on 8
+threads, with no other sign-off beside it. A first attempt was stopped by
+the machine's memory limit after the bench check, when partial sign-off
+runs of other trials had started beside it; it was run again alone. The
+second attempt built synthesis to GDS, ran ``signoff run
+signoff/cps_1ghz.toml`` and the commit's own checks, and ended with status
+0 after 4,061 s::
+
+  SIGNOFF PASS cps_1ghz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  release figures: verdict PASS, recorded PASS: ok
+  build/cps/final/cps.def: OK
+
+The record check passed 19 of 19 against the commit's runs/signoff.csv, so
+the figures are route-20's, and the routed DEF equals route-20's (sha256
+``5ab3e61c...``). Every own check of the commit passed on the rebuilt
+layout: scan shift, the four-state reset (RTL and netlist from X and three
+random starts), layout figures, clock slew in both modes at three corners,
+rules, bench figures, port nets, outline, the equivalence jobs
+(EQUIVALENT), the views' read-back (CHECK VIEWS PASS) and its fault case.
+The lock check is not applicable there, since no lock folder stands beside
+the extracted tree.
 
 Release 1.1
 -----------
