@@ -585,15 +585,16 @@ The SRAM clock pins are not balanced with the registers. Each SRAM's clock
 gate drives a clock buffer of its own (BUFx12f), and both stand beside the
 macro's clock pin, outside its halo, since the gate alone would give the
 25 fF pin an edge of about 270 ps at the slow corner. The gate's clock pin
-hangs on the tree net whose arrival leads the registers' median by 30 ps
-plus the gate's and the buffer's delays, so that the SRAM clock pin leads
-the registers by about 30 ps at the slow corner. The tree's nets arrive in
-steps of about one buffer's delay, so the leads fall between about 15 and
-45 ps. The gate itself fires about 100 ps ahead of the registers, and its
-enable is timed against that edge. The SRAM views require 50 ps of hold
-at every input, and the early clock covers part of it, while the SRAM
-inputs keep setup slack to spare. Every other clock pin hangs on a leaf of
-the tree.
+hangs on the tree net whose arrival leads the registers' median by
+``SRAM_CLOCK_LEAD`` (80 ps) plus the gate's and the buffer's delays, so
+that the SRAM clock pin leads the registers by about 80 ps at the slow
+corner. The tree's nets arrive in steps of about one buffer's delay, so
+the leads spread by about 15 ps either way. The SRAM views require 50 ps
+of hold at every input, which the early clock covers: at a lead of 30 ps
+the SRAM inputs took 3,077 of route-20's 7,899 hold buffers, and their
+worst setup at SS kept 104.6 ps. The gate itself fires about 150 ps ahead
+of the registers, and its enable, formed from registers, is timed against
+that edge. Every other clock pin hangs on a leaf of the tree.
 
 Scan chain neighbours are stitched under the same clock gate where they
 can be. The flops are grouped by the gate that clocks them and by a tile of
