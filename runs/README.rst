@@ -42,6 +42,12 @@ rec-1        part sign-off  +23.1     0        +4.7   \-        0     15,259    
 rec-2        part sign-off  +23.1     0        +5.1   \-        0     15,263    rec_1
 rec-3        part sign-off  +23.1     0        +6.0   \-        0     15,269    rec_1
 spares-1     ECO, GDS       +40.8     0        +11.2  \-        0     16,074    spares_1
+sram-clock-1 part sign-off  +43.2     0        +8.2   \-        0     15,904    sram_clock_1
+rebuild-2.0  release        +51.7     0        +10.1  see rec.  0     15,947    releases
+int-1        ECO, GDS       +26.1     0        +7.1   \-        0     see rec.  route_21
+int-2        ECO, GDS       +61.9     0        +7.1   \-        0     15,620    route_21
+int-3        ECO, GDS       +25.7     0        +8.0   \-        0     15,534    route_21
+route-21     release        +27.1     0        +7.7   see rec.  0     15,534    route_21
 ============ ============== ========= ======== ====== ========= ===== ========= ===========
 
 Runs from timing-1ghz on are at the grade's 1.000 ns; route-13 to
