@@ -1157,3 +1157,66 @@ open in 4.8% (tags) and 4.7% (entries) of the cycles, for 4.6% and 4.5%
 of accesses, the rest being cycles in which a request waits while the
 operation ahead of it compares.
 
+
+Power and area (release 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 keeps release 2.0's function, ports, clocks, budgets, outline,
+pins, macro row, scan chains and cycle figures, and draws at most 94.0 mW
+at TT in the bench's workload with at most 15,600 um2 of standard cells,
+spare cells included. Sign-off's power figure adds the macro estimates of
+the section Power and outline to the power of every cell and macro pin,
+computed from the workload's activity on the routed netlist. Each SRAM's
+Liberty charges 1.345 pJ on every clock edge, whether or not the macro is
+accessed, which is 2.69 mW a macro at 1 GHz.
+
+Power by group in the workload at TT (``make power-breakdown``, which
+splits a sign-off run's figure):
+
+===================== ============== ==============
+Group                 2.0 (route-20) 2.1 (route-21)
+===================== ============== ==============
+SRAM estimates        49.41 mW       49.41 mW
+SRAM clock pins       21.52 mW       1.80 mW
+SRAM data pins        0.12 mW        0.12 mW
+clock buffers         9.78 mW        12.18 mW
+clock gates           3.06 mW        3.31 mW
+register clock pins   8.82 mW        8.32 mW
+register data         3.04 mW        3.06 mW
+logic                 9.64 mW        9.27 mW
+hold buffers          0.45 mW        0.13 mW
+leakage               1.16 mW        1.15 mW
+total                 106.97 mW      88.73 mW
+===================== ============== ==============
+
+The levers, in order of their effect:
+
+- SRAM clocks. Each macro's clock passes a clock gate in its wrapper,
+  enabled from registered state (section SRAM clock gates). In the
+  workload the SRAMs are accessed in 0% (free stack) to 15.4% (store
+  staging) of the cycles.
+- Idle registers. The output buffers' payload registers, the AXI4 R data
+  register and the response register stop while their channel is idle
+  (section Registers on hold multiplexers). Their gates removed about
+  half of the 946 gated bits' clock edges in the workload.
+- Hold buffers. Hold is repaired on the routed layout's extracted wires
+  with the 7 ps margin, and the last repair uses the same extractor as
+  sign-off (section Clock tree and margins). The SRAM inputs' 50 ps of
+  hold is met by the SRAM clock's lead. Route-21 has 2,434 hold buffers
+  (198.3 um2), against 7,899 in route-20.
+- Sizing. After the routed ECO the ``recover`` stage downsizes every path
+  with setup slack above the 15 ps margin at SS and takes out hold buffers
+  whose endpoints keep the hold margin without them, each round routed and
+  extracted again.
+
+The recovery trial on route-20's routed database (runs/recovery_trial.rst)
+sized the last two levers before the RTL changes: 398.4 um2 freed, 301.5
+um2 of it in hold buffers.
+
+The integrator sees no change at the ports. Every valid, ready and payload
+while its valid is high behaves cycle for cycle as in release 2.0 (``make
+port-trace`` over the bench's twelve runs). A payload output may hold its
+last value while its valid is low, which the interface allows. No clock
+gate's enable depends on an input port (``make check-gate-enables``), so
+the port budgets and the views are timed as in release 2.0. The spare
+cells add no port and load only the clock tree.
