@@ -629,6 +629,15 @@ notes for asap7). A larger margin is paid by thousands of hold buffers,
 since most scan chain neighbours meet hold by less than 15 ps at the fast
 corner.
 
+From release 2.1 hold is repaired where it is known best. At the tree only
+the misses of the placement estimate are mended, without the margin, since
+that estimate reads about 26 ps worse at FF than sign-off. Global routing
+repairs setup alone. The ECO stage repairs hold to the margin on the
+router's extracted wires, and the ``recover`` stage checks it last on the
+open extractor's wires that sign-off uses, where the flow's timer still
+reads hold about 1.3 ps better than sign-off, so that repair aims 1 ps
+past the margin (``HOLD_TIMER_GAP``).
+
 On route-7 the tree reaches the register clock pins 304 ps after the port,
 on average at SS, with 42.6 ps of skew over all registers and 22.8 ps over the port
 registers (sign-off's bound 58.8 ps). The worst clock pin slew is 63.5 ps
