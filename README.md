@@ -5,92 +5,113 @@ controller. It takes cold 4 KB pages from the tiering engine, compresses
 them with a 16-entry dictionary coder, stores them as chains of 512-byte
 sectors in the DRAM of one DDR5 channel through a 256-bit AXI4 master, and
 returns or frees them on command. It is one flat block, `cps`, on ASAP7
-with eight SRAM macros. Main holds release 2.0, the 1 GHz grade (1.000 ns
-at the SS corner), signed off as configuration `cps_1ghz`. Releases 1.1
-and 1.0, at 850 MHz, are built from their own commits.
+with eight SRAM macros. Main holds release 2.1, the power and area
+recovery of the 1 GHz grade (1.000 ns at the SS corner), signed off as
+configuration `cps_1ghz`. Releases 2.0, 1.1 and 1.0 are built from their
+own commits.
 
 ![routed layout](runs/routed.png)
 
-The picture shows run `route-20`'s routed block without fill, decap and
+The picture shows run `route-21`'s routed block without fill, decap and
 tap cells or wiring (scripts/layout_picture.py). Above, the standard cells
 are coloured by unit, which a logic gate takes from most of the cells it
 connects to, and the macros are outlined. Below is the cell density.
 
-## Release 2.0
+## Release 2.1
 
-The block is **signed off at release 2.0**: run `route-20` (commit
-`95c3c1f`, `make signoff SIGNOFF_FLAGS=--record` in a clean clone,
-runs/route_20.rst) gives SIGNOFF PASS for signoff/cps_1ghz.toml, 28
-checks passed, with every project check passing. The release bars (at
-`053c119`, which added the run's figures) give SIGNOFF PASS, 29 passed,
-the record check 19 of 19. Figures resting on the SRAMs' typical-only
-Liberty are estimates. runs/releases.rst gives what changed from 1.1.
+The block is **signed off at release 2.1**: run `route-21` (commit
+`a55c897`, `make signoff SIGNOFF_FLAGS=--record` in a clean clone,
+runs/route_21.rst) gives SIGNOFF PASS for signoff/cps_1ghz.toml, 28
+checks passed with both goals of the release met, and every project check
+passing. RELEASE_BARS_LINE Figures resting on the SRAMs'
+typical-only Liberty are estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 2.1 (route-21) | Release 2.0 (route-20) |
 |---|---|---|---|
-| Core clock, slow corner | 1.000 ns | setup slack +51.7 ps in sign-off (SS, func) | route-20 |
-| Hold, SS, TT and FF | 8 ps uncertainty | +10.1 ps at FF (the worst), +17.6 ps at TT, +29.9 ps at SS | route-20 |
-| Register clock | 2.000 ns, divided, synchronous | generated on the gate, timed with clk | route-20 |
-| Port budgets | 400 ps north, 500 ps AXI4, 0.90 ns of 2.0 ns AXI4-Lite | sign-off's sdc check passes; ready inputs into their output registers with +73.5 ps (`m_axi_wready`) to +192.5 ps (`rsp_ready`) | route-20 |
-| Skew at port registers | sign-off's bound | 12.8 ps | route-20 |
-| Clock slew | sign-off's 60 ps at TT; 75 ps on clock paths in both SDCs | 28.2 ps at TT in sign-off; own check: 23,095 clock pins within 75 ps at SS, TT and FF in both modes (worst 67.8 ps at SS) | route-20 |
-| Clock tree | gates by their registers | insertion delay 297.9 ps mean at SS, skew 41.7 ps; 1,340 clock gates (338 copies) a median 0.8 um from their registers, leading them by a median 28.5 ps | route-19, route-20 |
-| Scan shift | 100 MHz, 8 chains within 10% | 8 chains of 2,378 flops; the shift simulation passes on the routed netlist | route-20 |
-| Cells | ceiling 100,000 | 82,298 at synthesis | route-20 |
-| Starting utilization | recorded, not set (design review row 18) | 54.52% of release 1.x's core (the release freeze's netlist filled 52%) | route-20 |
-| Outline and pins | release 1.1's | die 46,091.8 um2; own check: die, rows, every pin's layer, place and order and the macro row equal release 1.1's | route-20 |
-| Vt mix | SLVT at most 28% | 4.24% of the logic cells | route-20 |
-| DRC | no class beyond a stock block's | no judged violation; 0 router violations | route-20 |
-| Static IR drop | 3% | 2.84% (VSS), fed at the plan's bumps, with M8 straps widened to 2.0 um | route-20 |
-| Manufacturing rules | zero | every count zero on the routed DEF | route-20 |
-| Port nets | 25 um to the first buffer | none of 1,491 signal ports over 25 um; clk drives the tree's root buffer alone | route-20 |
-| Four-state reset | no control output unknown | RTL and routed netlist from X and three random starts pass | route-20 |
-| Equivalence | RTL to routed netlist | sign-off's equiv and rtl pass; own jobs EQUIVALENT: RTL to the synthesized netlist, that to the scan-stitched placement, and that to the routed netlist with clock gates taken as enables | route-20 |
-| Gate-level runs | sign-off's gatesim | 24 of 24: twelve runs on each netlist, from random and all-ones starts | route-20 |
-| Coverage | 90% of lines and branches | lines 99.0%, branches 97.7% | route-20 |
-| Mutants | sign-off's bars | 96.7% of all, 100% of control | route-20 |
-| Throughput, store / load | 128 cycles a page | 128 / 128 | route-20 |
-| Eight-sector pages | 136 cycles (bound) | 136 | route-20 |
-| Translation hit | 6 cycles | 6 | route-20 |
-| Power in the workload | none set | 107.0 mW at TT, 72.1 mW of it in the SRAMs (estimate, macro power scaled to 1 GHz) | route-20 |
-| Hold buffers by class | brought down at their causes | by the hold report at FF: 1,602 serve input ports, 1,267 SRAM inputs, 1,104 scan hops, 66 register pairs across or under one gate, and 3,860 serve no one class (release 1.0 had about 9,500, 2,500 at inputs) | route-20 |
-| Hand-off views | read back | CHECK VIEWS PASS, worst -0.77 ps against 2 ps; the fault case is refused | route-20 |
+| Power in the workload, TT | at most 94.0 mW | 88.7 mW, 52.4 mW of it in the SRAMs (estimates 49.4 mW) | 107.0 mW |
+| Standard-cell area | at most 15,600 um2, spares included | 15,533.6 um2 (57.7 um2 of spares) | 15,947.4 um2 |
+| Core clock, slow corner | 1.000 ns | setup slack +27.1 ps in sign-off (SS, func) | +51.7 ps |
+| Hold, SS, TT and FF | 8 ps uncertainty, 7 ps repair margin | +7.7 ps at FF (the worst), +12.8 ps at TT, +22.6 ps at SS | +10.1 ps at FF |
+| Register clock | 2.000 ns, divided, synchronous | generated on the gate, timed with clk | same |
+| Port budgets | 400 ps north, 500 ps AXI4, 0.90 ns of 2.0 ns AXI4-Lite | sign-off's sdc check passes; no input port reaches a clock gate's enable | same |
+| Skew at port registers | sign-off's bound | 12.4 ps | 12.8 ps |
+| Clock slew | sign-off's 60 ps at TT; 75 ps on clock paths in both SDCs | 26.1 ps at TT in sign-off; own check: 24,061 clock pins within 75 ps, worst 58.5 ps at SS | 28.2 ps; 67.8 ps |
+| Clock tree | gates by their registers, SRAMs ahead | skew 31.7 ps; 1,353 clock gates a median 0.8 um from their registers; SRAM pins 55 to 89 ps ahead at SS | skew 41.7 ps |
+| Hold buffers | at their causes | 2,434 at FF: 1,282 port inputs, 1,092 scan hops, 60 register pairs, none at SRAM inputs | 7,899 |
+| Scan shift | 100 MHz, 8 chains within 10% | 8 chains of 2,378 to 2,379 flops; shift simulation passes on the routed netlist | same |
+| Spare cells | every row point within 30 um of a group | 36 groups of 13 cells, worst reach 23.85 um | none |
+| Cells | ceiling 100,000 | 82,517 at synthesis | 82,298 |
+| Starting utilization | recorded, not set | 54.56% of release 1.x's core | 54.52% |
+| Outline and pins | release 1.1's | own check: die, rows, every pin and the macro row equal release 1.1's | same |
+| Vt mix | SLVT at most 28% | 3.69% of the logic cells | 4.24% |
+| DRC | no class beyond a stock block's | no judged violation; 0 router violations | same |
+| Static IR drop | 3% | 1.85% | 2.84% |
+| Manufacturing rules | zero | every count zero on the routed DEF | same |
+| Port nets | 25 um to the first buffer | none of 1,491 signal ports over 25 um | same |
+| Four-state reset | no control output unknown | RTL and routed netlist from X and three random starts pass | same |
+| Equivalence | RTL to routed netlist | sign-off's equiv and rtl pass; own jobs EQUIVALENT | same |
+| Gate-level runs | sign-off's gatesim | 24 of 24 | same |
+| Coverage | 90% of lines and branches | lines 99.0%, branches 97.7% | same |
+| Mutants | sign-off's bars | 96.7% of all, 100% of control | same |
+| Throughput, store / load | 128 cycles a page | 128 / 128 | same |
+| Eight-sector pages, hit | 136 and 6 cycles | 136, 6 | same |
+| Hand-off views | read back | CHECK VIEWS PASS, worst -0.74 ps against 2 ps; the fault case is refused | -0.77 ps |
+
+Release 2.1 changes no port, clock, budget, outline, pin or cycle figure
+of release 2.0, and the chip takes it in place of release 2.0. The power
+comes down mostly at the SRAM clocks, which now pass a clock gate in each
+wrapper (21.5 mW to 1.8 mW), and the area at the hold buffers and by
+downsizing after the routed ECO (doc/spec.rst, section Power and area).
+Release 2.0's targets table and records are in runs/releases.rst.
+
+### RTL freeze of release 2.1
+
+The RTL and synthesis script of release 2.1 are frozen at commit
+`a55c897`. Each change has its reason in a report:
+
+| Change | Reason |
+|---|---|
+| SRAM clock gates in the wrappers, enabled from registers of the owning units | runs/worklist_21.rst: 21.5 mW of route-20's 107.0 mW at the SRAM clock pins, with the macros accessed in 0% to 15.4% of the workload's cycles |
+| `tec_req_pending` leaves out a LOAD or FREE that waits on a page in flight | the cache gates' open share in the workload (8.9% against 4.6% of accesses) |
+| clock gates on the output buffers, R data and response registers, enabled from registers | runs/worklist_21.rst (2.3 mW in those registers) and release 2.0's open point that the payload registers loaded every cycle while empty |
+| command registers kept on hold multiplexers (synthesis exceptions) | design review row 51: six gates that synthesis inferred took `cmd_valid` on their enable |
 
 ## Open items
 
-signoff/pending is empty; releases 1.1 and 1.0 keep their lists in their
-commits. Other open points, none a sign-off item, are given in full with
-each release in runs/releases.rst:
+signoff/pending is empty. Other open points, none a sign-off item:
 
-- Release 1.0's layout fails the later port-net check on seven
-  register-port inputs (50 um to 60 um against 25 um), and its mutants 9
-  and 94 survive.
-- Release 1.1's copied clock gates raised its skew from 42.6 ps to
-  87.1 ps, and its worst hold path is a scan hop between two copies.
-- In release 2.0 the register clock's gate leads its 291 registers by
-  100.8 ps at SS, 3,860 hold buffers fall in no class of the hold report,
-  and the output buffers' payload registers load every cycle while empty.
+- The clock tree of release 2.1 has 1,113 buffers against release 2.0's
+  690, and they draw 2.4 mW more; the cause was not found.
+- Setup repair after the tree upsizes about 930 clock gates to ICGx8DC,
+  whose clock pins load the leaves; barring those sizes freed 113 um2 on a
+  trial layout but cost 13 ps of setup, and was not taken.
+- The hold report does not measure which cause sets each remaining class
+  of hold buffers (1,282 at input ports).
 - The SRAMs have typical timing only and are empty cells in the GDS.
 - tb/unit/cps_front_tb.f turns off Verilator 5.046's function splitting,
   which breaks a fork's join in the bench.
+- Release 1.0's layout fails the later port-net check on seven
+  register-port inputs, and its mutants 9 and 94 survive; release 1.1's
+  copied clock gates raised its skew to 87.1 ps (runs/releases.rst).
 
 ## Earlier releases
 
-Release 1.1 is commit `48dc809`, run `route-12`: release 1.0 with an ECO
-for the plan's ordering rules on AXI4 error responses. `make signoff-1.1`
-rebuilds it and holds it to route-12's verdict and ECO figures. Release
-1.0 is commit `455fa00`, run `route-7`, and `make signoff-1.0` rebuilds
-its netlist and routed DEF byte for byte. Both rebuilds gave SIGNOFF PASS
-again. `make signoff-2.0` rebuilds release 2.0 from `053c119`, and its
-record will be added to runs/releases.rst, which holds each release's
-targets, changes and rebuild record.
+Release 2.0 is commit `053c119`, run `route-20`, the 1 GHz grade before
+the recovery; `make signoff-2.0` rebuilds it and holds it to SIGNOFF PASS
+and route-20's routed DEF, which run `rebuild-2.0` gave again. Release 1.1
+is commit `48dc809`, run `route-12`: release 1.0 with an ECO for the
+plan's ordering rules on AXI4 error responses. `make signoff-1.1` rebuilds
+it and holds it to route-12's verdict and ECO figures. Release 1.0 is
+commit `455fa00`, run `route-7`, and `make signoff-1.0` rebuilds its
+netlist and routed DEF byte for byte. runs/releases.rst holds each
+release's targets, changes and rebuild record.
 
 ## Building
 
 ```
 make synth        # synthesis
-make place        # floorplan, scan swap, placement, scan stitch
-make final        # clock tree, routing, ECO, fill and GDS
+make place        # floorplan, scan swap, placement, scan stitch, spare cells
+make final        # clock tree, routing, ECO, recovery, fill and GDS
 make signoff      # sign-off, then the own checks and reports
 make signoff-2.0  # release 2.0 rebuilt from 053c119
 make signoff-1.1  # release 1.1 rebuilt from 48dc809
@@ -101,15 +122,15 @@ make unit-benches # the unit benches
 make model        # the Murphi models (needs rumur)
 make timing-paths # failing endpoints by path class (TIMING_DB)
 make picture      # layout picture (PICTURE_DEF, PICTURE)
+make power-breakdown # power by group from a sign-off run (POWER_RUN)
+make hold-report  # hold buffers by class on the final layout
+make port-trace   # the bench's port traces against release 2.0's RTL
 make ci           # what CI runs
-```
-
-CI runs
 ```
 
 CI (`.ci/run`, `make ci`) runs the sign-off's function group (lock,
 design, bench, mutants, coverage), the flow through placement with its
-constraint, placement and equivalence checks, `signoff run --early` on
+constraint, placement, equivalence and gate-enable checks, `signoff run --early` on
 the placed DEF, and the own checks' fault cases. The build folder is
 `build/`.
 
@@ -141,7 +162,8 @@ corner. The own checks, which `make signoff` runs after it, cover the
 rest: scan shift through every chain, the four-state reset, utilization
 and Vt mix, clock slew at every clock-tree pin at each corner and mode,
 the manufacturing rules, the port nets, outline and pins against release
-1.1, the throughput figures and the power feed points. `make
+1.1, the spare cells' reach, clock gate enables free of input ports, the
+throughput figures and the power feed points. `make
 check-faults` shows each refusing a bad input, and `make
 equivalence-routed` proves the routed netlist equal to the synthesized
 one.
