@@ -354,13 +354,15 @@ One thing is seen differently at the pins. The ready inputs of the
 channels that the slice drives (``m_axi_awready``, ``m_axi_wready``,
 ``m_axi_arready``, ``s_axil_rready``, ``s_axil_bready``, ``pgo_ready`` and
 ``rsp_ready``) reach, through at most one gate, the load enables of the slice's
-flip-flops and the enables of its clock gates. The outputs of those
+flip-flops. From release 2.1 no input port reaches the enable of a clock
+gate (in release 2.0 six gates that synthesis inferred on the command
+input's spare entry took ``cmd_valid``). The outputs of those
 channels are still driven from flip-flops, and every other input is
 registered at its pin. The top level gives these ready inputs the port
 budget of the table (500 ps on AXI4, 400 ps north, 0.90 ns on AXI4-Lite),
 and the slice takes the rest of the cycle for the gate and the enable's
 setup. Their setup checks in the timing views therefore hold that gate and
-a clock gate's enable setup, and are larger than at an input that goes
+the load enable's multiplexer, and are larger than at an input that goes
 straight to a flip-flop. The behaviour at the pins is release 1.1's, cycle
 for cycle, wherever the interface document states it.
 
@@ -378,6 +380,23 @@ passed: the SS view's 2,908 port slacks agree with the block's within
 fault case of a view written with double OCV is refused. Every port net
 of the grade is within 25 um of its first buffer.
 
+Release 2.1
+-----------
+
+Release 2.1 is the 1 GHz grade with less power and area. Its ports,
+clocks, budgets, outline, pins, reserved tracks, macro row, scan chains
+and views are release 2.0's, so the chip takes it in place of release 2.0
+unchanged. Every valid, ready and payload while its valid is high behaves
+cycle for cycle as in release 2.0. A payload output may hold its last
+value while its valid is low, which the interface allows. The slice draws
+88.7 mW at TT in the workload, against 107.0 mW, and the static drop reads
+1.85% at that power with the same grid and bumps (route-21).
+
+The views come from route-21's final database by ``make views``. Their
+read-back passed: the SS view's 2,908 port slacks agree with the block's
+within 0.74 ps (``m_axi_wdata[117]`` setup), against 2 ps, and the fault
+case is refused.
+
 Open items
 ----------
 
@@ -390,8 +409,8 @@ Open items
   budgets the ECO's sign-off configuration held frozen. Release 1.0
   (route-7) was signed off before it, and the read-back table of the
   section Hand-off views is release 1.0's.
-- The 1 GHz grade is signed off at release 2.0 (route-20), with its own
-  views read back as above.
+- The 1 GHz grade is signed off at release 2.0 (route-20) and at release
+  2.1 (route-21), each with its own views read back as above.
 - Seven inputs of the register port have port nets of 50 um to 60 um on
   release 1.0's layout and read up to 1.98 ps of setup optimistic in its
   SS view (Hand-off views). The project's check of port nets, added after
