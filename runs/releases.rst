@@ -11,9 +11,10 @@ then hold the result to the release's record. Release 1.0 is commit
 configuration route-12's release bars judged; its ECO's scripts
 (eco/eco.mk and the scripts beside it) live in that commit and no longer
 in main. Release 2.0 is run route-20 of commit ``95c3c1f``, rebuilt from
-``053c119``, which added the run's figures. Neither the 1.0 nor the 1.1
-build finds a lock folder beside its extracted tree, so sign-off reports
-the lock check as not applicable there.
+``053c119``, which added the run's figures. None of the three builds
+finds a lock folder beside its extracted tree, so sign-off reports the
+lock check as not applicable there. Release 2.1 is main's, run route-21
+(runs/route_21.rst), and its targets table is the README's.
 
 Release 2.0
 -----------
