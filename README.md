@@ -88,9 +88,8 @@ signoff/pending is empty. Other open points, none a sign-off item:
 - The hold report does not measure which cause sets each remaining class
   of hold buffers (1,282 at input ports).
 - Mutant survivor 11 of route-21's mutants check (the link cache's
-  `result_valid` reset held off) is the one release 1.0 left; it has an
-  assertion (`reset_clears_lookup`), and no better test, since the bench
-  that the check runs is locked.
+  `result_valid` reset held off) is the one release 1.0 left. It has no
+  better test yet, since the bench that the check runs is locked.
 - The SRAMs have typical timing only and are empty cells in the GDS.
 - tb/unit/cps_front_tb.f turns off Verilator 5.046's function splitting,
   which breaks a fork's join in the bench.
