@@ -53,6 +53,17 @@ The goals read ``power_mw`` 88.733 (at most 94) and ``cell_area_um2``
 ``--record`` run, and the figures it wrote are runs/signoff.csv's
 ``cps_1ghz`` rows.
 
+Release bars
+------------
+
+``signoff run signoff/cps_1ghz.toml --release`` in the same clone, after
+pulling commit ``e32fc4c``, which holds route-21's figures in
+runs/signoff.csv and changes no design file (2,556 s)::
+
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS cps_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Worst paths
 -----------
 

@@ -23,7 +23,9 @@ The block is **signed off at release 2.1**: run `route-21` (commit
 `a55c897`, `make signoff SIGNOFF_FLAGS=--record` in a clean clone,
 runs/route_21.rst) gives SIGNOFF PASS for signoff/cps_1ghz.toml, 28
 checks passed with both goals of the release met, and every project check
-passing. RELEASE_BARS_LINE Figures resting on the SRAMs'
+passing. The release bars (`signoff run signoff/cps_1ghz.toml --release`
+in the same clone at `e32fc4c`, which added the run's figures) give
+SIGNOFF PASS, 29 passed, the record check 19 of 19. Figures resting on the SRAMs'
 typical-only Liberty are estimates.
 
 | Target | Specification | Release 2.1 (route-21) | Release 2.0 (route-20) |
