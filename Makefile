@@ -178,7 +178,9 @@ $(BUILD)/views/manifest.txt: $(BUILD)/views.inputs
 # target then fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv after
 # a change that moves the main figures.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIG := signoff/cps_1ghz.toml
+SIGNOFF_CONFIG_4to1 = signoff/cps_1ghz.toml
+SIGNOFF_CONFIG_2to1 = signoff/cps_1ghz_2to1.toml
+SIGNOFF_CONFIG := $(SIGNOFF_CONFIG_$(OUTLINE))
 
 signoff: $(BUILD)/final/cps.gds
 	status=0; \
@@ -397,6 +399,18 @@ picture:
 
 PICTURE_DEF ?= $(BUILD)/detail_place/cps.def
 PICTURE ?= runs/placed.png
+
+# floorplan figures of a placed database: wire length, fill by region,
+# worst setup by class and the ready select trees
+FIGURES_STAGE ?= $(BUILD)/spares
+FIGURES_OUT ?= $(BUILD)/reports/place_figures.txt
+
+.PHONY: place-figures
+place-figures:
+	mkdir -p $(dir $(FIGURES_OUT))
+	STAGE_IN=$(FIGURES_STAGE) SDC=$(SDC_FUNC) $(call run_layout,scripts/place_figures.tcl) > $(FIGURES_OUT).log 2>&1 || \
+	  { tail -5 $(FIGURES_OUT).log; exit 1; }
+	grep '^figures' $(FIGURES_OUT).log | tee $(FIGURES_OUT)
 
 # continuous integration
 .PHONY: ci ci-function picture

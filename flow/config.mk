@@ -7,19 +7,16 @@ export LANES ?= 8
 export SLVT_MAX_PCT = 28
 
 # floorplan
+# The outline is release 2.1's 4:1 core (OUTLINE = 4to1) or release 3.0's
+# 2:1 core of the same area (OUTLINE = 2to1); each builds in its own folder.
+export OUTLINE ?= 4to1
 export CORE_UTILIZATION = 52
-# outline at RTL freeze: 52% of the frozen netlist's 22,780.9 um2
-export CORE_ROWS = 388
-export CORE_SITES = 7745
-export CORE_ASPECT = 4
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 2.16
 export TAP_DISTANCE = 25
 export SIGNAL_LAYERS = M2-M7
 export PIN_LAYER_LONG = M5
 export PIN_LAYERS_WEST = M4 M6
-# pins: release 1.1's places, layers and order
-export RELEASE_OUTLINE = flow/release_1_1_outline.txt
 
 # macro row, west to east: master, instance pattern, orientation
 export MACRO_ROW = \
@@ -32,8 +29,55 @@ export MACRO_ROW = \
   fakeram7_64x256 *load*even* MY \
   fakeram7_64x256 *load*odd* R0
 
+ifeq ($(OUTLINE),4to1)
+# outline at RTL freeze: 52% of the frozen netlist's 22,780.9 um2
+export CORE_ROWS = 388
+export CORE_SITES = 7745
+export CORE_ASPECT = 4
+# die width over height
+export OUTLINE_RATIO = 3.87
+# pins: release 1.1's places, layers and order
+export RELEASE_OUTLINE = flow/release_1_1_outline.txt
 # shares of the free width: west end, the gaps after each macro, east end
 export MACRO_GAPS = 10 22 6 6 26 6 6 22 6
+# each macro's height above the core's south edge, um
+export MACRO_BAND = 0 0 0 0 0 0 0 0
+# AXI4 pins stand in the gaps of the macro row
+export AXI_PINS = gaps
+
+else ifeq ($(OUTLINE),2to1)
+BUILD ?= build/cps_2to1
+# 546 rows of 5,545 sites, the grid point of the die area's window that
+# rounds to 2:1
+export CORE_ROWS = 546
+export CORE_SITES = 5545
+export CORE_ASPECT = 2
+export OUTLINE_RATIO = 2.00
+# pins: placed by channel from release 1.1's table on the first pass,
+# then read from the table written from that layout
+export RELEASE_OUTLINE =
+export PIN_REFERENCE = flow/release_1_1_outline.txt
+# edge, ports, and the macros under whose span the channel is centred
+# (a comma list of instance patterns, or centre: the die's middle)
+export PIN_CHANNELS = \
+  south m_axi_w* *store* \
+  south m_axi_r* *load* \
+  south m_axi_aw*,m_axi_ar*,m_axi_b* centre \
+  north pgi_* *store* \
+  north pgo_* *load* \
+  north cmd_*,rsp_*,clk,core_rst_n,reg_rst_n centre \
+  west * centre
+# The row stands on a band for the AXI4 master's port registers and
+# output buffers, deeper under the W and R register groups at the
+# staging pairs; the macros sit flush with the west and east edges.
+export MACRO_GAPS = 0 1 1 1 1 1 1 1 0
+export MACRO_BAND = 9.72 9.72 6.48 6.48 6.48 6.48 9.72 9.72
+# AXI4 pins stand under their macros
+export AXI_PINS = under
+
+else
+$(error OUTLINE is 4to1 or 2to1, not $(OUTLINE))
+endif
 
 # power grid. At 1 GHz route-15 dropped 2.92% on VSS, worst at the south
 # SRAMs, whose ground current runs 20 um to 40 um up to the bumps on M9 and
@@ -60,8 +104,13 @@ export SCAN_GROUP_UM = 20
 # spare cells: groups on a grid of columns by rows over the core, each of
 # kind:master:count; the tie cell drives every input, and the flip-flops'
 # clock pins join clk
+ifeq ($(OUTLINE),4to1)
 export SPARE_COLUMNS = 12
 export SPARE_ROWS = 3
+else
+export SPARE_COLUMNS = 9
+export SPARE_ROWS = 4
+endif
 export SPARE_CELLS = tie:TIELOx1_ASAP7_75t_L:1 inv:INVx1_ASAP7_75t_L:2 nand:NAND2x1_ASAP7_75t_L:2 \
   nor:NOR2x1_ASAP7_75t_L:2 aoi:AOI22x1_ASAP7_75t_L:1 oai:OAI22x1_ASAP7_75t_L:1 xor:XOR2x1_ASAP7_75t_L:1 \
   buf:BUFx2_ASAP7_75t_L:1 dff:DFFHQNx1_ASAP7_75t_L:2

@@ -56,7 +56,8 @@ set core_ury [expr {double([$core yMax]) / $dbu}]
 set die [$block getDieArea]
 set die_urx [expr {double([$die xMax]) / $dbu}]
 
-# macro row along the south edge, found by master and instance name
+# macro row along the south edge, each on its band, found by master and
+# instance name
 set row_macros {}
 set macro_width_sum 0.0
 foreach {master_name pattern orientation} $::env(MACRO_ROW) {
@@ -88,19 +89,22 @@ set halo $::env(MACRO_HALO)
 set x [expr {$core_llx + $free_width * [lindex $gap_weights 0] / $weight_sum}]
 set macro_boxes {}
 set index 0
-foreach entry $row_macros {
+foreach entry $row_macros band $::env(MACRO_BAND) {
   lassign $entry inst orientation
   set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
   set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
   set x [expr {$core_llx + round(($x - $core_llx) / $site_width) * $site_width}]
-  place_macro -macro_name [$inst getName] -location [list $x $core_lly] -orientation $orientation -exact
+  set y [expr {$core_lly + round($band / $row_height) * $row_height}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
-  lappend macro_boxes [list $x $core_lly [expr {$x + $width}] [expr {$core_lly + $height}]]
+  lappend macro_boxes [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
   incr index
   set x [expr {$x + $width + $free_width * [lindex $gap_weights $index] / $weight_sum}]
 }
-if {[lindex $macro_boxes end 2] > $core_urx || [lindex $macro_boxes 0 3] > $core_ury} {
-  error "floorplan: the macro row does not fit the core"
+foreach box $macro_boxes {
+  if {[lindex $box 2] > $core_urx + 0.001 || [lindex $box 3] > $core_ury} {
+    error "floorplan: the macro row does not fit the core"
+  }
 }
 
 # halos: no rows and no cells within the halo of a macro
@@ -116,30 +120,144 @@ foreach box $macro_boxes {
 # the decompressor, commands, responses, clock and resets at mid-north,
 # AXI4 in the gaps of the macro row, the register port, register phase and
 # scan on the west edge. The table was written from release 1.1's routed
-# DEF by scripts/check_outline.py.
+# DEF by scripts/check_outline.py. Another outline reads its own table,
+# written in the same way from its first pass.
 set tech [ord::get_db_tech]
-set outline [open $::env(RELEASE_OUTLINE)]
+proc read_pin_table {path} {
+  set pins {}
+  set handle [open $path]
+  foreach line [split [read $handle] \n] {
+    if {[lindex $line 0] ne "pin" || [lindex $line 2] ne "SIGNAL"} continue
+    lappend pins [lrange $line 1 end]
+  }
+  close $handle
+  return $pins
+}
+
+if {$::env(RELEASE_OUTLINE) ne ""} {
+  set pins [read_pin_table $::env(RELEASE_OUTLINE)]
+  set pin_source "the table's places"
+} else {
+  # First pass of a new outline: each channel of the reference table keeps
+  # its order, layers and pitch, and is moved along its edge to the centre
+  # of its macros' span or of the die. North pins keep their distance from
+  # the north edge, and shifts keep the pins on their layers' tracks.
+  set reference_die {}
+  set handle [open $::env(PIN_REFERENCE)]
+  foreach line [split [read $handle] \n] {
+    if {[lindex $line 0] eq "die"} { set reference_die [lrange $line 1 end] }
+  }
+  close $handle
+  lassign $reference_die - - reference_urx reference_ury
+  set die_urx_dbu [$die xMax]
+  set die_ury_dbu [$die yMax]
+  set long_pitch 48
+  set west_pitch 192
+  set channels {}
+  foreach {edge patterns anchor} $::env(PIN_CHANNELS) {
+    lappend channels [list $edge [split $patterns ,] $anchor]
+  }
+  set members {}
+  foreach pin [read_pin_table $::env(PIN_REFERENCE)] {
+    lassign $pin name - side - layer x1 y1 x2 y2
+    set channel -1
+    for {set i 0} {$i < [llength $channels]} {incr i} {
+      lassign [lindex $channels $i] edge patterns
+      if {$edge ne $side} continue
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} { set channel $i; break }
+      }
+      if {$channel >= 0} break
+    }
+    if {$channel < 0} {
+      error "floorplan: reference pin $name on the $side edge is in no channel"
+    }
+    dict lappend members $channel $pin
+  }
+  set pins {}
+  dict for {channel channel_pins} $members {
+    lassign [lindex $channels $channel] edge - anchor
+    if {$anchor eq "centre"} {
+      set target [expr {$edge eq "west" ? $die_ury_dbu / 2.0 : $die_urx_dbu / 2.0}]
+      set centre [expr {$edge eq "west" ? $reference_ury / 2.0 : $reference_urx / 2.0}]
+    } else {
+      set low {}
+      set high {}
+      foreach box $macro_boxes entry $row_macros {
+        set matched 0
+        foreach pattern [split $anchor ,] {
+          if {[string match $pattern [[lindex $entry 0] getName]]} { set matched 1 }
+        }
+        if {!$matched} continue
+        lappend low [expr {round([lindex $box 0] * $dbu)}]
+        lappend high [expr {round([lindex $box 2] * $dbu)}]
+      }
+      if {![llength $low]} {
+        error "floorplan: no macro matches the channel anchor $anchor"
+      }
+      set target [expr {([tcl::mathfunc::min {*}$low] + [tcl::mathfunc::max {*}$high]) / 2.0}]
+      set low {}
+      set high {}
+      foreach pin $channel_pins {
+        lassign $pin - - - - - x1 y1 x2 y2
+        lappend low $x1
+        lappend high $x2
+      }
+      set centre [expr {([tcl::mathfunc::min {*}$low] + [tcl::mathfunc::max {*}$high]) / 2.0}]
+    }
+    set pitch [expr {$edge eq "west" ? $west_pitch : $long_pitch}]
+    set shift [expr {round(($target - $centre) / $pitch) * $pitch}]
+    foreach pin $channel_pins {
+      lassign $pin name - side order layer x1 y1 x2 y2
+      switch $edge {
+        west { set y1 [expr {$y1 + $shift}]; set y2 [expr {$y2 + $shift}] }
+        north {
+          set x1 [expr {$x1 + $shift}]; set x2 [expr {$x2 + $shift}]
+          set y1 [expr {$y1 + $die_ury_dbu - $reference_ury}]; set y2 [expr {$y2 + $die_ury_dbu - $reference_ury}]
+        }
+        south { set x1 [expr {$x1 + $shift}]; set x2 [expr {$x2 + $shift}] }
+      }
+      lappend pins [list $name SIGNAL $side $order $layer $x1 $y1 $x2 $y2]
+    }
+  }
+
+  # no pin may leave the die or overlap another on its layer
+  set shapes {}
+  foreach pin $pins {
+    lassign $pin name - - - layer x1 y1 x2 y2
+    if {$x1 < 0 || $y1 < 0 || $x2 > $die_urx_dbu || $y2 > $die_ury_dbu} {
+      error "floorplan: pin $name falls outside the die"
+    }
+    foreach other $shapes {
+      lassign $other other_name other_layer ox1 oy1 ox2 oy2
+      if {$layer eq $other_layer && $x1 < $ox2 && $ox1 < $x2 && $y1 < $oy2 && $oy1 < $y2} {
+        error "floorplan: pins $name and $other_name overlap on $layer"
+      }
+    }
+    lappend shapes [list $name $layer $x1 $y1 $x2 $y2]
+  }
+  set pin_source "[dict size $members] channels of the reference table"
+}
+
 set placed_pins 0
-foreach line [split [read $outline] \n] {
-  if {[lindex $line 0] ne "pin" || [lindex $line 2] ne "SIGNAL"} continue
-  lassign $line - name - - - layer x1 y1 x2 y2
+foreach pin $pins {
+  lassign $pin name - - - layer x1 y1 x2 y2
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
-    error "floorplan: release pin $name is no port of the netlist"
+    error "floorplan: pin $name is no port of the netlist"
   }
   set bpin [odb::dbBPin_create $bterm]
   odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
   $bpin setPlacementStatus PLACED
   incr placed_pins
 }
-close $outline
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   if {[llength [$bterm getBPins]] != 1} {
-    error "floorplan: port [$bterm getName] has [llength [$bterm getBPins]] pins, not the release's one"
+    error "floorplan: port [$bterm getName] has [llength [$bterm getBPins]] pins, not one"
   }
 }
-puts "floorplan: $placed_pins pins at release 1.1's places"
+puts "floorplan: $placed_pins pins at $pin_source"
 
 # taps, with rows cut around the macros
 tapcell -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

@@ -2,7 +2,7 @@
 import re
 import sys
 
-USAGE = """usage: check_outline.py DEF REFERENCE
+USAGE = """usage: check_outline.py [--ratio R] DEF REFERENCE
        check_outline.py --table DEF LABEL OUT"""
 
 # every master but the kit's standard cells is a macro
@@ -307,12 +307,19 @@ def listed(items):
     return shown + (f"; and {len(items) - LISTED} more" if len(items) > LISTED else "")
 
 
-def compare(layout, reference):
+def compare(layout, reference, ratio=None):
     units = reference["units"]
     results = []
 
     def result(label, differences, summary):
         results.append((label, differences, summary))
+
+    # the die's width over its height, to two places
+    if ratio is not None:
+        x0, y0, x1, y1 = layout["die"]
+        found = (x1 - x0) / (y1 - y0)
+        result("ratio", [] if f"{found:.2f}" == f"{ratio:.2f}" else [f"die ratio {found:.4f}, outline's {ratio:.2f}"],
+               f"{found:.4f}")
 
     die = [f"{key} {layout[key]}, was {reference[key]}" for key in ("design", "units") if layout[key] != reference[key]]
     if layout["die"] != reference["die"]:
@@ -400,6 +407,13 @@ def main():
     if len(arguments) == 4 and arguments[0] == "--table":
         write_table(read_def(arguments[1]), *arguments[1:])
         return 0
+    ratio = None
+    if len(arguments) == 4 and arguments[0] == "--ratio":
+        try:
+            ratio = float(arguments[1])
+        except ValueError:
+            sys.exit(USAGE)
+        arguments = arguments[2:]
     if len(arguments) != 2:
         sys.exit(USAGE)
     try:
@@ -410,7 +424,7 @@ def main():
         print("OUTLINE FAIL")
         return 1
     failed = 0
-    for label, differences, summary in compare(layout, reference):
+    for label, differences, summary in compare(layout, reference, ratio):
         if differences:
             failed += 1
             print(f"outline: {label:<19} FAIL  {listed(differences)}")

@@ -68,7 +68,10 @@ set row_macros {}
 set previous_x -1
 set row_ok 1
 set row_detail {}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set bands $::env(MACRO_BAND)
 foreach {master_name pattern orientation} $::env(MACRO_ROW) {
+  set band [expr {round([lindex $bands [llength $row_macros]] * $dbu / $row_height) * $row_height}]
   set found {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]]} {
@@ -84,7 +87,7 @@ foreach {master_name pattern orientation} $::env(MACRO_ROW) {
   set box [$inst getBBox]
   set problems {}
   if {[$inst getOrient] ne $orientation} { lappend problems "faces [$inst getOrient], not $orientation" }
-  if {[$box yMin] != [$core yMin]} { lappend problems "not on the south edge of the core" }
+  if {[$box yMin] != [$core yMin] + $band} { lappend problems "not on its band above the core's south edge" }
   if {([$box xMin] - [$core xMin]) % $site_width} { lappend problems "off the site grid" }
   if {[$box xMin] <= $previous_x} { lappend problems "out of the west-to-east order" }
   if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
@@ -132,6 +135,15 @@ verdict halos [expr {$intruders == 0 && $blockages >= [llength $row_macros]}] \
 set macro_x1 [lmap inst $row_macros {[$inst getBBox] xMin}]
 set macro_x2 [lmap inst $row_macros {[$inst getBBox] xMax}]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+# AXI4 channels in the gaps of the macro row, or under their macros
+if {$::env(AXI_PINS) eq "gaps"} {
+  set axi_spans [list [lindex $macro_x2 0] [lindex $macro_x1 1] [lindex $macro_x2 6] [lindex $macro_x1 7] \
+    [lindex $macro_x2 3] [lindex $macro_x1 4]]
+} else {
+  set axi_spans [list [lindex $macro_x1 0] [lindex $macro_x2 1] [lindex $macro_x1 6] [lindex $macro_x2 7] \
+    [lindex $macro_x1 3] [lindex $macro_x2 4]]
+}
+lassign $axi_spans w_low w_high r_low r_high centre_low centre_high
 set pin_rules [list \
   {pgi_*} top [lindex $macro_x1 0] [lindex $macro_x2 1] \
   {pgo_*} top [lindex $macro_x1 6] [lindex $macro_x2 7] \
@@ -139,10 +151,10 @@ set pin_rules [list \
   {rsp_*} top [expr {$middle - 30 * $dbu}] [expr {$middle + 30 * $dbu}] \
   {clk} top [expr {$middle - 2 * $dbu}] [expr {$middle + 2 * $dbu}] \
   {*_rst_n} top [expr {$middle - 2 * $dbu}] [expr {$middle + 2 * $dbu}] \
-  {m_axi_w*} bottom [lindex $macro_x2 0] [lindex $macro_x1 1] \
-  {m_axi_r*} bottom [lindex $macro_x2 6] [lindex $macro_x1 7] \
-  {m_axi_a*} bottom [lindex $macro_x2 3] [lindex $macro_x1 4] \
-  {m_axi_b*} bottom [lindex $macro_x2 3] [lindex $macro_x1 4] \
+  {m_axi_w*} bottom $w_low $w_high \
+  {m_axi_r*} bottom $r_low $r_high \
+  {m_axi_a*} bottom $centre_low $centre_high \
+  {m_axi_b*} bottom $centre_low $centre_high \
   {s_axil_*} left [$die yMin] [$die yMax] \
   {reg_clk_phase} left [$die yMin] [$die yMax] \
   {scan_*} left [$die yMin] [$die yMax]]

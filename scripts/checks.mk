@@ -192,11 +192,11 @@ POWER_DEF ?= $(BUILD)/detail_place/cps.def
 check-power-sources:
 	mkdir -p $(CHECKS_OUT)/power
 	python3 scripts/power_sources.py $(POWER_DEF) > $(CHECKS_OUT)/power/sources.txt
-	grep '^sources\.' signoff/cps_1ghz.toml > $(CHECKS_OUT)/power/configured.txt || true
+	grep '^sources\.' $(SIGNOFF_CONFIG) > $(CHECKS_OUT)/power/configured.txt || true
 	@if cmp -s $(CHECKS_OUT)/power/sources.txt $(CHECKS_OUT)/power/configured.txt; then \
 	  echo "power sources: $$(grep -o '"M9"' $(CHECKS_OUT)/power/sources.txt | wc -l) feed points agree with the straps of $(POWER_DEF)"; \
 	else \
-	  echo "power sources FAIL: signoff/cps_1ghz.toml differs from scripts/power_sources.py on $(POWER_DEF)"; exit 1; \
+	  echo "power sources FAIL: $(SIGNOFF_CONFIG) differs from scripts/power_sources.py on $(POWER_DEF)"; exit 1; \
 	fi
 
 # read-back of the hand-off views: their checksums, the hand-off
@@ -248,14 +248,14 @@ check-views:
 	grep -q '^CHECK VIEWS PASS' $(VIEWS_OUT)/check.log || failed=1; \
 	exit $$failed
 
-# the release outline: die, rows, pins and macro row as release 1.1 has them
+# the outline's die, ratio, rows, pins and macro row against its table
 .PHONY: check-outline
 OUTLINE_DEF ?= $(BUILD)/final/cps.def
-OUTLINE_REFERENCE = flow/release_1_1_outline.txt
+OUTLINE_REFERENCE = $(RELEASE_OUTLINE)
 
 check-outline:
 	mkdir -p $(CHECKS_OUT)/outline
-	python3 scripts/check_outline.py $(OUTLINE_DEF) $(OUTLINE_REFERENCE) \
+	python3 scripts/check_outline.py --ratio $(OUTLINE_RATIO) $(OUTLINE_DEF) $(OUTLINE_REFERENCE) \
 	  > $(CHECKS_OUT)/outline/outline.txt 2>&1; status=$$?; \
 	cat $(CHECKS_OUT)/outline/outline.txt; \
 	if [ $$status -ne 0 ] || ! grep -q '^OUTLINE PASS' $(CHECKS_OUT)/outline/outline.txt; then \
@@ -333,6 +333,9 @@ check-faults: check-faults-out-buffer $(BUILD)/spares/cps.odb
 	$(call apply_case,tests/cases/pin_moved.sed,$(SCAN_DEF),$(FAULTS_OUT)/pin_moved.def)
 	$(call expect_failure,outline,check-outline CHECKS_OUT=$(FAULTS_OUT)/outline \
 	  OUTLINE_DEF=$(FAULTS_OUT)/pin_moved.def,pin places +FAIL +1 pin moved: m_axi_wready at M5 .95\.676)
+	$(call apply_case,tests/cases/die_stretched.sed,$(SCAN_DEF),$(FAULTS_OUT)/die_stretched.def)
+	$(call expect_failure,outline_ratio,check-outline CHECKS_OUT=$(FAULTS_OUT)/outline_ratio \
+	  OUTLINE_DEF=$(FAULTS_OUT)/die_stretched.def,ratio +FAIL +die ratio)
 	$(call apply_case,tests/cases/spare_group_removed.sed,$(SPARE_DEF),$(FAULTS_OUT)/spare_group_removed.def)
 	$(call expect_failure,spares,check-spares CHECKS_OUT=$(FAULTS_OUT)/spares \
 	  SPARE_DEF=$(FAULTS_OUT)/spare_group_removed.def,reach +FAIL .* over the limit of $(SPARE_REACH_UM) um)
