@@ -400,6 +400,16 @@ picture:
 PICTURE_DEF ?= $(BUILD)/detail_place/cps.def
 PICTURE ?= runs/placed.png
 
+# the 2:1 outline's pin table, written from a first-pass floorplan that
+# places the pins channel by channel
+PIN_PLAN_BUILD = build/pin_plan
+
+.PHONY: pin-table-2to1
+pin-table-2to1:
+	$(MAKE) floorplan OUTLINE=2to1 RELEASE_OUTLINE= BUILD=$(PIN_PLAN_BUILD)
+	python3 scripts/check_outline.py --table $(PIN_PLAN_BUILD)/floorplan/cps.def \
+	  'the first pass of release 3.0, make pin-table-2to1' flow/release_3_0_outline.txt
+
 # floorplan figures of a placed database: wire length, fill by region,
 # worst setup by class and the ready select trees
 FIGURES_STAGE ?= $(BUILD)/spares

@@ -53,14 +53,15 @@ export CORE_ROWS = 546
 export CORE_SITES = 5545
 export CORE_ASPECT = 2
 export OUTLINE_RATIO = 2.00
-# pins: placed by channel from release 1.1's table on the first pass,
-# then read from the table written from that layout
-export RELEASE_OUTLINE =
+# pins: placed by channel from release 1.1's table on the first pass
+# (RELEASE_OUTLINE empty), then read from the table written from that
+# layout
+export RELEASE_OUTLINE = flow/release_3_0_outline.txt
 export PIN_REFERENCE = flow/release_1_1_outline.txt
 # edge, ports, and the macros under whose span the channel is centred
 # (a comma list of instance patterns, or centre: the die's middle)
 export PIN_CHANNELS = \
-  south m_axi_w* *store* \
+  south m_axi_w* *store*odd* \
   south m_axi_r* *load* \
   south m_axi_aw*,m_axi_ar*,m_axi_b* centre \
   north pgi_* *store* \
@@ -71,7 +72,7 @@ export PIN_CHANNELS = \
 # output buffers, deeper under the W and R register groups at the
 # staging pairs; the macros sit flush with the west and east edges.
 export MACRO_GAPS = 0 1 1 1 1 1 1 1 0
-export MACRO_BAND = 9.72 9.72 6.48 6.48 6.48 6.48 9.72 9.72
+export MACRO_BAND = 12.96 12.96 6.48 6.48 6.48 6.48 12.96 12.96
 # AXI4 pins stand under their macros
 export AXI_PINS = under
 

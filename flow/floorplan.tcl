@@ -94,7 +94,12 @@ foreach entry $row_macros band $::env(MACRO_BAND) {
   set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
   set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
   set x [expr {$core_llx + round(($x - $core_llx) / $site_width) * $site_width}]
-  set y [expr {$core_lly + round($band / $row_height) * $row_height}]
+  # the macros' M4 pins sit on tracks only at heights on both the row and
+  # the M4 grid
+  set y [expr {$core_lly + $band}]
+  if {round($band * $dbu) % 2160} {
+    error "floorplan: band $band um under [$inst getName] is not a multiple of 2.16 um"
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   lappend macro_boxes [list $x $y [expr {$x + $width}] [expr {$y + $height}]]

@@ -102,11 +102,26 @@ proc eco_route {out} {
 
 # Downsizing spends the setup slack above SETUP_MARGIN at the slow corner.
 # With threshold swaps in the same call the repair took back every change
-# on one layout (int-2, 50 ps in hand); the swaps free no area. The cells
-# that it changes lose their wires until the route, so hold is repaired
-# after it, on extracted wires.
+# on one layout (int-2, 50 ps in hand); the swaps free no area. The repair
+# is all or nothing, and a smaller share changes as many cells: where it
+# ends under its margin it takes every change back (rec-2, 38 ps in hand,
+# 14.2 ps after 5,325 cells), so it is run again aiming further past
+# SETUP_MARGIN. The cells that it changes lose their wires until the route,
+# so hold is repaired after it, on extracted wires.
+proc cell_area {} {
+  set area 0.0
+  dict for {name master} [cell_masters] { set area [expr {$area + [master_area $master]}] }
+  return $area
+}
 global_route -start_incremental
-repair_timing -recover_power 100 -setup_margin $::env(SETUP_MARGIN) -skip_vt_swap
+set area_before [cell_area]
+foreach headroom {0 5 10} {
+  set margin [expr {$::env(SETUP_MARGIN) + $headroom}]
+  repair_timing -recover_power 100 -setup_margin $margin -skip_vt_swap
+  set saved [expr {$area_before - [cell_area]}]
+  puts "recover: downsizing to a $margin ps margin saved [format %.1f $saved] um2"
+  if {$saved > 0.0} break
+}
 eco_route $out
 report_corners recover_downsized $out/timing_downsized.txt
 

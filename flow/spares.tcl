@@ -23,8 +23,9 @@ foreach inst [$block getInsts] {
 }
 
 # One group stands at the centre of each tile of the grid. A centre under
-# a macro or its halo moves to the nearest side or top of that keep-out,
-# far enough out for the whole group.
+# a macro or its halo moves to the nearest side, top or bottom of that
+# keep-out, far enough out for the whole group; the bottom is open only
+# where the macro stands on a band that holds the group.
 set clearance [expr {round(3.0 * $dbu)}]
 set columns $::env(SPARE_COLUMNS)
 set rows $::env(SPARE_ROWS)
@@ -39,11 +40,11 @@ for {set row 0} {$row < $rows} {incr row} {
       lassign $keepout x1 y1 x2 y2
       if {$x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} continue
       set moves [list [list [expr {$x1 - $clearance}] $y] [list [expr {$x2 + $clearance}] $y] \
-        [list $x [expr {$y2 + $clearance}]]]
+        [list $x [expr {$y2 + $clearance}]] [list $x [expr {$y1 - $clearance}]]]
       set best {}
       foreach move $moves {
         lassign $move mx my
-        if {$mx < [$core xMin] || $mx > [$core xMax] || $my > [$core yMax]} continue
+        if {$mx < [$core xMin] || $mx > [$core xMax] || $my > [$core yMax] || $my < [$core yMin] + $clearance} continue
         set cost [expr {abs($mx - $x) + abs($my - $y)}]
         if {![llength $best] || $cost < [lindex $best 0]} {
           set best [list $cost $mx $my]

@@ -226,7 +226,7 @@ def write_table(outline, path, label, out):
     ranks = {name: (edge, rank) for edge, names in outline["edges"].items()
              for rank, name in enumerate(names, 1)}
     with open(out, "w") as handle:
-        handle.write(f"# made by scripts/check_outline.py from the routed DEF of {label} ({path}); regenerate with {command}\n")
+        handle.write(f"# made by scripts/check_outline.py from the DEF of {label} ({path}); regenerate with {command}\n")
         handle.write(f"design {outline['design']}\n")
         handle.write(f"units {outline['units']}\n")
         handle.write("die %d %d %d %d\n" % outline["die"])

@@ -68,10 +68,9 @@ set row_macros {}
 set previous_x -1
 set row_ok 1
 set row_detail {}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set bands $::env(MACRO_BAND)
 foreach {master_name pattern orientation} $::env(MACRO_ROW) {
-  set band [expr {round([lindex $bands [llength $row_macros]] * $dbu / $row_height) * $row_height}]
+  set band [expr {round([lindex $bands [llength $row_macros]] * $dbu)}]
   set found {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]]} {
@@ -199,29 +198,34 @@ set scan_flops 0
 foreach inst [$block getInsts] {
   if {[string match $::env(SCAN_FLOP)* [[$inst getMaster] getName]]} { incr scan_flops }
 }
-# SI pins on a net, also behind the buffers that repair puts in
-proc scan_loads {net} {
+# SI pins on a net, also behind the buffers and inverter pairs that repair
+# puts in; an SI behind an odd number of inverters is not a chain's
+proc scan_loads {net {inverted 0}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI"} {
-      lappend found $inst
-    } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      if {!$inverted} { lappend found $inst }
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
       set output [$inst findITerm Y]
-      if {[$output getNet] ne "NULL"} { lappend found {*}[scan_loads [$output getNet]] }
+      set flip [expr {[string match INV* $master] ? !$inverted : $inverted}]
+      if {[$output getNet] ne "NULL"} { lappend found {*}[scan_loads [$output getNet] $flip] }
     }
   }
   return $found
 }
-proc drives_port {net port} {
-  if {$port in [lmap bterm [$net getBTerms] {$bterm getName}]} { return 1 }
+proc drives_port {net port {inverted 0}} {
+  if {!$inverted && $port in [lmap bterm [$net getBTerms] {$bterm getName}]} { return 1 }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $master]} continue
     set output [$inst findITerm Y]
-    if {[$output getNet] ne "NULL" && [drives_port [$output getNet] $port]} { return 1 }
+    set flip [expr {[string match INV* $master] ? !$inverted : $inverted}]
+    if {[$output getNet] ne "NULL" && [drives_port [$output getNet] $port $flip]} { return 1 }
   }
   return 0
 }

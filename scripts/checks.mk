@@ -299,6 +299,18 @@ apply_case = sed -f $(1) $(2) > $(3) && ! cmp -s $(2) $(3) || { echo "check-faul
 
 FAULT_RTL = $(patsubst rtl/%,$(FAULTS_OUT)/rtl/%,$(RTL))
 
+# the outline's own cases: a pin moved onto its neighbour's place, and a
+# spare group taken out
+ifeq ($(OUTLINE),4to1)
+PIN_FAULT_CASE = tests/cases/pin_moved.sed
+PIN_FAULT_SAYS = pin places +FAIL +1 pin moved: m_axi_wready at M5 .95\.676
+SPARE_FAULT_CASE = tests/cases/spare_group_removed.sed
+else
+PIN_FAULT_CASE = tests/cases/pin_moved_2to1.sed
+PIN_FAULT_SAYS = pin places +FAIL +1 pin moved: m_axi_wready at M5 .79\.452
+SPARE_FAULT_CASE = tests/cases/spare_group_removed_2to1.sed
+endif
+
 check-faults: check-faults-out-buffer $(BUILD)/spares/cps.odb
 	rm -rf $(FAULTS_OUT) && mkdir -p $(FAULTS_OUT)/rtl
 	DEF=$(SCAN_DEF) NETLIST_OUT=$(FAULTS_OUT)/scan_good.v $(OPENROAD) scripts/write_netlist.tcl \
@@ -330,13 +342,13 @@ check-faults: check-faults-out-buffer $(BUILD)/spares/cps.odb
 	  PORT_NET_DEF=tests/cases/port_net_long.def PORT_NET_EXEMPT=,far_in 61.6 um over the limit)
 	$(call expect_failure,port_nets_clock,check-port-nets CHECKS_OUT=$(FAULTS_OUT)/ports_clock \
 	  PORT_NET_DEF=tests/cases/port_net_clock.def PORT_NET_EXEMPT=,not a lone root buffer)
-	$(call apply_case,tests/cases/pin_moved.sed,$(SCAN_DEF),$(FAULTS_OUT)/pin_moved.def)
+	$(call apply_case,$(PIN_FAULT_CASE),$(SCAN_DEF),$(FAULTS_OUT)/pin_moved.def)
 	$(call expect_failure,outline,check-outline CHECKS_OUT=$(FAULTS_OUT)/outline \
-	  OUTLINE_DEF=$(FAULTS_OUT)/pin_moved.def,pin places +FAIL +1 pin moved: m_axi_wready at M5 .95\.676)
+	  OUTLINE_DEF=$(FAULTS_OUT)/pin_moved.def,$(PIN_FAULT_SAYS))
 	$(call apply_case,tests/cases/die_stretched.sed,$(SCAN_DEF),$(FAULTS_OUT)/die_stretched.def)
 	$(call expect_failure,outline_ratio,check-outline CHECKS_OUT=$(FAULTS_OUT)/outline_ratio \
 	  OUTLINE_DEF=$(FAULTS_OUT)/die_stretched.def,ratio +FAIL +die ratio)
-	$(call apply_case,tests/cases/spare_group_removed.sed,$(SPARE_DEF),$(FAULTS_OUT)/spare_group_removed.def)
+	$(call apply_case,$(SPARE_FAULT_CASE),$(SPARE_DEF),$(FAULTS_OUT)/spare_group_removed.def)
 	$(call expect_failure,spares,check-spares CHECKS_OUT=$(FAULTS_OUT)/spares \
 	  SPARE_DEF=$(FAULTS_OUT)/spare_group_removed.def,reach +FAIL .* over the limit of $(SPARE_REACH_UM) um)
 	$(SUBMAKE) check-faults-gates
