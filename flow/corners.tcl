@@ -23,6 +23,12 @@ set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
 }
 
+# The tree builder sized 1,185 of route-21's 1,361 clock gates to the DC
+# cells for about 14 registers each, none for its enable. Their 5.75 fF
+# clock pin against 2.13 fF for ICGx1 to ICGx5 took about 6 mW of the
+# clock network at SS, so the gates keep to the plain sizes.
+set_dont_use {ICG*DC_ASAP7_75t_L}
+
 # worst setup and hold slack and setup TNS at each corner, to the log and a file
 proc report_corners {stage file} {
   set report [open $file w]

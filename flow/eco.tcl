@@ -21,12 +21,13 @@ report_corners eco_before $out/timing_before.txt
 # The tree builder aims at the clock-path slew limit only at register pins.
 # Where any clock pin is over it, less SLEW_MARGIN percent, the net's
 # driver takes the next larger size: a buffer up to BUFx16f, a clock gate
-# up to ICGx8DC. The SRAM wrappers' gates come as ICGx1 in RVT and go on
-# to the LVT sizes.
+# up to ICGx5 and, for slew alone, then ICGx8DC. The SRAM wrappers' gates
+# come as ICGx1 in RVT and go on to the LVT sizes.
 set ::clock_slew_ps [expr {[clock_slew_limit $::env(SDC)] * (1 - $::env(SLEW_MARGIN) / 100.0)}]
 set ::clock_sizes {
   BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-  ICGx1_ASAP7_75t_R ICGx4DC_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+  ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+  ICGx8DC_ASAP7_75t_L
 }
 proc upsize_slow_clock_drivers {} {
   set drivers {}
