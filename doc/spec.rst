@@ -581,6 +581,13 @@ registers. The leaves aim at 40 ps at the register clock pins at the slow
 corner, and no two cells of the tree lie more than 60 um apart, so that a
 gate whose registers are spread over the slice still meets the slew limit.
 
+The clock gates keep to the plain sizes, ICGx1 to ICGx5. The tree builder
+sizes each gate for the registers behind it, and with the DC sizes it gave
+1,185 of route-21's 1,361 gates a 5.75 fF clock pin in place of 2.13 fF,
+on nets that switch in every cycle, where no enable needed the size. With
+those sizes barred the clock network's estimate at TT fell from 15.8 mW to
+8.9 mW (run work-3a, runs/worklist_30.rst).
+
 The SRAM clock pins are not balanced with the registers. Each SRAM's clock
 gate drives a clock buffer of its own (BUFx12f), and both stand beside the
 macro's clock pin, outside its halo, since the gate alone would give the
