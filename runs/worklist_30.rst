@@ -216,7 +216,13 @@ insertion delay, final, SS      313.5-345.5 ps,  281.4-326.8 ps,
 clock gate lead, median         26.0 ps          39.1 ps
 SRAM pin leads, SS              54.7-89.0 ps     69.5-84.4 ps
 clock group power, TT estimate  15.8 mW          8.9 mW
+own clock slew check, worst     58.5 ps (SS)     59.2 ps (SS),
+                                                 47.9 ps (TT)
 =============================== ================ ================
+
+``make check-layout`` on work-3a's final DEF passed (CLOCK SLEW PASS in
+both modes at SS, TT and FF, 0 of 23,175 clock pins over 75 ps, worst
+``u_load_engine/clockgate$_39/CLK``; SLVT 4.10%, FIGURES PASS).
 
 Setup is 3 ps lower at the tree and at global route and higher from the
 detailed route on, and the recover stage ends 5.4 ps above route-21 after
@@ -229,10 +235,9 @@ Not checked
 -----------
 
 - Sign-off was not run on work-3a (a sign-off run was using the machine),
-  so its power, clock skew, slew and every other group are open. The
-  larger spread of insertion delay (45.4 ps at SS) must pass sign-off's
-  clock group, and the gated clock pins' slew, about 40 ps at the builder,
-  was not read by the own clock slew check.
+  so its power, clock skew and every other group are open. The larger
+  spread of insertion delay (45.4 ps at SS) must pass sign-off's clock
+  group.
 - The power estimate counts the clock's own activity on clock cells that
   route-21 lacks, and the DC gates' internal energy is the TT Liberty's.
 - No clock gate needed the ECO stage's slew step in work-3a, so its new
