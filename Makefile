@@ -422,9 +422,23 @@ place-figures:
 	  { tail -5 $(FIGURES_OUT).log; exit 1; }
 	grep '^figures' $(FIGURES_OUT).log | tee $(FIGURES_OUT)
 
-# continuous integration
-.PHONY: ci ci-function picture
-ci: ci-function ci-flow check-placed-case check-faults
+# continuous integration: the function group once, then the flow through
+# placement with its checks and fault cases for both outlines side by side
+.PHONY: ci ci-function ci-layout ci-outlines picture
+CI_THREADS ?= 7
+
+ci: ci-function ci-outlines
+
+ci-layout: ci-flow check-placed-case check-faults
+
+ci-outlines:
+	$(MAKE) -j2 ci-outline-4to1 ci-outline-2to1
+
+ci-outline-%:
+	mkdir -p build
+	$(MAKE) ci-layout OUTLINE=$* THREADS=$(CI_THREADS) > build/ci-$*.log 2>&1 || \
+	  { tail -40 build/ci-$*.log; echo "ci: the $* outline failed"; exit 1; }
+	grep -h -E 'passed|refused|PASS|EQUIVALENT' build/ci-$*.log | sed 's/^/$*: /'
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
