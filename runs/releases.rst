@@ -2,19 +2,49 @@ Releases
 ========
 
 Each release is built from its own commit. ``make signoff-1.0``, ``make
-signoff-1.1`` and ``make signoff-2.0`` (scripts/rebuild.mk) extract the
-release's commit with ``git archive`` into build/release-1.0,
-build/release-1.1 or build/release-2.0, run its own ``make signoff`` there
-on 8 threads with none of main's make variables in its environment, and
-then hold the result to the release's record. Release 1.0 is commit
+signoff-1.1``, ``make signoff-2.0`` and ``make signoff-2.1``
+(scripts/rebuild.mk) extract the release's commit with ``git archive`` into
+build/release-1.0, build/release-1.1, build/release-2.0 or
+build/release-2.1, run its own ``make signoff`` there with none of main's
+make variables in its environment, on 8 threads (release 2.1: 4, as
+route-21 was built), and then hold the result to the release's record. Release 1.0 is commit
 ``455fa00`` (run route-7). Release 1.1 is commit ``48dc809``, whose
 configuration route-12's release bars judged; its ECO's scripts
 (eco/eco.mk and the scripts beside it) live in that commit and no longer
 in main. Release 2.0 is run route-20 of commit ``95c3c1f``, rebuilt from
 ``053c119``, which added the run's figures. None of the three builds
 finds a lock folder beside its extracted tree, so sign-off reports the
-lock check as not applicable there. Release 2.1 is main's, run route-21
-(runs/route_21.rst), and its targets table is the README's.
+lock check as not applicable there. Release 2.1 is run route-21
+(runs/route_21.rst) of commit ``a55c897``'s design, rebuilt from
+``e32fc4c``, which added the run's figures to runs/signoff.csv.
+
+Release 2.1
+-----------
+
+``make signoff-2.1`` extracts ``e32fc4c`` and runs its ``make signoff`` on 4
+threads. ``check-release-2.1`` then requires SIGNOFF PASS and a routed DEF
+equal byte for byte to route-21's, whose digest runs/release_2_1.sha256
+holds (sha256 ``8a596e17...``, taken from route-21's build, which was still
+on the machine).
+
+Run ``rebuild-2.1`` is ``make signoff-2.1`` in main's build folder at
+commit ``e7b6a11``, with no other sign-off beside it (layout trials of the
+2:1 outline ran beside it). It built synthesis to GDS, ran ``signoff run
+signoff/cps_1ghz.toml`` and the commit's own checks, and ended with status
+0 after 3,636 s::
+
+  SIGNOFF PASS cps_1ghz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  release figures: verdict PASS, recorded PASS: ok
+  build/cps/final/cps.def: OK
+
+The record check passed 19 of 19 against the commit's runs/signoff.csv,
+which holds route-21's figures, and the goals 8 of 8. Every own check of
+the commit passed on the rebuilt layout: scan shift through the eight
+chains (2,378 to 2,379 flip-flops, 0 wrong), the four-state reset (RTL and
+netlist from X and three random starts), layout figures, clock slew in
+both modes at three corners, rules (six counts zero), bench figures, power
+feed points (270), port nets, outline, spares, gate enables, the
+equivalence jobs, the views' read-back and its fault case.
 
 Release 2.0
 -----------

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Print the pin table of the integration notes from a routed DEF.
 
-Usage: pin_table.py DEF
+Usage: pin_table.py [--outline 2to1] DEF
 
 Each signal pin is put in the first group whose pattern it matches; a pin
 that matches none, or lies on no edge of the die, is an error. For each
@@ -26,6 +26,15 @@ GROUPS = [
     (("s_axil_*", "reg_clk_phase"), "s_axil_*, reg_clk_phase", ""),
     (("scan_*",), "scan_*", ""),
 ]
+
+# where the 2:1 outline's groups stand, where it differs
+PLACEMENT_2TO1 = {
+    "pgi_*": "over the compressor, west end",
+    "pgo_*": "over the decompressor, east end",
+    "m_axi_w*": "under the odd store staging SRAM",
+    "m_axi_aw*, m_axi_ar*, m_axi_b*": "under the tag and data SRAMs",
+    "m_axi_r*": "under the load staging pair",
+}
 
 
 def read_pins(path):
@@ -63,9 +72,14 @@ def edge_of(die, x, y):
 
 
 def main():
-    if len(sys.argv) != 2:
+    arguments = sys.argv[1:]
+    placement = {}
+    if arguments[:2] == ["--outline", "2to1"]:
+        placement = PLACEMENT_2TO1
+        arguments = arguments[2:]
+    if len(arguments) != 1:
         sys.exit(__doc__)
-    units, die, pins = read_pins(sys.argv[1])
+    units, die, pins = read_pins(arguments[0])
     rows = {label: [] for _, label, _ in GROUPS}
     failures = 0
     for name, layers, x, y in pins:
@@ -98,7 +112,7 @@ def main():
                                   key=lambda l: int(l[1:])))
         spans = [a for _, _, a in members]
         span = "%.3f to %.3f" % (min(spans) / units, max(spans) / units)
-        cells = (label, str(len(members)), edges[0], layers, span, note)
+        cells = (label, str(len(members)), edges[0], layers, span, placement.get(label, note))
         print(" ".join(c.ljust(w) for c, w in zip(cells, widths)).rstrip())
         total += len(members)
     print(rule)
