@@ -563,4 +563,11 @@ module cps_cmd
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     !(store_done_valid && load_done_valid && store_done.tag == load_done.tag));
 
+  // buffered commands hold a tag from two cycles after enable falls
+  // A command held for an earlier one on its page is issued in the cycle
+  // after that tag is freed, and in that cycle no tag may be busy.
+  buffered_command_busy: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    !enable && !$past(enable) && !$past(enable, 2) && (head_valid || spare_valid)
+    |-> |busy || issue || init_req || sweep_active);
+
 endmodule
