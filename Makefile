@@ -374,6 +374,44 @@ unit-benches:
 	  fi; \
 	done; exit $$failed
 
+# the interface's procedures around STATUS.IDLE and the STT clear, and a
+# core reset across a link cache lookup (tb/procedure), each run in its own
+# time limit; a run passes when it ends with status 0 and its PASS line.
+# PROCEDURE_RTL, PROCEDURE_RUNS, PROCEDURE_ARGS and PROCEDURE_OUT let a
+# fault case run the bench on changed RTL or with another procedure.
+PROCEDURE_TOP := cps_procedure_tb
+PROCEDURE_RUNS ?= idle_wait reset_mid_store reset_buffered_store reinit_conflict reset_conflict_store link_reset
+PROCEDURE_RTL ?= $(RTL)
+PROCEDURE_ARGS ?=
+PROCEDURE_OUT ?= $(BUILD)/procedure
+PROCEDURE_SECONDS ?= 120
+
+.PHONY: procedure-bench procedure-build procedure-runs
+procedure-bench:
+	$(MAKE) --no-print-directory procedure-build
+	$(MAKE) --no-print-directory procedure-runs
+
+procedure-build:
+	rm -rf $(PROCEDURE_OUT) && mkdir -p $(PROCEDURE_OUT)/logs
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module $(PROCEDURE_TOP) -j $(THREADS) \
+	  -Mdir $(PROCEDURE_OUT)/obj $(PROCEDURE_RTL) models/*.sv $(KIT_CELL_MODELS) tb/cps_ref_pkg.sv tb/cps_mem_model.sv \
+	  tb/procedure/$(PROCEDURE_TOP).sv > $(PROCEDURE_OUT)/build.log 2>&1 || { tail -30 $(PROCEDURE_OUT)/build.log; exit 1; }
+
+procedure-runs:
+	mkdir -p $(PROCEDURE_OUT)/logs
+	failed=0; for run in $(PROCEDURE_RUNS); do \
+	  log=$(PROCEDURE_OUT)/logs/$$run.log; \
+	  timeout $(PROCEDURE_SECONDS) $(PROCEDURE_OUT)/obj/V$(PROCEDURE_TOP) +run=$$run $(PROCEDURE_ARGS) \
+	    +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  grep "^$$run: " $$log | sed 's/^/  /'; \
+	  if [ $$status -eq 0 ] && [ "$$(grep '^PROCEDURE' $$log | tail -1)" = "PROCEDURE PASS $$run" ]; then \
+	    echo "procedure-bench: $$run passed"; \
+	  else \
+	    echo "procedure-bench: $$run FAILED (status $$status)"; failed=1; \
+	    grep -m3 -E 'BENCH FAIL|Assertion failed' $$log | cut -c1-200 | sed 's/^/  /'; \
+	  fi; \
+	done; exit $$failed
+
 # open and access cycles of each SRAM clock gate in the bench's workload
 # run, from the unit benches' gate checks bound into the bench
 .PHONY: sram-activity
@@ -400,7 +438,7 @@ PICTURE ?= runs/placed.png
 
 # continuous integration
 .PHONY: ci ci-function picture
-ci: ci-function ci-flow check-placed-case check-faults
+ci: ci-function ci-flow check-placed-case procedure-bench check-faults
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function

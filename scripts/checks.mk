@@ -59,7 +59,7 @@ PORT_NET_EXEMPT =
   check-power-sources check-port-nets check-spares check-faults check-faults-out-buffer check-faults-views
 
 checks: check-scan check-reset check-layout check-rules check-bench-figures check-power-sources check-port-nets check-outline \
-  check-spares check-gate-enables
+  check-spares check-gate-enables procedure-bench
 
 # every signal port's net short, on the routed layout
 check-port-nets:
@@ -299,7 +299,7 @@ apply_case = sed -f $(1) $(2) > $(3) && ! cmp -s $(2) $(3) || { echo "check-faul
 
 FAULT_RTL = $(patsubst rtl/%,$(FAULTS_OUT)/rtl/%,$(RTL))
 
-check-faults: check-faults-out-buffer $(BUILD)/spares/cps.odb
+check-faults: check-faults-out-buffer check-faults-procedure $(BUILD)/spares/cps.odb
 	rm -rf $(FAULTS_OUT) && mkdir -p $(FAULTS_OUT)/rtl
 	DEF=$(SCAN_DEF) NETLIST_OUT=$(FAULTS_OUT)/scan_good.v $(OPENROAD) scripts/write_netlist.tcl \
 	  > $(FAULTS_OUT)/netlist.log 2>&1 || { tail -20 $(FAULTS_OUT)/netlist.log; exit 1; }
@@ -351,6 +351,34 @@ check-faults-out-buffer:
 	$(call apply_case,tests/cases/out_buffer_gate_late.sed,rtl/cps_out_buffer.sv,$(BUFFER_FAULTS_OUT)/rtl/cps_out_buffer.sv)
 	$(call expect_failure_in,$(BUFFER_FAULTS_OUT),out_buffer_gate,unit-benches UNIT_BENCHES=cps_out_buffer_tb \
 	  UNIT_RTL="$(patsubst rtl/%,$(BUFFER_FAULTS_OUT)/rtl/%,$(RTL))" UNIT_OUT=$(BUFFER_FAULTS_OUT)/unit,gate closed in a cycle that loads a word)
+
+# The procedure bench must fail where software clears the STT at once after
+# a register reset, or waits for STATUS.IDLE alone while a STORE is held for
+# an earlier one on its page, and its link_reset run must fail with the
+# link cache's result_valid left out of the core reset. It needs no layout,
+# so CI's check-faults runs it first.
+PROCEDURE_FAULTS_OUT = $(CHECKS_OUT)/faults_procedure
+PROCEDURE_STT_LATE = STT write at [0-9a-f]+ lands at edge [0-9]+, after the STT clear began
+
+.PHONY: check-faults-procedure
+check-faults-procedure:
+	rm -rf $(PROCEDURE_FAULTS_OUT) && mkdir -p $(PROCEDURE_FAULTS_OUT)/rtl
+	$(SUBMAKE) procedure-build PROCEDURE_OUT=$(PROCEDURE_FAULTS_OUT)/good > $(PROCEDURE_FAULTS_OUT)/good.log 2>&1 || \
+	  { tail -20 $(PROCEDURE_FAULTS_OUT)/good.log; exit 1; }
+	for case in "reset_mid_store +clear_at_once" "reset_buffered_store +clear_at_once" \
+	  "reinit_conflict +wait_on_idle" "reset_conflict_store +wait_on_idle"; do \
+	  set -- $$case; \
+	  $(call expect_failure_in,$(PROCEDURE_FAULTS_OUT),$$1_$${2#+},procedure-runs PROCEDURE_OUT=$(PROCEDURE_FAULTS_OUT)/good \
+	    PROCEDURE_RUNS=$$1 PROCEDURE_ARGS=$$2,$(PROCEDURE_STT_LATE)); \
+	done
+	cp $(RTL) $(PROCEDURE_FAULTS_OUT)/rtl/
+	$(call apply_case,tests/cases/link_result_reset_held.sed,rtl/cps_link_cache.sv,$(PROCEDURE_FAULTS_OUT)/rtl/cps_link_cache.sv)
+	$(SUBMAKE) procedure-build PROCEDURE_OUT=$(PROCEDURE_FAULTS_OUT)/mutant \
+	  PROCEDURE_RTL="$(patsubst rtl/%,$(PROCEDURE_FAULTS_OUT)/rtl/%,$(RTL))" > $(PROCEDURE_FAULTS_OUT)/mutant.log 2>&1 || \
+	  { tail -20 $(PROCEDURE_FAULTS_OUT)/mutant.log; exit 1; }
+	$(call expect_failure_in,$(PROCEDURE_FAULTS_OUT),link_result_reset_held,procedure-runs \
+	  PROCEDURE_OUT=$(PROCEDURE_FAULTS_OUT)/mutant PROCEDURE_RUNS=link_reset,the link cache gives a result in a cycle of a core reset)
+	@echo "check-faults-procedure: every fault case failed the procedure bench"
 
 # an SRAM clock gate that closes a cycle early must fail its unit's gate
 # bench on the wrapper's assertion; it needs no layout, so it also runs alone
