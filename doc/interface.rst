@@ -518,9 +518,12 @@ that could still write the old tables:
 1. Write CTRL.ENABLE to 0, and keep taking responses and ``pgo`` beats and
    supplying the pages of accepted STOREs.
 2. Wait until every command accepted on ``cmd`` has had its response
-   transferred on ``rsp``. STATUS.IDLE alone does not show this, because it
-   covers issued commands only, and up to two accepted commands can wait
-   in the input buffer after ENABLE falls.
+   transferred on ``rsp``. STATUS.IDLE alone does not show this. A read of
+   STATUS whose address is taken after the B response of step 1 finds
+   every accepted command issued, with one exception: a command that waits
+   in the input buffer for an earlier command on the same page is issued
+   in the cycle after that command's tag is freed, and if no other tag is
+   in use, IDLE reads 1 in that cycle.
 3. Clear the STT region, write CTRL.INIT to 1 and wait until it reads 0.
 4. Write CTRL.ENABLE to 1.
 
@@ -537,6 +540,16 @@ release. That INIT runs on the reset's sweep with no clear of the STT
 before it, so an entry written by a STORE that the reset cut can name a
 sector that the fresh-sector counter hands out again. Software writes
 CTRL.INIT again once that INIT reads 0, with the STT cleared in between.
+
+After a register reset alone the commands in flight and those already
+accepted still finish, and a STORE among them still writes its STT entry.
+Software therefore keeps taking responses and ``pgo`` beats and supplying
+the pages of accepted STOREs until every command accepted on ``cmd`` has
+had its response transferred on ``rsp``, as in step 2 above. Only then
+does it clear the STT region, write the configuration registers again and
+run INIT. An entry written after the clear would name sectors that the
+fresh-sector counter hands out again after INIT, and a later LOAD of that
+page would return another page's data.
 
 Clocks and resets
 -----------------

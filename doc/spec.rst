@@ -245,6 +245,38 @@ and ``free_open`` has a bit for each tag that holds a FREE not yet done.
 ``cmd_ready`` is high when ENABLE, READY, no sweep and a free place in the
 skid buffer are all true, and it comes from a flip-flop.
 
+ENABLE and the valid of the B response to the write that clears it load
+at the same ``clk_reg`` edge, R0. ``cmd_ready`` was loaded at R0 from the
+old ENABLE, so the last command can be taken at R0 + 1, and ``cmd_ready``
+is low from then on. A command in the input buffer is issued in the cycle
+after it arrives unless its tag is busy, the park is full, a command in
+flight has its page, the load engine's ``room`` or the cache's
+``lookup_ready`` is low, the park is sending, or INIT or a sweep holds
+issue. Each stall but the last needs a tag in use, so from R0 + 2 a
+command in the input buffer either has been issued or waits behind a tag
+in use, and IDLE (``~|busy``) reads 0. The
+port's master sees the B response at R0 + 2 at the earliest, so a read
+that it issues after that response has its address taken at R0 + 4 or
+later and samples STATUS in the cycle before R0 + 6 or later.
+
+One cycle is not covered. A tag and its page leave the response table at
+the same edge, so a command that waits for an earlier command on its page
+is issued in the cycle after that command's tag is freed. If no other tag
+is in use, IDLE reads 1 in that cycle while the waiting command is still
+in the command register, and a read of STATUS that samples it reads IDLE
+= 1 before that command has responded. Run idle_wait of ``make
+procedure-bench`` reads STATUS with its address taken at R0 and at every
+``clk_reg`` edge after it, in seven kinds of trial, and finds this cycle
+three times (a LOAD or a STORE waiting for a STORE of its page, address
+at R0 + 230 or R0 + 232). For that reason the interface has software wait
+for the responses of the accepted commands rather than for IDLE before it
+clears the STT. The assertion ``buffered_command_busy`` holds the argument
+in simulation: from two core cycles after ENABLE falls, a command in the
+input buffer holds a tag or is issued in that cycle, unless INIT is
+requested or a sweep runs. Without the issue term it fails on the cycle
+above. It is checked in the bench's twelve runs and in the procedure
+bench, and is not a proof.
+
 INIT starts when ``init_req`` is high and no command is in flight. It
 clears READY, loads the configuration copy from ``cfg_regs``, drives
 ``stack_clear`` for one cycle, sweeps for 256 cycles, sets READY and raises
