@@ -747,3 +747,94 @@ recovery flow). The RTL ties the gates' test enables low and the scan
 stitch joins them to ``scan_en`` (1,011 gates). On the placed netlist of
 this synthesis the scan shift check passed through all eight chains, and
 capture was not simulated.
+
+Review of the metal-only change (release 2.2, withdrawn)
+--------------------------------------------------------
+
+Rows 52 to 56 came from a review of a planned metal-only change by a
+reviewer who had no part in it and was given the requirements, the whole
+plan and release 2.1's RTL, interface and sign-off record. The change would
+have made STATUS.IDLE cover the two-entry command input buffer, built from
+spare cells on six masks, and was withdrawn after row 52. Rows 52 and 53
+are faults of release 2.1's interface. Rows 54 to 56 are kept for the next
+metal-only change, and the integration notes (section Spare cells) give
+them as guidance. Row 52's cycle argument was checked against the RTL in
+simulation afterwards and misses one cycle, so its fix differs from the
+plan's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 52
+     - The change protects no case of the documented procedure. ENABLE
+       and the B response's valid load at the same register edge R0, the
+       last command is taken at R0 + 1 and issued at R0 + 2, since every
+       other stall of issue needs a tag already in use, and a read issued
+       after the B response samples STATUS at R0 + 6 or later, where IDLE
+       already reads 0. Only a read issued before the B response, or one
+       taken while INIT holds issue, sees the difference, so a test of the
+       change cannot fail on release 2.1.
+     - high
+     - Change withdrawn. The specification gives the cycle argument, with
+       the cycle that it misses: a command held for an earlier command on
+       its page is issued in the cycle after that tag is freed, and IDLE
+       can read 1 then. The interface's step 2 therefore keeps the wait for
+       the response of every accepted command, not for IDLE.
+     - assertion ``buffered_command_busy`` in ``cps_cmd``, compiled into
+       the bench's twelve runs and ``make procedure-bench``; run idle_wait
+       (1,095 reads with the address at R0 + 2 to R0 + 420, three in that
+       cycle); run reinit_conflict, and its fault case with the wait on
+       IDLE alone (``make check-faults-procedure``)
+   * - 53
+     - After a register reset alone, the interface tells software to
+       clear the STT and run INIT, while commands in flight and those
+       accepted still finish. A STORE of page P is streaming when
+       ``reg_rst_n`` pulses, software clears P's STT line about 13 cycles
+       after the release, and the STORE's STT write lands after the clear.
+       INIT then resets the fresh-sector counter, a later STORE is given
+       P's old sectors, and a LOAD of P returns another page's data with
+       status OK.
+     - high
+     - After a register reset alone software keeps taking responses and
+       supplying pages until every accepted command has responded, then
+       clears the STT and runs INIT. The plan's wait for STATUS.IDLE = 1
+       is not enough where a STORE is held for an earlier STORE of its
+       page (row 52).
+     - runs reset_mid_store, reset_buffered_store and
+       reset_conflict_store; fault cases with the clear at once (both
+       first runs) and with the wait on IDLE alone (the third)
+   * - 54
+     - ``make check-spares`` fails a spare whose input has left its tie net
+       or whose output drives a load, so any layout with a metal-only
+       change fails ``make signoff``.
+     - medium
+     - For the next metal-only change, the check takes the change's list of
+       used spares and holds every other spare as before.
+     - none until a metal-only change is made
+   * - 55
+     - The term's two ends lie about 150 um apart (the input buffer's
+       flip-flops near ``cmd_valid`` at x of about 190 um, the STATUS read
+       path near the west edge), so a cut at the register block's loads
+       needs a new net of 80 to 170 um (15 to 30 fF) driven by an INVx1, at
+       or over the transition limit at SS. Taps of that length on scan
+       flip-flop outputs cost about 5 ps per fF.
+     - medium
+     - For the next metal-only change, the term is formed in the group
+       nearest its sources, the net is cut once where its branch toward the
+       far loads leaves, that branch is driven through the group's buffer if
+       it is long, and the net's branches and layers are read from the
+       routed DEF first.
+     - none until a metal-only change is made
+   * - 56
+     - The interface's "INIT starts when STATUS.IDLE is 1" would be false
+       with the change, and the planned count of rerouted nets left out
+       the group's tie net.
+     - low
+     - Withdrawn with the change.
+     - none

@@ -173,6 +173,31 @@ leaves of the slice's tree, with D tied low and QN open, and are on no scan
 chain. The spares are in the hand-off netlist and GDS. They reach no
 port, so the timing views carry no arc of theirs.
 
+A review of a planned metal-only change (a STATUS.IDLE that would also
+cover the command input buffer, withdrawn before it was built) gives the
+ECO team three points for the next one:
+
+- ``make check-spares`` refuses a spare whose input has left its tie net
+  or whose output drives a load, so as it stands any layout with a
+  metal-only change fails ``make signoff``. The change must bring its list
+  of used spares for the check to take, and the check holds every other
+  spare as before.
+- The sources and the loads of a new term can lie far apart. That change
+  needed a term from the input buffer's flip-flops near ``cmd_valid`` (x
+  of about 190 um) for the STATUS read path near the west edge, about 150
+  um away. Cutting the net at the register block's loads would have taken
+  a new net of 80 to 170 um (15 to 30 fF) on an INVx1, at or over the
+  transition limit at SS, and a tap of that length on a scan flip-flop's
+  output costs that path about 5 ps per fF. The term is best formed in the
+  group nearest its sources, with the existing net cut once where its
+  branch toward the far loads leaves and that branch driven through the
+  group's buffer if it is long. The net's branches and layers are read
+  from the routed DEF before the cut is planned.
+- The change's count of rerouted nets includes each group's tie net that
+  it touches, and every statement of the interface that rests on the
+  changed signal is checked again. With that change, "INIT starts when
+  STATUS.IDLE is 1" would no longer have held.
+
 Hand-off views
 --------------
 
