@@ -687,7 +687,8 @@ module cps_procedure_tb;
   // before the last command. For k >= 1, IDLE must read 1 exactly when
   // every accepted command has had its response transferred by the
   // sampling edge (rsp_ready is held high, so a response transfers one
-  // cycle after its tag is freed).
+  // cycle after its tag is freed), or when the sampled cycle is the one in
+  // which a command held for an earlier one on its page is issued.
   int unsigned idle_checks;
   int unsigned idle_misses;
   int unsigned window_reads;
@@ -949,7 +950,7 @@ module cps_procedure_tb;
   endtask
 
   // With the page input held back, the store path takes a few STOREs and
-  // the park one more; the next STORE then waits in the command register.
+  // the park one more; the next two then wait in the input buffer.
   task automatic run_reset_buffered_store();
     longint unsigned last_accept;
     bit [31:0] waiting;
@@ -986,7 +987,7 @@ module cps_procedure_tb;
   // flight, and traffic stops by ENABLE = 0 (reinit_conflict) or by a
   // register reset (reset_conflict_store). The held STORE is issued in the
   // cycle after the first one's tag is freed, and reads of STATUS sample
-  // every fourth or eighth cycle, so each trial moves the first page's
+  // every eighth cycle, so each trial moves the first page's
   // supply by one cycle to bring that cycle under a read.
   task automatic run_held_store(bit by_reset);
     command_item first;
