@@ -384,17 +384,19 @@ PROCEDURE_RUNS ?= idle_wait reset_mid_store reset_buffered_store reinit_conflict
 PROCEDURE_RTL ?= $(RTL)
 PROCEDURE_ARGS ?=
 PROCEDURE_OUT ?= $(BUILD)/procedure
-PROCEDURE_SECONDS ?= 120
+PROCEDURE_SECONDS ?= 300
 
 .PHONY: procedure-bench procedure-build procedure-runs
 procedure-bench:
 	$(MAKE) --no-print-directory procedure-build
 	$(MAKE) --no-print-directory procedure-runs
 
+# The model is compiled without optimization, which builds in about 20 s
+# against about 2 min and runs the six runs in about 50 s against 5 s.
 procedure-build:
 	rm -rf $(PROCEDURE_OUT) && mkdir -p $(PROCEDURE_OUT)/logs
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module $(PROCEDURE_TOP) -j $(THREADS) \
-	  -Mdir $(PROCEDURE_OUT)/obj $(PROCEDURE_RTL) models/*.sv $(KIT_CELL_MODELS) tb/cps_ref_pkg.sv tb/cps_mem_model.sv \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Mdir $(PROCEDURE_OUT)/obj $(PROCEDURE_RTL) models/*.sv $(KIT_CELL_MODELS) tb/cps_ref_pkg.sv tb/cps_mem_model.sv \
 	  tb/procedure/$(PROCEDURE_TOP).sv > $(PROCEDURE_OUT)/build.log 2>&1 || { tail -30 $(PROCEDURE_OUT)/build.log; exit 1; }
 
 procedure-runs:
