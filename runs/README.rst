@@ -52,7 +52,8 @@ route-21     release        +27.1     0        +7.7   see rec.  0     15,534    
 
 Runs from timing-1ghz on are at the grade's 1.000 ns; route-13 to
 route-19 and spares-1 give the flow's own slack (sign-off's for the
-partial runs route-15 and route-17). Bench runs are recorded in bench_1 to bench_6.
+partial runs route-15 and route-17). Bench runs are recorded in bench_1 to bench_6 and
+procedure_1.
 signoff.csv holds the
 main figures of route-7, the release 1.0 run, written by ``signoff run
 --record`` (they equal route-6's), under ``cps``, and those of route-12,

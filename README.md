@@ -90,8 +90,14 @@ signoff/pending is empty. Other open points, none a sign-off item:
 - The hold report does not measure which cause sets each remaining class
   of hold buffers (1,282 at input ports).
 - Mutant survivor 11 of route-21's mutants check (the link cache's
-  `result_valid` reset held off) is the one release 1.0 left. It has no
-  better test yet, since the bench that the check runs is locked.
+  `result_valid` reset held off) is the one release 1.0 left. The
+  procedure bench's run link_reset fails with it (`make
+  check-faults-procedure`), by a check inside the slice; no port changed
+  in that run (runs/procedure_1.rst). Sign-off's check runs the locked
+  bench only and still counts it.
+- A read of STATUS.IDLE after ENABLE = 0 can read 1 in the cycle in which
+  a command held for an earlier one on its page is issued, so software
+  waits for the responses before it clears the STT (runs/procedure_1.rst).
 - The SRAMs have typical timing only and are empty cells in the GDS.
 - tb/unit/cps_front_tb.f turns off Verilator 5.046's function splitting,
   which breaks a fork's join in the bench.
