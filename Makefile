@@ -376,6 +376,46 @@ unit-benches:
 	  fi; \
 	done; exit $$failed
 
+# the interface's procedures around STATUS.IDLE and the STT clear, and a
+# core reset across a link cache lookup (tb/procedure), each run in its own
+# time limit; a run passes when it ends with status 0 and its PASS line.
+# PROCEDURE_RTL, PROCEDURE_RUNS, PROCEDURE_ARGS and PROCEDURE_OUT let a
+# fault case run the bench on changed RTL or with another procedure.
+PROCEDURE_TOP := cps_procedure_tb
+PROCEDURE_RUNS ?= idle_wait reset_mid_store reset_buffered_store reinit_conflict reset_conflict_store link_reset
+PROCEDURE_RTL ?= $(RTL)
+PROCEDURE_ARGS ?=
+PROCEDURE_OUT ?= $(BUILD)/procedure
+PROCEDURE_SECONDS ?= 300
+
+.PHONY: procedure-bench procedure-build procedure-runs
+procedure-bench:
+	$(MAKE) --no-print-directory procedure-build
+	$(MAKE) --no-print-directory procedure-runs
+
+# The model is compiled without optimization, which builds in about 20 s
+# against about 2 min and runs the six runs in about 50 s against 5 s.
+procedure-build:
+	rm -rf $(PROCEDURE_OUT) && mkdir -p $(PROCEDURE_OUT)/logs
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module $(PROCEDURE_TOP) -j $(THREADS) \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Mdir $(PROCEDURE_OUT)/obj $(PROCEDURE_RTL) models/*.sv $(KIT_CELL_MODELS) tb/cps_ref_pkg.sv tb/cps_mem_model.sv \
+	  tb/procedure/$(PROCEDURE_TOP).sv > $(PROCEDURE_OUT)/build.log 2>&1 || { tail -30 $(PROCEDURE_OUT)/build.log; exit 1; }
+
+procedure-runs:
+	mkdir -p $(PROCEDURE_OUT)/logs
+	failed=0; for run in $(PROCEDURE_RUNS); do \
+	  log=$(PROCEDURE_OUT)/logs/$$run.log; \
+	  timeout $(PROCEDURE_SECONDS) $(PROCEDURE_OUT)/obj/V$(PROCEDURE_TOP) +run=$$run $(PROCEDURE_ARGS) \
+	    +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  grep "^$$run: " $$log | sed 's/^/  /'; \
+	  if [ $$status -eq 0 ] && [ "$$(grep '^PROCEDURE' $$log | tail -1)" = "PROCEDURE PASS $$run" ]; then \
+	    echo "procedure-bench: $$run passed"; \
+	  else \
+	    echo "procedure-bench: $$run FAILED (status $$status)"; failed=1; \
+	    grep -m3 -E 'BENCH FAIL|Assertion failed' $$log | cut -c1-200 | sed 's/^/  /'; \
+	  fi; \
+	done; exit $$failed
+
 # open and access cycles of each SRAM clock gate in the bench's workload
 # run, from the unit benches' gate checks bound into the bench
 .PHONY: sram-activity
@@ -422,12 +462,13 @@ place-figures:
 	  { tail -5 $(FIGURES_OUT).log; exit 1; }
 	grep '^figures' $(FIGURES_OUT).log | tee $(FIGURES_OUT)
 
-# continuous integration: the function group once, then the flow through
-# placement with its checks and fault cases for both outlines side by side
+# continuous integration: the function group, the procedure bench and its
+# fault cases once, then the flow through placement with its checks and
+# fault cases for both outlines side by side
 .PHONY: ci ci-function ci-layout ci-outlines picture
 CI_THREADS ?= 7
 
-ci: ci-function ci-outlines
+ci: ci-function procedure-bench check-faults-procedure ci-outlines
 
 ci-layout: ci-flow check-placed-case check-faults
 
