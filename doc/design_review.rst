@@ -838,3 +838,71 @@ plan's.
      - low
      - Withdrawn with the change.
      - none
+
+Review of the derivative outline
+--------------------------------
+
+Rows 57 to 60 came from a review of the plan's section on the derivative
+outline (release 3.0) by a reviewer who had no part in it and was given
+the requirements, the whole plan, release 2.1's records, flow settings and
+macro sizes. The reviewer found no failing case in the outline's grid
+point, the north and west pin densities, the clock tree's reach, the bump
+rows over the raised SRAMs, the spare grid or the power and area goals,
+and none in the hit path, the loops, scan, the register clock or the SRAM
+gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 57
+     - Release 2.1 rebuilt from ``a55c897`` meets runs/signoff.csv with
+       route-20's figures, since route-21's came in ``e32fc4c``, so the
+       record check fails (power 88.7 against 107.0 mW, setup 27.1
+       against 51.7 ps). The rebuild targets ran on 8 threads where
+       route-21 used 4, and no digest of route-21's DEF was kept.
+     - high
+     - ``make signoff-2.1`` extracts ``e32fc4c``, builds on 4 threads and
+       holds the final DEF to route-21's digest (runs/release_2_1.sha256).
+     - run rebuild-2.1 (runs/releases.rst): SIGNOFF PASS, record 19 of 19,
+       DEF equal
+   * - 58
+     - A 20 um band under the macro row (5,989 um2) holds about 850 um2 of
+       the AXI4 master, while the units above it fill their space to
+       about 62% (65% at the east end) against release 2.1's 51.9%.
+       Heights left out the halos, and the gaps counted one halo a macro.
+     - high
+     - The band is sized from its contents: 6.48 um under the caches,
+       12.96 um under the staging pairs, which hold the W and R register
+       groups. Heights and fill are restated with halos.
+     - placement trials fp-1 to fp-6 with each region's fill against
+       route-21's (runs/floor_30.rst); global route with no edge over
+       its capacity without free tracks
+   * - 59
+     - AXI4 pins spread evenly along the south edge (2.3 pins per um)
+       stretch the R and W data groups from about 35 um to about 120 um,
+       which adds about 30 ps at SS to the ``m_axi_rvalid`` and
+       ``m_axi_wready`` select trees, the design's worst input paths,
+       while the recovery stage leaves only the 15 ps margin.
+     - high
+     - Each AXI4 channel keeps release 2.1's order and density under its
+       macros, and the two select trees are timed at placement against
+       their slack at route-21's placement.
+     - ``make place-figures`` on fp-6: ``m_axi_rvalid`` 213.7 ps
+       (route-21 174.9), ``m_axi_wready`` 157.1 ps (144.8); the routed
+       sign-off
+   * - 60
+     - The floorplan placed pins only from the release table and stopped
+       on a port without a row, so the derivative's first pass, whose
+       table comes from that pass, could not start.
+     - medium
+     - With no table (``RELEASE_OUTLINE`` empty) the floorplan places the
+       pins channel by channel from release 1.1's table; ``make
+       pin-table-2to1`` writes the derivative's table from that pass.
+     - ``make pin-table-2to1`` and ``make check-outline`` on the
+       derivative's final layout against the written table and ratio

@@ -3,8 +3,9 @@ Drumlin-CPS integration notes
 
 The chip carries four ``cps`` slices, one per DDR5 channel. Each stands
 between the tiering engine on its north side and the channel's memory
-controller on its south side, so its outline is a 4:1 rectangle with the
-long edges north and south. The outline is 422.55 um by 109.08 um. The
+controller on its south side, so its outline is a rectangle with the long
+edges north and south: 422.55 um by 109.08 um (4:1, release 2.1) or
+303.75 um by 151.74 um (2:1, release 3.0, section Release 3.0). The
 views handed over are the GDS, the routed database as ODB and DEF, the
 scan-inserted netlist, parasitics as SPEF for each corner, a LEF abstract,
 Liberty timing views of the functional and the scan shift mode, and the
@@ -421,6 +422,49 @@ The views come from route-21's final database by ``make views``. Their
 read-back passed: the SS view's 2,908 port slacks agree with the block's
 within 0.74 ps (``m_axi_wdata[117]`` setup), against 2 ps, and the fault
 case is refused.
+
+Release 3.0, the 2:1 outline
+----------------------------
+
+Release 3.0 is the 1 GHz grade for a chip that gives each slice a squarer
+place between the same neighbours: the tiering engine to the north and
+the channel's memory controller to the south. Its ports, clocks, budgets,
+cycle figures, scan chains and behaviour are release 2.1's, and only the
+outline, the pin places and the layout change. The die is 303.75 um by
+151.74 um (46,091.0 um2, ratio 2.0018), with the same 2.16 um margins,
+pin layers and sides: north the command, response and page ports with the
+clock at mid-edge, south AXI4, west AXI4-Lite and scan. Each channel keeps
+release 2.1's order and pitch, so only its place along the edge moves.
+The table is printed by ``scripts/pin_table.py --outline 2to1`` from the
+DEF of route-30, and the outline's own table is
+flow/release_3_0_outline.txt.
+
+============================== ==== ===== ====== ================== ================================
+Ports                          Pins Edge  Layers Span (um)          Placement
+============================== ==== ===== ====== ================== ================================
+pgi_*                          259  north M5     12.204 to 71.628   over the compressor, west end
+cmd_*, rsp_*                   164  north M5     127.932 to 175.836 mid-edge
+clk, core_rst_n, reg_rst_n     3    north M5     150.876 to 151.068 mid-edge
+pgo_*                          259  north M5     229.308 to 294.108 over the decompressor, east end
+m_axi_w*                       291  south M5     49.788 to 80.316   under the odd store staging SRAM
+m_axi_aw*, m_axi_ar*, m_axi_b* 126  south M5     128.700 to 150.108 under the tag and data SRAMs
+m_axi_r*                       265  south M5     244.380 to 279.036 under the load staging pair
+s_axil_*, reg_clk_phase        107  west  M4, M6 90.684 to 101.916
+scan_*                         18   west  M4, M6 22.044 to 129.660
+============================== ==== ===== ====== ================== ================================
+
+Power feed. The bump rule is release 2.1's, one bump a rail every 50 um
+each way from the die's lower-left corner: VDD at (25 + 50i, 25 + 50j) um
+and VSS at (50 + 50i, 50 + 50j) um, 18 bumps of each rail on this die
+(VDD columns at 25 to 275 um and rows at 25, 75 and 125 um; VSS columns
+at 50 to 300 um and rows at 50, 100 and 150 um). Sign-off takes the
+points of the M9 straps under each bump's 16 um pad as the feed.
+
+Views. ``make views OUTLINE=2to1`` builds the same set of views as for
+release 2.1 from the derivative's final database, in build/cps_2to1/views.
+On route-30 their read-back passed: the SS view's 2,908 port slacks agree
+with the block's within 1.02 ps (``m_axi_wdata[168]`` setup), against 2 ps,
+and the fault case is refused.
 
 Open items
 ----------

@@ -1268,3 +1268,119 @@ last value while its valid is low, which the interface allows. No clock
 gate's enable depends on an input port (``make check-gate-enables``), so
 the port budgets and the views are timed as in release 2.0. The spare
 cells add no port and load only the clock tree.
+
+Derivative outline (release 3.0)
+--------------------------------
+
+Release 3.0 is the 1 GHz grade laid out in a 2:1 rectangle of the same
+area, for a chip that gives each slice a squarer place between the same
+neighbours. Its RTL, function, ports, clocks, budgets, cycle figures, scan
+chains and top-level bench are release 2.1's. Both outlines are built
+from one flow: ``OUTLINE=4to1`` (the default) gives release 2.1's layout
+and ``OUTLINE=2to1`` the derivative's, each in its own build folder and
+each signed off by its own configuration (``cps_1ghz`` and
+``cps_1ghz_2to1``), which include the same limits.
+
+Outline
+~~~~~~~
+
+============ =========== ============ ============ ===========================
+Outline      Width (um)  Height (um)  Area (um2)   Derivation
+============ =========== ============ ============ ===========================
+Core         299.43      147.42       44,142.0     546 rows of 0.27 um, 5,545
+                                                   sites of 0.054 um
+Die          303.75      151.74       46,091.0     2.16 um margin each side
+============ =========== ============ ============ ===========================
+
+The die's area lies in the window of the grade's limit (46,090 to 46,093
+um2), and its ratio, 2.0018, is the only point of the row and site grid in
+that window that rounds to 2.00. The frozen netlist fills the core to
+51.61%, against 51.99% in the 4:1 core.
+
+Macro row and band
+~~~~~~~~~~~~~~~~~~
+
+The macros keep release 2.1's order and facing from west to east: the
+store staging pair, the free stack, the tag SRAM, the data SRAM, the link
+cache and the load staging pair. Eight macros with both halos take 242.6
+um of the 299.43 um width, which leaves 56.8 um of gaps, less than the
+85 um that the AXI4 channels take beside their macros in release 2.1. The
+row therefore stands on a band along the south edge, and the AXI4 pins lie
+under the macros. The macros sit flush with the west and east edges with
+equal gaps of 13.05 um between them.
+
+============================== ========== ==================================
+Macros                         Height of  Band holds
+                               the row
+============================== ========== ==================================
+store and load staging pairs   12.96 um   the W and R data registers, the
+                                          AXI4 master's W output buffer
+free stack, tag, data, link    6.48 um    the AW, AR and B registers
+============================== ========== ==================================
+
+A height must be a multiple of 2.16 um, the least common multiple of the
+row height (0.27 um) and the M4 track pitch (0.048 um), because the
+macros' pins lie on M4 and reach its tracks only at heights on both grids. The
+floorplan refuses any other height. The band is sized from its
+contents at release 2.1's fill: the AXI4 master's port registers and
+output buffers take about 850 um2 of cells, about 1,700 um2 of band at
+51.9%, or 6 um over the core's width, and the W and R register groups of
+about 235 and 95 um2 under their 75 um wide staging pairs need more depth
+there. Above the band, about 88 um of height stand over the staging pairs
+and about 55 um over the caches. The compressor and code packer place
+themselves over the store pair, the decompressor and load engine over the
+load pair, and the command front end, cache controller and CSRs in the
+centre and at the west end.
+
+Pins
+~~~~
+
+The north long edge takes the command, response and page ports with the
+clock at mid-edge, the south long edge AXI4, and the west edge AXI4-Lite
+and scan, on release 2.1's layers (M5 on the long edges, M4 and M6 on the
+west edge). Each channel keeps release 2.1's order, layers and pitch, so
+the densities and the length of the ready select trees stay as they were:
+
+=============================== ======================================
+Channel                         Centred on
+=============================== ======================================
+m_axi_w*                        the odd store staging SRAM
+m_axi_r*                        the load staging pair
+m_axi_aw*, m_axi_ar*, m_axi_b*  the die's middle
+pgi_*                           the store staging pair
+pgo_*                           the load staging pair
+cmd_*, rsp_*, clock, resets     the die's middle
+west edge                       the middle of the west edge
+=============================== ======================================
+
+The W channel stands under the odd store SRAM rather than under the whole
+pair, because the W buffer's 578 registers place themselves between the
+staging SRAMs' read ports in the gap of the pair and the AXI4 master's
+control in the centre, and the pins then lie under the middle of the
+group. The pins were placed by this plan once, by ``make
+pin-table-2to1``, and the table it wrote (flow/release_3_0_outline.txt)
+is read from then on; ``make check-outline`` holds each outline to its own
+table and die ratio.
+
+Clock, power and spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree is built by the flow's own stage on both outlines, with the
+same buffers, layers and rules: trunk and branches on M6 and M7 at double
+spacing, every fourth M7 track blocked, the SRAM gates hung ahead of the
+registers by the SRAM clock lead, and the clock gates at their plain sizes
+(section Clock tree and margins). The builder lays the tree out from the
+placement, so the trunk follows the 2:1 shape without a setting of its
+own. The clock enters at mid-north.
+
+The power grid keeps release 2.1's strap widths and pitches. The bumps
+follow the same rule, one a rail every 50 um each way from the die's
+lower-left corner (VDD at 25 + 50i um, VSS at 50 + 50i um in both
+directions), which gives 18 bumps of each rail on the 2:1 die, and the
+feed points come from its straps (``scripts/power_sources.py``, 297 points
+in signoff/cps_1ghz_2to1.toml).
+
+The spare cells stand on a grid of 9 columns by 4 rows (36 groups, as in
+release 2.1) so that every point of the rows lies within 30 um of a group.
+A grid point under a macro moves beside, above or, where the macro stands
+on the band and the band holds the group, below it.
