@@ -20,19 +20,19 @@ cps_1ghz,bench_full_page_cycles,136
 cps_1ghz,bench_hit_cycles,6
 cps_1ghz,bench_load_page_cycles,128
 cps_1ghz,bench_store_page_cycles,128
-cps_1ghz,cell_area_um2,15533.6
+cps_1ghz,cell_area_um2,14986.3
 cps_1ghz,core_area_um2,43813.8
 cps_1ghz,die_area_um2,46091.8
 cps_1ghz,excepted_endpoints,8
 cps_1ghz,exceptions,8
-cps_1ghz,hold_slack_ns,0.007704
+cps_1ghz,hold_slack_ns,0.008063
 cps_1ghz,max_delays_ns,1
 cps_1ghz,period_ns,1
-cps_1ghz,power_mw,88.7327
-cps_1ghz,setup_slack_ns,0.027064
+cps_1ghz,power_mw,81.8615
+cps_1ghz,setup_slack_ns,0.031274
 cps_1ghz,synth_cells,82517
 cps_1ghz,timed_endpoints,83402
-cps_1ghz,wire_length_um,965580
+cps_1ghz,wire_length_um,962061
 cps_eco,bench_full_page_cycles,136
 cps_eco,bench_hit_cycles,6
 cps_eco,bench_load_page_cycles,128
