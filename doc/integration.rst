@@ -436,7 +436,7 @@ pin layers and sides: north the command, response and page ports with the
 clock at mid-edge, south AXI4, west AXI4-Lite and scan. Each channel keeps
 release 2.1's order and pitch, so only its place along the edge moves.
 The table is printed by ``scripts/pin_table.py --outline 2to1`` from the
-DEF of route-30, and the outline's own table is
+DEF of route-32, the release run, and the outline's own table is
 flow/release_3_0_outline.txt.
 
 ============================== ==== ===== ====== ================== ================================
@@ -462,7 +462,7 @@ points of the M9 straps under each bump's 16 um pad as the feed.
 
 Views. ``make views OUTLINE=2to1`` builds the same set of views as for
 release 2.1 from the derivative's final database, in build/cps_2to1/views.
-On route-30 their read-back passed: the SS view's 2,908 port slacks agree
+On route-32 their read-back passed: the SS view's 2,908 port slacks agree
 with the block's within 1.02 ps (``m_axi_wdata[168]`` setup), against 2 ps,
 and the fault case is refused.
 

@@ -1,7 +1,8 @@
 Release 3.0: the 2:1 outline
 ============================
 
-Run ``route-30`` is ``make final OUTLINE=2to1 THREADS=4`` and then ``make
+Release 3.0 is run ``route-32`` below, whose layout is route-30's. Run
+``route-30`` is ``make final OUTLINE=2to1 THREADS=4`` and then ``make
 signoff OUTLINE=2to1 THREADS=4`` in main's build folder (build/cps_2to1),
 at commit ``29f7363``: floorplan fp-6 (runs/floor_30.rst), the plain clock
 gate sizes of runs/worklist_30.rst and the recover stage that aims past its
@@ -22,6 +23,39 @@ flow/release_3_0_outline.txt and its ratio 2.0018, spares (worst reach
 27.3 um), gate enables, three equivalence jobs EQUIVALENT, and the views
 read back at -1.02 ps (``m_axi_wdata[168]`` setup, tolerance 2 ps) with
 the fault case refused.
+
+Release run
+-----------
+
+Run ``route-32`` is ``make signoff OUTLINE=2to1 SIGNOFF_FLAGS=--record
+THREADS=4`` in a clean clone of commit ``01f815f`` under /work, with an
+empty build folder linked under /var/cache. It built synthesis to GDS,
+ran ``signoff run signoff/cps_1ghz_2to1.toml --record`` (lock compared) and
+then the project's checks and reports. Its final DEF equals route-30's
+byte for byte (sha256 ``bc15e7a0...``), and every sign-off figure but the
+simulator's run time equals route-30's::
+
+  PASS  goals        8 of 8 items passed, 0 s
+  SIGNOFF PASS cps_1ghz_2to1: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clone's make signoff ended with status 0 after 5,147 s, synthesis to
+the last report. Every own check passed as on route-30, and the procedure
+bench's six runs with them: scan shift, the four-state reset, layout
+figures (SLVT 4.98%), clock slew (worst 56.0 ps at SS, 0 of 24,269 pins
+over 75 ps), rules, bench figures, power feed points (297), port nets,
+outline and ratio against flow/release_3_0_outline.txt, spares (27.34
+um), gate enables, three equivalence jobs EQUIVALENT, and the views read
+back at -1.02 ps with the fault case refused.
+
+Its figures went into runs/signoff.csv in commit ``96f7069``, and the
+release bars ran in the same clone at that commit (``signoff run
+signoff/cps_1ghz_2to1.toml --release``)::
+
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS cps_1ghz_2to1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release run took 3,287 s.
 
 Flow trials before it
 ---------------------
