@@ -513,9 +513,10 @@ decompressor with the page's code words, the last one (by the entry's
 length) marked. The zero beats that pad a page's last sector are dropped as
 they arrive. At most four sector reads are outstanding, because read data
 returns in order and link reads would otherwise wait behind long bursts. A LOAD is
-reported done when the decompressor signals the end of its page, and not
-before the translation cache has taken its fill. An R response of SLVERR
-or DECERR gives BUS_ERROR. A LOAD whose STT read fails returns a zero page
+reported done when the decompressor signals the end of its page and every
+beat of its sector reads has arrived, the dropped padding beats included,
+and not before the translation cache has taken its fill. An R response of
+SLVERR or DECERR to any beat of its reads gives BUS_ERROR. A LOAD whose STT read fails returns a zero page
 with count and length zero. After a failed link read a LOAD repeats its
 last good sector for the rest of the page, and a FREE returns only the
 sectors it has found, so the rest of that chain is lost to the free stack.

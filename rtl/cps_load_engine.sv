@@ -1041,7 +1041,7 @@ module cps_load_engine
 
   // completions
 
-  logic head_finished;
+  logic [2:0] pages_finished;
   logic track_report;
   logic [SLOTS-1:0] slot_complete;
   logic completion_go;
@@ -1050,7 +1050,18 @@ module cps_load_engine
   logic [3:0] completion_status;
   logic [3:0] completion_walked;
 
-  assign track_report = head_finished && track_out != track_head;
+  // a page is reported once the decompressor has ended it and every beat of
+  // its sector reads has arrived, the dropped padding beats included: an
+  // error on any of them is its own status, and its sectors stay held until
+  // then. Reads return in issue order, so the oldest read in flight tells
+  // whether the head page has one, and the reader on the newest page may
+  // still have reads to issue. Later pages can end meanwhile (a zero page
+  // needs no read), so ended pages are counted.
+  logic head_reading;
+
+  assign head_reading = (sector_head != sector_tail && sector_track[sector_head[2:0]] == track_head[1:0])
+                     || (reader_active && track_tail - 3'd1 == track_head);
+  assign track_report = pages_finished != 3'd0 && track_out != track_head && !head_reading;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -1100,7 +1111,7 @@ module cps_load_engine
     if (core_reset) begin
       track_head <= '0;
       track_tail <= '0;
-      head_finished <= 1'b0;
+      pages_finished <= '0;
       done_valid <= 1'b0;
       chain_free_done <= 1'b0;
       walk_lost <= '0;
@@ -1111,7 +1122,7 @@ module cps_load_engine
       if (track_report) begin
         track_head <= track_head + 3'd1;
       end
-      head_finished <= (head_finished && !track_report) || page_done;
+      pages_finished <= pages_finished + 3'(page_done) - 3'(track_report);
       done_valid <= track_report || (completion_go && completion_report);
       chain_free_done <= completion_go && !slot_load[completion_slot] && !slot_free[completion_slot];
       walk_lost <= completion_go && !slot_load[completion_slot] ? completion_walked - slot_pushed[completion_slot] : 4'd0;
@@ -1378,6 +1389,6 @@ module cps_load_engine
     held >= stage_count && held <= STAGE_WORDS);
 
   assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
-    page_done |-> track_used != 3'd0 && !head_finished);
+    page_done |-> pages_finished < track_used);
 
 endmodule
