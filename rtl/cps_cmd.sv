@@ -564,10 +564,12 @@ module cps_cmd
     !(store_done_valid && load_done_valid && store_done.tag == load_done.tag));
 
   // buffered commands hold a tag from two cycles after enable falls
-  // A command held for an earlier one on its page is issued in the cycle
-  // after that tag is freed, and in that cycle no tag may be busy.
+  // A command held for an earlier one on its page is issued in one of the
+  // two cycles after that tag is freed, so no tag may be busy in those
+  // cycles. It waits in the first only while the translation cache is not
+  // ready, as when it still writes the fill of the STORE that has retired.
   buffered_command_busy: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     !enable && !$past(enable) && !$past(enable, 2) && (head_valid || spare_valid)
-    |-> |busy || issue || init_req || sweep_active);
+    |-> |busy || issue || init_req || sweep_active || ($past(|busy) && !tec_req_ready));
 
 endmodule
