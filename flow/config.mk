@@ -80,10 +80,10 @@ else
 $(error OUTLINE is 4to1 or 2to1, not $(OUTLINE))
 endif
 
-# power grid. At 1 GHz route-15 dropped 2.92% on VSS, worst at the south
-# SRAMs, whose ground current runs 20 um to 40 um up to the bumps on M9 and
-# M5 alone; the M5 straps are widened from 0.12 um to the next width of
-# the table and the M8 straps to M8's widest, 2.0 um.
+# power grid: width and pitch in um of each strap layer. The M5 straps are
+# 0.12 um wide, a VDD and VSS pair in every 5.632 um; the M8 straps take
+# M8's widest width, 2.0 um. Drop is worst at the south SRAMs, whose
+# ground current runs 20 um to 40 um up to the bumps on M9 and M5 alone.
 export PDN_STRAP_M5 = 0.12 5.632
 export PDN_STRAP_M8 = 2.0 10.8
 export PDN_STRAP_M9 = 2.0 6.4
