@@ -201,7 +201,9 @@ Commands are issued in command order from a two-entry input buffer. A
 STORE is issued into a one-entry park, with its place in the response order
 kept, and leaves it when the store path has room, so that the LOADs and
 FREEs behind a waiting STORE can be issued. While the park is full, the
-next STORE waits in the input buffer.
+next STORE waits in the input buffer. A LOAD or FREE can pass the parked
+STORE. How many more STOREs that wait for their pages the store path takes
+is free.
 
 Responses
 ---------
@@ -246,9 +248,16 @@ Code   Name         Meaning
 6      INVALID      unknown opcode, or a reserved bit set
 ====== ============ ===================================================
 
+INVALID is reported for an unknown opcode or a reserved bit whatever the
+page number.
+
 A STORE with status TOO_LARGE or NO_SECTOR returns every sector it took to
 the free stack before its response leaves. Its count and length report the
 whole code of the page.
+
+A STORE with an error response to any of its transactions reports
+BUS_ERROR. A page over the limit reports NO_SECTOR when the supply runs out
+before its code passes the limit, and TOO_LARGE otherwise.
 
 A write answered with an error may or may not have reached DRAM, since the
 memory controller can carry out a write with partial strobes as a
@@ -310,7 +319,8 @@ Code Class         Condition                      Payload
 3    raw           otherwise                      word (32 bits)
 ==== ============= ============================== ==============
 
-A full match is taken before a partial match, and among matching entries the
+A zero word gets code 0, even when the dictionary holds a zero entry. A
+full match is taken before a partial match, and among matching entries the
 lowest index wins. Every word of a group is compared with the dictionary as
 it stood before the group. The raw and partial-match words of the group are
 then shifted in, in word order, so that the last such word of the group
@@ -411,7 +421,9 @@ Offset  Register       Type Reset   Fields
 0x030   PAGE_COUNT     rw   0       31:0 pages in the STT
 0x034   SECTOR_COUNT   rw   0       27:0 sectors in the sector area
 0x038   SECTOR_LIMIT   rw   8       3:0 most sectors a page may take, 1 to 8;
-                                    a write of another value is ignored
+                                    a write whose bits 3:0 hold another
+                                    value leaves the field unchanged; bits
+                                    31:4 read as zero and ignore writes
 0x03C   POLICY         rw   0x42    1:0 rank of a fill by STORE (2); 3:2 rank
                                     of a fill by LOAD (0); 5:4 rank of a hit
                                     by LOAD (0); 7:6 rank of a hit by STORE (1)
@@ -522,8 +534,11 @@ that could still write the old tables:
    STATUS whose address is taken after the B response of step 1 finds
    every accepted command issued, with one exception: a command that waits
    in the input buffer for an earlier command on the same page is issued
-   in the cycle after that command's tag is freed, and if no other tag is
-   in use, IDLE reads 1 in that cycle.
+   in one of the two cycles after that command's tag is freed. It waits in
+   the first only while the translation cache is not ready, as when the
+   cache still writes the fill of the STORE that has just retired. If no
+   other tag is in use, IDLE can read 1 in the one or two cycles after that
+   command's tag is freed.
 3. Clear the STT region, write CTRL.INIT to 1 and wait until it reads 0.
 4. Write CTRL.ENABLE to 1.
 
@@ -662,13 +677,19 @@ cache set                           the order in which their lookups and
                                     fills reach the cache, which is free.
 commands on pages sharing an STT    Independent, since a write changes only
 line                                its own entry by byte strobes. A read of
-                                    the line waits for every earlier write
-                                    to it to receive its B response.
-a table read and a write to the     A read of an STT, link or spill line is
-same line                           not issued while a write to that line
-                                    is waiting for its grant or for its B
-                                    response, so the read returns the
-                                    written data. The slice issues no write
+                                    the line waits for every write
+                                    requested before the read to receive
+                                    its B response.
+a table read and a write to the     The AXI4 master does not grant a read
+same line                           of an STT, link or spill line while a
+                                    write to that line is requested or
+                                    waiting for its B response, so the read
+                                    returns the written data. A read
+                                    already waiting in the AR output buffer
+                                    can reach the pins after the address of
+                                    a later write to its line, and such a
+                                    write never changes the entry that the
+                                    read is for. The slice issues no write
                                     to an entry whose read is still
                                     outstanding, so a write is never held
                                     behind a read.
@@ -697,13 +718,20 @@ spill and fill                      The spill area is a stack of lines, and
                                     spill write is answered before the next
                                     spill or fill starts, and a fill's data
                                     has returned before the next one.
-a command and INIT                  Commands issued before CTRL.INIT reads 1
-                                    complete on the old configuration, and
-                                    their responses leave normally. Until
-                                    INIT starts, ``cmd_ready`` can stay high,
-                                    and up to two commands are accepted.
-                                    They are issued after INIT, against the
-                                    new PAGE_COUNT and on the new copies.
+a command and INIT                  A command accepted before the
+                                    ``clk_reg`` edge at which the write of
+                                    CTRL.INIT loads (the edge that raises
+                                    its ``s_axil_bvalid``) can be issued on
+                                    the old configuration. One accepted at
+                                    that edge or later is issued after
+                                    INIT. Commands issued before CTRL.INIT
+                                    reads 1 complete on the old
+                                    configuration, and their responses
+                                    leave normally. Until INIT starts,
+                                    ``cmd_ready`` can stay high, and up to
+                                    two commands are accepted. They are
+                                    issued after INIT, against the new
+                                    PAGE_COUNT and on the new copies.
                                     Page beats already taken on ``pgi``
                                     belong to the next STOREs in order,
                                     whatever INIT does.
