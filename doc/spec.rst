@@ -252,30 +252,36 @@ is low from then on. A command in the input buffer is issued in the cycle
 after it arrives unless its tag is busy, the park is full, a command in
 flight has its page, the load engine's ``room`` or the cache's
 ``lookup_ready`` is low, the park is sending, or INIT or a sweep holds
-issue. Each stall but the last needs a tag in use, so from R0 + 2 a
+issue. Each stall but the last needs a tag in use, or for
+``lookup_ready`` one freed at the edge before (below), so from R0 + 2 a
 command in the input buffer either has been issued or waits behind a tag
-in use, and IDLE (``~|busy``) reads 0. The
+in use, and IDLE (``~|busy``) reads 0, but for the cycles below. The
 port's master sees the B response at R0 + 2 at the earliest, so a read
 that it issues after that response has its address taken at R0 + 4 or
 later and samples STATUS in the cycle before R0 + 6 or later.
 
-One cycle is not covered. A tag and its page leave the response table at
+Two cycles are not covered. A tag and its page leave the response table at
 the same edge, so a command that waits for an earlier command on its page
-is issued in the cycle after that command's tag is freed. If no other tag
-is in use, IDLE reads 1 in that cycle while the waiting command is still
-in the command register, and a read of STATUS that samples it reads IDLE
-= 1 before that command has responded. Run idle_wait of ``make
-procedure-bench`` reads STATUS with its address taken at R0 and at every
-``clk_reg`` edge after it, in seven kinds of trial, and finds this cycle
-three times (a LOAD or a STORE waiting for a STORE of its page, address
-at R0 + 230 or R0 + 232). For that reason the interface has software wait
-for the responses of the accepted commands rather than for IDLE before it
-clears the STT. The assertion ``buffered_command_busy`` holds the argument
-in simulation: from two core cycles after ENABLE falls, a command in the
-input buffer holds a tag or is issued in that cycle, unless INIT is
-requested or a sweep runs. Without the issue term it fails on the cycle
-above. It is checked in the bench's twelve runs and in the procedure
-bench, and is not a proof.
+is issued in one of the two cycles after that command's tag is freed. It
+waits in the first only while the translation cache is not ready, as when
+the cache still writes the fill of the STORE that has just retired, ahead
+of a LOAD or FREE of its page. If no other tag is in use, IDLE can read 1
+in the one or two cycles after that command's tag is freed, while the
+waiting command is still in the command register, and a read of STATUS
+that samples one of them reads IDLE = 1 before that command has responded.
+Run idle_wait of ``make procedure-bench`` reads STATUS with its address
+taken at R0 and at every ``clk_reg`` edge after it, in seven kinds of
+trial, and finds such a cycle three times (a LOAD or a STORE waiting for a
+STORE of its page, address at R0 + 230 or R0 + 232). For that reason the
+interface has software wait for the responses of the accepted commands
+rather than for IDLE before it clears the STT. The assertion
+``buffered_command_busy`` holds the argument in simulation: from two core
+cycles after ENABLE falls, while a command is in the input buffer, a tag
+is in use, or the command is issued in that cycle, or a tag was in use in
+the cycle before and the translation cache is not ready, unless INIT is
+requested or a sweep runs. Without either of the last two terms it fails
+on the cycles above. It is checked in the bench's twelve runs and in the
+procedure bench, and is not a proof.
 
 INIT starts when ``init_req`` is high and no command is in flight. It
 clears READY, loads the configuration copy from ``cfg_regs``, drives
@@ -769,8 +775,12 @@ Figure                     Target    Bound
 ========================== ========= ===================================
 store_page_cycles          128       one beat a cycle at 8 lanes
 load_page_cycles           128       one beat a cycle at 8 lanes
-hit_cycles                 6         command handshake to first sector
-                                     read address
+hit_cycles                 6         edges from the one that completes
+                                     the LOAD's handshake on ``cmd`` to
+                                     the one that completes the
+                                     handshake of its first sector read
+                                     on AR, with ``m_axi_arready`` high
+                                     (ARVALID rises at the fifth)
 full_page_cycles           136       128 sector beats, 7 link beats and
                                      1 STT beat on one port
 ========================== ========= ===================================
@@ -1007,8 +1017,8 @@ interface document and this specification state, cycle for cycle:
 - Responses and LOAD pages leave in command order.
 - The AXI4 traffic keeps the rules of the interface's section Ordering.
   Bursts are INCR of 1 or 16 beats, write data follows the order of the
-  write addresses, and a table read is issued only after every earlier
-  write to its line has its B response.
+  write addresses, and a table read is not granted while a write to its
+  line is requested or waiting for its B response.
 - The reset sequences counted in ``clk`` edges, ``reg_clk_phase`` and the
   256-cycle sweep are unchanged.
 
