@@ -88,7 +88,10 @@ takes the same reset. Outstanding transactions are dropped by both ends.
 Power feed
 ----------
 
-Supply straps run on M8 and M9, and the standard-cell rails on M1 and M2.
+Supply straps run on M5, M8 and M9, and the standard-cell rails on M1 and
+M2. The M5 straps are a VDD and VSS pair of 0.12 um in every 5.632 um across
+the core, tied to M2 and M8. The M8 straps tie them to M9, whose straps (a
+pair of 2.0 um in every 6.4 um) are the block's supply pins.
 The static IR-drop figure assumes one bump a rail every 50 um in each
 direction over the block, each taken as the points of the M9 straps under a
 16 um pad. On route-7 sign-off read a static drop of 2.51% (17.6 mV) on
