@@ -60,6 +60,7 @@ command front end), which leaves the synthesized netlist unchanged.
 | Scan shift | 100 MHz, 8 chains within 10% | 8 chains of 2,378 to 2,379 flops; shift simulation passes on the routed netlist | same |
 | Spare cells | every row point within 30 um of a group | 36 groups of 13 cells, worst reach 27.3 um | 23.85 um |
 | Vt mix | SLVT at most 28% | 4.98% of the logic cells | 3.69% |
+| Layers | signals on M1 to M7 less the reserved tracks; M8 and M9 for power | set by the flow: signals routed on M2 to M7, every fourth M7 track blocked; supply rails on M1 and M2, straps on M5, M8 and M9 | same |
 | Static IR drop | 3% | 2.04% (18 bumps a rail) | 1.85% |
 | DRC, manufacturing rules | no class beyond a stock block's; zero | no judged violation, 0 router violations; every count zero | same |
 | Port nets | 25 um to the first buffer | none of 1,491 signal ports over 25 um | same |
@@ -97,10 +98,11 @@ signoff/pending is empty. Other open points, none a sign-off item:
   port register's own clock lag and the OCV derate on both clock paths;
   clocking the port registers earlier would cost the same on setup into
   them (runs/worklist_30.rst). Not changed.
-- A read of STATUS.IDLE after ENABLE = 0 can read 1 in the cycle in which
-  a command held for an earlier one on its page is issued, so software
-  waits for the responses before it clears the STT, also after a register
-  reset alone (runs/procedure_1.rst). The plan's procedure waits on IDLE.
+- A read of STATUS.IDLE after ENABLE = 0 can read 1 in the one or two
+  cycles after the tag of a command is freed while a command held for it
+  on its page is still to be issued, so software waits for the responses
+  before it clears the STT, also after a register reset alone
+  (runs/procedure_1.rst). The plan's procedure waits on IDLE.
 - Mutant survivor 11 of sign-off's mutants check (the link cache's
   `result_valid` reset held off) is the one release 1.0 left. The
   procedure bench's run link_reset fails with it (`make
