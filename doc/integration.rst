@@ -125,21 +125,42 @@ every scan flop shifts on the rising edge of ``clk``. The scan flop
 passes its inverted output to the next, so a chain of odd length delivers
 the complement of what was shifted in.
 
-===== ============ ============= ===== =============
-Chain Input        Output        Flops Output sense
-===== ============ ============= ===== =============
-0     scan_in[0]   scan_out[0]   2370  true
-1     scan_in[1]   scan_out[1]   2370  true
-2     scan_in[2]   scan_out[2]   2370  true
-3     scan_in[3]   scan_out[3]   2369  inverted
-4     scan_in[4]   scan_out[4]   2370  true
-5     scan_in[5]   scan_out[5]   2370  true
-6     scan_in[6]   scan_out[6]   2370  true
-7     scan_in[7]   scan_out[7]   2369  inverted
-===== ============ ============= ===== =============
+Each table gives the chain list that the scan stitch writes, rebuilt from
+the release's commit. Its lengths agree with the release run's scan shift
+check (``make check-scan``).
 
-The chain lengths are route-7's, from the project's scan shift check
-(``make check-scan``), which shifted through every chain of its netlist. The test mode settings are:
+Release 2.0, 4:1 outline (route-20, commit ``053c119``), 19,024 scan flops:
+
+===== ============ ============= ===== ============
+Chain Input        Output        Flops Output sense
+===== ============ ============= ===== ============
+0     scan_in[0]   scan_out[0]   2378  true
+1     scan_in[1]   scan_out[1]   2378  true
+2     scan_in[2]   scan_out[2]   2378  true
+3     scan_in[3]   scan_out[3]   2378  true
+4     scan_in[4]   scan_out[4]   2378  true
+5     scan_in[5]   scan_out[5]   2378  true
+6     scan_in[6]   scan_out[6]   2378  true
+7     scan_in[7]   scan_out[7]   2378  true
+===== ============ ============= ===== ============
+
+Release 2.1, 4:1 outline (route-21, commit ``e32fc4c``), and release 3.0,
+2:1 outline (route-32, commit ``01f815f``), 19,030 scan flops each:
+
+===== ============ ============= ===== ============
+Chain Input        Output        Flops Output sense
+===== ============ ============= ===== ============
+0     scan_in[0]   scan_out[0]   2379  inverted
+1     scan_in[1]   scan_out[1]   2379  inverted
+2     scan_in[2]   scan_out[2]   2379  inverted
+3     scan_in[3]   scan_out[3]   2378  true
+4     scan_in[4]   scan_out[4]   2379  inverted
+5     scan_in[5]   scan_out[5]   2379  inverted
+6     scan_in[6]   scan_out[6]   2379  inverted
+7     scan_in[7]   scan_out[7]   2378  true
+===== ============ ============= ===== ============
+
+The test mode settings are:
 
 ============= ========== ======== =========== ===========
 Mode          scan_mode  scan_en  ``clk``,    ``clk``,
@@ -410,9 +431,10 @@ Release 2.1
 -----------
 
 Release 2.1 is the 1 GHz grade with less power and area. Its ports,
-clocks, budgets, outline, pins, reserved tracks, macro row, scan chains
-and views are release 2.0's, so the chip takes it in place of release 2.0
-unchanged. Every valid, ready and payload while its valid is high behaves
+clocks, budgets, outline, pins, reserved tracks, macro row and views are
+release 2.0's, so the chip takes it in place of release 2.0 unchanged.
+Its scan chains differ in length and output sense (section Scan). Every
+valid, ready and payload while its valid is high behaves
 cycle for cycle as in release 2.0. A payload output may hold its last
 value while its valid is low, which the interface allows. The slice draws
 88.7 mW at TT in the workload, against 107.0 mW, and the static drop reads
@@ -429,8 +451,8 @@ Release 3.0, the 2:1 outline
 Release 3.0 is the 1 GHz grade for a chip that gives each slice a squarer
 place between the same neighbours: the tiering engine to the north and
 the channel's memory controller to the south. Its ports, clocks, budgets,
-cycle figures, scan chains and behaviour are release 2.1's, and only the
-outline, the pin places and the layout change. The die is 303.75 um by
+cycle figures and behaviour are release 2.1's, and only the outline,
+the pin places and the layout change. The die is 303.75 um by
 151.74 um (46,091.0 um2, ratio 2.0018), with the same 2.16 um margins,
 pin layers and sides: north the command, response and page ports with the
 clock at mid-edge, south AXI4, west AXI4-Lite and scan. Each channel keeps
