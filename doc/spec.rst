@@ -1211,7 +1211,7 @@ Power and area (release 2.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.1 keeps release 2.0's function, ports, clocks, budgets, outline,
-pins, macro row, scan chains and cycle figures, and draws at most 94.0 mW
+pins, macro row and cycle figures, and draws at most 94.0 mW
 at TT in the bench's workload with at most 15,600 um2 of standard cells,
 spare cells included. Sign-off's power figure adds the macro estimates of
 the section Power and outline to the power of every cell and macro pin,
@@ -1275,8 +1275,8 @@ Derivative outline (release 3.0)
 
 Release 3.0 is the 1 GHz grade laid out in a 2:1 rectangle of the same
 area, for a chip that gives each slice a squarer place between the same
-neighbours. Its RTL, function, ports, clocks, budgets, cycle figures, scan
-chains and top-level bench are release 2.1's. Both outlines are built
+neighbours. Its RTL, function, ports, clocks, budgets, cycle figures and
+top-level bench are release 2.1's. Both outlines are built
 from one flow: ``OUTLINE=4to1`` (the default) gives release 2.1's layout
 and ``OUTLINE=2to1`` the derivative's, each in its own build folder and
 each signed off by its own configuration (``cps_1ghz`` and
