@@ -782,10 +782,11 @@ plan's.
        change cannot fail on release 2.1.
      - high
      - Change withdrawn. The specification gives the cycle argument, with
-       the cycle that it misses: a command held for an earlier command on
-       its page is issued in the cycle after that tag is freed, and IDLE
-       can read 1 then. The interface's step 2 therefore keeps the wait for
-       the response of every accepted command, not for IDLE.
+       the cycles that it misses: a command held for an earlier command on
+       its page is issued in one of the two cycles after that tag is
+       freed, and IDLE can read 1 then. The interface's step 2 therefore
+       keeps the wait for the response of every accepted command, not for
+       IDLE.
      - assertion ``buffered_command_busy`` in ``cps_cmd``, compiled into
        the bench's twelve runs and ``make procedure-bench``; run idle_wait
        (1,095 reads with the address at R0 + 2 to R0 + 420, three in that

@@ -843,7 +843,7 @@ Layer        Width (um)   Pitch (um) Use
 ============ ============ ========== ==========================================
 M1, M2       0.018        0.54       standard-cell rails on row edges
 M5           0.12         5.632      straps midway between blocked M7 tracks
-M8           1.6          10.8       straps, joined to M5 by via stacks of
+M8           2.0          10.8       straps, joined to M5 by via stacks of
                                      seven cut rows
 M9           2.0          6.4        straps over the whole height, the block's
                                      supply pins
@@ -869,10 +869,9 @@ as first planned, route-5's layout dropped 4.52% on VSS from these bumps
 (a pad over no strap of its net fed the nearest one),
 and 2.50% with the straps at 2.0 um every 6.4 um, in a trial that rebuilt
 only M9 on the same layout. M9 and M8 both have 0.4 ohm a square, so the
-drop falls mostly along M9 from the bump rows to the south edge. Widening
-M8 to 2.0 um gained 0.1 point, and was left out. On the release layout,
-route-7, sign-off read 2.51% on VSS, worst at the free stack's SRAM, and
-1.61% on VDD. The limit of 3% is the
+drop falls mostly along M9 from the bump rows to the south edge. On
+route-7, with M8 straps of 1.6 um, sign-off read 2.51% on VSS, worst at
+the free stack's SRAM, and 1.61% on VDD. The limit of 3% is the
 slice's share, and the chip's own drop from the package to the bumps adds
 to it.
 
