@@ -376,13 +376,14 @@ unit-benches:
 	  fi; \
 	done; exit $$failed
 
-# the interface's procedures around STATUS.IDLE and the STT clear, and a
+# the interface's procedures around STATUS.IDLE and the STT clear, the wait
+# of a command held behind a STORE whose fill is still being written, and a
 # core reset across a link cache lookup (tb/procedure), each run in its own
 # time limit; a run passes when it ends with status 0 and its PASS line.
 # PROCEDURE_RTL, PROCEDURE_RUNS, PROCEDURE_ARGS and PROCEDURE_OUT let a
 # fault case run the bench on changed RTL or with another procedure.
 PROCEDURE_TOP := cps_procedure_tb
-PROCEDURE_RUNS ?= idle_wait reset_mid_store reset_buffered_store reinit_conflict reset_conflict_store link_reset
+PROCEDURE_RUNS ?= idle_wait idle_after_fill reset_mid_store reset_buffered_store reinit_conflict reset_conflict_store link_reset
 PROCEDURE_RTL ?= $(RTL)
 PROCEDURE_ARGS ?=
 PROCEDURE_OUT ?= $(BUILD)/procedure
@@ -394,7 +395,8 @@ procedure-bench:
 	$(MAKE) --no-print-directory procedure-runs
 
 # The model is compiled without optimization, which builds in about 20 s
-# against about 2 min and runs the six runs in about 50 s against 5 s.
+# against about 2 min. It runs idle_after_fill in about 13 s and the other
+# six runs in about 50 s, against 5 s optimized.
 procedure-build:
 	rm -rf $(PROCEDURE_OUT) && mkdir -p $(PROCEDURE_OUT)/logs
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module $(PROCEDURE_TOP) -j $(THREADS) \

@@ -1096,6 +1096,143 @@ module cps_procedure_tb;
     end
   endtask
 
+  // FREE, STORE and FREE of one page are taken back to back, and ENABLE is
+  // written 0 while they run. The translation cache still writes the
+  // STORE's fill in the cycle after the STORE's tag is freed, so the second
+  // FREE (or a LOAD of the page in its place), which needs the cache's
+  // lookup ready, can wait one cycle with no tag busy and is issued in the
+  // next. The monitor counts the cycles in which a command waits in the
+  // input buffer with no tag busy, and more than two in a row fail. A
+  // trial's longest wait counts only waits that begin as a tag is freed,
+  // two cycles or more after ENABLE fell. Trials vary the memory's ready
+  // stalls, the cycle at which the STORE's page is supplied and the cycle
+  // at which ENABLE falls, before or after the STORE is issued.
+  bit wait_watch;
+  bit wait_busy_q;
+  bit wait_after_free;
+  int unsigned enable_low;
+  longint unsigned enable_fall;
+  longint unsigned store_issue;
+  int unsigned wait_cycles;
+  int unsigned wait_longest;
+
+  always @(negedge clk) begin
+    bit waiting;
+    waiting = wait_watch && dut.core_reset === 1'b0 &&
+              (dut.u_cmd.head_valid === 1'b1 || dut.u_cmd.spare_valid === 1'b1) &&
+              dut.u_cmd.busy === '0 && dut.u_cmd.init_req !== 1'b1 && dut.u_cmd.sweep_active !== 1'b1;
+    if (waiting) begin
+      if (wait_cycles == 0) begin
+        wait_after_free = wait_busy_q && enable_low >= 2;
+      end
+      wait_cycles++;
+      if (wait_cycles > 2) begin
+        fail($sformatf("a command waits %0d cycles in the input buffer with no tag busy", wait_cycles));
+      end
+    end
+    if (wait_cycles != 0 && (!waiting || dut.u_cmd.issue === 1'b1)) begin
+      if (wait_after_free && wait_cycles > wait_longest) begin
+        wait_longest = wait_cycles;
+      end
+      wait_cycles = 0;
+    end
+    wait_busy_q = dut.u_cmd.busy !== '0;
+    enable_low = dut.u_cmd.enable === 1'b0 ? enable_low + 1 : 0;
+    if (enable_low == 1) begin
+      enable_fall = cycle;
+    end
+    if (dut.u_cmd.issue === 1'b1 && dut.u_cmd.head_cmd[7:0] === OPC_STORE) begin
+      store_issue = cycle;
+    end
+  end
+
+  task automatic idle_fill_trial(string variant, int unsigned supply, int unsigned enable_delay,
+                                 output int unsigned longest, output bit store_running);
+    command_item first;
+    command_item filled;
+    command_item held;
+    longint unsigned start;
+    bit [31:0] page;
+    page = 32'h53;
+    wait_longest = 0;
+    store_issue = 0;
+    reg_edge();
+    start = cycle;
+    first = free(page);
+    filled = store(page, page_of(2), 0, start + longint'(supply));
+    held = variant == "load" ? load(page) : free(page);
+    while (held.accepted == 0) begin
+      tick();
+    end
+    if (held.accepted != first.accepted + 2) begin
+      fail($sformatf("the three commands were taken at edges %0d, %0d and %0d", first.accepted,
+                     filled.accepted, held.accepted));
+    end
+    repeat (enable_delay) begin
+      tick();
+    end
+    reg_write(A_CTRL, 32'h0);
+    store_running = store_issue != 0 && store_issue < enable_fall;
+    if (filled.responded != 0) begin
+      fail("the STORE responded before ENABLE fell");
+    end
+    wait_responses();
+    reg_write(A_CTRL, 32'h1);
+    if (variant == "load") begin
+      void'(free(page));
+      wait_responses();
+    end
+    longest = wait_longest;
+  endtask
+
+  task automatic run_idle_after_fill();
+    string variants[2];
+    int unsigned percents[5];
+    int unsigned trials;
+    int unsigned hits[2];
+    int unsigned running_hits[2];
+    int unsigned longest;
+    bit running;
+    variants = '{"free", "load"};
+    percents = '{100, 95, 85, 70, 50};
+    trials = 0;
+    start_slice();
+    wait_watch = 1;
+    foreach (variants[v]) begin
+      hits[v] = 0;
+      running_hits[v] = 0;
+      foreach (percents[p]) begin
+        for (int seed = 0; seed < 20; seed++) begin
+          trial = $sformatf(" %0s stalls %0d%% seed %0d", variants[v], 100 - percents[p], seed);
+          u_mem.set_stalls(percents[p], 64'(1000 * p + seed + 1));
+          idle_fill_trial(variants[v], 20 + 5 * ((seed + p) % 12), 8 * (seed % 16), longest, running);
+          trials++;
+          if (longest == 2) begin
+            hits[v]++;
+            running_hits[v] += running;
+          end
+          if (verbose) begin
+            $display("idle_after_fill:%0s: ENABLE fell %0s the STORE was issued, longest wait after a freed tag %0d cycles",
+                     trial, running ? "after" : "before", longest);
+          end
+        end
+      end
+    end
+    wait_watch = 0;
+    u_mem.set_stalls(100, 1);
+    trial = "";
+    $display("idle_after_fill: %0d trials, %0d waited two cycles with no tag busy (FREE %0d, LOAD %0d), none longer",
+             trials, hits[0] + hits[1], hits[0], hits[1]);
+    $display("idle_after_fill: of those, ENABLE fell after the STORE was issued in %0d (FREE %0d, LOAD %0d)",
+             running_hits[0] + running_hits[1], running_hits[0], running_hits[1]);
+    foreach (variants[v]) begin
+      if (running_hits[v] == 0) begin
+        fail($sformatf("no %0s trial with ENABLE falling during the STORE waited two cycles with no tag busy",
+                       variants[v] == "load" ? "LOAD" : "FREE"));
+      end
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("run=%s", run_name)) begin
       run_name = "idle_wait";
@@ -1148,6 +1285,7 @@ module cps_procedure_tb;
       "reset_mid_store": run_reset_mid_store();
       "reset_buffered_store": run_reset_buffered_store();
       "link_reset": run_link_reset();
+      "idle_after_fill": run_idle_after_fill();
       "reinit_conflict": run_held_store(0);
       "reset_conflict_store": run_held_store(1);
       default: fail($sformatf("unknown run %0s", run_name));
