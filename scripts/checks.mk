@@ -370,8 +370,10 @@ check-faults-out-buffer:
 # The procedure bench must fail where software clears the STT at once after
 # a register reset, or waits for STATUS.IDLE alone while a STORE is held for
 # an earlier one on its page, and its link_reset run must fail with the
-# link cache's result_valid left out of the core reset. It needs no layout,
-# so CI's check-faults runs it first.
+# link cache's result_valid left out of the core reset. Its idle_after_fill
+# run must fail on buffered_command_busy where the assertion allows a held
+# command no cycle of waiting for the translation cache. It needs no
+# layout, so CI's check-faults runs it first.
 PROCEDURE_FAULTS_OUT = $(CHECKS_OUT)/faults_procedure
 PROCEDURE_STT_LATE = STT write at [0-9a-f]+ lands at edge [0-9]+, after the STT clear began
 
@@ -393,6 +395,13 @@ check-faults-procedure:
 	  { tail -20 $(PROCEDURE_FAULTS_OUT)/mutant.log; exit 1; }
 	$(call expect_failure_in,$(PROCEDURE_FAULTS_OUT),link_result_reset_held,procedure-runs \
 	  PROCEDURE_OUT=$(PROCEDURE_FAULTS_OUT)/mutant PROCEDURE_RUNS=link_reset,the link cache gives a result in a cycle of a core reset)
+	mkdir -p $(PROCEDURE_FAULTS_OUT)/rtl_idle && cp $(RTL) $(PROCEDURE_FAULTS_OUT)/rtl_idle/
+	$(call apply_case,tests/cases/idle_bound_one_cycle.sed,rtl/cps_cmd.sv,$(PROCEDURE_FAULTS_OUT)/rtl_idle/cps_cmd.sv)
+	$(SUBMAKE) procedure-build PROCEDURE_OUT=$(PROCEDURE_FAULTS_OUT)/mutant_idle \
+	  PROCEDURE_RTL="$(patsubst rtl/%,$(PROCEDURE_FAULTS_OUT)/rtl_idle/%,$(RTL))" > $(PROCEDURE_FAULTS_OUT)/mutant_idle.log 2>&1 || \
+	  { tail -20 $(PROCEDURE_FAULTS_OUT)/mutant_idle.log; exit 1; }
+	$(call expect_failure_in,$(PROCEDURE_FAULTS_OUT),idle_bound_one_cycle,procedure-runs \
+	  PROCEDURE_OUT=$(PROCEDURE_FAULTS_OUT)/mutant_idle PROCEDURE_RUNS=idle_after_fill,Assertion failed in [a-z_.]*buffered_command_busy)
 	@echo "check-faults-procedure: every fault case failed the procedure bench"
 
 # an SRAM clock gate that closes a cycle early must fail its unit's gate

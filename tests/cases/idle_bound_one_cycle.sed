@@ -1,0 +1,1 @@
+s/ || (\$past(|busy) \&\& !tec_req_ready))/)/
