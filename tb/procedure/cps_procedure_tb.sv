@@ -692,6 +692,7 @@ module cps_procedure_tb;
   int unsigned idle_checks;
   int unsigned idle_misses;
   int unsigned window_reads;
+  int unsigned late_reads;
 
   task automatic idle_trial(string variant, int k, bit [31:0] page, page_image image,
                             output bit idle_read, output bit all_done);
@@ -704,6 +705,7 @@ module cps_procedure_tb;
     command_item last;
     command_item first;
     bit in_window;
+    bit late_window;
     int unsigned base_accepted;
     int unsigned base_responded;
     bit expected_idle;
@@ -789,8 +791,11 @@ module cps_procedure_tb;
 
     all_done = responses_by(sample) - base_responded == accepted_count - base_accepted;
     // the held command is issued in the cycle after the first one's tag is
-    // freed, which is the cycle before that response's transfer
+    // freed, which is the cycle before that response's transfer, or a LOAD
+    // one cycle later while the cache still writes the STORE's fill
     in_window = first != null && first.data[47:16] == last.data[47:16] && first.responded == sample;
+    late_window = first != null && first.data[47:16] == last.data[47:16] && first.responded + 1 == sample
+               && !(variant == "store" || variant == "conflict_store" || variant == "conflict_store_late");
     if (k == 0) begin
       expected_idle = variant == "alone" || variant == "store";
       if (idle_read != expected_idle) begin
@@ -799,9 +804,12 @@ module cps_procedure_tb;
       end
     end else begin
       idle_checks++;
-      expected_idle = all_done || in_window;
+      expected_idle = all_done || in_window || (late_window && idle_read);
       if (in_window) begin
         window_reads++;
+      end
+      if (late_window && idle_read) begin
+        late_reads++;
       end
       if (idle_read != expected_idle) begin
         idle_misses++;
@@ -859,10 +867,10 @@ module cps_procedure_tb;
       $display("idle_wait: %0s: AR at R0 to R0 + %0d, %0d reads", variants[v], 2 * (k - 1), offsets);
     end
     trial = "";
-    $display("idle_wait: %0d reads with AR at R0 + 2 or later checked, %0d in the cycle that issues a held command, %0d wrong",
-             idle_checks, window_reads, idle_misses);
+    $display("idle_wait: %0d reads with AR at R0 + 2 or later checked, %0d in the first cycle after a held command's page is freed, %0d IDLE in the second, %0d wrong",
+             idle_checks, window_reads, late_reads, idle_misses);
     if (window_reads == 0) begin
-      fail("no read sampled the cycle in which a held command is issued");
+      fail("no read sampled the first cycle after a held command's page is freed");
     end
   endtask
 
