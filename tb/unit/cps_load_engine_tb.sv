@@ -168,6 +168,10 @@ module cps_load_engine_tb;
     int code_words;
     int issue_cycle;
     int item_cycle;
+    int reads_seen;
+    int reads_open;
+    int last_beat_cycle;
+    int page_end_cycle;
   endclass
 
   class chain_c;
@@ -185,6 +189,9 @@ module cps_load_engine_tb;
     int beats;
     int next_beat;
     int due;
+    int hold;
+    bit holding;
+    command_c owner;
   endclass
 
   class response_c;
@@ -221,6 +228,7 @@ module cps_load_engine_tb;
   bit error_line [logic [39:0]];
   int error_sector [int];
   bit error_write [int];
+  int hold_sector [int];
 
   // link cache and translation cache models
   bit lc_valid [256];
@@ -264,6 +272,7 @@ module cps_load_engine_tb;
   int dec_code;
   command_c dec_command;
   int page_done_cycles[$];
+  int done_pages[$];
 
   // knobs
   int stall_ar;
@@ -626,6 +635,25 @@ module cps_load_engine_tb;
       if (expect_no_sector) begin
         fail("sector read issued without staging room");
       end
+      burst.owner = null;
+      foreach (by_tag[t]) begin
+        if (tag_busy[t] && !tag_done[t] && by_tag[t].op == int'(OP_LOAD)) begin
+          foreach (by_tag[t].chain[i]) begin
+            if (by_tag[t].chain[i] == sector) begin
+              burst.owner = by_tag[t];
+            end
+          end
+        end
+      end
+      if (burst.owner == null) begin
+        fail($sformatf("read of sector %0d for no LOAD in flight", sector));
+      end else begin
+        burst.owner.reads_seen++;
+        burst.owner.reads_open++;
+      end
+      if (hold_sector.exists(sector)) begin
+        burst.hold = hold_sector[sector];
+      end
     end else if (ar_id >= 4'd4 && ar_id <= 4'd7) begin
       if (ar_len != 8'd0 || !ar_table || ar_addr[4:0] != 5'd0 || ar_addr < STT_BASE || ar_addr >= STT_BASE + 40'(PAGES * 8)) begin
         fail($sformatf("bad STT read %h", ar_addr));
@@ -837,6 +865,7 @@ module cps_load_engine_tb;
       if (dec_beats == 128) begin
         pulse = 1'b1;
         dec_command.page_ended = 1'b1;
+        dec_command.page_end_cycle = cycle;
         page_done_cycles.push_back(cycle);
       end
     end
@@ -875,6 +904,19 @@ module cps_load_engine_tb;
       if (command.fill_expected && !command.fill_seen) begin
         fail($sformatf("LOAD of page %0d done before its cache fill", command.page));
       end
+      // a beat driven at edge n is taken at n + 1, and a report made from it
+      // is seen here at n + 3 at the earliest
+      if (command.reads_open != 0) begin
+        fail($sformatf("LOAD of page %0d done with %0d of its sector reads still returning", command.page,
+                       command.reads_open));
+      end else if (command.reads_seen != 0 && cycle < command.last_beat_cycle + 2) begin
+        fail($sformatf("LOAD of page %0d done %0d cycles after the last beat of its sector reads",
+                       command.page, cycle - command.last_beat_cycle));
+      end
+      if (command.reads_seen != command.chain.size()) begin
+        fail($sformatf("LOAD of page %0d done after %0d sector reads, expected %0d", command.page,
+                       command.reads_seen, command.chain.size()));
+      end
     end else begin
       foreach (command.chain[i]) begin
         if (push_owner.exists(command.chain[i])) begin
@@ -894,6 +936,7 @@ module cps_load_engine_tb;
         fail($sformatf("page %0d done before the link fill of sector %0d", command.page, command.chain[i]));
       end
     end
+    done_pages.push_back(command.page);
     tag_done[tag] = 1'b1;
     page_busy[command.page]--;
     while (tag_order.size() != 0 && tag_done[tag_order[0]]) begin
@@ -1019,13 +1062,37 @@ module cps_load_engine_tb;
     end
   endtask
 
+  // reads are answered in issue order; while a held burst waits, reads of
+  // other IDs may pass it, as AXI4 allows
+  function automatic int next_read();
+    bit blocked [int];
+    if (read_queue.size() == 0) begin
+      return -1;
+    end
+    if (read_queue[0].due <= cycle + 1) begin
+      return 0;
+    end
+    if (!read_queue[0].holding) begin
+      return -1;
+    end
+    for (int i = 0; i < read_queue.size(); i++) begin
+      if (!blocked.exists(read_queue[i].id) && read_queue[i].due <= cycle + 1) begin
+        return i;
+      end
+      blocked[read_queue[i].id] = 1'b1;
+    end
+    return -1;
+  endfunction
+
   task automatic read_driver();
     burst_c burst;
     int sector;
     logic [1:0] resp;
     int line;
-    if (read_queue.size() != 0 && read_queue[0].due <= cycle + 1) begin
-      burst = read_queue[0];
+    int pick;
+    pick = next_read();
+    if (pick >= 0) begin
+      burst = read_queue[pick];
       resp = 2'b00;
       if (burst.id == int'(RID_SECTOR)) begin
         sector = int'((burst.addr - SECTOR_BASE) >> 9);
@@ -1053,9 +1120,19 @@ module cps_load_engine_tb;
       r_id <= 4'(burst.id);
       r_resp <= resp;
       r_last <= burst.next_beat == burst.beats - 1;
+      if (burst.owner != null && burst.next_beat == burst.beats - 1) begin
+        burst.owner.reads_open--;
+        burst.owner.last_beat_cycle = cycle + 1;
+      end
       burst.next_beat++;
+      // a held burst waits after its first beat
+      if (burst.hold > 0) begin
+        burst.due = cycle + burst.hold;
+        burst.holding = 1'b1;
+        burst.hold = 0;
+      end
       if (burst.next_beat == burst.beats) begin
-        void'(read_queue.pop_front());
+        read_queue.delete(pick);
       end
     end else if (foreign && $urandom_range(5) == 0) begin
       // read data of the store engine or the free stack
@@ -1301,6 +1378,41 @@ module cps_load_engine_tb;
     core_reset = 1'b0;
   endtask
 
+  // a held burst must still be out when its page ends, or its test proves
+  // nothing about the report
+  task automatic check_held(input command_c command);
+    if (command.last_beat_cycle <= command.page_end_cycle) begin
+      fail($sformatf("page %0d ended at cycle %0d, after its last beat at %0d: the hold missed",
+                     command.page, command.page_end_cycle, command.last_beat_cycle));
+    end
+  endtask
+
+  function automatic string page_list(input int pages[$]);
+    string text;
+    text = "";
+    foreach (pages[i]) begin
+      text = {text, i == 0 ? "" : " ", $sformatf("%0d", pages[i])};
+    end
+    return text;
+  endfunction
+
+  task automatic check_done_order(input string name, input int pages[$]);
+    if (done_pages != pages) begin
+      fail($sformatf("%s: pages reported in the order %s, expected %s", name, page_list(done_pages),
+                     page_list(pages)));
+    end
+  endtask
+
+  task automatic hold_last_beats(input int page, input int index, input int shortest, input int longest,
+                                 input bit error);
+    int chain[$];
+    walk_into(stt_mem[page], chain);
+    hold_sector[chain[index]] = $urandom_range(longest, shortest);
+    if (error) begin
+      error_sector[chain[index]] = 15;
+    end
+  endtask
+
   int seed;
   int mix_commands;
   int figure_start;
@@ -1410,6 +1522,123 @@ module cps_load_engine_tb;
     command(int'(OP_LOAD), 2);
     wait_quiet(4000);
     phase_end("bus_errors");
+
+    // SLVERR on the last padding beat of a hit LOAD's last sector, the
+    // beats after the first held past the page's end
+    set_stalls(0);
+    padding = 15;
+    store_page(48, 4, 0, 1);
+    padding = -1;
+    wait_quiet(40000);
+    hold_last_beats(48, 3, 400, 600, 1'b1);
+    done_pages.delete();
+    command(int'(OP_LOAD), 48);
+    begin
+      command_c load;
+      load = pending[$];
+      wait_quiet(4000);
+      check_held(load);
+    end
+    hold_sector.delete();
+    error_sector.delete();
+    phase_end("padding_error");
+
+    // the same error with four LOADs behind it, the fourth of which takes
+    // the first one's track entry
+    padding = 15;
+    store_page(49, 3, 0, 1);
+    padding = -1;
+    for (int p = 50; p < 54; p++) begin
+      store_page(p, 1, 0, 1);
+    end
+    wait_quiet(40000);
+    hold_last_beats(49, 2, 300, 600, 1'b1);
+    done_pages.delete();
+    command(int'(OP_LOAD), 49);
+    begin
+      command_c load;
+      load = pending[$];
+      for (int p = 50; p < 54; p++) begin
+        command(int'(OP_LOAD), p);
+      end
+      wait_quiet(4000);
+      check_held(load);
+    end
+    check_done_order("padding_error_reuse", '{49, 50, 51, 52, 53});
+    hold_sector.delete();
+    error_sector.delete();
+    phase_end("padding_error_reuse");
+
+    // zero pages of failed STT reads end behind a head page whose padding
+    // is held, so that three ended pages wait for the report at once
+    padding = 15;
+    store_page(54, 2, 0, 1);
+    padding = -1;
+    store_page(60, 1, 0, 1);
+    store_page(61, 2, 0, 1);
+    wait_quiet(40000);
+    tec.delete(56);
+    tec.delete(57);
+    error_line[stt_line(56)] = 1'b1;
+    hold_last_beats(54, 1, 400, 600, 1'b0);
+    done_pages.delete();
+    command(int'(OP_LOAD), 54);
+    begin
+      command_c load;
+      command_c zero[$];
+      load = pending[$];
+      command(int'(OP_LOAD), 56);
+      zero.push_back(pending[$]);
+      command(int'(OP_LOAD), 57);
+      zero.push_back(pending[$]);
+      command(int'(OP_LOAD), 60);
+      command(int'(OP_LOAD), 61);
+      wait_quiet(4000);
+      check_held(load);
+      foreach (zero[i]) begin
+        if (!zero[i].page_ended || zero[i].page_end_cycle >= load.last_beat_cycle) begin
+          fail($sformatf("zero page %0d did not end before the held beats of page 54", zero[i].page));
+        end
+      end
+    end
+    check_done_order("zero_page_behind_head", '{54, 56, 57, 60, 61});
+    hold_sector.delete();
+    error_line.delete();
+    phase_end("zero_page_behind_head");
+
+    // damaged entries whose count exceeds what the length needs: the extra
+    // sector reads carry no code, and the LOAD waits for their beats
+    store_page(62, 4, 0, 1);
+    store_page(63, 3, 0, 1);
+    stt_mem[62].length = 16'd512;
+    tec[62] = stt_mem[62];
+    stt_mem[63].length = 16'd64;
+    tec[63] = stt_mem[63];
+    wait_quiet(40000);
+    hold_last_beats(62, 3, 400, 600, 1'b0);
+    hold_last_beats(63, 1, 400, 600, 1'b1);
+    done_pages.delete();
+    command(int'(OP_LOAD), 62);
+    begin
+      command_c first;
+      command_c second;
+      first = pending[$];
+      command(int'(OP_LOAD), 63);
+      second = pending[$];
+      wait_quiet(4000);
+      check_held(first);
+      check_held(second);
+    end
+    check_done_order("count_over_length", '{62, 63});
+    hold_sector.delete();
+    error_sector.delete();
+    for (int p = 48; p < 64; p++) begin
+      if (stt_mem.exists(p) && stt_mem[p].valid) begin
+        command(int'(OP_FREE), p);
+      end
+    end
+    wait_quiet(40000);
+    phase_end("count_over_length");
 
     // cache fill ports held off: no LOAD may end before its fills are taken
     set_stalls(0);
