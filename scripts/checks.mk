@@ -356,16 +356,23 @@ check-faults: check-faults-out-buffer $(BUILD)/spares/cps.odb
 	@echo "check-faults: every check refused its bad input"
 
 # the out buffer's bench must refuse a clock gate whose enable misses a
-# cycle in which the output register loads; it needs no layout, so CI's
-# check-faults runs it first
+# cycle in which the output register loads, and the load engine's bench a
+# LOAD reported before every beat of its sector reads has arrived; they
+# need no layout, so CI's check-faults runs them first
 BUFFER_FAULTS_OUT = $(CHECKS_OUT)/faults_out_buffer
 
 check-faults-out-buffer:
-	rm -rf $(BUFFER_FAULTS_OUT) && mkdir -p $(BUFFER_FAULTS_OUT)/rtl
+	rm -rf $(BUFFER_FAULTS_OUT) && mkdir -p $(BUFFER_FAULTS_OUT)/rtl $(BUFFER_FAULTS_OUT)/load/rtl
 	cp $(RTL) $(BUFFER_FAULTS_OUT)/rtl/
 	$(call apply_case,tests/cases/out_buffer_gate_late.sed,rtl/cps_out_buffer.sv,$(BUFFER_FAULTS_OUT)/rtl/cps_out_buffer.sv)
 	$(call expect_failure_in,$(BUFFER_FAULTS_OUT),out_buffer_gate,unit-benches UNIT_BENCHES=cps_out_buffer_tb \
 	  UNIT_RTL="$(patsubst rtl/%,$(BUFFER_FAULTS_OUT)/rtl/%,$(RTL))" UNIT_OUT=$(BUFFER_FAULTS_OUT)/unit,gate closed in a cycle that loads a word)
+	cp $(RTL) $(BUFFER_FAULTS_OUT)/load/rtl/
+	$(call apply_case,tests/cases/load_report_early.sed,rtl/cps_load_engine.sv,$(BUFFER_FAULTS_OUT)/load/rtl/cps_load_engine.sv)
+	$(call expect_failure_in,$(BUFFER_FAULTS_OUT),load_report_early,unit-benches UNIT_BENCHES=cps_load_engine_tb \
+	  UNIT_RTL="$(patsubst rtl/%,$(BUFFER_FAULTS_OUT)/load/rtl/%,$(RTL))" UNIT_OUT=$(BUFFER_FAULTS_OUT)/load/unit,FAIL padding_error .[0-9]+ errors.)
+	grep -q 'done with [0-9]* of its sector reads still returning' $(BUFFER_FAULTS_OUT)/load/unit/cps_load_engine_tb.log || \
+	  { echo "check-faults: load_report_early failed, but not on an early report"; exit 1; }
 
 # The procedure bench must fail where software clears the STT at once after
 # a register reset, or waits for STATUS.IDLE alone while a STORE is held for
