@@ -20,36 +20,36 @@ cps_1ghz,bench_full_page_cycles,136
 cps_1ghz,bench_hit_cycles,6
 cps_1ghz,bench_load_page_cycles,128
 cps_1ghz,bench_store_page_cycles,128
-cps_1ghz,cell_area_um2,14986.3
+cps_1ghz,cell_area_um2,15105
 cps_1ghz,core_area_um2,43813.8
 cps_1ghz,die_area_um2,46091.8
 cps_1ghz,excepted_endpoints,8
 cps_1ghz,exceptions,8
-cps_1ghz,hold_slack_ns,0.008063
+cps_1ghz,hold_slack_ns,0.00804
 cps_1ghz,max_delays_ns,1
 cps_1ghz,period_ns,1
-cps_1ghz,power_mw,81.8615
-cps_1ghz,setup_slack_ns,0.031274
-cps_1ghz,synth_cells,82517
-cps_1ghz,timed_endpoints,83402
-cps_1ghz,wire_length_um,962061
+cps_1ghz,power_mw,82.9155
+cps_1ghz,setup_slack_ns,0.02239
+cps_1ghz,synth_cells,82356
+cps_1ghz,timed_endpoints,83410
+cps_1ghz,wire_length_um,1.114e+06
 cps_1ghz_2to1,bench_full_page_cycles,136
 cps_1ghz_2to1,bench_hit_cycles,6
 cps_1ghz_2to1,bench_load_page_cycles,128
 cps_1ghz_2to1,bench_store_page_cycles,128
-cps_1ghz_2to1,cell_area_um2,15072.9
+cps_1ghz_2to1,cell_area_um2,15043
 cps_1ghz_2to1,core_area_um2,44142
 cps_1ghz_2to1,die_area_um2,46091
 cps_1ghz_2to1,excepted_endpoints,8
 cps_1ghz_2to1,exceptions,8
-cps_1ghz_2to1,hold_slack_ns,0.007634
+cps_1ghz_2to1,hold_slack_ns,0.008057
 cps_1ghz_2to1,max_delays_ns,1
 cps_1ghz_2to1,period_ns,1
-cps_1ghz_2to1,power_mw,83.2736
-cps_1ghz_2to1,setup_slack_ns,0.026076
-cps_1ghz_2to1,synth_cells,82517
-cps_1ghz_2to1,timed_endpoints,83750
-cps_1ghz_2to1,wire_length_um,887888
+cps_1ghz_2to1,power_mw,83.2889
+cps_1ghz_2to1,setup_slack_ns,0.026061
+cps_1ghz_2to1,synth_cells,82356
+cps_1ghz_2to1,timed_endpoints,83780
+cps_1ghz_2to1,wire_length_um,883310
 cps_eco,bench_full_page_cycles,136
 cps_eco,bench_hit_cycles,6
 cps_eco,bench_load_page_cycles,128
