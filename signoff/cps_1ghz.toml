@@ -1,6 +1,10 @@
 include = "signoff/cps_1ghz.limits.toml"
 design = "design.json"
 
+# the timing audit of the func mode at SS takes about 55 minutes alone, and
+# ran past the 60 minutes of patience 3 with a second sign-off beside it
+patience = 4
+
 # the build folder; a trial database is judged with -D build=FOLDER
 [vars]
 build = "build/cps"
