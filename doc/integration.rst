@@ -5,7 +5,9 @@ The chip carries four ``cps`` slices, one per DDR5 channel. Each stands
 between the tiering engine on its north side and the channel's memory
 controller on its south side, so its outline is a rectangle with the long
 edges north and south: 422.55 um by 109.08 um (4:1, release 2.1) or
-303.75 um by 151.74 um (2:1, release 3.0, section Release 3.0). The
+303.75 um by 151.74 um (2:1, release 3.0, section Release 3.0). Main's
+layouts of both outlines mend the LOAD's status (section The LOAD report
+mend). The
 views handed over are the GDS, the routed database as ODB and DEF, the
 scan-inserted netlist, parasitics as SPEF for each corner, a LEF abstract,
 Liberty timing views of the functional and the scan shift mode, and the
@@ -128,8 +130,9 @@ every scan flop shifts on the rising edge of ``clk``. The scan flop
 passes its inverted output to the next, so a chain of odd length delivers
 the complement of what was shifted in.
 
-Each table gives the chain list that the scan stitch writes, rebuilt from
-the release's commit. Its lengths agree with the release run's scan shift
+Each table gives the chain list that the scan stitch wrote for the
+release's layout, taken from the release run or from a rebuild of the
+release's commit. Its lengths agree with the release run's scan shift
 check (``make check-scan``).
 
 Release 2.0, 4:1 outline (route-20, commit ``053c119``), 19,024 scan flops:
@@ -145,6 +148,22 @@ Chain Input        Output        Flops Output sense
 5     scan_in[5]   scan_out[5]   2378  true
 6     scan_in[6]   scan_out[6]   2378  true
 7     scan_in[7]   scan_out[7]   2378  true
+===== ============ ============= ===== ============
+
+Main's 2:1 layout (route-33, commit ``6240c98``) and 4:1 layout
+(route-34, same commit), 19,032 scan flops each:
+
+===== ============ ============= ===== ============
+Chain Input        Output        Flops Output sense
+===== ============ ============= ===== ============
+0     scan_in[0]   scan_out[0]   2379  inverted
+1     scan_in[1]   scan_out[1]   2379  inverted
+2     scan_in[2]   scan_out[2]   2379  inverted
+3     scan_in[3]   scan_out[3]   2379  inverted
+4     scan_in[4]   scan_out[4]   2379  inverted
+5     scan_in[5]   scan_out[5]   2379  inverted
+6     scan_in[6]   scan_out[6]   2379  inverted
+7     scan_in[7]   scan_out[7]   2379  inverted
 ===== ============ ============= ===== ============
 
 Release 2.1, 4:1 outline (route-21, commit ``e32fc4c``), and release 3.0,
@@ -490,6 +509,29 @@ release 2.1 from the derivative's final database, in build/cps_2to1/views.
 On route-32 their read-back passed: the SS view's 2,908 port slacks agree
 with the block's within 1.02 ps (``m_axi_wdata[168]`` setup), against 2 ps,
 and the fault case is refused.
+
+The LOAD report mend
+--------------------
+
+Main's RTL is release 3.0's with the LOAD's status mended. In release 3.0
+and release 2.1 a LOAD was reported once the decompressor ended its page,
+while the zero beats that pad its last sector read could still be in
+flight. An error response on such a beat was then lost to the LOAD and
+set BUS_ERROR on the fourth LOAD after it. A LOAD's response now leaves
+once every beat of its sector reads has arrived, so it leaves later than
+before only when the memory holds back those padding beats. Route-33
+lays it out in the 2:1 outline and route-34 in the 4:1 outline, each
+signed off. Their ports, clocks, budgets, cycle figures, outline, pins,
+reserved tracks, macro row, power feed and set of views are those of
+release 3.0 and release 2.1, and their scan chains are given in the
+section Scan. They are not releases, since their release bars have not
+passed (runs/route_33.rst).
+
+The views come from each final database by ``make views``. Their
+read-back passed on both: the SS view's 2,908 port slacks agree with the
+block's within 0.80 ps on route-33 (``m_axi_wstrb[30]`` setup) and 0.78 ps
+on route-34 (``scan_out[1]`` setup), against 2 ps, and the fault case is
+refused.
 
 Open items
 ----------

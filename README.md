@@ -8,93 +8,94 @@ returns or frees them on command. It is one flat block, `cps`, on ASAP7
 with eight SRAM macros, at 1.000 ns at the SS corner (the 1 GHz grade).
 Main builds the grade in two outlines of the same area from one flow:
 
-| Outline | Release | Die | Configuration | Build |
-|---|---|---|---|---|
-| 2:1 | 3.0 | 303.75 x 151.74 um | signoff/cps_1ghz_2to1.toml | `make ... OUTLINE=2to1` |
-| 4:1 | 2.1 | 422.55 x 109.08 um | signoff/cps_1ghz.toml | `make ...` (default) |
+| Outline | Release | Main's layout | Die | Configuration | Build |
+|---|---|---|---|---|---|
+| 2:1 | 3.0 | route-33 | 303.75 x 151.74 um | signoff/cps_1ghz_2to1.toml | `make ... OUTLINE=2to1` |
+| 4:1 | 2.1 | route-34 | 422.55 x 109.08 um | signoff/cps_1ghz.toml | `make ...` (default) |
 
-Releases 2.0, 1.1 and 1.0 are built from their own commits, and release
-2.1 from `e32fc4c` by `make signoff-2.1`.
+Release 3.0 is built by `make signoff OUTLINE=2to1 THREADS=4` at commit
+`a816efd`, release 2.1 from `e32fc4c` by `make signoff-2.1`, and releases
+2.0, 1.1 and 1.0 from their own commits (section Earlier releases).
 
 ![routed layout, 2:1](runs/routed_2to1.png)
 
-The picture shows run `route-32`'s routed block without fill, decap and tap
+The picture shows run `route-33`'s routed block without fill, decap and tap
 cells or wiring (scripts/layout_picture.py). Above, the standard cells are
 coloured by unit, which a logic gate takes from most of the cells it
 connects to, and the macros are outlined. Below is the cell density.
 runs/routed.png shows release 2.1's 4:1 block.
 
-## Release 3.0, the 2:1 outline
+## The LOAD report mend at main's head
 
-Release 3.0 is the 1 GHz grade of release 2.1 (same RTL, function, ports,
-clocks, budgets, cycle figures, scan chains and bench) laid out in a 2:1
-rectangle of the same area. The macro row stands on a band that holds the
-AXI4 master's port registers, and the AXI4 channels keep release 2.1's
-order and pitch under their macros (doc/spec.rst, section Derivative
-outline; runs/floor_30.rst). The block is **signed off at release 3.0**:
-run `route-32` (commit `01f815f`, `make signoff OUTLINE=2to1
-SIGNOFF_FLAGS=--record THREADS=4` in a clean clone, runs/route_30.rst,
-whose final DEF equals trial route-30's byte for byte) gives SIGNOFF PASS
-for signoff/cps_1ghz_2to1.toml, 28 checks passed with the goals 8 of 8 and
-every project check passing, and the release bars (`signoff run
-signoff/cps_1ghz_2to1.toml --release` in the same clone at `96f7069`,
-which added the run's figures) give SIGNOFF PASS, 29 passed, the record check 19 of 19. Figures resting on the SRAMs'
-typical-only Liberty are estimates. The RTL is release 2.1's, frozen at
-`a55c897`, with one assertion added (`buffered_command_busy` in the
-command front end), which leaves the synthesized netlist unchanged.
+Main's RTL is release 3.0's with the LOAD's report mended: a LOAD now
+responds once every beat of its sector reads has arrived, the dropped
+padding beats of its last sector included, so an error on any of them is
+its own BUS_ERROR. Before, such an error was lost and set BUS_ERROR on the
+fourth LOAD after it. The assertion `buffered_command_busy` now states the
+bound that the RTL keeps: a command held for an earlier one on its page
+issues in one of the two cycles after that tag is freed. Ports, clocks,
+budgets, cycle figures, outlines and pins are those of releases 3.0 and
+2.1 (doc/integration.rst, section The LOAD report mend; runs/route_33.rst).
 
-| Target | Specification | Release 3.0, 2:1 (route-32) | Release 2.1, 4:1 (route-21) |
+Both outlines were laid out from commit `d9c3d63` and signed off at
+`6240c98`, which adds only tests and documents, by `make signoff
+SIGNOFF_FLAGS=--record THREADS=4` in clean clones: run `route-33` (2:1)
+gives SIGNOFF PASS for signoff/cps_1ghz_2to1.toml and run `route-34` (4:1)
+SIGNOFF PASS for signoff/cps_1ghz.toml, each with 28 checks passed, the
+goals 8 of 8 and every project check passing. The 2:1 layout's release
+bars failed on a time-out of sign-off's timing audit, run with a second
+sign-off beside it, and were not run again, so neither layout is a
+release (runs/route_33.rst). Both configurations now set `patience = 4`,
+which gives the audit 80 minutes. Figures
+resting on the SRAMs' typical-only Liberty are estimates.
+
+| Target | Specification | 2:1 at main's head (route-33) | 4:1 at main's head (route-34) |
 |---|---|---|---|
-| Power in the workload, TT | at most 94.0 mW | 83.3 mW, 52.3 mW of it in the SRAMs (estimates 49.4 mW) | 88.7 mW |
-| Standard-cell area | at most 15,600 um2, spares included | 15,072.9 um2 (57.7 um2 of spares) | 15,533.6 um2 |
-| Core clock, slow corner | 1.000 ns | setup slack +26.1 ps in sign-off (SS, func) | +27.1 ps |
-| Hold, SS, TT and FF | 8 ps uncertainty, 7 ps repair margin | +7.6 ps at FF (the worst), +13.2 ps at TT, +19.3 ps at SS | +7.7 ps at FF |
+| Power in the workload, TT | at most 94.0 mW | 83.3 mW, 52.3 mW of it in the SRAMs (estimates 49.4 mW) | 82.9 mW |
+| Standard-cell area | at most 15,600 um2, spares included | 15,043.0 um2 (57.7 um2 of spares) | 15,105.0 um2 |
+| Core clock, slow corner | 1.000 ns | setup slack +26.1 ps in sign-off (SS, func) | +22.4 ps |
+| Hold, SS, TT and FF | 8 ps uncertainty, 7 ps repair margin | +8.1 ps at FF (the worst), +13.8 ps at TT, +22.1 ps at SS | +8.0 ps at FF |
 | Die | 46,090 to 46,093 um2 | 303.75 x 151.74 um, 46,091.0 um2, ratio 2.0018 | 422.55 x 109.08 um, 46,091.8 um2 |
 | Outline and pins | the outline's own table | own check: die, ratio, rows, every pin and the macro row equal flow/release_3_0_outline.txt | equal release 1.1's table |
-| Ready select trees at placement | release 2.1's slack | `m_axi_rvalid` 213.7 ps, `m_axi_wready` 157.1 ps | 174.9, 144.8 ps |
 | Port budgets | 400 ps north, 500 ps AXI4, 0.90 ns of 2.0 ns AXI4-Lite | sign-off's sdc check passes | same |
-| Skew at port registers | sign-off's bound | 12.7 ps | 12.4 ps |
-| Clock slew | sign-off's 60 ps at TT; 75 ps on clock paths in both SDCs | 27.1 ps at TT in sign-off; own check: 24,269 clock pins within 75 ps, worst 56.0 ps at SS | 26.1 ps; 58.5 ps |
-| Clock tree | gates by their registers, SRAMs ahead | skew 31.7 ps; 1,043 buffers, 1,535 gates at ICGx1 to ICGx5; SRAM pins 36 to 80 ps ahead at SS | skew 31.7 ps; 1,113 buffers |
-| Hold buffers | at their causes | 2,621 at FF: 1,505 port inputs, 1,083 scan hops, 33 register pairs | 2,434 |
-| Scan shift | 100 MHz, 8 chains within 10% | 8 chains of 2,378 to 2,379 flops; shift simulation passes on the routed netlist | same |
-| Spare cells | every row point within 30 um of a group | 36 groups of 13 cells, worst reach 27.3 um | 23.85 um |
-| Vt mix | SLVT at most 28% | 4.98% of the logic cells | 3.69% |
+| Skew at port registers | sign-off's bound | 18.6 ps | 14.5 ps |
+| Clock slew | sign-off's 60 ps at TT; 75 ps on clock paths in both SDCs | 27.8 ps at TT in sign-off; own check: 24,023 clock pins within 75 ps, worst 59.1 ps at SS | 28.0 ps; own check: 23,597 clock pins within 75 ps, worst 53.1 ps at SS |
+| Clock tree | gates by their registers, SRAMs ahead | skew 36.5 ps; 900 buffers, 1,546 gates at ICGx1 to ICGx5; SRAM pins 54 to 122 ps ahead at SS | skew 43.1 ps; 872 buffers, 1,361 gates |
+| Hold buffers | at their causes | 2,317 at FF: 1,322 port inputs, 968 scan hops, 27 register pairs | 2,065 at FF: 1,252 port inputs, 794 scan hops, 19 register pairs |
+| Scan shift | 100 MHz, 8 chains within 10% | 8 chains of 2,379 flops; shift simulation passes on the routed netlist | same |
+| Spare cells | every row point within 30 um of a group | 36 groups of 13 cells, worst reach 27.65 um | worst reach 23.88 um |
+| Vt mix | SLVT at most 28% | 4.26% of the logic cells | 5.16% |
 | Layers | signals on M1 to M7 less the reserved tracks; M8 and M9 for power | set by the flow: signals routed on M2 to M7, every fourth M7 track blocked; supply rails on M1 and M2, straps on M5, M8 and M9 | same |
-| Static IR drop | 3% | 2.04% (18 bumps a rail) | 1.85% |
+| Static IR drop | 3% | 2.04% (18 bumps a rail) | 1.84% |
 | DRC, manufacturing rules | no class beyond a stock block's; zero | no judged violation, 0 router violations; every count zero | same |
 | Port nets | 25 um to the first buffer | none of 1,491 signal ports over 25 um | same |
 | Four-state reset, equivalence, gate-level runs | pass | pass; own jobs EQUIVALENT; gatesim 24 of 24 | same |
 | Coverage, mutants | 90%; sign-off's bars | lines 99.0%, branches 97.7%; 96.7% of all, 100% of control | same |
 | Throughput | 128 / 128 / 6 / 136 cycles | 128 / 128 / 6 / 136 | same |
-| Hand-off views | read back | CHECK VIEWS PASS, worst -1.02 ps against 2 ps; the fault case is refused | -0.74 ps |
+| Hand-off views | read back | CHECK VIEWS PASS, worst -0.80 ps against 2 ps; the fault case is refused | CHECK VIEWS PASS, worst -0.78 ps |
 
-## Release 2.1 and the 4:1 outline at main's head
-
-Release 2.1 is run `route-21` (commit `a55c897`'s design, `e32fc4c` with
-its figures): SIGNOFF PASS with both goals, the release bars 29 passed
-(runs/route_21.rst). `make signoff-2.1` rebuilt it on 4 threads in run
-`rebuild-2.1`: SIGNOFF PASS, record 19 of 19 and a routed DEF equal to
-route-21's digest (runs/releases.rst).
-
-The flow fixes of release 3.0 reach the 4:1 build too: the tree builder
-no longer sizes clock gates to the DC cells (runs/worklist_30.rst), and the
-recover stage retries a downsizing that it took back. Run `route-31`
-(main's build at commit `2d74751`, `make signoff SIGNOFF_FLAGS=--record
-THREADS=4`, runs/route_31.rst) signs the 4:1 outline off again at main's
-head: SIGNOFF PASS, 28 passed, 81.9 mW, 14,986.3 um2, setup +31.3 ps,
-hold +8.1 ps at FF, IR 1.67%, with every own check passing. Its layout is
-not a release; the chip takes release 2.1 for the 4:1 slice.
+Release 2.1 (route-21) and release 3.0 (route-32) carry the early LOAD
+report. runs/route_33.rst sets route-33 and route-34 beside route-32 and
+route-31, the 4:1 layout signed off at main's head before the mend.
 
 ## Open items
 
 signoff/pending is empty. Other open points, none a sign-off item:
 
-- The tree builder builds either a tree of about 700 buffers or one of
-  about 1,000 on small changes of its input (runs/worklist_30.rst). The
-  2:1 layout got the large tree (1,043 buffers, 8.0 mW), the 4:1 at
-  main's head the small one (670). No setting keeps it on the small tree.
-- Hold buffers at input ports (1,505 in the 2:1 layout) come from the
+- Main's layouts (route-33, route-34) carry the LOAD report mend and are
+  signed off, but are not releases until their release bars pass
+  (`signoff run signoff/cps_1ghz_2to1.toml --release`, and the same for
+  signoff/cps_1ghz.toml, each alone). Releases 3.0 and 2.1 carry the
+  early LOAD report.
+
+- The tree builder's tree changes size on small changes of its input:
+  670 to 1,113 buffers from route-21 to route-34, 900 on route-33 and 872
+  on route-34 (runs/worklist_30.rst, runs/route_33.rst). No setting holds
+  it to the small tree.
+- Route-34 (4:1) has 1,114 mm of wire against route-31's 962 mm, with 219
+  gcell edges over adjusted capacity at global route, all horizontal
+  (runs/route_33.rst). It meets every limit; the cause was not studied.
+- Hold buffers at input ports (1,322 in the 2:1 layout) come from the
   port register's own clock lag and the OCV derate on both clock paths;
   clocking the port registers earlier would cost the same on setup into
   them (runs/worklist_30.rst). Not changed.
@@ -118,6 +119,13 @@ signoff/pending is empty. Other open points, none a sign-off item:
 
 ## Earlier releases
 
+Release 3.0 is run `route-32` (commit `01f815f`, figures at `96f7069`),
+the 2:1 outline with release 2.1's RTL; `make signoff OUTLINE=2to1
+THREADS=4` at `a816efd` builds it (runs/route_30.rst). Release 2.1 is run
+`route-21` (commit `a55c897`'s design, `e32fc4c` with its figures), and
+`make signoff-2.1` rebuilt it in run `rebuild-2.1` with a routed DEF equal
+to route-21's digest (runs/releases.rst). Both carry the early LOAD report
+that main's RTL mends.
 Release 2.0 is commit `053c119`, run `route-20`, the 1 GHz grade before
 the recovery; `make signoff-2.0` rebuilds it and holds it to SIGNOFF PASS
 and route-20's routed DEF, which run `rebuild-2.0` gave again. Release 1.1
@@ -164,8 +172,8 @@ design, bench, mutants, coverage) and the procedure bench with its fault
 cases once, then for both outlines side by side the flow through
 placement with its constraint, placement, equivalence and gate-enable
 checks, `signoff run --early` on the placed DEF, and the own checks'
-fault cases. It passed on a clean clone of `d14e19b` in 1,475 s, within
-the 25 minutes that keep both outlines in it, with a sign-off running
+fault cases. It passed on a clean clone of `6240c98` with an empty HOME
+in 2,358 s at `CI_THREADS=4` (7 is the default), with a sign-off running
 beside it. The build folder is `build/`.
 
 ## Layout of the repository
