@@ -87,7 +87,6 @@ signoff/pending is empty. Other open points, none a sign-off item:
   (`signoff run signoff/cps_1ghz_2to1.toml --release`, and the same for
   signoff/cps_1ghz.toml, each alone). Releases 3.0 and 2.1 carry the
   early LOAD report.
-
 - The tree builder's tree changes size on small changes of its input:
   670 to 1,113 buffers from route-21 to route-34, 900 on route-33 and 872
   on route-34 (runs/worklist_30.rst, runs/route_33.rst). No setting holds
@@ -126,6 +125,7 @@ THREADS=4` at `a816efd` builds it (runs/route_30.rst). Release 2.1 is run
 `make signoff-2.1` rebuilt it in run `rebuild-2.1` with a routed DEF equal
 to route-21's digest (runs/releases.rst). Both carry the early LOAD report
 that main's RTL mends.
+
 Release 2.0 is commit `053c119`, run `route-20`, the 1 GHz grade before
 the recovery; `make signoff-2.0` rebuilds it and holds it to SIGNOFF PASS
 and route-20's routed DEF, which run `rebuild-2.0` gave again. Release 1.1
