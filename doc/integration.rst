@@ -4,7 +4,7 @@ Drumlin-CPS integration notes
 The chip carries four ``cps`` slices, one per DDR5 channel. Each stands
 between the tiering engine on its north side and the channel's memory
 controller on its south side, so its outline is a rectangle with the long
-edges north and south: 422.55 um by 109.08 um (4:1, release 2.1) or
+edges north and south: 422.55 um by 109.08 um (4:1, release 2.2) or
 303.75 um by 151.74 um (2:1, release 3.0, section Release 3.0). Main's
 layouts of both outlines mend the LOAD's status (section The LOAD report
 mend). The
@@ -150,8 +150,8 @@ Chain Input        Output        Flops Output sense
 7     scan_in[7]   scan_out[7]   2378  true
 ===== ============ ============= ===== ============
 
-Main's 2:1 layout (route-33, commit ``6240c98``) and 4:1 layout
-(route-34, same commit), 19,032 scan flops each:
+Main's 2:1 layout (route-33, commit ``6240c98``) and release 2.2, 4:1
+outline (route-34, same commit), 19,032 scan flops each:
 
 ===== ============ ============= ===== ============
 Chain Input        Output        Flops Output sense
@@ -524,8 +524,9 @@ lays it out in the 2:1 outline and route-34 in the 4:1 outline, each
 signed off. Their ports, clocks, budgets, cycle figures, outline, pins,
 reserved tracks, macro row, power feed and set of views are those of
 release 3.0 and release 2.1, and their scan chains are given in the
-section Scan. They are not releases, since their release bars have not
-passed (runs/route_33.rst).
+section Scan. Route-34 is release 2.2, whose release bars passed, and the
+chip takes it in place of release 2.1. Route-33 is not a release, since
+its release bars have not passed (runs/route_33.rst).
 
 The views come from each final database by ``make views``. Their
 read-back passed on both: the SS view's 2,908 port slacks agree with the

@@ -51,7 +51,7 @@ route-21     release        +27.1     0        +7.7   see rec.  0     15,534    
 route-31     sign-off       +31.3     0        +8.1   see rec.  0     14,986    route_31
 route-32     release        +26.1     0        +7.6   see rec.  0     15,073    route_30
 route-33     sign-off       +26.1     0        +8.1   see rec.  0     15,043    route_33
-route-34     sign-off       +22.4     0        +8.0   see rec.  0     15,105    route_33
+route-34     release        +22.4     0        +8.0   see rec.  0     15,105    route_33
 ============ ============== ========= ======== ====== ========= ===== ========= ===========
 
 Runs from timing-1ghz on are at the grade's 1.000 ns; route-13 to
@@ -63,6 +63,6 @@ main figures of route-7, the release 1.0 run, written by ``signoff run
 --record`` (they equal route-6's), under ``cps``, and those of route-12,
 the release 1.1 run on the ECO's layout, under ``cps_eco`` (in place of
 route-11's), and those of route-20, the release 2.0 run, under
-``cps_1ghz``, now route-34's, the 4:1 layout at main's head, and those
+``cps_1ghz``, now route-34's, the release 2.2 run, and those
 of route-33, the 2:1 layout at main's head, under ``cps_1ghz_2to1``; the sign-off's
 record check compares later runs of each configuration with them.

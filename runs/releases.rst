@@ -18,6 +18,17 @@ lock check as not applicable there. Release 2.1 is run route-21
 (runs/route_21.rst) of commit ``a55c897``'s design, rebuilt from
 ``e32fc4c``, which added the run's figures to runs/signoff.csv.
 
+Release 2.2
+-----------
+
+Release 2.2 is run route-34 (runs/route_33.rst): the 4:1 outline of main's
+RTL with the LOAD report mend, built from ``d9c3d63`` and signed off at
+``6240c98`` (SIGNOFF PASS, 28 passed). Its release bars, ``signoff run
+signoff/cps_1ghz.toml --release`` at ``9f51300``, which adds its figures to
+runs/signoff.csv, passed with 29 checks and the record 19 of 19. Its
+ports, outline, pins and views are release 2.1's, and its scan chains are
+eight of 2,379 flip-flops.
+
 Release 2.1
 -----------
 

@@ -117,7 +117,15 @@ audit of the func mode at SS, which took about 55 minutes in route-33 and
 route-34 (the clocks check ended 54 minutes after slack), and the record
 check misses the four figures that the audit gives. With a second
 sign-off beside it, the audit ran past its 60 minutes. Both configurations
-now set ``patience = 4``. The 4:1 layout's release bars (``signoff run
-signoff/cps_1ghz.toml --release`` in route-34's clone at ``9f51300``) had
-not ended when this record was written. The release bars were not run again in this session, so neither layout
-is a release.
+now set ``patience = 4``. The 2:1 release bars were not run again in
+this session, so route-33 is not a release.
+
+The 4:1 layout's release bars (``signoff run signoff/cps_1ghz.toml
+--release`` in route-34's clone at ``9f51300``, started 50 minutes after
+the 2:1's and alone for their last 50 minutes) passed, the audit ending
+58 minutes after slack::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS cps_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Route-34 is therefore release 2.2.

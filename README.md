@@ -11,10 +11,10 @@ Main builds the grade in two outlines of the same area from one flow:
 | Outline | Release | Main's layout | Die | Configuration | Build |
 |---|---|---|---|---|---|
 | 2:1 | 3.0 | route-33 | 303.75 x 151.74 um | signoff/cps_1ghz_2to1.toml | `make ... OUTLINE=2to1` |
-| 4:1 | 2.1 | route-34 | 422.55 x 109.08 um | signoff/cps_1ghz.toml | `make ...` (default) |
+| 4:1 | 2.2 (route-34) | route-34 | 422.55 x 109.08 um | signoff/cps_1ghz.toml | `make ...` (default) |
 
-Release 3.0 is built by `make signoff OUTLINE=2to1 THREADS=4` at commit
-`a816efd`, release 2.1 from `e32fc4c` by `make signoff-2.1`, and releases
+Release 2.2 is main's 4:1 layout. Release 3.0 is built by `make signoff
+OUTLINE=2to1 THREADS=4` at commit `a816efd`, release 2.1 from `e32fc4c` by `make signoff-2.1`, and releases
 2.0, 1.1 and 1.0 from their own commits (section Earlier releases).
 
 ![routed layout, 2:1](runs/routed_2to1.png)
@@ -42,14 +42,16 @@ Both outlines were laid out from commit `d9c3d63` and signed off at
 SIGNOFF_FLAGS=--record THREADS=4` in clean clones: run `route-33` (2:1)
 gives SIGNOFF PASS for signoff/cps_1ghz_2to1.toml and run `route-34` (4:1)
 SIGNOFF PASS for signoff/cps_1ghz.toml, each with 28 checks passed, the
-goals 8 of 8 and every project check passing. The 2:1 layout's release
-bars failed on a time-out of sign-off's timing audit, run with a second
-sign-off beside it, and were not run again, so neither layout is a
+goals 8 of 8 and every project check passing. The release bars at
+`9f51300`, which adds the runs' figures, pass for the 4:1 layout (29
+passed, the record check 19 of 19), so route-34 is release 2.2. For the
+2:1 layout they failed on a time-out of sign-off's timing audit, run with
+the 4:1 bars beside it, and were not run again, so route-33 is not a
 release (runs/route_33.rst). Both configurations now set `patience = 4`,
 which gives the audit 80 minutes. Figures
 resting on the SRAMs' typical-only Liberty are estimates.
 
-| Target | Specification | 2:1 at main's head (route-33) | 4:1 at main's head (route-34) |
+| Target | Specification | 2:1 at main's head (route-33) | Release 2.2, 4:1 (route-34) |
 |---|---|---|---|
 | Power in the workload, TT | at most 94.0 mW | 83.3 mW, 52.3 mW of it in the SRAMs (estimates 49.4 mW) | 82.9 mW |
 | Standard-cell area | at most 15,600 um2, spares included | 15,043.0 um2 (57.7 um2 of spares) | 15,105.0 um2 |
@@ -82,11 +84,10 @@ route-31, the 4:1 layout signed off at main's head before the mend.
 
 signoff/pending is empty. Other open points, none a sign-off item:
 
-- Main's layouts (route-33, route-34) carry the LOAD report mend and are
-  signed off, but are not releases until their release bars pass
-  (`signoff run signoff/cps_1ghz_2to1.toml --release`, and the same for
-  signoff/cps_1ghz.toml, each alone). Releases 3.0 and 2.1 carry the
-  early LOAD report.
+- Main's 2:1 layout (route-33) carries the LOAD report mend and is
+  signed off, but is not a release until its release bars pass (`signoff
+  run signoff/cps_1ghz_2to1.toml --release`, alone). Release 3.0 carries
+  the early LOAD report.
 - The tree builder's tree changes size on small changes of its input:
   670 to 1,113 buffers from route-21 to route-34, 900 on route-33 and 872
   on route-34 (runs/worklist_30.rst, runs/route_33.rst). No setting holds
