@@ -23,7 +23,7 @@ The picture shows run `route-33`'s routed block without fill, decap and tap
 cells or wiring (scripts/layout_picture.py). Above, the standard cells are
 coloured by unit, which a logic gate takes from most of the cells it
 connects to, and the macros are outlined. Below is the cell density.
-runs/routed.png shows release 2.1's 4:1 block.
+runs/routed.png shows route-34's 4:1 block, release 2.2.
 
 ## The LOAD report mend at main's head
 
